@@ -1,0 +1,14 @@
+package spmv_pkg;
+
+  // lane entry fifo
+  localparam int LANE_FIFO_DEPTH = 8;
+
+  // partial receive buffer at the top, one per lane
+  localparam int PART_CREDITS = 8;
+
+  // lane partial buffer
+  localparam int PART_BUFFER_DEPTH = 64;
+
+  localparam logic [63:0] CANONICAL_NAN = 64'h7FF8_0000_0000_0000;
+
+endpackage
