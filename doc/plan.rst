@@ -162,7 +162,7 @@ Each add drops less than one unit of A's least significant bit, and that bit wei
 Row sum
 ~~~~~~~
 
-The collector adds the shares of the lanes in a row's mask, each already rounded to FP64, so a share that overflows gives an infinite result even where the exact row sum is finite, as in any fixed order of summation. A NaN share, or shares of both infinities, give the canonical NaN, and otherwise an infinite share gives that infinity. Zero shares are ignored, and a row whose shares are all zero gives positive zero. Otherwise let e be the largest biased exponent of the nonzero shares. Each share with significand M and biased exponent E becomes the magnitude (M shifted left by 72) shifted right by e - E, truncated, and then takes its sign. The sum X of these four 128-bit terms is exact, and is rounded with S = e - 1147. Truncation loses less than 2 to the -72 of the largest share per term before the single rounding.
+The collector adds the shares of the lanes in a row's mask, each already rounded to FP64, so a share that overflows gives an infinite result even where the exact row sum is finite, as in any fixed order of summation. A NaN share, or shares of both infinities, give the canonical NaN, and otherwise an infinite share gives that infinity. Zero shares are ignored, and a row whose shares are all zero gives positive zero. Otherwise let e be the largest biased exponent of the nonzero shares. Each share with significand M and biased exponent E becomes the magnitude (M shifted left by 72) shifted right by e - E, truncated, and then takes its sign. The sum X of these four 128-bit terms is exact. A zero X gives positive zero, and any other X is rounded with S = e - 1147. Truncation loses less than 2 to the -72 of the largest share per term before the single rounding.
 
 Top
 ---
@@ -198,7 +198,7 @@ A row-index record writes the low item, then the middle and high items only wher
 Collector and result buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The collector holds one receive buffer of ``PART_CREDITS`` partials for each lane, and returns a ``part_credit`` pulse for each partial that it takes. It takes one item per cycle. A row item waits until every lane in its mask has a partial and the result buffer has room, then takes those partials into the sum pipeline (see Row sum), and its result takes the index R. Index items set R, and a matrix-end item queues a closing beat and clears R. The result buffer (two ``fakeregfile_128x64``, value and index in one, count and a closing flag in the other, 128 entries) feeds a registered output stage with a skid buffer.
+The collector holds one receive buffer of ``PART_CREDITS`` partials for each lane, and returns a ``part_credit`` pulse for each partial that it takes. It takes one item per cycle. A row item waits until every lane in its mask has a partial and the result buffer has room, then takes those partials into the sum pipeline (see Row sum), and its result takes the index R. Index items set R, and a matrix-end item queues a closing beat and clears R. The result buffer (two ``fakeregfile_128x64``, the value in one, and the index, count and closing flag in the other, 128 entries) feeds a registered output stage with a skid buffer.
 
 Register port
 ~~~~~~~~~~~~~

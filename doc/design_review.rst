@@ -1,0 +1,109 @@
+Roding-SpMV design review
+=========================
+
+The plan was reviewed twice by reading it against the requirements, by engineers who had no part in it. Each finding below gives the failing case, its severity, the fix that is now in the specification, and the test or run that covers it. The first thirteen rows come from the first review, the last six from the second. The bench runs are named as in *Roding-SpMV verification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Row 0 has nonzeros at columns 3 and 700 and row 1 at 10 and 900, with windows of 512 columns. Counting row-end flags gives four results numbered 0 to 3, none a full row, and an empty row shifts every later index.
+     - serious
+     - A row-index record sets the next row's index, a window end closes any open row, a wide matrix is sent as one pass per window, and results of one row from several windows carry one index for a downstream sum.
+     - run ``test=directed`` (matrix over three windows with empty rows and index jumps)
+   * - 2
+     - Window w ends after 200 beats and the next shadow half is complete near cycle 260, so entries of window w+1 issue from cycle 201 against the old half and up to 60 products per lane are wrong with no error.
+     - serious
+     - No entry after the marker issues until the lane has swapped halves.
+     - run ``test=window`` (a short window followed at once by the next); Murphi pipeline model
+   * - 3
+     - The last entry of a matrix reaches a gated lane and stays in its port register, or ``part_credit`` pulses reach a lane whose clock has stopped, so rows never close or credits are lost and the engine deadlocks.
+     - serious
+     - Every event sent to a lane is a held level or keeps the lane's root gate enabled for four cycles, which covers the lane's port register and its ``lane_busy`` reply.
+     - runs ``test=window`` (idle gaps of every length, trailing beats, result back-pressure pauses) and ``test=random``
+   * - 4
+     - The reset term of a lane's root gate falls with the release, so the lane's reset register is never clocked out of reset and the first vector beat is cleared by a reset that is still asserted.
+     - serious
+     - The gate enable holds from reset until eight cycles after the release, longer than the lane's reset stages.
+     - run ``test=reset_core`` (first beat and first vector beat in the first cycle after the release)
+   * - 5
+     - A read is acknowledged, ``rst_n`` asserts alone and clears the core's acknowledge and read data, yet the ``reg_clk`` synchronizer still raises ``reg_ack`` with the reset value, and a second acknowledge can follow the release.
+     - serious
+     - ``rst_n`` reaches the ``reg_clk`` domain by its own synchronizer, which aborts an unacknowledged access, and the read data is captured in ``reg_clk`` flops when the acknowledge is accepted.
+     - runs ``test=reset_core``, ``test=reset_reg`` and ``test=reset_both`` (reset in every cycle of a register transfer)
+   * - 6
+     - Macros alone draw 194 mW at full load, so an M7 to M9 mesh drops about 2% at the top against a 1.0% share, while the lane's own drop is near 0.7% against 1.5%.
+     - serious
+     - The drop is shared as 0.8% in the lane and 1.7% at the top, fed at the bump positions on M9, with M8 and M9 sized for the window column.
+     - ``signoff`` ir at both levels and the project's sum of the two
+   * - 7
+     - A window load takes 256 beats and 1,024 nonzeros take 256 cycles, so the handover latency is lost in full and the engine gives 3.91 nonzeros per cycle.
+     - serious
+     - The throughput condition is 4 x (256 + L) records per window, with L = 6 from the RTL, and the sustained workload is built above it.
+     - run ``test=workload`` (``FIGURE nnz_per_kcycle`` at least 3,990)
+   * - 8
+     - 32 one-record rows and then a row of 100 stall the distributor about 16 cycles behind a small write buffer.
+     - minor
+     - A 16-item write buffer that takes four items a cycle, with rows that need only their mask packed three to an item (row 17).
+     - run ``test=bursts``
+   * - 9
+     - A host with one ordered queue sends vec W0, vec W1, nz W0, vec W2, nz W1, and the held last beat of nz W0 blocks the release of a half.
+     - minor
+     - A window-end beat is sent without look-ahead, because a window end closes all its rows.
+     - run ``test=window`` (that host order)
+   * - 10
+     - Shares of 2e308 and -1e308 in different lanes give infinity where the row sum is finite.
+     - minor
+     - None in hardware. The specification states that each lane's share is rounded to FP64 before the row sum, as in any fixed order of summation.
+     - run ``test=special`` (that row against the model)
+   * - 11
+     - A FIFO depth of 4 against a credit loop of 5 cycles gives 3.2 nonzeros per cycle.
+     - minor
+     - Depth at least 6, within the accepted 4 to 16, set at first synthesis.
+     - run ``test=workload`` at the chosen depth
+   * - 12
+     - A lane of 136 x 90 um is 50% utilized at the estimate, and the kit's 10 um macro halo does not fit beside a stacked pair.
+     - minor
+     - Outline from the first synthesis at 52% and a halo of 2 um.
+     - the floorplan check in CI
+   * - 13
+     - Input-buffer columns 1 and 4 each feed two lanes about 100 um apart.
+     - minor
+     - Those columns stand level with the channel between their lanes, and the wire is counted in the distributor's read cycle.
+     - placed timing of those paths
+   * - 14
+     - A one-window matrix ends with TUSER and TLAST, and the host computes the next vector from its results. The marker also holds the last record and the close of the open row, and waits at the FIFO head for a shadow half that the host cannot load, so neither side moves.
+     - serious
+     - The marker issues at once from the active half. Only the swap and the entries after it wait for the next window.
+     - run ``test=window`` (matrix ending with no further vector window); Murphi models
+   * - 15
+     - Rows 0 to 9 wait behind a low ``m_res_tready``, then a row-index record of 1000 arrives. A descriptor of mask and length cannot tell the collector where the index changes, so the waiting rows leave numbered from 1000.
+     - serious
+     - Index changes pass through the row-length queue in row order as items of 12, 24 or 32 bits, and the queue's bandwidth counts them.
+     - run ``test=bursts`` (index change with results held back)
+   * - 16
+     - 64 one-record rows, then one row of 448. The queue takes one descriptor a cycle, so the first 16 beats take about 48 cycles and the matrix 160 instead of 128.
+     - serious
+     - Rows that need only their lane mask are packed three to a 16-bit item, and writes use every cycle that a read does not need.
+     - run ``test=bursts`` (cycles of the burst against the 128-cycle ideal)
+   * - 17
+     - A matrix ends with TUSER and no vector follows, so the marker's entry credit stays outstanding and keeps the lane's root gate open. The lanes' clocks then run for as long as the engine is idle, against the 15% idle limit.
+     - serious
+     - A lane reports ``lane_busy`` low when it is drained and blocked, its gate closes despite outstanding credits, and any entry, vector write, ``win_ready`` change or ``part_credit`` restarts it.
+     - run ``test=workload`` (idle phase with stalled streams) and the idle power script
+   * - 18
+     - The host samples ``reg_ack`` high but keeps ``reg_req`` high, then ``rst_n`` pulses alone. After the release the core sees the request again and repeats the write over the reset value. Also, a core reset that masks ``reg_ack`` at once changes it asynchronously to ``reg_clk``.
+     - serious
+     - A ``reg_clk`` flag that ``rst_n`` does not clear blocks an acknowledged request until ``reg_req`` falls, and ``reg_ack`` is a ``reg_clk`` flop that a core reset does not touch.
+     - runs ``test=reset_core`` and ``test=reset_both`` (``SCRATCH`` keeps its reset value)
+   * - 19
+     - A matrix whose last window is empty ends with a beat of TKEEP zero that completes no row, and an all-zero matrix gives no result at all, so nothing carries ``m_res_tlast``.
+     - serious
+     - ``m_res_tlast`` marks the end of a matrix. After each matrix's last row the engine sends one closing beat with count zero, queued in row order.
+     - run ``test=directed`` (empty last window, all-zero matrix)
