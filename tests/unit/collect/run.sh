@@ -1,0 +1,22 @@
+#!/bin/sh
+# CSUM_SOURCE replaces the row sum source and SEED sets the random seed.
+# further arguments are passed to iverilog.
+set -e
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out="$root/build/collect"
+csum="${CSUM_SOURCE:-$root/rtl/top/spmv_csum.sv}"
+mkdir -p "$out"
+
+iverilog -g2012 -o "$out/spmv_collect_tb.vvp" "$@" \
+  "$root/rtl/common/spmv_pkg.sv" \
+  "$root/tb/macros/fakeregfile_128x64.v" \
+  "$root/rtl/common/spmv_rf_128x64.sv" \
+  "$csum" \
+  "$root/rtl/top/spmv_collect_rxbuf.sv" \
+  "$root/rtl/top/spmv_collect_out.sv" \
+  "$root/rtl/top/spmv_collect.sv" \
+  "$root/tests/unit/collect/spmv_collect_tb.sv"
+
+vvp -n "$out/spmv_collect_tb.vvp" ${SEED:+"+seed=$SEED"} | tee "$out/spmv_collect_tb.log"
+grep -q '^PASS$' "$out/spmv_collect_tb.log"
