@@ -35,7 +35,7 @@ The plan was reviewed twice by reading it against the requirements, by engineers
    * - 5
      - A read is acknowledged, ``rst_n`` asserts alone and clears the core's acknowledge and read data, yet the ``reg_clk`` synchronizer still raises ``reg_ack`` with the reset value, and a second acknowledge can follow the release.
      - serious
-     - ``rst_n`` reaches the ``reg_clk`` domain by its own synchronizer, which aborts an unacknowledged access, and the read data is captured in ``reg_clk`` flops when the acknowledge is accepted.
+     - ``rst_n`` reaches the ``reg_clk`` domain by its own synchronizer, which holds an unacknowledged access until the core has left reset, and the read data is captured in ``reg_clk`` flops when the acknowledge is accepted.
      - runs ``test=reset_core``, ``test=reset_reg`` and ``test=reset_both`` (reset in every cycle of a register transfer)
    * - 6
      - Macros alone draw 194 mW at full load, so an M7 to M9 mesh drops about 2% at the top against a 1.0% share, while the lane's own drop is near 0.7% against 1.5%.

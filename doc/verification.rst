@@ -1,0 +1,152 @@
+Roding-SpMV verification
+========================
+
+The engine is verified at ``spmv_top`` by one self-checking testbench that compares every result beat bit for bit with a reference model. The lane is tested where it stands, inside the top. The model and the bench were written from *Roding-SpMV implementation plan* and *Roding-SpMV interface* only, by an author other than the RTL's. Two project tests cover what the bench cannot see from the ports: the gather latency and the control outputs after reset in a four-state simulation.
+
+Reference model
+---------------
+
+``model/spmv_model.py`` implements the section Arithmetic of the plan as functions on 64-bit integers: ``round_fp64``, ``fmul``, the ``Accumulator`` with its 160-bit sum and block exponent, ``share`` and ``row_sum``. The class ``Engine`` applies the rules of the sections Data formats and Rows, windows and matrices to a stream of nonzero beats and vector beats, and returns the result beats and the registers of the interface. It pairs the k-th vector window after a reset with the k-th window of nonzeros, and it refuses traffic whose result the specification leaves open, such as a gather from an entry that a short vector window did not write.
+
+One rule is not written in the plan and is taken by the model. A row sum whose shares cancel exactly is positive zero, as is an accumulator sum of zero.
+
+``model/test_spmv_model.py`` holds hand-worked cases for every rounding step (ties to even, carry out, overflow, flush to zero after rounding), the special operands of the products, the alignment of negative terms, the truncation of the row sum and the stream rules. It also compares ``fmul`` with the host's binary64 product over 20,000 normal operand pairs, and the share with the correctly rounded exact sum wherever the terms fit in the accumulator. It is run with ``python3 -m unittest test_spmv_model`` in ``model/``.
+
+``model/gen_cases.py`` builds the traffic of every run, runs the model over it and writes four files for each case into ``tests/cases/``. The traffic is fixed by seeds in the script, so the files only change when the script does.
+
+=================  ==================================================================================
+File               Line content
+=================  ==================================================================================
+``CASE_nz.hex``    segment, vector beats to wait for, idle cycles before the beat, TLAST, TUSER, TKEEP, TDATA
+``CASE_vec.hex``   segment, nonzero beats to wait for, idle cycles before the beat, TLAST, TDATA
+``CASE_res.hex``   segment, TLAST, TDATA of the expected result beat
+``CASE_seg.hex``   checks to make, then ``ERROR``, ``NNZ_COUNT``, ``ROW_COUNT``, ``MATRIX_COUNT``, ``WINDOW_COUNT``, ``STATUS``, ``SCRATCH`` after the segment
+=================  ==================================================================================
+
+Every file ends with a line of segment 255. The counts to wait for let one case describe a host that sends both streams from one ordered queue.
+
+Testbench
+---------
+
+``tb/spmv_tb.sv`` instantiates ``spmv_top`` once as ``dut`` and drives it only through its ports. ``clk`` runs at ``+period_ns`` and ``reg_clk`` at 10 ns, started 3.3 ns late so that no edge of the two clocks ever meets. A run is a sequence of segments. A segment starts once the one before it has finished, and finishes when all its beats have been taken and all its results have arrived. The sources hold every beat stable until it is taken, as AXI4-Stream requires, and the register host follows the four-phase handshake of the interface.
+
+These checks apply in every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Failure
+   * - result beat against the model
+     - any bit of TDATA or TLAST differs, or a beat comes that no segment expects
+   * - result hold
+     - ``m_res_tvalid`` falls or the beat changes before it is taken
+   * - outputs during ``rst_n``
+     - ``s_nz_tready``, ``s_vec_tready`` or ``m_res_tvalid`` is not low from the second rising edge after the assertion
+   * - ``reg_ack`` protocol
+     - it rises without a request, falls while ``reg_req`` is high, rises while ``rst_n`` is low, is high during ``reg_rst_n`` or is unknown
+   * - register port service
+     - no acknowledge, or no fall of the acknowledge, within 100 ``reg_clk`` cycles
+   * - segment progress
+     - a segment is not finished within its cycle limit
+   * - registers after a segment
+     - ``ERROR``, the four counters, ``STATUS``, ``ID`` and, where the segment allows it, ``SCRATCH`` differ from the model
+   * - watchdog
+     - the run is still going after 2 ms of simulated time
+
+A reset that is low from time zero makes no edge, so the outputs are checked from the third rising edge in that case. The registers are read 64 cycles after a segment ends, when the engine must be idle, so ``STATUS`` must read 0x10.
+
+Runs
+----
+
+Each run is one entry of ``+test=NAME`` and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the first mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Run
+     - Content
+     - Covers
+   * - ``directed``
+     - Rows of 1 to 5 records at every slot alignment, rows of 37, 200 and 2,100 records (the count saturates at 2,047), absent slots with ignored data and TKEEP bits, row-index records with small, 24-bit and 32-bit indices and ignored high value bits, a matrix over three windows with empty rows and index jumps, a matrix whose last window is one beat with TKEEP zero, TUSER and TLAST, a matrix of zero values and a matrix of row-index records only.
+     - Rows, windows and matrices, review findings 1 and 19
+   * - ``special``
+     - NaN operands, infinities, signed zeros, subnormal operands, products that overflow and underflow after rounding, infinities of both signs in one share, cancellation to zero, a row with lane shares of 2e308 and -1e308, products at both ends of the exponent range, cancellations that leave the leading one of the accumulator at every position from 0 to 114, and a share of 256 products that carries it to 121.
+     - Arithmetic, review finding 10
+   * - ``errors``
+     - A column outside its window (the product is still formed with bits 8:0), a row left open at a window end, a row-index record and a matrix end that close a row, a vector window of 100 beats followed by one of 256, then ``ERROR`` cleared bit by bit, ``SCRATCH`` patterns, writes to ``ID`` and ``NNZ_COUNT``, and reads of unmapped addresses and of addresses with bits 1:0 set.
+     - ``ERROR``, ``SCRATCH``, ``ID``, counters, unmapped addresses
+   * - ``random +seed=N``
+     - Three matrices of one to three windows with rows of 1 to 200 records, random row-index records, absent slots, forced closes and column errors. The host holds off 30% of nonzero beats and 20% of vector beats, and ``m_res_tready`` is high in 60% of the cycles. Seeds 1 and 2 give two different streams.
+     - Stream back-pressure, review finding 3
+   * - ``window``
+     - A 40-record window followed at once by the next, the host order vec W0, vec W1, nz W0, vec W2, nz W1, nz W2 from one ordered queue, a matrix ending with TUSER and TLAST with no later vector window, idle gaps of 1 to 200 cycles between beats, result back-pressure of 40 cycles after every closing beat, and single trailing beats after gaps of 150 to 270 cycles.
+     - Window handover, review findings 2, 3, 9 and 14
+   * - ``bursts``
+     - 16 rows of four records and a row of 448 records, then 64 one-record rows and a row of 448 records, then rows 0 to 9 held behind a low ``m_res_tready`` while a row-index record of 1000 and a new row arrive, then 1,000 rows, each after a row-index record of three queue items, with ``m_res_tready`` held low for 4,000 cycles so that the result buffer, the partial buffers and the queue fill and the nonzero stream stops.
+     - Throughput, result port held low, review findings 8, 15 and 16
+   * - ``reset_core``
+     - ``rst_n`` alone at four points of mid-traffic, once for 40 cycles and three times for 16 cycles, the last two with no complete segment between them, with the next beat, vector beat and register write in the first cycle after each release, then ``rst_n`` at 16 cycles in 54 places of a ``SCRATCH`` write.
+     - Resets, review findings 4, 5 and 18
+   * - ``reset_reg``
+     - ``reg_rst_n`` alone during a register read in mid-traffic, with a read in the first ``reg_clk`` cycle after it, then ``reg_rst_n`` at 4 cycles in 54 places of a ``SCRATCH`` write, then more traffic whose counters continue.
+     - Resets, review finding 5
+   * - ``reset_both``
+     - Both resets at their minimum lengths from a random start state, then together in mid-traffic, then together in 54 places of a ``SCRATCH`` write.
+     - Resets, review findings 4, 5 and 18
+   * - ``workload``
+     - Five windows of about 1,200 records, rows of 2 to 8 records, TKEEP full, the next vector window offered while the current one runs and ``m_res_tready`` high, then an idle phase with the streams stalled and the clocks running.
+     - Throughput, review findings 7, 11 and 17
+
+The ``reset_both`` run is given ``+verilator+rand+reset+2`` so that every register, memory and bench variable starts at a random value.
+
+Figures
+~~~~~~~
+
+``workload`` prints ``FIGURE nnz_per_kcycle``, the product records taken per 1,000 cycles from the first to the last accepted nonzero beat, against the goal of 3,990. It also prints ``load_start_ns`` and ``load_end_ns`` around that stretch of full load, and ``idle_start_ns`` and ``idle_end_ns`` around an idle phase of the same length that starts 200 cycles after the last result. The power check takes its activity between these times.
+
+``bursts`` sends both bursts with ``s_nz_tvalid`` held high and fails if either takes more than 128 cycles at the port. It then compares the cycles from the first beat to the closing result beat of the 64 short rows with those of the 16 rows of four records, which carry few queue items. ``FIGURE burst_cycles`` is 128 plus that difference, and the run fails above 130.
+
+Segments cut by a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The results of traffic that a core reset cuts are not all defined. Every beat that leaves before the reset is still checked in order against the model, so the output must be an exact prefix of the expected results. The sources then drop the rest of that segment, and the next segment starts from the first cycle after the release and is checked exactly, registers included. Its ``SCRATCH`` must hold the value written in that first cycle.
+
+Resets during a register write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 54 trials writes a new value to ``SCRATCH`` and asserts the reset 0 to 159 core cycles after ``reg_req`` rises, in steps of three cycles, so that every ``reg_clk`` cycle of the transfer is hit at two or three core phases. The host keeps ``reg_req`` high for three cycles after it sees ``reg_ack``. After the release ``SCRATCH`` is read and must hold:
+
+=====================  ===========================================================================
+Reset                  ``SCRATCH`` after the trial
+=====================  ===========================================================================
+``rst_n``              zero when ``reg_ack`` rose before the reset, else the written value
+``reg_rst_n``          the value before the trial or the written value
+both                   zero
+=====================  ===========================================================================
+
+``ID`` is read after each trial to show that no stale read data or late acknowledge is left.
+
+Project tests
+-------------
+
+Gather latency
+~~~~~~~~~~~~~~
+
+``tests/gather_latency/run.sh`` builds a Verilator bench of ``spmv_lane`` alone, loads a window through the vector port, completes the window handshake and sends one entry into the idle lane. It counts the rising edges from the one at which the port register takes ``ent_col`` to the one at which ``u_math.u_acc.acc_in_valid`` rises, both included, and prints ``gather_latency_cycles N``. It fails when N exceeds the limit, 9 by default or the first argument, and fails to build when the probed signal does not exist. ``tests/gather_latency/run.sh 8`` shows the failing case.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/xcheck/run.sh`` simulates ``spmv_top`` in Icarus with the macro models of ``tb/macros`` and the kit's cell models, read from ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` as libraries. Both resets are released, and then a register read, one vector window and one beat with TUSER and TLAST are sent. In every cycle after the release ``s_nz_tready``, ``s_vec_tready``, ``m_res_tvalid``, ``m_res_tlast`` and ``reg_ack`` must be 0 or 1. The run prints a summary and exits non-zero on any unknown value or when no result beat came out. ``tests/xcheck/run.sh +inject_x`` forces ``s_nz_tready`` to X for three cycles and shows the failing case.
+
+Not covered
+-----------
+
+- An error set in the same cycle as its clear is not timed from the ports, so the rule that it stays set is not checked.
+- The credit counters and the partial-buffer occupancy are not visible at the ports. A lost credit shows only as a stall or a deadlock of a later run.
+- ``ERROR.LANE`` is never set, because the credit protocol never overfills a lane FIFO, so only its zero value is checked.
+- A vector window of more than 256 beats without ``s_vec_tlast``, and a matrix end without a window end, are not defined by the interface and are not sent.
+- Scan is covered by the project's scan shift simulation, not by this bench.

@@ -1,0 +1,847 @@
+`timescale 1ns/1ps
+
+module spmv_tb;
+
+  localparam int NZ_DEPTH = 8192;
+  localparam int VEC_DEPTH = 8192;
+  localparam int RES_DEPTH = 8192;
+  localparam int SEG_DEPTH = 64;
+  localparam logic [7:0] LAST_SEGMENT = 8'hFF;
+
+  localparam logic [31:0] CHECK_COUNTERS = 32'h1;
+  localparam logic [31:0] CHECK_SCRATCH = 32'h2;
+  localparam logic [31:0] SCRATCH_AFTER_RESET = 32'h5C00_0000;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h04;
+  localparam logic [7:0] ADDRESS_ERROR = 8'h08;
+  localparam logic [7:0] ADDRESS_SCRATCH = 8'h0C;
+  localparam logic [7:0] ADDRESS_NNZ = 8'h10;
+  localparam logic [7:0] ADDRESS_ROWS = 8'h14;
+  localparam logic [7:0] ADDRESS_MATRICES = 8'h18;
+  localparam logic [7:0] ADDRESS_WINDOWS = 8'h1C;
+  localparam logic [31:0] ID_VALUE = 32'h5350_4D56;
+
+  // clocks
+
+  real period_ns = 1.25;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reg_clk starts off the core grid so that no two edges meet
+  initial begin
+    #3.3;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // design
+
+  logic         rst_n = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic [383:0] s_nz_tdata;
+  logic [47:0]  s_nz_tkeep;
+  logic [0:0]   s_nz_tuser;
+  logic         s_nz_tlast;
+  logic         s_nz_tvalid;
+  logic         s_nz_tready;
+  logic [127:0] s_vec_tdata;
+  logic         s_vec_tlast;
+  logic         s_vec_tvalid;
+  logic         s_vec_tready;
+  logic [127:0] m_res_tdata;
+  logic         m_res_tlast;
+  logic         m_res_tvalid;
+  logic         m_res_tready;
+  logic         reg_req;
+  logic         reg_write = 1'b0;
+  logic [7:0]   reg_addr = 8'h00;
+  logic [31:0]  reg_wdata = 32'h0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [39:0]  scan_in = 40'h0;
+  logic [39:0]  scan_out;
+
+  spmv_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .s_nz_tdata  (s_nz_tdata),
+    .s_nz_tkeep  (s_nz_tkeep),
+    .s_nz_tuser  (s_nz_tuser),
+    .s_nz_tlast  (s_nz_tlast),
+    .s_nz_tvalid (s_nz_tvalid),
+    .s_nz_tready (s_nz_tready),
+    .s_vec_tdata (s_vec_tdata),
+    .s_vec_tlast (s_vec_tlast),
+    .s_vec_tvalid(s_vec_tvalid),
+    .s_vec_tready(s_vec_tready),
+    .m_res_tdata (m_res_tdata),
+    .m_res_tlast (m_res_tlast),
+    .m_res_tvalid(m_res_tvalid),
+    .m_res_tready(m_res_tready),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // test data
+
+  string test_name = "directed";
+  string case_name = "directed";
+  int seed = 1;
+  logic [479:0] nz_memory [0:NZ_DEPTH-1];
+  logic [183:0] vec_memory [0:VEC_DEPTH-1];
+  logic [143:0] res_memory [0:RES_DEPTH-1];
+  logic [255:0] seg_memory [0:SEG_DEPTH-1];
+
+  function automatic logic [7:0] nz_segment(input int position);
+    return nz_memory[position][475:468];
+  endfunction
+
+  function automatic logic [7:0] vec_segment(input int position);
+    return vec_memory[position][183:176];
+  endfunction
+
+  function automatic logic [7:0] res_segment(input int position);
+    return res_memory[position][143:136];
+  endfunction
+
+  function automatic int product_records(input logic [383:0] data, input logic [47:0] keep);
+    int count = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (keep[12 * slot] && data[96 * slot + 64 +: 31] != 31'h7FFF_FFFF) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $finish;
+  endtask
+
+  // host side of the streams
+
+  int   segment = -1;
+  logic host_up = 1'b0;
+  logic jump = 1'b0;
+  int   nz_jump_to = 0;
+  int   vec_jump_to = 0;
+  int   res_jump_to = 0;
+  int   nz_stall_percent = 0;
+  int   vec_stall_percent = 0;
+  int   res_ready_percent = 100;
+  int   res_pause_after_last = 0;
+  logic res_hold = 1'b0;
+  logic checking = 1'b0;
+
+  // nonzero source
+
+  logic         nz_valid = 1'b0;
+  logic [479:0] nz_word = '0;
+  int           nz_head = 0;
+  int           nz_taken = 0;
+  int           nz_gap = -1;
+  int           nz_seen_segment = -1;
+  longint       nz_records = 0;
+  longint       nz_first_cycle = -1;
+  longint       nz_last_cycle = -1;
+  int           vec_taken = 0;
+
+  assign s_nz_tvalid = nz_valid & host_up;
+  assign s_nz_tdata = nz_word[383:0];
+  assign s_nz_tkeep = nz_word[431:384];
+  assign s_nz_tuser = nz_word[432];
+  assign s_nz_tlast = nz_word[433];
+
+  always @(posedge clk) begin : nz_source
+    int head;
+    int gap;
+    logic [479:0] next;
+    head = nz_head;
+    gap = nz_gap;
+    if (!host_up) begin
+      nz_valid <= 1'b0;
+      nz_seen_segment <= segment;
+      nz_taken <= 0;
+      if (jump) head = nz_jump_to;
+      gap = -1;
+    end else if (segment != nz_seen_segment) begin
+      nz_seen_segment <= segment;
+      nz_taken <= 0;
+      gap = -1;
+    end else begin
+      if (nz_valid && s_nz_tready) begin
+        head = head + 1;
+        nz_taken <= nz_taken + 1;
+        nz_records <= nz_records + product_records(nz_word[383:0], nz_word[431:384]);
+        if (nz_first_cycle < 0) nz_first_cycle <= cycle;
+        nz_last_cycle <= cycle;
+        gap = -1;
+      end
+      if (!nz_valid || s_nz_tready) begin
+        next = nz_memory[head];
+        nz_valid <= 1'b0;
+        if (int'(next[475:468]) == segment && vec_taken >= int'(next[467:452])) begin
+          if (gap < 0) gap = int'(next[451:436]);
+          if (gap > 0) begin
+            gap = gap - 1;
+          end else if ($urandom_range(99, 0) >= nz_stall_percent) begin
+            nz_valid <= 1'b1;
+            nz_word <= next;
+          end
+        end
+      end
+    end
+    nz_head <= head;
+    nz_gap <= gap;
+  end
+
+  // vector source
+
+  logic         vec_valid = 1'b0;
+  logic [183:0] vec_word = '0;
+  int           vec_head = 0;
+  int           vec_gap = -1;
+  int           vec_seen_segment = -1;
+
+  assign s_vec_tvalid = vec_valid & host_up;
+  assign s_vec_tdata = vec_word[127:0];
+  assign s_vec_tlast = vec_word[128];
+
+  always @(posedge clk) begin : vec_source
+    int head;
+    int gap;
+    logic [183:0] next;
+    head = vec_head;
+    gap = vec_gap;
+    if (!host_up) begin
+      vec_valid <= 1'b0;
+      vec_seen_segment <= segment;
+      vec_taken <= 0;
+      if (jump) head = vec_jump_to;
+      gap = -1;
+    end else if (segment != vec_seen_segment) begin
+      vec_seen_segment <= segment;
+      vec_taken <= 0;
+      gap = -1;
+    end else begin
+      if (vec_valid && s_vec_tready) begin
+        head = head + 1;
+        vec_taken <= vec_taken + 1;
+        gap = -1;
+      end
+      if (!vec_valid || s_vec_tready) begin
+        next = vec_memory[head];
+        vec_valid <= 1'b0;
+        if (int'(next[183:176]) == segment && nz_taken >= int'(next[175:160])) begin
+          if (gap < 0) gap = int'(next[159:144]);
+          if (gap > 0) begin
+            gap = gap - 1;
+          end else if ($urandom_range(99, 0) >= vec_stall_percent) begin
+            vec_valid <= 1'b1;
+            vec_word <= next;
+          end
+        end
+      end
+    end
+    vec_head <= head;
+    vec_gap <= gap;
+  end
+
+  // result sink
+
+  logic         res_ready = 1'b0;
+  int           res_head = 0;
+  int           res_pause = 0;
+  logic         res_waiting = 1'b0;
+  logic [128:0] res_held = '0;
+  longint       res_last_cycle = -1;
+
+  assign m_res_tready = res_ready & host_up;
+
+  always @(posedge clk) begin : result_sink
+    logic [143:0] expected;
+    int pause;
+    pause = res_pause;
+    if (!checking) begin
+      res_waiting <= 1'b0;
+      res_ready <= 1'b0;
+      if (jump) res_head <= res_jump_to;
+    end else begin
+      if (res_waiting && (m_res_tvalid !== 1'b1 || {m_res_tlast, m_res_tdata} !== res_held)) begin
+        fail($sformatf("result beat %0d changed or was withdrawn before it was taken", res_head));
+      end
+      if (m_res_tvalid === 1'b1 && m_res_tready) begin
+        expected = res_memory[res_head];
+        if (int'(expected[143:136]) != segment) begin
+          fail($sformatf("segment %0d: result beat %0d (%032x) is not expected", segment, res_head, m_res_tdata));
+        end else if ({m_res_tlast, m_res_tdata} !== expected[128:0]) begin
+          fail($sformatf("segment %0d result beat %0d: got last %b value %016x index %08x count %0d, expected last %b value %016x index %08x count %0d",
+                         segment, res_head, m_res_tlast, m_res_tdata[63:0], m_res_tdata[95:64], m_res_tdata[127:96],
+                         expected[128], expected[63:0], expected[95:64], expected[127:96]));
+        end
+        res_head <= res_head + 1;
+        res_last_cycle <= cycle;
+        if (m_res_tlast) pause = res_pause_after_last;
+      end
+      res_waiting <= m_res_tvalid === 1'b1 && !m_res_tready;
+      res_held <= {m_res_tlast, m_res_tdata};
+      if (pause > 0) pause = pause - 1;
+      res_ready <= !res_hold && pause == 0 && $urandom_range(99, 0) < res_ready_percent;
+    end
+    res_pause <= pause;
+  end
+
+  // outputs during a core reset
+
+  // a reset that is low from time zero makes no edge, so its synchronizer takes one edge more
+  int reset_edges = 0;
+  int reset_settle = 2;
+
+  always @(posedge clk) begin : reset_watch
+    if (rst_n) begin
+      reset_edges <= 0;
+      reset_settle <= 1;
+    end else begin
+      reset_edges <= reset_edges + 1;
+      if (reset_edges >= reset_settle && (s_nz_tready !== 1'b0 || s_vec_tready !== 1'b0 || m_res_tvalid !== 1'b0)) begin
+        fail($sformatf("during rst_n: s_nz_tready %b s_vec_tready %b m_res_tvalid %b", s_nz_tready, s_vec_tready, m_res_tvalid));
+      end
+    end
+  end
+
+  // register port host
+
+  logic reg_request = 1'b0;
+  logic reg_link = 1'b0;
+  logic ack_before = 1'b0;
+  logic request_before = 1'b0;
+  logic core_reset_seen = 1'b1;
+  logic watch_register_port = 1'b0;
+
+  assign reg_req = reg_request & reg_link;
+
+  realtime ack_rise_time = 0.0;
+
+  always @(posedge reg_ack) ack_rise_time = $realtime;
+
+  always @(posedge reg_clk) begin : register_watch
+    if (watch_register_port) begin
+      if (!reg_rst_n && reg_ack !== 1'b0) fail("reg_ack is high during reg_rst_n");
+      if (reg_rst_n && reg_ack === 1'b1 && !ack_before && !request_before) fail("reg_ack rose without a request");
+      if (reg_rst_n && reg_ack === 1'b0 && ack_before && request_before) fail("reg_ack fell while reg_req was high");
+      if (reg_ack === 1'b1 && !ack_before && !core_reset_seen) fail("reg_ack rose while rst_n was low");
+      if (reg_rst_n && reg_ack !== 1'b0 && reg_ack !== 1'b1) fail("reg_ack is unknown");
+    end
+    ack_before <= reg_ack === 1'b1;
+    request_before <= reg_req;
+    core_reset_seen <= rst_n;
+  end
+
+  task automatic wait_ack(input logic level, input string what);
+    int waited = 0;
+    while (reg_ack !== level) begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > 100) fail($sformatf("register port: reg_ack stays %b during %s", !level, what));
+    end
+  endtask
+
+  task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data);
+    @(posedge reg_clk);
+    reg_addr <= address;
+    reg_write <= write;
+    reg_wdata <= data;
+    reg_request <= 1'b1;
+    @(posedge reg_clk);
+    wait_ack(1'b1, $sformatf("access to %02x", address));
+    read_data = reg_rdata;
+    reg_request <= 1'b0;
+    @(posedge reg_clk);
+    wait_ack(1'b0, $sformatf("access to %02x", address));
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic register_expect(input logic [7:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    register_access(1'b0, address, 32'h0, value);
+    if (value !== expected) fail($sformatf("register %s (%02x) reads %08x, expected %08x", name, address, value, expected));
+  endtask
+
+  // segments
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic int first_nz(input int number);
+    int position = 0;
+    while (int'(nz_segment(position)) < number && nz_segment(position) != LAST_SEGMENT) position++;
+    return position;
+  endfunction
+
+  function automatic int first_vec(input int number);
+    int position = 0;
+    while (int'(vec_segment(position)) < number && vec_segment(position) != LAST_SEGMENT) position++;
+    return position;
+  endfunction
+
+  function automatic int first_res(input int number);
+    int position = 0;
+    while (int'(res_segment(position)) < number && res_segment(position) != LAST_SEGMENT) position++;
+    return position;
+  endfunction
+
+  function automatic int nz_beats_of(input int number);
+    return first_nz(number + 1) - first_nz(number);
+  endfunction
+
+  function automatic logic segment_done(input int number);
+    return int'(nz_segment(nz_head)) != number && int'(vec_segment(vec_head)) != number && int'(res_segment(res_head)) != number;
+  endfunction
+
+  task automatic start_segment(input int number);
+    @(posedge clk);
+    segment = number;
+    wait_cycles(2);
+  endtask
+
+  task automatic finish_segment(input int number, input int limit);
+    int waited = 0;
+    longint started = cycle;
+    while (!segment_done(number)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("segment %0d stalled: %0d of %0d beats, %0d of %0d vector beats, %0d of %0d results after %0d cycles",
+                       number, nz_head - first_nz(number), nz_beats_of(number),
+                       vec_head - first_vec(number), first_vec(number + 1) - first_vec(number),
+                       res_head - first_res(number), first_res(number + 1) - first_res(number), limit));
+      end
+    end
+    $display("segment %0d: %0d beats, %0d vector beats and %0d results in %0d cycles", number, nz_beats_of(number),
+             first_vec(number + 1) - first_vec(number), first_res(number + 1) - first_res(number), cycle - started);
+  endtask
+
+  task automatic check_registers(input int number);
+    logic [255:0] expected;
+    expected = seg_memory[number];
+    wait_cycles(64);
+    if ((expected[31:0] & CHECK_COUNTERS) != 0) begin
+      register_expect(ADDRESS_ERROR, expected[63:32], "ERROR");
+      register_expect(ADDRESS_NNZ, expected[95:64], "NNZ_COUNT");
+      register_expect(ADDRESS_ROWS, expected[127:96], "ROW_COUNT");
+      register_expect(ADDRESS_MATRICES, expected[159:128], "MATRIX_COUNT");
+      register_expect(ADDRESS_WINDOWS, expected[191:160], "WINDOW_COUNT");
+      register_expect(ADDRESS_STATUS, expected[223:192], "STATUS");
+      register_expect(ADDRESS_ID, ID_VALUE, "ID");
+    end
+    if ((expected[31:0] & CHECK_SCRATCH) != 0) register_expect(ADDRESS_SCRATCH, expected[255:224], "SCRATCH");
+  endtask
+
+  task automatic run_segment(input int number, input int limit);
+    start_segment(number);
+    finish_segment(number, limit);
+    check_registers(number);
+  endtask
+
+  // resets
+
+  // reset edges are placed 0.3 ns after a core edge, which no reg_clk edge meets
+  task automatic align_to_core;
+    @(posedge clk);
+    #0.3;
+  endtask
+
+  task automatic assert_resets(input logic core, input logic port);
+    align_to_core();
+    if (core) begin
+      host_up = 1'b0;
+      checking = 1'b0;
+      rst_n = 1'b0;
+    end
+    if (port) begin
+      reg_link = 1'b0;
+      reg_rst_n = 1'b0;
+    end
+    // let the edge settle before any process waits on the reset, because the simulator
+    // keeps one edge history per signal and a new wait in the same step hides the edge
+    // from the design's asynchronous resets
+    #0.1;
+  endtask
+
+  // hold the asserted resets for core_cycles and port_cycles of their own clocks
+  task automatic release_resets(input int core_cycles, input int port_cycles);
+    fork
+      if (core_cycles > 0) begin
+        #(core_cycles * period_ns);
+        rst_n = 1'b1;
+      end
+      if (port_cycles > 0) begin
+        #(port_cycles * 10.0);
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // the next segment's first beats come in the first cycle after the release, and so does a register request
+  task automatic resume(input logic core, input int core_cycles, input logic port, input int port_cycles, input int next);
+    if (core) begin
+      jump = 1'b1;
+      nz_jump_to = first_nz(next);
+      vec_jump_to = first_vec(next);
+      res_jump_to = first_res(next);
+      segment = next;
+    end
+    fork
+      release_resets(core ? core_cycles : 0, port ? port_cycles : 0);
+      if (core) begin
+        @(posedge rst_n);
+        jump = 1'b0;
+        host_up = 1'b1;
+        checking = 1'b1;
+      end
+      begin
+        if (port) begin
+          @(posedge reg_rst_n);
+        end else begin
+          @(posedge rst_n);
+        end
+        reg_link = 1'b1;
+        if (core) begin
+          register_write(ADDRESS_SCRATCH, SCRATCH_AFTER_RESET | next);
+        end else begin
+          register_expect(ADDRESS_ID, ID_VALUE, "ID in the first cycle after reg_rst_n");
+        end
+      end
+    join
+  endtask
+
+  task automatic power_on_plain;
+    #1.0;
+    release_resets(24, 4);
+    wait_cycles(24);
+    watch_register_port = 1'b1;
+    host_up = 1'b1;
+    checking = 1'b1;
+    reg_link = 1'b1;
+  endtask
+
+  // wait until a share of a segment's beats is in, then a random number of cycles
+  task automatic wait_into_segment(input int number, input int percent, input int spread);
+    int target;
+    target = nz_beats_of(number) * percent / 100;
+    while (nz_head - first_nz(number) < target) @(posedge clk);
+    wait_cycles($urandom_range(spread, 0));
+  endtask
+
+  task automatic cut_segment(input int number, input int core_cycles, input logic port, input int percent);
+    start_segment(number);
+    wait_into_segment(number, percent, 200);
+    assert_resets(1'b1, port);
+    $display("segment %0d cut by %0s after %0d of %0d beats and %0d of %0d results", number, port ? "both resets" : "rst_n",
+             nz_head - first_nz(number), nz_beats_of(number), res_head - first_res(number), first_res(number + 1) - first_res(number));
+    resume(1'b1, core_cycles, port, 4, number + 1);
+  endtask
+
+  // tests
+
+  task automatic test_plain(input int segments);
+    power_on_plain();
+    for (int number = 0; number < segments; number++) run_segment(number, 40000);
+  endtask
+
+  task automatic test_errors;
+    power_on_plain();
+    run_segment(0, 20000);
+    register_write(ADDRESS_ERROR, 32'h1);
+    register_expect(ADDRESS_ERROR, 32'h6, "ERROR after clearing COL");
+    register_write(ADDRESS_ERROR, 32'h6);
+    register_expect(ADDRESS_ERROR, 32'h0, "ERROR after clearing all");
+    register_write(ADDRESS_SCRATCH, 32'hA5A5_5A5A);
+    register_expect(ADDRESS_SCRATCH, 32'hA5A5_5A5A, "SCRATCH");
+    register_write(ADDRESS_SCRATCH | 8'h3, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_SCRATCH | 8'h1, 32'hFFFF_FFFF, "SCRATCH at an unaligned address");
+    register_write(ADDRESS_ID, 32'h0);
+    register_expect(ADDRESS_ID | 8'h2, ID_VALUE, "ID after a write");
+    register_write(ADDRESS_NNZ, 32'h0);
+    register_expect(ADDRESS_NNZ, seg_memory[0][95:64], "NNZ_COUNT after a write");
+    register_write(8'h20, 32'hFFFF_FFFF);
+    register_expect(8'h20, 32'h0, "unmapped 0x20");
+    register_expect(8'h80, 32'h0, "unmapped 0x80");
+    register_expect(8'hFC, 32'h0, "unmapped 0xFC");
+    register_write(ADDRESS_SCRATCH, 32'h0);
+    run_segment(1, 20000);
+  endtask
+
+  task automatic test_random;
+    nz_stall_percent = 30;
+    vec_stall_percent = 20;
+    res_ready_percent = 60;
+    power_on_plain();
+    run_segment(0, 60000);
+  endtask
+
+  task automatic test_window;
+    power_on_plain();
+    run_segment(0, 20000);
+    run_segment(1, 20000);
+    run_segment(2, 20000);
+    run_segment(3, 40000);
+    res_pause_after_last = 40;
+    run_segment(4, 40000);
+    res_pause_after_last = 0;
+  endtask
+
+  task automatic measure_segment(input int number, output longint span);
+    longint first;
+    longint beats;
+    start_segment(number);
+    first = -1;
+    beats = nz_beats_of(number);
+    while (first < 0) begin
+      @(posedge clk);
+      if (nz_taken > 0) first = nz_last_cycle;
+    end
+    finish_segment(number, 20000);
+    if (nz_last_cycle - first + 1 != beats) begin
+      fail($sformatf("segment %0d: %0d beats took %0d cycles at the port", number, beats, nz_last_cycle - first + 1));
+    end
+    span = res_last_cycle - first + 1;
+    check_registers(number);
+  endtask
+
+  task automatic test_bursts;
+    longint reference;
+    longint burst;
+    longint figure;
+    power_on_plain();
+    run_segment(0, 20000);
+    wait_cycles(100);
+    measure_segment(1, reference);
+    measure_segment(2, burst);
+    figure = 128 + burst - reference;
+    $display("FIGURE burst_cycles %0d", figure);
+    if (figure > 130) fail($sformatf("the short-row burst took %0d cycles against the 128-cycle ideal", figure));
+    res_hold = 1'b1;
+    start_segment(3);
+    while (int'(nz_segment(nz_head)) == 3) @(posedge clk);
+    wait_cycles(200);
+    res_hold = 1'b0;
+    finish_segment(3, 20000);
+    check_registers(3);
+    res_hold = 1'b1;
+    start_segment(4);
+    wait_cycles(4000);
+    $display("segment 4: %0d of %0d beats taken while m_res_tready was low", nz_head - first_nz(4), nz_beats_of(4));
+    res_hold = 1'b0;
+    finish_segment(4, 20000);
+    check_registers(4);
+  endtask
+
+  task automatic test_workload;
+    real rate;
+    real load_start;
+    real load_end;
+    real idle_start;
+    start_segment(0);
+    finish_segment(0, 40000);
+    rate = real'(nz_records) * 1000.0 / real'(nz_last_cycle - nz_first_cycle + 1);
+    load_start = real'(nz_first_cycle) * period_ns;
+    load_end = real'(nz_last_cycle) * period_ns;
+    $display("FIGURE nnz_per_kcycle %0.1f", rate);
+    $display("FIGURE load_start_ns %0.1f", load_start);
+    $display("FIGURE load_end_ns %0.1f", load_end);
+    wait_cycles(200);
+    idle_start = $realtime;
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    wait_cycles(int'((load_end - load_start) / period_ns));
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    check_registers(0);
+  endtask
+
+  // mid-traffic resets
+
+  task automatic test_reset_core;
+    power_on_plain();
+    cut_segment(0, 40, 1'b0, 50);
+    finish_segment(1, 40000);
+    check_registers(1);
+    cut_segment(2, 16, 1'b0, 20);
+    finish_segment(3, 40000);
+    check_registers(3);
+    cut_segment(4, 16, 1'b0, 70);
+    cut_segment(5, 16, 1'b0, 35);
+    finish_segment(6, 40000);
+    check_registers(6);
+    transfer_trials(1'b1, 1'b0);
+    run_segment(7, 40000);
+  endtask
+
+  task automatic test_reset_reg;
+    logic [31:0] count;
+    logic [31:0] previous;
+    power_on_plain();
+    start_segment(0);
+    previous = 0;
+    repeat (6) begin
+      register_access(1'b0, ADDRESS_NNZ, 32'h0, count);
+      if (count < previous) fail($sformatf("NNZ_COUNT went back from %08x to %08x", previous, count));
+      previous = count;
+    end
+    @(posedge reg_clk);
+    reg_addr <= ADDRESS_NNZ;
+    reg_write <= 1'b0;
+    reg_request <= 1'b1;
+    repeat (3) @(posedge reg_clk);
+    assert_resets(1'b0, 1'b1);
+    reg_request <= 1'b0;
+    resume(1'b0, 0, 1'b1, 6, 0);
+    finish_segment(0, 40000);
+    check_registers(0);
+    transfer_trials(1'b0, 1'b1);
+    run_segment(1, 40000);
+  endtask
+
+  task automatic test_reset_both;
+    resume(1'b1, 16, 1'b1, 4, 0);
+    watch_register_port = 1'b1;
+    finish_segment(0, 40000);
+    check_registers(0);
+    cut_segment(1, 16, 1'b1, 40);
+    finish_segment(2, 40000);
+    check_registers(2);
+    transfer_trials(1'b1, 1'b1);
+    run_segment(3, 40000);
+  endtask
+
+  // resets in each cycle of a register write
+
+  logic [31:0] scratch_known = 32'h0;
+  int acknowledged_trials = 0;
+
+  // a write is acknowledged before the reset when reg_ack rose before the reset was asserted
+  task automatic trial_write(input logic core, input logic port, input int delay, input logic [31:0] value);
+    logic acknowledged;
+    realtime request_time;
+    realtime reset_time;
+    logic [31:0] read_back;
+    @(posedge reg_clk);
+    request_time = $realtime;
+    reset_time = 0.0;
+    reg_addr <= ADDRESS_SCRATCH;
+    reg_write <= 1'b1;
+    reg_wdata <= value;
+    reg_request <= 1'b1;
+    fork
+      begin
+        int waited = 0;
+        @(posedge reg_clk);
+        while (!(reg_ack === 1'b1 && reg_link)) begin
+          @(posedge reg_clk);
+          waited++;
+          if (!reg_link) break;
+          if (waited > 200) fail($sformatf("trial at %0d: the write is never acknowledged", delay));
+        end
+        if (reg_link) begin
+          repeat (3) @(posedge reg_clk);
+          reg_request <= 1'b0;
+          @(posedge reg_clk);
+          wait_ack(1'b0, "a trial write");
+        end
+      end
+      begin
+        wait_cycles(delay);
+        assert_resets(core, port);
+        reset_time = $realtime;
+        if (port) reg_request <= 1'b0;
+        release_resets(core ? 16 : 0, port ? 4 : 0);
+      end
+    join
+    reg_request <= 1'b0;
+    acknowledged = ack_rise_time > request_time && ack_rise_time < reset_time;
+    if (acknowledged) acknowledged_trials++;
+    wait_cycles(24);
+    reg_link = 1'b1;
+    host_up = 1'b1;
+    checking = 1'b1;
+    register_access(1'b0, ADDRESS_SCRATCH, 32'h0, read_back);
+    if (core) begin
+      if (acknowledged && read_back !== 32'h0) fail($sformatf("trial at %0d: an acknowledged write was repeated after rst_n (SCRATCH %08x)", delay, read_back));
+      if (!acknowledged && !port && read_back !== value) fail($sformatf("trial at %0d: a held write was lost over rst_n (SCRATCH %08x)", delay, read_back));
+      if (port && read_back !== 32'h0) fail($sformatf("trial at %0d: SCRATCH %08x after both resets", delay, read_back));
+    end else if (read_back !== value && read_back !== scratch_known) begin
+      fail($sformatf("trial at %0d: SCRATCH %08x after reg_rst_n, expected %08x or %08x", delay, read_back, scratch_known, value));
+    end
+    scratch_known = read_back;
+    register_expect(ADDRESS_ID, ID_VALUE, "ID after a trial");
+  endtask
+
+  task automatic transfer_trials(input logic core, input logic port);
+    acknowledged_trials = 0;
+    for (int delay = 0; delay < 160; delay += 3) begin
+      trial_write(core, port, delay, 32'hC0DE_0000 | delay);
+    end
+    $display("register write trials: 54, %0d acknowledged before the reset", acknowledged_trials);
+  endtask
+
+  // sequence
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case_name = test_name == "random" ? $sformatf("random%0d", seed) : test_name;
+    $readmemh($sformatf("tests/cases/%s_nz.hex", case_name), nz_memory);
+    $readmemh($sformatf("tests/cases/%s_vec.hex", case_name), vec_memory);
+    $readmemh($sformatf("tests/cases/%s_res.hex", case_name), res_memory);
+    $readmemh($sformatf("tests/cases/%s_seg.hex", case_name), seg_memory);
+    case (test_name)
+      "directed": test_plain(4);
+      "special": test_plain(1);
+      "errors": test_errors();
+      "random": test_random();
+      "window": test_window();
+      "bursts": test_bursts();
+      "workload": begin
+        power_on_plain();
+        test_workload();
+      end
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(8);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+
+  initial begin
+    #2_000_000;
+    fail($sformatf("watchdog: test %s still running at 2 ms", test_name));
+  end
+
+endmodule
