@@ -1,4 +1,6 @@
-module spmv_lane (
+module spmv_lane
+  import spmv_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -28,11 +30,8 @@ module spmv_lane (
   output logic [7:0]   scan_out
 );
 
-  // math close latency, to be replaced by MATH_CLOSE_LATENCY of spmv_pkg
-  localparam int CLOSE_LATENCY = 10;
-
   // issue to the partial buffer write
-  localparam int DRAIN_CYCLES = CLOSE_LATENCY + 2;
+  localparam int DRAIN_CYCLES = MATH_CLOSE_LATENCY + 2;
   localparam int DRAIN_WIDTH = $clog2(DRAIN_CYCLES + 1);
 
   // reset port register
