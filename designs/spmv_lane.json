@@ -48,7 +48,9 @@
   "model": "model/spmv_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {

@@ -49,7 +49,7 @@ Every matrix must end with a beat that has ``s_nz_tlast`` set, and every window 
 
 Vector windows are loaded in the order in which the nonzero windows use them, one window for each window-end beat, with 256 beats and ``s_vec_tlast`` on the last. A ``s_vec_tlast`` on any other beat sets ``ERROR.VEC_LEN`` and completes the window anyway, and the beat count then starts again at zero. Vector window w+1 is accepted once all four lanes have swapped to window w, and a window-end beat is sent to the lanes without waiting for the beat after it. A host that feeds both streams from one ordered queue must keep two rules, or the queue deadlocks:
 
-- vector window w is queued ahead of the nonzeros of window w, unless all of those nonzeros fit in the input buffer and the lane FIFOs (64 + 8 beats),
+- vector window w is queued ahead of the nonzeros of window w, unless all of those nonzeros fit in the input buffer and the lane FIFOs (64 + 16 beats),
 - vector window w+2 is queued only after the window-end beat of nonzero window w.
 
 The order vec W0, vec W1, nz W0, vec W2, nz W1, vec W3, nz W2 and so on keeps both. Separate queues for the two streams need neither rule.

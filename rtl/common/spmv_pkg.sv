@@ -1,7 +1,7 @@
 package spmv_pkg;
 
   // lane entry fifo
-  localparam int LANE_FIFO_DEPTH = 8;
+  localparam int LANE_FIFO_DEPTH = 16;
 
   // partial receive buffer at the top, one per lane
   localparam int PART_CREDITS = 8;

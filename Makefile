@@ -1,0 +1,83 @@
+include flow/common.mk
+
+LANE_HOME = $(PROJECT)/build/lane
+LANE_RESULTS = $(LANE_HOME)/results/asap7/spmv_lane/base
+LANE_RTL = $(wildcard rtl/common/*.sv rtl/lane/*.sv)
+LANE_ORFS = cd $(LANE_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/lane/config.mk WORK_HOME=$(LANE_HOME) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+SYNTH_INPUTS = flow/common.mk flow/lane/config.mk flow/scripts/synth.tcl
+FLOORPLAN_INPUTS = flow/common.mk flow/lane/config.mk $(wildcard flow/lane/*.tcl) flow/scripts/scan_swap.tcl
+PLACE_INPUTS = flow/common.mk flow/lane/config.mk flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl
+
+.PHONY: kit lane-synth lane-floorplan lane-place lane-timing ci-lane-place
+
+# each stage depends on a stamp of its inputs' hashes, which is rewritten only
+# when a hash changes
+define stamp
+@mkdir -p $(@D)
+@sha256sum $^ > $@.new
+@cmp -s $@.new $@ || mv $@.new $@
+@rm -f $@.new
+endef
+
+kit: $(KIT)/manifest.txt
+
+$(KIT)/manifest.txt: flow/scripts/macro_kit.tcl
+	tclsh $< $(KIT)
+
+lane-synth: $(LANE_RESULTS)/1_synth.odb
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-place: $(LANE_RESULTS)/3_place.odb
+
+$(LANE_HOME)/synth.sum: $(LANE_RTL) $(SYNTH_INPUTS) constraints/spmv_lane.flow.sdc $(KIT)/manifest.txt
+	$(stamp)
+
+$(LANE_RESULTS)/1_synth.odb: $(LANE_HOME)/synth.sum
+	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(LANE_HOME)/floorplan.sum: $(LANE_RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+	$(stamp)
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_HOME)/floorplan.sum
+	$(LANE_ORFS) do-floorplan
+
+$(LANE_HOME)/place.sum: $(LANE_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+	$(stamp)
+
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_HOME)/place.sum
+	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
+	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# slack at both corners and the worst path of each unit
+lane-timing: $(LANE_RESULTS)/3_place.odb
+	$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_3_place REPORT_STAGE=3_place
+
+# ci path, through global placement and the checks
+ci-lane-place: $(LANE_RESULTS)/3_3_place_gp.odb
+	$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=check_placed CHECK_ODB=$<
+	python3 scripts/check_floorplan.py --level lane $<
+
+-include flow/top/top.mk
+
+# checks outside the flow
+.PHONY: ci model test
+
+# what CI runs on every landing
+ci:
+	scripts/ci.sh
+
+# the Murphi models of the window handover, outside CI
+model:
+	scripts/run_models.sh
+
+# project tests that need no layout
+test:
+	python3 model/test_spmv_model.py
+	tests/gather_latency/run.sh
+	tests/xcheck/run.sh

@@ -1,0 +1,156 @@
+Roding-SpMV lane implementation flow
+====================================
+
+The lane partition ``spmv_lane`` is implemented with OpenROAD-flow-scripts on the ASAP7 platform. The flow runs stage by stage, and each stage saves its database under ``build/lane/results/asap7/spmv_lane/base``, where the next stage starts from it. Clock tree, routing and GDS follow later in the same way. The project's own hooks are in ``flow/lane`` (lane floorplan, macros, pins and power grid) and ``flow/scripts`` (parts shared with the top), and the settings of both levels are in ``flow/common.mk``.
+
+Stages
+------
+
+=======================  ================================================================  =======================
+Target                   Steps                                                             Saved database
+=======================  ================================================================  =======================
+``make kit``             run-time macro set in ``build/kit``                               ``manifest.txt``
+``make lane-synth``      Yosys with clock-gate inference, then the netlist in OpenROAD     ``1_synth.odb``
+``make lane-floorplan``  outline, scan swap, pin constraints, macros, taps, power grid      ``2_floorplan.odb``
+``make lane-place``      global placement, scan stitch, pins, timing-driven placement,     ``3_3_place_gp.odb``,
+                         repair of slew and load, detailed placement                       ``3_place.odb``
+``make lane-timing``     slack at both corners and the worst path of each unit             (report only)
+``make ci-lane-place``   through global placement, then the placement checks               ``3_3_place_gp.odb``
+=======================  ================================================================  =======================
+
+Each stage depends on a stamp that holds the hashes of its inputs: the RTL, constraints and synthesis hook for synthesis, and the previous stage's database and its own hooks for the later stages. A stamp is rewritten only when a hash changes, and a file that is touched but not changed reruns nothing. Both configuration files are inputs of every stage. The flow uses at most four threads (``NUM_CORES``), and the stock metric reports are skipped (``SKIP_REPORT_METRICS``).
+
+Macro set
+---------
+
+``flow/scripts/macro_kit.tcl`` copies the LEF and Liberty views of the platform's memories into ``build/kit`` and leaves ``fakeram_256x128`` out, since that shape is withdrawn. The flow reads its macros only from there. ``scripts/check_no_256x128.py`` fails on any instance or master of ``fakeram_256x128`` in a netlist, DEF or database, and on any file that it cannot read.
+
+Synthesis
+---------
+
+===========================  ========================  ==============================================================
+Setting                      Value                     Reason
+===========================  ========================  ==============================================================
+``CORNER``                   ``WC``                    maps for the slow corner, where setup is signed off
+``ASAP7_USE_VT``             ``LVT RVT SLVT``          the first flavour gives the flops and clock buffers
+``ADDER_MAP_FILE``           empty                     the stock full-adder map is slower at this size
+``SYNTH_ARGS``               ``-noabc``                no generic ABC pass ahead of the Liberty mapping
+``SYNTH_HIERARCHICAL``       ``1``                     units keep their names, and timing is better (below)
+``SYNTH_MINIMUM_KEEP_SIZE``  ``0``                     every module is kept, however small
+``DONT_USE_CELLS``           platform list and         ``DFFHQx4`` has no scan twin. The list is set on make's command
+                             ``DFFHQx4_ASAP7_75t_*``   line, since the platform assigns the variable outright.
+===========================  ========================  ==============================================================
+
+The synthesis hook ``flow/scripts/synth.tcl`` runs the stock script and puts Yosys ``clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE`` right ahead of flop mapping, which gives every register group with an enable an integrated clock gate. The scan swap later joins each gate's ``SE`` to ``scan_en``.
+
+On one copy of the RTL, kept and flattened synthesis placed as follows at the slow corner, with ideal clocks.
+
+==========================  =====  =======  ============
+Synthesis                   Cells  SLVT     Placed WNS
+==========================  =====  =======  ============
+kept hierarchy, with SLVT   23887  17.4%    +171 ps
+kept hierarchy, no SLVT     23891  0%       +105 ps
+flat, with SLVT             23143  3.0%     +78 ps
+flat, no SLVT               23144  0%       +29 ps
+==========================  =====  =======  ============
+
+The SLVT share is printed by ``check_placed.tcl`` on every placement and must stay at or below 32% of the standard cells. Where it rises above that, SLVT can be kept from ABC and left to timing repair.
+
+Constraints
+-----------
+
+Times are in ps and loads in fF. Every file holds the clock, the uncertainty (35 setup, 8 hold), 5% derates on cells and nets, 10% on the memories, which have one timing view for every corner, a ``BUFx4_ASAP7_75t_R`` driver on every input and 5 fF on every output.
+
+========================  ===================  ======  ===========  ================
+File                      Used by              Period  ``scan_en``  Scan port budget
+========================  ===================  ======  ===========  ================
+``spmv_lane.func.sdc``    sign-off, ``func``   1250    held at 0    350 in and out
+``spmv_lane.shift.sdc``   sign-off, ``shift``  10000   held at 1    5000 in and out
+``spmv_lane.flow.sdc``    the flow             1250    free         350, minimum 0
+========================  ===================  ======  ===========  ================
+
+The flow's file leaves ``scan_en`` free, which times the shift paths at the functional period and gives them hold repair. Its minimum delays on the scan ports are those of the shift mode.
+
+Every other port has the lane budget in all three files. Each lane port is driven or sampled by a top register within about 60 um. At the slow corner that register's clock-to-output (about 70 ps), a buffer and 60 um of M4 or M5 (about 40 ps) and the 100 ps of skew allowed across the hierarchy come to about 210 ps. Inputs therefore arrive 350 ps after the clock and outputs leave 350 ps before it, which leaves the lane 865 ps of the cycle for its port stages after uncertainty. The minimum input delay is 30 ps and outputs have no hold margin. The budgets count from the mean clock arrival at the registers (``at_mean_arrival``), which is the ideal clock until the tree is built.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+``flow/lane/floorplan.tcl`` sizes the lane before the floorplan is made. The core area is the synthesized cell area plus the macros' LEF footprints, divided by the starting utilization of 52%. The core height is the square root of that area over 1.5, rounded to an even number of rows (0.27 um), and the width is 1.5 heights, which then falls on whole sites (0.054 um). The die adds 1.08 um above and below and 1.62 um at the sides, and die and core both keep the aspect of 1.5. The side margins let the M4 pins on the west and east edges climb to M5 and M6 before the macros that stand flush with the core edges. At the plan's estimate of 3,120 um2 of cells the core is 133.7 x 89.1 um.
+
+Macros
+~~~~~~
+
+``flow/lane/macros.tcl`` finds the macros by master and sorts them by name. Every macro has a 2 um halo, and the rows are cut 2 um around it. Each macro moves inward to the next M4 track, where its pins lie.
+
+==================================  ============================================  ===========  =========
+Instance                            Place                                         Orientation  Pins face
+==================================  ============================================  ===========  =========
+``u_window/u_bank0``                flush with the west and south core edges      MY           east
+``u_window/u_bank1``                flush with the west and north core edges      MY           east
+``u_window/u_bank2``                flush with the south edge, east side at W/3   R0           west
+``u_window/u_bank3``                flush with the north edge, east side at W/3   R0           west
+``u_partial_buffer/u_partial``      flush with the east and north core edges      R0           west
+==================================  ============================================  ===========  =========
+
+The two stacked pairs (one half of the window each) face a shared channel of W/3 - 33.44 um (about 11 um, 4 um of it halo), which holds the address registers, the vector-write registers and the bank mux. The stacked macros of a pair leave a gap of about 5.6 um between them. The multiplier, accumulator and retire logic are placed by the timing-driven placer between the channel and the partial buffer.
+
+Pins
+~~~~
+
+``flow/lane/pins.tcl`` gives each interface its edge as a group, and the placer orders the pins within it.
+
+=====================  =================================================  ======  ==============================
+Interface              Ports                                              Layer   Edge
+=====================  =================================================  ======  ==============================
+entries                ``ent_*``                                          M4      west
+vector writes          ``vec_*``, ``win_ready``, ``win_swapped``          M4      west
+partials               ``part_*``                                         M4      east, below the partial buffer
+control                ``clk``, ``rst_n``, ``lane_busy``, ``lane_error``  M4      east, below the partial buffer
+scan                   ``scan_en``, ``scan_in``, ``scan_out``             M5      south, east of the banks
+=====================  =================================================  ======  ==============================
+
+Power grid
+~~~~~~~~~~
+
+``flow/lane/pdn.tcl`` builds the grid on M1 to M6, and the M6 straps are the lane's supply pins, reached by the top from M7.
+
+=====  =================================  ========  ========  ========
+Layer  Use                                Width um  Pitch um  Grid
+=====  =================================  ========  ========  ========
+M1     rails                              0.018     0.54      core
+M2     rails                              0.018     0.54      core
+M5     straps                             0.12      2.7       core
+M5     straps over the memories           0.12      1.08      memories
+M6     straps and supply pins             0.288     5.4       core
+=====  =================================  ========  ========  ========
+
+The lane may drop 0.8% of the supply on each rail, 5.6 mV at 0.7 V. A window bank draws 8 mW (11.4 mA) over 702 um2, about five times the density of the logic, so the memories get M5 straps at 1.08 um across their M4 rails. An M6 strap over a bank collects about 0.09 mA per um, and between two feeds P um apart it drops 0.09 x 1.32 x P² / 8 mV (1.32 ohm per um), which is 1.7 mV for P = 10.8 um. The top must therefore cross the lane with M7 VDD and VSS straps at most 10.8 um apart. OpenROAD's analysis of the placed lane, fed over the whole M6 straps with the memories at their budget power and the logic at 20% activity, gives 0.51% on VDD and 0.50% on VSS, the most at the partial buffer. These figures rest on the memories' budget power and are estimates.
+
+Scan
+----
+
+``flow/scripts/scan_swap.tcl`` runs after the floorplan. It rebuilds every ``DFFHQNx1`` to ``DFFHQNx3`` as the ``SDFH`` cell of the same drive and flavour under its own name, since ``swapMaster`` refuses the extra pins, and joins ``SE`` to ``scan_en``. The twin has only ``QN``, as the flop it replaces, and every chain inverts at each stage. Flops with an asynchronous reset or set are left out and listed in ``reports/.../scan_swap.txt``. Every clock gate's ``SE`` is moved from its tie to ``scan_en``.
+
+``flow/scripts/scan_stitch.tcl`` runs after the first global placement. It sorts the scan flops by x into eight strips of equal count (within one). Each chain climbs the west half of its strip and comes down the east half, which puts ``scan_in[k]`` and ``scan_out[k]`` near the south edge. No chain ends on a flop whose name matches ``SCAN_SYNC_PATTERN`` (``*sync*``). The chain order is written to ``build/lane/scan_chains.txt`` for the scan-shift simulation.
+
+=========  ============================================================
+Column     Content
+=========  ============================================================
+chain      k, from ``scan_in[k]`` to ``scan_out[k]``
+position   0 next to ``scan_in[k]``
+instance   the scan flop as named in the netlist, whose ``QN`` feeds the
+           next ``SI``
+=========  ============================================================
+
+Checks
+------
+
+The placement stages add cells after the grid's global connection (port and repair buffers), and ``flow/scripts/supplies.tcl`` connects their supplies again after global placement, repair and detailed placement.
+
+``make ci-lane-place`` runs ``flow/scripts/check_placed.tcl`` on the database of global placement and fails when it fails. It reads the flow's committed SDC afresh and fails on a query that matches nothing, and on any finding of the timer's setup checks (unconstrained endpoints, missing port delays, unclocked registers, loops). It fails on a macro that is not fixed, leaves the core, lies off the manufacturing grid, has a pin off its track, overlaps another or is turned in a way its LEF does not allow, and on a supply pin that is not on a supply net, a supply net without a block pin, or a grid that ``check_power_grid`` finds cut. It also prints the threshold-voltage mix.
+
+``scripts/check_floorplan.py`` then holds the same database to the lane's targets: die and core aspect 1.5 within 2%, starting utilization 52% within 2 points, halos and cut rows of at least 2 um, the macro orientations and places above, every pin on its edge, routing and pins at or below M6, eight balanced chains traced from ``scan_out`` to ``scan_in`` through the netlist, and ``SE`` of every scan flop and clock gate driven by ``scan_en``. It runs in OpenROAD's Python and fails when a database cannot be read.

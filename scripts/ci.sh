@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "ci: $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED"
+  fi
+}
+
+lane_placed=build/lane/results/asap7/spmv_lane/base/3_3_place_gp.odb
+top_synth=build/top/results/asap7/spmv_top/base/1_2_yosys.v
+
+# function checks of both levels
+step lane-function signoff run signoff/spmv_lane.toml --only lock,design,bench,mutants --out build/ci/lane-function
+step top-function signoff run signoff/spmv_top.toml --only lock,design,bench,mutants --out build/ci/top-function
+
+# project tests
+step model python3 model/test_spmv_model.py
+step gather-latency tests/gather_latency/run.sh
+step xcheck tests/xcheck/run.sh
+
+# lane through global placement with its placement and floorplan checks, then the early checks
+step lane-place make ci-lane-place
+step lane-early signoff run signoff/spmv_lane.toml --early "$lane_placed" --out build/ci/lane-early
+step top-synth make top-synth
+step top-early signoff run signoff/spmv_top.toml --early "$top_synth" --out build/ci/top-early
+
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
