@@ -51,16 +51,14 @@ set_output_delay {*}$register_side -max 5000 $reg_outputs
 set_output_delay {*}$register_side -min 0 $reg_outputs
 
 # Scan stays free here, so shift paths are timed at the functional period
-# and get hold repair. Sign-off holds scan_en in each mode.
-set_input_delay {*}$outside -max 625 [get_ports {scan_en scan_in[*]}]
+# and get hold repair. Sign-off holds scan_en in each mode. scan_en is static
+# in functional operation and has 5 ns in shift, so it gets the lane's 350 ps
+# here instead of the scan ports' 625, which would only grow its buffer tree.
+set_input_delay {*}$outside -max 625 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 350 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-# scan_en changes only in shift mode, whose period is eight core periods and
-# whose port budget is half of it, so its paths get four core periods here.
-set_multicycle_path 4 -setup -from [get_ports scan_en]
-# hold stays on the launch edge
-set_multicycle_path 3 -hold -from [get_ports scan_en]
 
 # register port crossings
 # The scan swap rebuilds plain flops after the flow has read this file, which

@@ -36,18 +36,50 @@ proc drop_if_unused {net} {
   }
 }
 
-# scan flops by location
+# the port that clocks a flop, back through buffers, inverters and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        foreach pin {CLK A} {
+          set input [$driver findITerm $pin]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  error "scan stitch: no clock port found for [$inst getName]"
+}
+
+# scan flops by location; flops of the own-chain clock, if one is named, fill the last chain alone
+set own_clock [expr {[info exists ::env(SCAN_OWN_CHAIN_CLOCK)] ? $::env(SCAN_OWN_CHAIN_CLOCK) : ""}]
 set flops {}
+set own_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    if {$own_clock ne "" && [clock_port $inst] eq $own_clock} {
+      lappend own_flops [list $x $y $inst]
+    } else {
+      lappend flops [list $x $y $inst]
+    }
   }
 }
 set flops [lsort -integer -index 0 $flops]
+set shared_chains [expr {$own_clock eq "" ? $chains : $chains - 1}]
 set count [llength $flops]
-if {$count < $chains} {
-  error "scan stitch: $count scan flops for $chains chains"
+if {$count < $shared_chains || ($own_clock ne "" && [llength $own_flops] == 0)} {
+  error "scan stitch: $count scan flops for $shared_chains chains, [llength $own_flops] on $own_clock"
 }
 
 # each chain takes a vertical strip of equal count, climbs its west half and
@@ -57,8 +89,12 @@ set order [open $::env(SCAN_ORDER_FILE) w]
 puts $order "chain position instance"
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set end [expr {($chain + 1) * $count / $chains}]
-  set strip [lrange $flops $start [expr {$end - 1}]]
+  if {$chain < $shared_chains} {
+    set end [expr {($chain + 1) * $count / $shared_chains}]
+    set strip [lrange $flops $start [expr {$end - 1}]]
+  } else {
+    set strip [lsort -integer -index 0 $own_flops]
+  }
   set half [expr {[llength $strip] / 2}]
   set members [concat \
     [lsort -integer -increasing -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
@@ -92,4 +128,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$tied ne "NULL"} { drop_if_unused $tied }
 }
 close $order
-puts "scan stitch: $count flops in $chains chains, order in $::env(SCAN_ORDER_FILE)"
+puts "scan stitch: [expr {$count + [llength $own_flops]}] flops in $chains chains, [llength $own_flops] of them on $own_clock alone, order in $::env(SCAN_ORDER_FILE)"

@@ -1,0 +1,58 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+TOP_FLOW = $(PROJECT)/flow/top
+
+export DESIGN_NAME = spmv_top
+export DESIGN_NICKNAME = spmv_top
+
+# The collector shares the lane's arithmetic modules, so those are read. The
+# lane itself is a black box, because its Liberty view is among the libraries,
+# and its own modules and window memory wrapper are left out with it.
+export VERILOG_FILES = $(PROJECT)/rtl/common/spmv_pkg.sv \
+  $(filter-out %/spmv_pkg.sv %/spmv_sram_256x64.sv,$(sort $(wildcard $(PROJECT)/rtl/common/*.sv))) \
+  $(filter-out %/spmv_lane.sv %/spmv_lane_%.sv,$(sort $(wildcard $(PROJECT)/rtl/lane/*.sv))) \
+  $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT)/constraints/spmv_top.flow.sdc
+
+# memories from the run-time macro set, and the hardened lane
+LANE_VIEWS ?= $(PROJECT)/build/top/lane/results/asap7/spmv_lane/base
+MEMORY_LIBS = $(KIT)/fakeregfile_64x64.lib $(KIT)/fakeregfile_128x64.lib $(KIT)/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(KIT)/fakeregfile_64x64.lef $(KIT)/fakeregfile_128x64.lef \
+  $(KIT)/fakeram7_256x32.lef $(LANE_VIEWS)/spmv_lane.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(LANE_VIEWS)/spmv_lane_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/spmv_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/spmv_lane_fast.lib
+
+# floorplan
+export TOP_SOUTH_MARGIN = 10
+export TOP_NORTH_MARGIN = 10
+# Lanes snap to the 48 nm pin grid when placed, so the channel is set a
+# little under the 12 um limit to stay below it after snapping.
+export TOP_LANE_CHANNEL = 11.88
+export TOP_WEST_STRIP = 44
+export TOP_CORE_MARGIN = 1.08
+export TOP_CENTRE_BAND = 64
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+export MACRO_PLACE_HALO = 2 2
+export LANE_HALO = 1
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export BUMP_PITCH = 50
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export SCAN_CHAINS = 8
+export SCAN_OWN_CHAIN_CLOCK = reg_clk
+export SCAN_ORDER_FILE = $(WORK_HOME)/scan_chains.txt
+export SCAN_SYNC_PATTERN = *sync*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+
+# The lanes leave only M7 to the router over most of the die, so the placer's
+# congestion estimate counts every net that spans them as overflow, and its
+# routability mode inflates cells without end. The strips are sparse anyway.
+export GPL_ROUTABILITY_DRIVEN = 0

@@ -1,0 +1,73 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bumps of each rail stand on a square array, the two rails offset by half
+# the pitch in both directions, centred on the die and a half pad clear of its edges.
+set bump_pitch $::env(BUMP_PITCH)
+set half [expr {$bump_pitch / 2.0}]
+set pad 16.0
+set columns [expr {int(($die_width - $pad - $half) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - $pad - $half) / $bump_pitch) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $bump_pitch - $half) / 2.0}]
+set first_y [expr {($die_height - ($rows - 1) * $bump_pitch - $half) / 2.0}]
+
+# Standard-cell grid as in the lane up to M6. M7 crosses the lanes' M6 pins,
+# M8 spreads across the window column and M9 runs under the bumps of its rail.
+# M9 straps are wide because each carries a bump's current along half a pitch.
+set m9_width 6.0
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$half - $m9_width}] \
+  -pitch $bump_pitch -offset [expr {$first_x - $core_left}] -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Vias above M6 take wider cut pitches than pdngen's default, which breaks
+# the cut spacing rules of V6 and V7 and the layout of V8 arrays.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# lanes: the M7 straps that cross their M6 pins are the lanes' feed points
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells spmv_lane -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# memories: their M4 rails join the M5 straps that cross them
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+  -cells {fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32} -halo {2 2 2 2}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# Sign-off feeds the grid at the bumps, with points along each strap under
+# the pad, since one point per bump overstates the drop on M9.
+set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
+foreach net {VDD VSS} offset [list 0.0 $half] {
+  set points {}
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+      set x [expr {$first_x + $offset + $i * $bump_pitch}]
+      set y [expr {$first_y + $offset + $j * $bump_pitch}]
+      foreach step {-8 -4 0 4 8} {
+        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step}]]
+      }
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+close $sources
+puts [format "bumps: %d x %d per rail at %.0f um, first VDD bump at %.3f %.3f" \
+  $columns $rows $bump_pitch $first_x $first_y]

@@ -1,0 +1,63 @@
+# Roding-SpMV
+
+Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 at 800 MHz. A 384-bit AXI4-Stream brings four nonzero records per beat, a 128-bit stream loads the dense vector into 1,024-entry windows, and a 128-bit stream returns one FP64 sum per matrix row with its row index. The engine has two levels: `spmv_lane`, a hardened partition placed four times, and `spmv_top`, with 29 SRAM macros in all. The specification is [doc/plan.rst](doc/plan.rst), and the ports and registers are in [doc/interface.rst](doc/interface.rst).
+
+![spmv_lane, placed](doc/images/spmv_lane.png)
+
+The design is **not signed off**. Both levels are placed at 800 MHz; the clock tree, routing and the whole `signoff` run are the next work.
+
+## Targets and results
+
+| Target | Limit | Measured | From |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane +224 ps, top +102 ps worst setup slack after placement, ideal clocks | runs/ (placement records) |
+| Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` |
+| Gather latency | at most 9 cycles | 9 | `tests/gather_latency/run.sh` |
+| Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts` |
+| Lane size | about 26,000 cells | 26,138 at FIFO depth 16 | first synthesis |
+| Top size | about 14,000 cells | see runs/ | first synthesis |
+| Coverage, lines and branches | 90% | top 99.1% and 98.8% | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20; lane 23 of 30 (open) | `signoff --only mutants` |
+| Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/ |
+| SLVT share | at most 32% | lane 24.3% after placement | lane placement |
+| Clock-gated flops | at least 85% | not measured yet | |
+| Idle over full-load power | at most 15% | not measured yet | |
+| Skew in the core domain, flat | 100 ps | not measured yet (needs the clock tree) | |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | not measured yet | |
+| Channels between lanes | at most 12 um | 11.89 um | top floorplan |
+| No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py` |
+
+The SRAM timing views are typical only, so every timing figure that rests on a macro is an estimate.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off: only its SIGNOFF PASS at both levels signs the design off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and, for `make model` only, the rumur model checker (Debian package `rumur`).
+
+## Building and testing
+
+The test command is `make ci`, which CI runs through `.ci/run`. It runs `signoff run --only lock,design,bench,mutants` at both levels, the model's own tests, the gather-latency and four-state tests, the lane's flow through global placement with its placement and floorplan checks, and `signoff run --early` on both levels.
+
+| Target | Does |
+|---|---|
+| `make lane-synth`, `lane-floorplan`, `lane-place` | the lane's flow, stage by stage, each from the last saved database |
+| `make top-synth`, `top-floorplan`, `top-place` | the top's flow, with the lane's views |
+| `make test` | model tests, gather latency, four-state reset check |
+| `make model` | the two Murphi models of the window handover |
+| `make ci` | the CI checks |
+
+A stage reruns when the content of its inputs changes. `build/` holds every result and is never committed.
+
+## Repository
+
+| Folder | Holds |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` wrappers and package, `lane/`, `top/` |
+| `tb/`, `tests/` | the top-level bench, own macro models, project tests and generated cases |
+| `model/` | the bit-exact Python reference model and the case generator |
+| `murphi/` | the protocol models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS settings and Tcl hooks for floorplan, pins, power grid, scan and placement |
+| `designs/`, `signoff/` | sign-off configurations, with the locked limits |
+| `doc/` | plan, interface, design review, protocol models, verification, flow |
+| `runs/` | the table of runs and their records |
+| `scripts/` | CI, target checks and the model runner |
