@@ -35,3 +35,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# the hardened lane, by the views that the top's flow reads
+[[macro]]
+name = "spmv_lane"
+lef = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane.lef"
+lib = { slow = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane_slow.lib", fast = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane_fast.lib", typical = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane_typical.lib" }

@@ -33,6 +33,7 @@ $(TOP_LANE_VIEWS)/spmv_lane.lef: $(TOP_LANE_ODB) constraints/spmv_lane.flow.sdc
 	grep -v set_driving_cell constraints/spmv_lane.flow.sdc > $(TOP_LANE_VIEWS)/3_place.sdc
 	$(TOP_LANE_ABSTRACT) CORNERS=slow
 	$(TOP_LANE_ABSTRACT) CORNERS=fast
+	$(TOP_LANE_ABSTRACT) CORNERS=typical
 
 $(TOP_HOME)/synth.sum: $(TOP_RTL) $(TOP_SYNTH_INPUTS) constraints/spmv_top.flow.sdc \
   $(KIT)/manifest.txt $(TOP_LANE_VIEWS)/spmv_lane.lef
