@@ -1,0 +1,104 @@
+Roding-SpMV target scripts
+==========================
+
+Each level of Roding-SpMV is signed off by the ``signoff`` command, which judges timing per level, power, static IR drop per level, layout and function. The targets of *Roding-SpMV implementation plan*, section Budgets, that the command does not measure are held by the scripts below. They read the final databases and netlists of both levels, the chain order written by the scan stitch and the reports of the command, and each takes its inputs as arguments. A script that cannot read an input, finds no figure in a report or meets a line that it cannot parse stops with a message and a non-zero exit, so it never passes on a missing figure.
+
+=====================================  ========================================================  ======================================
+Script                                 Reads                                                     Limit
+=====================================  ========================================================  ======================================
+``scripts/target_slvt.py``             lane and top netlist or database                          SLVT at most 32% of standard cells
+``scripts/target_clock_gating.py``     lane and top netlist or database                          at least 85% of flops behind a gate
+``scripts/target_idle_power.py``       lane and top netlist, typical SPEF of both                idle at most 15% of full load
+``scripts/target_ir_drop.py``          ``report.json`` of the lane and of the top                2.5% per rail, both levels added
+``scripts/target_floorplan_top.py``    top database                                              see Floorplan of the top
+``scripts/check_no_256x128.py``        final netlist and database of every level                 no ``fakeram_256x128``
+``scripts/scan_shift/scan_shift.py``   netlists and ``scan_chains.txt`` of both levels           every chain shifts without error
+``scripts/flat_timing.tcl``            netlists, SPEF at each corner, top SDC of each mode       slack at least 0, skew at most 100 ps
+=====================================  ========================================================  ======================================
+
+The first two scripts judge each level that is given and, when both are given, the chip, which counts the top once and the lane once for every ``spmv_lane`` instance in the top. A netlist is linked in OpenROAD against the kit's LEF and the run-time macro set, and a top netlist also needs the lane abstract (``--lane-lef``).
+
+SLVT share
+----------
+
+Instances of ``*_ASAP7_75t_SL`` are counted over all instances of standard cells. Tap, fill and decap cells are left out, as are the memories and the lanes.
+
+Clock-gated flops
+-----------------
+
+From the clock pin of every flop (``DFF*``, ``SDF*``, ``ASYNC_DFF*``) the script walks back through buffers and inverters. The flop is gated when the walk meets an ``ICG`` cell and ungated when it reaches an input port. Any other cell in a clock path stops the script, because a clock through logic cannot be judged this way. At the chip every flop of a lane whose ``clk`` pin sits behind a root gate counts as gated, and a lane keeps its own share otherwise.
+
+Idle to full-load power
+-----------------------
+
+The workload run of ``tb/spmv_tb.sv`` is simulated in Verilator on the netlists of both levels, with the lane netlist under each ``u_laneK``. The bench prints ``load_start_ns``, ``load_end_ns``, ``idle_start_ns`` and ``idle_end_ns``. A harness of the script instantiates the bench unchanged and dumps a VCD of ``dut`` over one window, so the simulation runs three times: once for the figures and ``BENCH PASS``, and once for each window. OpenSTA reads each VCD at the typical corner with the functional SDC and the SPEF, and takes the activity over the span of the dump. The standard-cell power is the total of ``report_power`` less its macro and pad rows. The dump must give the activity of at least 95% of the pins, and with parasitics every driver must be annotated.
+
+The kit's combinational models are used in all three flavours. Its flop models are tables that Verilator evaluates apart from the clock tree, and a flop behind buffers or a gate then takes the new value of the flop before it. The script therefore writes edge-triggered models of the flops and of the clock gate that the netlists use.
+
+IR drop per rail
+----------------
+
+The ``ir`` check of ``signoff`` reports the worst static drop of each supply net as an item ``drop/NET``. The script adds the lane's figure and the top's for each net and holds the sum to 2.5%. An item whose text does not start with a figure, such as that of a check that could not run, stops the script.
+
+Floorplan of the top
+--------------------
+
+``scripts/check_floorplan.py`` holds the placed lane to its outline, macros, pins and chains. The top script reads the top's database and checks the following:
+
+- die and core aspect 2:1, tall, within 2%, and the lane abstract 1.5:1, wide, within 2%,
+- ``u_lane0`` to ``u_lane3`` of ``spmv_lane``, R0, at one x, in that order from the south,
+- every channel between two lanes open and at most 12 um,
+- every signal pin on its edge, with ``s_nz_*`` and ``s_vec_*`` west, ``m_res_*``, ``clk`` and ``rst_n`` east, ``reg_*`` south and ``scan_*`` north,
+- the bits of record slot j (``s_nz_tdata`` and ``s_nz_tkeep``) beside ``u_laneJ``, or in the half of a channel next to it.
+
+Scan shift
+----------
+
+``scan_shift.py`` simulates a netlist in Icarus with ``scan_en`` high, every other input low, the resets released and both clocks on one 10 ns clock. Chains 0 to 7 of a level come from its ``scan_chains.txt``. At the top, lane k adds chains 8k+8 to 8k+15, so the top is simulated with four copies of the lane netlist. Every chain takes random bits for twice the length of the longest chain, and after k edges ``scan_out`` must equal the bit that entered at edge k minus the chain length, inverted when the length is odd. An unknown output counts as an error.
+
+The kit's Verilog models are read at run time and copied once for each flavour. The copy delays ``QN`` of every flop by 50 ps, because zero-delay flops race a clock that reaches them through buffers and gates in simulation.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` starts itself again in OpenSTA once for each mode (``func``, ``shift``) and corner (SS, TT, FF). Each session reads the kit's Liberty files of the corner and the memories' views, links the lane netlist under the top, reads the lane SPEF with ``-path u_laneK`` for each lane and the top SPEF, sources ``constraints/spmv_top.MODE.sdc`` and propagates the clocks. With parasitics given, every driver must be annotated. The session reports the worst setup and hold slack and the setup and hold skew of ``clk`` across both levels, without the clock uncertainty that OpenSTA adds to its skew report.
+
+Three workarounds apply. The kit's clock gate has a falling arc whose condition disables the default arc when ``SE`` is held at 1, so the ``shift`` mode would see no rising edge behind a gate, and the session reads a copy of the sequential Liberty file without that condition. ``report_clock_skew -clocks`` fails in the installed OpenSTA, so the command under it is called for ``clk`` directly. The SPEF divider is taken from each file, since ``signoff`` writes ``|`` where flat names hold a slash.
+
+Seen to fail
+------------
+
+Each script was run once on a bad input and stopped with a failure.
+
+=====================================  ============================================================  ======================================================
+Script                                 Bad input                                                     Result
+=====================================  ============================================================  ======================================================
+``target_slvt.py``                     ``--lane tests/cases/targets/slvt_over.v``                    SLVT 2 of 3 standard cells, 66.7%
+``target_clock_gating.py``             ``--lane tests/cases/targets/gating_clock_through_logic.v``   a clock net driven by a NAND, which it cannot judge
+``target_ir_drop.py``                  ``tests/cases/targets/ir_not_run.json`` for both levels       cannot read ``drop/VDD``
+``target_floorplan_top.py``            the lane's ``3_place.odb`` given as the top                   the database holds ``spmv_lane``
+``scan_shift.py``                      ``tests/cases/targets/scan_broken_lane.v`` and its chains     chain 5 wrong after 3 shifts
+``flat_timing.tcl``                    a SPEF pattern that names no file                             cannot read the SPEF
+``target_idle_power.py``               ``tests/cases/targets/slvt_over.v`` given as the top          Verilator finds no ``spmv_top``
+=====================================  ============================================================  ======================================================
+
+``scan_broken_lane.v`` is a lane of eight chains of two flops, in which the second flop of chain 5 shifts in a constant.
+
+Runs on the placed databases
+----------------------------
+
+The scripts were run on the placed databases of both levels (``3_place.odb``, with the netlists written from them), before clock tree synthesis and routing.
+
+=====================  ==========================================================  ==================================
+Script                 Figures                                                     Verdict
+=====================  ==========================================================  ==================================
+SLVT share             lane 26.2%, top 16.9%, chip 24.0%                           pass
+clock-gated flops      lane 90.5%, top 97.2%, chip 98.9%                           pass
+idle power             0.935 mW idle, 70.08 mW at full load, 1.3%                  pass, without SPEF or clock tree
+floorplan of the top   die 223.56 x 447.12 um, channels 11.84 to 11.89 um          pass
+scan shift             lane 8 chains of 394 to 395, top 40 chains of 394 to 936    pass
+flat timing            skew 1.8 to 4.6 ns with no clock tree                       fail, as expected before the tree
+IR drop                no report of the ``ir`` check yet                           not run
+=====================  ==========================================================  ==================================
+
+The lane's synthesized netlist holds 32.3% SLVT, which placement brings down to 26.2%. Flat timing has not yet been run with SPEF, and the idle power has not yet been measured with parasitics and a clock tree, which adds the trunk up to the root gates to the idle figure.
