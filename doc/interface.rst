@@ -47,7 +47,7 @@ The streams follow AXI4-Stream. A transfer takes place on a rising edge of ``clk
 
 Every matrix must end with a beat that has ``s_nz_tlast`` set, and every window of nonzeros with a beat that has ``s_nz_tuser[0]`` set. A matrix normally ends with both set on its last beat. A beat may carry no present record (``s_nz_tkeep`` at zero), which gives every lane an empty entry, so an empty final window is sent as one such beat with both flags set.
 
-Vector windows are loaded in the order in which the nonzero windows use them, one window for each window-end beat, with 256 beats and ``s_vec_tlast`` on the last. A ``s_vec_tlast`` on any other beat sets ``ERROR.VEC_LEN`` and completes the window anyway, and the beat count then starts again at zero. Vector window w+1 is accepted once all four lanes have swapped to window w, and a window-end beat is sent to the lanes without waiting for the beat after it. A host that feeds both streams from one ordered queue must keep two rules, or the queue deadlocks:
+Vector windows are loaded in the order in which the nonzero windows use them, one window for each window-end beat, with 256 beats and ``s_vec_tlast`` on the last. A ``s_vec_tlast`` on any other beat sets ``ERROR.VEC_LEN`` and completes the window anyway, and the beat count then starts again at zero. A window also completes at its 256th beat without ``s_vec_tlast``, and later beats belong to the next window. Vector window w+1 is accepted once all four lanes have swapped to window w, and a window-end beat is sent to the lanes without waiting for the beat after it. A host that feeds both streams from one ordered queue must keep two rules, or the queue deadlocks:
 
 - vector window w is queued ahead of the nonzeros of window w, unless all of those nonzeros fit in the input buffer and the lane FIFOs (64 + 16 beats),
 - vector window w+2 is queued only after the window-end beat of nonzero window w.

@@ -14,16 +14,18 @@ One rule is not written in the plan and is taken by the model. A row sum whose s
 
 ``model/gen_cases.py`` builds the traffic of every run, runs the model over it and writes four files for each case into ``tests/cases/``. The traffic is fixed by seeds in the script, so the files only change when the script does.
 
+The interface does not say what a vector window of more than 256 beats without ``s_vec_tlast`` does. The generator takes the window to end at its 256th beat, with the beats after it starting the next window, so that a later ``s_vec_tlast`` on another beat sets ``ERROR.VEC_LEN``. It gives the model that 256th beat with TLAST set, and the bench sends it without.
+
 =================  ==================================================================================
 File               Line content
 =================  ==================================================================================
-``CASE_nz.hex``    segment, vector beats to wait for, idle cycles before the beat, TLAST, TUSER, TKEEP, TDATA
-``CASE_vec.hex``   segment, nonzero beats to wait for, idle cycles before the beat, TLAST, TDATA
+``CASE_nz.hex``    segment, vector beats to wait for, idle cycles before the beat, held flag, TLAST, TUSER, TKEEP, TDATA
+``CASE_vec.hex``   segment, nonzero beats to wait for, idle cycles before the beat, nonzero beats taken before it, TLAST, TDATA
 ``CASE_res.hex``   segment, TLAST, TDATA of the expected result beat
 ``CASE_seg.hex``   checks to make, then ``ERROR``, ``NNZ_COUNT``, ``ROW_COUNT``, ``MATRIX_COUNT``, ``WINDOW_COUNT``, ``STATUS``, ``SCRATCH`` after the segment
 =================  ==================================================================================
 
-Every file ends with a line of segment 255. The counts to wait for let one case describe a host that sends both streams from one ordered queue.
+Every file ends with a line of segment 255. The counts to wait for let one case describe a host that sends both streams from one ordered queue. A held beat is offered only when the bench releases it, and a vector beat that names a count of nonzero beats must not be taken before that many have been taken.
 
 Testbench
 ---------
@@ -42,12 +44,16 @@ These checks apply in every run:
      - any bit of TDATA or TLAST differs, or a beat comes that no segment expects
    * - result hold
      - ``m_res_tvalid`` falls or the beat changes before it is taken
+   * - vector beat order
+     - a vector beat is taken before the count of nonzero beats that its line names
    * - outputs during ``rst_n``
      - ``s_nz_tready``, ``s_vec_tready`` or ``m_res_tvalid`` is not low from the second rising edge after the assertion
    * - ``reg_ack`` protocol
      - it rises without a request, falls while ``reg_req`` is high, rises while ``rst_n`` is low, is high during ``reg_rst_n`` or is unknown
    * - register port service
      - no acknowledge, or no fall of the acknowledge, within 100 ``reg_clk`` cycles
+   * - back-to-back accesses
+     - a read returns other data than the last write or ``ID`` when each request rises on the first ``reg_clk`` edge that sees ``reg_ack`` low
    * - segment progress
      - a segment is not finished within its cycle limit
    * - registers after a segment
@@ -70,25 +76,25 @@ Each run is one entry of ``+test=NAME`` and ends with ``BENCH PASS`` or with ``B
      - Content
      - Covers
    * - ``directed``
-     - Rows of 1 to 5 records at every slot alignment, rows of 37, 200 and 2,100 records (the count saturates at 2,047), absent slots with ignored data and TKEEP bits, row-index records with small, 24-bit and 32-bit indices and ignored high value bits, a matrix over three windows with empty rows and index jumps, a matrix whose last window is one beat with TKEEP zero, TUSER and TLAST, a matrix of zero values and a matrix of row-index records only.
+     - Rows of 1 to 5 records at every slot alignment, rows of 37, 200 and 2,100 records (the count saturates at 2,047), absent slots with ignored data and TKEEP bits, row-index records with small, 24-bit and 32-bit indices and ignored high value bits, a matrix over three windows with empty rows and index jumps, a matrix whose last window is one beat with TKEEP zero, TUSER and TLAST, a matrix of zero values and a matrix of row-index records only. Then matrices that end with TLAST and no TUSER: the rows close and the closing beat follows, the window does not swap, and the next matrix gathers from the same window with window number 0. Their ends close a counted row and short rows packed from slot 0, 1 and 2.
      - Rows, windows and matrices, review findings 1 and 19
    * - ``special``
-     - NaN operands, infinities, signed zeros, subnormal operands, products that overflow and underflow after rounding, infinities of both signs in one share, cancellation to zero, a row with lane shares of 2e308 and -1e308, products at both ends of the exponent range, cancellations that leave the leading one of the accumulator at every position from 0 to 114, and a share of 256 products that carries it to 121.
+     - NaN operands, infinities, signed zeros, subnormal operands, products that overflow and underflow after rounding, infinities of both signs in one share, cancellation to zero, a row with lane shares of 2e308 and -1e308, products at both ends of the exponent range, cancellations that leave the leading one of the accumulator at every position from 0 to 114, and a share of 256 products that carries it to 121. A second segment of three windows holds about 360 products of random full significands that lie on a rounding tie, or 1 to 8 or a power of two away from a tie or a rounding step, for both positions of the product's leading one. It also holds 77 products whose kept significand is all ones but one bit and rounds up, infinities and NaNs against zeros and subnormals in either operand, shares at, just below and just above the smallest normal, and shares whose block steps up or down by one to seven with an old sum or a new term of either sign, cancelled afterwards so that any lost or shifted bit shows.
      - Arithmetic, review finding 10
    * - ``errors``
-     - A column outside its window (the product is still formed with bits 8:0), a row left open at a window end, a row-index record and a matrix end that close a row, a vector window of 100 beats followed by one of 256, then ``ERROR`` cleared bit by bit, ``SCRATCH`` patterns, writes to ``ID`` and ``NNZ_COUNT``, and reads of unmapped addresses and of addresses with bits 1:0 set.
+     - A column outside its window (the product is still formed with bits 8:0), a row left open at a window end, a row-index record and a matrix end that close a row, a vector window of 100 beats followed by one of 256, then ``ERROR`` cleared bit by bit, ``SCRATCH`` patterns, writes to ``ID`` and ``NNZ_COUNT``, and reads of unmapped addresses and of addresses with bits 1:0 set. Then a vector load of 300 beats with ``s_vec_tlast`` only on the last, 24 register accesses back to back, and the error trials below.
      - ``ERROR``, ``SCRATCH``, ``ID``, counters, unmapped addresses
    * - ``random +seed=N``
-     - Three matrices of one to three windows with rows of 1 to 200 records, random row-index records, absent slots, forced closes and column errors. The host holds off 30% of nonzero beats and 20% of vector beats, and ``m_res_tready`` is high in 60% of the cycles. Seeds 1 and 2 give two different streams.
+     - Three matrices of one to three windows with rows of 1 to 200 records, random row-index records, absent slots, column errors, and rows of up to 12 records left open at a window end. Records and windows hold random full-precision values and a few of twelve special values (zeros, subnormals, infinities, NaNs, the largest and smallest normals). The host holds off 30% of nonzero beats and 20% of vector beats, and ``m_res_tready`` is high in 60% of the cycles. Seeds 1 and 2 give two different streams.
      - Stream back-pressure, review finding 3
    * - ``window``
-     - A 40-record window followed at once by the next, the host order vec W0, vec W1, nz W0, vec W2, nz W1, nz W2 from one ordered queue, a matrix ending with TUSER and TLAST with no later vector window, idle gaps of 1 to 200 cycles between beats, result back-pressure of 40 cycles after every closing beat, and single trailing beats after gaps of 150 to 270 cycles.
+     - A 40-record window followed at once by the next, the host order vec W0, vec W1, nz W0, vec W2, nz W1, nz W2 from one ordered queue, a matrix ending with TUSER and TLAST with no later vector window, idle gaps of 1 to 200 cycles between beats, result back-pressure of 40 cycles after every closing beat, and single trailing beats after gaps of 150 to 270 cycles. Last, vec W0, W1 and W2 are all offered before nz W0, which follows 150 cycles after W1 is taken. W2 must not be taken before the window-end beat of nz W0, and the rest must then complete.
      - Window handover, review findings 2, 3, 9 and 14
    * - ``bursts``
-     - 16 rows of four records and a row of 448 records, then 64 one-record rows and a row of 448 records, then rows 0 to 9 held behind a low ``m_res_tready`` while a row-index record of 1000 and a new row arrive, then 1,000 rows, each after a row-index record of three queue items, with ``m_res_tready`` held low for 4,000 cycles so that the result buffer, the partial buffers and the queue fill and the nonzero stream stops.
+     - 16 rows of four records and a row of 448 records, then 64 one-record rows and a row of 448 records, then rows 0 to 9 held behind a low ``m_res_tready`` while a row-index record of 1000 and a new row arrive, then 1,000 rows, each after a row-index record of three queue items, with ``m_res_tready`` held low for 4,000 cycles so that the result buffer, the partial buffers and the queue fill and the nonzero stream stops. Last, 600 beats mix row-index records of one to three queue items with rows of 1 to 9 records, so that the queue's write buffer takes every count of items per cycle, while ``m_res_tready`` is low for 300 cycles in every 500.
      - Throughput, result port held low, review findings 8, 15 and 16
    * - ``reset_core``
-     - ``rst_n`` alone at four points of mid-traffic, once for 40 cycles and three times for 16 cycles, the last two with no complete segment between them, with the next beat, vector beat and register write in the first cycle after each release, then ``rst_n`` at 16 cycles in 54 places of a ``SCRATCH`` write.
+     - ``rst_n`` alone at four points of mid-traffic, once for 40 cycles and three times for 16 cycles, the last two with no complete segment between them, with the next beat, vector beat and register write in the first cycle after each release, then ``rst_n`` at 16 cycles in 54 places of a ``SCRATCH`` write. Then 48 segments of one vector window and a matrix of three rows, each cut by ``rst_n`` 0 to 47 cycles after its last vector beat, so that the resets meet the window handshake with ``win_swapped`` high and shares leaving the retire stages.
      - Resets, review findings 4, 5 and 18
    * - ``reset_reg``
      - ``reg_rst_n`` alone during a register read in mid-traffic, with a read in the first ``reg_clk`` cycle after it, then ``reg_rst_n`` at 4 cycles in 54 places of a ``SCRATCH`` write, then more traffic whose counters continue.
@@ -113,6 +119,11 @@ Segments cut by a reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The results of traffic that a core reset cuts are not all defined. Every beat that leaves before the reset is still checked in order against the model, so the output must be an exact prefix of the expected results. The sources then drop the rest of that segment, and the next segment starts from the first cycle after the release and is checked exactly, registers included. Its ``SCRATCH`` must hold the value written in that first cycle.
+
+Errors against their clears
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial clears ``ERROR``, then releases a held beat that sets ``ERROR.COL`` a number of core cycles after a ``reg_clk`` edge, and raises an access to ``ERROR`` on the next ``reg_clk`` edge. The delay runs from 0 to 31 cycles, once with a read and once with a write of one to ``COL``. Because both clocks keep a fixed phase, a read and a write started alike are performed in the same core cycle. A read misses the error only when the error is set no earlier than that cycle, so at every delay either the read saw the bit or the bit must be set after the write. The run fails on a delay where neither holds, which is an error lost to a clear in its own cycle, and when the reads do not both see and miss the error within the delays.
 
 Resets during a register write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,8 +156,43 @@ Four-state reset check
 Not covered
 -----------
 
-- An error set in the same cycle as its clear is not timed from the ports, so the rule that it stays set is not checked.
 - The credit counters and the partial-buffer occupancy are not visible at the ports. A lost credit shows only as a stall or a deadlock of a later run.
 - ``ERROR.LANE`` is never set, because the credit protocol never overfills a lane FIFO, so only its zero value is checked.
-- A vector window of more than 256 beats without ``s_vec_tlast``, and a matrix end without a window end, are not defined by the interface and are not sent.
+- A vector window of more than 256 beats without ``s_vec_tlast`` is checked only under the reading given in Reference model.
+- The access latency of the register port is not checked, since the interface gives it only roughly.
 - Scan is covered by the project's scan shift simulation, not by this bench.
+
+Mutants
+-------
+
+``signoff run`` with ``--only lock,design,bench,coverage,mutants`` was run on both configurations with the bench and cases above. All eleven runs pass, together in about 4 s of simulation.
+
+=====  ========================  ========================  ======================
+Level  All mutants caught        Control mutants caught    Lines and branches
+=====  ========================  ========================  ======================
+lane   27 of 30 (bar 26)         19 of 20 (bar 14)         99.5%, 99.4%
+top    30 of 30 (bar 26)         17 of 20 (bar 14)         99.2%, 99.2%
+=====  ========================  ========================  ======================
+
+The survivors change nothing that a port can show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Reason
+   * - ``spmv_retire.sv`` line 191, the constant of the underflow compare after a rounding carry
+     - A lane share is a whole multiple of 2 to the -1074, so a share below the smallest normal has at most 52 significant bits and is never rounded up. No share reaches that compare with a carry.
+   * - ``spmv_retire.sv`` line 70, a node of the trailing-zero count over sum bits 124 to 127
+     - The count only feeds the sticky bit, and any count of 124 or more leaves the sticky bit clear.
+   * - ``spmv_lane_window.sv`` line 208, the operand loaded without a record
+     - The operand of an entry without a record is never used.
+   * - ``spmv_lane_window.sv`` line 77, the reset of ``win_swapped``
+     - The registered ``win_ready`` is reset with it, so the rule that drops ``win_swapped`` clears it in the second cycle of any reset. The resets after a window load reach it with ``win_swapped`` high.
+   * - ``spmv_gate_ctrl.sv`` line 48, the reset hold count
+     - The hold then never ends and every gate stays open, which changes power only.
+   * - ``spmv_retire.sv`` line 230, the reset of ``out_valid``
+     - The flag then lasts into the first cycle of the reset, and the partial buffer that it writes is in reset in that cycle.
+   * - ``spmv_regport_core.sv`` line 71, the acknowledge term
+     - The acknowledge rises one core cycle early, in the cycle that registers the read data, and the ``reg_clk`` side takes the data two ``reg_clk`` edges later. Only the latency changes.

@@ -34,15 +34,21 @@ class Segment:
         self.vec = []
         self.registers = None
 
-    def vector(self, entries, length=m.WINDOW_BEATS, gap=0, after=0, gaps=None):
+    def vector(self, entries, length=m.WINDOW_BEATS, gap=0, after=0, gaps=None, not_before=0):
         for position, beat in enumerate(m.vector_beats(entries, length)):
             pause = gaps[position] if gaps else (gap if position == 0 else 0)
-            self.vec.append({"beat": beat, "gap": pause, "after": after})
+            self.vec.append({"beat": beat, "gap": pause, "after": after, "not_before": not_before})
 
-    def beats(self, beats, gap=0, after=0, gaps=None):
+    def long_vector(self, entries, length):
+        """A window sent without TLAST on its 256th beat, so the beats after it start the next window."""
+        for position, beat in enumerate(m.vector_beats(entries, length)):
+            seen = dict(beat, last=int(beat["last"] or position == m.WINDOW_BEATS - 1))
+            self.vec.append({"beat": beat, "model": seen, "gap": 0, "after": 0, "not_before": 0})
+
+    def beats(self, beats, gap=0, after=0, gaps=None, held=False):
         for position, beat in enumerate(beats):
             pause = gaps[position] if gaps else (gap if position == 0 else 0)
-            self.nz.append({"beat": beat, "gap": pause, "after": after})
+            self.nz.append({"beat": beat, "gap": pause, "after": after, "held": int(held)})
 
 
 class Case:
@@ -65,7 +71,7 @@ class Case:
         """Run the model over a finished segment; writes are the bench's own register writes after it."""
         start = len(self.engine.results)
         for item in segment.vec:
-            self.engine.vector_beat(item["beat"])
+            self.engine.vector_beat(item.get("model", item["beat"]))
         for item in segment.nz:
             self.engine.nz_beat(item["beat"])
         if len(self.engine.windows) > self.engine.window_ends + 2:
@@ -81,11 +87,12 @@ class Case:
             for item in segment.nz:
                 beat = item["beat"]
                 word = beat["data"] | beat["keep"] << 384 | beat["user"] << 432 | beat["last"] << 433
-                word |= item["gap"] << 436 | item["after"] << 452 | number << 468
+                word |= item["held"] << 434 | item["gap"] << 436 | item["after"] << 452 | number << 468
                 nz_lines.append(f"{word:0{NZ_DIGITS}x}")
             for item in segment.vec:
                 beat = item["beat"]
-                word = beat["data"] | beat["last"] << 128 | item["gap"] << 144 | item["after"] << 160 | number << 176
+                word = beat["data"] | beat["last"] << 128 | item["not_before"] << 129
+                word |= item["gap"] << 144 | item["after"] << 160 | number << 176
                 vec_lines.append(f"{word:0{VEC_DIGITS}x}")
             for result in segment.results:
                 word = result["data"] | result["last"] << 128 | number << 136
@@ -238,6 +245,46 @@ def directed():
     segment.vector(ramp_window(3.0))
     segment.beats([empty_beat()])
     case.close(segment)
+
+    # matrices that end without a window end keep the window and restart the window number
+    segment = case.segment()
+    segment.vector(ramp_window(0.5, 0.25))
+    segment.vector(ramp_window(-2.0, 0.5))
+    rows = Rows(0)
+    rows.row([bits(2.0)] * 6, [k * 9 for k in range(6)])
+    rows.row([bits(1.0)], [3])
+    segment.beats(rows.beats(window_end=True, rng=rng))
+    rows = Rows(1)
+    rows.row([random_normal(rng, 4) for _ in range(7)], [rng.randrange(512) for _ in range(7)])
+    rows.row([bits(0.5)] * 3, [100, 101, 102])
+    segment.beats(rows.beats(window_end=False, matrix_end=True, rng=rng))
+    rows = Rows(0)
+    rows.index(300)
+    rows.row([bits(4.0)] * 2, [7, 8])
+    rows.align(1)
+    rows.row([bits(1.5)], [9])
+    for _ in range(9):
+        rows.product(random_normal(rng, 4), rng.randrange(512))
+    segment.beats(rows.beats(window_end=False, matrix_end=True, rng=rng))
+
+    # short rows packed from each slot, the last one closed by the matrix end
+    for first in range(3):
+        rows = Rows(0)
+        rows.row([bits(1.25)] * 3, [40, 41, 42])
+        rows.align(first)
+        if first:
+            rows.index(310 + first)
+        for slot in range(first + 1 if first else 0, 3):
+            rows.row([bits(0.75 + slot)], [50 + slot])
+        rows.product(bits(-2.5), 60)
+        segment.beats(rows.beats(window_end=False, matrix_end=True, rng=rng))
+
+    rows = Rows(0)
+    rows.row([bits(3.0)] * 5, [500, 501, 502, 503, 504])
+    rows.product(bits(1.0), 20, column=(1 << 9) | 20)
+    rows.product(bits(1.0), 21)
+    segment.beats(rows.beats(window_end=True, matrix_end=True, rng=rng))
+    case.close(segment)
     return case
 
 
@@ -346,12 +393,156 @@ def special():
         rows.row([random_normal(rng, 1000) for _ in range(length)], [rng.randrange(512) for _ in range(length)])
     segment.beats(rows.beats(matrix_end=True, rng=rng))
     case.close(segment)
+
+    # rounding boundaries, special operands and block steps, one window each
+    segment = case.segment()
+    windows = [[] for _ in range(3)]
+    rows = [Rows(number) for number in range(3)]
+    for lead in (104, 105):
+        for value, x in boundary_products(rng, lead):
+            rows[lead - 104].row([value], [len(windows[lead - 104])])
+            windows[lead - 104].append(x)
+    rounding_rows(rng, windows[2], rows[2])
+    for number in range(3):
+        entries = windows[number] + [random_normal(rng, 30) for _ in range(m.WINDOW_ENTRIES - len(windows[number]))]
+        segment.vector(entries)
+        segment.beats(rows[number].beats(matrix_end=number == 2, rng=rng))
+    case.close(segment)
     return case
+
+
+# products at rounding boundaries
+
+def normal(sign, exponent, significand):
+    return (sign << 63) | (exponent << 52) | (significand - (1 << 52))
+
+
+def operand_pair(rng, a, b, lead):
+    """Value and vector entry with significands a and b, with a product of any normal exponent."""
+    while True:
+        value_exponent = rng.randint(700, 1300)
+        x_exponent = rng.randint(60, 1990) - value_exponent + 1023 - (lead - 104)
+        if 1 <= x_exponent <= 2046:
+            return normal(rng.getrandbits(1), value_exponent, a), normal(rng.getrandbits(1), x_exponent, b)
+
+
+def significands_with_residue(rng, residue, lead, zeros=0):
+    """Significands whose product has its leading one at bit lead and leaves residue in the bits that rounding drops.
+
+    The first significand has exactly zeros trailing zeros, which residue must allow.
+    """
+    span = lead - 52
+    modulus = 1 << (span - zeros)
+    while True:
+        odd = rng.getrandbits(52 - zeros) | 1 | 1 << (52 - zeros)
+        low = (residue >> zeros) * pow(odd, -1, modulus) % modulus
+        first = -(-((1 << 52) - low) // modulus)
+        last = ((1 << 53) - 1 - low) // modulus
+        if first > last:
+            continue
+        b = low + rng.randint(max(first, 0), last) * modulus
+        if ((odd << zeros) * b).bit_length() == lead + 1:
+            return odd << zeros, b
+
+
+def significands_with_top(rng, top, lead):
+    """Significands whose product keeps top as its 53 leading bits, with the guard bit and a lower bit set.
+
+    None where no pair reaches top, which happens only next to the largest product.
+    """
+    span = lead - 52
+    base = (top << span) + (1 << (span - 1))
+    for _ in range(4000):
+        a = rng.randint(max(1 << 52, -(-base >> 53)), (1 << 53) - 1)
+        b = -(-(base + 1) // a)
+        if (1 << 52) <= b < (1 << 53) and a * b < base + (1 << (span - 1)):
+            return a, b
+    return None
+
+
+def boundary_products(rng, lead):
+    """Operand pairs with random full significands whose product lies at a rounding tie, or a small or power-of-two
+    distance from a tie or a step, so that an error in any Booth digit changes the rounded result."""
+    span = lead - 52
+    half = 1 << (span - 1)
+    pairs = []
+    for _ in range(12):
+        pairs.append(significands_with_residue(rng, half, lead, zeros=rng.randint(0, 48)))
+    offsets = list(range(1, 9)) + [1 << k for k in range(4, span - 1)] + [(1 << k) - 1 for k in range(5, span - 1, 4)]
+    for offset in offsets:
+        for residue in (half + offset, half - offset):
+            pairs.append(significands_with_residue(rng, residue, lead))
+    for offset in range(1, 9):
+        pairs.append(significands_with_residue(rng, half + offset, lead))
+        pairs.append(significands_with_residue(rng, half - offset, lead))
+        pairs.append(significands_with_residue(rng, offset, lead))
+        pairs.append(significands_with_residue(rng, (1 << span) - offset, lead))
+    return [operand_pair(rng, a, b, lead) for a, b in pairs]
+
+
+def rounding_rows(rng, window, rows):
+    """Rows that gather from window, which they fill from entry 0."""
+    def entry(x):
+        window.append(x)
+        return len(window) - 1
+
+    one = entry(bits(1.0))
+
+    # significand all ones but one bit, rounded up
+    for lead in (104, 105):
+        for hole in range(52):
+            pair = significands_with_top(rng, ((1 << 53) - 1) ^ (1 << hole), lead)
+            if pair:
+                value, x = operand_pair(rng, *pair, lead)
+                rows.row([value], [entry(x)])
+
+    # a special operand against a zero or subnormal one, both ways round
+    zeros = [entry(0), entry(1 << 63), entry(0x0000_0000_0000_0001), entry(0x800F_FFFF_FFFF_FFFF)]
+    specials = [entry(m.POSITIVE_INFINITY), entry(m.NEGATIVE_INFINITY), entry(m.CANONICAL_NAN), entry(0xFFF0_0000_DEAD_0001)]
+    for special in (m.POSITIVE_INFINITY, m.NEGATIVE_INFINITY, m.CANONICAL_NAN, 0x7FF0_0000_0000_0100):
+        for zero in zeros:
+            rows.row([special], [zero])
+            rows.row([special, bits(2.0)], [zero, one])
+    for zero in (0, 1 << 63, 0x0000_0000_0000_0001, 0x8000_0000_0000_1000):
+        for special in specials:
+            rows.row([zero], [special])
+    for value in (m.POSITIVE_INFINITY, m.NEGATIVE_INFINITY):
+        rows.row([value, bits(-3.5)], [one, one])
+        rows.row([value], [specials[0]])
+        rows.row([value], [specials[1]])
+
+    # shares near the smallest normal
+    smallest = 0x0010_0000_0000_0000
+    for first, second in ((0x0020_0000_0000_0000, 0x8010_0000_0000_0001), (0x0020_0000_0000_0000, 0x8010_0000_0000_0000),
+                          (0x0020_0000_0000_0001, 0x8010_0000_0000_0001), (0x8020_0000_0000_0000, 0x0010_0000_0000_0001),
+                          (0x0020_0000_0000_0002, 0x8010_0000_0000_0003), (smallest, 0x8000_0000_0000_0000)):
+        rows.align(0)
+        rows.product(first, one)
+        rows.align(0)
+        rows.product(second, one, row_end=True)
+    for value, x in ((0x3FEF_FFFF_FFFF_FFFE, 0x0010_0000_0000_0001), (0x3FEF_FFFF_FFFF_FFFF, smallest),
+                     (0x3FF0_0000_0000_0001, 0x000F_FFFF_FFFF_FFFF | smallest), (0x3FE0_0000_0000_0000, 0x0020_0000_0000_0001)):
+        rows.row([value], [entry(x)])
+
+    # one lane's share stepping up or down by one to seven blocks, so that a dropped or shifted sum shows
+    for steps in range(1, 8):
+        for sign in (0, 1):
+            for rise in (True, False):
+                low_block = rng.randint(3, 55 - steps)
+                small = normal(sign, 32 * low_block + rng.randint(0, 31) + 1, rng.getrandbits(52) | 1 << 52)
+                large_sign = rng.getrandbits(1)
+                large_exponent = 32 * (low_block + steps) + rng.randint(0, 31) + 1
+                large = normal(large_sign, large_exponent, rng.getrandbits(52) | 1 << 52)
+                lane = rng.randrange(4)
+                for position, value in enumerate((small, large, large ^ 1 << 63) if rise else (large, small, large ^ 1 << 63)):
+                    rows.align(lane)
+                    rows.product(value, one, row_end=position == 2)
 
 
 # errors and registers
 
 ERROR_ADDRESS = m.REGISTER_ADDRESSES["ERROR"]
+ERROR_TRIALS = 32
 
 
 def errors():
@@ -389,10 +580,36 @@ def errors():
     rows.product(bits(3.0), 7)
     segment.beats(rows.beats(matrix_end=True, rng=rng))
     case.close(segment)
+
+    # 300 beats with TLAST only on the last give a full window and one of 44 beats
+    segment = case.segment(CHECK_COUNTERS)
+    segment.long_vector(ramp_window(2.0, 0.5) + ramp_window(-50.0, 0.25)[:88], 300)
+    rows = Rows(0)
+    rows.row([bits(1.0)] * 5, [0, 255, 256, 510, 511])
+    segment.beats(rows.beats(window_end=True, rng=rng))
+    rows = Rows(1)
+    rows.row([bits(2.0)] * 6, [0, 1, 43, 86, 87, 44])
+    segment.beats(rows.beats(matrix_end=True, rng=rng))
+    case.close(segment, writes=[(ERROR_ADDRESS, 0xFF)])
+
+    # one beat with a column error for every trial, each a matrix on the same window
+    segment = case.segment(CHECK_COUNTERS)
+    segment.vector(ramp_window(9.0, 1.0))
+    for trial in range(2 * ERROR_TRIALS):
+        rows = Rows(0)
+        rows.product(bits(1.0 + trial), trial, row_end=True, column=(1 << 9) | trial)
+        segment.beats(rows.beats(window_end=False, matrix_end=True, rng=rng), held=True)
+    segment.beats([empty_beat()])
+    case.close(segment)
     return case
 
 
 # random traffic
+
+SPECIAL_VALUES = (0, 1 << 63, m.POSITIVE_INFINITY, m.NEGATIVE_INFINITY, m.CANONICAL_NAN, 0xFFF0_0000_0000_0001,
+                  0x0000_0000_0000_0100, 0x800F_FFFF_FFFF_FFFF, 0x7FEF_FFFF_FFFF_FFFF, 0xFFEF_FFFF_FFFF_FFFF,
+                  0x0010_0000_0000_0000, 0x8010_0000_0000_0001)
+
 
 def random_rows(rng, rows, count, entries=512, index_rate=0.08, absent_rate=0.1, spread=40, special_rate=0.0):
     while len(rows.slots) < count:
@@ -410,7 +627,7 @@ def random_rows(rng, rows, count, entries=512, index_rate=0.08, absent_rate=0.1,
         values = []
         for _ in range(length):
             if rng.random() < special_rate:
-                values.append(rng.choice((0, 1 << 63, m.POSITIVE_INFINITY, m.NEGATIVE_INFINITY, 0x0000_0000_0000_0100)))
+                values.append(rng.choice(SPECIAL_VALUES))
             else:
                 values.append(random_normal(rng, spread))
         rows.row(values, [rng.randrange(entries) for _ in range(length)])
@@ -425,13 +642,18 @@ def random_case(seed):
     for matrix in range(3):
         windows = rng.randrange(1, 4)
         for window in range(windows):
-            segment.vector(random_window(rng, 30), gaps=[rng.choice((0, 0, 0, 1, 3)) for _ in range(m.WINDOW_BEATS)])
+            entries = random_window(rng, 30)
+            for _ in range(6):
+                entries[rng.randrange(m.WINDOW_ENTRIES)] = rng.choice(SPECIAL_VALUES)
+            segment.vector(entries, gaps=[rng.choice((0, 0, 0, 1, 3)) for _ in range(m.WINDOW_BEATS)])
             rows = Rows(window)
             random_rows(rng, rows, rng.randrange(100, 700), special_rate=0.01)
-            if rng.random() < 0.3:
-                rows.product(random_normal(rng), rng.randrange(512))
             if rng.random() < 0.2:
                 rows.product(random_normal(rng), 0, row_end=True, column=rng.getrandbits(31) & ~0x3 | 1)
+            # a row left open at the window end, often long enough to need a count
+            if rng.random() < 0.5:
+                for _ in range(rng.randrange(1, 13)):
+                    rows.product(random_normal(rng), rng.randrange(512))
             beats = rows.beats(matrix_end=window == windows - 1, rng=rng)
             segment.beats(beats, gaps=[rng.choice((0, 0, 0, 0, 1, 2, 5, 17)) for _ in beats])
     case.close(segment)
@@ -499,6 +721,19 @@ def window():
         segment.beats(beats[:-1])
         segment.beats(beats[-1:], gap=150 + 40 * number)
     case.close(segment)
+
+    # vec W0, W1 and W2 are offered before nz W0, and W2 must wait for its window-end beat
+    segment = case.segment()
+    beats = []
+    for number in range(3):
+        rows = Rows(number)
+        random_rows(rng, rows, 80, index_rate=0.05, absent_rate=0.1, spread=4)
+        beats.append(rows.beats(matrix_end=number == 2, rng=rng))
+    for number in range(3):
+        segment.vector(ramp_window(20.0 * (number + 1), -0.5), not_before=len(beats[0]) if number == 2 else 0)
+    segment.beats(beats[0], after=2 * m.WINDOW_BEATS, gap=150)
+    segment.beats(beats[1] + beats[2])
+    case.close(segment)
     return case
 
 
@@ -553,6 +788,20 @@ def bursts():
             rows.row([random_normal(rng, 6)], [rng.randrange(512)])
     segment.beats(rows.beats(matrix_end=True, rng=rng))
     case.close(segment)
+
+    # beats of one to twelve queue items in every mix, against stretches of result back-pressure
+    segment = case.segment()
+    segment.vector(ramp_window(-1.0, 0.125))
+    rows = Rows(0)
+    while len(rows.slots) < 2400:
+        shape = rng.random()
+        if shape < 0.35:
+            rows.index(rng.getrandbits(rng.choice((8, 20, 32))))
+        else:
+            length = rng.choice((1, 1, 1, 2, 3, 4, 5, 9))
+            rows.row([random_normal(rng, 6) for _ in range(length)], [rng.randrange(512) for _ in range(length)])
+    segment.beats(rows.beats(matrix_end=True, rng=rng))
+    case.close(segment)
     return case
 
 
@@ -582,6 +831,30 @@ def reset_case(name, seed, plan):
             segment.beats(beats, gaps=[rng.choice((0, 0, 0, 2)) for _ in beats])
         case.close(segment)
     return case
+
+
+def window_reset_trials(case, seed, count):
+    """Segments of one vector window and one matrix, each cut by rst_n a cycle later than the one before."""
+    rng = random.Random(seed)
+    for number in range(count):
+        segment = case.segment(CUT, reset=number > 0)
+        segment.vector(random_window(rng, 10))
+        rows = Rows(0)
+        for _ in range(3):
+            rows.row([random_normal(rng, 10) for _ in range(4)], [rng.randrange(512) for _ in range(4)])
+        segment.beats(rows.beats(matrix_end=True, rng=rng), after=m.WINDOW_BEATS)
+        case.close(segment)
+    segment = case.segment(FRESH, reset=True)
+    case.engine.register_write(m.REGISTER_ADDRESSES["SCRATCH"], SCRATCH_AFTER_RESET | len(case.segments) - 1)
+    segment.vector(random_window(rng, 10))
+    rows = Rows(0)
+    random_rows(rng, rows, 200, spread=10)
+    segment.beats(rows.beats(matrix_end=True, rng=rng))
+    case.close(segment)
+    return case
+
+
+WINDOW_RESET_TRIALS = 48
 
 
 # sustained workload
@@ -617,8 +890,9 @@ def all_cases():
         random_case(2),
         window(),
         bursts(),
-        reset_case("reset_core", 701, [(CUT, True), (FRESH, True), (CUT, False), (FRESH, True), (CUT, False), (CUT, True),
-                                       (FRESH, True), (KEPT, True)]),
+        window_reset_trials(reset_case("reset_core", 701, [(CUT, True), (FRESH, True), (CUT, False), (FRESH, True),
+                                                           (CUT, False), (CUT, True), (FRESH, True), (KEPT, True)]),
+                            704, WINDOW_RESET_TRIALS),
         reset_case("reset_reg", 702, [(KEPT, True), (KEPT, False)]),
         reset_case("reset_both", 703, [(FRESH, True), (CUT, False), (FRESH, True), (KEPT, True)]),
         workload(),

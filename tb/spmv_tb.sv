@@ -3,7 +3,7 @@
 module spmv_tb;
 
   localparam int NZ_DEPTH = 8192;
-  localparam int VEC_DEPTH = 8192;
+  localparam int VEC_DEPTH = 32768;
   localparam int RES_DEPTH = 8192;
   localparam int SEG_DEPTH = 64;
   localparam logic [7:0] LAST_SEGMENT = 8'hFF;
@@ -161,6 +161,8 @@ module spmv_tb;
   longint       nz_records = 0;
   longint       nz_first_cycle = -1;
   longint       nz_last_cycle = -1;
+  int           nz_released = 0;
+  int           nz_held_sent = 0;
   int           vec_taken = 0;
 
   assign s_nz_tvalid = nz_valid & host_up;
@@ -197,13 +199,14 @@ module spmv_tb;
       if (!nz_valid || s_nz_tready) begin
         next = nz_memory[head];
         nz_valid <= 1'b0;
-        if (int'(next[475:468]) == segment && vec_taken >= int'(next[467:452])) begin
+        if (int'(next[475:468]) == segment && vec_taken >= int'(next[467:452]) && (!next[434] || nz_released > nz_held_sent)) begin
           if (gap < 0) gap = int'(next[451:436]);
           if (gap > 0) begin
             gap = gap - 1;
           end else if ($urandom_range(99, 0) >= nz_stall_percent) begin
             nz_valid <= 1'b1;
             nz_word <= next;
+            if (next[434]) nz_held_sent <= nz_held_sent + 1;
           end
         end
       end
@@ -219,6 +222,7 @@ module spmv_tb;
   int           vec_head = 0;
   int           vec_gap = -1;
   int           vec_seen_segment = -1;
+  longint       vec_last_cycle = -1;
 
   assign s_vec_tvalid = vec_valid & host_up;
   assign s_vec_tdata = vec_word[127:0];
@@ -242,8 +246,13 @@ module spmv_tb;
       gap = -1;
     end else begin
       if (vec_valid && s_vec_tready) begin
+        if (nz_taken < int'(vec_word[143:129])) begin
+          fail($sformatf("segment %0d: vector beat %0d taken after only %0d nonzero beats, not before %0d", segment,
+                         vec_taken, nz_taken, vec_word[143:129]));
+        end
         head = head + 1;
         vec_taken <= vec_taken + 1;
+        vec_last_cycle <= cycle;
         gap = -1;
       end
       if (!vec_valid || s_vec_tready) begin
@@ -564,6 +573,19 @@ module spmv_tb;
     resume(1'b1, core_cycles, port, 4, number + 1);
   endtask
 
+  // rst_n a set number of cycles after the segment's last vector beat, which reaches the
+  // window handshake, then the share of the segment's rows on its way out of the lanes
+  localparam int WINDOW_RESET_TRIALS = 48;
+
+  task automatic cut_after_window(input int number, input int delay);
+    start_segment(number);
+    while (vec_head < first_vec(number + 1)) @(posedge clk);
+    if (cycle > vec_last_cycle + 1 + delay) fail($sformatf("segment %0d: the reset %0d cycles after the window is late", number, delay));
+    while (cycle < vec_last_cycle + 1 + delay) @(posedge clk);
+    assert_resets(1'b1, 1'b0);
+    resume(1'b1, 16, 1'b0, 4, number + 1);
+  endtask
+
   // tests
 
   task automatic test_plain(input int segments);
@@ -592,6 +614,92 @@ module spmv_tb;
     register_expect(8'hFC, 32'h0, "unmapped 0xFC");
     register_write(ADDRESS_SCRATCH, 32'h0);
     run_segment(1, 20000);
+    run_segment(2, 20000);
+    register_write(ADDRESS_ERROR, 32'hFF);
+    back_to_back(24);
+    error_trials(3);
+  endtask
+
+  // accesses whose request rises on the first reg_clk edge that sees the acknowledge low
+  task automatic back_to_back(input int count);
+    logic [31:0] value;
+    for (int access = 0; access < count; access++) begin
+      reg_addr <= access % 3 == 2 ? ADDRESS_ID : ADDRESS_SCRATCH;
+      reg_write <= access % 3 == 0;
+      reg_wdata <= 32'h3C00_0000 | access;
+      reg_request <= 1'b1;
+      @(posedge reg_clk);
+      wait_ack(1'b1, "a back-to-back access");
+      value = reg_rdata;
+      reg_request <= 1'b0;
+      if (access % 3 == 1 && value !== (32'h3C00_0000 | (access - 1))) begin
+        fail($sformatf("back-to-back access %0d: SCRATCH reads %08x", access, value));
+      end
+      if (access % 3 == 2 && value !== ID_VALUE) fail($sformatf("back-to-back access %0d: ID reads %08x", access, value));
+      @(posedge reg_clk);
+      wait_ack(1'b0, "a back-to-back access");
+    end
+  endtask
+
+  // each trial releases the beat that sets ERROR.COL one cycle later against the same request.
+  // a read misses the error only when it comes no earlier than the access, so at every delay
+  // either the read saw it or the clear must have left it set
+  localparam int ERROR_TRIALS = 32;
+
+  task automatic error_trial(input logic write, input int delay, output logic [31:0] during, output logic [31:0] after);
+    register_write(ADDRESS_ERROR, 32'hFF);
+    register_expect(ADDRESS_ERROR, 32'h0, "ERROR before a trial");
+    wait_cycles(40);
+    @(posedge reg_clk);
+    fork
+      begin
+        wait_cycles(delay);
+        nz_released <= nz_released + 1;
+      end
+      begin
+        @(posedge reg_clk);
+        reg_addr <= ADDRESS_ERROR;
+        reg_write <= write;
+        reg_wdata <= 32'h1;
+        reg_request <= 1'b1;
+        @(posedge reg_clk);
+        wait_ack(1'b1, "an error trial");
+        during = reg_rdata;
+        reg_request <= 1'b0;
+        @(posedge reg_clk);
+        wait_ack(1'b0, "an error trial");
+      end
+    join
+    wait_cycles(40);
+    register_access(1'b0, ADDRESS_ERROR, 32'h0, after);
+  endtask
+
+  task automatic error_trials(input int number);
+    logic [31:0] during;
+    logic [31:0] after;
+    logic seen [ERROR_TRIALS];
+    logic kept [ERROR_TRIALS];
+    int first_unseen;
+    start_segment(number);
+    for (int delay = 0; delay < ERROR_TRIALS; delay++) begin
+      error_trial(1'b0, delay, during, after);
+      seen[delay] = during[0];
+      if (after !== 32'h1) fail($sformatf("error trial %0d: ERROR reads %08x after a column error", delay, after));
+    end
+    for (int delay = 0; delay < ERROR_TRIALS; delay++) begin
+      error_trial(1'b1, delay, during, after);
+      kept[delay] = after[0];
+      if (after[31:1] !== 31'h0) fail($sformatf("error trial %0d: ERROR reads %08x", delay, after));
+    end
+    first_unseen = ERROR_TRIALS;
+    for (int delay = ERROR_TRIALS - 1; delay >= 0; delay--) begin
+      if (!seen[delay]) first_unseen = delay;
+      if (!seen[delay] && !kept[delay]) fail($sformatf("error trial %0d: ERROR.COL cleared by a write in the cycle that set it", delay));
+    end
+    if (first_unseen == 0 || first_unseen == ERROR_TRIALS) fail("error trials do not reach both sides of the access");
+    $display("error trials: the read misses the error from delay %0d", first_unseen);
+    finish_segment(number, 20000);
+    check_registers(number);
   endtask
 
   task automatic test_random;
@@ -611,6 +719,7 @@ module spmv_tb;
     res_pause_after_last = 40;
     run_segment(4, 40000);
     res_pause_after_last = 0;
+    run_segment(5, 40000);
   endtask
 
   task automatic measure_segment(input int number, output longint span);
@@ -657,6 +766,15 @@ module spmv_tb;
     res_hold = 1'b0;
     finish_segment(4, 20000);
     check_registers(4);
+    start_segment(5);
+    while (int'(nz_segment(nz_head)) == 5) begin
+      res_hold = 1'b1;
+      wait_cycles(300);
+      res_hold = 1'b0;
+      wait_cycles(200);
+    end
+    finish_segment(5, 20000);
+    check_registers(5);
   endtask
 
   task automatic test_workload;
@@ -696,6 +814,9 @@ module spmv_tb;
     check_registers(6);
     transfer_trials(1'b1, 1'b0);
     run_segment(7, 40000);
+    for (int delay = 0; delay < WINDOW_RESET_TRIALS; delay++) cut_after_window(8 + delay, delay);
+    finish_segment(8 + WINDOW_RESET_TRIALS, 40000);
+    check_registers(8 + WINDOW_RESET_TRIALS);
   endtask
 
   task automatic test_reset_reg;
@@ -817,8 +938,8 @@ module spmv_tb;
     $readmemh($sformatf("tests/cases/%s_res.hex", case_name), res_memory);
     $readmemh($sformatf("tests/cases/%s_seg.hex", case_name), seg_memory);
     case (test_name)
-      "directed": test_plain(4);
-      "special": test_plain(1);
+      "directed": test_plain(5);
+      "special": test_plain(2);
       "errors": test_errors();
       "random": test_random();
       "window": test_window();
