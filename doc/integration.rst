@@ -24,12 +24,12 @@ Each timing view is written in an OpenROAD session that loads one corner only, f
 Floorplan and pins
 ------------------
 
-The top is 223.56 x 447.12 um (2:1). The nonzero and vector-load streams enter on the west edge, with record slot j beside lane j and the vector load at mid-height. The results, ``clk`` and ``rst_n`` are on the east edge at mid-height, the register port on the south edge and the scan port on the north edge. Signals use M1 to M7, and M8 and M9 carry power only.
+The top is 216.00 x 432.00 um (2:1). The nonzero and vector-load streams enter on the west edge, with record slot j beside lane j and the vector load at mid-height. The results, ``clk`` and ``rst_n`` are on the east edge at mid-height, the register port on the south edge and the scan port on the north edge. Signals use M1 to M7, and M8 and M9 carry power only.
 
 Power
 -----
 
-The static IR-drop limit of 2.5% per rail is shared as 0.8% inside each lane and 1.7% in the top. The top is fed from bumps on its M9 straps, in a 50 um array for each rail, VDD at (24.28 + 50i, 11.06 + 50j) um and VSS offset by 25 um in both directions. The lanes are fed where the top's M7 straps cross their M6 straps. At full load the macros draw 194 mW, about 7 W/mm2 over the window column, so the chip's bump map must keep that array over the engine.
+The static IR-drop limit of 2.5% per rail is shared as 0.8% inside each lane and 1.7% in the top. The top is fed from bumps on its M9 straps, in a 50 um array for each rail, centred on the die with VSS offset from VDD by 25 um in both directions. The flow writes the bump positions it used to ``power_sources.toml`` beside the top's database, in the form that the sign-off configuration reads. The lanes are fed where the top's M7 straps cross their M6 straps. At full load the macros draw 194 mW, about 7 W/mm2 over the window column, so the chip's bump map must keep that array over the engine.
 
 Clocks and resets
 -----------------
