@@ -63,7 +63,56 @@ ci-lane-place: $(LANE_RESULTS)/3_3_place_gp.odb
 	  RUN_LOG_NAME_STEM=check_placed CHECK_ODB=$<
 	python3 scripts/check_floorplan.py --level lane $<
 
+LANE_VIEWS = $(LANE_HOME)/views
+CTS_INPUTS = flow/common.mk flow/lane/config.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+  constraints/spmv_lane.flow.sdc
+ROUTE_INPUTS = flow/common.mk flow/lane/config.mk flow/scripts/supplies.tcl
+FINAL_INPUTS = flow/common.mk flow/lane/config.mk
+
+.PHONY: lane-cts lane-route lane-final lane-views lane-signoff
+
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-route: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE_RESULTS)/6_final.gds
+lane-views: $(LANE_VIEWS)/spmv_lane.lef
+
+$(LANE_HOME)/cts.sum: $(LANE_RESULTS)/3_place.odb $(CTS_INPUTS)
+	$(stamp)
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_HOME)/cts.sum
+	$(LANE_ORFS) do-cts
+
+$(LANE_HOME)/route.sum: $(LANE_RESULTS)/4_cts.odb $(ROUTE_INPUTS)
+	$(stamp)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_HOME)/route.sum
+	$(LANE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LANE_HOME)/final.sum: $(LANE_RESULTS)/5_route.odb $(FINAL_INPUTS)
+	$(stamp)
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_HOME)/final.sum
+	$(LANE_ORFS) do-finish do-gds
+
+# hand-off views, each timing view in a session of its own
+$(LANE_VIEWS)/spmv_lane.lef: $(LANE_RESULTS)/6_final.gds flow/scripts/write_views.tcl constraints/spmv_lane.flow.sdc
+	mkdir -p $(LANE_VIEWS)
+	grep -v set_driving_cell constraints/spmv_lane.flow.sdc > $(LANE_VIEWS)/spmv_lane.views.sdc
+	cp constraints/spmv_lane.func.sdc constraints/spmv_lane.shift.sdc $(LANE_VIEWS)
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/spmv_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/spmv_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS)/spmv_lane.spef
+	for corner in slow typical fast; do \
+	  ($(LANE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_SDC=$(LANE_VIEWS)/spmv_lane.views.sdc VIEWS_DIR=$(LANE_VIEWS)) || exit 1; \
+	done
+
+# the whole sign-off of the routed lane
+lane-signoff: $(LANE_RESULTS)/6_final.gds
+	signoff run signoff/spmv_lane.toml -j 4 --out build/signoff-lane/full
+
 -include flow/top/top.mk
+-include scripts/targets.mk
 
 # checks outside the flow
 .PHONY: ci model test

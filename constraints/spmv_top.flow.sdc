@@ -54,11 +54,33 @@ set_output_delay {*}$register_side -min 0 $reg_outputs
 # and get hold repair. Sign-off holds scan_en in each mode. scan_en is static
 # in functional operation and has 5 ns in shift, so it gets the lane's 350 ps
 # here instead of the scan ports' 625, which would only grow its buffer tree.
-set_input_delay {*}$outside -max 625 [get_ports {scan_in[*]}]
+set core_chains {}
+for {set k 0} {$k < 40} {incr k} {
+  if {$k != 7} { lappend core_chains $k }
+}
+set core_scan_in [get_ports [lmap k $core_chains {format {scan_in[%d]} $k}]]
+set core_scan_out [get_ports [lmap k $core_chains {format {scan_out[%d]} $k}]]
+set_input_delay {*}$outside -max 625 $core_scan_in
 set_input_delay {*}$outside -max 350 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 625 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -min 0 [concat [get_ports scan_en] $core_scan_in]
+set_output_delay {*}$outside -max 625 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+# chain 7 holds the reg_clk flops alone, so its ports count from reg_clk
+set_input_delay {*}$register_side -max 625 [get_ports {scan_in[7]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register_side -max 625 [get_ports {scan_out[7]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[7]}]
+# Scan ports carry data at the shift rate alone, eight core cycles, and lane 0
+# is 400 um from them, so repair does not chase them at one cycle.
+set_multicycle_path 8 -setup -end -from [get_ports {scan_in[*]}]
+set_multicycle_path 7 -hold -end -from [get_ports {scan_in[*]}]
+set_multicycle_path 8 -setup -end -to [get_ports {scan_out[*]}]
+set_multicycle_path 7 -hold -end -to [get_ports {scan_out[*]}]
+# scan_en only changes ahead of a shift, whose period is eight core cycles,
+# so its paths get that here. At one cycle they missed by 680 ps once the
+# registers took the tree's latency, and repair grew its buffer tree for nothing.
+set_multicycle_path 8 -setup -end -from [get_ports scan_en]
+set_multicycle_path 7 -hold -end -from [get_ports scan_en]
 
 # register port crossings
 # The scan swap rebuilds plain flops after the flow has read this file, which

@@ -54,10 +54,27 @@ set_output_delay {*}$register_side -max 5000 $reg_outputs
 set_output_delay {*}$register_side -min 0 $reg_outputs
 
 # scan ports, idle in this mode
-set_input_delay {*}$outside -max 625 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 625 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set core_chains {}
+for {set k 0} {$k < 40} {incr k} {
+  if {$k != 7} { lappend core_chains $k }
+}
+set core_scan_in [get_ports [concat scan_en [lmap k $core_chains {format {scan_in[%d]} $k}]]]
+set core_scan_out [get_ports [lmap k $core_chains {format {scan_out[%d]} $k}]]
+set_input_delay {*}$outside -max 625 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 625 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+# chain 7 holds the reg_clk flops alone, so its ports count from reg_clk
+set_input_delay {*}$register_side -max 625 [get_ports {scan_in[7]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register_side -max 625 [get_ports {scan_out[7]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[7]}]
+# scan_en is held at 0, so no scan flop takes SI and the scan ports carry
+# nothing in this mode. Case analysis shows that for the top's own flops but
+# not behind the lanes' timing views, which put 400 um of wire between the
+# north scan ports and lane 0 into one core cycle.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 # register port crossings
 set host_request [get_pins {u_regport/u_host/request$*/CLK}]

@@ -35,7 +35,8 @@ step xcheck tests/xcheck/run.sh
 # lane through global placement with its placement and floorplan checks, then the early checks
 step lane-place make ci-lane-place
 step lane-early signoff run signoff/spmv_lane.toml --early "$lane_placed" --out build/ci/lane-early
-step top-synth make top-synth
+# the top from an abstract of the placed lane, since CI does not route the lane
+step top-synth make top-synth TOP_LANE_FROM=place
 step top-early signoff run signoff/spmv_top.toml --early "$top_synth" --out build/ci/top-early
 
 if [ "$failed" -gt 0 ]; then

@@ -32,3 +32,18 @@ export SCAN_ORDER_FILE = $(WORK_HOME)/scan_chains.txt
 export SCAN_SYNC_PATTERN = *sync*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_post.tcl
+export TIMING_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 12
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/scripts/supplies.tcl
+
+# finishing
+export GDS_ALLOW_EMPTY = fake.*
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -56,3 +56,23 @@ export PLACE_DENSITY = 0.60
 # congestion estimate counts every net that spans them as overflow, and its
 # routability mode inflates cells without end. The strips are sparse anyway.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# clock tree
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export TIMING_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/scripts/supplies.tcl
+
+# finishing
+export ADDITIONAL_GDS = $(LANE_VIEWS)/spmv_lane.gds
+export GDS_ALLOW_EMPTY = fake.*
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/spmv_lane_typical.lib
+# The flow's own drop analysis stops on M8 and M9, which the platform gives
+# no resistance. Sign-off measures the drop from the bumps instead.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -5,18 +5,41 @@ TOP_ORFS = cd $(TOP_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
   DESIGN_CONFIG=$(PROJECT)/flow/top/config.mk WORK_HOME=$(TOP_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# Lane views come from the lane's placed database, one corner per session,
-# and from its flow SDC without the driving cell, which write_timing_model
-# would otherwise count into every arc.
-TOP_LANE_ODB ?= $(LANE_RESULTS)/3_place.odb
+# The top is built against the lane's hand-off views (make lane-views),
+# copied here so that a view rebuilt unchanged reruns nothing. The LEF goes
+# into the database at synthesis and the timing views are read from the
+# clock tree on. TOP_LANE_FROM=place writes an abstract of the placed lane
+# instead, one corner per session, for work through placement before the
+# lane is routed. It has the same outline and pins.
+TOP_LANE_FROM ?= final
 TOP_LANE_HOME = $(TOP_HOME)/lane
 TOP_LANE_VIEWS = $(TOP_LANE_HOME)/results/asap7/spmv_lane/base
+TOP_LANE_LIBS = $(foreach corner,slow typical fast,$(TOP_LANE_VIEWS)/spmv_lane_$(corner).lib)
+
+ifeq ($(TOP_LANE_FROM),final)
+$(TOP_LANE_VIEWS)/spmv_lane.lef: $(LANE_VIEWS)/spmv_lane.lef
+	mkdir -p $(TOP_LANE_VIEWS)
+	cp $(LANE_VIEWS)/spmv_lane.lef $(LANE_VIEWS)/spmv_lane_*.lib $(LANE_VIEWS)/spmv_lane.gds $(TOP_LANE_VIEWS)
+else
 TOP_LANE_ABSTRACT = cd $(TOP_LANE_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/lane/config.mk WORK_HOME=$(TOP_LANE_HOME) \
   ABSTRACT_SOURCE=3_place do-generate_abstract
 
+# the flow SDC without the driving cell, which write_timing_model would count into every arc
+$(TOP_LANE_VIEWS)/spmv_lane.lef: $(LANE_RESULTS)/3_place.odb constraints/spmv_lane.flow.sdc
+	mkdir -p $(TOP_LANE_VIEWS)
+	cp $(LANE_RESULTS)/3_place.odb $(TOP_LANE_VIEWS)/3_place.odb
+	grep -v set_driving_cell constraints/spmv_lane.flow.sdc > $(TOP_LANE_VIEWS)/3_place.sdc
+	$(TOP_LANE_ABSTRACT) CORNERS=slow
+	$(TOP_LANE_ABSTRACT) CORNERS=fast
+	$(TOP_LANE_ABSTRACT) CORNERS=typical
+endif
+
+$(TOP_LANE_LIBS): $(TOP_LANE_VIEWS)/spmv_lane.lef ;
+
 TOP_SYNTH_INPUTS = flow/common.mk flow/top/config.mk flow/scripts/synth.tcl
-TOP_FLOORPLAN_INPUTS = flow/common.mk flow/top/config.mk $(wildcard flow/top/*.tcl) flow/scripts/scan_swap.tcl \
+TOP_FLOORPLAN_INPUTS = flow/common.mk flow/top/config.mk flow/top/floorplan.tcl flow/top/macros.tcl \
+  flow/top/pdn.tcl flow/top/pins.tcl flow/top/regions.tcl flow/scripts/scan_swap.tcl \
   constraints/spmv_top.flow.sdc
 TOP_PLACE_INPUTS = flow/common.mk flow/top/config.mk flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl
 
@@ -26,14 +49,6 @@ top-lane-views: $(TOP_LANE_VIEWS)/spmv_lane.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
-
-$(TOP_LANE_VIEWS)/spmv_lane.lef: $(TOP_LANE_ODB) constraints/spmv_lane.flow.sdc
-	mkdir -p $(TOP_LANE_VIEWS)
-	cp $(TOP_LANE_ODB) $(TOP_LANE_VIEWS)/3_place.odb
-	grep -v set_driving_cell constraints/spmv_lane.flow.sdc > $(TOP_LANE_VIEWS)/3_place.sdc
-	$(TOP_LANE_ABSTRACT) CORNERS=slow
-	$(TOP_LANE_ABSTRACT) CORNERS=fast
-	$(TOP_LANE_ABSTRACT) CORNERS=typical
 
 $(TOP_HOME)/synth.sum: $(TOP_RTL) $(TOP_SYNTH_INPUTS) constraints/spmv_top.flow.sdc \
   $(KIT)/manifest.txt $(TOP_LANE_VIEWS)/spmv_lane.lef
@@ -61,3 +76,38 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 top-timing: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=timing_3_place REPORT_STAGE=3_place
+
+TOP_CTS_INPUTS = flow/common.mk flow/top/config.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl \
+  flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl constraints/spmv_top.flow.sdc
+TOP_ROUTE_INPUTS = flow/common.mk flow/top/config.mk flow/scripts/supplies.tcl
+TOP_FINAL_INPUTS = flow/common.mk flow/top/config.mk
+
+.PHONY: top-cts top-route top-final top-signoff
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_HOME)/cts.sum: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS) $(TOP_LANE_LIBS)
+	$(stamp)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_HOME)/cts.sum
+	$(TOP_ORFS) do-cts
+
+$(TOP_HOME)/route.sum: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_INPUTS)
+	$(stamp)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_HOME)/route.sum
+	$(TOP_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# the lanes' GDS is merged into the top's
+$(TOP_HOME)/final.sum: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL_INPUTS) $(TOP_LANE_VIEWS)/spmv_lane.lef
+	$(stamp)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.sum
+	$(TOP_ORFS) do-finish do-gds
+
+# The whole sign-off of the routed top. Its levels check wants the lane's
+# own whole run, which the configuration names.
+top-signoff: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/spmv_top.toml -j 4 --out build/signoff-top/full
