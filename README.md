@@ -2,32 +2,36 @@
 
 Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 at 800 MHz. A 384-bit AXI4-Stream brings four nonzero records per beat, a 128-bit stream loads the dense vector into 1,024-entry windows, and a 128-bit stream returns one FP64 sum per matrix row with its row index. The engine has two levels: `spmv_lane`, a hardened partition placed four times, and `spmv_top`, with 29 SRAM macros in all. The specification is [doc/plan.rst](doc/plan.rst), and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![spmv_lane, placed](doc/images/spmv_lane.png)
+![spmv_lane, routed](doc/images/spmv_lane.png)
 
-The design is **not signed off**. Both levels are placed at 800 MHz; the clock tree, routing and the whole `signoff` run are the next work.
+The routed lane (140.94 x 93.96 um): the four window macros in two pairs at the west, the partial buffer at the east edge, the arithmetic between them. The picture is the flow's final layout image of `make lane-final`, reduced with ImageMagick's `convert -resize 640x440`.
+
+The design is **not signed off**. Both levels are placed at 800 MHz. The lane has been routed to GDS and through a whole `signoff` run, with three items open (listed below); the top's clock tree, routing and sign-off are the next work. The RTL is not frozen yet. Figures are from commit 34c0dca and the runs recorded in runs/.
 
 ## Targets and results
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane +224 ps, top +102 ps worst setup slack after placement, ideal clocks | runs/ (placement records) |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane routed: setup +209 ps, hold +7.5 ps (sign-off, all corners and modes); top placed: +110 ps, ideal clocks | lane sign-off run; runs/placement.rst |
 | Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` |
 | Gather latency | at most 9 cycles | 9 | `tests/gather_latency/run.sh` |
 | Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts` |
 | Lane size | about 26,000 cells | 26,138 at FIFO depth 16 | first synthesis |
-| Top size | about 14,000 cells | see runs/ | first synthesis |
-| Coverage, lines and branches | 90% | top 99.1% and 98.8% | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20; lane 23 of 30 (open) | `signoff --only mutants` |
+| Top size | about 14,000 cells | 32,586 instances, lanes as black boxes | runs/first-synthesis.rst |
+| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 30 of 30 and 17 of 20 | `signoff --only mutants` |
 | Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/ |
-| SLVT share | at most 32% | lane 24.3% after placement | lane placement |
-| Clock-gated flops | at least 85% | not measured yet | |
-| Idle over full-load power | at most 15% | not measured yet | |
-| Skew in the core domain, flat | 100 ps | not measured yet (needs the clock tree) | |
-| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | not measured yet | |
-| Channels between lanes | at most 12 um | 11.89 um | top floorplan |
+| SLVT share | at most 32% | lane 26.2%, top 16.9%, chip 24.0% after placement | `scripts/target_slvt.py` |
+| Clock-gated flops | at least 85% | lane 90.5%, top 97.2%, chip 98.9% after placement | `scripts/target_clock_gating.py` |
+| Idle over full-load power | at most 15% | 1.3% (placed netlists, no parasitics) | `scripts/target_idle_power.py` |
+| Skew in the core domain, flat | 100 ps | not measured yet (needs the top's clock tree); lane port-register skew 19.9 ps | lane sign-off run |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | lane 0.93% on VSS at the partial buffer, over its 0.8% share (open); top not measured | lane sign-off run |
+| Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py` |
 | No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py` |
 
 The SRAM timing views are typical only, so every timing figure that rests on a macro is an estimate.
+
+The lane's whole sign-off run passed 25 checks and failed three: `ir` (above), `rtl` (four registers of the multiplier's compressor stage 6 that synthesis merged have no partner in the RTL comparison) and `record` (no `runs/signoff.csv` row yet). The locked size limits plan 52,000 cells for the lane and 28,000 for the top, twice the estimates in the requirements (26,000 and 14,000); the project's own figures above are held to the estimates.
 
 ## Tools
 
