@@ -1,0 +1,15 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner for setup and the fast corner for hold, in ps. The SRAM views are typical only, so every slack is an estimate.
+
+===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
+Run                                  Stage reached    WNS       TNS     Hold     Overflow  DRC    Area (um2)      Record
+===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
+lane, FIFO depth 8                   placement        +224      0       -12      n/a       n/a    die 13,243      placement.rst
+lane, FIFO depth 16                  synthesis        n/a       n/a     n/a      n/a       n/a    cells 6,494     first-synthesis.rst
+top, first floorplan                 placement        +102      0       -13      n/a       n/a    die 99,955      placement.rst
+top, lane at depth 16                placement        +110      0       -13      n/a       n/a    die 93,312      placement.rst
+lane, clock tree variants            clock tree       +192      0       n/a      n/a       n/a    die 13,243      lane-clock-tree.rst
+lane, first route and sign-off       GDS, sign-off    +209      0       +7.5     0         0      die 13,243      lane sign-off run
+===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
