@@ -130,3 +130,13 @@ test:
 	python3 model/test_spmv_model.py
 	tests/gather_latency/run.sh
 	tests/xcheck/run.sh
+
+# every level from a clean checkout to GDS, the sign-off command at both
+# levels, then the project's own target scripts; it takes hours
+.PHONY: signoff
+signoff:
+	$(MAKE) lane-views
+	signoff run signoff/spmv_lane.toml -j 4 --out build/signoff/spmv_lane
+	$(MAKE) top-final
+	signoff run signoff/spmv_top.toml -j 4 --out build/signoff/spmv_top
+	$(MAKE) -k targets
