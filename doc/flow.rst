@@ -1,7 +1,7 @@
 Roding-SpMV lane implementation flow
 ====================================
 
-The lane partition ``spmv_lane`` is implemented with OpenROAD-flow-scripts on the ASAP7 platform. The flow runs stage by stage, and each stage saves its database under ``build/lane/results/asap7/spmv_lane/base``, where the next stage starts from it. Clock tree, routing and GDS follow later in the same way. The project's own hooks are in ``flow/lane`` (lane floorplan, macros, pins and power grid) and ``flow/scripts`` (parts shared with the top), and the settings of both levels are in ``flow/common.mk``.
+The lane partition ``spmv_lane`` is implemented with OpenROAD-flow-scripts on the ASAP7 platform. The flow runs stage by stage, and each stage saves its database under ``build/lane/results/asap7/spmv_lane/base``, where the next stage starts from it, through clock tree, routing and GDS to the hand-off views. The project's own hooks are in ``flow/lane`` (lane floorplan, macros, pins and power grid) and ``flow/scripts`` (parts shared with the top, among them the clock tree hooks and the view writer), and the settings of both levels are in ``flow/common.mk``.
 
 Stages
 ------
@@ -11,10 +11,17 @@ Target                   Steps                                                  
 =======================  ================================================================  =======================
 ``make kit``             run-time macro set in ``build/kit``                               ``manifest.txt``
 ``make lane-synth``      Yosys with clock-gate inference, then the netlist in OpenROAD     ``1_synth.odb``
-``make lane-floorplan``  outline, scan swap, pin constraints, macros, taps, power grid      ``2_floorplan.odb``
+``make lane-floorplan``  outline, scan swap, pin constraints, macros, taps, power grid     ``2_floorplan.odb``
 ``make lane-place``      global placement, scan stitch, pins, timing-driven placement,     ``3_3_place_gp.odb``,
                          repair of slew and load, detailed placement                       ``3_place.odb``
 ``make lane-timing``     slack at both corners and the worst path of each unit             (report only)
+``make lane-cts``        clock tree, memory clock buffers, clock wire repair, setup and    ``4_cts.odb``
+                         hold repair against the tree
+``make lane-route``      global route with repair, detailed route, fill and decap cells    ``5_route.odb``
+``make lane-final``      final netlist, extraction, GDS                                    ``6_final.odb``,
+                                                                                           ``6_final.gds``
+``make lane-views``      LEF, Liberty at three corners, netlist, SPEF, SDC                 ``build/lane/views``
+``make lane-signoff``    the ``signoff`` command on the routed lane                        ``build/signoff-lane/full``
 ``make ci-lane-place``   through global placement, then the placement checks               ``3_3_place_gp.odb``
 =======================  ================================================================  =======================
 
@@ -118,17 +125,27 @@ Power grid
 
 ``flow/lane/pdn.tcl`` builds the grid on M1 to M6, and the M6 straps are the lane's supply pins, reached by the top from M7.
 
-=====  =================================  ========  ========  ========
+=====  =================================  ========  ========  ==========
 Layer  Use                                Width um  Pitch um  Grid
-=====  =================================  ========  ========  ========
+=====  =================================  ========  ========  ==========
 M1     rails                              0.018     0.54      core
 M2     rails                              0.018     0.54      core
 M5     straps                             0.12      2.7       core
-M5     straps over the memories           0.12      1.08      memories
-M6     straps and supply pins             0.288     5.4       core
-=====  =================================  ========  ========  ========
+M5     straps over the window banks       0.12      1.08      ``banks``
+M5     straps over the partial buffer     0.12      0.54      ``buffers``
+M6     straps and supply pins             0.576     5.4       core
+=====  =================================  ========  ========  ==========
 
-The lane may drop 0.8% of the supply on each rail, 5.6 mV at 0.7 V. A window bank draws 8 mW (11.4 mA) over 702 um2, about five times the density of the logic, so the memories get M5 straps at 1.08 um across their M4 rails. An M6 strap over a bank collects about 0.09 mA per um, and between two feeds P um apart it drops 0.09 x 1.32 x P² / 8 mV (1.32 ohm per um), which is 1.7 mV for P = 10.8 um. The top must therefore cross the lane with M7 VDD and VSS straps at most 10.8 um apart. OpenROAD's analysis of the placed lane, fed over the whole M6 straps with the memories at their budget power and the logic at 20% activity, gives 0.51% on VDD and 0.50% on VSS, the most at the partial buffer. These figures rest on the memories' budget power and are estimates.
+The lane may drop 0.8% of the supply on each rail, 5.6 mV at 0.7 V. A window bank draws 8 mW (11.4 mA) over 702 um2, about five times the density of the logic, so the memories get M5 straps across their M4 rails. The lane is fed where the top's M7 straps cross its M6 straps, VDD at x = 7.664 + 10.8k um and VSS at x = 2.264 + 10.8k um from the lane's west edge, with the lane at x = 44.016 um in the top. An M6 strap over a bank collects about 0.09 mA per um, and between two feeds P um apart it drops 0.09 x R x P² / 8 mV, where R is 0.66 ohm per um for the 0.576 um strap. That is 0.9 mV for P = 10.8 um, so the top must cross the lane with M7 VDD and VSS straps at most 10.8 um apart.
+
+The partial buffer (5 mW over 234 um2) stands at the east edge, east of the last VSS feed at x = 131.864 um, so its VSS current runs up to 7 um along the M6 straps over it. With M6 straps of 0.288 um and its M5 straps at 1.08 um, sign-off read 0.93% on VSS there (see *Lane IR drop at the partial buffer*). The wider M6 straps and the closer M5 straps over the partial buffer bring the routed lane to the figures below, with the memories at their budget power and the logic at the activity of the top's sustained workload. The memory power is that budget, so the figures are estimates.
+
+=====  =======  =======  ======================================
+Rail   Drop     mV       Place
+=====  =======  =======  ======================================
+VDD    0.41%    2.84     partial buffer, (135.14, 78.77) um
+VSS    0.61%    4.24     partial buffer, (135.14, 78.77) um
+=====  =======  =======  ======================================
 
 Scan
 ----
@@ -145,6 +162,91 @@ position   0 next to ``scan_in[k]``
 instance   the scan flop as named in the netlist, whose ``QN`` feeds the
            next ``SI``
 =========  ============================================================
+
+Clock tree
+----------
+
+The tree is built by the stock builder on the placed database, with hooks before and after it.
+
+=============================  =======================  ==============================================================
+Setting                        Value                    Reason
+=============================  =======================  ==============================================================
+``CTS_BUF_LIST``               ``BUFx12_ASAP7_75t_L``   strong LVT buffers keep the insertion delay and the slew low
+``set_wire_rc -clock``         M5 (``cts_pre.tcl``)     the platform's 51 ohm/um for clock wires is far above M5's 19
+``SKIP_CTS_REPAIR_TIMING``     ``1``                    repair runs in ``cts_post.tcl``, after the SDC is read again
+``HOLD_SLACK_MARGIN``          12 ps                    leaves 4 to 6 ps of hold at sign-off (below)
+``TIMING_SDC``                 the flow's SDC           ``SDC_FILE`` is unset by the tree stage
+=============================  =======================  ==============================================================
+
+``flow/scripts/cts_pre.tcl`` takes the memories' clock pins off their nets, because the builder would put them on a tree of their own that clocks them well ahead of the flops. ``flow/scripts/cts_post.tcl`` then gives each memory clock pin a BUFx12 of its own, placed beside the nearest leaf buffer of the tree below its old net and fed from the same net, so that the memories are clocked with the flops around them. It splits every clock wire longer than 40 um with a buffer (``repair_clock_nets``), which mends the branch that runs around the window banks into the channel between them. It sets ``clock_tree_built`` and reads the flow's SDC again, so that the port budgets count from the mean arrival at the registers of the built tree, and then repairs setup and hold at both corners and legalizes. The variants that led to this are in *Lane clock tree: memory clock pins and clock slew*.
+
+Each of the lane's 40 clock gates gets a subtree of its own below the root tree. The repair after the tree adds about 2,600 hold buffers, most of them on scan paths from one flop's ``QN`` to the next flop's ``SI``, which the flow's SDC times at the functional period. The figures of the routed lane, as read by sign-off, are these.
+
+==================================  ================================
+Figure                              Value
+==================================  ================================
+mean latency, SS / TT / FF          281 / 207 / 165 ps
+skew at the registers, SS           71 ps
+port-register skew, SS              32 ps (limit 62.5 ps)
+clock-pin slew, TT                  36.8 ps (limit 60 ps)
+==================================  ================================
+
+``HOLD_SLACK_MARGIN`` is 12 ps because the flow estimates parasitics and the fast corner there reads hold about 6 ps better than sign-off does after extraction, and because flat timing at the top reads the lane's hold 4 to 6 ps worse than the lane alone. The routed lane keeps +5.4 ps of hold at FF.
+
+Routing and finishing
+---------------------
+
+Global routing uses the platform's settings on M2 to M6, with clock nets on M4 to M6, and repairs slew, load, setup and hold with global-route parasitics. ``flow/scripts/supplies.tcl`` connects the supplies of the cells that the repair adds. Detailed routing takes about an hour on four threads (from 9,188 markers after the first pass to none after the fifth). The rows are then filled with filler and decap cells, and the GDS is streamed with ``GDS_ALLOW_EMPTY = fake.*``, since the memories have no layout in the kit.
+
+==============================  =================================
+Figure                          Value
+==============================  =================================
+global route usage, overflow    19.5% (36.7% on M2), none
+wire length, vias               148 mm, 302,000
+router markers                  0
+cell area (no fill or taps)     4,008 um2
+utilization (cells and macros)  56.2% of the core
+standard cells                  28,806, of which 23.6% SLVT
+==============================  =================================
+
+Hand-off views
+--------------
+
+``make lane-views`` writes the views of the routed lane into ``build/lane/views``. The Liberty views are written by ``flow/scripts/write_views.tcl``, one corner in each OpenROAD session, from the flow's SDC without its driving cells (``spmv_lane.views.sdc``). With several corners loaded, the fast view took the slow corner's clock-to-output. A driving cell on the clock port is counted into every arc of the model. The flow's SDC leaves ``scan_en`` free, so the views hold the arcs of both modes.
+
+================================  ==============================================================
+File                              Content
+================================  ==============================================================
+``spmv_lane.gds``                 layout, memories as empty cells
+``spmv_lane.lef``                 abstract, signal pins on M4 and M5, supply pins on M6
+``spmv_lane_slow.lib``            timing at SS (0.63 V, 100 C), extracted
+``spmv_lane_typical.lib``         timing at TT (0.70 V, 0 C), extracted
+``spmv_lane_fast.lib``            timing at FF (0.77 V, 25 C), extracted
+``spmv_lane.v``                   final netlist, without fill, decap and taps
+``spmv_lane.spef``                parasitics, one set for every corner
+``spmv_lane.func.sdc``,           the lane's constraints by mode
+``spmv_lane.shift.sdc``
+================================  ==============================================================
+
+Sign-off
+--------
+
+``make lane-signoff`` runs ``signoff`` on ``signoff/spmv_lane.toml`` into ``build/signoff-lane/full``, with ``[power]`` feeding the lane at the 221 crossings of each rail given under Power grid. The lane is tested where it stands, by the top's bench, as ``u_lane0`` to ``u_lane3``.
+
+===============================  ===============================================
+Item                             Result
+===============================  ===============================================
+setup WNS, func, SS / TT / FF    +241 / +505 / +636 ps
+hold WNS, func, SS / TT / FF     +22 / +16 / +5.4 ps
+setup WNS, shift, SS             +4,774 ps
+hold WNS, shift, FF              +5.4 ps
+TNS                              0 in both modes and at every corner
+static IR drop                   0.61% VSS, 0.41% VDD
+DRC, routing, LVS                clean (DRC on 36 of 150 windows)
+power, sustained workload        49.0 mW, 43.4 mW of it in the memories
+===============================  ===============================================
+
+Every check passes but ``rtl``, which is open in ``signoff/pending``. Synthesis drops bit 101 of the first stage-5 carry-save row of the multiplier (``g_tree[5].g_group[0].first[101]``), and the four stage-6 registers that read it are not matched to the RTL. The memories' timing views are typical only, so every slack that touches them is an estimate.
 
 Checks
 ------

@@ -11,5 +11,6 @@ lane, FIFO depth 16                  synthesis        n/a       n/a     n/a     
 top, first floorplan                 placement        +102      0       -13      n/a       n/a    die 99,955      placement.rst
 top, lane at depth 16                placement        +110      0       -13      n/a       n/a    die 93,312      placement.rst
 lane, clock tree variants            clock tree       +192      0       n/a      n/a       n/a    die 13,243      lane-clock-tree.rst
-lane, first route and sign-off       GDS, sign-off    +209      0       +7.5     0         0      die 13,243      lane sign-off run
+lane, first route and sign-off       GDS, sign-off    +209      0       +7.5     0         0      die 13,243      lane-ir-drop.rst
+lane, wider M6 and buffer straps     GDS, sign-off    +241      0       +5.4     0         0      die 13,243      lane-ir-drop.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================

@@ -12,23 +12,23 @@ gds = "build/lane/results/asap7/spmv_lane/base/6_final.gds"
 [power]
 mode = "func"
 sources.VDD = [
-  ["M6", 7.664, 1.977], ["M6", 18.464, 1.977], ["M6", 29.264, 1.977], ["M6", 40.064, 1.977], ["M6", 50.864, 1.977], ["M6", 61.664, 1.977], ["M6", 72.464, 1.977], ["M6", 83.264, 1.977], ["M6", 94.064, 1.977], ["M6", 104.864, 1.977], ["M6", 115.664, 1.977], ["M6", 126.464, 1.977], ["M6", 137.264, 1.977],
-  ["M6", 7.664, 7.377], ["M6", 18.464, 7.377], ["M6", 29.264, 7.377], ["M6", 40.064, 7.377], ["M6", 50.864, 7.377], ["M6", 61.664, 7.377], ["M6", 72.464, 7.377], ["M6", 83.264, 7.377], ["M6", 94.064, 7.377], ["M6", 104.864, 7.377], ["M6", 115.664, 7.377], ["M6", 126.464, 7.377], ["M6", 137.264, 7.377],
-  ["M6", 7.664, 12.777], ["M6", 18.464, 12.777], ["M6", 29.264, 12.777], ["M6", 40.064, 12.777], ["M6", 50.864, 12.777], ["M6", 61.664, 12.777], ["M6", 72.464, 12.777], ["M6", 83.264, 12.777], ["M6", 94.064, 12.777], ["M6", 104.864, 12.777], ["M6", 115.664, 12.777], ["M6", 126.464, 12.777], ["M6", 137.264, 12.777],
-  ["M6", 7.664, 18.177], ["M6", 18.464, 18.177], ["M6", 29.264, 18.177], ["M6", 40.064, 18.177], ["M6", 50.864, 18.177], ["M6", 61.664, 18.177], ["M6", 72.464, 18.177], ["M6", 83.264, 18.177], ["M6", 94.064, 18.177], ["M6", 104.864, 18.177], ["M6", 115.664, 18.177], ["M6", 126.464, 18.177], ["M6", 137.264, 18.177],
-  ["M6", 7.664, 23.577], ["M6", 18.464, 23.577], ["M6", 29.264, 23.577], ["M6", 40.064, 23.577], ["M6", 50.864, 23.577], ["M6", 61.664, 23.577], ["M6", 72.464, 23.577], ["M6", 83.264, 23.577], ["M6", 94.064, 23.577], ["M6", 104.864, 23.577], ["M6", 115.664, 23.577], ["M6", 126.464, 23.577], ["M6", 137.264, 23.577],
-  ["M6", 7.664, 28.977], ["M6", 18.464, 28.977], ["M6", 29.264, 28.977], ["M6", 40.064, 28.977], ["M6", 50.864, 28.977], ["M6", 61.664, 28.977], ["M6", 72.464, 28.977], ["M6", 83.264, 28.977], ["M6", 94.064, 28.977], ["M6", 104.864, 28.977], ["M6", 115.664, 28.977], ["M6", 126.464, 28.977], ["M6", 137.264, 28.977],
-  ["M6", 7.664, 34.377], ["M6", 18.464, 34.377], ["M6", 29.264, 34.377], ["M6", 40.064, 34.377], ["M6", 50.864, 34.377], ["M6", 61.664, 34.377], ["M6", 72.464, 34.377], ["M6", 83.264, 34.377], ["M6", 94.064, 34.377], ["M6", 104.864, 34.377], ["M6", 115.664, 34.377], ["M6", 126.464, 34.377], ["M6", 137.264, 34.377],
-  ["M6", 7.664, 39.777], ["M6", 18.464, 39.777], ["M6", 29.264, 39.777], ["M6", 40.064, 39.777], ["M6", 50.864, 39.777], ["M6", 61.664, 39.777], ["M6", 72.464, 39.777], ["M6", 83.264, 39.777], ["M6", 94.064, 39.777], ["M6", 104.864, 39.777], ["M6", 115.664, 39.777], ["M6", 126.464, 39.777], ["M6", 137.264, 39.777],
-  ["M6", 7.664, 45.177], ["M6", 18.464, 45.177], ["M6", 29.264, 45.177], ["M6", 40.064, 45.177], ["M6", 50.864, 45.177], ["M6", 61.664, 45.177], ["M6", 72.464, 45.177], ["M6", 83.264, 45.177], ["M6", 94.064, 45.177], ["M6", 104.864, 45.177], ["M6", 115.664, 45.177], ["M6", 126.464, 45.177], ["M6", 137.264, 45.177],
-  ["M6", 7.664, 50.577], ["M6", 18.464, 50.577], ["M6", 29.264, 50.577], ["M6", 40.064, 50.577], ["M6", 50.864, 50.577], ["M6", 61.664, 50.577], ["M6", 72.464, 50.577], ["M6", 83.264, 50.577], ["M6", 94.064, 50.577], ["M6", 104.864, 50.577], ["M6", 115.664, 50.577], ["M6", 126.464, 50.577], ["M6", 137.264, 50.577],
-  ["M6", 7.664, 55.977], ["M6", 18.464, 55.977], ["M6", 29.264, 55.977], ["M6", 40.064, 55.977], ["M6", 50.864, 55.977], ["M6", 61.664, 55.977], ["M6", 72.464, 55.977], ["M6", 83.264, 55.977], ["M6", 94.064, 55.977], ["M6", 104.864, 55.977], ["M6", 115.664, 55.977], ["M6", 126.464, 55.977], ["M6", 137.264, 55.977],
-  ["M6", 7.664, 61.377], ["M6", 18.464, 61.377], ["M6", 29.264, 61.377], ["M6", 40.064, 61.377], ["M6", 50.864, 61.377], ["M6", 61.664, 61.377], ["M6", 72.464, 61.377], ["M6", 83.264, 61.377], ["M6", 94.064, 61.377], ["M6", 104.864, 61.377], ["M6", 115.664, 61.377], ["M6", 126.464, 61.377], ["M6", 137.264, 61.377],
-  ["M6", 7.664, 66.777], ["M6", 18.464, 66.777], ["M6", 29.264, 66.777], ["M6", 40.064, 66.777], ["M6", 50.864, 66.777], ["M6", 61.664, 66.777], ["M6", 72.464, 66.777], ["M6", 83.264, 66.777], ["M6", 94.064, 66.777], ["M6", 104.864, 66.777], ["M6", 115.664, 66.777], ["M6", 126.464, 66.777], ["M6", 137.264, 66.777],
-  ["M6", 7.664, 72.177], ["M6", 18.464, 72.177], ["M6", 29.264, 72.177], ["M6", 40.064, 72.177], ["M6", 50.864, 72.177], ["M6", 61.664, 72.177], ["M6", 72.464, 72.177], ["M6", 83.264, 72.177], ["M6", 94.064, 72.177], ["M6", 104.864, 72.177], ["M6", 115.664, 72.177], ["M6", 126.464, 72.177], ["M6", 137.264, 72.177],
-  ["M6", 7.664, 77.577], ["M6", 18.464, 77.577], ["M6", 29.264, 77.577], ["M6", 40.064, 77.577], ["M6", 50.864, 77.577], ["M6", 61.664, 77.577], ["M6", 72.464, 77.577], ["M6", 83.264, 77.577], ["M6", 94.064, 77.577], ["M6", 104.864, 77.577], ["M6", 115.664, 77.577], ["M6", 126.464, 77.577], ["M6", 137.264, 77.577],
-  ["M6", 7.664, 82.977], ["M6", 18.464, 82.977], ["M6", 29.264, 82.977], ["M6", 40.064, 82.977], ["M6", 50.864, 82.977], ["M6", 61.664, 82.977], ["M6", 72.464, 82.977], ["M6", 83.264, 82.977], ["M6", 94.064, 82.977], ["M6", 104.864, 82.977], ["M6", 115.664, 82.977], ["M6", 126.464, 82.977], ["M6", 137.264, 82.977],
-  ["M6", 7.664, 88.377], ["M6", 18.464, 88.377], ["M6", 29.264, 88.377], ["M6", 40.064, 88.377], ["M6", 50.864, 88.377], ["M6", 61.664, 88.377], ["M6", 72.464, 88.377], ["M6", 83.264, 88.377], ["M6", 94.064, 88.377], ["M6", 104.864, 88.377], ["M6", 115.664, 88.377], ["M6", 126.464, 88.377], ["M6", 137.264, 88.377],
+  ["M6", 7.664, 2.265], ["M6", 18.464, 2.265], ["M6", 29.264, 2.265], ["M6", 40.064, 2.265], ["M6", 50.864, 2.265], ["M6", 61.664, 2.265], ["M6", 72.464, 2.265], ["M6", 83.264, 2.265], ["M6", 94.064, 2.265], ["M6", 104.864, 2.265], ["M6", 115.664, 2.265], ["M6", 126.464, 2.265], ["M6", 137.264, 2.265],
+  ["M6", 7.664, 7.665], ["M6", 18.464, 7.665], ["M6", 29.264, 7.665], ["M6", 40.064, 7.665], ["M6", 50.864, 7.665], ["M6", 61.664, 7.665], ["M6", 72.464, 7.665], ["M6", 83.264, 7.665], ["M6", 94.064, 7.665], ["M6", 104.864, 7.665], ["M6", 115.664, 7.665], ["M6", 126.464, 7.665], ["M6", 137.264, 7.665],
+  ["M6", 7.664, 13.065], ["M6", 18.464, 13.065], ["M6", 29.264, 13.065], ["M6", 40.064, 13.065], ["M6", 50.864, 13.065], ["M6", 61.664, 13.065], ["M6", 72.464, 13.065], ["M6", 83.264, 13.065], ["M6", 94.064, 13.065], ["M6", 104.864, 13.065], ["M6", 115.664, 13.065], ["M6", 126.464, 13.065], ["M6", 137.264, 13.065],
+  ["M6", 7.664, 18.465], ["M6", 18.464, 18.465], ["M6", 29.264, 18.465], ["M6", 40.064, 18.465], ["M6", 50.864, 18.465], ["M6", 61.664, 18.465], ["M6", 72.464, 18.465], ["M6", 83.264, 18.465], ["M6", 94.064, 18.465], ["M6", 104.864, 18.465], ["M6", 115.664, 18.465], ["M6", 126.464, 18.465], ["M6", 137.264, 18.465],
+  ["M6", 7.664, 23.865], ["M6", 18.464, 23.865], ["M6", 29.264, 23.865], ["M6", 40.064, 23.865], ["M6", 50.864, 23.865], ["M6", 61.664, 23.865], ["M6", 72.464, 23.865], ["M6", 83.264, 23.865], ["M6", 94.064, 23.865], ["M6", 104.864, 23.865], ["M6", 115.664, 23.865], ["M6", 126.464, 23.865], ["M6", 137.264, 23.865],
+  ["M6", 7.664, 29.265], ["M6", 18.464, 29.265], ["M6", 29.264, 29.265], ["M6", 40.064, 29.265], ["M6", 50.864, 29.265], ["M6", 61.664, 29.265], ["M6", 72.464, 29.265], ["M6", 83.264, 29.265], ["M6", 94.064, 29.265], ["M6", 104.864, 29.265], ["M6", 115.664, 29.265], ["M6", 126.464, 29.265], ["M6", 137.264, 29.265],
+  ["M6", 7.664, 34.665], ["M6", 18.464, 34.665], ["M6", 29.264, 34.665], ["M6", 40.064, 34.665], ["M6", 50.864, 34.665], ["M6", 61.664, 34.665], ["M6", 72.464, 34.665], ["M6", 83.264, 34.665], ["M6", 94.064, 34.665], ["M6", 104.864, 34.665], ["M6", 115.664, 34.665], ["M6", 126.464, 34.665], ["M6", 137.264, 34.665],
+  ["M6", 7.664, 40.065], ["M6", 18.464, 40.065], ["M6", 29.264, 40.065], ["M6", 40.064, 40.065], ["M6", 50.864, 40.065], ["M6", 61.664, 40.065], ["M6", 72.464, 40.065], ["M6", 83.264, 40.065], ["M6", 94.064, 40.065], ["M6", 104.864, 40.065], ["M6", 115.664, 40.065], ["M6", 126.464, 40.065], ["M6", 137.264, 40.065],
+  ["M6", 7.664, 45.465], ["M6", 18.464, 45.465], ["M6", 29.264, 45.465], ["M6", 40.064, 45.465], ["M6", 50.864, 45.465], ["M6", 61.664, 45.465], ["M6", 72.464, 45.465], ["M6", 83.264, 45.465], ["M6", 94.064, 45.465], ["M6", 104.864, 45.465], ["M6", 115.664, 45.465], ["M6", 126.464, 45.465], ["M6", 137.264, 45.465],
+  ["M6", 7.664, 50.865], ["M6", 18.464, 50.865], ["M6", 29.264, 50.865], ["M6", 40.064, 50.865], ["M6", 50.864, 50.865], ["M6", 61.664, 50.865], ["M6", 72.464, 50.865], ["M6", 83.264, 50.865], ["M6", 94.064, 50.865], ["M6", 104.864, 50.865], ["M6", 115.664, 50.865], ["M6", 126.464, 50.865], ["M6", 137.264, 50.865],
+  ["M6", 7.664, 56.265], ["M6", 18.464, 56.265], ["M6", 29.264, 56.265], ["M6", 40.064, 56.265], ["M6", 50.864, 56.265], ["M6", 61.664, 56.265], ["M6", 72.464, 56.265], ["M6", 83.264, 56.265], ["M6", 94.064, 56.265], ["M6", 104.864, 56.265], ["M6", 115.664, 56.265], ["M6", 126.464, 56.265], ["M6", 137.264, 56.265],
+  ["M6", 7.664, 61.665], ["M6", 18.464, 61.665], ["M6", 29.264, 61.665], ["M6", 40.064, 61.665], ["M6", 50.864, 61.665], ["M6", 61.664, 61.665], ["M6", 72.464, 61.665], ["M6", 83.264, 61.665], ["M6", 94.064, 61.665], ["M6", 104.864, 61.665], ["M6", 115.664, 61.665], ["M6", 126.464, 61.665], ["M6", 137.264, 61.665],
+  ["M6", 7.664, 67.065], ["M6", 18.464, 67.065], ["M6", 29.264, 67.065], ["M6", 40.064, 67.065], ["M6", 50.864, 67.065], ["M6", 61.664, 67.065], ["M6", 72.464, 67.065], ["M6", 83.264, 67.065], ["M6", 94.064, 67.065], ["M6", 104.864, 67.065], ["M6", 115.664, 67.065], ["M6", 126.464, 67.065], ["M6", 137.264, 67.065],
+  ["M6", 7.664, 72.465], ["M6", 18.464, 72.465], ["M6", 29.264, 72.465], ["M6", 40.064, 72.465], ["M6", 50.864, 72.465], ["M6", 61.664, 72.465], ["M6", 72.464, 72.465], ["M6", 83.264, 72.465], ["M6", 94.064, 72.465], ["M6", 104.864, 72.465], ["M6", 115.664, 72.465], ["M6", 126.464, 72.465], ["M6", 137.264, 72.465],
+  ["M6", 7.664, 77.865], ["M6", 18.464, 77.865], ["M6", 29.264, 77.865], ["M6", 40.064, 77.865], ["M6", 50.864, 77.865], ["M6", 61.664, 77.865], ["M6", 72.464, 77.865], ["M6", 83.264, 77.865], ["M6", 94.064, 77.865], ["M6", 104.864, 77.865], ["M6", 115.664, 77.865], ["M6", 126.464, 77.865], ["M6", 137.264, 77.865],
+  ["M6", 7.664, 83.265], ["M6", 18.464, 83.265], ["M6", 29.264, 83.265], ["M6", 40.064, 83.265], ["M6", 50.864, 83.265], ["M6", 61.664, 83.265], ["M6", 72.464, 83.265], ["M6", 83.264, 83.265], ["M6", 94.064, 83.265], ["M6", 104.864, 83.265], ["M6", 115.664, 83.265], ["M6", 126.464, 83.265], ["M6", 137.264, 83.265],
+  ["M6", 7.664, 88.665], ["M6", 18.464, 88.665], ["M6", 29.264, 88.665], ["M6", 40.064, 88.665], ["M6", 50.864, 88.665], ["M6", 61.664, 88.665], ["M6", 72.464, 88.665], ["M6", 83.264, 88.665], ["M6", 94.064, 88.665], ["M6", 104.864, 88.665], ["M6", 115.664, 88.665], ["M6", 126.464, 88.665], ["M6", 137.264, 88.665],
 ]
 sources.VSS = [
   ["M6", 2.264, 1.593], ["M6", 13.064, 1.593], ["M6", 23.864, 1.593], ["M6", 34.664, 1.593], ["M6", 45.464, 1.593], ["M6", 56.264, 1.593], ["M6", 67.064, 1.593], ["M6", 77.864, 1.593], ["M6", 88.664, 1.593], ["M6", 99.464, 1.593], ["M6", 110.264, 1.593], ["M6", 121.064, 1.593], ["M6", 131.864, 1.593],
