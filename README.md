@@ -6,7 +6,7 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed lane (140.94 x 93.96 um): the four window macros in two pairs at the west, the partial buffer at the east edge, the arithmetic between them. The picture is the flow's final layout image of `make lane-final`, reduced with ImageMagick's `convert -resize 640x440`.
 
-The design is **not signed off**. Both levels are placed at 800 MHz. The lane has been routed to GDS and through a whole `signoff` run, with three items open (listed below); the top's clock tree, routing and sign-off are the next work. The RTL is not frozen yet. Figures are from commit 34c0dca and the runs recorded in runs/.
+The design is **not signed off**. Both levels are placed at 800 MHz. The lane has been routed to GDS and through a whole `signoff` run, which ends SIGNOFF OPEN with one item open (listed below); the top's clock tree, routing and sign-off are the next work. The RTL is not frozen yet. Figures are from commit 85ba54c and the runs recorded in runs/.
 
 ## Targets and results
 
@@ -25,13 +25,13 @@ The design is **not signed off**. Both levels are placed at 800 MHz. The lane ha
 | Clock-gated flops | at least 85% | lane 90.5%, top 97.2%, chip 98.9% after placement | `scripts/target_clock_gating.py` |
 | Idle over full-load power | at most 15% | 1.3% (placed netlists, no parasitics) | `scripts/target_idle_power.py` |
 | Skew in the core domain, flat | 100 ps | not measured yet (needs the top's clock tree); lane port-register skew 19.9 ps | lane sign-off run |
-| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | lane 0.93% on VSS at the partial buffer, over its 0.8% share (open); top not measured | lane sign-off run |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | lane within its 0.8% share after the grid was strengthened at the partial buffer; top not measured | runs/lane-ir-drop.rst |
 | Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py` |
 | No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py` |
 
 The SRAM timing views are typical only, so every timing figure that rests on a macro is an estimate.
 
-The lane's whole sign-off run passed 25 checks and failed three: `ir` (above), `rtl` (four registers of the multiplier's compressor stage 6 that synthesis merged have no partner in the RTL comparison) and `record` (no `runs/signoff.csv` row yet). The locked size limits plan 52,000 cells for the lane and 28,000 for the top, twice the estimates in the requirements (26,000 and 14,000); the project's own figures above are held to the estimates.
+The lane's whole sign-off run passes 26 checks and leaves `rtl` open: four registers of the multiplier's second compressor stage read a carry-save bit that synthesis drops, so the netlist and the RTL differ from start states where that bit is set (signoff/pending). The locked size limits plan 52,000 cells for the lane and 28,000 for the top, twice the estimates in the requirements (26,000 and 14,000); the project's own figures above are held to the estimates.
 
 ## Tools
 
