@@ -242,7 +242,7 @@ setup WNS, shift, SS             +4,774 ps
 hold WNS, shift, FF              +5.4 ps
 TNS                              0 in both modes and at every corner
 static IR drop                   0.61% VSS, 0.41% VDD
-DRC, routing, LVS                clean (DRC on 36 of 150 windows)
+DRC, routing, LVS                clean (DRC on 36 of 150 windows for each of two seeds)
 power, sustained workload        49.0 mW, 43.4 mW of it in the memories
 ===============================  ===============================================
 

@@ -41,4 +41,4 @@ cell area                   4,020 um2        4,008 um2
 detailed route              47 min           62 min
 ==========================  ===============  ===============
 
-The drop rests on the memories' budget power and the workload's activity, so it is an estimate. DRC was run on 36 of the die's 150 windows in the sign-off run and on 36 others drawn by a second seed, since the wider M6 straps are new.
+The drop rests on the memories' budget power and the workload's activity, so it is an estimate. DRC was run on 36 of the die's 150 windows in the sign-off run and on 36 drawn by a second seed (``--only drc --seed 2``), since the wider M6 straps are new. Both were clean. The windows that neither seed drew were not checked.

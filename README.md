@@ -12,7 +12,7 @@ The design is **not signed off**. Both levels are placed at 800 MHz. The lane ha
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane routed: setup +209 ps, hold +7.5 ps (sign-off, all corners and modes); top placed: +110 ps, ideal clocks | lane sign-off run; runs/placement.rst |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane routed: setup +241 ps, hold +5.4 ps (sign-off, both modes, SS, TT and FF); top placed: +110 ps, ideal clocks | lane sign-off run; runs/placement.rst |
 | Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` |
 | Gather latency | at most 9 cycles | 9 | `tests/gather_latency/run.sh` |
 | Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts` |
@@ -21,11 +21,11 @@ The design is **not signed off**. Both levels are placed at 800 MHz. The lane ha
 | Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 30 of 30 and 17 of 20 | `signoff --only mutants` |
 | Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/ |
-| SLVT share | at most 32% | lane 26.2%, top 16.9%, chip 24.0% after placement | `scripts/target_slvt.py` |
+| SLVT share | at most 32% | lane 23.6% routed (sign-off run); top 16.9%, chip 24.0% after placement | `scripts/target_slvt.py` |
 | Clock-gated flops | at least 85% | lane 90.5%, top 97.2%, chip 98.9% after placement | `scripts/target_clock_gating.py` |
 | Idle over full-load power | at most 15% | 1.3% (placed netlists, no parasitics) | `scripts/target_idle_power.py` |
-| Skew in the core domain, flat | 100 ps | not measured yet (needs the top's clock tree); lane port-register skew 19.9 ps | lane sign-off run |
-| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | lane within its 0.8% share after the grid was strengthened at the partial buffer; top not measured | runs/lane-ir-drop.rst |
+| Skew in the core domain, flat | 100 ps | not measured yet (needs the top's clock tree); lane alone 71 ps at SS, port-register skew 32 ps, clock-pin slew 36.8 ps at TT | lane sign-off run |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | lane VSS 0.61%, VDD 0.41% (share 0.8%); top not measured | lane sign-off run; runs/lane-ir-drop.rst |
 | Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py` |
 | No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py` |
 
