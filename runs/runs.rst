@@ -13,4 +13,7 @@ top, lane at depth 16                placement        +110      0       -13     
 lane, clock tree variants            clock tree       +192      0       n/a      n/a       n/a    die 13,243      lane-clock-tree.rst
 lane, first route and sign-off       GDS, sign-off    +209      0       +7.5     0         0      die 13,243      lane-ir-drop.rst
 lane, wider M6 and buffer straps     GDS, sign-off    +241      0       +5.4     0         0      die 13,243      lane-ir-drop.rst
+top, clock tree, placed lane views   clock tree       -283      n/a     -59738   n/a       n/a    die 93,312      top-cts.rst
+top, root and lane clocks aligned    clock tree       -155      n/a     +5       n/a       n/a    die 93,312      top-cts.rst
+top, final lane views                clock tree       -168      n/a     +5       n/a       n/a    die 93,312      top-cts.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
