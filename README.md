@@ -6,7 +6,7 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed lane (140.94 x 93.96 um): the four window macros in two pairs at the west, the partial buffer at the east edge, the arithmetic between them. The picture is the flow's final layout image of `make lane-final`, reduced with ImageMagick's `convert -resize 640x440`.
 
-The design is **not signed off**. Both levels are placed at 800 MHz. The lane has been routed to GDS and through a whole `signoff` run, which ends SIGNOFF OPEN with one item open (listed below); the top's clock tree, routing and sign-off are the next work. The RTL is not frozen yet. Figures are from commit 85ba54c and the runs recorded in runs/.
+The design is **not signed off**. Both levels are placed at 800 MHz. The lane has been routed to GDS and through a whole `signoff` run, which ends SIGNOFF OPEN with one item open (listed below); the top's clock tree is built (hold +5 ps, setup -168 ps at SS on the root-gate enables that take the stream valids straight from the ports, which needs an RTL change), and its routing and sign-off are the next work. The RTL is not frozen yet. Figures are from commit 85ba54c and the runs recorded in runs/.
 
 ## Targets and results
 
