@@ -59,7 +59,7 @@ Data flow
 3. Each lane gathers ``x[col]`` from its window, multiplies, accumulates and retires its share of each row as one FP64 partial, in row order, through its partial buffer (64x64 1R1W) to the top.
 4. The collector reads one queue item per cycle. For a row it waits for one partial from each lane in the row's lane mask, sums them, rounds once and writes the result buffer (two 128x64 1R1W, 128 entries). Results leave in row order, at most one per cycle.
 
-The vector broadcast takes the vector stream and writes each beat into the shadow half of all four lanes, through one register copy beside each lane.
+The vector broadcast takes the vector stream and writes each beat into the shadow half of all four lanes, through one register copy beside each lane. Its beat counter and input register run on the clock ahead of its root gate, like the input buffer's. Its window state sees a taken beat one edge later, from the input register, so ``s_vec_tready`` is held low for the one cycle after a window's last beat is taken, until the window state has marked the half as full.
 
 Lane
 ----
@@ -170,7 +170,7 @@ Top
 Input buffer
 ~~~~~~~~~~~~
 
-The input register takes a beat when ``s_nz_tvalid`` and ``s_nz_tready`` are both high. The buffer stores each beat's 384 data bits across six ``fakeregfile_64x64`` columns, column c holding bits 64c+63 to 64c. Slot 0 reads columns 0 and 1, slot 1 columns 1 and 2, slot 2 columns 3 and 4, and slot 3 columns 4 and 5, so columns 1 and 4 are shared by two slots. The four presence bits, the window-end flag and the matrix-end flag of each beat are kept in flops beside the read pointer. ``s_nz_tready`` is registered and falls while the buffer cannot take the beats that may already be in flight.
+The input register takes a beat when ``s_nz_tvalid`` and ``s_nz_tready`` are both high. The buffer stores each beat's 384 data bits across six ``fakeregfile_64x64`` columns, column c holding bits 64c+63 to 64c. Slot 0 reads columns 0 and 1, slot 1 columns 1 and 2, slot 2 columns 3 and 4, and slot 3 columns 4 and 5, so columns 1 and 4 are shared by two slots. The four presence bits, the window-end flag and the matrix-end flag of each beat are kept in flops beside the read pointer. ``s_nz_tready`` is registered and falls while the buffer cannot take the beats that may already be in flight. The input register runs on the clock ahead of the input buffer's root gate, so a beat is taken while the gate is closed, and the register's valid flag opens the gate for the next edge. The gate closes only with the buffer empty, when ``s_nz_tready`` is high and stays correct while the buffer's own registers are stopped.
 
 Distributor
 ~~~~~~~~~~~
@@ -231,7 +231,7 @@ Clocks
 Clock gating
 ~~~~~~~~~~~~
 
-The core clock enters at the centre of the east edge. Next to the root stand one clock gate for each lane and one for each top unit (input buffer, distributor, vector broadcast, row-length queue, collector), each an integrated clock gate behind ``spmv_clock_gate``. Every lane's ``clk`` pin is driven by its root gate. A lane's gate is enabled by its registered ``lane_busy``, by any entry, vector write, ``win_ready`` change or ``part_credit`` pulse sent to the lane within the last four cycles, by ``scan_en``, and from reset until eight cycles after its release. A lane that is blocked with its pipeline drained, such as one whose marker waits for a vector window that never comes, therefore stops its clock although entry credits are outstanding, and every event that can unblock it restarts the clock before the lane's port register must take it. The four-cycle window covers the top's event register, the lane's port register, its ``lane_busy`` register and the top's sample of it.
+The core clock enters at the centre of the east edge. Next to the root stand one clock gate for each lane and one for each top unit (input buffer, distributor, vector broadcast, row-length queue, collector), each an integrated clock gate behind ``spmv_clock_gate``. Every lane's ``clk`` pin is driven by its root gate. A lane's gate is enabled by its registered ``lane_busy``, by any entry, vector write, ``win_ready`` change or ``part_credit`` pulse sent to the lane within the last four cycles, by ``scan_en``, and from reset until eight cycles after its release. A lane that is blocked with its pipeline drained, such as one whose marker waits for a vector window that never comes, therefore stops its clock although entry credits are outstanding, and every event that can unblock it restarts the clock before the lane's port register must take it. The four-cycle window covers the top's event register, the lane's port register, its ``lane_busy`` register and the top's sample of it. A unit's gate is enabled by its registered busy flag, by the work sent to it (entries, queue items, partials, credits), for the input buffer and the vector broadcast by the valid flag of their input registers, and by the same terms one cycle late. No input port reaches a gate's enable: a gate beside the clock root sees the port's input delay with almost no clock latency to cover it, and the first top clock tree failed that gating check at the slow corner by 168 ps while the enables took ``s_nz_tvalid`` and ``s_vec_tvalid`` from the ports.
 
 Registers with an enable inside the units are gated by synthesis (one gate for each enable), so the register port's ungated control and the synchronizers are the only flops that no gate reaches. Idle power, with streams stalled and clocks running, is then leakage plus the clock trunk up to the root gates.
 

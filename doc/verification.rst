@@ -171,7 +171,7 @@ Mutants
 Level  All mutants caught        Control mutants caught    Lines and branches
 =====  ========================  ========================  ======================
 lane   27 of 30 (bar 26)         19 of 20 (bar 14)         99.5%, 99.4%
-top    30 of 30 (bar 26)         17 of 20 (bar 14)         99.2%, 99.2%
+top    29 of 30 (bar 26)         17 of 20 (bar 14)         99.2%, 99.2%
 =====  ========================  ========================  ======================
 
 The survivors change nothing that a port can show:
@@ -190,7 +190,9 @@ The survivors change nothing that a port can show:
      - The operand of an entry without a record is never used.
    * - ``spmv_lane_window.sv`` line 77, the reset of ``win_swapped``
      - The registered ``win_ready`` is reset with it, so the rule that drops ``win_swapped`` clears it in the second cycle of any reset. The resets after a window load reach it with ``win_swapped`` high.
-   * - ``spmv_gate_ctrl.sv`` line 48, the reset hold count
+   * - ``spmv_gate_ctrl.sv`` line 58, ``ent_valid | vec_event`` inverted in the event term of lane 1's gate
+     - The gate of lane 1 is then open in almost every cycle, since the hold count restarts from the inverted term, and an entry's cycle is still covered by the hold count or the lane's busy flag. Only power changes. The lane clock's edges are counted in the gate unit bench (``tests/unit/top``), not in this bench, which sees only the ports.
+   * - ``spmv_gate_ctrl.sv`` line 46, the reset hold count
      - The hold then never ends and every gate stays open, which changes power only.
    * - ``spmv_retire.sv`` line 230, the reset of ``out_valid``
      - The flag then lasts into the first cycle of the reset, and the partial buffer that it writes is in reset in that cycle.

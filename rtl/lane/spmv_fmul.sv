@@ -142,6 +142,15 @@ module spmv_fmul (
   endfunction
 
   logic [rows_at(FIRST_LEVELS)-1:0][PRODUCT_WIDTH-1:0] s5_rows;
+  logic [rows_at(FIRST_LEVELS)-1:0][PRODUCT_WIDTH-1:0] s5_rows_used;
+
+  // bit 101 of the first stored row sums only the constant ones of the sign
+  // extension and is 1 for every operand. it is taken as a constant, since a
+  // stored copy would hold an unknown value until the first product.
+  always_comb begin
+    s5_rows_used = s5_rows;
+    s5_rows_used[0][101] = 1'b1;
+  end
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_tree
     localparam int ROWS_IN = rows_at(level);
@@ -153,7 +162,7 @@ module spmv_fmul (
     if (level == 0) begin : g_partial_rows
       assign rows_in = partial;
     end else if (level == FIRST_LEVELS) begin : g_registered_rows
-      assign rows_in = s5_rows;
+      assign rows_in = s5_rows_used;
     end else begin : g_previous_rows
       assign rows_in = g_tree[level-1].rows_out;
     end

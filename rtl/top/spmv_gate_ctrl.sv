@@ -8,14 +8,12 @@ module spmv_gate_ctrl (
   input  logic [3:0] lane_busy,
   input  logic [3:0] win_swapped,
   input  logic       inbuf_busy,
-  input  logic       s_nz_tvalid,
-  input  logic       s_nz_tready,
+  input  logic       inbuf_port_valid,
   input  logic       dist_busy,
   input  logic       beat_valid,
   input  logic [3:0] ent_credit,
   input  logic       vecload_busy,
-  input  logic       s_vec_tvalid,
-  input  logic       s_vec_tready,
+  input  logic       vecload_port_valid,
   input  logic       rowq_busy,
   input  logic [3:0] item_valid,
   input  logic       collect_busy,
@@ -88,9 +86,12 @@ module spmv_gate_ctrl (
     end
   end
 
-  assign unit_work[0] = inbuf_busy | (s_nz_tvalid & s_nz_tready);
+  // the input buffer and the vector broadcast take a beat in an input
+  // register ahead of their gates, whose valid flag opens the gate for the
+  // next edge, so that no port reaches a gate's enable
+  assign unit_work[0] = inbuf_busy | inbuf_port_valid;
   assign unit_work[1] = dist_busy | beat_valid | (|ent_credit);
-  assign unit_work[2] = vecload_busy | (s_vec_tvalid & s_vec_tready) | (|(win_swapped ^ swapped_seen));
+  assign unit_work[2] = vecload_busy | vecload_port_valid | (|(win_swapped ^ swapped_seen));
   assign unit_work[3] = rowq_busy | (|item_valid);
   assign unit_work[4] = collect_busy | q_valid | (|part_valid);
 

@@ -1,4 +1,5 @@
 module spmv_inbuf (
+  input  logic         port_clk,
   input  logic         clk,
   input  logic         rst_n,
   input  logic [383:0] s_nz_tdata,
@@ -16,7 +17,8 @@ module spmv_inbuf (
   output logic [3:0]   beat_present,
   output logic         beat_win_end,
   output logic         beat_mat_end,
-  output logic         busy
+  output logic         busy,
+  output logic         port_valid
 );
 
   logic         accept;
@@ -34,10 +36,13 @@ module spmv_inbuf (
   logic [5:0]   flag_memory [64];
   logic [5:0]   head_flags;
 
-  // input register
+  // input register, on the clock ahead of the unit's root gate. A beat is
+  // taken while the gate is closed, and the gate opens on the next edge from
+  // in_valid, so that no port signal reaches the gate's enable. The gate
+  // closes only with the buffer empty, when ready is high and stays correct.
   assign accept = s_nz_tvalid & s_nz_tready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -45,7 +50,9 @@ module spmv_inbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign port_valid = in_valid;
+
+  always_ff @(posedge port_clk) begin
     if (accept) begin
       in_data <= s_nz_tdata;
       in_flags <= {s_nz_tlast, s_nz_tuser[0], s_nz_tkeep[36], s_nz_tkeep[24], s_nz_tkeep[12], s_nz_tkeep[0]};

@@ -98,8 +98,10 @@ module spmv_top (
 
   // status and counts
   logic       inbuf_busy;
+  logic       inbuf_port_valid;
   logic       dist_busy;
   logic       vecload_busy;
+  logic       vecload_port_valid;
   logic       rowq_busy;
   logic       collect_busy;
   logic       err_col;
@@ -131,14 +133,12 @@ module spmv_top (
     .lane_busy     (lane_busy),
     .win_swapped   (win_swapped),
     .inbuf_busy    (inbuf_busy),
-    .s_nz_tvalid   (s_nz_tvalid),
-    .s_nz_tready   (s_nz_tready),
+    .inbuf_port_valid(inbuf_port_valid),
     .dist_busy     (dist_busy),
     .beat_valid    (beat_valid),
     .ent_credit    (ent_credit),
     .vecload_busy  (vecload_busy),
-    .s_vec_tvalid  (s_vec_tvalid),
-    .s_vec_tready  (s_vec_tready),
+    .vecload_port_valid(vecload_port_valid),
     .rowq_busy     (rowq_busy),
     .item_valid    (item_valid),
     .collect_busy  (collect_busy),
@@ -218,6 +218,7 @@ module spmv_top (
 
   // nonzero path
   spmv_inbuf u_inbuf (
+    .port_clk    (clk),
     .clk         (inbuf_clk),
     .rst_n       (core_rst_n),
     .s_nz_tdata  (s_nz_tdata),
@@ -232,7 +233,8 @@ module spmv_top (
     .beat_present(beat_present),
     .beat_win_end(beat_win_end),
     .beat_mat_end(beat_mat_end),
-    .busy        (inbuf_busy)
+    .busy        (inbuf_busy),
+    .port_valid  (inbuf_port_valid)
   );
 
   spmv_dist u_dist (
@@ -300,6 +302,7 @@ module spmv_top (
 
   // vector path
   spmv_vecload u_vecload (
+    .port_clk      (clk),
     .clk           (vecload_clk),
     .rst_n         (core_rst_n),
     .s_vec_tdata   (s_vec_tdata),
@@ -314,7 +317,8 @@ module spmv_top (
     .err_vec_len   (err_vec_len),
     .window_swapped(window_swapped),
     .busy          (vecload_busy),
-    .vec_event     (vec_event)
+    .vec_event     (vec_event),
+    .port_valid    (vecload_port_valid)
   );
 
   // register port

@@ -1,4 +1,5 @@
 module spmv_vecload (
+  input  logic             port_clk,
   input  logic             clk,
   input  logic             rst_n,
   input  logic [127:0]     s_vec_tdata,
@@ -13,7 +14,8 @@ module spmv_vecload (
   output logic             err_vec_len,
   output logic             window_swapped,
   output logic             busy,
-  output logic [3:0]       vec_event
+  output logic [3:0]       vec_event,
+  output logic             port_valid
 );
 
   logic         tready_q;
@@ -22,6 +24,8 @@ module spmv_vecload (
   logic [7:0]   beat_count;
   logic         in_valid;
   logic         in_last;
+  logic         in_short;
+  logic         last_pending;
   logic [7:0]   in_addr;
   logic [127:0] in_data;
   logic [3:0]   swapped_seen;
@@ -41,12 +45,16 @@ module spmv_vecload (
   logic         swapped_q;
   logic         busy_q;
 
-  // beat count within the window
-  assign take = s_vec_tvalid & tready_q;
+  // beat count and input register, on the clock ahead of the unit's root
+  // gate. A beat is taken while the gate is closed, and the gate opens on the
+  // next edge from in_valid, so that no port signal reaches the gate's
+  // enable. The window state below sees a taken beat one edge later, from
+  // the input register, and ready is held low in between after a last beat.
+  assign take = s_vec_tvalid & s_vec_tready;
   assign take_last = take & (s_vec_tlast | (beat_count == 8'd255));
   assign short_window = take & s_vec_tlast & (beat_count != 8'd255);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       beat_count <= 8'd0;
     end else if (take_last) begin
@@ -56,8 +64,7 @@ module spmv_vecload (
     end
   end
 
-  // input register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -65,13 +72,17 @@ module spmv_vecload (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (take) begin
       in_data <= s_vec_tdata;
       in_addr <= beat_count;
       in_last <= take_last;
+      in_short <= short_window;
     end
   end
+
+  assign port_valid = in_valid;
+  assign last_pending = in_valid & in_last;
 
   // window handshake
   always_ff @(posedge clk) begin
@@ -88,7 +99,7 @@ module spmv_vecload (
   assign swap_done = window_ready & all_swapped;
   assign ready_next = raise | (window_ready & ~all_swapped);
   assign complete_next = (complete & ~raise) | (in_valid & in_last);
-  assign half_free_next = (half_free & ~take_last) | swap_done;
+  assign half_free_next = (half_free & ~last_pending) | swap_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,7 +123,7 @@ module spmv_vecload (
     end
   end
 
-  assign s_vec_tready = tready_q;
+  assign s_vec_tready = tready_q & ~last_pending;
 
   // lane copies
   for (genvar lane = 0; lane < 4; lane++) begin : lane_copy
@@ -151,8 +162,7 @@ module spmv_vecload (
 
   // busy looks one edge ahead, taking the lanes' swap flags as the next
   // samples, to keep the gate open while an action or a pulse is pending
-  assign busy_next = take
-                   | in_valid
+  assign busy_next = in_valid
                    | raise
                    | swap_done
                    | (complete_next & ~ready_next & ~|win_swapped)
@@ -164,7 +174,7 @@ module spmv_vecload (
       swapped_q <= 1'b0;
       busy_q <= 1'b0;
     end else begin
-      err_q <= short_window;
+      err_q <= in_valid & in_short;
       swapped_q <= swap_done;
       busy_q <= busy_next;
     end

@@ -47,6 +47,7 @@ module front_tb;
   logic              rowq_busy;
 
   spmv_inbuf u_inbuf (
+    .port_clk    (clk),
     .clk         (clk),
     .rst_n       (rst_n),
     .s_nz_tdata  (s_nz_tdata),
@@ -61,7 +62,8 @@ module front_tb;
     .beat_present(beat_present),
     .beat_win_end(beat_win_end),
     .beat_mat_end(beat_mat_end),
-    .busy        (inbuf_busy)
+    .busy        (inbuf_busy),
+    .port_valid  ()
   );
 
   spmv_dist u_dist (

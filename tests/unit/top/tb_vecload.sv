@@ -38,6 +38,7 @@ module tb_vecload;
   logic              vecload_busy;
   logic              err_vec_len;
   logic              window_swapped;
+  logic              vecload_port_valid;
 
   spmv_top_resets u_resets (
     .clk           (clk),
@@ -59,14 +60,12 @@ module tb_vecload;
     .lane_busy     (lane_busy),
     .win_swapped   (win_swapped),
     .inbuf_busy    (1'b0),
-    .s_nz_tvalid   (1'b0),
-    .s_nz_tready   (1'b0),
+    .inbuf_port_valid(1'b0),
     .dist_busy     (1'b0),
     .beat_valid    (1'b0),
     .ent_credit    (4'b0),
     .vecload_busy  (vecload_busy),
-    .s_vec_tvalid  (s_vec_tvalid),
-    .s_vec_tready  (s_vec_tready),
+    .vecload_port_valid(vecload_port_valid),
     .rowq_busy     (1'b0),
     .item_valid    (4'b0),
     .collect_busy  (1'b0),
@@ -89,6 +88,7 @@ module tb_vecload;
   );
 
   spmv_vecload u_vecload (
+    .port_clk      (clk),
     .clk           (vecload_clk),
     .rst_n         (core_rst_n),
     .s_vec_tdata   (s_vec_tdata),
@@ -103,7 +103,8 @@ module tb_vecload;
     .err_vec_len   (err_vec_len),
     .window_swapped(window_swapped),
     .busy          (vecload_busy),
-    .vec_event     (vec_event)
+    .vec_event     (vec_event),
+    .port_valid    (vecload_port_valid)
   );
 
   for (genvar lane = 0; lane < 4; lane++) begin : lane_model
