@@ -117,3 +117,50 @@ lef = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane.lef"
 gds = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane.gds"
 lib = { slow = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane_slow.lib", fast = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane_fast.lib", typical = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane_typical.lib" }
 report = "build/signoff-lane/full/report.json"
+
+[[allow]]
+what = "constant_output"
+names = ["m_res_tdata[107]", "m_res_tdata[108]", "m_res_tdata[109]", "m_res_tdata[110]", "m_res_tdata[111]",
+  "m_res_tdata[112]", "m_res_tdata[113]", "m_res_tdata[114]", "m_res_tdata[115]", "m_res_tdata[116]",
+  "m_res_tdata[117]", "m_res_tdata[118]", "m_res_tdata[119]", "m_res_tdata[120]", "m_res_tdata[121]",
+  "m_res_tdata[122]", "m_res_tdata[123]", "m_res_tdata[124]", "m_res_tdata[125]", "m_res_tdata[126]",
+  "m_res_tdata[127]"]
+reason = "the count field is 32 bits wide on the port and a row holds at most 2,047 records, so its bits 31 to 11 are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words and the byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_nz_tkeep"]
+reason = "a record is present or absent as a whole, so only bit 12j of each 12-byte record is read"
+
+# crossings between clk and reg_clk, and the asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.u_core.acknowledge", "u_regport.u_host.request"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through two-flop reset synchronizers in each domain that uses them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_host.request_addr", "u_regport.u_host.request_wdata", "u_regport.u_host.request_write"]
+reason = "held from before the request rises until the acknowledge is seen, and taken by the core once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_core.read_data"]
+reason = "held from before the acknowledge rises until the request falls, and taken on the reg_clk side once the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data is taken only while scan_en is high, and the functional mode holds scan_en at 0"

@@ -23,14 +23,18 @@ set first_y [expr {($die_height - ($rows - 1) * $bump_pitch - $half) / 2.0}]
 # Standard-cell grid as in the lane up to M6. M7 crosses the lanes' M6 pins,
 # M8 spreads across the window column and M9 runs under the bumps of its rail.
 # M9 straps are wide because each carries a bump's current along half a pitch.
-set m9_width 6.0
+# M8 carries each strip's current sideways to the nearest strap of its rail,
+# up to 45 um away. At 1.6 um it left 20 mV at the east strip's macros, and
+# at 4.8 um, nearly the whole pitch, the estimate fell to 12 mV.
+set m9_width 12.0
+set m8_width 4.8
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {5.4 - $m8_width}] -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$half - $m9_width}] \
   -pitch $bump_pitch -offset [expr {$first_x - $core_left}] -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}

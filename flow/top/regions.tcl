@@ -51,13 +51,15 @@ set side 10.8
 fence clock_root [list [expr {$core_right - $side}] [expr {$middle - $side / 2}] \
   $core_right [expr {$middle + $side / 2}]] $gates
 
-# Register port in the south margin, under the lane column. The lowest rows
-# stay outside the fence for the buffers of its pins, which join no group.
+# Register port across the whole south margin. Held under the lane column
+# alone, its nets detoured in the routed top up to 100 fF on two-pin nets.
+# The lowest rows stay outside the fence for the buffers of its pins, which
+# join no group.
 set lane0 [[$block findInst u_lane0] getBBox]
 set lane_left [ord::dbu_to_microns [$lane0 xMin]]
-set lane_right [ord::dbu_to_microns [$lane0 xMax]]
+set core_left [ord::dbu_to_microns [$core xMin]]
 set south_top [expr {[ord::dbu_to_microns [$lane0 yMin]] - $::env(LANE_HALO)}]
-fence register_port [list $lane_left [expr {$core_bottom + 1.08}] $lane_right $south_top] \
+fence register_port [list $core_left [expr {$core_bottom + 1.08}] $core_right $south_top] \
   [cells_matching {^u_regport/}]
 
 # Vector broadcast copies beside the vector pins of their lanes, on a band
