@@ -109,7 +109,7 @@ $(LANE_VIEWS)/spmv_lane.lef: $(LANE_RESULTS)/6_final.gds flow/scripts/write_view
 
 # the whole sign-off of the routed lane
 lane-signoff: $(LANE_RESULTS)/6_final.gds
-	signoff run signoff/spmv_lane.toml -j 4 --out build/signoff-lane/full
+	signoff run signoff/spmv_lane.toml -j 4 --out build/signoff/spmv_lane
 
 -include flow/top/top.mk
 -include scripts/targets.mk
@@ -136,7 +136,7 @@ test:
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views
-	signoff run signoff/spmv_lane.toml -j 4 --out build/signoff/spmv_lane
+	$(MAKE) lane-signoff
 	$(MAKE) top-final
-	signoff run signoff/spmv_top.toml -j 4 --out build/signoff/spmv_top
+	$(MAKE) top-signoff
 	$(MAKE) -k targets

@@ -21,7 +21,7 @@ Target                   Steps                                                  
 ``make lane-final``      final netlist, extraction, GDS                                    ``6_final.odb``,
                                                                                            ``6_final.gds``
 ``make lane-views``      LEF, Liberty at three corners, netlist, SPEF, SDC                 ``build/lane/views``
-``make lane-signoff``    the ``signoff`` command on the routed lane                        ``build/signoff-lane/full``
+``make lane-signoff``    the ``signoff`` command on the routed lane                        ``build/signoff/spmv_lane``
 ``make ci-lane-place``   through global placement, then the placement checks               ``3_3_place_gp.odb``
 =======================  ================================================================  =======================
 
@@ -231,7 +231,7 @@ File                              Content
 Sign-off
 --------
 
-``make lane-signoff`` runs ``signoff`` on ``signoff/spmv_lane.toml`` into ``build/signoff-lane/full``, with ``[power]`` feeding the lane at the 221 crossings of each rail given under Power grid. The lane is tested where it stands, by the top's bench, as ``u_lane0`` to ``u_lane3``.
+``make lane-signoff`` runs ``signoff`` on ``signoff/spmv_lane.toml`` into ``build/signoff/spmv_lane``, with ``[power]`` feeding the lane at the 221 crossings of each rail given under Power grid. The lane is tested where it stands, by the top's bench, as ``u_lane0`` to ``u_lane3``.
 
 ===============================  ===============================================
 Item                             Result

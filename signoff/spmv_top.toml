@@ -110,13 +110,13 @@ stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
 # The hardened lane, by the final views that the top's flow reads. Its own
-# whole run stands in build/signoff-lane/full.
+# whole run stands in build/signoff/spmv_lane.
 [[macro]]
 name = "spmv_lane"
 lef = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane.lef"
 gds = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane.gds"
 lib = { slow = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane_slow.lib", fast = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane_fast.lib", typical = "build/top/lane/results/asap7/spmv_lane/base/spmv_lane_typical.lib" }
-report = "build/signoff-lane/full/report.json"
+report = "build/signoff/spmv_lane/report.json"
 
 [[allow]]
 what = "constant_output"

@@ -110,4 +110,4 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.sum
 # The whole sign-off of the routed top. Its levels check wants the lane's
 # own whole run, which the configuration names.
 top-signoff: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/spmv_top.toml -j 4 --out build/signoff-top/full
+	signoff run signoff/spmv_top.toml -j 4 --out build/signoff/spmv_top
