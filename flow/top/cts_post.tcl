@@ -30,35 +30,63 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 
-# The builder balances the registers on the root net against the root
-# gates with their trees, and put them 110 ps after the other flops, which
-# failed hold by 230 ps into the gate control. The delay buffers that it
-# put ahead of them come out one at a time until they are level.
+# delay buffers in single file on the clock path of a pin, nearest first
+proc delay_chain {pin} {
+  set chain {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    if {[string match *delaybuf_* [$driver getName]] && [llength [$net getITerms]] == 2} {
+      lappend chain [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# The builder balances the flops on the root net against the root gates
+# with their trees, and put them 75 to 190 ps after the other flops. That
+# failed hold by 230 ps into the gate control, and by 184 ps from the
+# stream ports into the input registers ahead of the unit gates, which
+# then took more hold buffers than the repair allows (RSZ-0060). The delay
+# buffers ahead of each group come out one at a time until it is level.
+proc align_group {label pins target} {
+  set before [mean_arrival $pins]
+  set removed 0
+  while {[mean_arrival $pins] - $target >= 15 && $removed < 20} {
+    set latest [lindex $pins 0]
+    foreach pin $pins {
+      if {[get_property $pin arrival_max_rise] > [get_property $latest arrival_max_rise]} {
+        set latest $pin
+      }
+    }
+    set chain [delay_chain $latest]
+    if {![llength $chain]} break
+    remove_buffers [lindex $chain 0]
+    estimate_parasitics -placement
+    incr removed
+  }
+  puts [format "cts: %s %.1f ps after the flops' mean %.1f, now %.1f after %d buffers removed" \
+    $label [expr {$before - $target}] $target [expr {[mean_arrival $pins] - $target}] $removed]
+}
+
+set inbuf_pins {}
+set vecload_pins {}
+foreach pin $core_pins {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[regexp {^u_inbuf/(port_valid|in_data|in_flags)} $name]} { lappend inbuf_pins $pin }
+  if {[regexp {^u_vecload/(port_valid|beat_count|in_data|in_addr|in_last|in_short)} $name]} { lappend vecload_pins $pin }
+}
 set target [mean_arrival $core_pins]
-set chain {}
-set net [[sta::sta_to_db_pin [lindex $root_pins 0]] getNet]
-while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq ""} break
-  if {[string match *delaybuf_* [$driver getName]] && [llength [$net getITerms]] == 2} {
-    lappend chain [$driver getName]
-  }
-  set input [$driver findITerm A]
-  if {$input eq "NULL"} { set input [$driver findITerm CLK] }
-  set net [$input getNet]
-}
-set before [mean_arrival $root_pins]
-foreach name $chain {
-  set late [expr {[mean_arrival $root_pins] - $target}]
-  if {$late < 15} break
-  remove_buffers $name
-  estimate_parasitics -placement
-}
-puts [format "cts: root registers %.1f ps after the flops' mean %.1f, now %.1f" \
-  [expr {$before - $target}] $target [expr {[mean_arrival $root_pins] - $target}]]
+align_group "root registers" $root_pins $target
+align_group "input buffer's input registers" $inbuf_pins $target
+align_group "vector broadcast's input registers" $vecload_pins $target
 
 # A lane's flops take the clock at its pin plus the mean of the view's
 # insertion delays. Where that falls early, buffers go in behind its gate.
@@ -107,7 +135,15 @@ rename repair_clock_nets repair_clock_nets_stock
 proc repair_clock_nets {args} {
   puts "cts: the shared 40 um wire repair is skipped at the top"
 }
+# The top's hold repair needs more buffers than the stock 20% of the
+# instances allow (RSZ-0060), mostly on the stream inputs.
+rename repair_timing_helper repair_timing_helper_stock
+proc repair_timing_helper {args} {
+  repair_timing_helper_stock -max_buffer_percent 40 {*}$args
+}
 source [file join [file dirname [info script]] .. scripts cts_post.tcl]
+rename repair_timing_helper {}
+rename repair_timing_helper_stock repair_timing_helper
 rename repair_clock_nets {}
 rename repair_clock_nets_stock repair_clock_nets
 

@@ -24,17 +24,17 @@ set first_y [expr {($die_height - ($rows - 1) * $bump_pitch - $half) / 2.0}]
 # M8 spreads across the window column and M9 runs under the bumps of its rail.
 # M9 straps are wide because each carries a bump's current along half a pitch.
 # M8 carries each strip's current sideways to the nearest strap of its rail,
-# up to 45 um away. At 1.6 um it left 20 mV at the east strip's macros, and
-# at 4.8 um, nearly the whole pitch, the estimate fell to 12 mV.
+# up to 45 um away. At 1.6 um on a 10.8 um pitch it left 20 mV at the east
+# strip's macros, so it takes its widest straps (2 um, with the 1 um spacing
+# that such wide straps need) on a 6 um pitch.
 set m9_width 12.0
-set m8_width 4.8
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {5.4 - $m8_width}] -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$half - $m9_width}] \
   -pitch $bump_pitch -offset [expr {$first_x - $core_left}] -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
@@ -51,10 +51,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells spmv_lane -halo {0 0 0 0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# memories: their M4 rails join the M5 straps that cross them
+# Memories get M5 straps of their own on a 0.54 um pitch, as in the lane.
+# With only the core grid's straps across their M4 rails, the result buffers
+# read 4.9 mV more drop than the cells beside them.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32} -halo {2 2 2 2}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 # Sign-off feeds the grid at the bumps, with points along each strap under
 # the pad, since one point per bump overstates the drop on M9.
