@@ -35,7 +35,7 @@ $(TOP_LANE_VIEWS)/spmv_lane.lef: $(LANE_RESULTS)/3_place.odb constraints/spmv_la
 	$(TOP_LANE_ABSTRACT) CORNERS=typical
 endif
 
-$(TOP_LANE_LIBS): $(TOP_LANE_VIEWS)/spmv_lane.lef ;
+$(TOP_LANE_LIBS) $(TOP_LANE_VIEWS)/spmv_lane.gds: $(TOP_LANE_VIEWS)/spmv_lane.lef ;
 
 TOP_SYNTH_INPUTS = flow/common.mk flow/top/config.mk flow/scripts/synth.tcl
 TOP_FLOORPLAN_INPUTS = flow/common.mk flow/top/config.mk flow/top/floorplan.tcl flow/top/macros.tcl \
@@ -77,10 +77,10 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=timing_3_place REPORT_STAGE=3_place
 
-TOP_CTS_INPUTS = flow/common.mk flow/top/config.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl \
+TOP_CTS_INPUTS = flow/common.mk flow/top/config.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/hold_mend.tcl \
   flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl constraints/spmv_top.flow.sdc
-TOP_ROUTE_INPUTS = flow/common.mk flow/top/config.mk flow/top/grt_pre.tcl flow/scripts/supplies.tcl
-TOP_FINAL_INPUTS = flow/common.mk flow/top/config.mk
+TOP_ROUTE_INPUTS = flow/common.mk flow/top/config.mk flow/top/grt_pre.tcl flow/top/hold_mend.tcl flow/scripts/supplies.tcl
+TOP_FINAL_INPUTS = flow/common.mk flow/top/config.mk $(TOP_LANE_VIEWS)/spmv_lane.gds
 
 .PHONY: top-cts top-route top-final top-signoff
 
