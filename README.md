@@ -6,32 +6,32 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed lane (140.94 x 93.96 um): the four window macros in two pairs at the west, the partial buffer at the east edge, the arithmetic between them. The picture is the flow's final layout image of `make lane-final`, reduced with ImageMagick's `convert -resize 640x440`.
 
-The design is **not signed off**. Both levels are placed at 800 MHz. The lane has been routed to GDS and through a whole `signoff` run, which ends SIGNOFF OPEN with one item open (listed below); the top's clock tree is built (hold +5 ps, setup -168 ps at SS on the root-gate enables that take the stream valids straight from the ports, which needs an RTL change), and its routing and sign-off are the next work. The RTL is not frozen yet. Figures are from commit 85ba54c and the runs recorded in runs/.
+The design is **not signed off**. The RTL is frozen at commit 0a1aaa6 (runs/rtl-freeze.rst). The lane is routed to GDS with its hand-off views, and its whole `signoff` run ends SIGNOFF OPEN: 26 checks pass and `electrical` stays open on 22 to 30 slews of 322 to 330 ps against the 320 ps Liberty limit (signoff/pending). The top has been routed once from the RTL before the freeze, which decided the grid, fence and clock-tree changes in runs/top-first-route.rst, and is being rebuilt from the frozen RTL. Its sign-off items stand in signoff/pending until that run ends. Figures are from the runs recorded in runs/.
 
 ## Targets and results
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane routed: setup +241 ps, hold +5.4 ps (sign-off, both modes, SS, TT and FF); top placed: +110 ps, ideal clocks | lane sign-off run; runs/placement.rst |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane routed: setup +149 ps, hold +7.2 ps (both modes, SS, TT and FF); top after its clock tree: setup +2.2 ps at SS, hold +5.0 ps at FF | lane sign-off run; top clock-tree stage |
 | Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` |
 | Gather latency | at most 9 cycles | 9 | `tests/gather_latency/run.sh` |
 | Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts` |
-| Lane size | about 26,000 cells | 26,138 at FIFO depth 16 | first synthesis |
-| Top size | about 14,000 cells | 32,586 instances, lanes as black boxes | runs/first-synthesis.rst |
-| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 30 of 30 and 17 of 20 | `signoff --only mutants` |
+| Lane size | about 26,000 cells | 26,309 synthesized, 29,074 placed | lane sign-off run |
+| Top size | about 14,000 cells | 32,586 instances at first synthesis, lanes as black boxes | runs/first-synthesis.rst |
+| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | `signoff --only coverage` at the freeze |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | `signoff --only mutants` at the freeze |
 | Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/ |
-| SLVT share | at most 32% | lane 23.6% routed (sign-off run); top 16.9%, chip 24.0% after placement | `scripts/target_slvt.py` |
+| SLVT share | at most 32% | lane 23.6% (first routed lane); top 16.9%, chip 24.0% after placement | `scripts/target_slvt.py` |
 | Clock-gated flops | at least 85% | lane 90.5%, top 97.2%, chip 98.9% after placement | `scripts/target_clock_gating.py` |
 | Idle over full-load power | at most 15% | 1.3% (placed netlists, no parasitics) | `scripts/target_idle_power.py` |
-| Skew in the core domain, flat | 100 ps | not measured yet (needs the top's clock tree); lane alone 71 ps at SS, port-register skew 32 ps, clock-pin slew 36.8 ps at TT | lane sign-off run |
-| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | lane VSS 0.61%, VDD 0.41% (share 0.8%); top not measured | lane sign-off run; runs/lane-ir-drop.rst |
+| Skew in the core domain, flat | 100 ps | not measured on a routed top yet; lane alone 62 ps at SS, port-register skew 30 ps, clock-pin slew 29.9 ps at TT | lane sign-off run |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | lane 0.61% (share 0.8%); top 1.56% VDD and 1.54% VSS estimated on the placed top with the sign-off command's analysis and the first top's activity | lane sign-off run; runs/top-first-route.rst |
 | Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py` |
 | No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py` |
 
 The SRAM timing views are typical only, so every timing figure that rests on a macro is an estimate.
 
-The lane's whole sign-off run passes 26 checks and leaves `rtl` open: four registers of the multiplier's second compressor stage read a carry-save bit that synthesis drops, so the netlist and the RTL differ from start states where that bit is set (signoff/pending). The locked size limits plan 52,000 cells for the lane and 28,000 for the top, twice the estimates in the requirements (26,000 and 14,000); the project's own figures above are held to the estimates.
+The locked size limits plan 52,000 cells for the lane and 28,000 for the top, twice the estimates in the requirements (26,000 and 14,000); the project's own figures above are held to the estimates.
 
 ## Tools
 
@@ -44,7 +44,10 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs `signoff
 | Target | Does |
 |---|---|
 | `make lane-synth`, `lane-floorplan`, `lane-place` | the lane's flow, stage by stage, each from the last saved database |
-| `make top-synth`, `top-floorplan`, `top-place` | the top's flow, with the lane's views |
+| `make lane-cts`, `lane-route`, `lane-final`, `lane-views`, `lane-signoff` | the lane to GDS, its hand-off views and its sign-off run |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-signoff` | the top's flow against the lane's views, and its sign-off run |
+| `make targets` | the project's own target scripts on both final layouts |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs, then the target scripts |
 | `make test` | model tests, gather latency, four-state reset check |
 | `make model` | the two Murphi models of the window handover |
 | `make ci` | the CI checks |
@@ -62,6 +65,6 @@ A stage reruns when the content of its inputs changes. `build/` holds every resu
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and Tcl hooks for floorplan, pins, power grid, scan and placement |
 | `designs/`, `signoff/` | sign-off configurations, with the locked limits |
-| `doc/` | plan, interface, design review, protocol models, verification, flow |
+| `doc/` | plan, interface, design review, protocol models, verification, lane and top flows, targets, integration |
 | `runs/` | the table of runs and their records |
 | `scripts/` | CI, target checks and the model runner |
