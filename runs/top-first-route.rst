@@ -73,3 +73,13 @@ With the stream input registers ahead of the unit gates, the tree builder put th
     cts fast: setup wns 287.7 ps, tns 0.0 ps; hold wns 5.0 ps, tns 0.0 ps
 
 The hold buffers are 2.7 times those of the first top (4,061). Most sit on the 384 data inputs of the input buffer and the lane outputs into the collector's receive buffers, whose registers take the clock after the mean.
+
+Hold after global routing
+-------------------------
+
+Global routing of the frozen RTL's top read hold down to -82 ps at the fast corner on 961 endpoints, mostly the input buffer's data inputs and the entries into lane 1, since the routed clock wires differ from the tree stage's M5 estimate. The stock repair took 15 s an iteration there and had reached -76 ps after 40 minutes. Buffer chains made by the tree stage's procedure in that step crashed the detailed placement that follows (``grt::GlobalRouter::addDirtyNet``), so the step now repairs setup alone. That run was still in global routing when this record was written, so the routed top of the frozen RTL, its detailed routing and its sign-off run are not here. A larger hold margin at the tree stage was started as an alternative and stopped unfinished.
+
+Lane slew ECO, not kept
+-----------------------
+
+The rebuilt lane's sign-off run read 22 to 30 slews of 322 to 330 ps against 320 ps. A post-route script moved four drivers to SLVT, but the rest are SLVT buffers already, and its second version, which took them one size up and rerouted their nets incrementally, broke the connectivity of other nets and crashed. It was not kept, and the lane's electrical item stays open. A larger slew margin in the lane's own repair, with a rebuild, is the next step.
