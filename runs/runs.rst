@@ -17,7 +17,7 @@ top, clock tree, placed lane views   clock tree       -283      n/a     -59738  
 top, root and lane clocks aligned    clock tree       -155      n/a     +5       n/a       n/a    die 93,312      top-cts.rst
 top, final lane views                clock tree       -168      n/a     +5       n/a       n/a    die 93,312      top-cts.rst
 lane, frozen RTL                     GDS, sign-off    +149      0       +7.2     0         0      die 13,243      rtl-freeze.rst
-top, first route, RTL before freeze  GDS, sign-off    -4918     n/a     -52      0         0      die 93,312      top-first-route.rst
+top, first route, RTL before freeze  GDS, sign-off    -4918     n/a     -52      0         n/a    die 93,312      top-first-route.rst
 top, input registers ahead of gates  clock tree       +0.8      0       -99      n/a       n/a    die 93,312      top-first-route.rst
 top, frozen RTL, groups aligned      clock tree       +2.2      0       +5.0     n/a       n/a    die 93,312      top-first-route.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
