@@ -77,7 +77,7 @@ The hold buffers are 2.7 times those of the first top (4,061). Most sit on the 3
 Hold after global routing
 -------------------------
 
-Global routing of the frozen RTL's top read hold down to -82 ps at the fast corner on 961 endpoints, mostly the input buffer's data inputs and the entries into lane 1, since the routed clock wires differ from the tree stage's M5 estimate. The stock repair took 15 s an iteration there and had reached -76 ps after 40 minutes. Buffer chains made by the tree stage's procedure in that step crashed the detailed placement that follows (``grt::GlobalRouter::addDirtyNet``), so the step now repairs setup alone. That run was still in global routing when this record was written, so the routed top of the frozen RTL, its detailed routing and its sign-off run are not here. A larger hold margin at the tree stage was started as an alternative and stopped unfinished.
+Global routing of the frozen RTL's top read hold down to -82 ps at the fast corner on 961 endpoints, mostly the input buffer's data inputs and the entries into lane 1, since the routed clock wires differ from the tree stage's M5 estimate. The stock repair took 15 s an iteration there and had reached -76 ps after 40 minutes. Buffer chains made by the tree stage's procedure in that step crashed the detailed placement that follows (``grt::GlobalRouter::addDirtyNet``), so the step now repairs setup alone. That run finished global routing with no overflow and was in detailed routing when this record was written, so the routed top of the frozen RTL and its sign-off run are not here. A larger hold margin at the tree stage was started as an alternative and stopped unfinished.
 
 Lane slew ECO, not kept
 -----------------------
