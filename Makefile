@@ -66,7 +66,8 @@ ci-lane-place: $(LANE_RESULTS)/3_3_place_gp.odb
 LANE_VIEWS = $(LANE_HOME)/views
 CTS_INPUTS = flow/common.mk flow/lane/config.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
   constraints/spmv_lane.flow.sdc
-ROUTE_INPUTS = flow/common.mk flow/lane/config.mk flow/scripts/supplies.tcl
+ROUTE_INPUTS = flow/common.mk flow/lane/config.mk flow/scripts/grt_pre.tcl flow/scripts/split_loads.tcl \
+  flow/scripts/supplies.tcl
 FINAL_INPUTS = flow/common.mk flow/lane/config.mk
 
 .PHONY: lane-cts lane-route lane-final lane-views lane-signoff

@@ -196,7 +196,11 @@ clock-pin slew, TT                  36.8 ps (limit 60 ps)
 Routing and finishing
 ---------------------
 
-Global routing uses the platform's settings on M2 to M6, with clock nets on M4 to M6, and repairs slew, load, setup and hold with global-route parasitics. ``flow/scripts/supplies.tcl`` connects the supplies of the cells that the repair adds. Detailed routing takes about an hour on four threads (from 9,188 markers after the first pass to none after the fifth). The rows are then filled with filler and decap cells, and the GDS is streamed with ``GDS_ALLOW_EMPTY = fake.*``, since the memories have no layout in the kit.
+Global routing uses the platform's settings on M2 to M6, with clock nets on M4 to M6, and repairs slew, load, setup and hold with global-route parasitics. ``flow/scripts/supplies.tcl`` connects the supplies of the cells that the repair adds.
+
+After that repair, ``flow/scripts/grt_pre.tcl`` splits every signal net with a load over 240 ps of slew on global-route parasitics (75% of the Liberty limit of 320 ps): its loads are sorted by position into groups of at most 24, each behind a BUFx6f of its own at the group's centre (``flow/scripts/split_loads.tcl``), and the design is legalised and routed again. The lane rebuilt from the frozen RTL had failed sign-off's slew check on 22 to 30 loads of one accumulator net (85 loads, up to 330 ps), whose driver switched in 17 ps but whose routed wire came out slower than the global-route estimate of 276 ps. Repair to the limit itself had left it.
+
+Detailed routing takes about an hour on four threads (from 9,188 markers after the first pass to none after the fifth). The rows are then filled with filler and decap cells, and the GDS is streamed with ``GDS_ALLOW_EMPTY = fake.*``, since the memories have no layout in the kit.
 
 ==============================  =================================
 Figure                          Value

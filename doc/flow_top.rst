@@ -60,17 +60,21 @@ Clock tree
 
 ``flow/top/cts_pre.tcl`` fixes the nine root gates in their fence, since the builder moves a gate to the middle of its sinks, puts repeaters every 40 um on the net from each lane gate to its lane, keeps the lanes' ``clk`` pins on the tree and holds the memories' clock pins off it, as in the lane. The builder balances each lane by the insertion delay of the lane's timing view.
 
-``flow/top/cts_post.tcl`` then works on the built tree:
+``flow/top/cts_post.tcl`` then works on the built tree, with the alignment procedures of ``flow/top/clock_align.tcl``:
 
 1. Clock wires over 60 um are buffered (``repair_clock_nets``), which mends trunk nets of up to 125 um that clocked a few flops directly.
-2. The flops on the root net (gate control and reset stages, and the stream input registers ahead of the input buffer's and the vector broadcast's gates) come out 50 to 190 ps after the mean of the flops, because the builder balances them against the gated trees. Delay buffers ahead of each group come out one at a time until the group's mean is within 15 ps.
-3. Buffers go in behind a lane's gate where the lane's flops (its pin plus the view's mean insertion delay) fall more than 15 ps before the mean.
+2. The flops on the root net (gate control and reset stages, and the stream input registers ahead of the input buffer's and the vector broadcast's gates) come out 50 to 190 ps after the mean of the flops, because the builder balances them against the gated trees. Delay buffers ahead of each group come out one at a time until the group's mean is within 15 ps (``align_registers``).
+3. A lane's flops take the clock at its pin plus the view's mean insertion delay. A lane more than 15 ps late has its gate fed from the clock net of the earliest other lane gate, and a lane more than 15 ps early gets buffers behind its gate (``align_lanes``). In the frozen RTL's top the builder fed lane 1's gate from a branch 165 ps later than lane 3's.
 4. The shared step (``flow/scripts/cts_post.tcl``) hangs the memories on the register tree, reads the SDC again with the tree built and repairs setup and hold at both corners. Its 40 um wire repair is skipped, since it spread the balanced registers by 100 ps. The top's hold repair may add up to 40% new buffers.
-5. Pins still under the hold margin get a chain of buffers of their own, sized to their slack, while their setup slack allows.
+5. Pins still under the hold margin, lanes' inputs among them, get a chain of buffers of their own, sized to their slack, while their setup slack allows 30 ps a buffer (``flow/top/hold_mend.tcl``). A pin inside a fence gets its buffers inside the same fence.
 
 Routing
 -------
 
-``flow/top/grt_pre.tcl`` takes the double-spacing rule off the clock nets before global routing, because the incremental router gave it up one net at a time after the repair, about seven minutes a net, in the register port's margin. Signals route on M2 to M7 and cross the lanes on M7 only.
+``flow/top/grt_pre.tcl`` takes the double-spacing rule off the clock nets before global routing, because the incremental router gave it up one net at a time after the repair, about seven minutes a net, in the register port's margin. Signals route on M2 to M7. No route of the frozen RTL's top crossed a lane on M7: the router took clock nets that the tree builder had drawn straight across a lane around the lane's end through the west strip, up to 240 um for 100 um. That put the input buffer's input registers up to 166 ps after the mean of the flops, and hold at the fast corner read -94 to -119 ps on global-route parasitics where the tree stage had read +5 ps. ``grt_pre.tcl`` therefore changes the repair after global routing:
+
+1. setup is repaired first, by the stock repair, and routed incrementally;
+2. the register groups and the lanes are aligned again as after the tree, on global-route parasitics, and routed incrementally;
+3. pins under a hold margin of 10 ps get chains of buffers as in step 5 of the tree stage, and the design is legalised and routed again in full. The stock hold repair took 15 s an iteration here and had reached only -76 ps after 40 minutes, and the resizer stopped with EST-0104 (inconsistent parasitics state) on edits after step 2.
 
 The figures of the routed top are in *Runs* and in the README.

@@ -42,6 +42,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 12
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/scripts/supplies.tcl
 
 # finishing

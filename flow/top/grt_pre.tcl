@@ -11,10 +11,48 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt: $released clock nets routed without their spacing rule"
 
-# The repair after global routing took 15 s an iteration on hold and had
-# reached only -76 ps after 40 minutes on 961 endpoints, so it repairs setup
-# alone here. Hold stands as the tree stage left it.
+# Global routing takes clock nets that cross a lane around its end through
+# the west strip (no M7 guide of the first frozen-RTL top crossed a lane),
+# where the tree builder's estimate had them straight across. In that top
+# the input buffer's input registers came 113 ps and lane 1 109 ps later
+# than after the tree stage, and hold read -94 ps at the fast corner on 961
+# endpoints. So the clock is aligned again on global-route parasitics,
+# setup is repaired, and the hold misses left get buffers at their pins.
+# The stock hold repair took 15 s an iteration there and had reached only
+# -76 ps after 40 minutes. Every edit is routed incrementally: a full
+# second routing took other detours and moved the clock again.
+source [file join [file dirname [info script]] clock_align.tcl]
+source [file join [file dirname [info script]] hold_mend.tcl]
+
+proc report_slack {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "grt %s %s: setup wns %.1f ps, tns %.1f ps; hold wns %.1f ps, tns %.1f ps" \
+      $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+
+# The stock setup repair runs first: after the clock edits below it stopped
+# with EST-0104 (inconsistent parasitics state).
 rename repair_timing_helper repair_timing_helper_stock
 proc repair_timing_helper {args} {
+  report_slack routed
   repair_timing_helper_stock -setup {*}$args
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_slack setup_repaired
+  align_registers -global_routing
+  align_lanes -global_routing
+  global_route -start_incremental
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_slack clock_aligned
+  # 5 ps over the tree stage's margin, for the step to detailed routes
+  mend_hold [expr {$::env(HOLD_SLACK_MARGIN) + 5}] -global_routing grt_hold
+  report_slack hold_mended
 }

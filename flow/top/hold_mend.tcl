@@ -1,9 +1,12 @@
 # Hold repair can stop with a few endpoints left (RSZ-0064), such as scan
 # inputs between a unit's gated tree and the flops ahead of its gate. Each
-# is given buffers of its own at its pin, while its setup slack allows.
+# is given buffers of its own at its pin, as many as its setup slack allows
+# at 30 ps a buffer at the slow corner.
 proc mend_hold {margin parasitics prefix} {
   set candidates [all_registers -data_pins]
-  foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  set macros [get_cells -hierarchical -filter "ref_name =~ fake*"]
+  lappend macros {*}[get_cells -filter "ref_name == spmv_lane" u_lane*]
+  foreach macro $macros {
     foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
       if {![get_property $pin is_clock]} { lappend candidates $pin }
     }
@@ -11,7 +14,7 @@ proc mend_hold {margin parasitics prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set mended 0
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 3} {incr round} {
     set pins {}
     foreach pin $candidates {
       set hold [get_property $pin slack_min]
@@ -21,14 +24,22 @@ proc mend_hold {margin parasitics prefix} {
       lappend pins $pin
     }
     if {![llength $pins]} break
-    puts "cts: round $round, [llength $pins] pins under the hold margin"
+    puts "hold: round $round, [llength $pins] pins under the hold margin"
     foreach pin $pins {
+      set count [expr {int(ceil(($margin - [get_property $pin slack_min]) / 12.0))}]
+      set setup [get_property $pin slack_max]
+      if {$setup ne ""} {
+        set count [expr {min($count, int(($setup - $margin) / 30.0))}]
+      }
       set iterm [sta::sta_to_db_pin $pin]
       set load_net [$iterm getNet]
       lassign [$iterm getAvgXY] found x y
-      set count [expr {int(ceil(($margin - [get_property $pin slack_min]) / 12.0))}]
+      # a pin inside a fence gets its buffers inside it, since the south
+      # margin is one fence and legalising had no room outside it there
+      set group [[$iterm getInst] getGroup]
       for {set k 0} {$k < $count} {incr k} {
         set buffer [odb::dbInst_create $block $master ${prefix}_$mended]
+        if {$group ne "NULL"} { $group addInst $buffer }
         set net [odb::dbNet_create $block ${prefix}_net_$mended]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -39,6 +50,15 @@ proc mend_hold {margin parasitics prefix} {
         set load_net $net
         incr mended
       }
+    }
+    # After global routing, the resizer stopped with EST-0104 on edits made
+    # after the clock alignment, and the router's incremental mode does not
+    # know nets made here: the design is legalised and routed again in full.
+    if {$parasitics eq "-global_routing"} {
+      detailed_placement
+      global_connect
+      global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_$round.rpt \
+        {*}$::env(GLOBAL_ROUTE_ARGS)
     }
     estimate_parasitics $parasitics
   }

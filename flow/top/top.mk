@@ -77,9 +77,10 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=timing_3_place REPORT_STAGE=3_place
 
-TOP_CTS_INPUTS = flow/common.mk flow/top/config.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/hold_mend.tcl \
+TOP_CTS_INPUTS = flow/common.mk flow/top/config.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/hold_mend.tcl flow/top/clock_align.tcl \
   flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl constraints/spmv_top.flow.sdc
-TOP_ROUTE_INPUTS = flow/common.mk flow/top/config.mk flow/top/grt_pre.tcl flow/scripts/supplies.tcl
+TOP_ROUTE_INPUTS = flow/common.mk flow/top/config.mk flow/top/grt_pre.tcl flow/top/clock_align.tcl \
+  flow/top/hold_mend.tcl flow/scripts/supplies.tcl
 TOP_FINAL_INPUTS = flow/common.mk flow/top/config.mk $(TOP_LANE_VIEWS)/spmv_lane.gds
 
 .PHONY: top-cts top-route top-final top-signoff
