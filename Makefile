@@ -115,6 +115,13 @@ lane-signoff: $(LANE_RESULTS)/6_final.gds
 -include flow/top/top.mk
 -include scripts/targets.mk
 
+# The layout pictures in doc/images are the flow's final layout images,
+# reduced with ImageMagick. They are committed; this target makes them again.
+.PHONY: pictures
+pictures:
+	convert $(LANE_HOME)/reports/asap7/spmv_lane/base/final_all.webp.png -resize 640x440 doc/images/spmv_lane.png
+	convert $(TOP_HOME)/reports/asap7/spmv_top/base/final_all.webp.png -resize 440x880 doc/images/spmv_top.png
+
 # checks outside the flow
 .PHONY: ci model test
 
@@ -139,5 +146,6 @@ signoff:
 	$(MAKE) lane-views
 	$(MAKE) lane-signoff
 	$(MAKE) top-final
+	$(MAKE) top-views
 	$(MAKE) top-signoff
 	$(MAKE) -k targets

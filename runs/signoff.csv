@@ -5,15 +5,15 @@ spmv_lane,bench_idle_start_ns,2579.4
 spmv_lane,bench_load_end_ns,2278.8
 spmv_lane,bench_load_start_ns,403.8
 spmv_lane,bench_nnz_per_kcycle,4000
-spmv_lane,cell_area_um2,4047.85
+spmv_lane,cell_area_um2,4052.95
 spmv_lane,core_area_um2,12640.9
 spmv_lane,die_area_um2,13242.7
 spmv_lane,excepted_endpoints,0
 spmv_lane,exceptions,2
-spmv_lane,hold_slack_ns,0.007188
+spmv_lane,hold_slack_ns,0.000739
 spmv_lane,period_ns,1.25
-spmv_lane,power_mw,48.9902
-spmv_lane,setup_slack_ns,0.148978
+spmv_lane,power_mw,48.9911
+spmv_lane,setup_slack_ns,0.157519
 spmv_lane,synth_cells,26309
 spmv_lane,timed_endpoints,13588
-spmv_lane,wire_length_um,150361
+spmv_lane,wire_length_um,150769

@@ -6,17 +6,17 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed lane (140.94 x 93.96 um): the four window macros in two pairs at the west, the partial buffer at the east edge, the arithmetic between them. The picture is the flow's final layout image of `make lane-final`, reduced with ImageMagick's `convert -resize 640x440`.
 
-The design is **not signed off**. The RTL is frozen at commit 0a1aaa6 (runs/rtl-freeze.rst). The lane is routed to GDS with its hand-off views, and its whole `signoff` run ends SIGNOFF OPEN: 26 checks pass and `electrical` stays open on 22 to 30 slews of 322 to 330 ps against the 320 ps Liberty limit (signoff/pending). The top has been routed once from the RTL before the freeze, which decided the grid, fence and clock-tree changes in runs/top-first-route.rst, and is being rebuilt from the frozen RTL. Its sign-off items stand in signoff/pending until that run ends. Figures are from the runs recorded in runs/.
+The design is **not signed off**. The RTL is frozen at commit 0a1aaa6 (runs/rtl-freeze.rst). The lane is routed to GDS with its hand-off views, and its whole `signoff` run ends **SIGNOFF PASS** (27 checks pass), after global routing began splitting the nets whose loads read slow slews (runs/top-route-hold.rst). The top is being rebuilt from the frozen RTL on those views; its sign-off items stand in signoff/pending until that run ends. Figures are from the runs recorded in runs/.
 
 ## Targets and results
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane routed: setup +149 ps, hold +7.2 ps (both modes, SS, TT and FF); top after its clock tree: setup +2.2 ps at SS, hold +5.0 ps at FF | lane sign-off run; top clock-tree stage |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane routed: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top after global routing: setup -32.2 ps at SS on one endpoint, hold +5.1 ps at FF | lane sign-off run; top global-route stage (runs/top-route-hold.rst) |
 | Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` |
 | Gather latency | at most 9 cycles | 9 | `tests/gather_latency/run.sh` |
 | Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts` |
-| Lane size | about 26,000 cells | 26,309 synthesized, 29,074 placed | lane sign-off run |
+| Lane size | about 26,000 cells | 26,309 synthesized, 24,387 routed without buffers and ties | lane sign-off run |
 | Top size | about 14,000 cells | 32,586 instances at first synthesis, lanes as black boxes | runs/first-synthesis.rst |
 | Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | `signoff --only coverage` at the freeze |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | `signoff --only mutants` at the freeze |
@@ -24,8 +24,8 @@ The design is **not signed off**. The RTL is frozen at commit 0a1aaa6 (runs/rtl-
 | SLVT share | at most 32% | lane 23.6% (first routed lane); top 16.9%, chip 24.0% after placement | `scripts/target_slvt.py` |
 | Clock-gated flops | at least 85% | lane 90.5%, top 97.2%, chip 98.9% after placement | `scripts/target_clock_gating.py` |
 | Idle over full-load power | at most 15% | 1.3% (placed netlists, no parasitics) | `scripts/target_idle_power.py` |
-| Skew in the core domain, flat | 100 ps | not measured on a routed top yet; lane alone 62 ps at SS, port-register skew 30 ps, clock-pin slew 29.9 ps at TT | lane sign-off run |
-| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | lane 0.61% (share 0.8%); top 1.56% VDD and 1.54% VSS estimated on the placed top with the sign-off command's analysis and the first top's activity | lane sign-off run; runs/top-first-route.rst |
+| Skew in the core domain, flat | 100 ps | not measured on a routed top yet; lane alone: port-register skew 30.9 ps at SS, clock-pin slew 37.8 ps at TT | lane sign-off run |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | lane 0.61% VSS and 0.41% VDD (share 0.8%); top 1.56% VDD and 1.54% VSS estimated on the placed top with the sign-off command's analysis and the first top's activity | lane sign-off run; runs/top-first-route.rst |
 | Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py` |
 | No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py` |
 
