@@ -95,18 +95,24 @@ $(LANE_HOME)/final.sum: $(LANE_RESULTS)/5_route.odb $(FINAL_INPUTS)
 $(LANE_RESULTS)/6_final.gds: $(LANE_HOME)/final.sum
 	$(LANE_ORFS) do-finish do-gds
 
-# hand-off views, each timing view in a session of its own
+# Hand-off views of a routed level: $(1) design, $(2) results, $(3) views
+# folder, $(4) the flow's command. Each timing view is written in a session
+# of its own, from the flow's SDC without its driving cells.
+define write_views
+mkdir -p $(3)
+grep -v set_driving_cell constraints/$(1).flow.sdc > $(3)/$(1).views.sdc
+cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(3)
+cp $(2)/6_final.gds $(3)/$(1).gds
+cp $(2)/6_final.v $(3)/$(1).v
+cp $(2)/6_final.spef $(3)/$(1).spef
+for corner in slow typical fast; do \
+  ($(4) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+    CORNERS=$$corner VIEW_SDC=$(3)/$(1).views.sdc VIEWS_DIR=$(3)) || exit 1; \
+done
+endef
+
 $(LANE_VIEWS)/spmv_lane.lef: $(LANE_RESULTS)/6_final.gds flow/scripts/write_views.tcl constraints/spmv_lane.flow.sdc
-	mkdir -p $(LANE_VIEWS)
-	grep -v set_driving_cell constraints/spmv_lane.flow.sdc > $(LANE_VIEWS)/spmv_lane.views.sdc
-	cp constraints/spmv_lane.func.sdc constraints/spmv_lane.shift.sdc $(LANE_VIEWS)
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/spmv_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/spmv_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS)/spmv_lane.spef
-	for corner in slow typical fast; do \
-	  ($(LANE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_SDC=$(LANE_VIEWS)/spmv_lane.views.sdc VIEWS_DIR=$(LANE_VIEWS)) || exit 1; \
-	done
+	$(call write_views,spmv_lane,$(LANE_RESULTS),$(LANE_VIEWS),$(LANE_ORFS))
 
 # the whole sign-off of the routed lane
 lane-signoff: $(LANE_RESULTS)/6_final.gds
@@ -119,8 +125,8 @@ lane-signoff: $(LANE_RESULTS)/6_final.gds
 # reduced with ImageMagick. They are committed; this target makes them again.
 .PHONY: pictures
 pictures:
-	convert $(LANE_HOME)/reports/asap7/spmv_lane/base/final_all.webp.png -resize 640x440 doc/images/spmv_lane.png
-	convert $(TOP_HOME)/reports/asap7/spmv_top/base/final_all.webp.png -resize 440x880 doc/images/spmv_top.png
+	convert $(LANE_HOME)/reports/asap7/spmv_lane/base/final_all.webp.png -resize 640x440 PNG8:doc/images/spmv_lane.png
+	convert $(TOP_HOME)/reports/asap7/spmv_top/base/final_all.webp.png -resize 440x880 PNG8:doc/images/spmv_top.png
 
 # checks outside the flow
 .PHONY: ci model test

@@ -108,23 +108,13 @@ $(TOP_HOME)/final.sum: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL_INPUTS) $(TOP_LANE
 $(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.sum
 	$(TOP_ORFS) do-finish do-gds
 
-# hand-off views of the routed top, each timing view in a session of its own
-# and from the flow's SDC without its driving cells, as for the lane
+# hand-off views of the routed top, as for the lane
 TOP_VIEWS = $(TOP_HOME)/views
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/spmv_top.lef
 
 $(TOP_VIEWS)/spmv_top.lef: $(TOP_RESULTS)/6_final.gds flow/scripts/write_views.tcl constraints/spmv_top.flow.sdc
-	mkdir -p $(TOP_VIEWS)
-	grep -v set_driving_cell constraints/spmv_top.flow.sdc > $(TOP_VIEWS)/spmv_top.views.sdc
-	cp constraints/spmv_top.func.sdc constraints/spmv_top.shift.sdc $(TOP_VIEWS)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/spmv_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/spmv_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/spmv_top.spef
-	for corner in slow typical fast; do \
-	  ($(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_SDC=$(TOP_VIEWS)/spmv_top.views.sdc VIEWS_DIR=$(TOP_VIEWS)) || exit 1; \
-	done
+	$(call write_views,spmv_top,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_ORFS))
 
 # The whole sign-off of the routed top. Its levels check wants the lane's
 # own whole run, which the configuration names.
