@@ -20,4 +20,6 @@ lane, frozen RTL                     GDS, sign-off    +149      0       +7.2    
 top, first route, RTL before freeze  GDS, sign-off    -4918     n/a     -52      0         n/a    die 93,312      top-first-route.rst
 top, input registers ahead of gates  clock tree       +0.8      0       -99      n/a       n/a    die 93,312      top-first-route.rst
 top, frozen RTL, groups aligned      clock tree       +2.2      0       +5.0     n/a       n/a    die 93,312      top-first-route.rst
+top, GRT repair trial, old lane      global route     -25.8     -40     -29.8    0         n/a    die 93,312      top-route-hold.rst
+lane, slow nets split at GRT         GDS, sign-off    +157.5    0       +0.7     0         0      die 13,243      top-route-hold.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
