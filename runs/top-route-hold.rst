@@ -31,7 +31,7 @@ lane 0, 2 and 3 ``clk`` pins                  240 to 245 249 to 256
 lane 1 ``clk`` pin                            276.5      385.7
 ============================================  =========  ============
 
-The two late groups shared one branch of the tree. The builder had put a leaf buffer in the channel under lane 1 and its sinks in the channel above it, so two nets crossed lane 1, 97 um apart in height. The estimate drew them straight across; global routing took each through the west strip, 240 um for 100 um (42.6 fF, 100.9 ps on one net). No guide of that top's global routing crossed a lane on M7: 336 M7 guides in all, none spanning a lane. Setting the M7 adjustment to 0 and the macro extension to 0 in a trial routing of the same database still gave 461 M7 guides and none across a lane. The cause in the router is not found; the flow works round its effect.
+The two late groups shared one branch of the tree. The builder had put a leaf buffer in the channel under lane 1 and its sinks in the channel above it, so two nets crossed lane 1, 97 um apart in height. The estimate drew them straight across; global routing took each through the west strip, 240 um for 100 um (42.6 fF, 100.9 ps on one net). No guide of that top's global routing crossed a lane on M7: 336 M7 guides in all, none spanning a lane. Setting the M7 adjustment to 0 and the macro extension to 0 in a trial routing of the same database still gave 461 M7 guides and none across a lane. With M2 to M6 derated by 90% as well, 25 of 37,202 M7 guides crossed a lane, so M7 over the lanes is open to the router, which took the detours by its own costs at the flow's settings. The flow works round their effect; giving clock nets a cheaper way across is left open.
 
 The builder had also fed lane 1's gate from that branch, 165 ps after lane 3's gate. ``align_lanes`` (``flow/top/clock_align.tcl``) now feeds a lane's gate from the earliest other lane gate's net when the lane is more than 15 ps late, at the tree stage and after global routing.
 

@@ -45,7 +45,8 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs `signoff
 |---|---|
 | `make lane-synth`, `lane-floorplan`, `lane-place` | the lane's flow, stage by stage, each from the last saved database |
 | `make lane-cts`, `lane-route`, `lane-final`, `lane-views`, `lane-signoff` | the lane to GDS, its hand-off views and its sign-off run |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-signoff` | the top's flow against the lane's views, and its sign-off run |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-views`, `top-signoff` | the top's flow against the lane's views, its hand-off views and its sign-off run |
+| `make pictures` | the layout pictures in `doc/images` from the flow's final images |
 | `make targets` | the project's own target scripts on both final layouts |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs, then the target scripts |
 | `make test` | model tests, gather latency, four-state reset check |
