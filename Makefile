@@ -121,12 +121,14 @@ lane-signoff: $(LANE_RESULTS)/6_final.gds
 -include flow/top/top.mk
 -include scripts/targets.mk
 
-# The layout pictures in doc/images are the flow's final layout images,
-# reduced with ImageMagick. They are committed; this target makes them again.
+# The layout pictures in doc/images are the flow's final images, reduced
+# with ImageMagick: the whole layout of the lane, and the placement of the
+# top, whose M8 and M9 straps hide everything else in its whole layout.
+# They are committed; this target makes them again.
 .PHONY: pictures
 pictures:
 	convert $(LANE_HOME)/reports/asap7/spmv_lane/base/final_all.webp.png -resize 640x440 PNG8:doc/images/spmv_lane.png
-	convert $(TOP_HOME)/reports/asap7/spmv_top/base/final_all.webp.png -resize 440x880 PNG8:doc/images/spmv_top.png
+	convert $(TOP_HOME)/reports/asap7/spmv_top/base/final_placement.webp.png -resize 440x880 PNG8:doc/images/spmv_top.png
 
 # checks outside the flow
 .PHONY: ci model test

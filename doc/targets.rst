@@ -63,6 +63,8 @@ Flat timing
 
 ``flat_timing.tcl`` starts itself again in OpenSTA once for each mode (``func``, ``shift``) and corner (SS, TT, FF). Each session reads the kit's Liberty files of the corner and the memories' views, links the lane netlist under the top, reads the lane SPEF with ``-path u_laneK`` for each lane and the top SPEF, sources ``constraints/spmv_top.MODE.sdc`` and propagates the clocks. With parasitics given, every driver must be annotated. The session reports the worst setup and hold slack and the setup and hold skew of ``clk`` across both levels, without the clock uncertainty that OpenSTA adds to its skew report.
 
+The sign-off runs write flat names with slashes and ``|`` as the SPEF divider, while the netlists hold those names as escaped identifiers, so each session reads a copy of each SPEF with the slashes of its name map escaped and ``/`` as the divider. A driver with no load (an unread input, a memory's unused read bit, a tree's dummy load) has no net in the SPEF; the session fails when any driver that has a load is left without parasitics. Drivers of nets across a lane's pins are annotated in part, each half from its level's file.
+
 Three workarounds apply. The kit's clock gate has a falling arc whose condition disables the default arc when ``SE`` is held at 1, so the ``shift`` mode would see no rising edge behind a gate, and the session reads a copy of the sequential Liberty file without that condition. ``report_clock_skew -clocks`` fails in the installed OpenSTA, so the command under it is called for ``clk`` directly. The SPEF divider is taken from each file, since ``signoff`` writes ``|`` where flat names hold a slash.
 
 Seen to fail
@@ -102,3 +104,23 @@ IR drop                no report of the ``ir`` check yet                        
 =====================  ==========================================================  ==================================
 
 The lane's synthesized netlist holds 32.3% SLVT, which placement brings down to 26.2%. Flat timing has not yet been run with SPEF, and the idle power has not yet been measured with parasitics and a clock tree, which adds the trunk up to the root gates to the idle figure.
+
+Runs on the routed databases
+----------------------------
+
+``make -k targets`` on the routed lane and the first routed top from the frozen RTL, with both sign-off runs' reports and SPEF files:
+
+=====================  ===================================================================  ==========================
+Script                 Figures                                                              Verdict
+=====================  ===================================================================  ==========================
+no 256x128             none in either netlist or database                                   pass
+SLVT share             lane 23.3%, top 11.8%, chip 19.8%                                    pass
+clock-gated flops      lane 90.5%, top 97.0%, chip 98.9%                                    pass
+floorplan of the top   die 216.00 x 432.00 um, channels 11.88 um, 858 pins on their edges   pass
+scan shift             lane 8 chains of 394 to 395, top 40 chains of 39 to 1,065            pass
+IR drop                VDD 1.981%, VSS 2.091% (lane plus top)                                pass
+flat timing            setup -19.6 ps, hold -40.0 ps, skew 600.5 ps at SS in func            fail
+idle power             the script stops: OpenSTA's ``read_vcd`` fails with ``stoll``         fail, not measured
+=====================  ===================================================================  ==========================
+
+The flat skew is OpenSTA's setup skew of ``clk``, whose worst pair ends at a root clock gate's clock pin, which stands at the root by design. The idle-power run on the routed netlists was made before the SPEF copy above was added to ``flat_timing.tcl``; ``target_idle_power.py`` still reads the SPEF files as they are, which left 137,844 drivers unannotated, and then stopped in ``read_vcd``. Both stand as misses in the README.

@@ -22,4 +22,5 @@ top, input registers ahead of gates  clock tree       +0.8      0       -99     
 top, frozen RTL, groups aligned      clock tree       +2.2      0       +5.0     n/a       n/a    die 93,312      top-first-route.rst
 top, GRT repair trial, old lane      global route     -25.8     -40     -29.8    0         n/a    die 93,312      top-route-hold.rst
 lane, slow nets split at GRT         GDS, sign-off    +157.5    0       +0.7     0         0      die 13,243      top-route-hold.rst
+top, frozen RTL, routed              GDS, sign-off    -19.9     -79     -6.4     0         8      die 93,312      top-route-hold.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================

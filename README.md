@@ -6,32 +6,36 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed lane (140.94 x 93.96 um): the four window macros in two pairs at the west, the partial buffer at the east edge, the arithmetic between them. The picture is the flow's final layout image of `make lane-final`, reduced with ImageMagick's `convert -resize 640x440`.
 
-The design is **not signed off**. The RTL is frozen at commit 0a1aaa6 (runs/rtl-freeze.rst). The lane is routed to GDS with its hand-off views, and its whole `signoff` run ends **SIGNOFF PASS** (27 checks pass), after global routing began splitting the nets whose loads read slow slews (runs/top-route-hold.rst). The top is being rebuilt from the frozen RTL on those views; its sign-off items stand in signoff/pending until that run ends. Figures are from the runs recorded in runs/.
+![spmv_top, placed](doc/images/spmv_top.png)
+
+The routed top (216.00 x 432.00 um), its placement image: the four lanes in one column with 11.88 um channels, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final placement image (`make pictures`), since the whole layout image shows little but the M8 and M9 straps.
+
+The design is **not signed off**. The RTL is frozen at commit 0a1aaa6 (runs/rtl-freeze.rst). The lane is routed to GDS with its hand-off views, and its whole `signoff` run ends **SIGNOFF PASS** (27 checks pass), after global routing began splitting the nets whose loads read slow slews. The top is routed from the frozen RTL to GDS with no router violation, and its whole run ends SIGNOFF FAIL: 25 checks pass, and slack (setup -19.9 ps, hold -6.4 ps), clocks (port skew 115.5 ps), electrical (38 slews up to 516 ps), drc (8 markers: M9 straps wider than 2 um) and record stand in signoff/pending with their figures. The records are runs/top-route-hold.rst and runs/runs.rst.
 
 ## Targets and results
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane routed: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top after global routing: setup -32.2 ps at SS on one endpoint, hold +5.1 ps at FF | lane sign-off run; top global-route stage (runs/top-route-hold.rst) |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup -19.9 ps at SS on 12 endpoints, hold -6.4 ps at FF on 3; flat: setup -19.6 ps, hold -40.0 ps at SS | both sign-off runs; `scripts/flat_timing.tcl` |
 | Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` |
 | Gather latency | at most 9 cycles | 9 | `tests/gather_latency/run.sh` |
 | Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts` |
 | Lane size | about 26,000 cells | 26,309 synthesized, 24,387 routed without buffers and ties | lane sign-off run |
-| Top size | about 14,000 cells | 32,586 instances at first synthesis, lanes as black boxes | runs/first-synthesis.rst |
+| Top size | about 14,000 cells | 31,318 synthesized, 29,402 routed without buffers and ties | top sign-off run |
 | Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | `signoff --only coverage` at the freeze |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | `signoff --only mutants` at the freeze |
 | Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/ |
-| SLVT share | at most 32% | lane 23.6% (first routed lane); top 16.9%, chip 24.0% after placement | `scripts/target_slvt.py` |
-| Clock-gated flops | at least 85% | lane 90.5%, top 97.2%, chip 98.9% after placement | `scripts/target_clock_gating.py` |
-| Idle over full-load power | at most 15% | 1.3% (placed netlists, no parasitics) | `scripts/target_idle_power.py` |
-| Skew in the core domain, flat | 100 ps | not measured on a routed top yet; lane alone: port-register skew 30.9 ps at SS, clock-pin slew 37.8 ps at TT | lane sign-off run |
-| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | lane 0.61% VSS and 0.41% VDD (share 0.8%); top 1.56% VDD and 1.54% VSS estimated on the placed top with the sign-off command's analysis and the first top's activity | lane sign-off run; runs/top-first-route.rst |
+| SLVT share | at most 32% | lane 23.3%, top 11.8%, chip 19.8% (routed) | `scripts/target_slvt.py` |
+| Clock-gated flops | at least 85% | lane 90.5%, top 97.0%, chip 98.9% (routed) | `scripts/target_clock_gating.py` |
+| Idle over full-load power | at most 15% | 1.3% on the placed netlists without parasitics; on the routed netlists the script stops (OpenSTA's `read_vcd` fails with `stoll`, and the sign-off SPEF names leave 137,844 drivers unannotated there) | `scripts/target_idle_power.py` |
+| Skew in the core domain, flat | 100 ps | 600.5 ps at SS as OpenSTA's setup skew, whose worst pair ends at a root clock gate; top port-register skew 100.9 to 115.5 ps (limit 62.5), lane 30.9 ps | `scripts/flat_timing.tcl`; both sign-off runs |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.575% = 1.981%, VSS 0.605% + 1.486% = 2.091% | `scripts/target_ir_drop.py` on both sign-off runs |
 | Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py` |
 | No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py` |
 
 The SRAM timing views are typical only, so every timing figure that rests on a macro is an estimate.
 
-The locked size limits plan 52,000 cells for the lane and 28,000 for the top, twice the estimates in the requirements (26,000 and 14,000); the project's own figures above are held to the estimates.
+The locked size limits plan 52,000 cells for the lane and 28,000 for the top, twice the estimates in the requirements (26,000 and 14,000); the project's own figures above are held to the estimates. The routed top has 29,402 cells without buffers and ties, over both.
 
 ## Tools
 
