@@ -33,6 +33,8 @@ Idle to full-load power
 
 The workload run of ``tb/spmv_tb.sv`` is simulated in Verilator on the netlists of both levels, with the lane netlist under each ``u_laneK``. The bench prints ``load_start_ns``, ``load_end_ns``, ``idle_start_ns`` and ``idle_end_ns``. A harness of the script instantiates the bench unchanged and dumps a VCD of ``dut`` over one window, so the simulation runs three times: once for the figures and ``BENCH PASS``, and once for each window. OpenSTA reads each VCD at the typical corner with the functional SDC and the SPEF, and takes the activity over the span of the dump. The standard-cell power is the total of ``report_power`` less its macro and pad rows. The dump must give the activity of at least 95% of the pins, and with parasitics every driver must be annotated.
 
+The dump also holds the real variables of the harness and the bench, whose value changes are taken out, since ``read_vcd`` stops on a real value that is not a whole number. The SPEF files are read as in flat timing below, and only drivers with loads must have parasitics.
+
 The kit's combinational models are used in all three flavours. Its flop models are tables that Verilator evaluates apart from the clock tree, and a flop behind buffers or a gate then takes the new value of the flop before it. The script therefore writes edge-triggered models of the flops and of the clock gate that the netlists use.
 
 IR drop per rail
@@ -120,7 +122,9 @@ floorplan of the top   die 216.00 x 432.00 um, channels 11.88 um, 858 pins on th
 scan shift             lane 8 chains of 394 to 395, top 40 chains of 39 to 1,065            pass
 IR drop                VDD 1.981%, VSS 2.091% (lane plus top)                                pass
 flat timing            setup -19.6 ps, hold -40.0 ps, skew 600.5 ps at SS in func            fail
-idle power             the script stops: OpenSTA's ``read_vcd`` fails with ``stoll``         fail, not measured
+idle power             1.813 mW idle, 80.732 mW at full load, 2.2%                           pass
 =====================  ===================================================================  ==========================
 
-The flat skew is OpenSTA's setup skew of ``clk``, whose worst pair ends at a root clock gate's clock pin, which stands at the root by design. The idle-power run on the routed netlists was made before the SPEF copy above was added to ``flat_timing.tcl``; ``target_idle_power.py`` still reads the SPEF files as they are, which left 137,844 drivers unannotated, and then stopped in ``read_vcd``. Both stand as misses in the README.
+The flat skew is OpenSTA's setup skew of ``clk``, whose worst pair ends at a root clock gate's clock pin, which stands at the root by design. Flat timing stands as a miss in the README.
+
+The idle-power script first stopped on the routed netlists: it read the SPEF files as they are, which left 137,844 drivers unannotated, and OpenSTA's ``read_vcd`` then failed with ``stoll`` on a real value of the harness (the load window starts at 403.8 ns). It now reads the SPEF files as ``flat_timing.tcl`` does (``scripts/parasitics.tcl``) and takes the real variables' value changes out of each dump.

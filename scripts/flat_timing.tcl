@@ -99,19 +99,12 @@ if {![link_design spmv_top]} {
 }
 
 # parasitics, the lane's once for each instance
+source $project/scripts/parasitics.tcl
 proc read_parasitics {pattern args} {
   set spef [string map [list CORNER $::corner] $pattern]
-  if {![file readable $spef]} {
-    fail "cannot read $spef"
+  if {[catch {read_signoff_spef $spef $::out {*}$args} message]} {
+    fail $message
   }
-  # signoff writes flat names with slashes and '|' as the divider, and the
-  # netlists hold those names as escaped identifiers, so the names are
-  # escaped and the divider set back to '/' in a copy that this run reads
-  set copy $::out/[pid].[file tail $spef]
-  exec sed -e {/^\*NAME_MAP/,/^\*\(PORTS\|D_NET\)/ s|/|\\/|g} -e {s|^\*DIVIDER .*|*DIVIDER /|} \
-    $spef > $copy
-  read_spef {*}$args $copy
-  file delete $copy
 }
 if {[dict get $options -top_spef] ne ""} {
   foreach lane [get_cells u_lane*] {
@@ -138,36 +131,9 @@ if {[dict get $options -top_spef] ne ""} {
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     fail "no parasitic annotation report"
   }
-  # A driver with no load, such as an unread input, a memory's unused read
-  # bit or a tree's dummy load, has no net in the SPEF and is left out.
   if {$unannotated > 0} {
-    report_parasitic_annotation -report_unannotated > $out/$mode.$corner.unannotated.rpt
-    set loaded 0
-    set listed 0
-    set channel [open $out/$mode.$corner.unannotated.rpt]
-    foreach line [split [read $channel] \n] {
-      set name [string trim $line]
-      # the partly annotated drivers that follow are the nets across a
-      # lane's pins, whose two halves come from the two levels' files
-      if {[string match "Found * partially *" $name]} break
-      if {$name eq "" || [string match "Found *" $name]} continue
-      incr listed
-      set pin [get_pins -quiet $name]
-      if {[llength $pin]} {
-        set net [get_nets -quiet -of_objects $pin]
-      } elseif {[llength [get_ports -quiet $name]]} {
-        set net [get_nets -quiet $name]
-      } else {
-        fail "cannot find the unannotated driver $name"
-      }
-      if {![llength $net]} continue
-      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-      lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
-      if {[llength $loads]} { incr loaded }
-    }
-    close $channel
-    if {$listed != $unannotated} {
-      fail "the annotation report lists $listed of $unannotated unannotated drivers"
+    if {[catch {loaded_unannotated $out/$mode.$corner.unannotated.rpt} loaded]} {
+      fail $loaded
     }
     if {$loaded > 0} {
       fail "$loaded drivers with loads have no parasitics from the SPEF files"

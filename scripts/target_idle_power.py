@@ -53,11 +53,7 @@ endmodule
 """
 
 POWER = """suppress_msg 1212
-proc read_parasitics {{spef args}} {{
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef {{*}}$args $spef
-  sta::set_path_divider /
-}}
+source {project}/scripts/parasitics.tcl
 foreach lib {{{libs}}} {{ read_liberty $lib }}
 read_verilog {lane}
 read_verilog {top}
@@ -148,9 +144,11 @@ def power(window, vcd, arguments, lane, top, folder):
     libs += [os.path.join(arguments.kit, f"{memory}.lib") for memory in MEMORIES]
     parasitics = ""
     if arguments.top_spef:
+        copies = os.path.abspath(folder)
         parasitics = "\n".join(
-            [f"read_parasitics {os.path.abspath(arguments.lane_spef)} -path u_lane{k}" for k in range(4)]
-            + [f"read_parasitics {os.path.abspath(arguments.top_spef)}"])
+            [f"read_signoff_spef {os.path.abspath(arguments.lane_spef)} {copies} -path u_lane{k}" for k in range(4)]
+            + [f"read_signoff_spef {os.path.abspath(arguments.top_spef)} {copies}",
+               f"puts \"unannotated drivers with loads: [loaded_unannotated {copies}/unannotated_{window}.rpt]\""])
     script = os.path.join(folder, f"power_{window}.tcl")
     with open(script, "w") as stream:
         stream.write(POWER.format(libs=" ".join(libs), lane=lane, top=top, parasitics=parasitics,
@@ -164,7 +162,7 @@ def power(window, vcd, arguments, lane, top, folder):
     if set(rows) != {"Total", "Macro", "Pad"} or not annotated or not missed:
         fail(f"no power report in {folder}/power_{window}.log")
 
-    unannotated = re.search(r"^Found (\d+) unannotated drivers", output, re.M)
+    unannotated = re.search(r"^unannotated drivers with loads: (\d+)$", output, re.M)
     if arguments.top_spef and (not unannotated or int(unannotated.group(1))):
         fail(f"the SPEF files leave drivers without parasitics, see {folder}/power_{window}.log")
 
@@ -212,8 +210,16 @@ def main():
         begin, end = found[f"{window}_start_ns"], found[f"{window}_end_ns"]
         if not 0 <= begin < end:
             fail(f"the {window} window runs from {begin} to {end} ns")
-        run([simulation, "+test=workload", f"+dump={vcd}", f"+from_ns={begin}", f"+to_ns={end}"],
+        dump = os.path.join(folder, f"{window}.all.vcd")
+        run([simulation, "+test=workload", f"+dump={dump}", f"+from_ns={begin}", f"+to_ns={end}"],
             os.path.join(folder, f"{window}.log"), cwd=PROJECT)
+        # The harness's and the bench's real variables are dumped too, and
+        # OpenSTA's read_vcd stops on a real value that is not a whole number
+        # ('stoll'), so their value changes are taken out.
+        with open(vcd, "w") as stream:
+            if subprocess.run(["grep", "-v", "^r", dump], stdout=stream).returncode > 1:
+                fail(f"cannot filter {dump}")
+        os.remove(dump)
         milliwatts, annotated, missed = power(window, vcd, arguments, lane, top, folder)
         results[window] = milliwatts
         print(f"{window}: {begin:.1f} to {end:.1f} ns, standard cells {milliwatts:.3f} mW, "

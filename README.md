@@ -27,7 +27,7 @@ The design is **not signed off**. The RTL is frozen at commit 0a1aaa6 (runs/rtl-
 | Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/ |
 | SLVT share | at most 32% | lane 23.3%, top 11.8%, chip 19.8% (routed) | `scripts/target_slvt.py` |
 | Clock-gated flops | at least 85% | lane 90.5%, top 97.0%, chip 98.9% (routed) | `scripts/target_clock_gating.py` |
-| Idle over full-load power | at most 15% | 1.3% on the placed netlists without parasitics; on the routed netlists the script stops (OpenSTA's `read_vcd` fails with `stoll`, and the sign-off SPEF names leave 137,844 drivers unannotated there) | `scripts/target_idle_power.py` |
+| Idle over full-load power | at most 15% | 2.2%: 1.813 mW idle, 80.732 mW at full load (routed netlists, sign-off SPEF at TT) | `scripts/target_idle_power.py` |
 | Skew in the core domain, flat | 100 ps | 600.5 ps at SS as OpenSTA's setup skew, whose worst pair ends at a root clock gate; top port-register skew 100.9 to 115.5 ps (limit 62.5), lane 30.9 ps | `scripts/flat_timing.tcl`; both sign-off runs |
 | Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.575% = 1.981%, VSS 0.605% + 1.486% = 2.091% | `scripts/target_ir_drop.py` on both sign-off runs |
 | Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py` |
