@@ -24,3 +24,8 @@ ir_drop_pct = 0.8
 [power.macro_mw]
 fakeram_256x64 = 8.0
 fakeregfile_64x64 = 5.0
+
+# outline at RTL freeze: 140.94 x 93.96 um, 52% starting utilization, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 13243

@@ -92,3 +92,8 @@ fakeregfile_64x64 = 5.0
 [[goal]]
 figure = "bench_nnz_per_kcycle"
 min = 3990
+
+# outline at RTL freeze: 216.00 x 432.00 um, 2:1, four lanes in one column
+[[goal]]
+figure = "die_area_um2"
+max = 93312
