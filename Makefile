@@ -120,6 +120,7 @@ lane-signoff: $(LANE_RESULTS)/6_final.gds
 
 -include flow/top/top.mk
 -include scripts/targets.mk
+-include scripts/handoff.mk
 
 # The layout pictures in doc/images are the flow's final images, reduced
 # with ImageMagick: the whole layout of the lane, and the placement of the

@@ -1,0 +1,15 @@
+HANDOFF = $(PROJECT)/build/handoff
+
+.PHONY: handoff gather-latency-netlist
+
+# The views are read as they stand and nothing is rebuilt, so the views and
+# both sign-off runs must be made first. A missing view, or a GDS, SDC or
+# lane view other than the one a sign-off run judged, stops the target.
+handoff:
+	scripts/handoff.py --out $(HANDOFF) \
+	  --level spmv_lane $(LANE_RESULTS) $(LANE_VIEWS) $(LANE_SIGNOFF) \
+	  --level spmv_top $(TOP_RESULTS) $(TOP_VIEWS) $(TOP_SIGNOFF)
+
+# gather latency on the lane's final netlist with the kit's cell models
+gather-latency-netlist:
+	tests/gather_latency/run.sh --netlist $(LANE_RESULTS)/6_final.v
