@@ -25,6 +25,65 @@ module spmv_gather_latency_tb;
 
   int limit = 9;
 
+  // valid flag of every stage, from the port register to the accumulator input
+  localparam int STAGES = 9;
+  localparam logic [63:0] PRODUCT = 64'h4000_0000_0000_0005;
+
+  logic [STAGES-1:0] stage_raw;
+  logic [STAGES-1:0] stage_reset = '0;
+  logic [STAGES-1:0] stage;
+  logic              macro_read;
+
+  string stage_name [STAGES] = '{
+    "entry port register",
+    "issue, read stage register",
+    "operand register",
+    "multiplier stage 4",
+    "multiplier stage 5",
+    "multiplier stage 6",
+    "multiplier stage 7",
+    "product register",
+    "accumulator input register"
+  };
+
+`ifdef NETLIST
+  // A scan flop has only an inverting output, so every flag is read against
+  // the level that it shows in reset.
+  assign stage_raw = {
+    dut.\u_math/u_acc/acc_in_valid$_SDFF_PN0_ .QN,
+    dut.\u_math/u_fmul/out_valid$_SDFF_PN0_ .QN,
+    dut.\u_math/u_fmul/s7_valid$_SDFF_PN0_ .QN,
+    dut.\u_math/u_fmul/s6_valid$_SDFF_PN0_ .QN,
+    dut.\u_math/u_fmul/s5_valid$_SDFF_PN0_ .QN,
+    dut.\u_math/u_fmul/s4_valid$_SDFF_PN0_ .QN,
+    dut.\u_window/operand_valid$_SDFF_PN0_ .QN,
+    dut.\u_window/read_valid$_SDFF_PN0_ .QN,
+    dut.\u_entry/port_valid$_SDFF_PN0_ .QN
+  };
+  assign macro_read = (dut.\u_window/u_bank0/u_macro .ce_in & !dut.\u_window/u_bank0/u_macro .we_in)
+                    | (dut.\u_window/u_bank1/u_macro .ce_in & !dut.\u_window/u_bank1/u_macro .we_in)
+                    | (dut.\u_window/u_bank2/u_macro .ce_in & !dut.\u_window/u_bank2/u_macro .we_in)
+                    | (dut.\u_window/u_bank3/u_macro .ce_in & !dut.\u_window/u_bank3/u_macro .we_in);
+`else
+  assign stage_raw = {
+    dut.u_math.u_acc.acc_in_valid,
+    dut.u_math.u_fmul.out_valid,
+    dut.u_math.u_fmul.s7_valid,
+    dut.u_math.u_fmul.s6_valid,
+    dut.u_math.u_fmul.s5_valid,
+    dut.u_math.u_fmul.s4_valid,
+    dut.u_window.operand_valid,
+    dut.u_window.read_valid,
+    dut.u_entry.port_valid
+  };
+  assign macro_read = (dut.u_window.u_bank0.u_macro.ce_in & !dut.u_window.u_bank0.u_macro.we_in)
+                    | (dut.u_window.u_bank1.u_macro.ce_in & !dut.u_window.u_bank1.u_macro.we_in)
+                    | (dut.u_window.u_bank2.u_macro.ce_in & !dut.u_window.u_bank2.u_macro.we_in)
+                    | (dut.u_window.u_bank3.u_macro.ce_in & !dut.u_window.u_bank3.u_macro.we_in);
+`endif
+
+  assign stage = stage_raw ^ stage_reset;
+
   always #0.625 clk = ~clk;
 
   spmv_lane dut (
@@ -69,8 +128,15 @@ module spmv_gather_latency_tb;
   // inputs change on the falling edge, so the rising edge that takes them is unambiguous
   initial begin
     int edges;
+    int first [STAGES];
+    int read_edge;
+    int partial_edge;
+    logic read_next;
+
     void'($value$plusargs("limit=%d", limit));
     repeat (12) @(negedge clk);
+    stage_reset = stage_raw;
+    if ($isunknown(stage_reset)) stop("a stage flag is unknown in reset");
     rst_n = 1'b1;
     repeat (12) @(negedge clk);
 
@@ -88,27 +154,46 @@ module spmv_gather_latency_tb;
     win_ready = 1'b0;
     wait_swapped(1'b0);
     repeat (20) @(negedge clk);
-    if (dut.u_math.u_acc.acc_in_valid !== 1'b0) stop("the accumulator input is busy before the entry");
+    if (stage !== '0 || macro_read !== 1'b0) stop("the pipeline is busy before the entry");
 
-    // one entry into the idle lane
+    // one entry into the idle lane, x[5] times 2.0
     ent_valid = 1'b1;
     ent_has_rec = 1'b1;
     ent_value = 64'h4000_0000_0000_0000;
     ent_col = 9'd5;
     ent_close = 1'b1;
-    @(posedge clk);
-    edges = 1;
-    @(negedge clk);
-    ent_valid = 1'b0;
-    while (dut.u_math.u_acc.acc_in_valid !== 1'b1) begin
+    edges = 0;
+    read_edge = 0;
+    partial_edge = 0;
+    foreach (first[k]) first[k] = 0;
+    while (partial_edge == 0) begin
+      read_next = macro_read;
       @(posedge clk);
       edges++;
       @(negedge clk);
-      if (edges > 40) stop("the accumulator input register never took the product");
+      ent_valid = 1'b0;
+      if (read_next === 1'b1 && read_edge == 0) read_edge = edges;
+      foreach (first[k]) begin
+        if (stage[k] === 1'b1 && first[k] == 0) first[k] = edges;
+      end
+      if (part_valid === 1'b1) begin
+        partial_edge = edges;
+        if (part_value !== PRODUCT) stop($sformatf("partial %h, expected %h", part_value, PRODUCT));
+      end
+      if (edges > 60) stop("no partial left the lane");
     end
 
-    $display("gather_latency_cycles %0d", edges);
-    if (edges > limit) stop($sformatf("%0d cycles, limit %0d", edges, limit));
+    // stage by stage, counted from the edge that takes ent_col
+    foreach (first[k]) begin
+      if (first[k] == 0) stop($sformatf("the %s never took the entry", stage_name[k]));
+      $display("stage %0d edge %0d %s", k + 1, first[k], stage_name[k]);
+    end
+    if (read_edge == 0) stop("no window macro latched a read address");
+    $display("window macro latched the address at edge %0d", read_edge);
+    $display("partial at the lane port at edge %0d, %h", partial_edge, part_value);
+
+    $display("gather_latency_cycles %0d", first[STAGES-1]);
+    if (first[STAGES-1] > limit) stop($sformatf("%0d cycles, limit %0d", first[STAGES-1], limit));
     $display("gather latency PASS");
     $finish;
   end
