@@ -13,3 +13,10 @@ handoff:
 # gather latency on the lane's final netlist with the kit's cell models
 gather-latency-netlist:
 	tests/gather_latency/run.sh --netlist $(LANE_RESULTS)/6_final.v
+
+# what stays clocked in the idle window of make target-power
+IDLE_POWER = $(PROJECT)/build/targets/idle_power
+
+.PHONY: idle-clocked
+idle-clocked:
+	scripts/idle_clocked.py $(IDLE_POWER)/idle.vcd
