@@ -1,47 +1,220 @@
 Roding-SpMV integration notes
 =============================
 
-The engine is delivered as the hardened block ``spmv_top``, which contains four copies of the hardened partition ``spmv_lane``. The accelerator places 32 engines beside its HBM stacks. This document gives what the chip level needs to place, feed, clock and time one engine. The ports are listed in *Roding-SpMV interface*.
+The engine is delivered as the hardened block ``spmv_top`` (216.00 x 432.00 um), which contains four copies of the hardened partition ``spmv_lane`` (140.94 x 93.96 um). The accelerator places 32 engines beside its HBM stacks. These notes give what the chip level needs to place, feed, clock, reset, test and time one engine. The ports and their protocol are specified in *Roding-SpMV interface*.
+
+The engine is not signed off. The lane's whole sign-off run ends SIGNOFF PASS and the top's ends SIGNOFF FAIL, with the misses listed in the README. Every figure below names the run that gave it, and all of them come from the lane and top routed from the RTL frozen at commit 0a1aaa6.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the repository. None of them is committed.
+``make handoff`` collects the views of both levels into ``build/handoff`` and writes ``manifest.txt`` there, one line per file with its sha256 checksum, its size in bytes, its name and its source. It rebuilds nothing. The views and both sign-off runs must be made first (``make lane-views``, ``make lane-signoff``, ``make top-views``, ``make top-signoff``), and the sources are read through the Makefile's ``LANE_RESULTS``, ``LANE_VIEWS``, ``LANE_SIGNOFF``, ``TOP_RESULTS``, ``TOP_VIEWS`` and ``TOP_SIGNOFF``.
 
-===========  ==================================================  ======================================
-View         Lane                                                Top
-===========  ==================================================  ======================================
-GDS          ``build/lane/results/asap7/spmv_lane/base/6_final.gds``  ``build/top/results/asap7/spmv_top/base/6_final.gds``
-LEF          abstract from the final lane                        abstract from the final top
-Liberty      slow, typical and fast, each written alone          slow, typical and fast, each written alone
-netlist      ``6_final.v``                                       ``6_final.v``
-SPEF         from the sign-off run, one per corner               from the sign-off run, one per corner
-SDC          ``constraints/spmv_lane.func.sdc``, ``.shift.sdc``  ``constraints/spmv_top.func.sdc``, ``.shift.sdc``
-===========  ==================================================  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
 
-Each timing view is written in an OpenROAD session that loads one corner only, from an SDC without ``set_driving_cell``. With several corners loaded, the fast view takes the slow clock-to-output delays, and that hides hold misses at the level above. The SRAM models are typical only, so every timing figure that rests on a macro is an estimate.
+   * - File (NAME is ``spmv_lane`` or ``spmv_top``)
+     - Source
+     - Use
+   * - ``NAME.gds``
+     - the flow's ``6_final.gds``
+     - layout; the top's GDS holds the lanes' GDS
+   * - ``NAME.lef``
+     - abstract written from the final layout
+     - placement, pins and blockages
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - timing models written by ``make lane-views`` and ``make top-views``, one corner per OpenROAD session
+     - the block as a cell at SS, TT and FF
+   * - ``NAME.v``
+     - the flow's ``6_final.v``
+     - gate-level simulation, equivalence and flat timing
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - the sign-off run's extraction (``parasitics/CORNER.spef``)
+     - flat timing and power with the netlist
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - ``constraints/``
+     - the constraints of each mode, as signed off
+   * - ``NAME.signoff.json``
+     - the sign-off run's ``report.json``
+     - the level's verdict, figures and checks
+
+The target stops with a list when any of these files is missing. It also stops when the GDS or an SDC file differs from the one that the level's sign-off run judged (the sha256 recorded in its ``report.json``), and when the lane's GDS, LEF or Liberty files differ from those that the top was signed off against. The netlist is not compared, because the sign-off record holds the database and GDS but not the netlist written beside them.
+
+Each timing model is written from an SDC without ``set_driving_cell``, in a session that loads one corner only. With several corners loaded, the fast model takes the slow clock-to-output delays, which hides hold misses at the level above. The SRAM models are typical only, so every timing figure that rests on a macro is an estimate.
+
+``make handoff`` was run on the present results (lane and top of the frozen RTL, both sign-off runs) and wrote 24 files. It was seen to fail on three bad inputs:
+
+=========================================================  ==============================================================
+Bad input                                                  Result
+=========================================================  ==============================================================
+``LANE_SIGNOFF`` set to a folder that does not exist       missing views: its three SPEF files and ``report.json``
+``TOP_SIGNOFF`` set to the lane's sign-off run             the report records no input ending in ``spmv_top/base/6_final.gds``
+a copy of the lane views with one byte added to the        the top was signed off against another ``spmv_lane_SS.lib``
+slow Liberty file
+=========================================================  ==============================================================
+
+Two weaknesses of the present views must be known at the chip level:
+
+- The sign-off runs extract one set of parasitics, so the three SPEF files of each level are identical (lane sha256 ``8d20779b``, top ``28ff9650``). Wire resistance and capacitance are not scaled by corner.
+- The top's LEF gives its VDD and VSS pins only as 0.04 um strips where the M9 straps meet the north and south edges. The bumps must be joined to the straps at the positions given under Power, which are in the GDS but not in the LEF's pin shapes.
 
 Floorplan and pins
 ------------------
 
-The top is 216.00 x 432.00 um (2:1). The nonzero and vector-load streams enter on the west edge, with record slot j beside lane j and the vector load at mid-height. The results, ``clk`` and ``rst_n`` are on the east edge at mid-height, the register port on the south edge and the scan port on the north edge. Signals use M1 to M7, and M8 and M9 carry power only.
+The four lanes stand in one column at x = 44.016 um, R0, lane 0 at the south, with their origins at y = 10.032, 115.872, 221.712 and 327.552 um, so the channels between them are 11.88 um. The west strip (44 um) holds the input buffer, the distributor and the vector broadcast, and the east strip (31 um) holds the collector, the result buffer, the row-length queue and the clock root with its gates. Top signals use M1 to M7, and M8 and M9 carry power only. Signal pins on the west and east edges are on M4, and those on the south and north edges on M5. The spans below are from the top's LEF.
+
+=======  =================================================================  ==========================
+Edge     Pins                                                               Span (um)
+=======  =================================================================  ==========================
+west     record slot 0 (``s_nz_tdata[95:0]``, ``s_nz_tkeep[11:0]``)          y 48.8 to 103.9
+west     record slot 1 (``s_nz_tdata[191:96]``, ``s_nz_tkeep[23:12]``)       y 115.9 to 183.9
+west     ``s_vec_*``, ``s_nz_tuser``, ``s_nz_tlast``, ``s_nz_tvalid``,        y 189.4 to 221.0
+         ``s_nz_tready``
+west     record slot 2 (``s_nz_tdata[287:192]``, ``s_nz_tkeep[35:24]``)      y 248.1 to 315.6
+west     record slot 3 (``s_nz_tdata[383:288]``, ``s_nz_tkeep[47:36]``)      y 327.6 to 421.5
+east     ``m_res_tdata[63:0]``                                              y 184.0 to 190.1
+east     ``clk``, ``rst_n``                                                 y 215.5 to 215.6
+east     ``m_res_tdata[127:64]``, ``m_res_tlast``, ``m_res_tvalid``,         y 217.1 to 248.0
+         ``m_res_tready``
+south    ``reg_*``                                                          x 44.1 to 140.5
+north    ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``                 x 23.5 to 214.4
+=======  =================================================================  ==========================
+
+The pin script (``flow/top/pins.tcl``) places each record slot beside the lane that takes it, and slots 1 and 2 leave a 64 um band at mid-height to the vector stream and the nonzero handshake. The results are placed on both sides of ``clk`` and ``rst_n``, next to the clock root.
+
+Inside the top, each lane has its entries and vector writes on the west edge, its partials and control on the east edge and its scan pins on the south edge (``flow/lane/pins.tcl``). The lane's pins are all on M4, scan on M5, and its supply pins are the M6 straps across the lane.
+
+=====  ===========================================================================  ================
+Edge   Lane pins                                                                    Span (um)
+=====  ===========================================================================  ================
+west   ``ent_*``                                                                    y 39.8 to 47.3
+west   ``vec_*``, ``win_ready``, ``win_swapped``                                    y 60.7 to 73.9
+east   ``part_*``                                                                   y 51.8 to 58.1
+east   ``clk``, ``rst_n``, ``lane_busy``, ``lane_error``                            y 62.2 to 62.5
+south  ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                             x 75.3 to 76.8
+=====  ===========================================================================  ================
 
 Power
 -----
 
-The static IR-drop limit of 2.5% per rail is shared as 0.8% inside each lane and 1.7% in the top. The top is fed from bumps on its M9 straps, in a 50 um array for each rail, centred on the die with VSS offset from VDD by 25 um in both directions. The flow writes the bump positions it used to ``power_sources.toml`` beside the top's database, in the form that the sign-off configuration reads. The lanes are fed where the top's M7 straps cross their M6 straps. At full load the macros draw 194 mW, about 7 W/mm2 over the window column, so the chip's bump map must keep that array over the engine.
+The engine has one supply domain, VDD and VSS. Its static IR-drop limit of 2.5% per rail is the specification's, shared as 0.8% inside each lane and 1.7% in the top, and it counts from the bumps. The drop of the package and of the chip's own bump distribution is not part of it, so the chip must hold the supply at its nominal value at the engine's bumps.
 
-Clocks and resets
------------------
+The top is fed from bumps on its M9 straps. Each rail has a 4 x 8 array of bumps on a 50 um pitch, centred on the die, and the VSS array is offset from the VDD array by half a pitch (25 um) in both directions (``flow/top/pdn.tcl``).
 
-``clk`` (1.25 ns) and ``reg_clk`` (10 ns) are asynchronous. The engine's clock tree starts at its ``clk`` pin, where the root gates of the lanes and units stand. The chip's tree must reach the ``clk`` pins of all engines that share data paths with the usual skew budget. ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released inside, and each must stay low for its minimum length (16 ``clk`` cycles and 4 ``reg_clk`` cycles).
+=====  =============================  ===============================
+Rail   Bump columns, x (um)           Bump rows, y (um)
+=====  =============================  ===============================
+VDD    20.5, 70.5, 120.5, 170.5       28.5 to 378.5 in steps of 50
+VSS    45.5, 95.5, 145.5, 195.5       53.5 to 403.5 in steps of 50
+=====  =============================  ===============================
 
-Data handling
--------------
+M9 runs vertically under each bump column and carries only that column's rail. In the present GDS each column has one strap 12 um wide, which breaks the kit's rule that an M9 wire is at most 2 um wide (8 markers of M9.W.5 in the top's sign-off run, one per strap). The grid is therefore being changed to a group of six parallel straps under each bump column, each 2 um wide on a 3 um pitch (1 um spacing), so a group spans 17 um centred on the column and keeps the 12 um of metal of the single strap. The groups of the two rails then stand 8 um apart. A 16 um bump pad lands across the six straps of its group. Below M9, M8 runs horizontally in 2 um straps on a 6 um pitch and carries each strip's current sideways to the nearest group of its rail, and M7 runs vertically over the lanes in 0.544 um straps on a 10.8 um pitch. The lanes are fed where those M7 straps cross their M6 straps.
 
-A matrix wider than one window gives one partial result per row and window pass, each with the row's index. The receiving DMA adds the results of one index across the passes of a matrix and ends the matrix at the result beat with ``m_res_tlast``. The sum inside one pass is the fixed-order sum of the plan's Arithmetic section, so the same stream always gives the same bits. A host that feeds both input streams from one ordered queue must keep the two ordering rules of *Roding-SpMV interface*, section Streams.
+The sign-off runs feed the grid at the bumps, with five points along the M9 strap under each 16 um pad (``signoff/spmv_top.toml``, 160 points per rail), and the lane at the 221 crossings of each rail. The memories draw their budget power, so the drops are estimates.
+
+=====  ==================  ==================  ===================  =================
+Rail   Lane (limit 0.8%)   Top (limit 1.7%)    Sum (limit 2.5%)     Worst place
+=====  ==================  ==================  ===================  =================
+VDD    0.406%              1.575%              1.981%               top: ``u_collect/u_result_lo``
+VSS    0.605%              1.486%              2.091%               top: ``u_lane0``
+=====  ==================  ==================  ===================  =================
+
+The lane's figures are from its sign-off run, the top's from its own, and the sums from ``make target-ir`` on both. They were measured with the 12 um M9 straps, and the change to strap groups needs a new top run before they stand for the delivered grid.
+
+Clocks
+------
+
+``clk`` (1.25 ns) and ``reg_clk`` (10 ns) are asynchronous, and the engine's only paths between them are the register port's synchronized handshake and the core reset's synchronizer into the ``reg_clk`` domain. The clock root and the root gates of the lanes and top units stand at ``clk`` on the east edge. The top's tree drives each lane's ``clk`` pin from its root gate, and the lane's own tree carries it on to the lane's flops.
+
+The insertion delays below are rising-edge figures in ps. The minimum and maximum are the clock tree paths of the timing models that ``make handoff`` delivers. The mean is the sign-off run's mean clock arrival at the level's port registers, from which its port budgets count. It is taken with the sign-off run's parasitics and derates, so it can lie above the model's maximum, as for ``reg_clk`` at SS.
+
+======  =============================  =============================  ================================
+Corner  Lane ``clk``: min, max, mean   Top ``clk``: min, max, mean    Top ``reg_clk``: min, max, mean
+======  =============================  =============================  ================================
+SS      229.5, 300.9, 273.5            471.5, 783.5, 651.5            131.9, 151.8, 153.8
+TT      172.1, 228.3, 201.8            348.6, 614.8, 483.0            96.6, 111.4, 111.3
+FF      139.5, 188.7, 161.4            280.9, 524.4, 389.3            76.7, 88.5, 87.6
+======  =============================  =============================  ================================
+
+The chip's registers that drive or sample the engine's ports must be balanced against the top's mean arrival, because the port budgets below start there. The spread of the top's ``clk`` model (312 ps at SS) includes the lanes' flops behind the root gates. It is the spread that the specification's skew limit of 100 ps across the hierarchy addresses, and the engine does not meet that limit yet.
+
+Port budgets and drivers
+------------------------
+
+The functional constraints (``constraints/spmv_top.func.sdc``) give each stream's budget as an external delay in both directions, counted from the mean clock arrival at the top's port registers. Every input is driven by a ``BUFx4_ASAP7_75t_R``, every output drives 5 fF, and both clocks have 35 ps of setup and 8 ps of hold uncertainty with 5% on-chip variation (10% on the memories).
+
+=================  ====================================================  ========  ========  ====================
+Interface          Ports                                                 Max (ps)  Min (ps)  Clock
+=================  ====================================================  ========  ========  ====================
+nonzero stream     ``s_nz_*`` in, ``s_nz_tready`` out                    560       0         ``clk``
+vector load        ``s_vec_*`` in, ``s_vec_tready`` out                  500       0         ``clk``
+results            ``m_res_tready`` in, ``m_res_*`` out                  625       0         ``clk``
+register port      ``reg_req``, ``reg_write``, ``reg_addr``,             5,000     0         ``reg_clk``
+                   ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+scan               ``scan_en``, ``scan_in``, ``scan_out``                625       0         ``clk`` (chain 7
+                                                                                             ``reg_clk``)
+=================  ====================================================  ========  ========  ====================
+
+A max figure is the time that the chip's logic takes outside the engine, so an input must arrive and an output is sampled within what is left of the period. In functional mode ``scan_en`` is held at 0, and the scan data ports are false paths, since no scan flop takes its scan input. The resets are asynchronous: each is bounded to 1,250 ps from its port to the clear pins of its synchronizers, with no removal check, since its release is synchronized inside. In the shift mode (``constraints/spmv_top.shift.sdc``) both clocks run at 10 ns, ``scan_en`` is held at 1 and every port has 5,000 ps in both directions.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released inside through two-flop synchronizers. They may be asserted at any time and in any order, alone or together. Each must stay low for its minimum length with its clock running, because the core's flops take a synchronous reset from the synchronized ``rst_n``.
+
+=============  ============================  ===================================================================
+Reset          Minimum length                After its release
+=============  ============================  ===================================================================
+``rst_n``      16 ``clk`` cycles (20 ns)     the streams and the register port are in service within 16 ``clk`` cycles
+``reg_rst_n``  4 ``reg_clk`` cycles (40 ns)  the register port is in service again, and the core has carried on
+=============  ============================  ===================================================================
+
+What each reset clears, and what a request or a beat at the first cycle after it does, is given in *Roding-SpMV interface*, section Resets.
 
 Scan
 ----
 
-The engine has 40 scan chains: 0 to 7 in the top, with the ``reg_clk`` flops alone on chain 7, and 8k+8 to 8k+15 in lane k. The chains invert, because ASAP7's scan flop has only an inverting output. The order of each chain is written by the flow to ``build/lane/scan_chains.txt`` and ``build/top/scan_chains.txt``. Flops with an asynchronous reset (the synchronizers and the register port's ``reg_clk`` control) are not scanned.
+The engine has 40 scan chains, which shift with ``scan_en`` high at 10 ns. Chains 0 to 7 are the top's, with the ``reg_clk`` flops alone on chain 7, and chains 8k+8 to 8k+15 are lane k's. The lengths below are from the chain orders that the scan stitch wrote (``build/lane/scan_chains.txt`` and ``build/top/scan_chains.txt``), and ``make target-scan-top`` shifted random bits through all 40 chains of the routed netlists without an error.
+
+===================  ======================  =============================
+Chains               Flops in each           Clock
+===================  ======================  =============================
+0, 2, 4              1,064                   ``clk``
+1, 3, 5, 6           1,065                   ``clk``
+7                    39                      ``reg_clk``
+8k+11, 8k+15         395                     ``clk`` (lane k)
+other lane chains    394                     ``clk`` (lane k)
+===================  ======================  =============================
+
+A load of all chains takes 1,065 shifts. The chains invert, because the kit's scan flop has only an inverting output, so a chain of odd length delivers the complement of what entered. The synchronizers and reset synchronizers keep their asynchronous reset and are not scanned (48 flops of the top). Every clock gate takes ``scan_en`` on its test-enable pin.
+
+Figures to hold at the chip
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Item
+     - What the chip must hold
+     - Engine's figure and run
+   * - clock
+     - ``clk`` at 1.25 ns at SS (0.63 V, 100 C) and ``reg_clk`` at 10 ns
+     - top setup -19.9 ps at SS and hold -6.4 ps at FF (top sign-off run), lane setup +157.5 ps and hold +0.7 ps (lane sign-off run)
+   * - skew
+     - the chip's registers at the engine's ports balanced against the top's mean ``clk`` arrival (651.5 ps at SS)
+     - top port-register skew 100.9 to 115.5 ps at SS, TT and FF against 62.5 ps (top sign-off run), and 600.5 ps across the hierarchy flat at SS against the specification's 100 ps (``make target-flat-timing``)
+   * - IR drop
+     - the nominal supply at the bumps, since the engine's 2.5% counts from there
+     - 1.981% on VDD and 2.091% on VSS (``make target-ir`` on both sign-off runs)
+   * - idle power
+     - the streams stalled with ``TVALID`` low and the clocks running
+     - standard cells 1.813 mW idle and 80.732 mW at full load, 2.2% at TT (``make target-power``)
+
+The idle power, the clocks that run while the engine is idle and the gated-flop share are derived in *Roding-SpMV gather latency and idle power*.
+
+Data handling
+-------------
+
+A matrix wider than one window gives one partial result per row and window pass, each with the row's index. The receiving DMA adds the results of one index across the passes of a matrix and ends the matrix at the result beat with ``m_res_tlast``. The sum inside one pass is the fixed-order sum of the section Arithmetic of *Roding-SpMV implementation plan*, so the same stream always gives the same bits. A host that feeds both input streams from one ordered queue must keep the two ordering rules of *Roding-SpMV interface*, section Streams.
