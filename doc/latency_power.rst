@@ -1,0 +1,91 @@
+Roding-SpMV gather latency and idle power
+=========================================
+
+This note gives the two figures that the specification asks to be measured on the design: the gather latency of a lane and the ratio of idle to full-load standard-cell power of the engine. Both are measured on the RTL frozen at commit 0a1aaa6 and on the lane and top routed from it.
+
+Gather latency
+--------------
+
+The gather latency is counted from the rising edge at which the lane's port register takes ``ent_col`` to the edge at which the accumulator input register takes the product, both edges included, with no other entry in the lane. The specification's limit is 9 cycles, the latency before the vector window was rebanked onto four 256x64 macros.
+
+``tests/gather_latency`` holds a bench of ``spmv_lane`` alone. It loads one window of 512 entries through the vector port (entry i holds 1.0 plus i units in the last place), completes the window handshake and sends one entry with column 5 and value 2.0 into the idle lane. From the edge that takes the entry it records the first edge at which each stage's valid flag is set and the edge at which a window macro latches a read address. The run fails when the accumulator input register takes the product after the limit, when a stage is never seen, and when the partial that leaves the lane is not 2.0 times entry 5 (``64'h4000_0000_0000_0005``).
+
+The bench ran twice at commit c8a56b4:
+
+- on the RTL in Verilator (``tests/gather_latency/run.sh``, also run by ``make test`` and CI),
+- on the lane's final netlist in Icarus with the kit's cell models (``make gather-latency-netlist``, on ``6_final.v`` of the routed lane whose database the lane's sign-off run judged).
+
+In the netlist a flop's name keeps its RTL register name, and the scan flop has only an inverting output, so each flag is read against the level it shows during reset. The kit's models cover RVT only and are copied for the L and SL flavours, and the flop and macro outputs get 50 ps in the copies, because a zero-delay output races a clock that reaches its loads through buffers and clock gates. The simulation checks the cycle count of the netlist and not its timing, which the sign-off runs cover.
+
+=====  ======================================================  ========================================  ====  ========
+Cycle  Stage                                                   Flag                                      RTL   Netlist
+=====  ======================================================  ========================================  ====  ========
+1      entry port register                                     ``u_entry/port_valid``                    1     1
+2      FIFO bypass and issue, read stage register              ``u_window/read_valid``                   2     2
+2      window macro latches the address                        ``ce_in`` high and ``we_in`` low          2     2
+3      SRAM read, bank and half select, operand register       ``u_window/operand_valid``                3     3
+4      multiplier, Booth recoding                              ``u_math/u_fmul/s4_valid``                4     4
+5      multiplier, first compressor stage                      ``u_math/u_fmul/s5_valid``                5     5
+6      multiplier, second compressor stage                     ``u_math/u_fmul/s6_valid``                6     6
+7      multiplier, final add and round                         ``u_math/u_fmul/s7_valid``                7     7
+8      product register                                        ``u_math/u_fmul/out_valid``               8     8
+9      accumulator input register                              ``u_math/u_acc/acc_in_valid``             9     9
+=====  ======================================================  ========================================  ====  ========
+
+The gather latency is 9 cycles on the RTL and on the final netlist, at the limit. The partial leaves the lane at edge 16 in both runs, after the accumulator's add, its close and the three retire stages, the partial buffer and the output register. With the limit set to 8 both runs fail (``tests/gather_latency/run.sh 8`` and ``tests/gather_latency/run.sh --netlist 6_final.v 8``), and a copy of the netlist with the accumulator input flop renamed does not build.
+
+The bench measures the uncontended latency only. An entry that waits in the FIFO behind others, for a window swap or for room in the partial buffer issues later, and those waits are covered by the throughput runs of the top-level testbench.
+
+Idle and full-load power
+------------------------
+
+The specification limits the standard-cell power with the streams stalled and the clocks running to 15% of the power at full load. The figures come from ``make target-power`` (``scripts/target_idle_power.py``), recorded at commit 5bdacae. It simulates the testbench's sustained workload (``+test=workload``) in Verilator on the routed netlists of both levels, with the lane netlist under each ``u_laneK``, and dumps the activity over each window. OpenSTA then reads each dump with the functional SDC, the kit's TT Liberty files and the sign-off runs' SPEF files of both levels, and every driver with a load is annotated. The standard-cell power is the total of ``report_power`` less its macro and pad rows.
+
+==============  =====================  ===============================================================
+Window          Time (ns)              Content
+==============  =====================  ===============================================================
+load            403.8 to 2,278.8       from the first to the last nonzero beat accepted, 1,500 cycles at 4,000 nonzeros per 1,000 cycles
+idle            2,579.4 to 4,454.4     as long, from 200 cycles after the last result, with both streams stalled and both clocks running
+==============  =====================  ===============================================================
+
+The dumps give the activity of 568,307 pins, and 292 pins have none. The simulation has no cell delays, so glitch power is left out.
+
+===================  ===============  ===============
+Group (mW)           Full load        Idle
+===================  ===============  ===============
+sequential           20.359           0.274
+combinational        42.693           0.551
+clock                17.693           0.987
+standard cells       80.732           1.813
+memories             91.996           3.738
+===================  ===============  ===============
+
+The idle power is 1.813 mW against 80.732 mW at full load, a ratio of 2.2% against the limit of 15%. The memories are not part of the ratio, and their figures rest on the kit's abstract Liberty models, so they are estimates.
+
+Of the idle figure, 0.653 mW is leakage (0.058 mW sequential, 0.551 mW combinational, 0.044 mW clock). The rest is the clock network ahead of the root gates (0.943 mW) and the flops that it still clocks (0.217 mW). ``make idle-clocked`` (``scripts/idle_clocked.py``, at commit 8f653a0) counts, in the idle dump, every flop, clock gate and memory whose clock pin toggles:
+
+=========================  ======  ==================================================================
+Unit                       Flops   Clocked in idle because
+=========================  ======  ==================================================================
+``u_regport``              181     the register port's ``reg_clk`` side and its synchronizers and control on ``clk`` are not gated
+``u_gate_ctrl``            25      the root gates' enables come from flops on the early branch beside the gates
+``u_vecload``              9       the vector broadcast's beat counter and input register flags run ahead of its root gate
+``u_resets``               8       the reset synchronizers
+``u_inbuf``                1       the input register's valid flag, which opens the input buffer's gate
+=========================  ======  ==================================================================
+
+That is 224 of the engine's 20,155 flops. None of the 339 clock gates (179 in the top and 40 in each lane) passes a clock edge in the idle window, and no memory is clocked, so every lane flop and every flop behind a unit gate is stopped.
+
+``make target-gating`` (``scripts/target_clock_gating.py``), run on the routed databases at commit 8f653a0, finds the clock-gated share of flops:
+
+=====================  =========================  ======  ========
+Level                  Flops behind a clock gate  Share   Limit
+=====================  =========================  ======  ========
+lane                   2,854 of 3,154             90.5%   85%
+top                    7,315 of 7,539             97.0%   85%
+engine                 19,931 of 20,155           98.9%   85%
+=====================  =========================  ======  ========
+
+The engine counts every lane flop as gated, because each lane's ``clk`` pin is driven by its root gate. The 224 ungated flops are exactly those clocked in idle.
+
+The specification names no corner for this ratio, and the only corner that it names is the slow corner of the core clock (SS, 0.63 V, 100 C). The ratio above is at TT (0.70 V, 25 C), the corner at which the script and the sign-off command's power check read. It was not measured at SS. Leakage at 100 C is higher than at 25 C, so the idle share at SS will be larger than 2.2%, and it remains to be measured there.

@@ -70,6 +70,6 @@ A stage reruns when the content of its inputs changes. `build/` holds every resu
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and Tcl hooks for floorplan, pins, power grid, scan and placement |
 | `designs/`, `signoff/` | sign-off configurations, with the locked limits |
-| `doc/` | plan, interface, design review, protocol models, verification, lane and top flows, targets, integration |
+| `doc/` | plan, interface, design review, protocol models, verification, lane and top flows, targets, integration, gather latency and idle power |
 | `runs/` | the table of runs and their records |
 | `scripts/` | CI, target checks and the model runner |
