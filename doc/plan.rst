@@ -208,15 +208,15 @@ The register port is a four-phase request and acknowledge on ``reg_clk``. The re
 Memories
 --------
 
-=================  =====================  ====================  =====  =====
-Function           Macro                  Count                 Level  Ports
-=================  =====================  ====================  =====  =====
-vector window      ``fakeram_256x64``     4 per lane, 16        lane   1RW
-partial buffer     ``fakeregfile_64x64``  1 per lane, 4         lane   1R1W
-input buffer       ``fakeregfile_64x64``  6                     top    1R1W
-row-length queue   ``fakeram7_256x32``    1                     top    1RW
-result buffer      ``fakeregfile_128x64`` 2                     top    1R1W
-=================  =====================  ====================  =====  =====
+=================  ======================  ==================  =====  =====
+Function           Macro                   Count               Level  Ports
+=================  ======================  ==================  =====  =====
+vector window      ``fakeram_256x64``      4 per lane, 16      lane   1RW
+partial buffer     ``fakeregfile_64x64``   1 per lane, 4       lane   1R1W
+input buffer       ``fakeregfile_64x64``   6                   top    1R1W
+row-length queue   ``fakeram7_256x32``     1                   top    1RW
+result buffer      ``fakeregfile_128x64``  2                   top    1R1W
+=================  ======================  ==================  =====  =====
 
 That is 29 macros. Every macro sits behind a wrapper in ``rtl/common``. The build assembles its run-time macro set from the kit by a script that leaves ``fakeram_256x128`` out, because that shape is withdrawn, and a check fails on any instance of it at any level. The read data of every macro is taken into a register in the cycle after the read, because the macros do not hold it. The SRAM timing views are typical only, so every timing figure that rests on a macro is an estimate.
 
@@ -227,6 +227,15 @@ Clocks
 ~~~~~~
 
 ``clk`` is the core clock at 1.25 ns and ``reg_clk`` the register port clock at 10 ns, asynchronous to it. The only paths between them are the register port's request, acknowledge and qualified data and the core reset's synchronizer into the ``reg_clk`` domain. In ``shift`` both clocks run at 10 ns.
+
+Clock tree
+~~~~~~~~~~
+
+The clock root stands at ``clk``, at the middle of the east edge, in a 10.8 um fence with the nine root gates and the flops that compute their enables. The trunk runs from the root through the east strip and then west to the west strip only through the three channels between the lanes and the north and south margins, and its buffers are placed in the strips, the channels and the margins. No clock net of the top is drawn across a lane, because over a lane the top owns only M7, which is vertical, and a clock wire there would couple into the lane's own routing below it and sit outside the lane's timing view. Each lane's ``clk`` pin is on the lane's east edge, so its root gate reaches it through the east strip alone, with a repeater every 40 um.
+
+Clock nets of the top are routed on M4 to M7: M4 and M6 carry the horizontal runs in the channels and margins, and M5 and M7 the vertical runs in the strips. The trunk and every net from a root gate to its unit or lane take a non-default rule of twice the minimum spacing, and the leaf nets to the flops take the default rule. The top's registers are balanced against each lane's flops, which take the clock at the lane's ``clk`` pin plus the mean insertion delay of the lane's timing view.
+
+The top routed from the frozen RTL does not follow this yet. Its clock nets were routed without the spacing rule, which was taken off before global routing to keep the incremental router from stalling, and global routing took the clock nets that the tree builder had drawn across a lane around the lane's end through the west strip (see *Roding-SpMV top implementation flow*).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -262,12 +271,21 @@ Floorplan
 Lane
 ~~~~
 
-About 26,000 cells of about 0.12 um2 each, plus 3,040 um2 of macros (four window macros of 16.72 x 42.0 um and one partial buffer of 8.36 x 28.0 um), give a core near 11,800 um2 at 52% utilization, so the lane is about 133 x 89 um (1.5:1, wide). The outline is set at 52% from the first synthesis's cell area and the macros' footprints. The macro halo is 2 um, since the kit's default of 10 um does not fit beside a stacked pair (two macros of 42 um stand in 88 um with their halos). The four window macros stand in two stacked pairs in the west third, the west pair mirrored so that both pairs face a shared channel that holds the address registers and the bank mux. The multiplier sits in the middle, the accumulator and retire logic east of it, and the partial buffer at the east edge with its pins facing west. Entries and vector writes enter on the west edge, partials and control leave on the east edge, and scan is on the south edge. Signals and power use M1 to M6 only: M1 and M2 rails, M5 and M6 straps, and M6 power pins for the top to reach from M7.
+About 26,000 cells of about 0.12 um2 each, plus 3,040 um2 of macros (four window macros of 16.72 x 42.0 um and one partial buffer of 8.36 x 28.0 um), give a core near 11,800 um2 at 52% utilization, so the lane was planned at about 133 x 89 um (1.5:1, wide). The outline is derived in the floorplan from the synthesized cell area and the macros' footprints at 52%. At the frozen RTL the cells take 3,542.6 um2 (26,309 cells, 0.135 um2 on average) and the macros 3,043.0 um2, so the core is 137.70 x 91.80 um, an even number of rows with the width on whole sites, at 52.1%. Core margins of 1.08 um at the top and bottom and 1.5 times that at the sides keep the die at the core's aspect, so the lane is 140.94 x 93.96 um.
+
+The macro halo is 2 um, since the kit's default of 10 um does not fit beside a stacked pair (two macros of 42 um stand in 88 um with their halos). The four window macros stand in two stacked pairs in the west third, the west pair mirrored so that both pairs face a shared channel that holds the address registers and the bank mux. The multiplier sits in the middle, the accumulator and retire logic east of it, and the partial buffer at the east edge with its pins facing west. Entries and vector writes enter on the west edge, partials and control leave on the east edge, and scan is on the south edge. Signals and power use M1 to M6 only: M1 and M2 rails, M5 and M6 straps, and M6 power pins for the top to reach from M7.
 
 Top
 ~~~
 
-The four lanes stand in one column, R0, lane 0 at the south, with plain channels of at most 12 um between them, so the column is 4 x 89 + 3 x 12 = 392 um tall. The west strip (about 44 um) holds the input buffer, placed slot by slot beside the lane that reads each slot, with columns 1 and 4 level with the channel between their two lanes, then the distributor, and the vector broadcast with one register copy beside each lane. The east strip (about 30 um) holds the collector with its adder at mid-height, the result buffer, the row-length queue and the clock root with its gates. The register port sits at the south. The top is then 44 + 133 + 30 = 207 um wide and twice that tall, 206 x 412 um, with 10 um margins north and south. Top signals use M1 to M7 and cross the lanes only on M7, which is vertical, so all horizontal traffic between the strips uses the channels and the margins. M7, M8 and M9 carry the grid over the lanes, and M8 and M9 carry power only.
+The four lanes stand in one column, R0, lane 0 at the south, with plain channels of at most 12 um between them. The channel is set to 11.88 um, because the lanes snap to the 48 nm pin grid when placed and must stay under the limit after snapping. The height is then 10 + 4 x 93.96 + 3 x 11.88 + 10 = 431.48 um for the column and its north and south margins, rounded up to a multiple of four rows, so the top is 432.00 um tall and, at 2:1, 216.00 um wide. The west strip is set at 44 um and the east strip takes the rest, 216.00 - 44.00 - 140.94 = 31.06 um. The plan's first estimate, from a lane of 133 x 89 um, was 206 x 412 um.
+
+The west strip holds the input buffer, placed slot by slot beside the lane that reads each slot, with columns 1 and 4 level with the channel between their two lanes, then the distributor, and the vector broadcast with one register copy beside each lane. The east strip holds the collector with its adder at mid-height, the result buffer, the row-length queue and the clock root with its gates. The register port sits in the south margin. Top signals use M1 to M7 and cross the lanes only on M7, which is vertical, so all horizontal traffic between the strips uses the channels and the margins. M7, M8 and M9 carry the grid over the lanes, and M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+Each rail is fed from a 4 x 8 array of bumps on a 50 um pitch, centred on the die, with the VSS array offset from the VDD array by 25 um in both directions. M9 runs vertically under the bump columns, and each column carries only its own rail. The kit allows M9 wires of at most 2 um, so each bump column is served by a group of six parallel straps, 2 um wide on a 3 um pitch. A group spans 17 um centred on its column and carries the 12 um of metal that one bump's current needs along half a pitch, and the groups of the two rails stand 8 um apart. M8 runs horizontally in 2 um straps on a 6 um pitch and carries each strip's current sideways to the nearest group of its rail, up to 45 um. M7 runs vertically in 0.544 um straps on a 10.8 um pitch, and its crossings with the lanes' M6 straps are the lanes' feed points. Below M7 the top's grid is the lane's. The routed top of the frozen RTL still has one 12 um strap under each column, which breaks the M9 width rule.
 
 Budgets
 -------
@@ -284,10 +302,32 @@ skew                 100 ps in the core domain across the hierarchy, measured fl
 SLVT                 at most 32% of standard-cell instances, fill, decap and taps excluded
 clock gating         at least 85% of flops behind a clock gate
 idle power           standard-cell power with streams stalled and clocks running at most 15% of full load
-size                 about 26,000 cells per lane and 14,000 at the top; the lane FIFO depth (6 to 16, planned 8) is set at first synthesis to come nearest the lane estimate
+size                 about 26,000 cells per lane and about 31,000 at the top (see Size); the lane FIFO depth (6 to 16, planned 8) is set at first synthesis to come nearest the lane estimate
 ===================  ===========================================================
 
 The macros alone draw 194 mW at full load, about 2.2 W/mm2 over the top and 7 W/mm2 over the window column, which is why M8 and M9 are sized for the window column and the lane's share of the drop is the smaller one.
+
+Size
+~~~~
+
+The top was estimated at 14,000 cells. Its first synthesis gave 32,586 cells with the lanes as black boxes, and the estimate is corrected to about 31,000. Neither the function nor the size was cut or padded to meet it. Most of the difference is the collector's exact sum of four partials in the wide fixed-point form and its receive buffers. The synthesis of the frozen RTL (``synth_stat.txt`` of the top) gives 31,318 cells by unit:
+
+================================================  =======
+Unit                                              Cells
+================================================  =======
+collector row sum (``u_collect/u_csum``)           12,643
+collector receive buffers, 4 x 8 partials          4,088
+collector control and output stage                 2,256
+distributor                                        3,980
+row-length queue                                   3,005
+input buffer                                       2,267
+vector broadcast                                   1,503
+register port                                      1,428
+gate control, root gates and reset synchronizers   148
+total                                              31,318
+================================================  =======
+
+The row sum includes its own rounding stage (3,802 cells). The first synthesis was not kept by unit.
 
 Throughput
 ----------
