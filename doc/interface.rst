@@ -40,6 +40,40 @@ Port                   Direction  Width  Function
 
 The nonzero and vector-load streams enter on the west edge, with record slot j beside lane j, the results leave on the east edge, the register port is on the south edge and the scan port on the north edge.
 
+Lane ports
+----------
+
+``spmv_lane`` is hardened once and placed four times. Every lane input is taken into a register at the lane's port, and the top drives every lane input from a register and samples every lane output in a register, so no path crosses the boundary without a register at both ends.
+
+=================  =========  =====  =====  ================================================================
+Port               Direction  Width  Edge   Function
+=================  =========  =====  =====  ================================================================
+``clk``            in         1      east   lane clock, driven by the lane's root gate at the top
+``rst_n``          in         1      east   reset, active low, synchronous, registered inside the lane
+``ent_valid``      in         1      west   one entry in this cycle
+``ent_has_rec``    in         1      west   the entry carries a product record
+``ent_value``      in         64     west   FP64 value of the record
+``ent_col``        in         9      west   column bits 8:0 of the record
+``ent_close``      in         1      west   the lane's share of the open row closes after this entry
+``ent_win_end``    in         1      west   the last entry of a window (the marker)
+``ent_credit``     out        1      west   one-cycle pulse for each entry that issues
+``vec_valid``      in         1      west   one vector write in this cycle
+``vec_addr``       in         8      west   beat position a within the window
+``vec_data``       in         128    west   entries 2a (63:0) and 2a+1 (127:64)
+``win_ready``      in         1      west   level: the shadow half holds a complete window
+``win_swapped``    out        1      west   level: the lane has swapped halves
+``part_valid``     out        1      east   one-cycle pulse for each partial sent
+``part_value``     out        64     east   FP64 partial, valid with ``part_valid``
+``part_credit``    in         1      east   one-cycle pulse for each partial that the top has taken
+``lane_busy``      out        1      east   registered; low only when the lane is drained and blocked
+``lane_error``     out        1      east   sticky; an entry arrived while the FIFO was full
+``scan_en``        in         1      south  scan shift enable
+``scan_in``        in         8      south  scan chain inputs
+``scan_out``       out        8      south  scan chain outputs
+=================  =========  =====  =====  ================================================================
+
+The top holds ``LANE_FIFO_DEPTH`` (16) entry credits for each lane after reset and spends one for each entry, and the lane starts with ``PART_CREDITS`` (8) partial credits and spends one for each partial. A vector write goes to the shadow half, which the lane never reads. The entry, the window handshake, the partial and the rules of issue are specified in *Roding-SpMV implementation plan*, section Lane. An entry sent into an idle lane with an open window reaches the accumulator input register at the ninth edge counted from the one that takes it into the port register, and a row of that one entry leaves as a partial at the sixteenth.
+
 Streams
 -------
 
@@ -76,23 +110,25 @@ The register port is a four-phase handshake synchronous to ``reg_clk``, with inp
 3. The host drops ``reg_req``.
 4. The engine drops ``reg_ack``. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 
-An access takes about eight ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, since the request and the acknowledge each cross a two-flop synchronizer.
+Only one access is in progress at a time, and the handshake alone orders accesses. Its latency is free: the request and the acknowledge each cross a two-flop synchronizer, so an access takes a few ``reg_clk`` cycles, and a host must wait for ``reg_ack`` rather than count cycles. After ``reg_ack`` falls, a new request is started only once the core's own acknowledge has been seen low through its synchronizer, so a request raised at once is held, not lost.
+
+``reg_rdata`` changes only in the cycle in which ``reg_ack`` rises after a read. It keeps that value through later writes and is zero after ``reg_rst_n``, so its value outside a read's acknowledge carries no meaning.
 
 Registers
 ~~~~~~~~~
 
-=======  ================  ======  ==========  ================================================
-Address  Name              Access  Reset       Content
-=======  ================  ======  ==========  ================================================
-0x00     ``ID``            RO      0x5350_4D56  constant
-0x04     ``STATUS``        RO      0x0000_0010  bits 3:0 ``lane_busy`` of lanes 0 to 3; bit 4 ``IDLE``, set when no beat, entry, partial, queue item or result is held anywhere in the core
-0x08     ``ERROR``         RW1C    0           bit 0 ``COL``, bit 1 ``ROW_OPEN``, bit 2 ``VEC_LEN``, bits 7:4 ``LANE`` (``lane_error`` of lanes 0 to 3)
-0x0C     ``SCRATCH``       RW      0           free for the host
-0x10     ``NNZ_COUNT``     RO      0           product records accepted, modulo 2 to the 32
-0x14     ``ROW_COUNT``     RO      0           row result beats sent, closing beats not counted
-0x18     ``MATRIX_COUNT``  RO      0           closing beats sent
-0x1C     ``WINDOW_COUNT``  RO      0           window swaps completed by all four lanes
-=======  ================  ======  ==========  ================================================
+=======  ================  ======  ===============  ================================================
+Address  Name              Access  Reset            Content
+=======  ================  ======  ===============  ================================================
+0x00     ``ID``            RO      ``0x5350_4D56``  constant
+0x04     ``STATUS``        RO      ``0x0000_0010``  bits 3:0 ``lane_busy`` of lanes 0 to 3; bit 4 ``IDLE``, set when no beat, entry, partial, queue item or result is held anywhere in the core
+0x08     ``ERROR``         RW1C    0                bit 0 ``COL``, bit 1 ``ROW_OPEN``, bit 2 ``VEC_LEN``, bits 7:4 ``LANE`` (``lane_error`` of lanes 0 to 3)
+0x0C     ``SCRATCH``       RW      0                free for the host
+0x10     ``NNZ_COUNT``     RO      0                product records accepted, modulo 2 to the 32
+0x14     ``ROW_COUNT``     RO      0                row result beats sent, closing beats not counted
+0x18     ``MATRIX_COUNT``  RO      0                closing beats sent
+0x1C     ``WINDOW_COUNT``  RO      0                window swaps completed by all four lanes
+=======  ================  ======  ===============  ================================================
 
 Other addresses read as zero, and writes to them and to read-only registers are ignored. Writing a one to an ``ERROR`` bit clears it. An error that is set in the same cycle as its clear stays set. The error bits are sticky until cleared or until ``rst_n``. The counters are sampled in the core cycle in which the request is performed, so their value against traffic in flight is free.
 
@@ -127,7 +163,9 @@ Reset          Minimum length                     Effect
 
 Both resets are asserted asynchronously and may be asserted at any time, alone or together. While ``rst_n`` is active, ``s_nz_tready``, ``s_vec_tready`` and ``m_res_tvalid`` are low. They and the register port return to service within 16 ``clk`` cycles of the release of ``rst_n``, and a beat or request presented in the first cycle after the release is taken as soon as ``TREADY`` or the port allows, never lost. While ``reg_rst_n`` is active ``reg_ack`` is low. No control output (``TREADY``, ``TVALID``, ``TLAST``, ``reg_ack``) is unknown after a reset.
 
+A core reset ends the traffic in progress. The result beats that leave before it are an exact prefix of the results that the stream would have given. After the release the engine holds no window (the first window after reset is written into half 1), the window number and the row index are zero, and the host must start a new matrix and send its vector windows from the first. While ``reg_rst_n`` alone is active, the streams and the core carry on, and a request is not started.
+
 Scan
 ----
 
-With ``scan_en`` high, each of the 40 chains shifts one bit per rising edge from ``scan_in[k]`` to ``scan_out[k]``. The chains invert, since the scan flops have an inverting output. Chain lengths are listed with the netlist of each release.
+With ``scan_en`` high, each of the 40 chains shifts one bit per rising edge from ``scan_in[k]`` to ``scan_out[k]``. The chains invert, since the scan flops have an inverting output. The chain lengths of the delivered netlists are given in *Roding-SpMV integration notes*, section Scan.

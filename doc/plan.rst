@@ -69,7 +69,7 @@ Entries
 
 The top sends one entry to a lane with ``ent_valid``. An entry carries ``ent_has_rec`` (a product record is present), ``ent_value``, ``ent_col[8:0]``, ``ent_close`` (the lane's open share closes after this entry, including this entry's record) and ``ent_win_end`` (the last entry of a window, called the marker). Row-index records and absent records reach the lane as entries without a record. The distributor sets ``ent_close`` only for a lane that holds at least one product record of the closing row, so every close produces exactly one partial, and the row's lane mask is the set of lanes that received its close.
 
-The lane holds the entries in a FIFO of ``LANE_FIFO_DEPTH`` entries (default 8, accepted 6 to 16) behind the entry port register. It pulses ``ent_credit`` once for each entry that leaves the FIFO or bypasses it. The top starts with ``LANE_FIFO_DEPTH`` credits for each lane and sends a beat only when all four lanes hold one. The credit loop is five cycles (top register, lane port register, issue, credit register, top counter), so a depth of six or more sustains one entry per cycle.
+The lane holds the entries in a FIFO of ``LANE_FIFO_DEPTH`` entries (16, set at first synthesis within the accepted 6 to 16) behind the entry port register. It pulses ``ent_credit`` once for each entry that leaves the FIFO or bypasses it. The top starts with ``LANE_FIFO_DEPTH`` credits for each lane and sends a beat only when all four lanes hold one. The credit loop is five cycles (top register, lane port register, issue, credit register, top counter), so a depth of six or more sustains one entry per cycle.
 
 Issue
 ~~~~~
