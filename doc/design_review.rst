@@ -1,7 +1,7 @@
 Roding-SpMV design review
 =========================
 
-The plan was reviewed twice by reading it against the requirements, by engineers who had no part in it. Each finding below gives the failing case, its severity, the fix that is now in the specification, and the test or run that covers it. The first thirteen rows come from the first review, the last six from the second. The bench runs are named as in *Roding-SpMV verification*.
+The plan was reviewed twice against the requirements, independently of its writing, by working concrete cases through it. Each finding below gives the failing case, its severity, the fix that is now in the specification, and the test or run that covers it. The first thirteen rows come from the first review and the last six from the second. The bench runs are named as in *Roding-SpMV verification*, section Runs.
 
 .. list-table::
    :header-rows: 1
@@ -21,12 +21,12 @@ The plan was reviewed twice by reading it against the requirements, by engineers
      - Window w ends after 200 beats and the next shadow half is complete near cycle 260, so entries of window w+1 issue from cycle 201 against the old half and up to 60 products per lane are wrong with no error.
      - serious
      - No entry after the marker issues until the lane has swapped halves.
-     - run ``test=window`` (a short window followed at once by the next); Murphi pipeline model
+     - run ``test=window`` (a short window followed at once by the next); the pipeline model of ``make model``
    * - 3
      - The last entry of a matrix reaches a gated lane and stays in its port register, or ``part_credit`` pulses reach a lane whose clock has stopped, so rows never close or credits are lost and the engine deadlocks.
      - serious
      - Every event sent to a lane is a held level or keeps the lane's root gate enabled for four cycles, which covers the lane's port register and its ``lane_busy`` reply.
-     - runs ``test=window`` (idle gaps of every length, trailing beats, result back-pressure pauses) and ``test=random``
+     - runs ``test=window`` (idle gaps of every length, trailing beats, result back-pressure pauses) and ``test=random`` with seeds 1 and 2
    * - 4
      - The reset term of a lane's root gate falls with the release, so the lane's reset register is never clocked out of reset and the first vector beat is cleared by a reset that is still asserted.
      - serious
@@ -41,17 +41,17 @@ The plan was reviewed twice by reading it against the requirements, by engineers
      - Macros alone draw 194 mW at full load, so an M7 to M9 mesh drops about 2% at the top against a 1.0% share, while the lane's own drop is near 0.7% against 1.5%.
      - serious
      - The drop is shared as 0.8% in the lane and 1.7% at the top, fed at the bump positions on M9, with M8 and M9 sized for the window column.
-     - ``signoff`` ir at both levels and the project's sum of the two
+     - the ``ir`` check of both sign-off runs, and ``make target-ir`` for their sum (1.981% on VDD, 2.091% on VSS)
    * - 7
      - A window load takes 256 beats and 1,024 nonzeros take 256 cycles, so the handover latency is lost in full and the engine gives 3.91 nonzeros per cycle.
      - serious
      - The throughput condition is 4 x (256 + L) records per window, with L = 6 from the RTL, and the sustained workload is built above it.
-     - run ``test=workload`` (``FIGURE nnz_per_kcycle`` at least 3,990)
+     - run ``test=workload`` (``FIGURE nnz_per_kcycle`` 4,000 against at least 3,990)
    * - 8
      - 32 one-record rows and then a row of 100 stall the distributor about 16 cycles behind a small write buffer.
      - minor
      - A 16-item write buffer that takes four items a cycle, with rows that need only their mask packed three to an item (row 17).
-     - run ``test=bursts``
+     - run ``test=bursts`` (16 rows of four records, then 64 one-record rows, each followed by a row of 448)
    * - 9
      - A host with one ordered queue sends vec W0, vec W1, nz W0, vec W2, nz W1, and the held last beat of nz W0 blocks the release of a half.
      - minor
@@ -66,22 +66,22 @@ The plan was reviewed twice by reading it against the requirements, by engineers
      - A FIFO depth of 4 against a credit loop of 5 cycles gives 3.2 nonzeros per cycle.
      - minor
      - Depth at least 6, within the accepted 4 to 16, set at first synthesis.
-     - run ``test=workload`` at the chosen depth
+     - run ``test=workload`` at the depth of 16 set at first synthesis
    * - 12
      - A lane of 136 x 90 um is 50% utilized at the estimate, and the kit's 10 um macro halo does not fit beside a stacked pair.
      - minor
      - Outline from the first synthesis at 52% and a halo of 2 um.
-     - the floorplan check in CI
+     - ``scripts/check_floorplan.py`` in ``make ci-lane-place`` (lane outline and halo), and ``make target-floorplan`` on the routed top
    * - 13
      - Input-buffer columns 1 and 4 each feed two lanes about 100 um apart.
      - minor
      - Those columns stand level with the channel between their lanes, and the wire is counted in the distributor's read cycle.
-     - placed timing of those paths
+     - the setup check of the top's sign-off run at SS, in which those paths meet setup (its only misses are 12 endpoints at the collector's clock-gate enable); they were not timed on their own after placement
    * - 14
      - A one-window matrix ends with TUSER and TLAST, and the host computes the next vector from its results. The marker also holds the last record and the close of the open row, and waits at the FIFO head for a shadow half that the host cannot load, so neither side moves.
      - serious
      - The marker issues at once from the active half. Only the swap and the entries after it wait for the next window.
-     - run ``test=window`` (matrix ending with no further vector window); Murphi models
+     - run ``test=window`` (matrix ending with no further vector window); both models of ``make model``
    * - 15
      - Rows 0 to 9 wait behind a low ``m_res_tready``, then a row-index record of 1000 arrives. A descriptor of mask and length cannot tell the collector where the index changes, so the waiting rows leave numbered from 1000.
      - serious
@@ -96,7 +96,7 @@ The plan was reviewed twice by reading it against the requirements, by engineers
      - A matrix ends with TUSER and no vector follows, so the marker's entry credit stays outstanding and keeps the lane's root gate open. The lanes' clocks then run for as long as the engine is idle, against the 15% idle limit.
      - serious
      - A lane reports ``lane_busy`` low when it is drained and blocked, its gate closes despite outstanding credits, and any entry, vector write, ``win_ready`` change or ``part_credit`` restarts it.
-     - run ``test=workload`` (idle phase with stalled streams) and the idle power script
+     - run ``test=workload`` (idle phase with stalled streams), ``make target-power`` (2.2% of full load) and ``make idle-clocked`` (no clock gate passes an edge in the idle phase)
    * - 18
      - The host samples ``reg_ack`` high but keeps ``reg_req`` high, then ``rst_n`` pulses alone. After the release the core sees the request again and repeats the write over the reset value. Also, a core reset that masks ``reg_ack`` at once changes it asynchronously to ``reg_clk``.
      - serious
@@ -107,3 +107,7 @@ The plan was reviewed twice by reading it against the requirements, by engineers
      - serious
      - ``m_res_tlast`` marks the end of a matrix. After each matrix's last row the engine sends one closing beat with count zero, queued in row order.
      - run ``test=directed`` (empty last window, all-zero matrix)
+
+Every bench run named above passes on the RTL and on the synthesized and final netlists of both levels, in the ``bench`` and ``gatesim`` checks of the lane's and the top's sign-off runs. Both protocol models end with ``No error found`` (see *Roding-SpMV protocol models*).
+
+The clock trunk through the channels, the clock routing rule and the M9 strap groups were added to the plan after the second review and have not been reviewed.
