@@ -21,7 +21,7 @@ The plan was reviewed twice against the requirements, independently of its writi
      - Window w ends after 200 beats and the next shadow half is complete near cycle 260, so entries of window w+1 issue from cycle 201 against the old half and up to 60 products per lane are wrong with no error.
      - serious
      - No entry after the marker issues until the lane has swapped halves.
-     - run ``test=window`` (a short window followed at once by the next); the pipeline model of ``make model``
+     - run ``test=window`` (a short window followed at once by the next) and the pipeline model of ``make model``
    * - 3
      - The last entry of a matrix reaches a gated lane and stays in its port register, or ``part_credit`` pulses reach a lane whose clock has stopped, so rows never close or credits are lost and the engine deadlocks.
      - serious
@@ -76,12 +76,12 @@ The plan was reviewed twice against the requirements, independently of its writi
      - Input-buffer columns 1 and 4 each feed two lanes about 100 um apart.
      - minor
      - Those columns stand level with the channel between their lanes, and the wire is counted in the distributor's read cycle.
-     - the setup check of the top's sign-off run at SS, in which those paths meet setup (its only misses are 12 endpoints at the collector's clock-gate enable); they were not timed on their own after placement
+     - the setup check of the top's sign-off run at SS, in which those paths meet setup (its only misses are 12 endpoints at the collector's clock-gate enable). They were not timed on their own after placement.
    * - 14
      - A one-window matrix ends with TUSER and TLAST, and the host computes the next vector from its results. The marker also holds the last record and the close of the open row, and waits at the FIFO head for a shadow half that the host cannot load, so neither side moves.
      - serious
      - The marker issues at once from the active half. Only the swap and the entries after it wait for the next window.
-     - run ``test=window`` (matrix ending with no further vector window); both models of ``make model``
+     - run ``test=window`` (matrix ending with no further vector window) and both models of ``make model``
    * - 15
      - Rows 0 to 9 wait behind a low ``m_res_tready``, then a row-index record of 1000 arrives. A descriptor of mask and length cannot tell the collector where the index changes, so the waiting rows leave numbered from 1000.
      - serious

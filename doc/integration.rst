@@ -19,7 +19,7 @@ Hand-off views
      - Use
    * - ``NAME.gds``
      - the flow's ``6_final.gds``
-     - layout; the top's GDS holds the lanes' GDS
+     - layout, with the lanes' GDS merged into the top's
    * - ``NAME.lef``
      - abstract written from the final layout
      - placement, pins and blockages
@@ -43,14 +43,14 @@ The target stops with a list when any of these files is missing. It also stops w
 
 Each timing model is written from an SDC without ``set_driving_cell``, in a session that loads one corner only. With several corners loaded, the fast model takes the slow clock-to-output delays, which hides hold misses at the level above. The SRAM models are typical only, so every timing figure that rests on a macro is an estimate.
 
-``make handoff`` was run on the present results (lane and top of the frozen RTL, both sign-off runs) and wrote 24 files. It was seen to fail on three bad inputs:
+``make handoff`` was run at commit d4e7507 on the present results (lane and top of the frozen RTL, both sign-off runs) and wrote 24 files and the manifest. It was seen to fail on three bad inputs:
 
 =========================================================  ==============================================================
 Bad input                                                  Result
 =========================================================  ==============================================================
 ``LANE_SIGNOFF`` set to a folder that does not exist       missing views: its three SPEF files and ``report.json``
 ``TOP_SIGNOFF`` set to the lane's sign-off run             the report records no input ending in ``spmv_top/base/6_final.gds``
-a copy of the lane views with one byte added to the        the top was signed off against another ``spmv_lane_SS.lib``
+a copy of the lane views with a comment line added to the  the top was signed off against another ``spmv_lane_SS.lib``
 slow Liberty file
 =========================================================  ==============================================================
 
@@ -83,7 +83,7 @@ north    ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``                 x 23
 
 The pin script (``flow/top/pins.tcl``) places each record slot beside the lane that takes it, and slots 1 and 2 leave a 64 um band at mid-height to the vector stream and the nonzero handshake. The results are placed on both sides of ``clk`` and ``rst_n``, next to the clock root.
 
-Inside the top, each lane has its entries and vector writes on the west edge, its partials and control on the east edge and its scan pins on the south edge (``flow/lane/pins.tcl``). The lane's pins are all on M4, scan on M5, and its supply pins are the M6 straps across the lane.
+Inside the top, each lane has its entries and vector writes on the west edge, its partials and control on the east edge and its scan pins on the south edge (``flow/lane/pins.tcl``). The lane's signal pins are on M4 and its scan pins on M5, and its supply pins are the M6 straps across the lane.
 
 =====  ===========================================================================  ================
 Edge   Lane pins                                                                    Span (um)
@@ -114,10 +114,10 @@ M9 runs vertically under each bump column and carries only that column's rail. I
 The sign-off runs feed the grid at the bumps, with five points along the M9 strap under each 16 um pad (``signoff/spmv_top.toml``, 160 points per rail), and the lane at the 221 crossings of each rail. The memories draw their budget power, so the drops are estimates.
 
 =====  ==================  ==================  ===================  =================
-Rail   Lane (limit 0.8%)   Top (limit 1.7%)    Sum (limit 2.5%)     Worst place
+Rail   Lane (limit 0.8%)   Top (limit 1.7%)    Sum (limit 2.5%)     Worst place at the top
 =====  ==================  ==================  ===================  =================
-VDD    0.406%              1.575%              1.981%               top: ``u_collect/u_result_lo``
-VSS    0.605%              1.486%              2.091%               top: ``u_lane0``
+VDD    0.406%              1.575%              1.981%               ``u_collect/u_result_lo``
+VSS    0.605%              1.486%              2.091%               ``u_lane0``
 =====  ==================  ==================  ===================  =================
 
 The lane's figures are from its sign-off run, the top's from its own, and the sums from ``make target-ir`` on both. They were measured with the 12 um M9 straps, and the change to strap groups needs a new top run before they stand for the delivered grid.

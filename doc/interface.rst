@@ -29,7 +29,7 @@ Port                   Direction  Width  Function
 ``reg_rst_n``          in         1      register port reset, active low, asynchronous assertion
 ``reg_req``            in         1      request, four-phase
 ``reg_write``          in         1      1 for a write, 0 for a read
-``reg_addr``           in         8      byte address; bits 1:0 are ignored
+``reg_addr``           in         8      byte address, bits 1:0 ignored
 ``reg_wdata``          in         32     write data
 ``reg_ack``            out        1      acknowledge, four-phase
 ``reg_rdata``          out        32     read data, valid while ``reg_ack`` is high after a read
@@ -65,8 +65,8 @@ Port               Direction  Width  Edge   Function
 ``part_valid``     out        1      east   one-cycle pulse for each partial sent
 ``part_value``     out        64     east   FP64 partial, valid with ``part_valid``
 ``part_credit``    in         1      east   one-cycle pulse for each partial that the top has taken
-``lane_busy``      out        1      east   registered; low only when the lane is drained and blocked
-``lane_error``     out        1      east   sticky; an entry arrived while the FIFO was full
+``lane_busy``      out        1      east   registered, low only when the lane is drained and blocked
+``lane_error``     out        1      east   sticky, set when an entry arrives while the FIFO is full
 ``scan_en``        in         1      south  scan shift enable
 ``scan_in``        in         8      south  scan chain inputs
 ``scan_out``       out        8      south  scan chain outputs
@@ -121,7 +121,7 @@ Registers
 Address  Name              Access  Reset            Content
 =======  ================  ======  ===============  ================================================
 0x00     ``ID``            RO      ``0x5350_4D56``  constant
-0x04     ``STATUS``        RO      ``0x0000_0010``  bits 3:0 ``lane_busy`` of lanes 0 to 3; bit 4 ``IDLE``, set when no beat, entry, partial, queue item or result is held anywhere in the core
+0x04     ``STATUS``        RO      ``0x0000_0010``  bits 3:0 ``lane_busy`` of lanes 0 to 3, bit 4 ``IDLE``, set when no beat, entry, partial, queue item or result is held anywhere in the core
 0x08     ``ERROR``         RW1C    0                bit 0 ``COL``, bit 1 ``ROW_OPEN``, bit 2 ``VEC_LEN``, bits 7:4 ``LANE`` (``lane_error`` of lanes 0 to 3)
 0x0C     ``SCRATCH``       RW      0                free for the host
 0x10     ``NNZ_COUNT``     RO      0                product records accepted, modulo 2 to the 32
@@ -139,16 +139,16 @@ Outcomes where requests meet
 Case                                        Outcome
 ==========================================  ==================================================================================
 vector write against gather                 never on one macro: writes go to the shadow half, gathers read the active half
-vector load against the end of a window     the load of window w+1 is accepted only after all four lanes have swapped to w; until then ``s_vec_tready`` is low
-window swap against issue                   the marker issues first and gathers from the old half; entries after it issue only after the swap, from the new half
-marker without a next window                the marker and its closes issue at once; only the swap and later entries wait for the next window
-register access during ``rst_n``            not acknowledged while the core is in reset; performed after it, on the reset values
+vector load against the end of a window     the load of window w+1 is accepted only after all four lanes have swapped to w, and ``s_vec_tready`` is low until then
+window swap against issue                   the marker issues first and gathers from the old half, and entries after it issue only after the swap, from the new half
+marker without a next window                the marker and its closes issue at once, and only the swap and later entries wait for the next window
+register access during ``rst_n``            not acknowledged while the core is in reset, and performed after it on the reset values
 acknowledged request during ``rst_n``       stays acknowledged until ``reg_req`` falls, and is not performed again
-register access during ``reg_rst_n``        abandoned; a write that reached the core before the reset takes effect, so a later read returns either value
+register access during ``reg_rst_n``        abandoned, but a write that reached the core before the reset takes effect, so a later read returns either value
 ``ERROR`` clear against a new error         the error stays set
 stream back-pressure                        no beat is lost or repeated on any stream, at any pattern of ``TVALID`` and ``TREADY``
-row-length queue read and write             share one macro port; results leave in row order whatever the interleaving, and the distributor waits when the queue's buffer is full
-result port held low                        results wait in the result buffer, then in the partial buffers and the lanes, then the nonzero stream stops; nothing is lost
+row-length queue read and write             share one macro port, results leave in row order whatever the interleaving, and the distributor waits when the queue's buffer is full
+result port held low                        results wait in the result buffer, then in the partial buffers and the lanes, then the nonzero stream stops, and nothing is lost
 ==========================================  ==================================================================================
 
 Resets
@@ -157,8 +157,8 @@ Resets
 =============  =================================  ==============================================================
 Reset          Minimum length                     Effect
 =============  =================================  ==============================================================
-``rst_n``      16 ``clk`` cycles                  clears the whole core, the register contents and results not yet sent; holds unacknowledged register requests
-``reg_rst_n``  4 ``reg_clk`` cycles               clears ``reg_ack``, ``reg_rdata`` and the request in progress; the core carries on
+``rst_n``      16 ``clk`` cycles                  clears the whole core, the register contents and results not yet sent, and holds unacknowledged register requests
+``reg_rst_n``  4 ``reg_clk`` cycles               clears ``reg_ack``, ``reg_rdata`` and the request in progress, and the core carries on
 =============  =================================  ==============================================================
 
 Both resets are asserted asynchronously and may be asserted at any time, alone or together. While ``rst_n`` is active, ``s_nz_tready``, ``s_vec_tready`` and ``m_res_tvalid`` are low. They and the register port return to service within 16 ``clk`` cycles of the release of ``rst_n``, and a beat or request presented in the first cycle after the release is taken as soon as ``TREADY`` or the port allows, never lost. While ``reg_rst_n`` is active ``reg_ack`` is low. No control output (``TREADY``, ``TVALID``, ``TLAST``, ``reg_ack``) is unknown after a reset.

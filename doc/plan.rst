@@ -32,7 +32,7 @@ Bits        Field
 95          row-end flag
 ==========  ==================================================================
 
-Record *j* is present when ``s_nz_tkeep[12j]`` is set; the other eleven bits of its group are ignored. ``s_nz_tuser[0]`` marks the last beat of a vector window and ``s_nz_tlast`` the last beat of a matrix. A present record whose column index is all ones (``31'h7FFF_FFFF``) is a row-index record. It carries no product, its row-end flag is ignored, and bits 31:0 of its value field give the index of the next row. Every other present record is a product record.
+Record *j* is present when ``s_nz_tkeep[12j]`` is set, and the other eleven bits of its group are ignored. ``s_nz_tuser[0]`` marks the last beat of a vector window and ``s_nz_tlast`` the last beat of a matrix. A present record whose column index is all ones (``31'h7FFF_FFFF``) is a row-index record. It carries no product, its row-end flag is ignored, and bits 31:0 of its value field give the index of the next row. Every other present record is a product record.
 
 A vector beat on ``s_vec_tdata`` holds two FP64 entries of the window, entry 2a in bits 63:0 and entry 2a+1 in bits 127:64, where a is the beat's position in the window (0 to 255). A window is 512 entries, sent as 256 beats with ``s_vec_tlast`` on the last.
 
@@ -88,7 +88,7 @@ Pipeline and gather latency
 Cycle  Stage
 =====  ===================================================================
 1      entry port register
-2      FIFO or bypass, and issue; address, bank and half selects set up to the macros, which latch the address at the end of the cycle
+2      FIFO or bypass, and issue, with the address, bank and half selects set up to the macros, which latch the address at the end of the cycle
 3      SRAM read, bank and half select, operand register
 4      multiplier: Booth recoding
 5      multiplier: first compressor stage
@@ -186,7 +186,7 @@ The queue is one single-ported ``fakeram7_256x32``. Each 32-bit word holds two 1
 Bits 15:12   Item
 ===========  =================================================================
 ``0xxx``     row with a count: bits 14:11 lane mask, bits 10:0 count (saturated at 2,047)
-``11nn``     up to three rows that each hold at most one product record in every lane: nn + 1 rows (nn of 3 is an empty item), row i's lane mask in bits 4i+3 to 4i; the count of each row is the number of ones in its mask
+``11nn``     up to three rows that each hold at most one product record in every lane: nn + 1 rows (nn of 3 is an empty item), row i's lane mask in bits 4i+3 to 4i, and the count of each row is the number of ones in its mask
 ``1000``     matrix end
 ``1001``     row index bits 11:0, which also clears bits 31:12
 ``1010``     row index bits 23:12
@@ -302,7 +302,7 @@ skew                 100 ps in the core domain across the hierarchy, measured fl
 SLVT                 at most 32% of standard-cell instances, fill, decap and taps excluded
 clock gating         at least 85% of flops behind a clock gate
 idle power           standard-cell power with streams stalled and clocks running at most 15% of full load
-size                 about 26,000 cells per lane and about 31,000 at the top (see Size); the lane FIFO depth (6 to 16, planned 8) is set at first synthesis to come nearest the lane estimate
+size                 about 26,000 cells per lane and about 31,000 at the top (see Size), with the lane FIFO depth (6 to 16, planned 8) set at first synthesis to come nearest the lane estimate
 ===================  ===========================================================
 
 The macros alone draw 194 mW at full load, about 2.2 W/mm2 over the top and 7 W/mm2 over the window column, which is why M8 and M9 are sized for the window column and the lane's share of the drop is the smaller one.
