@@ -20,3 +20,9 @@ IDLE_POWER = $(PROJECT)/build/targets/idle_power
 .PHONY: idle-clocked
 idle-clocked:
 	scripts/idle_clocked.py $(IDLE_POWER)/idle.vcd
+
+# The idle to full-load ratio of make target-power again at SS, the core
+# clock's corner, on the same dumps. Only the Liberty and SPEF corner change.
+.PHONY: idle-power-ss
+idle-power-ss:
+	scripts/idle_power_corner.py --run $(IDLE_POWER) --corner SS --out $(PROJECT)/build/targets/idle_power_SS
