@@ -210,7 +210,7 @@ Figures to hold at the chip
      - 1.981% on VDD and 2.091% on VSS (``make target-ir`` on both sign-off runs)
    * - idle power
      - the streams stalled with ``TVALID`` low and the clocks running
-     - standard cells 1.813 mW idle and 80.732 mW at full load, 2.2% at TT (``make target-power``)
+     - standard cells 1.813 mW idle and 80.732 mW at full load, 2.2% at TT (``make target-power``), and 5.407 mW against 69.129 mW, 7.8% at SS (``make idle-power-ss``)
 
 The idle power, the clocks that run while the engine is idle and the gated-flop share are derived in *Roding-SpMV gather latency and idle power*.
 

@@ -88,4 +88,18 @@ engine                 19,931 of 20,155           98.9%   85%
 
 The engine counts every lane flop as gated, because each lane's ``clk`` pin is driven by its root gate. The 224 ungated flops are exactly those clocked in idle.
 
-The specification names no corner for this ratio, and the only corner that it names is the slow corner of the core clock (SS, 0.63 V, 100 C). The ratio above is at TT (0.70 V, 25 C), the corner at which the script and the sign-off command's power check read. It was not measured at SS. Leakage at 100 C is higher than at 25 C, so the idle share at SS will be larger than 2.2%, and it remains to be measured there.
+The specification names no corner for this ratio, and the only corner that it names is the slow corner of the core clock (SS, 0.63 V, 100 C). ``make target-power`` reads at TT (0.70 V, 25 C), as does the sign-off command's power check. ``make idle-power-ss`` (``scripts/idle_power_corner.py``) therefore repeats its two OpenSTA sessions at SS, on the same dumps, with the kit's SS Liberty files and the sign-off runs' SS SPEF files, and holds the ratio to the same limit. Every driver with a load is annotated there too.
+
+===================  ===============  ===============  ===============  ===============
+Group (mW)           Load at TT       Idle at TT       Load at SS       Idle at SS
+===================  ===============  ===============  ===============  ===============
+sequential           20.359           0.274            17.082           0.716
+combinational        42.693           0.551            37.451           3.550
+clock                17.693           0.987            14.605           1.143
+standard cells       80.732           1.813            69.129           5.407
+ratio                                 2.2%                              7.8%
+===================  ===============  ===============  ===============  ===============
+
+At SS the idle power is 5.407 mW against 69.129 mW at full load, 7.8%, within the limit of 15%. Leakage at 100 C makes 4.459 mW of the idle figure, against 0.653 mW at TT. The memories have one Liberty model for every corner, so their rows do not change. The SS run was made at commit 812b934 on the dumps of the TT run above. Its activity is that of the TT simulation, since the simulation has no cell delays and the switching does not depend on the corner.
+
+Both scripts of this note were seen to fail. ``scripts/idle_clocked.py`` stops on a dump without the engine's scope and on a file that is not a dump. ``scripts/idle_power_corner.py`` stops when a SPEF file of the corner is missing, and it gives FAIL at 100.0% when the full-load dump is read as the idle one.
