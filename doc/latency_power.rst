@@ -1,7 +1,7 @@
 Roding-SpMV gather latency and idle power
 =========================================
 
-This note gives the two figures that the specification asks to be measured on the design: the gather latency of a lane and the ratio of idle to full-load standard-cell power of the engine. Both are measured on the RTL frozen at commit 0a1aaa6 and on the lane and top routed from it.
+Each lane reads the vector entry of a record's column from its window macros in the cycle after issue, and the rebank onto four 256x64 macros put a bank and half select into that read cycle without a spare stage. The clock gates of the engine stop every lane and every top unit when the streams stall. The gather latency and the idle power below are measured on the RTL frozen at commit 0a1aaa6 and on the lane and top routed from it.
 
 Gather latency
 --------------
