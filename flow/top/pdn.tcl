@@ -22,12 +22,10 @@ set first_y [expr {($die_height - ($rows - 1) * $bump_pitch - $half) / 2.0}]
 
 # Standard-cell grid as in the lane up to M6. M7 crosses the lanes' M6 pins,
 # M8 spreads across the window column and M9 runs under the bumps of its rail.
-# M9 straps are wide because each carries a bump's current along half a pitch.
 # M8 carries each strip's current sideways to the nearest strap of its rail,
 # up to 45 um away. At 1.6 um on a 10.8 um pitch it left 20 mV at the east
 # strip's macros, so it takes its widest straps (2 um, with the 1 um spacing
 # that such wide straps need) on a 6 um pitch.
-set m9_width 12.0
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -35,8 +33,24 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$half - $m9_width}] \
-  -pitch $bump_pitch -offset [expr {$first_x - $core_left}] -starts_with POWER -extend_to_boundary
+
+# Each bump column is served by a group of six parallel M9 straps of 2 um,
+# centred under the pad. The kit allows M9 wires of at most 2 um (M9.W.5),
+# and six of them keep the 12 um of metal that carries a bump's current
+# along half a pitch. The pitch inside a group is a multiple of the 80 nm
+# track grid.
+set m9_width 2.0
+set m9_pitch 3.04
+set m9_straps 6
+set m9_offsets {}
+for {set k 0} {$k < $m9_straps} {incr k} {
+  lappend m9_offsets [expr {($k - ($m9_straps - 1) / 2.0) * $m9_pitch}]
+}
+foreach net {VDD VSS} offset [list 0.0 $half] {
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch - $m9_width}] \
+    -pitch $bump_pitch -offset [expr {$first_x + $offset + [lindex $m9_offsets 0] - $core_left}] \
+    -nets [lrepeat $m9_straps $net] -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -61,20 +75,24 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 # Sign-off feeds the grid at the bumps, with points along each strap under
-# the pad, since one point per bump overstates the drop on M9.
+# the 16 um pad, since one point per bump overstates the drop on M9.
 set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
 foreach net {VDD VSS} offset [list 0.0 $half] {
-  set points {}
+  puts $sources "sources.$net = \["
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
       set x [expr {$first_x + $offset + $i * $bump_pitch}]
       set y [expr {$first_y + $offset + $j * $bump_pitch}]
-      foreach step {-8 -4 0 4 8} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step}]]
+      set points {}
+      foreach strap $m9_offsets {
+        foreach step {-6 -2 2 6} {
+          lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $strap}] [expr {$y + $step}]]
+        }
       }
+      puts $sources "  [join $points {, }],"
     }
   }
-  puts $sources "sources.$net = \[[join $points {, }]\]"
+  puts $sources "\]"
 }
 close $sources
 puts [format "bumps: %d x %d per rail at %.0f um, first VDD bump at %.3f %.3f" \

@@ -108,6 +108,11 @@ $(TOP_HOME)/final.sum: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL_INPUTS) $(TOP_LANE
 $(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.sum
 	$(TOP_ORFS) do-finish do-gds
 
+# the bump positions of the power grid into the sign-off configuration
+.PHONY: top-power-sources
+top-power-sources: $(TOP_RESULTS)/2_floorplan.odb
+	python3 scripts/power_sources.py $(TOP_RESULTS)/power_sources.toml signoff/spmv_top.toml
+
 # hand-off views of the routed top, as for the lane
 TOP_VIEWS = $(TOP_HOME)/views
 .PHONY: top-views
