@@ -39,7 +39,8 @@ file mkdir $out
 # gathers their lines and judges them.
 if {![info exists ::env(FLAT_TIMING_SCENE)]} {
   set passed 1
-  puts [format "%-6s %-6s %10s %10s %10s %10s" mode corner "setup ps" "hold ps" "skew ps" "hold skew"]
+  set sink_lists {}
+  puts [format "%-6s %-6s %10s %10s %10s %10s %10s" mode corner "setup ps" "hold ps" "skew ps" "path setup" "path hold"]
   foreach mode [dict get $options -modes] {
     foreach corner [dict get $options -corners] {
       set ::env(FLAT_TIMING_SCENE) "$mode $corner"
@@ -50,19 +51,37 @@ if {![info exists ::env(FLAT_TIMING_SCENE)]} {
         close $channel
         fail "the session for $mode at $corner failed: $reason (see $log)"
       }
-      set found [regexp -line {^RESULT (\S+) (\S+) (\S+) (\S+)$} [read [set channel [open $log]]] -> setup hold skew hold_skew]
+      set text [read [set channel [open $log]]]
       close $channel
-      if {!$found || ![string is double -strict $setup] || ![string is double -strict $hold] \
-          || ![string is double -strict $skew] || ![string is double -strict $hold_skew]} {
+      set found [regexp -line {^RESULT (\S+) (\S+) (\S+) (\S+) (\S+)$} $text -> setup hold skew setup_skew hold_skew]
+      if {!$found} {
         fail "no figures from $mode at $corner, see $log"
       }
-      set verdict [expr {$setup >= 0 && $hold >= 0 && max($skew, $hold_skew) <= $skew_limit}]
+      foreach figure [list $setup $hold $skew $setup_skew $hold_skew] {
+        if {![string is double -strict $figure]} {
+          fail "figure '$figure' from $mode at $corner is no number, see $log"
+        }
+      }
+      set ends [regexp -all -line -inline {^(EARLY|LATE) \S+ \S+$} $text]
+      if {[llength $ends] != 40} {
+        fail "no list of the earliest and latest sinks from $mode at $corner, see $log"
+      }
+      dict set sink_lists "$mode $corner" [lmap {line kind} $ends {set line}]
+      set verdict [expr {$setup >= 0 && $hold >= 0 && $skew <= $skew_limit}]
       set passed [expr {$passed && $verdict}]
-      puts [format "%-6s %-6s %10.1f %10.1f %10.1f %10.1f  %s" $mode $corner $setup $hold $skew $hold_skew \
-        [expr {$verdict ? "PASS" : "FAIL"}]]
+      puts [format "%-6s %-6s %10.1f %10.1f %10.1f %10.1f %10.1f  %s" $mode $corner $setup $hold $skew \
+        $setup_skew $hold_skew [expr {$verdict ? "PASS" : "FAIL"}]]
     }
   }
-  puts "flat_timing: [expr {$passed ? {PASS} : {FAIL}}], slack at least 0 and clk skew at most $skew_limit ps, logs in $out"
+
+  foreach scene [dict keys $sink_lists] {
+    puts "\nclk arrival in ps at the ten earliest and ten latest sinks, $scene"
+    foreach line [dict get $sink_lists $scene] {
+      lassign [split $line] kind arrival pin
+      puts [format "  %-5s %8.1f  %s" [string tolower $kind] $arrival $pin]
+    }
+  }
+  puts "\nflat_timing: [expr {$passed ? {PASS} : {FAIL}}], slack at least 0 and clk sink skew at most $skew_limit ps, logs in $out"
   exit [expr {!$passed}]
 }
 
@@ -107,10 +126,23 @@ proc read_parasitics {pattern args} {
   }
 }
 if {[dict get $options -top_spef] ne ""} {
-  foreach lane [get_cells u_lane*] {
-    read_parasitics [dict get $options -lane_spef] -path [get_full_name $lane]
+  set lanes [lmap lane [get_cells u_lane*] {get_full_name $lane}]
+  foreach lane $lanes {
+    read_parasitics [dict get $options -lane_spef] -path $lane
   }
   read_parasitics [dict get $options -top_spef]
+
+  # nets across the lane pins, both halves joined
+  set boundary $out/[pid].boundary.spef
+  if {[catch {write_boundary_spef [string map [list CORNER $corner] [dict get $options -lane_spef]] \
+      [string map [list CORNER $corner] [dict get $options -top_spef]] $lanes $boundary} joined]} {
+    fail $joined
+  }
+  if {[catch {read_spef $boundary} message]} {
+    fail "cannot read the joined nets: $message"
+  }
+  file delete $boundary
+  puts "flat_timing: $joined nets across the lane pins read whole"
 }
 
 # constraints of the top, with clocks through the built tree
@@ -143,6 +175,32 @@ if {[dict get $options -top_spef] ne ""} {
 }
 report_checks -path_delay max -digits 1 > $out/$mode.$corner.setup.rpt
 report_checks -path_delay min -digits 1 > $out/$mode.$corner.hold.rpt
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+
+# worst paths through each group of lane pins, inputs and outputs apart
+set report $out/$mode.$corner.lane_ports.rpt
+file delete $report
+foreach {group ports} {
+  entries {ent_valid ent_has_rec ent_value[*] ent_col[*] ent_close ent_win_end ent_credit}
+  vector {vec_valid vec_addr[*] vec_data[*] win_ready win_swapped}
+  partials {part_valid part_value[*] part_credit}
+  control {rst_n lane_busy lane_error}
+  scan {scan_en scan_in[*] scan_out[*]}
+} {
+  set names [lmap port $ports {format {u_lane*/%s} $port}]
+  foreach direction {input output} {
+    set pins [get_pins -quiet $names -filter "direction == $direction"]
+    if {![llength $pins]} continue
+    foreach side {max min} {
+      set channel [open $report a]
+      puts $channel "$group $direction $side"
+      close $channel
+      report_checks -path_delay $side -through $pins -format full_clock_expanded -fields {input_pin slew cap} \
+        -digits 1 >> $report
+    }
+  }
+}
 
 # Core clock skew, read from the report since no command returns it for one
 # clock. report_clock_skew -clocks fails in this OpenSTA, so the command
@@ -163,4 +221,65 @@ proc skew_of {kind} {
 }
 set setup_skew [skew_of setup]
 set hold_skew [skew_of hold]
-puts "RESULT [sta::worst_slack -max] [sta::worst_slack -min] $setup_skew $hold_skew"
+
+# Arrival of clk at every register and memory clock pin of both levels. A
+# clock gate passes the clock on, so it is part of the tree and no sink.
+# The derates are taken off first, so the spread is that of the tree.
+unset_timing_derate
+set sinks {}
+set sink_instances {}
+set gates 0
+foreach pin [all_registers -clock_pins] {
+  set instance [get_cells -of_objects $pin]
+  set passes 0
+  foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+    if {[sta::is_clock $output]} { set passes 1 }
+  }
+  if {$passes} {
+    incr gates
+    continue
+  }
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {"clk" ni $clocks} continue
+  if {[llength $clocks] > 1} {
+    fail "[get_full_name $pin] is reached by [llength $clocks] clocks"
+  }
+
+  # An inverted sink sees the rising edge as its fall, half a period later
+  # than its rise, so the earlier of the two is taken.
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    fail "no arrival of clk at [get_full_name $pin]"
+  }
+  lappend sinks [list [get_full_name $pin] [expr {min($rise, $fall)}]]
+  dict set sink_instances [get_full_name $instance] 1
+}
+if {[llength $sinks] < 2} {
+  fail "[llength $sinks] clock sinks of clk"
+}
+
+# every memory must be among the sinks
+set memories_seen 0
+foreach memory [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  if {![dict exists $sink_instances [get_full_name $memory]]} {
+    fail "memory [get_full_name $memory] has no clock pin among the sinks of clk"
+  }
+  incr memories_seen
+}
+
+set sinks [lsort -real -index 1 $sinks]
+set sink_skew [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]
+set channel [open $out/$mode.$corner.sinks.rpt w]
+foreach sink $sinks {
+  puts $channel [format "%10.1f  %s" [lindex $sink 1] [lindex $sink 0]]
+}
+close $channel
+puts "flat_timing: [llength $sinks] sinks of clk with $memories_seen memories, $gates clock gates left out"
+foreach sink [lrange $sinks 0 9] {
+  puts [format "EARLY %.1f %s" [lindex $sink 1] [lindex $sink 0]]
+}
+foreach sink [lrange $sinks end-9 end] {
+  puts [format "LATE %.1f %s" [lindex $sink 1] [lindex $sink 0]]
+}
+puts "RESULT $setup_slack $hold_slack $sink_skew $setup_skew $hold_skew"
