@@ -160,8 +160,12 @@ report_parasitic_annotation
 set annotation [sta::redirect_string_end]
 puts $annotation
 if {[dict get $options -top_spef] ne ""} {
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partly]} {
     fail "no parasitic annotation report"
+  }
+  if {$partly > 0} {
+    fail "$partly drivers have parasitics for part of their net only"
   }
   if {$unannotated > 0} {
     if {[catch {loaded_unannotated $out/$mode.$corner.unannotated.rpt} loaded]} {

@@ -19,9 +19,9 @@ proc read_signoff_spef {spef folder args} {
 # The number of drivers that have loads and no parasitics. A driver with no
 # load, such as an unread input, a memory's unused read bit or a tree's
 # dummy load, has no net in the SPEF and is left out. The partly annotated
-# drivers that the report lists after them are the nets across a lane's
-# pins, whose two halves come from the two levels' files. The report of
-# report_parasitic_annotation -report_unannotated is written to report.
+# drivers that the report lists after them are left to the caller. The
+# report of report_parasitic_annotation -report_unannotated is written to
+# report.
 proc loaded_unannotated {report} {
   report_parasitic_annotation -report_unannotated > $report
   set channel [open $report]
