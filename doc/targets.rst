@@ -63,11 +63,26 @@ The kit's Verilog models are read at run time and copied once for each flavour. 
 Flat timing
 -----------
 
-``flat_timing.tcl`` starts itself again in OpenSTA once for each mode (``func``, ``shift``) and corner (SS, TT, FF). Each session reads the kit's Liberty files of the corner and the memories' views, links the lane netlist under the top, reads the lane SPEF with ``-path u_laneK`` for each lane and the top SPEF, sources ``constraints/spmv_top.MODE.sdc`` and propagates the clocks. With parasitics given, every driver must be annotated. The session reports the worst setup and hold slack and the setup and hold skew of ``clk`` across both levels, without the clock uncertainty that OpenSTA adds to its skew report.
+``flat_timing.tcl`` starts itself again in OpenSTA once for each mode (``func``, ``shift``) and corner (SS, TT, FF). Each session reads the kit's Liberty files of the corner and the memories' views, links the lane netlist under the top, reads the lane SPEF with ``-path u_laneK`` for each lane and the top SPEF, sources ``constraints/spmv_top.MODE.sdc``, propagates the clocks and times with the SDC's OCV derates. The scene passes when the worst setup and hold slack are at least 0 and the skew of ``clk`` is at most 100 ps. Every session also writes the worst setup and hold path through each group of lane pins (entries, vector, partials, control, scan), inputs and outputs apart, to ``MODE.CORNER.lane_ports.rpt``. That report is not judged. It is the flat side of a comparison with the top's sign-off against the lane's timing view.
 
-The sign-off runs write flat names with slashes and ``|`` as the SPEF divider, while the netlists hold those names as escaped identifiers, so each session reads a copy of each SPEF with the slashes of its name map escaped and ``/`` as the divider. A driver with no load (an unread input, a memory's unused read bit, a tree's dummy load) has no net in the SPEF; the session fails when any driver that has a load is left without parasitics. Drivers of nets across a lane's pins are annotated in part, each half from its level's file.
+Parasitics
+~~~~~~~~~~
 
-Three workarounds apply. The kit's clock gate has a falling arc whose condition disables the default arc when ``SE`` is held at 1, so the ``shift`` mode would see no rising edge behind a gate, and the session reads a copy of the sequential Liberty file without that condition. ``report_clock_skew -clocks`` fails in the installed OpenSTA, so the command under it is called for ``clk`` directly. The SPEF divider is taken from each file, since ``signoff`` writes ``|`` where flat names hold a slash.
+The sign-off runs write flat names with slashes and ``|`` as the SPEF divider, while the netlists hold those names as escaped identifiers, so each session reads a copy of each SPEF with the slashes of its name map escaped and ``/`` as the divider. A driver with no load (an unread input, a memory's unused read bit, a tree's dummy load) has no net in the SPEF. The session fails when any driver that has a load is left without parasitics, in whole or in part.
+
+OpenSTA files the parasitics of a net under its net at the top. A net across a lane pin has one half in each level's file, and the half read last replaces the other, which leaves the pins on the other level without wire (the driver of a lane output, the loads of a lane input). ``scripts/parasitics.tcl`` therefore writes each of these nets whole into a SPEF file of its own, the lane's half joined to the top's at the lane pin, and the session reads it after both levels' files. Coupling capacitance of these nets goes to ground at the net's own node, as ``read_spef`` does by default. The session fails unless every lane pin with a net inside the lane is joined exactly once (1,216 pins on the routed design).
+
+Skew
+~~~~
+
+The skew is the spread, largest minus smallest, of the arrival of the rising edge of ``clk`` over every register and memory clock pin that ``clk`` reaches in both levels, the lanes' own included. Clock gates pass the clock on, so they count as part of the tree and not as sinks, and the ``reg_clk`` registers are left out. The derates are removed before the arrivals are read, after the slack has been taken, so that the figure is the spread of the tree itself. A sink reached through an inversion is taken at the transition that the rising edge causes.
+
+The session fails when a memory has no clock pin among the sinks, when a sink is reached by both clocks, or when a sink has no arrival. It prints the ten earliest and ten latest sinks with their arrivals, and writes every sink to ``MODE.CORNER.sinks.rpt``. The table also gives OpenSTA's path-based setup and hold skew of ``clk``, without the clock uncertainty that its report adds, for information only. Its worst pair ends at a root clock gate, which stands at the root by design.
+
+Workarounds
+~~~~~~~~~~~
+
+The kit's clock gate has a falling arc whose condition disables the default arc when ``SE`` is held at 1, so the ``shift`` mode would see no rising edge behind a gate, and the session reads a copy of the sequential Liberty file without that condition. ``report_clock_skew -clocks`` fails in the installed OpenSTA, so the command under it is called for ``clk`` directly.
 
 Seen to fail
 ------------
@@ -83,10 +98,14 @@ Script                                 Bad input                                
 ``target_floorplan_top.py``            the lane's ``3_place.odb`` given as the top                   the database holds ``spmv_lane``
 ``scan_shift.py``                      ``tests/cases/targets/scan_broken_lane.v`` and its chains     chain 5 wrong after 3 shifts
 ``flat_timing.tcl``                    a SPEF pattern that names no file                             cannot read the SPEF
+``flat_timing.tcl``                    ``tests/cases/flat_skew/run.sh``                              sink skew 883.7 ps at SS in ``func``, ten latest in lane 1
+``flat_timing.tcl``                    ``tests/cases/flat_join/run.sh``                              lane pin ``u_lane1/part_value[59]`` has no net inside
 ``target_idle_power.py``               ``tests/cases/targets/slvt_over.v`` given as the top          Verilator finds no ``spmv_top``
 =====================================  ============================================================  ======================================================
 
 ``scan_broken_lane.v`` is a lane of eight chains of two flops, in which the second flop of chain 5 shifts in a constant.
+
+The two flat timing cases make their bad input from the routed results at test time and run the script on it at SS in ``func``. Each passes only when the script fails for the expected reason, and each takes the build folder as its argument (default ``build``). ``slow_lane_clock.tcl`` copies the top netlist with the nine buffers between ``u_gate_lane1`` and the ``clk`` pin of ``u_lane1`` changed to ``HB4xp67_ASAP7_75t_R``. The pins keep their names, so the sign-off SPEF files still fit the copy, and lane 1's sinks arrive about 680 ps late. ``drop_port_net.tcl`` copies the lane's SPEF without the net on ``part_value[59]``.
 
 Runs on the placed databases
 ----------------------------
@@ -121,10 +140,10 @@ clock-gated flops      lane 90.5%, top 97.0%, chip 98.9%                        
 floorplan of the top   die 216.00 x 432.00 um, channels 11.88 um, 858 pins on their edges   pass
 scan shift             lane 8 chains of 394 to 395, top 40 chains of 39 to 1,065            pass
 IR drop                VDD 1.981%, VSS 2.091% (lane plus top)                                pass
-flat timing            setup -19.6 ps, hold -40.0 ps, skew 600.5 ps at SS in func            fail
+flat timing            setup -20.0 ps, hold -11.9 ps, sink skew 297.8 ps at SS in func      fail
 idle power             1.813 mW idle, 80.732 mW at full load, 2.2%                           pass
 =====================  ===================================================================  ==========================
 
-The flat skew is OpenSTA's setup skew of ``clk``, whose worst pair ends at a root clock gate's clock pin, which stands at the root by design. Flat timing stands as a miss in the README.
+Flat timing first read -40.0 ps of hold and 600.5 ps of skew at SS. The hold came mostly from the wire lost on the nets across the lane pins, and the skew was OpenSTA's setup skew of ``clk``, whose worst pair ends at a root clock gate. With the nets joined and the skew taken over the sinks, it fails in every mode and corner on the skew (235.9 to 297.8 ps), on hold at SS (-11.9 ps, the partial outputs) and FF (-9.7 ps, lane 3's entry inputs) and on setup at SS in ``func`` (-20.0 ps, as in the top's sign-off). The comparison with the lane's timing view is in *Flat timing against the lane's timing view*. Flat timing stands as a miss in the README.
 
 The idle-power script first stopped on the routed netlists: it read the SPEF files as they are, which left 137,844 drivers unannotated, and OpenSTA's ``read_vcd`` then failed with ``stoll`` on a real value of the harness (the load window starts at 403.8 ns). It now reads the SPEF files as ``flat_timing.tcl`` does (``scripts/parasitics.tcl``) and takes the real variables' value changes out of each dump.
