@@ -21,7 +21,8 @@ module spmv_collect (
 
   output logic             row_sent,
   output logic             matrix_sent,
-  output logic             busy
+  output logic             busy,
+  output logic [3:0]       credit_next
 );
 
   localparam logic [1:0] KIND_ROW = 2'd0;
@@ -107,6 +108,7 @@ module spmv_collect (
   assign issue = issue_row || issue_end;
   assign head_done = issue || head_is_index;
   assign share_take = head_mask & {4{issue_row}};
+  assign credit_next = share_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -22,7 +22,9 @@ module spmv_dist
   output logic              err_col,
   output logic              err_row_open,
   output logic [2:0]        nnz_added,
-  output logic              busy
+  output logic              busy,
+  output logic              entry_send,
+  output logic              item_pending
 );
 
   localparam int CREDIT_WIDTH = $clog2(LANE_FIFO_DEPTH + 1);
@@ -113,6 +115,7 @@ module spmv_dist
   assign beat_ready = ~current_valid | send;
   assign take = beat_valid & beat_ready;
   assign current_valid_next = beat_ready ? beat_valid : current_valid;
+  assign entry_send = send;
 
   // current beat
   always_ff @(posedge clk) begin
@@ -377,6 +380,8 @@ module spmv_dist
       emit_valid <= emit_valid_next;
     end
   end
+
+  assign item_pending = emit_valid;
 
   always_ff @(posedge clk) begin
     if (send) begin

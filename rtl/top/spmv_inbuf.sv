@@ -18,7 +18,9 @@ module spmv_inbuf (
   output logic         beat_win_end,
   output logic         beat_mat_end,
   output logic         busy,
-  output logic         port_valid
+  output logic         port_valid,
+  output logic         port_take,
+  output logic         holding
 );
 
   logic         accept;
@@ -51,6 +53,7 @@ module spmv_inbuf (
   end
 
   assign port_valid = in_valid;
+  assign port_take = accept;
 
   always_ff @(posedge port_clk) begin
     if (accept) begin
@@ -113,6 +116,8 @@ module spmv_inbuf (
       busy <= (stored_next != 7'd0) | accept;
     end
   end
+
+  assign holding = stored != 7'd0;
 
   // the reset is asserted without a clock edge, and ready must fall with it
   assign s_nz_tready = ready & rst_n;

@@ -11,7 +11,8 @@ module spmv_rowq (
   output logic [10:0]      q_count,
   output logic [1:0]       q_index_part,
   output logic [11:0]      q_index_bits,
-  output logic             busy
+  output logic             busy,
+  output logic             read_held
 );
 
   localparam int WRITE_DEPTH = 16;
@@ -210,6 +211,7 @@ module spmv_rowq (
   assign read_count_next = read_count + {2'd0, pushed} - {3'd0, popped};
   assign read_entries_next = read_entries + {2'd0, push_entries} - {4'd0, load_output};
   assign q_valid_next = load_output | (q_valid & ~q_ready);
+  assign read_held = read_count != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -73,11 +73,13 @@ module spmv_top (
   logic [3:0]        win_ready;
   logic [3:0]        win_swapped;
   logic [3:0]        vec_event;
+  logic              vec_event_next;
 
   // partials
   logic [3:0]       part_valid;
   logic [3:0][63:0] part_value;
   logic [3:0]       part_credit;
+  logic [3:0]       credit_next;
 
   // lane state
   logic [3:0] lane_busy;
@@ -99,10 +101,17 @@ module spmv_top (
   // status and counts
   logic       inbuf_busy;
   logic       inbuf_port_valid;
+  logic       inbuf_port_take;
+  logic       inbuf_holding;
   logic       dist_busy;
+  logic       entry_send;
+  logic       item_pending;
   logic       vecload_busy;
+  logic       vecload_busy_next;
   logic       vecload_port_valid;
+  logic       vecload_port_take;
   logic       rowq_busy;
+  logic       rowq_read_held;
   logic       collect_busy;
   logic       err_col;
   logic       err_row_open;
@@ -126,21 +135,31 @@ module spmv_top (
   spmv_gate_ctrl u_gate_ctrl (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
     .ent_valid     (ent_valid),
+    .entry_send    (entry_send),
     .vec_event     (vec_event),
+    .vec_event_next(vec_event_next),
     .part_credit   (part_credit),
+    .credit_next   (credit_next),
     .lane_busy     (lane_busy),
+    .win_ready     (win_ready),
     .win_swapped   (win_swapped),
     .inbuf_busy    (inbuf_busy),
     .inbuf_port_valid(inbuf_port_valid),
+    .inbuf_port_take(inbuf_port_take),
+    .inbuf_holding (inbuf_holding),
     .dist_busy     (dist_busy),
     .beat_valid    (beat_valid),
     .ent_credit    (ent_credit),
+    .item_pending  (item_pending),
     .vecload_busy  (vecload_busy),
+    .vecload_busy_next(vecload_busy_next),
     .vecload_port_valid(vecload_port_valid),
+    .vecload_port_take(vecload_port_take),
     .rowq_busy     (rowq_busy),
+    .rowq_read_held(rowq_read_held),
     .item_valid    (item_valid),
+    .item_ready    (item_ready),
     .collect_busy  (collect_busy),
     .q_valid       (q_valid),
     .part_valid    (part_valid),
@@ -234,7 +253,9 @@ module spmv_top (
     .beat_win_end(beat_win_end),
     .beat_mat_end(beat_mat_end),
     .busy        (inbuf_busy),
-    .port_valid  (inbuf_port_valid)
+    .port_valid  (inbuf_port_valid),
+    .port_take   (inbuf_port_take),
+    .holding     (inbuf_holding)
   );
 
   spmv_dist u_dist (
@@ -259,7 +280,9 @@ module spmv_top (
     .err_col     (err_col),
     .err_row_open(err_row_open),
     .nnz_added   (nnz_added),
-    .busy        (dist_busy)
+    .busy        (dist_busy),
+    .entry_send  (entry_send),
+    .item_pending(item_pending)
   );
 
   spmv_rowq u_rowq (
@@ -275,7 +298,8 @@ module spmv_top (
     .q_count     (q_count),
     .q_index_part(q_index_part),
     .q_index_bits(q_index_bits),
-    .busy        (rowq_busy)
+    .busy        (rowq_busy),
+    .read_held   (rowq_read_held)
   );
 
   spmv_collect u_collect (
@@ -297,7 +321,8 @@ module spmv_top (
     .m_res_tready(m_res_tready),
     .row_sent    (row_sent),
     .matrix_sent (matrix_sent),
-    .busy        (collect_busy)
+    .busy        (collect_busy),
+    .credit_next (credit_next)
   );
 
   // vector path
@@ -318,7 +343,10 @@ module spmv_top (
     .window_swapped(window_swapped),
     .busy          (vecload_busy),
     .vec_event     (vec_event),
-    .port_valid    (vecload_port_valid)
+    .port_valid    (vecload_port_valid),
+    .port_take     (vecload_port_take),
+    .event_next    (vec_event_next),
+    .busy_ahead    (vecload_busy_next)
   );
 
   // register port

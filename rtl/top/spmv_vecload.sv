@@ -15,7 +15,10 @@ module spmv_vecload (
   output logic             window_swapped,
   output logic             busy,
   output logic [3:0]       vec_event,
-  output logic             port_valid
+  output logic             port_valid,
+  output logic             port_take,
+  output logic             event_next,
+  output logic             busy_ahead
 );
 
   logic         tready_q;
@@ -82,6 +85,7 @@ module spmv_vecload (
   end
 
   assign port_valid = in_valid;
+  assign port_take = take;
   assign last_pending = in_valid & in_last;
 
   // window handshake
@@ -125,6 +129,8 @@ module spmv_vecload (
 
   assign s_vec_tready = tready_q & ~last_pending;
 
+  assign event_next = in_valid | (ready_next ^ window_ready);
+
   // lane copies
   for (genvar lane = 0; lane < 4; lane++) begin : lane_copy
     logic         valid_q;
@@ -142,7 +148,7 @@ module spmv_vecload (
       end else begin
         valid_q <= in_valid;
         ready_q <= ready_next;
-        event_q <= in_valid | (ready_next ^ window_ready);
+        event_q <= event_next;
       end
     end
 
@@ -183,5 +189,6 @@ module spmv_vecload (
   assign err_vec_len = err_q;
   assign window_swapped = swapped_q;
   assign busy = busy_q;
+  assign busy_ahead = busy_next;
 
 endmodule
