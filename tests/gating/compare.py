@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+"""Compare the frozen and the current RTL's runs of one bench test, cycle by cycle."""
+
+import argparse
+import re
+import sys
+
+GATES = ["lane0", "lane1", "lane2", "lane3", "inbuf", "dist", "vecload", "rowq", "collect"]
+LINE = re.compile(r"^(\d+) ([01]) ([01]{9}) ([01]{4}) ([0-9a-f]{32}) ([01]) ([0-9a-f]{8})$")
+FIGURE = re.compile(r"^FIGURE (load_start_ns|load_end_ns|idle_start_ns|idle_end_ns) ([0-9.]+)$")
+
+# comparison starts this many edges after the first edge that sees the core in reset
+SETTLE_EDGES = 4
+
+
+def fail(name, reason):
+    print(f"gating {name} FAIL: {reason}")
+    sys.exit(1)
+
+
+def read_log(name, path):
+    try:
+        text = open(path).read().splitlines()
+    except OSError as error:
+        fail(name, f"cannot read {path}: {error}")
+    if "BENCH PASS" not in text:
+        fail(name, f"the bench did not pass in {path}")
+    figures = {}
+    for line in text:
+        match = FIGURE.match(line)
+        if match:
+            figures[match.group(1)] = float(match.group(2)) * 1000.0
+    return figures
+
+
+def read_trace(name, path):
+    rows = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(name, f"cannot read {path}: {error}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            match = LINE.match(line.rstrip("\n"))
+            if not match:
+                fail(name, f"{path} line {number} does not parse: {line.strip()!r}")
+            rows.append((int(match.group(1)), match.group(2), match.group(3), match.groups()[3:]))
+    if not rows:
+        fail(name, f"{path} is empty")
+    return rows
+
+
+def share(rows, low, high):
+    picked = [row for row in rows if low <= row[0] <= high]
+    if not picked:
+        return None, 0
+    counts = [sum(row[2][gate] == "1" for row in picked) for gate in range(len(GATES))]
+    return counts, len(picked)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--name", required=True)
+    parser.add_argument("frozen_log")
+    parser.add_argument("frozen_trace")
+    parser.add_argument("current_log")
+    parser.add_argument("current_trace")
+    args = parser.parse_args()
+    name = args.name
+
+    frozen_figures = read_log(name, args.frozen_log)
+    current_figures = read_log(name, args.current_log)
+    frozen = read_trace(name, args.frozen_trace)
+    current = read_trace(name, args.current_trace)
+
+    if frozen_figures != current_figures:
+        fail(name, f"the bench's windows differ: frozen {frozen_figures}, current {current_figures}")
+    if len(frozen) != len(current):
+        fail(name, f"the runs last {len(frozen)} and {len(current)} edges")
+
+    start = next((index for index, row in enumerate(current) if row[1] == "0"), None)
+    if start is None:
+        fail(name, "the core never enters reset")
+    start += SETTLE_EDGES
+
+    shorter = [0] * len(GATES)
+    first_shorter = [None] * len(GATES)
+    for old, new in zip(frozen[start:], current[start:]):
+        if old[0] != new[0]:
+            fail(name, f"edge times differ: {old[0]} against {new[0]} ps")
+        if old[3] != new[3]:
+            fail(name, f"ports differ at {new[0]} ps: frozen {' '.join(old[3])}, current {' '.join(new[3])}")
+        for gate in range(len(GATES)):
+            if old[2][gate] == "1" and new[2][gate] == "0":
+                shorter[gate] += 1
+                if first_shorter[gate] is None:
+                    first_shorter[gate] = new[0]
+    compared = len(current) - start
+    print(f"gating {name}: {compared} edges compared, ports equal")
+    for gate in range(len(GATES)):
+        if shorter[gate]:
+            print(f"gating {name}: {GATES[gate]} closed on {shorter[gate]} edges that the frozen RTL passes, first at {first_shorter[gate]} ps")
+    if any(shorter):
+        fail(name, "a gate closes where the frozen RTL's is open")
+
+    windows = {"run": (current[start][0], current[-1][0])}
+    if current_figures:
+        for key in ("load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"):
+            if key not in current_figures:
+                fail(name, f"FIGURE {key} is missing")
+        windows["load"] = (current_figures["load_start_ns"], current_figures["load_end_ns"])
+        windows["idle"] = (current_figures["idle_start_ns"], current_figures["idle_end_ns"])
+
+    print(f"{'gate':8s}" + "".join(f" {window + ' frozen':>13s} {window + ' now':>10s}" for window in windows))
+    results = {}
+    for window, (low, high) in windows.items():
+        old_counts, edges = share(frozen, low, high)
+        new_counts, _ = share(current, low, high)
+        if old_counts is None:
+            fail(name, f"the {window} window holds no edge")
+        results[window] = (old_counts, new_counts, edges)
+    for gate, label in enumerate(GATES):
+        cells = ""
+        for window in windows:
+            old_counts, new_counts, edges = results[window]
+            cells += f" {100.0 * old_counts[gate] / edges:12.2f}% {100.0 * new_counts[gate] / edges:9.2f}%"
+        print(f"{label:8s}{cells}")
+    print("edges   " + "".join(f" {results[window][2]:13d} {results[window][2]:10d}" for window in windows))
+
+    if "idle" in results:
+        open_gates = [label for gate, label in enumerate(GATES) if results["idle"][1][gate]]
+        if open_gates:
+            fail(name, f"open in the idle phase: {', '.join(open_gates)}")
+        print(f"gating {name}: every gate closed in all {results['idle'][2]} idle edges")
+    print(f"gating {name} PASS")
+
+
+if __name__ == "__main__":
+    main()
