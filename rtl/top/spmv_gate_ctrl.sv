@@ -41,8 +41,8 @@ module spmv_gate_ctrl (
   localparam int RESET_HOLD = 8;
   localparam int EVENT_HOLD = 3;
 
-  // Each enable is a flop that drives its gate with no logic between, because
-  // a root gate sees the clock long before the flops behind it. Its input is
+  // each enable is a flop that drives its gate with no logic between, because
+  // a root gate sees the clock long before the flops behind it. its input is
   // the enable of the cycle after the edge, built from the terms' next values.
 
   logic [3:0] reset_count;
@@ -115,11 +115,12 @@ module spmv_gate_ctrl (
   end
 
   // unit root gates
-  // the input buffer's and the vector broadcast's flops take the stream
-  // port's accept, as their input registers do, so they keep the clock
-  // arrival of those registers. a lane can change win_swapped only on an edge
-  // that its gate passes, and only while its port register of win_ready
-  // (ready_seen here) differs from it.
+  // the input buffer's and the vector broadcast's flops take the stream's
+  // accept, as their input registers do, so they must keep those registers'
+  // clock arrival. a lane changes win_swapped only on an edge that its gate
+  // passes, and only while its port register of win_ready (ready_seen) differs
+  // from it. a partial leaves a lane one cycle after the read that also sets
+  // lane_busy.
   assign unit_next[0] = inbuf_port_take | inbuf_busy | inbuf_port_valid;
   assign unit_next[1] = dist_busy | beat_valid | (|ent_credit) | inbuf_holding;
   assign unit_next[2] = vecload_port_take | vecload_busy_next | vecload_busy | vecload_port_valid

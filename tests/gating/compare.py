@@ -12,6 +12,9 @@ FIGURE = re.compile(r"^FIGURE (load_start_ns|load_end_ns|idle_start_ns|idle_end_
 # comparison starts this many edges after the first edge that sees the core in reset
 SETTLE_EDGES = 4
 
+# most that a gate's share of the workload's load phase may rise over the frozen RTL's
+RISE_LIMIT_POINTS = 15.0
+
 
 def fail(name, reason):
     print(f"gating {name} FAIL: {reason}")
@@ -126,6 +129,14 @@ def main():
             cells += f" {100.0 * old_counts[gate] / edges:12.2f}% {100.0 * new_counts[gate] / edges:9.2f}%"
         print(f"{label:8s}{cells}")
     print("edges   " + "".join(f" {results[window][2]:13d} {results[window][2]:10d}" for window in windows))
+
+    if "load" in results:
+        old_counts, new_counts, edges = results["load"]
+        risen = [f"{label} by {100.0 * (new_counts[gate] - old_counts[gate]) / edges:.2f} points"
+                 for gate, label in enumerate(GATES)
+                 if 100.0 * (new_counts[gate] - old_counts[gate]) / edges > RISE_LIMIT_POINTS]
+        if risen:
+            fail(name, f"open for longer in the load phase: {', '.join(risen)} (limit {RISE_LIMIT_POINTS:.0f})")
 
     if "idle" in results:
         open_gates = [label for gate, label in enumerate(GATES) if results["idle"][1][gate]]
