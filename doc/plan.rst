@@ -231,9 +231,49 @@ Clocks
 Clock gating
 ~~~~~~~~~~~~
 
-The core clock enters at the centre of the east edge. Next to the root stand one clock gate for each lane and one for each top unit (input buffer, distributor, vector broadcast, row-length queue, collector), each an integrated clock gate behind ``spmv_clock_gate``. Every lane's ``clk`` pin is driven by its root gate. A lane's gate is enabled by its registered ``lane_busy``, by any entry, vector write, ``win_ready`` change or ``part_credit`` pulse sent to the lane within the last four cycles, by ``scan_en``, and from reset until eight cycles after its release. A lane that is blocked with its pipeline drained, such as one whose marker waits for a vector window that never comes, therefore stops its clock although entry credits are outstanding, and every event that can unblock it restarts the clock before the lane's port register must take it. The four-cycle window covers the top's event register, the lane's port register, its ``lane_busy`` register and the top's sample of it. A unit's gate is enabled by its registered busy flag, by the work sent to it (entries, queue items, partials, credits), for the input buffer and the vector broadcast by the valid flag of their input registers, and by the same terms one cycle late. No input port reaches a gate's enable: a gate beside the clock root sees the port's input delay with almost no clock latency to cover it, and the first top clock tree failed that gating check at the slow corner by 168 ps while the enables took ``s_nz_tvalid`` and ``s_vec_tvalid`` from the ports.
+The core clock enters at the centre of the east edge. Next to the root stand one clock gate for each lane and one for each top unit (input buffer, distributor, vector broadcast, row-length queue, collector), each an integrated clock gate behind ``spmv_clock_gate``. Every lane's ``clk`` pin is driven by its root gate. ``scan_en`` reaches every gate on its test-enable pin.
 
-Registers with an enable inside the units are gated by synthesis (one gate for each enable), so the register port's ungated control and the synchronizers are the only flops that no gate reaches. Idle power, with streams stalled and clocks running, is then leakage plus the clock trunk up to the root gates.
+A lane's gate is enabled by its registered ``lane_busy``, by any entry, vector write, ``win_ready`` change or ``part_credit`` pulse sent to the lane within the last four cycles, and from reset until eight cycles after its release. A lane that is blocked with its pipeline drained, such as one whose marker waits for a vector window that never comes, therefore stops its clock although entry credits are outstanding, and every event that can unblock it restarts the clock before the lane's port register must take it. The four-cycle window covers the top's event register, the lane's port register, its ``lane_busy`` register and the top's sample of it. A unit's gate is enabled by its registered busy flag, by the work sent to it (entries, queue items, partials, credits), for the input buffer and the vector broadcast by the valid flag of their input registers, and by the same terms one cycle late. No input port reaches a gate's enable: a gate beside the clock root sees the port's input delay with almost no clock latency to cover it, and the first top clock tree failed that gating check at the slow corner by 168 ps while the enables took ``s_nz_tvalid`` and ``s_vec_tvalid`` from the ports.
+
+Registers with an enable inside the units are gated by synthesis (one gate for each enable), so the register port's ungated control, the gate control and the synchronizers are the only flops that no gate reaches. Idle power, with streams stalled and clocks running, is then leakage plus the clock trunk up to the root gates.
+
+Enable flops
+^^^^^^^^^^^^
+
+Every root gate's enable is the output of a flop in ``spmv_gate_ctrl``, on the ungated ``clk``, with no logic between the flop and the gate. A gate at the root takes its clock about 450 ps before the gated flops whose state decides its enable (0.26 ns against 0.72 ns in the routed top), so logic between those flops and the gate has about 0.8 ns. The routed top from the frozen RTL missed setup by 19.9 ps at SS on that path, from the collector's ``matrix_sent`` through its busy logic and the enable's OR tree into ``u_gate_collect``.
+
+The flop takes at edge k the enable that the gate needs after edge k, so the gate passes every edge that it passed when the enable was combinational. Its input is therefore built from the next values of the terms: the D side of a register where that is a few gates deep, or otherwise a term that is known one cycle earlier and is high whenever the next value is. Because every unit's terms also count one cycle late, the next value of a unit's contents can be bounded by the terms of the present cycle, which are part of the enable already. The flops are set at once by the core reset, as the combinational reset term was. Like the synchronizers, they keep that asynchronous set and are not scanned.
+
+================  ==================================  ================================================================================================  ====================
+Gate              Term                                Next value                                                                                        Reason
+================  ==================================  ================================================================================================  ====================
+lane k            entry                               the distributor's send                                                                            D side of ``ent_valid``
+lane k            vector write, ``win_ready`` change  the broadcast's event                                                                             D side of ``vec_event``
+lane k            ``part_credit``                     the collector's take of the lane's share                                                          D side of the receive buffer's credit register
+lane k            hold, ``lane_busy`` sample          present events and ``lane_busy``                                                                  these registers load from them
+input buffer      input valid                         the stream's accept                                                                               D side of the input register's valid flag
+input buffer      busy                                present busy and input valid                                                                      the buffer holds a beat after an edge only if it held one or a valid input before it
+distributor       busy, ``ent_credit``                present busy                                                                                      a held beat, an item and an outstanding credit each keep the busy flag high
+distributor       ``beat_valid``                      the input buffer holds a beat                                                                     the buffer's read raises ``beat_valid`` only then
+vector broadcast  input valid                         the stream's accept                                                                               D side of the input register's valid flag
+vector broadcast  busy                                the broadcast's busy                                                                              D side of the busy register
+vector broadcast  ``win_swapped`` change              the lane's gate enable, and its ``win_ready`` of the cycle before unequal to its ``win_swapped``  a lane changes ``win_swapped`` only on an edge that its gate passes, and only while its port register of ``win_ready`` differs from it
+row-length queue  busy                                present busy and items                                                                            the queue holds an item after an edge only if it held or took one before it
+row-length queue  items                               the distributor's item stage valid and the queue's ready                                          these load the item register
+collector         busy                                present busy, ``q_valid`` and ``part_valid``                                                      the collector holds work after an edge only if it held or took some before it
+collector         ``q_valid``                         the queue's read side holds an item                                                               the queue's output register loads only then
+collector         ``part_valid``                      the lane's ``lane_busy``                                                                          a partial leaves the lane one cycle after the read that also sets ``lane_busy``
+================  ==================================  ================================================================================================  ====================
+
+Three of these terms hold a gate open longer than the combinational enable did. None of them is high once the lanes have drained, so idle power is unchanged a few cycles after the work ends:
+
+- the vector broadcast's ``win_swapped`` term, while a loaded window waits for a running lane to reach its marker,
+- the collector's ``part_valid`` term, while a lane works with no partial on its way,
+- the collector's ``q_valid`` term, for one cycle when the queue's read side drops an empty packed item.
+
+In the load phase of the sustained workload they may raise a gate's share of enabled cycles by at most 15 percentage points over the combinational enables of the frozen RTL.
+
+The logic ahead of each enable flop runs from gated flops to the flop, so it carries the same 450 ps if the flop is placed on the early branch beside its gate. If the flop keeps the clock arrival of the flops around it, its output carries the 450 ps on the short wire to the gate instead. The deepest input is the collector's take of a share (a receive buffer's head occupied, every share of the row present, room in the result buffer), about six gate levels as counted from the RTL. The input buffer's and the vector broadcast's flops take the stream's accept, as their input registers do, so they must keep those registers' clock arrival for the input delay and the port skew. Their outputs reach the gates with about 0.8 ns.
 
 Resets
 ~~~~~~
