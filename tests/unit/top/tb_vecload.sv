@@ -27,6 +27,7 @@ module tb_vecload;
   logic [3:0]        win_swapped;
   logic [3:0]        vec_event;
   logic [3:0]        marker;
+  logic [3:0]        marker_next;
   logic [3:0]        lane_busy;
   logic [3:0]        lane_busy_seen;
   logic [3:0]        lane_enable;
@@ -39,6 +40,9 @@ module tb_vecload;
   logic              err_vec_len;
   logic              window_swapped;
   logic              vecload_port_valid;
+  logic              vecload_port_take;
+  logic              vec_event_next;
+  logic              vecload_busy_next;
 
   spmv_top_resets u_resets (
     .clk           (clk),
@@ -53,21 +57,31 @@ module tb_vecload;
   spmv_gate_ctrl u_gate_ctrl (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_en       (1'b0),
     .ent_valid     (marker),
+    .entry_send    (|marker_next),
     .vec_event     (vec_event),
+    .vec_event_next(vec_event_next),
     .part_credit   (4'b0),
+    .credit_next   (4'b0),
     .lane_busy     (lane_busy),
+    .win_ready     (win_ready),
     .win_swapped   (win_swapped),
     .inbuf_busy    (1'b0),
     .inbuf_port_valid(1'b0),
+    .inbuf_port_take(1'b0),
+    .inbuf_holding (1'b0),
     .dist_busy     (1'b0),
     .beat_valid    (1'b0),
     .ent_credit    (4'b0),
+    .item_pending  (1'b0),
     .vecload_busy  (vecload_busy),
+    .vecload_busy_next(vecload_busy_next),
     .vecload_port_valid(vecload_port_valid),
+    .vecload_port_take(vecload_port_take),
     .rowq_busy     (1'b0),
+    .rowq_read_held(1'b0),
     .item_valid    (4'b0),
+    .item_ready    (1'b0),
     .collect_busy  (1'b0),
     .q_valid       (1'b0),
     .part_valid    (4'b0),
@@ -104,7 +118,10 @@ module tb_vecload;
     .window_swapped(window_swapped),
     .busy          (vecload_busy),
     .vec_event     (vec_event),
-    .port_valid    (vecload_port_valid)
+    .port_valid    (vecload_port_valid),
+    .port_take     (vecload_port_take),
+    .event_next    (vec_event_next),
+    .busy_ahead    (vecload_busy_next)
   );
 
   for (genvar lane = 0; lane < 4; lane++) begin : lane_model
@@ -238,10 +255,14 @@ module tb_vecload;
     end
   endtask
 
-  // distributor stand-in, one marker per window and lane at random times
+  // distributor stand-in, one marker per window and lane at random times,
+  // announced a cycle ahead as the distributor's send is
   task automatic send_markers(input int lane);
     for (int window_index = 0; window_index < WINDOWS - 1; window_index++) begin
       repeat ($urandom_range(1, 400)) @(posedge clk);
+      marker_next[lane] <= 1'b1;
+      @(posedge clk);
+      marker_next[lane] <= 1'b0;
       marker[lane] <= 1'b1;
       @(posedge clk);
       marker[lane] <= 1'b0;
@@ -299,6 +320,7 @@ module tb_vecload;
     s_vec_tlast = 1'b0;
     s_vec_tdata = '0;
     marker = 4'b0;
+    marker_next = 4'b0;
     latency_min = 1000;
     latency_max = 0;
     for (int window_index = 0; window_index < WINDOWS; window_index++) begin
@@ -342,6 +364,7 @@ module tb_vecload;
     disable fork;
     s_vec_tvalid <= 1'b0;
     marker <= 4'b0;
+    marker_next <= 4'b0;
     reset_core(16);
 
     // beat offered in the first cycle after the release
