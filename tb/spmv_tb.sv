@@ -70,6 +70,27 @@ module spmv_tb;
   logic [39:0]  scan_in = 40'h0;
   logic [39:0]  scan_out;
 
+  // scan_in toggles at random in every cycle while scan_en stays low, because
+  // the functional constraints treat the scan ports as false paths and no
+  // result may depend on them. A generator of its own leaves the bench's
+  // $urandom draws, and with them the traffic of each run, as they were.
+  logic [63:0] scan_state = 64'h9E37_79B9_7F4A_7C15;
+  logic [39:0] scan_seen_high = '0;
+  logic [39:0] scan_seen_low = '0;
+
+  always @(negedge clk) begin : scan_noise
+    logic [63:0] next;
+    next = scan_state;
+    next = next ^ (next << 13);
+    next = next ^ (next >> 7);
+    next = next ^ (next << 17);
+    scan_state <= next;
+    scan_in <= next[39:0];
+    scan_seen_high <= scan_seen_high | scan_in;
+    scan_seen_low <= scan_seen_low | ~scan_in;
+    if (scan_en !== 1'b0) fail("scan_en is not low in a functional run");
+  end
+
   spmv_top dut (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -932,6 +953,7 @@ module spmv_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    scan_state = scan_state ^ (64'(seed) << 32);
     case_name = test_name == "random" ? $sformatf("random%0d", seed) : test_name;
     $readmemh($sformatf("tests/cases/%s_nz.hex", case_name), nz_memory);
     $readmemh($sformatf("tests/cases/%s_vec.hex", case_name), vec_memory);
@@ -954,6 +976,9 @@ module spmv_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(8);
+    if (~scan_seen_high != '0 || ~scan_seen_low != '0) begin
+      fail($sformatf("scan_in bits %010x never toggled", ~(scan_seen_high & scan_seen_low)));
+    end
     $display("BENCH PASS");
     $finish;
   end
