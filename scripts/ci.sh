@@ -24,8 +24,8 @@ lane_placed=build/lane/results/asap7/spmv_lane/base/3_3_place_gp.odb
 top_synth=build/top/results/asap7/spmv_top/base/1_2_yosys.v
 
 # function checks of both levels
-step lane-function signoff run signoff/spmv_lane.toml --only lock,design,bench,mutants --out build/ci/lane-function
-step top-function signoff run signoff/spmv_top.toml --only lock,design,bench,mutants --out build/ci/top-function
+step lane-function signoff run signoff/spmv_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lane-function
+step top-function signoff run signoff/spmv_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-function
 
 # project tests
 step model python3 model/test_spmv_model.py
