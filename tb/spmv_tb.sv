@@ -567,6 +567,21 @@ module spmv_tb;
     join
   endtask
 
+  task automatic read_case(input string name);
+    case_name = name;
+    $readmemh($sformatf("tests/cases/%s_nz.hex", case_name), nz_memory);
+    $readmemh($sformatf("tests/cases/%s_vec.hex", case_name), vec_memory);
+    $readmemh($sformatf("tests/cases/%s_res.hex", case_name), res_memory);
+    $readmemh($sformatf("tests/cases/%s_seg.hex", case_name), seg_memory);
+  endtask
+
+  // another case in the same run starts from both resets, since its model starts from reset
+  task automatic next_case(input string name);
+    assert_resets(1'b1, 1'b1);
+    read_case(name);
+    resume(1'b1, 16, 1'b1, 4, 0);
+  endtask
+
   task automatic power_on_plain;
     #1.0;
     release_resets(24, 4);
@@ -741,6 +756,9 @@ module spmv_tb;
     run_segment(4, 40000);
     res_pause_after_last = 0;
     run_segment(5, 40000);
+    next_case("window_burst");
+    finish_segment(0, 40000);
+    check_registers(0);
   endtask
 
   task automatic measure_segment(input int number, output longint span);
@@ -954,11 +972,7 @@ module spmv_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     scan_state = scan_state ^ (64'(seed) << 32);
-    case_name = test_name == "random" ? $sformatf("random%0d", seed) : test_name;
-    $readmemh($sformatf("tests/cases/%s_nz.hex", case_name), nz_memory);
-    $readmemh($sformatf("tests/cases/%s_vec.hex", case_name), vec_memory);
-    $readmemh($sformatf("tests/cases/%s_res.hex", case_name), res_memory);
-    $readmemh($sformatf("tests/cases/%s_seg.hex", case_name), seg_memory);
+    read_case(test_name == "random" ? $sformatf("random%0d", seed) : test_name);
     case (test_name)
       "directed": test_plain(5);
       "special": test_plain(2);
