@@ -12,7 +12,7 @@ One rule is not written in the plan and is taken by the model. A row sum whose s
 
 ``model/test_spmv_model.py`` holds hand-worked cases for every rounding step (ties to even, carry out, overflow, flush to zero after rounding), the special operands of the products, the alignment of negative terms, the truncation of the row sum and the stream rules. It also compares ``fmul`` with the host's binary64 product over 20,000 normal operand pairs, and the share with the correctly rounded exact sum wherever the terms fit in the accumulator. It is run with ``python3 -m unittest test_spmv_model`` in ``model/``.
 
-``model/gen_cases.py`` builds the traffic of every run, runs the model over it and writes four files for each case into ``tests/cases/``. The traffic is fixed by seeds in the script, so the files only change when the script does.
+``model/gen_cases.py`` builds the traffic of every run, runs the model over it and writes four files for each case into ``tests/cases/``. ``tests/gen_window_burst.py`` writes the case ``window_burst`` in the same way, with the classes of ``gen_cases.py``. The traffic is fixed by seeds in the scripts, so the files only change when a script does.
 
 The interface does not say what a vector window of more than 256 beats without ``s_vec_tlast`` does. The generator takes the window to end at its 256th beat, with the beats after it starting the next window, so that a later ``s_vec_tlast`` on another beat sets ``ERROR.VEC_LEN``. It gives the model that 256th beat with TLAST set, and the bench sends it without.
 
@@ -58,6 +58,8 @@ These checks apply in every run:
      - a segment is not finished within its cycle limit
    * - registers after a segment
      - ``ERROR``, the four counters, ``STATUS``, ``ID`` and, where the segment allows it, ``SCRATCH`` differ from the model
+   * - scan ports
+     - ``scan_en`` is not low, or a bit of ``scan_in`` has not taken both values by the end of the run
    * - watchdog
      - the run is still going after 2 ms of simulated time
 
@@ -88,8 +90,8 @@ Each run is one entry of ``+test=NAME`` and ends with ``BENCH PASS`` or with ``B
      - Three matrices of one to three windows with rows of 1 to 200 records, random row-index records, absent slots, column errors, and rows of up to 12 records left open at a window end. Records and windows hold random full-precision values and a few of twelve special values (zeros, subnormals, infinities, NaNs, the largest and smallest normals). The host holds off 30% of nonzero beats and 20% of vector beats, and ``m_res_tready`` is high in 60% of the cycles. Seeds 1 and 2 give two different streams.
      - Stream back-pressure, review finding 3
    * - ``window``
-     - A 40-record window followed at once by the next, the host order vec W0, vec W1, nz W0, vec W2, nz W1, nz W2 from one ordered queue, a matrix ending with TUSER and TLAST with no later vector window, idle gaps of 1 to 200 cycles between beats, result back-pressure of 40 cycles after every closing beat, and single trailing beats after gaps of 150 to 270 cycles. Last, vec W0, W1 and W2 are all offered before nz W0, which follows 150 cycles after W1 is taken. W2 must not be taken before the window-end beat of nz W0, and the rest must then complete.
-     - Window handover, review findings 2, 3, 9 and 14
+     - A 40-record window followed at once by the next, the host order vec W0, vec W1, nz W0, vec W2, nz W1, nz W2 from one ordered queue, a matrix ending with TUSER and TLAST with no later vector window, idle gaps of 1 to 200 cycles between beats, result back-pressure of 40 cycles after every closing beat, and single trailing beats after gaps of 150 to 270 cycles. Last, vec W0, W1 and W2 are all offered before nz W0, which follows 150 cycles after W1 is taken. W2 must not be taken before the window-end beat of nz W0, and the rest must then complete. Then, after both resets, the case ``window_burst``: a matrix of 32 windows in which each window's nonzeros are one burst of six beats to idle lanes, offered 16 vector beats before the end of the next vector window and held back 0 to 31 cycles more, so that the first entries reach the lanes in every cycle around the rise of ``win_ready``.
+     - Window handover, review findings 2, 3, 9 and 14, lane clock gates
    * - ``bursts``
      - 16 rows of four records and a row of 448 records, then 64 one-record rows and a row of 448 records, then rows 0 to 9 held behind a low ``m_res_tready`` while a row-index record of 1000 and a new row arrive, then 1,000 rows, each after a row-index record of three queue items, with ``m_res_tready`` held low for 4,000 cycles so that the result buffer, the partial buffers and the queue fill and the nonzero stream stops. Last, 600 beats mix row-index records of one to three queue items with rows of 1 to 9 records, so that the queue's write buffer takes every count of items per cycle, while ``m_res_tready`` is low for 300 cycles in every 500.
      - Throughput, result port held low, review findings 8, 15 and 16
@@ -140,6 +142,28 @@ both                   zero
 
 ``ID`` is read after each trial to show that no stale read data or late acknowledge is left.
 
+Scan ports in functional runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run holds ``scan_en`` low and puts a new pseudo-random word on ``scan_in`` at every falling edge of ``clk``, while every result beat is compared with the model as usual. The word comes from a 64-bit xorshift generator of the bench, seeded from ``+seed``, so the ``$urandom`` draws that shape the traffic of each run are the same as without it. The same bench is what ``signoff`` simulates on the RTL, where the scan ports are not connected, and on the synthesized and final netlists, where the final netlist connects ``scan_in`` to the scan inputs of the chains. The lane's configuration runs this bench with the lane in place of each of the four lanes, so each lane's own ``scan_in`` is driven through ``scan_in[8k+8]`` to ``scan_in[8k+15]`` of the top.
+
+These runs are what the functional mode's false paths on the scan ports rest on. The scan constraints of each level are:
+
+===================  ============================================  ==============================================================
+Constraints          ``scan_en``                                   ``scan_in``, ``scan_out``
+===================  ============================================  ==============================================================
+top, flow            free, 350 ps, multicycle 8 setup and 7 hold   625 ps (chain 7 against ``reg_clk``), multicycle 8 setup and 7 hold from ``scan_in[*]`` and to ``scan_out[*]``
+top, ``func``        0 by case analysis                            625 ps, false path from ``scan_in[*]`` and to ``scan_out[*]``
+top, ``shift``       1 by case analysis                            5,000 ps maximum and 0 minimum against the 10 ns clocks, no exception
+lane, flow           free, 350 ps                                  350 ps, no exception
+lane, ``func``       0 by case analysis                            350 ps, no exception
+lane, ``shift``      1 by case analysis                            5,000 ps maximum and 0 minimum, no exception
+===================  ============================================  ==============================================================
+
+The multicycles of the top's flow constraints serve placement and repair only. Sign-off reads the ``func`` and ``shift`` files of each level alone, so in the shift mode it times every path from ``scan_in``, to ``scan_out`` and from ``scan_en`` at the 10 ns shift period without an exception. In the functional mode the top's false paths stand in for the case analysis on ``scan_en``, which does not reach through the lanes' timing views. They are safe only while no flop takes its scan input with ``scan_en`` low, and the random ``scan_in`` of every run is the test of that.
+
+The check was seen to fail on a planted fault. A copy of ``spmv_lane.sv`` in which bit 0 of ``ent_value`` is XORed with the lane's ``scan_in[5]`` while ``scan_en`` is low fails the ``directed`` run at segment 0, result beat 6 (value ``3ff8000000000001`` against ``3ff8000000000000``). The gate-level runs (``signoff`` gatesim) were not run with this bench, since no netlist was built alongside it.
+
 Project tests
 -------------
 
@@ -160,7 +184,7 @@ Not covered
 - ``ERROR.LANE`` is never set, because the credit protocol never overfills a lane FIFO, so only its zero value is checked.
 - A vector window of more than 256 beats without ``s_vec_tlast`` is checked only under the reading given in Reference model.
 - The access latency of the register port is not checked, since the interface gives it only roughly.
-- Scan is covered by the project's scan shift simulation, not by this bench.
+- Scan shift is covered by the project's scan shift simulation. The bench only shows that ``scan_in`` does not reach the results while ``scan_en`` is low, and it does not look at ``scan_out``, whose value in the functional mode the interface does not give.
 
 Mutants
 -------
