@@ -189,36 +189,36 @@ Not covered
 Mutants
 -------
 
-``signoff run`` with ``--only lock,design,bench,coverage,mutants`` was run on both configurations with the bench and cases above. All eleven runs pass, together in about 4 s of simulation.
+``signoff run`` with ``--only lock,design,bench,mutants,coverage`` was run on both configurations with the bench and cases above, at three cores. All eleven runs pass, together in about 6 s of simulation.
 
-=====  ========================  ========================  ======================
-Level  All mutants caught        Control mutants caught    Lines and branches
-=====  ========================  ========================  ======================
-lane   27 of 30 (bar 26)         19 of 20 (bar 14)         99.5%, 99.4%
-top    29 of 30 (bar 26)         17 of 20 (bar 14)         99.2%, 99.2%
-=====  ========================  ========================  ======================
+=====  ==================  ======================  ==================  =======================  =====
+Level  All mutants caught  Control mutants caught  Lines and branches  Run folder               Time
+=====  ==================  ======================  ==================  =======================  =====
+lane   27 of 30 (bar 26)   19 of 20 (bar 14)       99.5%, 99.4%        ``build/lane-function``  207 s
+top    30 of 30 (bar 26)   17 of 20 (bar 14)       99.2%, 99.2%        ``build/top-function``   607 s
+=====  ==================  ======================  ==================  =======================  =====
 
-The survivors change nothing that a port can show:
+The lines and branches are 403 of 405 and 180 of 181 in the lane, and 1,171 of 1,180 and 485 of 489 at the top. The top's ``all`` draw lost its one survivor (mutant 20 in ``spmv_gate_ctrl.sv``, line 58, ``ent_valid | vec_event`` inverted in lane 1's event term) to the ``window_burst`` case. With that term inverted the gate of lane 1 relies on its hold count for the first three cycles of a run of entry and vector events, and on the lane's sampled busy flag after them. When the run starts with a change of ``win_ready`` at an idle lane and entries follow in the next cycles, the busy flag comes one cycle too late, because that change alone does not make the lane busy. The gate then stays closed at the edge that should take the third entry. The entry is lost and the row's result differs from the model (segment 0, result beat 80).
+
+The other survivors change nothing that a port of the engine shows, for the reasons below. Each argument covers every input, not only the bench's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 70
 
    * - Mutant
      - Reason
-   * - ``spmv_retire.sv`` line 191, the constant of the underflow compare after a rounding carry
-     - A lane share is a whole multiple of 2 to the -1074, so a share below the smallest normal has at most 52 significant bits and is never rounded up. No share reaches that compare with a carry.
-   * - ``spmv_retire.sv`` line 70, a node of the trailing-zero count over sum bits 124 to 127
-     - The count only feeds the sticky bit, and any count of 124 or more leaves the sticky bit clear.
-   * - ``spmv_lane_window.sv`` line 208, the operand loaded without a record
-     - The operand of an entry without a record is never used.
-   * - ``spmv_lane_window.sv`` line 77, the reset of ``win_swapped``
-     - The registered ``win_ready`` is reset with it, so the rule that drops ``win_swapped`` clears it in the second cycle of any reset. The resets after a window load reach it with ``win_swapped`` high.
-   * - ``spmv_gate_ctrl.sv`` line 58, ``ent_valid | vec_event`` inverted in the event term of lane 1's gate
-     - The gate of lane 1 is then open in almost every cycle, since the hold count restarts from the inverted term, and an entry's cycle is still covered by the hold count or the lane's busy flag. Only power changes. The lane clock's edges are counted in the gate unit bench (``tests/unit/top``), not in this bench, which sees only the ports.
-   * - ``spmv_gate_ctrl.sv`` line 46, the reset hold count
-     - The hold then never ends and every gate stays open, which changes power only.
-   * - ``spmv_retire.sv`` line 230, the reset of ``out_valid``
-     - The flag then lasts into the first cycle of the reset, and the partial buffer that it writes is in reset in that cycle.
-   * - ``spmv_regport_core.sv`` line 71, the acknowledge term
-     - The acknowledge rises one core cycle early, in the cycle that registers the read data, and the ``reg_clk`` side takes the data two ``reg_clk`` edges later. Only the latency changes.
+   * - lane 12, ``spmv_retire.sv`` line 191, bit 0 of the constant in ``$signed(exponent) <= -13'sd1``
+     - Yosys reads the constant as a one-bit signed one, so the mutant compares ``exponent <= 0``. The two differ only when the biased exponent of the share's leading one is exactly 0 and the rounding carries, where the design gives the smallest normal and the mutant gives zero. A carry needs all 52 kept fraction bits set, and at that exponent the lowest of them weighs 2 to the -1075. Every product that reaches the accumulator is zero or a normal FP64 value, because subnormal products are flushed, so it is a whole multiple of 2 to the -1074. Sums keep that, and so does the accumulator's truncation, which clears the bits below a power of two. The bit of weight 2 to the -1075 is therefore always zero, and no input makes the two compares differ where they are used.
+   * - lane 26, ``spmv_retire.sv`` line 70, ``left_found`` of node 31 at level 2 of the trailing-zero tree stuck at 1
+     - The node covers sum bits 124 to 127. With the fault the count is still exact whenever a bit below 124 is set. Otherwise it reads 124 or 125 where the true count is 124 or more (an all-zero sum takes the zero path and is not counted). The count only feeds the sticky bit, which is set when the leading and trailing zeros together are fewer than 106, so any count of 124 or more leaves it clear in both versions.
+   * - lane 20, ``spmv_lane_window.sv`` line 208, the load condition ``read_valid & read_has_rec`` of ``operand_value`` and ``operand_x`` stuck at 1
+     - The operand registers then also load for an entry without a record and in idle cycles. The multiplier takes its operands only when ``in_valid`` is high, and for an entry with a record both versions load the same values in the same cycle. For an entry without a record, the product's NaN, infinity and normal flags all carry ``in_has_rec`` and are zero, and every data register of the multiplier and the accumulator loads only under the normal flag. The one register that still takes the operands is the product's sign, and the accumulator reads the sign only together with the infinity or normal flag. No share, and so no port, changes.
+   * - lane 104, ``spmv_lane_window.sv`` line 77, the reset of ``win_swapped``
+     - At the first edge of the lane's reset ``ready`` is cleared, so from the second edge on the rule that drops ``win_swapped`` clears it and no swap can set it. The flag can therefore differ only between the first two edges of the lane's reset. The lane's reset is the top's synchronized ``rst_n`` one register later, so the top's registers that read ``win_swapped`` (the vector broadcast and the gate control) are already in reset at those edges and stay in reset for at least 16 cycles. The same holds from a random start.
+   * - top 93, ``spmv_gate_ctrl.sv`` line 46, bit 1 of the next reset hold count stuck at 1
+     - The count then runs 8, 7, 6, 7, 6 and never reaches zero, so the reset term holds all nine root gates open for good. In the RTL ``scan_en`` reaches only the root gates and their enables, so the engine then behaves exactly as with ``scan_en`` high, with every clock running. A run that told the two apart would show a register that keeps its value only because its gate is closed, and gating is a power measure that the specification does not let change what the ports show. This is the design's rule and is not proved here, and only power changes while it holds.
+   * - top 96, ``spmv_retire.sv`` line 230 in lane 1, the reset of ``out_valid``
+     - In the first cycle of the lane's reset ``out_valid`` then repeats the last ``r2_valid`` and may write one share into entry 0 of the partial buffer. At the same edges the buffer's pointers and its count of stored partials are reset, and from the second edge ``out_valid`` is zero again. A stored partial is read only after the count has risen, so the first share after the reset rewrites entry 0 before it is read, and the stale word is never seen.
+   * - top 113, ``spmv_regport_core.sv`` line 71, ``acknowledge | access`` stuck at 1
+     - The core's acknowledge then rises with ``access``, one core cycle before the read data is registered and the write takes effect. The request rises on a ``reg_clk`` edge and the acknowledge follows it at most four core edges (5 ns) later in either version, so with the specified 1.25 ns and 10 ns periods both are first sampled at the same ``reg_clk`` edge. ``reg_rdata`` is taken two ``reg_clk`` edges after that, long after the read data settles. A ``rst_n`` between the two acknowledge times clears the acknowledge synchronizer at once, as it does in the design, and the held request is performed again after the reset. The ports therefore show the same values in every cycle.
