@@ -162,7 +162,7 @@ lane, ``shift``      1 by case analysis                            5,000 ps maxi
 
 The multicycles of the top's flow constraints serve placement and repair only. Sign-off reads the ``func`` and ``shift`` files of each level alone, so in the shift mode it times every path from ``scan_in``, to ``scan_out`` and from ``scan_en`` at the 10 ns shift period without an exception. In the functional mode the top's false paths stand in for the case analysis on ``scan_en``, which does not reach through the lanes' timing views. They are safe only while no flop takes its scan input with ``scan_en`` low, and the random ``scan_in`` of every run is the test of that.
 
-The check was seen to fail on a planted fault. A copy of ``spmv_lane.sv`` in which bit 0 of ``ent_value`` is XORed with the lane's ``scan_in[5]`` while ``scan_en`` is low fails the ``directed`` run at segment 0, result beat 6 (value ``3ff8000000000001`` against ``3ff8000000000000``). The gate-level runs (``signoff`` gatesim) were not run with this bench, since no netlist was built alongside it.
+The check was seen to fail on a planted fault. A copy of ``spmv_lane.sv`` in which bit 0 of ``ent_value`` is XORed with the lane's ``scan_in[5]`` while ``scan_en`` is low fails the ``directed`` run at segment 0, result beat 6 (value ``3ff8000000000001`` against ``3ff8000000000000``). A copy of the bench that holds ``scan_in`` at zero fails with ``scan_in bits ffffffffff never toggled``, and one that raises ``scan_en`` fails with ``scan_en is not low in a functional run``. The gate-level runs (``signoff`` gatesim) were not run with this bench, since no netlist was built alongside it.
 
 Project tests
 -------------

@@ -992,8 +992,9 @@ module spmv_tb;
     wait_cycles(8);
     if (~scan_seen_high != '0 || ~scan_seen_low != '0) begin
       fail($sformatf("scan_in bits %010x never toggled", ~(scan_seen_high & scan_seen_low)));
+    end else begin
+      $display("BENCH PASS");
     end
-    $display("BENCH PASS");
     $finish;
   end
 
