@@ -189,14 +189,14 @@ Not covered
 Mutants
 -------
 
-``signoff run`` with ``--only lock,design,bench,mutants,coverage`` was run on both configurations with the bench and cases above, at three cores. All eleven runs pass, together in about 6 s of simulation.
+``signoff run`` with ``--only lock,design,bench,mutants,coverage`` was run on both configurations with the bench and cases above, at three cores (``-j 3``), which is also what each CI step of function checks takes. All eleven runs pass, together in about 6 s of simulation.
 
-=====  ==================  ======================  ==================  =======================  =====
+=====  ==================  ======================  ==================  =======================  =======
 Level  All mutants caught  Control mutants caught  Lines and branches  Run folder               Time
-=====  ==================  ======================  ==================  =======================  =====
-lane   27 of 30 (bar 26)   19 of 20 (bar 14)       99.5%, 99.4%        ``build/lane-function``  207 s
-top    30 of 30 (bar 26)   17 of 20 (bar 14)       99.2%, 99.2%        ``build/top-function``   607 s
-=====  ==================  ======================  ==================  =======================  =====
+=====  ==================  ======================  ==================  =======================  =======
+lane   27 of 30 (bar 26)   19 of 20 (bar 14)       99.5%, 99.4%        ``build/lane-function``  3.5 min
+top    30 of 30 (bar 26)   17 of 20 (bar 14)       99.2%, 99.2%        ``build/top-function``   10 min
+=====  ==================  ======================  ==================  =======================  =======
 
 The lines and branches are 403 of 405 and 180 of 181 in the lane, and 1,171 of 1,180 and 485 of 489 at the top. The top's ``all`` draw lost its one survivor (mutant 20 in ``spmv_gate_ctrl.sv``, line 58, ``ent_valid | vec_event`` inverted in lane 1's event term) to the ``window_burst`` case. With that term inverted the gate of lane 1 relies on its hold count for the first three cycles of a run of entry and vector events, and on the lane's sampled busy flag after them. When the run starts with a change of ``win_ready`` at an idle lane and entries follow in the next cycles, the busy flag comes one cycle too late, because that change alone does not make the lane busy. The gate then stays closed at the edge that should take the third entry. The entry is lost and the row's result differs from the model (segment 0, result beat 80).
 
