@@ -189,7 +189,7 @@ Not covered
 Mutants
 -------
 
-``signoff run`` with ``--only lock,design,bench,mutants,coverage`` was run on both configurations with the bench and cases above, at three cores (``-j 3``), which is also what each CI step of function checks takes. All eleven runs pass, together in about 6 s of simulation.
+``signoff run`` with ``--only lock,design,bench,mutants,coverage`` was run on both configurations with the bench and cases above, at three cores (``-j 3``). All eleven runs pass, together in about 6 s of simulation.
 
 =====  ==================  ======================  ==================  =======================  =======
 Level  All mutants caught  Control mutants caught  Lines and branches  Run folder               Time
