@@ -12,7 +12,7 @@ One rule is not written in the plan and is taken by the model. A row sum whose s
 
 ``model/test_spmv_model.py`` holds hand-worked cases for every rounding step (ties to even, carry out, overflow, flush to zero after rounding), the special operands of the products, the alignment of negative terms, the truncation of the row sum and the stream rules. It also compares ``fmul`` with the host's binary64 product over 20,000 normal operand pairs, and the share with the correctly rounded exact sum wherever the terms fit in the accumulator. It is run with ``python3 -m unittest test_spmv_model`` in ``model/``.
 
-``model/gen_cases.py`` builds the traffic of every run, runs the model over it and writes four files for each case into ``tests/cases/``. The traffic is fixed by seeds in the script, so the files only change when the script does.
+``model/gen_cases.py`` builds the traffic of every run, runs the model over it and writes four files for each case into ``tests/cases/``. ``tests/gen_window_burst.py`` writes the case ``window_burst`` in the same way, with the classes of ``gen_cases.py``. The traffic is fixed by seeds in the scripts, so the files only change when a script does.
 
 The interface does not say what a vector window of more than 256 beats without ``s_vec_tlast`` does. The generator takes the window to end at its 256th beat, with the beats after it starting the next window, so that a later ``s_vec_tlast`` on another beat sets ``ERROR.VEC_LEN``. It gives the model that 256th beat with TLAST set, and the bench sends it without.
 
@@ -58,6 +58,8 @@ These checks apply in every run:
      - a segment is not finished within its cycle limit
    * - registers after a segment
      - ``ERROR``, the four counters, ``STATUS``, ``ID`` and, where the segment allows it, ``SCRATCH`` differ from the model
+   * - scan ports
+     - ``scan_en`` is not low, or a bit of ``scan_in`` has not taken both values by the end of the run
    * - watchdog
      - the run is still going after 2 ms of simulated time
 
@@ -88,8 +90,8 @@ Each run is one entry of ``+test=NAME`` and ends with ``BENCH PASS`` or with ``B
      - Three matrices of one to three windows with rows of 1 to 200 records, random row-index records, absent slots, column errors, and rows of up to 12 records left open at a window end. Records and windows hold random full-precision values and a few of twelve special values (zeros, subnormals, infinities, NaNs, the largest and smallest normals). The host holds off 30% of nonzero beats and 20% of vector beats, and ``m_res_tready`` is high in 60% of the cycles. Seeds 1 and 2 give two different streams.
      - Stream back-pressure, review finding 3
    * - ``window``
-     - A 40-record window followed at once by the next, the host order vec W0, vec W1, nz W0, vec W2, nz W1, nz W2 from one ordered queue, a matrix ending with TUSER and TLAST with no later vector window, idle gaps of 1 to 200 cycles between beats, result back-pressure of 40 cycles after every closing beat, and single trailing beats after gaps of 150 to 270 cycles. Last, vec W0, W1 and W2 are all offered before nz W0, which follows 150 cycles after W1 is taken. W2 must not be taken before the window-end beat of nz W0, and the rest must then complete.
-     - Window handover, review findings 2, 3, 9 and 14
+     - A 40-record window followed at once by the next, the host order vec W0, vec W1, nz W0, vec W2, nz W1, nz W2 from one ordered queue, a matrix ending with TUSER and TLAST with no later vector window, idle gaps of 1 to 200 cycles between beats, result back-pressure of 40 cycles after every closing beat, and single trailing beats after gaps of 150 to 270 cycles. Last, vec W0, W1 and W2 are all offered before nz W0, which follows 150 cycles after W1 is taken. W2 must not be taken before the window-end beat of nz W0, and the rest must then complete. Then, after both resets, the case ``window_burst``: a matrix of 32 windows in which each window's nonzeros are one burst of six beats to idle lanes, offered 16 vector beats before the end of the next vector window and held back 0 to 31 cycles more, so that the first entries reach the lanes in every cycle around the rise of ``win_ready``.
+     - Window handover, review findings 2, 3, 9 and 14, lane clock gates
    * - ``bursts``
      - 16 rows of four records and a row of 448 records, then 64 one-record rows and a row of 448 records, then rows 0 to 9 held behind a low ``m_res_tready`` while a row-index record of 1000 and a new row arrive, then 1,000 rows, each after a row-index record of three queue items, with ``m_res_tready`` held low for 4,000 cycles so that the result buffer, the partial buffers and the queue fill and the nonzero stream stops. Last, 600 beats mix row-index records of one to three queue items with rows of 1 to 9 records, so that the queue's write buffer takes every count of items per cycle, while ``m_res_tready`` is low for 300 cycles in every 500.
      - Throughput, result port held low, review findings 8, 15 and 16
@@ -140,6 +142,28 @@ both                   zero
 
 ``ID`` is read after each trial to show that no stale read data or late acknowledge is left.
 
+Scan ports in functional runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run holds ``scan_en`` low and puts a new pseudo-random word on ``scan_in`` at every falling edge of ``clk``, while every result beat is compared with the model as usual. The word comes from a 64-bit xorshift generator of the bench, seeded from ``+seed``, so the ``$urandom`` draws that shape the traffic of each run are the same as without it. The same bench is what ``signoff`` simulates on the RTL, where the scan ports are not connected, and on the synthesized and final netlists, where the final netlist connects ``scan_in`` to the scan inputs of the chains. The lane's configuration runs this bench with the lane in place of each of the four lanes, so each lane's own ``scan_in`` is driven through ``scan_in[8k+8]`` to ``scan_in[8k+15]`` of the top.
+
+These runs are what the functional mode's false paths on the scan ports rest on. The scan constraints of each level are:
+
+===================  ============================================  ==============================================================
+Constraints          ``scan_en``                                   ``scan_in``, ``scan_out``
+===================  ============================================  ==============================================================
+top, flow            free, 350 ps, multicycle 8 setup and 7 hold   625 ps (chain 7 against ``reg_clk``), multicycle 8 setup and 7 hold from ``scan_in[*]`` and to ``scan_out[*]``
+top, ``func``        0 by case analysis                            625 ps, false path from ``scan_in[*]`` and to ``scan_out[*]``
+top, ``shift``       1 by case analysis                            5,000 ps maximum and 0 minimum against the 10 ns clocks, no exception
+lane, flow           free, 350 ps                                  350 ps, no exception
+lane, ``func``       0 by case analysis                            350 ps, no exception
+lane, ``shift``      1 by case analysis                            5,000 ps maximum and 0 minimum, no exception
+===================  ============================================  ==============================================================
+
+The multicycles of the top's flow constraints serve placement and repair only. Sign-off reads the ``func`` and ``shift`` files of each level alone, so in the shift mode it times every path from ``scan_in``, to ``scan_out`` and from ``scan_en`` at the 10 ns shift period without an exception. In the functional mode the top's false paths stand in for the case analysis on ``scan_en``, which does not reach through the lanes' timing views. They are safe only while no flop takes its scan input with ``scan_en`` low, and the random ``scan_in`` of every run is the test of that.
+
+The check was seen to fail on a planted fault. A copy of ``spmv_lane.sv`` in which bit 0 of ``ent_value`` is XORed with the lane's ``scan_in[5]`` while ``scan_en`` is low fails the ``directed`` run at segment 0, result beat 6 (value ``3ff8000000000001`` against ``3ff8000000000000``). A copy of the bench that holds ``scan_in`` at zero fails with ``scan_in bits ffffffffff never toggled``, and one that raises ``scan_en`` fails with ``scan_en is not low in a functional run``. The gate-level runs (``signoff`` gatesim) were not run with this bench, since no netlist was built alongside it.
+
 Project tests
 -------------
 
@@ -160,41 +184,41 @@ Not covered
 - ``ERROR.LANE`` is never set, because the credit protocol never overfills a lane FIFO, so only its zero value is checked.
 - A vector window of more than 256 beats without ``s_vec_tlast`` is checked only under the reading given in Reference model.
 - The access latency of the register port is not checked, since the interface gives it only roughly.
-- Scan is covered by the project's scan shift simulation, not by this bench.
+- Scan shift is covered by the project's scan shift simulation. The bench only shows that ``scan_in`` does not reach the results while ``scan_en`` is low, and it does not look at ``scan_out``, whose value in the functional mode the interface does not give.
 
 Mutants
 -------
 
-``signoff run`` with ``--only lock,design,bench,coverage,mutants`` was run on both configurations with the bench and cases above. All eleven runs pass, together in about 4 s of simulation.
+``signoff run`` with ``--only lock,design,bench,mutants,coverage`` was run on both configurations with the bench and cases above, at three cores (``-j 3``). All eleven runs pass, together in about 6 s of simulation.
 
-=====  ========================  ========================  ======================
-Level  All mutants caught        Control mutants caught    Lines and branches
-=====  ========================  ========================  ======================
-lane   27 of 30 (bar 26)         19 of 20 (bar 14)         99.5%, 99.4%
-top    29 of 30 (bar 26)         17 of 20 (bar 14)         99.2%, 99.2%
-=====  ========================  ========================  ======================
+=====  ==================  ======================  ==================  =======================  =======
+Level  All mutants caught  Control mutants caught  Lines and branches  Run folder               Time
+=====  ==================  ======================  ==================  =======================  =======
+lane   27 of 30 (bar 26)   19 of 20 (bar 14)       99.5%, 99.4%        ``build/lane-function``  3.5 min
+top    30 of 30 (bar 26)   17 of 20 (bar 14)       99.2%, 99.2%        ``build/top-function``   10 min
+=====  ==================  ======================  ==================  =======================  =======
 
-The survivors change nothing that a port can show:
+The lines and branches are 403 of 405 and 180 of 181 in the lane, and 1,171 of 1,180 and 485 of 489 at the top. The top's ``all`` draw lost its one survivor (mutant 20 in ``spmv_gate_ctrl.sv``, line 58, ``ent_valid | vec_event`` inverted in lane 1's event term) to the ``window_burst`` case. With that term inverted the gate of lane 1 relies on its hold count for the first three cycles of a run of entry and vector events, and on the lane's sampled busy flag after them. When the run starts with a change of ``win_ready`` at an idle lane and entries follow in the next cycles, the busy flag comes one cycle too late, because that change alone does not make the lane busy. The gate then stays closed at the edge that should take the third entry. The entry is lost and the row's result differs from the model (segment 0, result beat 80).
+
+The other survivors change nothing that a port of the engine shows, for the reasons below. Each argument covers every input, not only the bench's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 70
 
    * - Mutant
      - Reason
-   * - ``spmv_retire.sv`` line 191, the constant of the underflow compare after a rounding carry
-     - A lane share is a whole multiple of 2 to the -1074, so a share below the smallest normal has at most 52 significant bits and is never rounded up. No share reaches that compare with a carry.
-   * - ``spmv_retire.sv`` line 70, a node of the trailing-zero count over sum bits 124 to 127
-     - The count only feeds the sticky bit, and any count of 124 or more leaves the sticky bit clear.
-   * - ``spmv_lane_window.sv`` line 208, the operand loaded without a record
-     - The operand of an entry without a record is never used.
-   * - ``spmv_lane_window.sv`` line 77, the reset of ``win_swapped``
-     - The registered ``win_ready`` is reset with it, so the rule that drops ``win_swapped`` clears it in the second cycle of any reset. The resets after a window load reach it with ``win_swapped`` high.
-   * - ``spmv_gate_ctrl.sv`` line 58, ``ent_valid | vec_event`` inverted in the event term of lane 1's gate
-     - The gate of lane 1 is then open in almost every cycle, since the hold count restarts from the inverted term, and an entry's cycle is still covered by the hold count or the lane's busy flag. Only power changes. The lane clock's edges are counted in the gate unit bench (``tests/unit/top``), not in this bench, which sees only the ports.
-   * - ``spmv_gate_ctrl.sv`` line 46, the reset hold count
-     - The hold then never ends and every gate stays open, which changes power only.
-   * - ``spmv_retire.sv`` line 230, the reset of ``out_valid``
-     - The flag then lasts into the first cycle of the reset, and the partial buffer that it writes is in reset in that cycle.
-   * - ``spmv_regport_core.sv`` line 71, the acknowledge term
-     - The acknowledge rises one core cycle early, in the cycle that registers the read data, and the ``reg_clk`` side takes the data two ``reg_clk`` edges later. Only the latency changes.
+   * - lane 12, ``spmv_retire.sv`` line 191, bit 0 of the constant in ``$signed(exponent) <= -13'sd1``
+     - Yosys reads the constant as a one-bit signed one, so the mutant compares ``exponent <= 0``. The two differ only when the biased exponent of the share's leading one is exactly 0 and the rounding carries, where the design gives the smallest normal and the mutant gives zero. A carry needs all 52 kept fraction bits set, and at that exponent the lowest of them weighs 2 to the -1075. Every product that reaches the accumulator is zero or a normal FP64 value, because subnormal products are flushed, so it is a whole multiple of 2 to the -1074. Sums keep that, and so does the accumulator's truncation, which clears the bits below a power of two. The bit of weight 2 to the -1075 is therefore always zero, and no input makes the two compares differ where they are used.
+   * - lane 26, ``spmv_retire.sv`` line 70, ``left_found`` of node 31 at level 2 of the trailing-zero tree stuck at 1
+     - The node covers sum bits 124 to 127. With the fault the count is still exact whenever a bit below 124 is set. Otherwise it reads 124 or 125 where the true count is 124 or more (an all-zero sum takes the zero path and is not counted). The count only feeds the sticky bit, which is set when the leading and trailing zeros together are fewer than 106, so any count of 124 or more leaves it clear in both versions.
+   * - lane 20, ``spmv_lane_window.sv`` line 208, the load condition ``read_valid & read_has_rec`` of ``operand_value`` and ``operand_x`` stuck at 1
+     - The operand registers then also load for an entry without a record and in idle cycles. The multiplier takes its operands only when ``in_valid`` is high, and for an entry with a record both versions load the same values in the same cycle. For an entry without a record, the product's NaN, infinity and normal flags all carry ``in_has_rec`` and are zero, and every data register of the multiplier and the accumulator loads only under the normal flag. The one register that still takes the operands is the product's sign, and the accumulator reads the sign only together with the infinity or normal flag. No share, and so no port, changes.
+   * - lane 104, ``spmv_lane_window.sv`` line 77, the reset of ``win_swapped``
+     - At the first edge of the lane's reset ``ready`` is cleared, so from the second edge on the rule that drops ``win_swapped`` clears it and no swap can set it. The flag can therefore differ only between the first two edges of the lane's reset. The lane's reset is the top's synchronized ``rst_n`` one register later, so the top's registers that read ``win_swapped`` (the vector broadcast and the gate control) are already in reset at those edges and stay in reset for at least 16 cycles. The same holds from a random start.
+   * - top 93, ``spmv_gate_ctrl.sv`` line 46, bit 1 of the next reset hold count stuck at 1
+     - The count then runs 8, 7, 6, 7, 6 and never reaches zero, so the reset term holds all nine root gates open for good. In the RTL ``scan_en`` reaches only the root gates and their enables, so the engine then behaves exactly as with ``scan_en`` high, with every clock running. A run that told the two apart would show a register that keeps its value only because its gate is closed, and gating is a power measure that the specification does not let change what the ports show. This is the design's rule and is not proved here, and only power changes while it holds.
+   * - top 96, ``spmv_retire.sv`` line 230 in lane 1, the reset of ``out_valid``
+     - In the first cycle of the lane's reset ``out_valid`` then repeats the last ``r2_valid`` and may write one share into entry 0 of the partial buffer. At the same edges the buffer's pointers and its count of stored partials are reset, and from the second edge ``out_valid`` is zero again. A stored partial is read only after the count has risen, so the first share after the reset rewrites entry 0 before it is read, and the stale word is never seen.
+   * - top 113, ``spmv_regport_core.sv`` line 71, ``acknowledge | access`` stuck at 1
+     - The core's acknowledge then rises with ``access``, one core cycle before the read data is registered and the write takes effect. The request rises on a ``reg_clk`` edge and the acknowledge follows it at most four core edges (5 ns) later in either version, so with the specified 1.25 ns and 10 ns periods both are first sampled at the same ``reg_clk`` edge. ``reg_rdata`` is taken two ``reg_clk`` edges after that, long after the read data settles. A ``rst_n`` between the two acknowledge times clears the acknowledge synchronizer at once, as it does in the design, and the held request is performed again after the reset. The ports therefore show the same values in every cycle.
