@@ -129,7 +129,7 @@ lane-signoff: $(LANE_RESULTS)/6_final.gds
 .PHONY: pictures
 pictures:
 	convert $(LANE_HOME)/reports/asap7/spmv_lane/base/final_all.webp.png -resize 640x440 PNG8:doc/images/spmv_lane.png
-	convert $(TOP_HOME)/reports/asap7/spmv_top/base/final_placement.webp.png -resize 440x880 PNG8:doc/images/spmv_top.png
+	convert $(TOP_HOME)/reports/asap7/spmv_top/eco/final_routing.webp.png -resize 440x880 PNG8:doc/images/spmv_top.png
 
 # checks outside the flow
 .PHONY: ci model test
@@ -155,6 +155,7 @@ signoff:
 	$(MAKE) lane-views
 	$(MAKE) lane-signoff
 	$(MAKE) top-final
+	$(MAKE) top-eco
 	$(MAKE) top-views
 	$(MAKE) top-signoff
 	$(MAKE) -k targets

@@ -12,10 +12,11 @@ Target                  Steps                                                   
 ``make top-synth``      Yosys with the lane as a black box, clock gates per enable         ``1_synth.odb``
 ``make top-floorplan``  outline, lanes and memories, fences, pins, power grid, scan swap  ``2_floorplan.odb``
 ``make top-place``      global placement, scan stitching, resizing, detailed placement     ``3_place.odb``
-``make top-cts``        root gates fixed, tree, clock wire repair, group alignment,        ``4_cts.odb``
-                        setup and hold repair
-``make top-route``      global route without clock spacing rules, repair, detailed route   ``5_route.odb``
+``make top-cts``        clock trunks, tree, branch levelling, setup and hold repair         ``4_cts.odb``
+``make top-route``      global route, slew and setup repair, branch levelling, hold        ``5_route.odb``
+                        chains, detailed route
 ``make top-final``      fill, extraction, GDS merged with the lane's GDS                   ``6_final.gds``
+``make top-eco``        hold buffers at the last pins on the routed database               ``eco/6_final.gds``
 ``make top-signoff``    the ``signoff`` command on ``signoff/spmv_top.toml``               ``build/signoff/spmv_top``
 ======================  ================================================================  ========================
 
@@ -40,7 +41,7 @@ The register port had a fence under the lane column alone in the first routed to
 Power grid
 ----------
 
-``flow/top/pdn.tcl`` builds the grid of the lane up to M6 and three layers above it. The bumps stand in a 50 um array for each rail, VSS offset by 25 um in both directions, and sign-off feeds each at five points along its M9 strap.
+``flow/top/pdn.tcl`` builds the grid of the lane up to M6 and three layers above it. The bumps stand in a 50 um array for each rail, VSS offset by 25 um in both directions. Each bump column is served by a group of six M9 straps, and sign-off feeds each bump at four points along each strap of its group under the 16 um pad (``make top-power-sources`` copies the points into ``signoff/spmv_top.toml``).
 
 ======  ==========================  ========  ========  ================================
 Layer   Use                         Width um  Pitch um  Grid
@@ -50,31 +51,39 @@ M5      straps                      0.12      2.7       core; 0.54 over the memo
 M6      straps                      0.576     5.4       core
 M7      straps, the lanes' feeds    0.544     10.8      core, joined to the lanes' M6
 M8      sideways to the M9 straps   2.0       6.0       core
-M9      under the bumps             12.0      50        core
+M9      six under each bump column  2.0       3.04      core, groups 50 um apart
 ======  ==========================  ========  ========  ================================
 
-M8 takes its widest straps, since each strip draws one of its rails up to 45 um sideways. M8 may be at most 2 um wide and then needs 1 um of spacing. The vias above M6 have wider cut pitches than pdngen's default, which would break the cut spacing of V6 and V7 and the via arrays of V8.
+M8 takes its widest straps, since each strip draws one of its rails up to 45 um sideways. M8 and M9 may be at most 2 um wide and then need 1 um of spacing, so the 12 um of M9 under each bump column is split into six straps on a pitch that is a multiple of the 80 nm track grid. The vias above M6 have wider cut pitches than pdngen's default, which would break the cut spacing of V6 and V7 and the via arrays of V8.
 
 Clock tree
 ----------
 
-``flow/top/cts_pre.tcl`` fixes the nine root gates in their fence, since the builder moves a gate to the middle of its sinks, puts repeaters every 40 um on the net from each lane gate to its lane, keeps the lanes' ``clk`` pins on the tree and holds the memories' clock pins off it, as in the lane. The builder balances each lane by the insertion delay of the lane's timing view.
+``flow/top/cts_pre.tcl`` fixes the nine root gates in their fence, puts repeaters every 40 um on the net from each lane gate to its lane's ``clk`` pin, and holds the memories' clock pins off the tree, as in the lane. ``flow/top/clock_trunk.tcl`` then builds the trunks, so that no clock net is drawn across a lane:
 
-``flow/top/cts_post.tcl`` then works on the built tree, with the alignment procedures of ``flow/top/clock_align.tcl``:
+1. Loads west of the lane column's middle leave the east strip on trunks of BUFx12 repeaters, at most 40 um apart, in the channel between lanes 1 and 2: one trunk for the stream input registers and the clock gates in front of them, one for the other free registers, and one for each unit gate with loads in the west strip.
+2. The free loads in the east strip and the south margin go behind a head buffer beside the root gates, so that the port's net drives only the root gates and the heads.
 
-1. Clock wires over 60 um are buffered (``repair_clock_nets``), which mends trunk nets of up to 125 um that clocked a few flops directly.
-2. The flops on the root net (gate control and reset stages, and the stream input registers ahead of the input buffer's and the vector broadcast's gates) come out 50 to 190 ps after the mean of the flops, because the builder balances them against the gated trees. Delay buffers ahead of each group come out one at a time until the group's mean is within 15 ps (``align_registers``).
-3. A lane's flops take the clock at its pin plus the view's mean insertion delay. A lane more than 15 ps late has its gate fed from the clock net of the earliest other lane gate, and a lane more than 15 ps early gets buffers behind its gate (``align_lanes``). In the frozen RTL's top the builder fed lane 1's gate from a branch 165 ps later than lane 3's.
-4. The shared step (``flow/scripts/cts_post.tcl``) hangs the memories on the register tree, reads the SDC again with the tree built and repairs setup and hold at both corners. Its 40 um wire repair is skipped, since it spread the balanced registers by 100 ps. The top's hold repair may add up to 40% new buffers.
-5. Pins still under the hold margin, lanes' inputs among them, get a chain of buffers of their own, sized to their slack, while their setup slack allows 30 ps a buffer (``flow/top/hold_mend.tcl``). A pin inside a fence gets its buffers inside the same fence.
+The builder grows a tree below each trunk's last repeater, each head and each gate, and skips the trunks' one-load nets. ``flow/top/cts_post.tcl`` then buffers clock wires over 60 um and levels the branches with ``flow/top/clock_align.tcl``. A branch is a root gate or a head with everything below it. A lane's flops count at its ``clk`` pin plus the mean of its timing view's shortest and longest insertion delay. Each branch gets delay buffers ahead of its head until its mean is within 10 ps of the latest branch, and the stream input registers stand 25 ps ahead, since their input delays count from the flops' mean with no minimum. The unit gates therefore see their clock one tree depth ahead of their flops. The shared step (``flow/scripts/cts_post.tcl``) hangs the memories on the register tree, reads the SDC again and repairs setup and hold at both corners, with up to 40% new buffers. Pins still under the hold margin get chains of buffers of their own (``flow/top/hold_mend.tcl``). Paths into and out of a lane take 20 ps more margin there, since the lane's timing view is optimistic for hold at its ports (*Flat timing against the lane's timing view*).
 
 Routing
 -------
 
-``flow/top/grt_pre.tcl`` takes the double-spacing rule off the clock nets before global routing, because the incremental router gave it up one net at a time after the repair, about seven minutes a net, in the register port's margin. Signals route on M2 to M7. No route of the frozen RTL's top crossed a lane on M7: the router took clock nets that the tree builder had drawn straight across a lane around the lane's end through the west strip, up to 240 um for 100 um. That put the input buffer's input registers up to 166 ps after the mean of the flops, and hold at the fast corner read -94 to -119 ps on global-route parasitics where the tree stage had read +5 ps. ``grt_pre.tcl`` therefore changes the repair after global routing:
+``flow/top/grt_pre.tcl`` takes the builder's double-spacing rule off the tree's nets, because the incremental router gave it up one net at a time after the repair, about seven minutes a net, in the register port's margin. The trunks and the lane repeaters' nets take a rule of double width and spacing instead, on M4 to M7, the platform's layers for clock nets. Signals route on M2 to M7. After global routing:
 
-1. setup is repaired first, by the stock repair, and routed incrementally;
-2. the register groups and the lanes are aligned again as after the tree, on global-route parasitics, and routed incrementally;
-3. pins under a hold margin of 10 ps get chains of buffers as in step 5 of the tree stage, and the design is legalised and routed again in full. The stock hold repair took 15 s an iteration here and had reached only -76 ps after 40 minutes, and the resizer stopped with EST-0104 (inconsistent parasitics state) on edits after step 2.
+1. slews are repaired with a margin of 20% (``SLEW_MARGIN``), and nets whose loads read over 240 ps are split into groups behind buffers of their own, as in the lane;
+2. setup is repaired by the stock repair and routed incrementally;
+3. the branches are levelled again on global-route parasitics, first taking delay buffers out of branches that came more than 30 ps late;
+4. pins under a hold margin of 10 ps (30 ps on lane paths) get chains of buffers, and the design is legalised and routed again in full.
+
+Port buffers and lane outputs
+-----------------------------
+
+``flow/top/port_buffers.tcl`` runs after global placement. The placer pulls a port's buffer to its one load, which left the port's driver or a lane's output to drive up to 110 um of wire, 516 ps of slew at the slow corner on the north scan ports whose lanes' scan pins face south. Each port buffer goes back beside its pin, and each lane output whose loads lie over 20 um away gets a buffer beside the pin, so that repair can size and split the long wire.
+
+ECO
+---
+
+``make top-eco`` copies the final database, its extracted parasitics and SDC into the flow variant ``eco`` and runs ``flow/scripts/eco.tcl`` there. Every register data pin under 5 ps of hold at either corner gets delay buffers at the pin, about 12 ps each at the fast corner, as far as its setup slack allows. Legalisation may move neighbouring cells. The nets of every new or moved cell lose their wires and are routed again, incrementally in global routing and then in detailed routing; a pin left without an access point (DRT-1231) has its net routed again too. The variant's final report and GDS steps then run, and sign-off, the views and the target scripts read the variant's results.
 
 The figures of the routed top are in *Runs* and in the README.

@@ -1,7 +1,7 @@
 # the targets that signoff does not measure, on the final layouts and the
 # sign-off runs' parasitics; run as make -k targets
 LANE_FINAL = $(LANE_RESULTS)/6_final
-TOP_FINAL = $(TOP_RESULTS)/6_final
+TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 LANE_SIGNOFF = build/signoff/spmv_lane
 TOP_SIGNOFF = build/signoff/spmv_top
 TARGET_CHECKS = target-macros target-slvt target-gating target-floorplan target-ir target-scan-lane \

@@ -1,43 +1,39 @@
-# Alignment of the top's clock tree, run after the tree is built (with
+# Balance of the top's clock branches, run after the tree is built (with
 # placement parasitics) and again after global routing (with its
 # parasitics). Procedures shared by hooks are global, since ORFS sources a
 # hook inside a procedure.
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+# mean insertion delay of a lane's timing view: its clk pin's rising arcs
+proc insertion_delay {lib} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set start [string first {pin("clk")} $text]
+  set text [string range $text $start [string first {pin(} $text [expr {$start + 5}]]]
+  set values [regexp -all -inline {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
+  if {[llength $values] != 4} {
+    error "no min and max clock tree rise in $lib"
   }
-  expr {$total / max([llength $pins], 1)}
+  expr {([lindex $values 1] + [lindex $values 3]) / 2.0}
 }
 
-# flop clock pins of the core clock, without the register port's own side
+# clock pins of the core flops and memories, without the register port's
+# own side and the synchronizers' first stages
 proc core_clock_pins {} {
   set pins {}
   foreach pin [get_pins -hierarchical */CLK] {
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $cell]
-    if {![regexp {^(SDF|DFF|ASYNC)} [get_property $cell ref_name]]} continue
+    if {![regexp {^(SDF|DFF|ASYNC|fake)} [get_property $cell ref_name]]} continue
     if {[string match u_regport/u_host/* $name] || [string match *sync* $name]} continue
     lappend pins $pin
   }
   return $pins
 }
 
-# clock pins of the core flops whose instance name matches a pattern
-proc clock_pins_matching {pins pattern} {
-  set matched {}
-  foreach pin $pins {
-    if {[regexp $pattern [get_full_name [get_cells -of_objects $pin]]]} {
-      lappend matched $pin
-    }
-  }
-  return $matched
-}
-
-# delay buffers in single file on the clock path of a pin, nearest first
-proc delay_chain {pin} {
-  set chain {}
+# the branch head above a clock pin: the first of the heads met on the way
+# up to the clk port
+proc branch_of {pin heads} {
   set net [[sta::sta_to_db_pin $pin] getNet]
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     set driver ""
@@ -45,125 +41,172 @@ proc delay_chain {pin} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq ""} break
-    if {[string match *delaybuf_* [$driver getName]] && [llength [$net getITerms]] == 2} {
-      lappend chain [$driver getName]
+    if {[dict exists $heads [$driver getName]]} {
+      return [$driver getName]
     }
     set input [$driver findITerm A]
     if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL"} break
     set net [$input getNet]
   }
-  return $chain
+  return ""
 }
 
-# The delay buffers ahead of a group come out one at a time, latest pin
-# first, until the group's mean is within 15 ps of the target.
-proc align_group {label pins target parasitics} {
-  set before [mean_arrival $pins]
-  set removed 0
-  while {[mean_arrival $pins] - $target >= 15 && $removed < 20} {
-    set latest [lindex $pins 0]
-    foreach pin $pins {
-      if {[get_property $pin arrival_max_rise] > [get_property $latest arrival_max_rise]} {
-        set latest $pin
-      }
-    }
-    set chain [delay_chain $latest]
-    if {![llength $chain]} break
-    remove_buffers [lindex $chain 0]
-    estimate_parasitics $parasitics
-    incr removed
-  }
-  puts [format "clock: %s %.1f ps after the flops' mean %.1f, now %.1f after %d buffers removed" \
-    $label [expr {$before - $target}] $target [expr {[mean_arrival $pins] - $target}] $removed]
-}
-
-# mean insertion delay of a lane's timing view, from its clk pin's arcs
-proc insertion_delay {lib} {
-  set handle [open $lib]
-  set text [read $handle]
-  close $handle
-  set start [string first {pin("clk")} $text]
-  set text [string range $text $start [string first {pin(} $text [expr {$start + 5}]]]
-  set values [regexp -all -inline {values\("([0-9.]+)"\)} $text]
-  set total 0.0
-  foreach {match value} $values {
-    set total [expr {$total + $value}]
-  }
-  expr {$total / max([llength $values] / 2, 1)}
-}
-
-# The root registers and the input registers ahead of the unit gates are
-# aligned with the mean of the core flops.
-proc align_registers {parasitics} {
-  set core_pins [core_clock_pins]
-  set target [mean_arrival $core_pins]
-  align_group "root registers" [clock_pins_matching $core_pins {^(u_gate_ctrl|u_resets)/}] \
-    $target $parasitics
-  align_group "input buffer's input registers" \
-    [clock_pins_matching $core_pins {^u_inbuf/(port_valid|in_data|in_flags)}] $target $parasitics
-  align_group "vector broadcast's input registers" \
-    [clock_pins_matching $core_pins {^u_vecload/(port_valid|beat_count|in_data|in_addr|in_last|in_short)}] \
-    $target $parasitics
-}
-
-# A lane's flops take the clock at its pin plus the mean of the view's
-# insertion delays. A lane that falls more than 15 ps late has its gate fed
-# from the clock net of the earliest other lane gate, and a lane that falls
-# early gets buffers behind its gate.
-proc align_lanes {parasitics} {
+# The branches: every root gate and every head that the trunk script put on
+# the clk port's net (clock_trunk.tcl). A lane's flops take the clock at its
+# pin plus the mean of the view's shortest and longest insertion delay.
+proc clock_branches {} {
   set block [ord::get_db_block]
+  set heads [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_gate_[a-z0-9]+/u_icg$} $name]} {
+      dict set heads $name [list $inst [[$inst getMaster] findMTerm CLK]]
+    } elseif {[regexp {^(clkhead_root|clktrunk_root_0|clktrunk_ports_0)$} $name]} {
+      dict set heads $name [list $inst [[$inst getMaster] findMTerm A]]
+    }
+  }
   set lane_lib [lsearch -inline -glob $::env(SLOW_LIB_FILES) *spmv_lane_slow.lib]
   set lane_insertion [insertion_delay $lane_lib]
-  set target [mean_arrival [core_clock_pins]]
+  set sinks [dict create]
+  foreach pin [core_clock_pins] {
+    set head [branch_of $pin $heads]
+    if {$head ne ""} { dict lappend sinks $head [list $pin 0.0] }
+  }
   foreach pin [get_pins u_lane*/clk] {
-    set lane [get_full_name [get_cells -of_objects $pin]]
-    set gate_name u_gate_[string range $lane 2 end]/u_icg
-    set gate [$block findInst $gate_name]
-    set late [expr {[get_property $pin arrival_max_rise] + $lane_insertion - $target}]
-    if {$late > 15} {
-      set clock_pin [get_pins $gate_name/CLK]
-      set earliest ""
-      foreach other [get_pins u_gate_lane*/u_icg/CLK] {
-        if {$other eq $clock_pin} continue
-        if {$earliest eq "" || [get_property $other arrival_max_rise] < [get_property $earliest arrival_max_rise]} {
-          set earliest $other
-        }
-      }
-      set gain [expr {[get_property $clock_pin arrival_max_rise] - [get_property $earliest arrival_max_rise]}]
-      if {$gain > 15} {
-        set old_net [get_nets -of_objects $clock_pin]
-        set new_net [get_nets -of_objects $earliest]
-        set driver [get_cells -of_objects [get_pins -of_objects $old_net -filter "direction == output"]]
-        disconnect_pin $old_net $clock_pin
-        connect_pin $new_net $clock_pin
-        # a buffer left with no load goes, with its net
-        if {![llength [get_pins -of_objects $old_net -filter "direction == input"]]
-            && [string match BUF* [get_property $driver ref_name]]} {
-          disconnect_pin $old_net [get_pins -of_objects $driver -filter "direction == output"]
-          delete_net $old_net
-          set input_net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
-          disconnect_pin $input_net [get_pins -of_objects $driver -filter "direction == input"]
-          delete_instance $driver
-        }
-        estimate_parasitics $parasitics
-        puts [format "clock: %s %.1f ps late, its gate now fed from %s, %.1f ps earlier" \
-          $lane $late [get_full_name $new_net] $gain]
-      }
+    set head [branch_of $pin $heads]
+    if {$head ne ""} { dict lappend sinks $head [list $pin $lane_insertion] }
+  }
+  return [list $heads $sinks]
+}
+
+proc branch_mean {sinks} {
+  set total 0.0
+  foreach sink $sinks {
+    lassign $sink pin offset
+    set total [expr {$total + [get_property $pin arrival_max_rise] + $offset}]
+  }
+  expr {$total / max([llength $sinks], 1)}
+}
+
+# one delay buffer ahead of a head's clock input, on a net of its own
+proc add_delay {inst mterm} {
+  set block [ord::get_db_block]
+  set iterm [$inst getITerm $mterm]
+  set input [$iterm getNet]
+  set count 0
+  while {[$block findInst clkdelay_[$inst getName]_$count] ne "NULL"} { incr count }
+  set name clkdelay_[$inst getName]_$count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# the delay buffer nearest a head's clock input comes out
+proc drop_delay {inst mterm} {
+  set iterm [$inst getITerm $mterm]
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} break
+  }
+  set buffer [$driver getInst]
+  if {![string match clkdelay_* [$buffer getName]] || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set input [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $iterm connect $input
+  return 1
+}
+
+# The stream input registers stand this far ahead of the other flops, since
+# their inputs count from the flops' mean with no minimum delay.
+set ::port_register_lead 25.0
+
+# Every branch is brought within 10 ps of the latest one's mean, by delay
+# buffers ahead of its head, so that a unit's gate sees its clock shortly
+# before its own flops. After global routing a branch that came late loses
+# buffers of its own first.
+proc balance_branches {parasitics} {
+  lassign [clock_branches] heads sinks
+  set means [dict create]
+  dict for {head pins} $sinks {
+    dict set means $head [branch_mean $pins]
+  }
+  set target -1e9
+  dict for {head mean} $means {
+    set lead [expr {$head eq "clktrunk_ports_0" ? $::port_register_lead : 0.0}]
+    set target [expr {max($target, $mean + $lead)}]
+  }
+  dict for {head pins} $sinks {
+    lassign [dict get $heads $head] inst mterm
+    set before [dict get $means $head]
+    set branch_target [expr {$head eq "clktrunk_ports_0" ? $target - $::port_register_lead : $target}]
+    set added 0
+    set removed 0
+    # most of the buffers at once, at 25 ps each, then one at a time
+    set bulk [expr {max(0, int(($branch_target - $before) / 25.0) - 1)}]
+    for {set k 0} {$k < $bulk} {incr k} {
+      add_delay $inst $mterm
+      incr added
     }
-    set early [expr {$target - [get_property $pin arrival_max_rise] - $lane_insertion}]
-    set before $early
-    set count 0
-    while {$early > 15 && $count < 8} {
-      set gate_net [[$gate findITerm GCLK] getNet]
-      lassign [[$gate findITerm GCLK] getAvgXY] found x y
-      insert_buffer -net [$gate_net getName] -buffer_cell BUFx12_ASAP7_75t_L \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clkdelay_$lane -net_name clknet_delay_$lane
+    if {$bulk} { estimate_parasitics $parasitics }
+    while {[branch_mean $pins] - $branch_target < -10 && $added < 30} {
+      add_delay $inst $mterm
       estimate_parasitics $parasitics
-      set early [expr {$target - [get_property $pin arrival_max_rise] - $lane_insertion}]
-      incr count
+      incr added
     }
-    puts [format "clock: %s flops %.1f ps before the top's mean, now %.1f after %d buffers" \
-      $lane $before $early $count]
+    puts [format "clock: branch %-24s %4d sinks, %6.1f ps to %6.1f ps against %6.1f, %d delay buffers added" \
+      $head [llength $pins] $before [branch_mean $pins] $branch_target $added]
+  }
+}
+
+# The latest branch sets the target. Branches that global routing made late
+# lose delay buffers before the others gain them.
+proc rebalance_branches {parasitics} {
+  lassign [clock_branches] heads sinks
+  set means [dict create]
+  dict for {head pins} $sinks {
+    dict set means $head [branch_mean $pins]
+  }
+  set lowest [tcl::mathfunc::min {*}[dict values $means]]
+  dict for {head pins} $sinks {
+    lassign [dict get $heads $head] inst mterm
+    set mean [dict get $means $head]
+    set removed 0
+    while {$mean - $lowest > 30 && [drop_delay $inst $mterm]} {
+      incr removed
+      estimate_parasitics $parasitics
+      set mean [branch_mean $pins]
+    }
+    if {$removed} {
+      puts [format "clock: branch %s %d delay buffers removed, now %.1f ps" $head $removed $mean]
+    }
+  }
+  balance_branches $parasitics
+}
+
+proc report_branches {} {
+  lassign [clock_branches] heads sinks
+  dict for {head pins} $sinks {
+    set low 1e9
+    set high -1e9
+    foreach sink $pins {
+      lassign $sink pin offset
+      set arrival [expr {[get_property $pin arrival_max_rise] + $offset}]
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+    puts [format "clock: branch %-24s %4d sinks, mean %6.1f, from %6.1f to %6.1f ps" \
+      $head [llength $pins] [branch_mean $pins] $low $high]
   }
 }

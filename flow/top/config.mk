@@ -50,6 +50,7 @@ export SCAN_OWN_CHAIN_CLOCK = reg_clk
 export SCAN_ORDER_FILE = $(WORK_HOME)/scan_chains.txt
 export SCAN_SYNC_PATTERN = *sync*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export PLACE_DENSITY = 0.60
 
 # The lanes leave only M7 to the router over most of the die, so the placer's
@@ -64,6 +65,10 @@ export TIMING_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
+
+# Slews at sign-off read up to 60% over the flow's estimate on the top's
+# long nets, so its repairs aim 20% under the limit.
+export SLEW_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl

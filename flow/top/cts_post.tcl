@@ -10,17 +10,13 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_align.tcl]
 
-# The builder balances the flops on the root net against the root gates
-# with their trees, and put them 75 to 190 ps after the other flops. That
-# failed hold by 230 ps into the gate control, and by 184 ps from the
-# stream ports into the input registers ahead of the unit gates, which
-# then took more hold buffers than the repair allows (RSZ-0060). The delay
-# buffers ahead of each group come out one at a time until it is level.
-align_registers -placement
-
-# A lane's flops take the clock at its pin plus the mean of the view's
-# insertion delays. Where that falls early, buffers go in behind its gate.
-align_lanes -placement
+# The builder balances each tree on its own. The branches are levelled here
+# against the latest, which is a lane's flops, by delay buffers ahead of
+# their heads, so that the unit gates see their clock a tree's depth
+# before their flops and not the whole lane insertion delay.
+report_branches
+balance_branches -placement
+report_branches
 detailed_placement
 
 # The shared step repairs clock wires longer than 40 um, which suits the

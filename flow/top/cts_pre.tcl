@@ -63,3 +63,5 @@ foreach iterm $lane_pins {
   $iterm connect $previous
   puts "cts: $lane clk behind $count repeaters"
 }
+
+source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -11,6 +11,19 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt: $released clock nets routed without their spacing rule"
 
+# The long clock nets, the trunks through the channel and the repeaters to
+# the lanes' clk pins, take twice the width and spacing on M4 to M7, the
+# layers that global routing gives clock nets.
+create_ndr -name clock_trunk -width {M4:2* M5:2* M6:2* M7:2*} -spacing {M4:2* M5:2* M6:2* M7:2*}
+set assigned 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^(clktrunk_|clknet_u_lane)} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr assigned
+  }
+}
+puts "grt: $assigned trunk and lane clock nets on the double rule"
+
 # Global routing takes clock nets that cross a lane around its end through
 # the west strip (no M7 guide of the first frozen-RTL top crossed a lane),
 # where the tree builder's estimate had them straight across. In that top
@@ -23,6 +36,25 @@ puts "grt: $released clock nets routed without their spacing rule"
 # second routing took other detours and moved the clock again.
 source [file join [file dirname [info script]] clock_align.tcl]
 source [file join [file dirname [info script]] hold_mend.tcl]
+source [file join [file dirname [info script]] .. scripts split_loads.tcl]
+
+# Slew repair as in the lane: the stock repair with the top's slew margin,
+# then nets whose loads read over 240 ps are split, and the design is
+# routed again in full.
+rename repair_design_helper repair_design_helper_stock
+proc repair_design_helper {args} {
+  repair_design_helper_stock {*}$args
+  estimate_parasitics -global_routing
+  set added [split_slow_nets 240 24 BUFx6f_ASAP7_75t_L]
+  if {$added} {
+    detailed_placement
+    global_connect
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_split.rpt \
+      {*}$::env(GLOBAL_ROUTE_ARGS)
+    estimate_parasitics -global_routing
+  }
+  puts "split: $added buffers; [slow_pins 240] load pins over 240 ps, [slow_pins 320] over 320 ps"
+}
 
 proc report_slack {label} {
   foreach corner $::env(CORNERS) {
@@ -44,8 +76,8 @@ proc repair_timing_helper {args} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   report_slack setup_repaired
-  align_registers -global_routing
-  align_lanes -global_routing
+  report_branches
+  rebalance_branches -global_routing
   global_route -start_incremental
   detailed_placement
   global_connect

@@ -2,6 +2,24 @@
 # inputs between a unit's gated tree and the flops ahead of its gate. Each
 # is given buffers of its own at its pin, as many as its setup slack allows
 # at 30 ps a buffer at the slow corner.
+# Paths into and out of a lane take 20 ps more. The lane's timing view
+# gives its clock-to-output from the lane's late analysis and its input
+# checks without the top's OCV derates, so flat timing read the partials
+# into the collector 14 ps worse and the entries into lane 3 up to 19 ps
+# worse than the view (runs/lane-view-flat.rst).
+set ::lane_port_hold_extra 20.0
+
+proc pin_hold_margin {pin margin} {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "spmv_lane"} {
+    return [expr {$margin + $::lane_port_hold_extra}]
+  }
+  set path [find_timing_paths -to $pin -path_delay min]
+  if {[llength $path] && [string match u_lane* [get_full_name [get_property $path startpoint]]]} {
+    return [expr {$margin + $::lane_port_hold_extra}]
+  }
+  return $margin
+}
+
 proc mend_hold {margin parasitics prefix} {
   set candidates [all_registers -data_pins]
   set macros [get_cells -hierarchical -filter "ref_name =~ fake*"]
@@ -18,18 +36,21 @@ proc mend_hold {margin parasitics prefix} {
     set pins {}
     foreach pin $candidates {
       set hold [get_property $pin slack_min]
-      if {$hold eq "" || $hold >= $margin} continue
+      if {$hold eq "" || $hold >= $margin + $::lane_port_hold_extra} continue
+      set pin_margin [pin_hold_margin $pin $margin]
+      if {$hold >= $pin_margin} continue
       set setup [get_property $pin slack_max]
-      if {$setup ne "" && $setup < 3 * $margin} continue
-      lappend pins $pin
+      if {$setup ne "" && $setup < 3 * $pin_margin} continue
+      lappend pins [list $pin $pin_margin]
     }
     if {![llength $pins]} break
     puts "hold: round $round, [llength $pins] pins under the hold margin"
-    foreach pin $pins {
-      set count [expr {int(ceil(($margin - [get_property $pin slack_min]) / 12.0))}]
+    foreach item $pins {
+      lassign $item pin pin_margin
+      set count [expr {int(ceil(($pin_margin - [get_property $pin slack_min]) / 12.0))}]
       set setup [get_property $pin slack_max]
       if {$setup ne ""} {
-        set count [expr {min($count, int(($setup - $margin) / 30.0))}]
+        set count [expr {min($count, int(($setup - $pin_margin) / 30.0))}]
       }
       set iterm [sta::sta_to_db_pin $pin]
       set load_net [$iterm getNet]

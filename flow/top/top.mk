@@ -41,7 +41,8 @@ TOP_SYNTH_INPUTS = flow/common.mk flow/top/config.mk flow/scripts/synth.tcl
 TOP_FLOORPLAN_INPUTS = flow/common.mk flow/top/config.mk flow/top/floorplan.tcl flow/top/macros.tcl \
   flow/top/pdn.tcl flow/top/pins.tcl flow/top/regions.tcl flow/scripts/scan_swap.tcl \
   constraints/spmv_top.flow.sdc
-TOP_PLACE_INPUTS = flow/common.mk flow/top/config.mk flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl
+TOP_PLACE_INPUTS = flow/common.mk flow/top/config.mk flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl \
+  flow/top/port_buffers.tcl
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-timing
 
@@ -78,9 +79,10 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 	  RUN_LOG_NAME_STEM=timing_3_place REPORT_STAGE=3_place
 
 TOP_CTS_INPUTS = flow/common.mk flow/top/config.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/hold_mend.tcl flow/top/clock_align.tcl \
+  flow/top/clock_trunk.tcl \
   flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl constraints/spmv_top.flow.sdc
 TOP_ROUTE_INPUTS = flow/common.mk flow/top/config.mk flow/top/grt_pre.tcl flow/top/clock_align.tcl \
-  flow/top/hold_mend.tcl flow/scripts/supplies.tcl
+  flow/top/hold_mend.tcl flow/scripts/supplies.tcl flow/scripts/split_loads.tcl
 TOP_FINAL_INPUTS = flow/common.mk flow/top/config.mk $(TOP_LANE_VIEWS)/spmv_lane.gds
 
 .PHONY: top-cts top-route top-final top-signoff
@@ -108,6 +110,27 @@ $(TOP_HOME)/final.sum: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL_INPUTS) $(TOP_LANE
 $(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.sum
 	$(TOP_ORFS) do-finish do-gds
 
+# The last violations of the routed top are fixed in place by a scripted
+# ECO (flow/scripts/eco.tcl) in the flow variant eco, whose final report and
+# GDS steps then run as for the base. Its results are the top that sign-off,
+# the views and the target scripts read.
+TOP_ECO_RESULTS = $(TOP_HOME)/results/asap7/spmv_top/eco
+TOP_ECO_HOLD_MARGIN = 5
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_HOME)/eco.sum: $(TOP_RESULTS)/6_final.gds flow/scripts/eco.tcl flow/top/config.mk
+	$(stamp)
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_HOME)/eco.sum
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
+	for name in 6_eco_in 5_route 6_1_fill; do cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/$$name.sdc; done
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
 # the bump positions of the power grid into the sign-off configuration
 .PHONY: top-power-sources
 top-power-sources: $(TOP_RESULTS)/2_floorplan.odb
@@ -118,10 +141,10 @@ TOP_VIEWS = $(TOP_HOME)/views
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/spmv_top.lef
 
-$(TOP_VIEWS)/spmv_top.lef: $(TOP_RESULTS)/6_final.gds flow/scripts/write_views.tcl constraints/spmv_top.flow.sdc
-	$(call write_views,spmv_top,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_ORFS))
+$(TOP_VIEWS)/spmv_top.lef: $(TOP_ECO_RESULTS)/6_final.gds flow/scripts/write_views.tcl constraints/spmv_top.flow.sdc
+	$(call write_views,spmv_top,$(TOP_ECO_RESULTS),$(TOP_VIEWS),$(TOP_ORFS) FLOW_VARIANT=eco)
 
 # The whole sign-off of the routed top. Its levels check wants the lane's
 # own whole run, which the configuration names.
-top-signoff: $(TOP_RESULTS)/6_final.gds
+top-signoff: $(TOP_ECO_RESULTS)/6_final.gds
 	signoff run signoff/spmv_top.toml -j 4 --out build/signoff/spmv_top
