@@ -24,37 +24,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt: $assigned trunk and lane clock nets on the double rule"
 
-# Global routing takes clock nets that cross a lane around its end through
-# the west strip (no M7 guide of the first frozen-RTL top crossed a lane),
-# where the tree builder's estimate had them straight across. In that top
-# the input buffer's input registers came 113 ps and lane 1 109 ps later
-# than after the tree stage, and hold read -94 ps at the fast corner on 961
-# endpoints. So the clock is aligned again on global-route parasitics,
-# setup is repaired, and the hold misses left get buffers at their pins.
-# The stock hold repair took 15 s an iteration there and had reached only
-# -76 ps after 40 minutes. Every edit is routed incrementally: a full
-# second routing took other detours and moved the clock again.
+# After global routing, setup is repaired, the clock branches are levelled
+# again on its parasitics, and the hold misses left get buffers at their
+# pins. The stock hold repair took 15 s an iteration on the first routed
+# top and had reached only -76 ps after 40 minutes.
 source [file join [file dirname [info script]] clock_align.tcl]
 source [file join [file dirname [info script]] hold_mend.tcl]
-source [file join [file dirname [info script]] .. scripts split_loads.tcl]
 
-# Slew repair as in the lane: the stock repair with the top's slew margin,
-# then nets whose loads read over 240 ps are split, and the design is
-# routed again in full.
-rename repair_design_helper repair_design_helper_stock
-proc repair_design_helper {args} {
-  repair_design_helper_stock {*}$args
-  estimate_parasitics -global_routing
-  set added [split_slow_nets 240 24 BUFx6f_ASAP7_75t_L]
-  if {$added} {
-    detailed_placement
-    global_connect
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_split.rpt \
-      {*}$::env(GLOBAL_ROUTE_ARGS)
-    estimate_parasitics -global_routing
-  }
-  puts "split: $added buffers; [slow_pins 240] load pins over 240 ps, [slow_pins 320] over 320 ps"
-}
+# slew repair as in the lane, with the top's slew margin
+source [file join [file dirname [info script]] .. scripts grt_pre.tcl]
 
 proc report_slack {label} {
   foreach corner $::env(CORNERS) {
@@ -78,10 +56,13 @@ proc repair_timing_helper {args} {
   report_slack setup_repaired
   report_branches
   rebalance_branches -global_routing
-  global_route -start_incremental
+  # The delay buffers are odb edits, which the router's incremental mode
+  # does not know (legalisation stopped in its callback), so the design is
+  # legalised and routed again in full.
   detailed_placement
   global_connect
-  global_route -end_incremental
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
   estimate_parasitics -global_routing
   report_slack clock_aligned
   # 5 ps over the tree stage's margin, for the step to detailed routes

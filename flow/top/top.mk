@@ -82,7 +82,7 @@ TOP_CTS_INPUTS = flow/common.mk flow/top/config.mk flow/top/cts_pre.tcl flow/top
   flow/top/clock_trunk.tcl \
   flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl constraints/spmv_top.flow.sdc
 TOP_ROUTE_INPUTS = flow/common.mk flow/top/config.mk flow/top/grt_pre.tcl flow/top/clock_align.tcl \
-  flow/top/hold_mend.tcl flow/scripts/supplies.tcl flow/scripts/split_loads.tcl
+  flow/top/hold_mend.tcl flow/scripts/supplies.tcl flow/scripts/split_loads.tcl flow/scripts/grt_pre.tcl
 TOP_FINAL_INPUTS = flow/common.mk flow/top/config.mk $(TOP_LANE_VIEWS)/spmv_lane.gds
 
 .PHONY: top-cts top-route top-final top-signoff
