@@ -16,7 +16,7 @@ Target                  Steps                                                   
 ``make top-route``      global route, slew and setup repair, branch levelling, hold        ``5_route.odb``
                         chains, detailed route
 ``make top-final``      fill, extraction, GDS merged with the lane's GDS                   ``6_final.gds``
-``make top-eco``        hold buffers at the last pins on the routed database               ``eco/6_final.gds``
+``make top-eco``        threshold-voltage swaps for the last hold and setup misses         ``eco/6_final.gds``
 ``make top-signoff``    the ``signoff`` command on ``signoff/spmv_top.toml``               ``build/signoff/spmv_top``
 ======================  ================================================================  ========================
 
@@ -84,6 +84,6 @@ Port buffers and lane outputs
 ECO
 ---
 
-``make top-eco`` copies the final database, its extracted parasitics and SDC into the flow variant ``eco`` and runs ``flow/scripts/eco.tcl`` there. Every register data pin under 5 ps of hold at either corner gets delay buffers at the pin, about 12 ps each at the fast corner, as far as its setup slack allows. Legalisation may move neighbouring cells. The nets of every new or moved cell lose their wires and are routed again, incrementally in global routing and then in detailed routing; a pin left without an access point (DRT-1231) has its net routed again too. The variant's final report and GDS steps then run, and sign-off, the views and the target scripts read the variant's results.
+``make top-eco`` copies the final database, its extracted parasitics and SDC into the flow variant ``eco`` and runs ``flow/scripts/eco.tcl`` there, with the parasitics read for both corners. Each register data pin or macro input under 5 ps of hold takes a slower threshold-voltage flavour (SLVT to LVT to RVT) on the cells of its shortest path, one cell at a time, the launching flop last, while its setup slack stays over 15 ps and the design's worst setup slack does not fall. Each failing setup path then takes faster flavours while hold stays met. A flavour swap keeps the cell's footprint, pins and wires, so nothing is placed or routed again. The variant's final report and GDS steps then run, and sign-off, the views and the target scripts read the variant's results.
 
 The figures of the routed top are in *Runs* and in the README.

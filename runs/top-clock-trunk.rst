@@ -1,0 +1,52 @@
+Top clock trunk through the channel
+===================================
+
+The top routed from the frozen RTL read port skew of 100.9, 108.0 and 115.5 ps at SS, TT and FF against 62.5 ps, hold at -119 ps after global routing, and needed 5,108 buffers to mend it (*top-route-hold.rst*). Its cause was the tree builder's own topology: trees whose sinks lay in both strips were drawn straight across a lane, where M1 to M6 belong to the lane and M7 runs north-south only, so global routing took those nets round the lane's end, up to 240 um for 100 um.
+
+Structure
+---------
+
+``flow/top/clock_trunk.tcl`` now builds the top's clock structure ahead of the tree builder, finding every object by query:
+
+- The root gates stay in their fence beside the ``clk`` pin. The port's net drives only the nine root gates and three branch heads.
+- Every clock load west of the lane column's middle leaves the east strip on a trunk of BUFx12 repeaters placed in the channel between lanes 1 and 2, at most 40 um apart, one row per trunk: one for the stream input registers (with the clock gates in front of them), one for the other ungated registers, and one for each unit gate with loads in the west strip. The builder grows a tree below each trunk's last repeater in the west strip.
+- The ungated loads in the east and south go behind a head buffer beside the root gates, so that the builder does not balance the root gates against flops.
+- The trunks and the repeaters to the lanes' ``clk`` pins take a non-default rule of double width and spacing on M4 to M7, the layers that global routing gives clock nets (``flow/top/grt_pre.tcl``).
+
+``flow/top/clock_align.tcl`` then levels the branches (each root gate, and each head on the port's net) by delay buffers ahead of the head, against the latest branch, where a lane's flops count at its ``clk`` pin plus the mean of its timing view's shortest and longest insertion delay (265.2 ps at SS). The stream input registers are set 25 ps ahead of the others, because their input delays count from the flops' mean with no minimum. After global routing the same step runs again on its parasitics, first taking delay buffers out of branches that came late.
+
+Trials
+------
+
+Each trial was judged with a probe of the clock tree stage on the same placement (``clock: branch`` lines give each branch's mean and range at SS, placement parasitics).
+
+==============================================  =====================================  ==========================================
+Trial                                           Clock at SS after the tree             Hold at the fast corner, before repair
+==============================================  =====================================  ==========================================
+builder on the listed nets only (-clk_nets)     collector's flops 253 to 441 ps,       not judged
+                                                gated branches not balanced
+stock builder below the trunks                  flops 600 to 775 ps                    1,964 endpoints, -122.5 ps, TNS -48.0 ns
+same, branches levelled                         branch means within 17 ps              2,149 endpoints, -104.3 ps, TNS -53.6 ns
+same, each leaf levelled to the 90th            925 delay buffers, flops 673 to        2,194 endpoints, -123.8 ps, TNS -48.7 ns
+percentile                                      868 ps
+==============================================  =====================================  ==========================================
+
+The builder balances only the nets that it is given, so the first trial left the gated trees unbalanced against their units' free flops. The levelling of leaves did not reduce hold misses and was dropped. The largest group of hold misses in the stock-builder trial was 384 stream inputs into the input buffer's input registers and 128 into the vector broadcast's, up to 120 ps late on the west strip's shared tree, which led to their own trunk.
+
+Result
+------
+
+Top built from commit 0082fed (RTL with the flopped root-gate enables), branch means at SS in ps:
+
+=====================  ================  =====================  ================
+Branch                 after the tree    global route, before   change
+                                         levelling
+=====================  ================  =====================  ================
+lanes 0 to 3           679.7 to 701.5    690.8 to 715.6         +11 to +14
+stream input regs      661.6             685.4                  +24
+unit gates             680.6 to 701.9    699.1 to 727.6         +18 to +29
+free, west trunk       684.9             748.8                  +64
+free, east and south   684.5             765.2                  +81
+=====================  ================  =====================  ================
+
+The lanes' clocks now move together from the tree to global routing, within 25 ps of each other, where lane 1 had come 109 ps late on the old tree. The free registers' trees, which run along the south margin and the west strip, came 64 and 81 ps later on global-route parasitics, and the branches were levelled again there. Hold still needs many buffers: the tree stage's stock repair added 11,581 and the pin chains 1,850 (30 ps of margin on lane paths), and global routing read -80.1 ps at the fast corner after the levelling and took 3,845 more, for -9.0 ps hold at FF and -30.9 ps setup at SS on global-route parasitics. The trunk removed the lane-end detours but not the spread inside the builder's trees (the unit branches' flops range over 150 ps, with single flops on the vector broadcast's and the distributor's branches at 300 to 375 ps), which is what the hold repair pays for. That spread is left open.
