@@ -110,4 +110,4 @@ The plan was reviewed twice against the requirements, independently of its writi
 
 Every bench run named above passes on the RTL and on the synthesized and final netlists of both levels, in the ``bench`` and ``gatesim`` checks of the lane's and the top's sign-off runs. Both protocol models end with ``No error found`` (see *Roding-SpMV protocol models*).
 
-The clock trunk through the channels, the clock routing rule and the M9 strap groups were added to the plan after the second review and have not been reviewed.
+The clock trunk through the channels, the clock routing rule, the M9 strap groups and the flopped root-gate enables were added to the plan after the second review and have not been reviewed.

@@ -231,11 +231,9 @@ Clocks
 Clock tree
 ~~~~~~~~~~
 
-The clock root stands at ``clk``, at the middle of the east edge, in a 10.8 um fence with the nine root gates and the flops that compute their enables. The trunk runs from the root through the east strip and then west to the west strip only through the three channels between the lanes and the north and south margins, and its buffers are placed in the strips, the channels and the margins. No clock net of the top is drawn across a lane, because over a lane the top owns only M7, which is vertical, and a clock wire there would couple into the lane's own routing below it and sit outside the lane's timing view. Each lane's ``clk`` pin is on the lane's east edge, so its root gate reaches it through the east strip alone, with a repeater every 40 um.
+The clock root stands at ``clk``, at the middle of the east edge, in a 10.8 um fence with the nine root gates. No clock net of the top is drawn across a lane, because over a lane the top owns only M7, which is vertical, and a clock wire there would couple into the lane's own routing below it and sit outside the lane's timing view. Every clock branch with loads in the west strip leaves the east strip on a trunk of repeaters, at most 40 um apart, placed in the channel between lanes 1 and 2, which is level with the root. There is one trunk for the stream input registers, one for the other free registers, and one for each unit gate with loads in the west strip. The tree below each trunk stays in the west strip and the channels. Each lane's ``clk`` pin is on the lane's east edge, so its root gate reaches it through the east strip alone, with a repeater every 40 um. The free registers of the east strip and the south margin hang on a head buffer beside the root gates.
 
-Clock nets of the top are routed on M4 to M7: M4 and M6 carry the horizontal runs in the channels and margins, and M5 and M7 the vertical runs in the strips. The trunk and every net from a root gate to its unit or lane take a non-default rule of twice the minimum spacing, and the leaf nets to the flops take the default rule. The top's registers are balanced against each lane's flops, which take the clock at the lane's ``clk`` pin plus the mean insertion delay of the lane's timing view.
-
-The top routed from the frozen RTL does not follow this yet. Its clock nets were routed without the spacing rule, which was taken off before global routing to keep the incremental router from stalling, and global routing took the clock nets that the tree builder had drawn across a lane around the lane's end through the west strip (see *Roding-SpMV top implementation flow*).
+Clock nets of the top are routed on M4 to M7: M4 and M6 carry the horizontal runs in the channels and margins, and M5 and M7 the vertical runs in the strips. The trunks and the nets from the lane gates to the lanes take a non-default rule of twice the width and spacing; the trees below them take the default rule. Each branch (a root gate, or a head on the root net, with all below it) is balanced at SS against each lane's flops, which take the clock at the lane's ``clk`` pin plus the mean of the lane's timing view's shortest and longest insertion delay, and the stream input registers stand 25 ps ahead of the rest, because their input delays count from the flops' mean with no minimum.
 
 Clock gating
 ~~~~~~~~~~~~

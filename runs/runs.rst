@@ -23,4 +23,9 @@ top, frozen RTL, groups aligned      clock tree       +2.2      0       +5.0    
 top, GRT repair trial, old lane      global route     -25.8     -40     -29.8    0         n/a    die 93,312      top-route-hold.rst
 lane, slow nets split at GRT         GDS, sign-off    +157.5    0       +0.7     0         0      die 13,243      top-route-hold.rst
 top, frozen RTL, routed              GDS, sign-off    -19.9     -79     -6.4     0         8      die 93,312      top-route-hold.rst
+top, trunks, builder on listed nets  clock tree       n/a       n/a     n/a      n/a       n/a    die 93,312      top-clock-trunk.rst
+top, trunks, stock builder           clock tree       -180.4    n/a     -122.5   n/a       n/a    die 93,312      top-clock-trunk.rst
+top, trunks, leaves levelled         clock tree       -179.8    n/a     -123.8   n/a       n/a    die 93,312      top-clock-trunk.rst
+top, trunks, flopped gate enables    global route     -30.9     -175    -9.0     0         n/a    die 93,312      top-clock-trunk.rst
+top, frozen RTL, flavour-swap ECO    ECO              +1.1      0       +2.8     n/a       n/a    die 93,312      top-eco.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
