@@ -15,4 +15,4 @@ gates enabled in the idle phase                   0%                            
 vector broadcast's gate enabled under load        70.00%                          81.13%
 ================================================  ==============================  ==============================
 
-The routed figures are the sign-off runs of the tops at 06bcb6a and at ac964f8 with the ECO. The two flops of the input buffer's and the vector broadcast's gates take the stream's accept and so keep the input registers' clock, not the early branch. Two terms keep a gate open longer than before under load, never in idle, as listed in *RTL freeze*.
+The routed figures are the sign-off runs of the tops at 06bcb6a and at f2b116f with the ECO. The two flops of the input buffer's and the vector broadcast's gates take the stream's accept and so keep the input registers' clock, not the early branch. Two terms keep a gate open longer than before under load, never in idle, as listed in *RTL freeze*.

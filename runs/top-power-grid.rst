@@ -11,4 +11,4 @@ top drop, VDD     1.575%              1.46%
 top drop, VSS     1.486%              1.58%
 ================  ==================  ==================
 
-Both drops are within the top's share of 1.7%. The first column is the run at 06bcb6a, the second the run of the top at ac964f8 with the ECO; the netlist, the bump points and the grid all changed between them, and the rise of the VSS drop was not traced. The bump points in the sign-off configuration now come from the grid script (``make top-power-sources``): its first VDD row is at y = 28.5 um, where the old configuration had 20.5 um.
+Both drops are within the top's share of 1.7%. The first column is the run at 06bcb6a, the second the run of the top at f2b116f with the ECO; the netlist, the bump points and the grid all changed between them, and the rise of the VSS drop was not traced. The bump points in the sign-off configuration now come from the grid script (``make top-power-sources``): its first VDD row is at y = 28.5 um, where the old configuration had 20.5 um.

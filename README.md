@@ -2,15 +2,11 @@
 
 Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 at 800 MHz. A 384-bit AXI4-Stream brings four nonzero records per beat, a 128-bit stream loads the dense vector into 1,024-entry windows, and a 128-bit stream returns one FP64 sum per matrix row with its row index. The engine has two levels: `spmv_lane`, a hardened partition placed four times, and `spmv_top`, with 29 SRAM macros in all. The specification is [doc/plan.rst](doc/plan.rst), and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![spmv_lane, routed](doc/images/spmv_lane.png)
+![spmv_top, routed](doc/images/spmv_top.png)
 
-The routed lane (140.94 x 93.96 um): the four window macros in two pairs at the west, the partial buffer at the east edge, the arithmetic between them. The picture is the flow's final layout image of `make lane-final`, reduced with ImageMagick's `convert -resize 640x440`.
+The routed top (216.00 x 432.00 um) at commit f2b116f after its ECO, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
 
-![spmv_top, placed](doc/images/spmv_top.png)
-
-The routed top (216.00 x 432.00 um), its placement image: the four lanes in one column with 11.88 um channels, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final placement image (`make pictures`), since the whole layout image shows little but the M8 and M9 straps.
-
-The design is **not signed off**. The RTL is frozen at commit 0a1aaa6 (runs/rtl-freeze.rst). The lane is routed to GDS with its hand-off views, and its whole `signoff` run ends **SIGNOFF PASS** (27 checks pass), after global routing began splitting the nets whose loads read slow slews. The top is routed from the frozen RTL to GDS with no router violation, and its whole run ends SIGNOFF FAIL: 25 checks pass, and slack (setup -19.9 ps, hold -6.4 ps), clocks (port skew 115.5 ps), electrical (38 slews up to 516 ps), drc (8 markers: M9 straps wider than 2 um) and record stand in signoff/pending with their figures. The records are runs/top-route-hold.rst and runs/runs.rst.
+The design is **not signed off**. The lane is routed to GDS with its hand-off views, and its whole `signoff` run ends **SIGNOFF PASS**. The top is routed to GDS from the RTL of commit cd95c43 (the frozen RTL with flopped root-gate enables, runs/root-gate-enables.rst) and mended by a threshold-voltage ECO (`make top-eco`), and its whole run at commit f2b116f ends with slack (setup -5.4 ps at SS, hold -18.6 ps at FF on 122 endpoints), clocks (port skew 188.2 ps, clock slew 121.0 ps), electrical (53 slews up to 486 ps) and record open in signoff/pending with their figures and causes. The power grid's M9 now meets the kit's width rule, and the top's drop is 1.46% on VDD and 1.58% on VSS. The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
 
@@ -43,16 +39,19 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 
 ## Building and testing
 
-The test command is `make ci`, which CI runs through `.ci/run`. It runs `signoff run --only lock,design,bench,mutants` at both levels, the model's own tests, the gather-latency and four-state tests, the lane's flow through global placement with its placement and floorplan checks, and `signoff run --early` on both levels.
+The test command is `make ci`, which CI runs through `.ci/run`. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the model's own tests, the gather-latency and four-state tests, the lane's flow through global placement with its placement and floorplan checks, and `signoff run --early` on both levels.
 
 | Target | Does |
 |---|---|
 | `make lane-synth`, `lane-floorplan`, `lane-place` | the lane's flow, stage by stage, each from the last saved database |
 | `make lane-cts`, `lane-route`, `lane-final`, `lane-views`, `lane-signoff` | the lane to GDS, its hand-off views and its sign-off run |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-views`, `top-signoff` | the top's flow against the lane's views, its hand-off views and its sign-off run |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-eco`, `top-views`, `top-signoff` | the top's flow against the lane's views, its threshold-voltage ECO, its hand-off views and its sign-off run |
+| `make top-power-sources` | the bump points of the top's power grid into its sign-off configuration |
+| `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC with a checksum manifest in `build/handoff` |
+| `make gather-latency-netlist`, `idle-clocked`, `idle-power-ss` | the gather latency on the lane's final netlist, what stays clocked in idle, and the power ratio at SS |
 | `make pictures` | the layout pictures in `doc/images` from the flow's final images |
 | `make targets` | the project's own target scripts on both final layouts |
-| `make signoff` | every level from a clean checkout to GDS, both sign-off runs, then the target scripts |
+| `make signoff` | every level from a clean checkout to GDS, the top's ECO, both sign-off runs, then the target scripts |
 | `make test` | model tests, gather latency, four-state reset check |
 | `make model` | the two Murphi models of the window handover |
 | `make ci` | the CI checks |
