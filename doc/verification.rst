@@ -200,6 +200,8 @@ top    30 of 30 (bar 26)   17 of 20 (bar 14)       99.2%, 99.2%        ``build/t
 
 The lines and branches are 403 of 405 and 180 of 181 in the lane, and 1,171 of 1,180 and 485 of 489 at the top. The top's ``all`` draw lost its one survivor (mutant 20 in ``spmv_gate_ctrl.sv``, line 58, ``ent_valid | vec_event`` inverted in lane 1's event term) to the ``window_burst`` case. With that term inverted the gate of lane 1 relies on its hold count for the first three cycles of a run of entry and vector events, and on the lane's sampled busy flag after them. When the run starts with a change of ``win_ready`` at an idle lane and entries follow in the next cycles, the busy flag comes one cycle too late, because that change alone does not make the lane busy. The gate then stays closed at the edge that should take the third entry. The entry is lost and the row's result differs from the model (segment 0, result beat 80).
 
+The root-gate enables were then taken from flops (commit cd95c43, *RTL freeze*). The top's whole sign-off run on that RTL (commit f2b116f) caught 29 of 30 and 17 of 20 in control. Two survivors are new, both in ``spmv_gate_ctrl.sv``: mutant 18 (all) holds lane 1's sample of ``win_ready`` at 1, and mutant 93 (control) holds bit 1 of the reset hold count at 1. Each only keeps a root gate open longer, which the bench cannot see because gating does not change what the ports show. The test for them is ``tests/gating``, which runs the bench on the frozen and the present RTL side by side and fails on a gate open in the workload's idle phase; these two mutants were not injected into it. The other two control survivors are top 96 and top 113 below.
+
 The other survivors change nothing that a port of the engine shows, for the reasons below. Each argument covers every input, not only the bench's.
 
 .. list-table::
