@@ -129,21 +129,22 @@ The lane's synthesized netlist holds 32.3% SLVT, which placement brings down to 
 Runs on the routed databases
 ----------------------------
 
-``make -k targets`` on the routed lane and the first routed top from the frozen RTL, with both sign-off runs' reports and SPEF files:
+``make -k targets`` on the routed lane and the top at commit f2b116f after its ECO, with both sign-off runs' reports and SPEF files:
 
 =====================  ===================================================================  ==========================
 Script                 Figures                                                              Verdict
 =====================  ===================================================================  ==========================
 no 256x128             none in either netlist or database                                   pass
-SLVT share             lane 23.3%, top 11.8%, chip 19.8%                                    pass
-clock-gated flops      lane 90.5%, top 97.0%, chip 98.9%                                    pass
+SLVT share             lane 23.3%, top 11.2%, chip 19.5%                                    pass
+clock-gated flops      lane 90.5%, top 96.9%, chip 98.8%                                    pass
 floorplan of the top   die 216.00 x 432.00 um, channels 11.88 um, 858 pins on their edges   pass
 scan shift             lane 8 chains of 394 to 395, top 40 chains of 39 to 1,065            pass
-IR drop                VDD 1.981%, VSS 2.091% (lane plus top)                                pass
-flat timing            setup -20.0 ps, hold -11.9 ps, sink skew 297.8 ps at SS in func      fail
-idle power             1.813 mW idle, 80.732 mW at full load, 2.2%                           pass
+IR drop                VDD 1.867%, VSS 2.182% (lane plus top)                                pass
+flat timing            setup -5.4 ps, hold -3.8 ps, sink skew 483.3 ps at SS in func;       fail
+                       hold -18.6 ps at FF
+idle power             see *Roding-SpMV gather latency and idle power*                      see there
 =====================  ===================================================================  ==========================
 
-Flat timing first read -40.0 ps of hold and 600.5 ps of skew at SS. The hold came mostly from the wire lost on the nets across the lane pins, and the skew was OpenSTA's setup skew of ``clk``, whose worst pair ends at a root clock gate. With the nets joined and the skew taken over the sinks, it fails in every mode and corner on the skew (235.9 to 297.8 ps), on hold at SS (-11.9 ps, the partial outputs) and FF (-9.7 ps, lane 3's entry inputs) and on setup at SS in ``func`` (-20.0 ps, as in the top's sign-off). The comparison with the lane's timing view is in *Flat timing against the lane's timing view*. Flat timing stands as a miss in the README.
+Flat timing first read -40.0 ps of hold and 600.5 ps of skew at SS. The hold came mostly from the wire lost on the nets across the lane pins, and the skew was OpenSTA's setup skew of ``clk``, whose worst pair ends at a root clock gate. With the nets joined and the skew taken over the sinks, it fails in every mode and corner on the skew (235.9 to 297.8 ps), on hold at SS (-11.9 ps, the partial outputs) and FF (-9.7 ps, lane 3's entry inputs) and on setup at SS in ``func`` (-20.0 ps, as in the top's sign-off). The comparison with the lane's timing view is in *Flat timing against the lane's timing view*. On the top at f2b116f, with 20 ps more hold margin on lane paths at the top, flat hold equals the top's own sign-off figures, and the skew (483.3 ps at SS) is set by the top's clock trees (*Top clock trunk through the channel*). Flat timing stands as a miss in the README.
 
 The idle-power script first stopped on the routed netlists: it read the SPEF files as they are, which left 137,844 drivers unannotated, and OpenSTA's ``read_vcd`` then failed with ``stoll`` on a real value of the harness (the load window starts at 403.8 ns). It now reads the SPEF files as ``flat_timing.tcl`` does (``scripts/parasitics.tcl``) and takes the real variables' value changes out of each dump.

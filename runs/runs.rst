@@ -28,4 +28,5 @@ top, trunks, stock builder           clock tree       -180.4    n/a     -122.5  
 top, trunks, leaves levelled         clock tree       -179.8    n/a     -123.8   n/a       n/a    die 93,312      top-clock-trunk.rst
 top, trunks, flopped gate enables    global route     -30.9     -175    -9.0     0         n/a    die 93,312      top-clock-trunk.rst
 top, frozen RTL, flavour-swap ECO    ECO              +1.1      0       +2.8     n/a       n/a    die 93,312      top-eco.rst
+top, trunks, routed, swap ECO        GDS, sign-off    -5.4      -5.4    -18.6    0         0      die 93,312      top-eco.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
