@@ -141,7 +141,7 @@ floorplan of the top   die 216.00 x 432.00 um, channels 11.88 um, 858 pins on th
 scan shift             lane 8 chains of 394 to 395, top 40 chains of 39 to 1,065            pass
 IR drop                VDD 1.867%, VSS 2.182% (lane plus top)                                pass
 flat timing            setup -5.4 ps, hold -3.8 ps, sink skew 483.3 ps at SS in func;       fail
-                       hold -18.6 ps at FF
+                       hold -18.6 ps at FF; hold -16.6 ps at SS in shift
 idle power             see *Roding-SpMV gather latency and idle power*                      see there
 =====================  ===================================================================  ==========================
 

@@ -12,7 +12,7 @@ The design is **not signed off**. The lane is routed to GDS with its hand-off vi
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup -5.4 ps at SS on 1 endpoint, hold -18.6 ps at FF on 122; flat (func): setup -5.4 ps at SS, hold -3.8, -9.5 and -18.6 ps at SS, TT and FF | lane sign-off run, 5bdacae; top sign-off run, f2b116f; `make target-flat-timing`, f2b116f |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup -5.4 ps at SS on 1 endpoint, hold -18.6 ps at FF on 122; flat (func): setup -5.4 ps at SS, hold -3.8, -9.5 and -18.6 ps at SS, TT and FF; shift: hold -16.6 ps at SS | lane sign-off run, 5bdacae; top sign-off run, f2b116f; `make target-flat-timing`, f2b116f |
 | Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` in the top's sign-off run, f2b116f |
 | Gather latency | at most 9 cycles | 9 on RTL and on the lane's final netlist | `tests/gather_latency/run.sh`, `make gather-latency-netlist`, 5a8b959 |
 | Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts`, f2b116f |
