@@ -142,7 +142,7 @@ scan shift             lane 8 chains of 394 to 395, top 40 chains of 39 to 1,065
 IR drop                VDD 1.867%, VSS 2.182% (lane plus top)                                pass
 flat timing            setup -5.4 ps, hold -3.8 ps, sink skew 483.3 ps at SS in func;       fail
                        hold -18.6 ps at FF; hold -16.6 ps at SS in shift
-idle power             see *Roding-SpMV gather latency and idle power*                      see there
+idle power             3.066 mW idle, 82.641 mW at full load, 3.7% at TT                    pass
 =====================  ===================================================================  ==========================
 
 Flat timing first read -40.0 ps of hold and 600.5 ps of skew at SS. The hold came mostly from the wire lost on the nets across the lane pins, and the skew was OpenSTA's setup skew of ``clk``, whose worst pair ends at a root clock gate. With the nets joined and the skew taken over the sinks, it fails in every mode and corner on the skew (235.9 to 297.8 ps), on hold at SS (-11.9 ps, the partial outputs) and FF (-9.7 ps, lane 3's entry inputs) and on setup at SS in ``func`` (-20.0 ps, as in the top's sign-off). The comparison with the lane's timing view is in *Flat timing against the lane's timing view*. On the top at f2b116f, with 20 ps more hold margin on lane paths at the top, flat hold equals the top's own sign-off figures, and the skew (483.3 ps at SS) is set by the top's clock trees (*Top clock trunk through the channel*). Flat timing stands as a miss in the README.

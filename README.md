@@ -23,7 +23,7 @@ The design is **not signed off**. The lane is routed to GDS with its hand-off vi
 | Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/ |
 | SLVT share | at most 32% | lane 23.3%, top 11.2%, chip 19.5% (routed) | `scripts/target_slvt.py`, f2b116f |
 | Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, f2b116f |
-| Idle over full-load power | at most 15% | 2.2% at TT (1.813 mW idle, 80.732 mW at full load) and 7.8% at SS, on the top routed before the flopped enables; the run on the top at f2b116f had not finished when this was written | `scripts/target_idle_power.py`, 5bdacae; `make idle-power-ss`, 812b934 |
+| Idle over full-load power | at most 15% | 3.7% at TT: 3.066 mW idle, 82.641 mW at full load (routed netlists, sign-off SPEF); the top before the clock trunks read 2.2% | `scripts/target_idle_power.py`, f2b116f; 5bdacae |
 | Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 483.3 ps at SS, 408.7 at TT, 367.0 at FF (func); top port-register skew 188.2 ps at SS (limit 62.5), lane 30.9 ps | `make target-flat-timing`; both sign-off runs, f2b116f |
 | Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.461% = 1.867%, VSS 0.605% + 1.577% = 2.182% | `scripts/target_ir_drop.py` on both sign-off runs, f2b116f |
 | Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py`, f2b116f |
