@@ -149,12 +149,12 @@ test:
 	tests/xcheck/run.sh
 
 # every level from a clean checkout to GDS, the sign-off command at both
-# levels, then the project's own target scripts; it takes hours
+# levels, then the project's own target scripts; it takes hours. The lane's
+# sign-off runs beside the top's flow.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views
-	$(MAKE) lane-signoff
-	$(MAKE) top-final
+	$(MAKE) lane-signoff & lane=$$!; $(MAKE) top-final; top=$$?; wait $$lane && test $$top = 0
 	$(MAKE) top-eco
 	$(MAKE) top-views
 	$(MAKE) top-signoff

@@ -94,9 +94,12 @@ proc add_delay {inst mterm} {
   set block [ord::get_db_block]
   set iterm [$inst getITerm $mterm]
   set input [$iterm getNet]
+  # A '/' in a flat name reads as a hierarchy divider to the timer, which
+  # then loses the net's extracted parasitics.
+  set stem clkdelay_[string map {/ _} [$inst getName]]
   set count 0
-  while {[$block findInst clkdelay_[$inst getName]_$count] ne "NULL"} { incr count }
-  set name clkdelay_[$inst getName]_$count
+  while {[$block findInst ${stem}_$count] ne "NULL"} { incr count }
+  set name ${stem}_$count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK

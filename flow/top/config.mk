@@ -1,6 +1,10 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 TOP_FLOW = $(PROJECT)/flow/top
 
+# Detailed routing of the top takes most of its run; it gets eight threads
+# where the lane keeps four. Results repeat at a fixed count.
+export NUM_CORES = 8
+
 export DESIGN_NAME = spmv_top
 export DESIGN_NICKNAME = spmv_top
 

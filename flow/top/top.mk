@@ -116,10 +116,12 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.sum
 # the views and the target scripts read.
 TOP_ECO_RESULTS = $(TOP_HOME)/results/asap7/spmv_top/eco
 TOP_ECO_HOLD_MARGIN = 5
+TOP_ECO_SETUP_MARGIN = 2
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_HOME)/eco.sum: $(TOP_RESULTS)/6_final.gds flow/scripts/eco.tcl flow/top/config.mk
+$(TOP_HOME)/eco.sum: $(TOP_RESULTS)/6_final.gds flow/scripts/eco.tcl flow/scripts/split_loads.tcl flow/top/config.mk \
+  flow/top/top.mk
 	$(stamp)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_HOME)/eco.sum
@@ -128,7 +130,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_HOME)/eco.sum
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
 	for name in 6_eco_in 5_route 6_1_fill; do cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/$$name.sdc; done
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # the bump positions of the power grid into the sign-off configuration
