@@ -1,19 +1,39 @@
-Top ECO by threshold-voltage swaps
-==================================
+Top ECO
+=======
 
-The last misses of a routed top are fixed on its routed database by ``make top-eco`` (``flow/scripts/eco.tcl``), which the sign-off configuration, the views and the target scripts read.
+The last misses of a routed top are fixed on its routed database by ``make top-eco`` (``flow/scripts/eco.tcl``), which ``make signoff``, the sign-off configuration, the views and the target scripts read. The steps and their margins are in the flow manual (*Flow of the top*, section ECO).
 
-The first form of the script added delay buffers at each pin under 5 ps of hold, legalised them and routed their nets again. On the top routed in the last session (setup -19.9 ps at SS, hold -6.4 ps at FF in sign-off), its 80 hold buffers moved 160 cells in legalisation. Their nets, scan enable among them, were routed again in full: detailed routing stopped on a pin without an access point (``[ERROR DRT-1231] Pin u_dist/current_value\[0\]\[18\]$_DFFE_PP_/SE does not have access point``), and after that net's wires were removed too it stood at 7,385 violations in its first pass. That form was dropped.
+First form: buffers, all cells free
+-----------------------------------
 
-The script now changes only threshold-voltage flavours, which keep each cell's footprint, pins and wires. On the same top, with its own extracted parasitics read for both corners:
+The first form added delay buffers at each pin under 5 ps of hold, legalised them and routed their nets again. On the top routed in the third session (setup -19.9 ps at SS, hold -6.4 ps at FF in sign-off), its 80 hold buffers moved 160 cells in legalisation. Their nets, scan enable among them, were routed again in full: detailed routing stopped on a pin without an access point (``[ERROR DRT-1231] Pin u_dist/current_value\[0\]\[18\]$_DFFE_PP_/SE does not have access point``), and after that net's wires were removed too it stood at 7,385 violations in its first pass. That form was dropped.
 
-=======================  ====================  ====================
-Figure                   routed                after the ECO
-=======================  ====================  ====================
-setup WNS at SS          -19.9 ps (79.0 TNS)   +1.1 ps
-hold WNS at SS           -8.6 ps               +2.8 ps
-hold WNS at FF           -6.4 ps               +4.1 ps
-cells swapped            n/a                   114 slower, 14 faster
-=======================  ====================  ====================
+Second form: threshold-voltage swaps only
+-----------------------------------------
 
-The final report and GDS steps of the variant then took 1.5 minutes. This trial ran on the flow's extraction, not sign-off's; the sign-off figures of the present top are in *Runs*.
+The second form changed only threshold-voltage flavours, which keep each cell's footprint, pins and wires. On the top at f2b116f it took setup from -36.0 to -5.4 ps at SS and hold from -31.9 to -17.5 ps at FF on the flow's extraction (760 cells slower, 27 faster), and sign-off then read setup -5.4 ps, hold -18.6 ps at FF on 122 endpoints and 53 slews over the limit at SS (*Runs*). The hold misses left were on paths whose cells were all of the slowest flavour already: for example ``u_vecload/port_valid`` to the gate control's ``reset_count[1]/SI``, through five BUFx2 of RVT, with its capture clock 110 ps after its launch.
+
+Third form: slews, swaps, sizes and delay buffers
+-------------------------------------------------
+
+The flow's own extraction of that top read the same slews as sign-off's (``wire3379/A`` 486.3 ps in both, 53 pins over at the slow corner), so the ECO judges slews on it as well as timing. The third form strengthens the drivers of slow clock and data pins, splits the nets that stay slow, swaps flavours and drive strengths, and puts delay buffers on the hold misses that swaps cannot mend. The new and resized cells are legalised with every other cell locked, keeping a site free on each side.
+
+Detailed routing with the old wires kept worked through the whole design (its first pass read 1,103 violations at 20%, as the first routing had read 1,237) and stopped twice at the same point on ``u_collect/g_lane\[2\].u_receive/entry\[35\]$_DFFE_PP_/SE`` (DRT-1231). That pin's net, a scan enable branch of 54 loads, had no changed cell on it, and no cell within 6 um of the flop had changed. Detailed routing now starts again from the global routes of every net.
+
+The edit steps of the committed script on the top at f2b116f, with the flow's extraction read for both corners (``eco`` lines of its log; the run stopped after legalisation):
+
+===================================  ==========================================================
+Step                                 Result
+===================================  ==========================================================
+clock pins over 54 ps                19 drivers; 51 resized, 6 nets split in two (12 buffers);
+                                     10 drivers left, of macro clock pins with one to three loads
+data pins over 304 ps                46 drivers; 78 resized, 5 port buffers, 2 nets split
+                                     (10 buffers); 25 pins left between 304 and 320 ps
+setup after the slew steps           -19.2 ps at SS
+flavour swaps                        812 slower for hold, 12 faster for setup
+larger drives                        2 cells; setup +2.9 ps at SS
+hold buffers                         217 pins under 5 ps, 251 BUFx2; none left under 0 ps
+legalisation                         340 cells new or resized, 52,316 locked, largest move 13.6 um
+===================================  ==========================================================
+
+The flow's timer then read one miss that sign-off does not: hold -14.0 ps at the fast corner on the output ``s_vec_tready``, which sign-off read at +1.6 ps on the same top; output ports get no hold buffers. The routed result is in *Release 1.0*.

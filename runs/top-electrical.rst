@@ -16,4 +16,13 @@ pins over 320 ps, SS/TT/FF     38 / 20 / 16          53 / 35 / 52
 worst                          516 ps                486 ps
 =============================  ====================  ====================
 
-The class is still open. The two worst pins, ``wire3379/A`` (486 ps) and ``wire3361/A`` (376 ps), are repair buffers south of lane 3 fed straight from ``scan_in[18]`` and ``scan_in[30]`` on the north edge: the port buffers that the script had placed at the pins were replaced by the resizer's buffers at the far end. Most of the other pins are the 119 loads of one row-length queue net behind a BUFx10 (348 ps), which global routing estimated under the split threshold. Port buffers fixed in place, and a split threshold set from the sign-off slews, are the next step; neither was run.
+The two worst pins, ``wire3379/A`` (486 ps) and ``wire3361/A`` (376 ps), are repair buffers south of lane 3 fed straight from ``scan_in[18]`` and ``scan_in[30]`` on the north edge. The top's global placement log shows the cause: its timing-driven repair took those ports' buffers out and left a BUFx16f at the far end (``wire3379`` stood there in ``3_3_place_gp.odb`` already), so ``port_buffers.tcl`` found no port buffer to move. Most of the other pins are the 119 loads of one row-length queue net behind a BUFx10 (348 ps), which global routing estimated under the split threshold. The rest are long single-load nets across a lane behind small buffers (BUFx2 to BUFx4f over 97 to 147 um) and the register port's tree along the south margin.
+
+The flow's own extraction of the routed top reads the same slews as sign-off's (486.3 ps at ``wire3379/A``, 53 pins over at the slow corner), so the fix went where the routed wires are known:
+
+- ``flow/top/port_buffers.tcl`` also buffers every input port, the clock ports aside, whose nearest load lies over 20 um from its pin (75 ports on that top's placement);
+- the ECO (*Top ECO*) strengthens the drivers of data pins over 95% of the limit, buffers ports that drive such pins, and splits the nets still slow; clock pins over 54 ps get stronger drivers and, where that is not enough, a split in two.
+
+Sign-off's clock slew limit is 60 ps at TT; the register port's leaf net ``net6601`` (20 flops over 50 by 34 um behind ``wire6610``) read 121 ps there and 121.4 ps at SS on sign-off's SPEF, so the wire sets it and the ECO judges clock pins at the slow corner.
+
+The figures after these changes are those of the release run (*Release 1.0*).
