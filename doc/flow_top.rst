@@ -16,7 +16,7 @@ Target                  Steps                                                   
 ``make top-route``      global route, slew and setup repair, branch levelling, hold        ``5_route.odb``
                         chains, detailed route
 ``make top-final``      fill, extraction, GDS merged with the lane's GDS                   ``6_final.gds``
-``make top-eco``        slew repair, flavour swaps and hold buffers, routed again          ``eco/6_final.gds``
+``make top-eco``        two ECO rounds: repairs routed again, then flavour swaps           ``eco/6_final.gds``
 ``make top-signoff``    the ``signoff`` command on ``signoff/spmv_top.toml``               ``build/signoff/spmv_top``
 ======================  ================================================================  ========================
 
@@ -84,14 +84,18 @@ Port buffers and lane outputs
 ECO
 ---
 
-``make top-eco`` copies the final database, its extracted parasitics and SDC into the flow variant ``eco`` and runs ``flow/scripts/eco.tcl`` there, with the parasitics read for both corners. The flow's own extraction read the same slews as sign-off's on the top at f2b116f (486.3 ps at ``wire3379/A`` in both), so the ECO judges on it. In order:
+``make top-eco`` runs ``flow/scripts/eco.tcl`` in two rounds. Each round copies its input's final database, extracted parasitics and SDC into a flow variant of its own, runs the script there with the parasitics read for both corners, and then runs the variant's final report and GDS steps. The flow's own extraction read the same slews as sign-off's on the top at f2b116f (486.3 ps at ``wire3379/A`` in both), so the ECO judges slews on it as well as timing.
+
+The first round (variant ``eco1``, from the base) changes cells and routes again. In order:
 
 - clock pins: each driver of a clock pin over 54 ps at the slow corner takes the next stronger buffer, up to BUFx24; a clock net still slow, with four loads or more, has its loads split by position into two groups behind BUFx12f buffers of their own. Sign-off's limit is 60 ps at TT, and the wire-bound slews of the top read the same at SS;
-- data pins: each driver of a pin over 95% of the Liberty limit takes the next stronger buffer or inverter, a port gets a buffer beside its pin, and a net still slow has its loads split into groups of at most 24 behind buffers (``flow/scripts/split_loads.tcl``);
-- hold: each register data pin or macro input under 5 ps takes a slower threshold-voltage flavour (SLVT to LVT to RVT) on the cells of its shortest path, one cell at a time, the launching flop last, while its setup slack stays over 15 ps and the design's worst setup slack does not fall;
-- setup: each path under 2 ps takes faster flavours, then larger drives of the same function, one cell at a time, while the pin's slack rises, the worst setup slack does not fall and its hold stays over 5 ps;
-- hold left: each pin still under 5 ps gets BUFx2 delay buffers beside it, one at a time, while its setup slack keeps 45 ps.
+- data pins: each driver of a pin over 90% of the Liberty limit takes the next stronger buffer or inverter, a port gets a buffer beside its pin, and a net still slow has its loads split into groups of at most 12 behind BUFx12f buffers (``flow/scripts/split_loads.tcl``);
+- hold: each register data pin or macro input under the round's hold margin (15 ps in the first round, since its routing moved hold by up to 14 ps on a trial, and 5 ps in the second) takes a slower threshold-voltage flavour (SLVT to LVT to RVT) on the cells of its shortest path, one cell at a time, the launching flop last, while its setup slack stays over 12 ps, the design's worst setup slack does not fall, and no load of the cell goes over 98% of the slew limit;
+- setup: each path under 2 ps takes faster flavours, then larger drives of the same function, one cell at a time, while the pin's slack rises, the worst setup slack does not fall and its hold stays over the margin;
+- hold left: each pin still under the margin gets BUFx2 delay buffers beside it, one at a time, while its setup slack keeps 42 ps.
 
-Every edit is timed on the extracted parasitics of the nets that stay; new nets read without wire, which the margins cover. The cells that the ECO did not add or resize are locked, the others keep a site free on each side and are legalised, and the nets on them are routed globally again. Detailed routing then starts again from the global routes of every net. With the old wires kept, the router had worked through the whole design anyway (its first pass read 1,103 violations at 20%, as the first routing did) and stopped on a scan enable pin without an access point (DRT-1231) on a net that the ECO had not touched, so the ECO takes about as long as the first detailed routing. The variant's final report and GDS steps then run, and sign-off, the views and the target scripts read the variant's results.
+Every edit is timed on the extracted parasitics of the nets that stay; new nets read without wire, which the margins cover. The cells that the ECO did not add or resize are locked, the others keep a site free on each side and are legalised, and the nets on them are routed globally again. Detailed routing then starts again from the global routes of every net. With the old wires kept, the router had worked through the whole design anyway and stopped on a scan enable pin without an access point (DRT-1231) on a net that the ECO had not touched, so this round takes about as long as the first detailed routing (46 minutes on eight threads).
+
+The new routes move the parasitics that the first round's edits were timed on. The second round (variant ``eco``, from ``eco1``) changes no footprint and leaves the wires as they are: drivers of pins over 98% of the slew limit take a faster flavour while the worst hold slack does not fall, and the hold and setup swaps run again. Sign-off, the views and the target scripts read the variant ``eco``.
 
 The figures of the routed top are in *Runs* and in the README.

@@ -13,14 +13,14 @@ Second form: threshold-voltage swaps only
 
 The second form changed only threshold-voltage flavours, which keep each cell's footprint, pins and wires. On the top at f2b116f it took setup from -36.0 to -5.4 ps at SS and hold from -31.9 to -17.5 ps at FF on the flow's extraction (760 cells slower, 27 faster), and sign-off then read setup -5.4 ps, hold -18.6 ps at FF on 122 endpoints and 53 slews over the limit at SS (*Runs*). The hold misses left were on paths whose cells were all of the slowest flavour already: for example ``u_vecload/port_valid`` to the gate control's ``reset_count[1]/SI``, through five BUFx2 of RVT, with its capture clock 110 ps after its launch.
 
-Third form: slews, swaps, sizes and delay buffers
--------------------------------------------------
+Third form: slews, swaps, sizes and delay buffers, in two rounds
+---------------------------------------------------------------
 
 The flow's own extraction of that top read the same slews as sign-off's (``wire3379/A`` 486.3 ps in both, 53 pins over at the slow corner), so the ECO judges slews on it as well as timing. The third form strengthens the drivers of slow clock and data pins, splits the nets that stay slow, swaps flavours and drive strengths, and puts delay buffers on the hold misses that swaps cannot mend. The new and resized cells are legalised with every other cell locked, keeping a site free on each side.
 
 Detailed routing with the old wires kept worked through the whole design (its first pass read 1,103 violations at 20%, as the first routing had read 1,237) and stopped twice at the same point on ``u_collect/g_lane\[2\].u_receive/entry\[35\]$_DFFE_PP_/SE`` (DRT-1231). That pin's net, a scan enable branch of 54 loads, had no changed cell on it, and no cell within 6 um of the flop had changed. Detailed routing now starts again from the global routes of every net.
 
-The edit steps of the committed script on the top at f2b116f, with the flow's extraction read for both corners (``eco`` lines of its log; the run stopped after legalisation):
+The edit steps of the script at commit 7043336 (one round, data slews at 95% of the limit, split groups of 24) on the top at f2b116f, with the flow's extraction read for both corners (``eco`` lines of its log; that run stopped after legalisation):
 
 ===================================  ==========================================================
 Step                                 Result
@@ -36,4 +36,17 @@ hold buffers                         217 pins under 5 ps, 251 BUFx2; none left u
 legalisation                         340 cells new or resized, 52,316 locked, largest move 13.6 um
 ===================================  ==========================================================
 
-The flow's timer then read one miss that sign-off does not: hold -14.0 ps at the fast corner on the output ``s_vec_tready``, which sign-off read at +1.6 ps on the same top; output ports get no hold buffers. The routed result is in *Release 1.0*.
+The flow's timer then read one miss that sign-off does not: hold -14.0 ps at the fast corner on the output ``s_vec_tready``, which sign-off read at +1.6 ps on the same top; output ports get no hold buffers.
+
+That trial was routed again (46 minutes on eight threads, no violation left) with the script before its larger-drive step. Sign-off's slack and electrical checks on the result (``signoff run --only slack,electrical,clocks`` on a copy of the configuration that names the trial's files):
+
+=========================  =========================  =========================
+Figure                     before the ECO (swaps)     after the trial, routed
+=========================  =========================  =========================
+setup at SS                -5.4 ps, 1 endpoint        -9.5 ps, 1 endpoint
+hold at FF                 -18.6 ps, 122 endpoints    -8.9 ps, 208 endpoints
+hold at TT                 -9.5 ps, 8 endpoints       -4.4 ps, 1 endpoint
+slews over 320 ps at SS    53, up to 486 ps           45, up to 447 ps
+=========================  =========================  =========================
+
+The new routes moved the parasitics that the edits had been timed on, so the misses moved too: the worst hold miss halved while more endpoints fell just under zero, and the worst slews are now the north scan inputs' long wires into their BUFx16f repair buffers (``wire3372/A`` 447 ps, fed by the ECO's BUFx6f port buffer over 110 um), and the row-length queue's split groups of 24 loads behind BUFx6f (331 to 343 ps). The ECO therefore got a second round on the routed result that changes no footprint (flavour swaps, and faster flavours for drivers of slow pins), and its first round splits into groups of 12 behind BUFx12f, aims at 90% of the slew limit and mends hold to 15 ps. The second round, run on that trial's routed result as a trial of its own, left setup met at every corner, hold -7.8 ps at FF on 51 endpoints (the input buffer's stream registers into its SRAMs' write data) and 21 slews over the limit at SS, up to 440 ps on the same north scan inputs (``signoff run --only slack,electrical,clocks``). The release's own figures are in *Release 1.0*.

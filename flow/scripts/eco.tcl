@@ -1,9 +1,10 @@
-# Last violations on the routed database. The routed database and its
-# extracted parasitics are copied into the eco variant's folder as
-# 6_eco_in.*, and the result is written as that variant's 6_1_fill.odb, from
-# which the flow's final report and GDS steps run.
+# Last violations on the routed database, in two rounds. The routed
+# database and its extracted parasitics are copied into the round's variant
+# folder as 6_eco_in.*, and the result is written as that variant's
+# 6_1_fill.odb, from which the flow's final report and GDS steps run.
 #
-# In order: clock and data drivers whose loads read slow slews take a
+# The first round (ECO_ROUTE = 1) changes cells and routes again. In order:
+# clock and data drivers whose loads read slow slews take a
 # stronger cell, and data nets still slow have their loads split behind
 # buffers; cells on hold and setup paths swap threshold-voltage flavour,
 # which keeps their footprint, pins and wires; hold misses that are left,
@@ -11,8 +12,14 @@
 # beside their pins. Every edit is timed on the extracted parasitics of the
 # nets that stay; the timer reads new nets without wire, which the margins
 # cover, and the final report extracts the result again. The cells that the
-# ECO did not resize or add are locked while the others are legalised, and
-# only the nets on changed cells are routed again.
+# ECO did not resize or add are locked while the others are legalised, the
+# nets on changed cells get new global routes, and detailed routing starts
+# again from the global routes of every net.
+#
+# The second round (ECO_ROUTE = 0) runs on the first's extracted result and
+# changes no footprint, since detailed routing moved the parasitics that the
+# first round's edits were timed on: flavour swaps for hold and setup, and
+# faster flavours for drivers of slow pins. Its wires stay as they are.
 #
 # A first form that legalised 80 hold buffers with every cell free moved 160
 # cells, and detailed routing of their nets stopped on a pin without an
@@ -25,12 +32,16 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
 }
 set block [ord::get_db_block]
+set route $::env(ECO_ROUTE)
 set margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 # data slews aim under this share of the Liberty limit, clock pins under
 # this slew (sign-off's limit at TT is 60 ps; the slow corner reads more)
-set slew_share 0.95
+set slew_share 0.90
 set clock_slew_target 54.0
+set slew_limit [expr {[sta::max_slew_check_limit] * $slew_share}]
+# no swap takes a load over this
+set slew_guard [expr {[sta::max_slew_check_limit] * 0.98}]
 
 proc report_slack {label} {
   foreach corner $::env(CORNERS) {
@@ -114,6 +125,17 @@ proc slow_drivers {limit clock} {
   return $drivers
 }
 
+# whether the loads of a cell's outputs read slews within a limit
+proc slews_within {cell limit} {
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew > $limit} { return 0 }
+    }
+  }
+  return 1
+}
+
 # Each round, every driver of a slow load takes the next stronger cell; an
 # input port gets a buffer beside its pin. Returns the drivers left slow.
 proc strengthen {limit clock label} {
@@ -157,88 +179,108 @@ proc strengthen {limit clock label} {
 report_slack routed
 report_electrical routed
 
-# Every cell is recorded with its master, so that the new and the resized
-# ones are known afterwards. Fillers go, and the global router starts its
-# incremental mode, before the first edit.
-set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [footprint [[$inst getMaster] getName]] }
-remove_fillers
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-} else {
-  source $::env(PLATFORM_DIR)/fastroute.tcl
-}
-global_route -start_incremental
-
-# Clock pins first, since their drivers move the clock arrivals that hold
-# and setup are then judged on. A clock net still slow with its driver at
-# the strongest buffer has its loads split by position into groups behind
-# clock buffers of their own, as the tree's leaves are. The grouping is
-# that of split_slow_nets in split_loads.tcl, which takes signal nets only;
-# that file is an input of the lane's routing, so it is left as it is.
-proc split_clock_net {net groups} {
-  set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-    lassign [$iterm getAvgXY] found x y
-    lappend loads [list $pin $x $y]
+if {$route} {
+  # Every cell is recorded with its master, so that the new and the resized
+  # ones are known afterwards. Fillers go, and the global router starts its
+  # incremental mode, before the first edit.
+  set masters [dict create]
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [footprint [[$inst getMaster] getName]] }
+  remove_fillers
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
   }
-  set loads [lsort -real -index 1 $loads]
-  set per [expr {int(ceil([llength $loads] / double($groups)))}]
-  set added 0
-  for {set g 0} {$g < $groups} {incr g} {
-    set group [lrange $loads [expr {$g * $per}] [expr {($g + 1) * $per - 1}]]
-    if {![llength $group]} continue
-    set sx 0.0
-    set sy 0.0
-    set pins {}
-    foreach load $group {
-      lassign $load pin x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-      lappend pins $pin
+  global_route -start_incremental
+
+  # Clock pins first, since their drivers move the clock arrivals that hold
+  # and setup are then judged on. A clock net still slow with its driver at
+  # the strongest buffer has its loads split by position into groups behind
+  # clock buffers of their own, as the tree's leaves are. The grouping is
+  # that of split_slow_nets in split_loads.tcl, which takes signal nets only;
+  # that file is an input of the lane's routing, so it is left as it is.
+  proc split_clock_net {net groups} {
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $pin $x $y]
     }
-    set name eco_clksplit_$::clock_splits
-    # the new cell's name takes a number and its loads' hierarchy
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
-      -location [list [ord::dbu_to_microns [expr {round($sx / [llength $group])}]] \
-        [ord::dbu_to_microns [expr {round($sy / [llength $group])}]]] \
-      -buffer_name $name -net_name ${name}_net]]
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    incr ::clock_splits
-    incr added
+    set loads [lsort -real -index 1 $loads]
+    set per [expr {int(ceil([llength $loads] / double($groups)))}]
+    set added 0
+    for {set g 0} {$g < $groups} {incr g} {
+      set group [lrange $loads [expr {$g * $per}] [expr {($g + 1) * $per - 1}]]
+      if {![llength $group]} continue
+      set sx 0.0
+      set sy 0.0
+      set pins {}
+      foreach load $group {
+        lassign $load pin x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend pins $pin
+      }
+      set name eco_clksplit_$::clock_splits
+      # the new cell's name takes a number and its loads' hierarchy
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {round($sx / [llength $group])}]] \
+          [ord::dbu_to_microns [expr {round($sy / [llength $group])}]]] \
+        -buffer_name $name -net_name ${name}_net]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      incr ::clock_splits
+      incr added
+    }
+    return $added
   }
-  return $added
-}
-set ::clock_splits 0
-set left [strengthen $clock_slew_target 1 "clock slew"]
-foreach driver $left {
-  set net [get_nets -of_objects $driver]
-  set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
-  if {$loads < 4} {
-    puts "eco: clock driver [get_full_name $driver] still drives pins over the target"
-    continue
+  set ::clock_splits 0
+  set left [strengthen $clock_slew_target 1 "clock slew"]
+  foreach driver $left {
+    set net [get_nets -of_objects $driver]
+    set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+    if {$loads < 4} {
+      puts "eco: clock driver [get_full_name $driver] still drives pins over the target"
+      continue
+    }
+    puts "eco: clock net [get_full_name $net] split in two, its $loads loads still over the target"
+    split_clock_net $net 2
   }
-  puts "eco: clock net [get_full_name $net] split in two, its $loads loads still over the target"
-  split_clock_net $net 2
-}
-set left [slow_drivers $clock_slew_target 1]
-puts "eco clock slew: $::clock_splits split buffers, [llength $left] drivers still of pins over the target"
+  set left [slow_drivers $clock_slew_target 1]
+  puts "eco clock slew: $::clock_splits split buffers, [llength $left] drivers still of pins over the target"
 
-# Data slews: stronger drivers, then the nets still slow split by position
-# into groups behind buffers of their own (split_loads.tcl).
-set slew_limit [expr {[sta::max_slew_check_limit] * $slew_share}]
-set left [strengthen $slew_limit 0 "slew"]
-if {$left ne {}} {
-  source [file join [file dirname [info script]] split_loads.tcl]
-  set split [split_slow_nets $slew_limit 24 BUFx6f_ASAP7_75t_L]
-  puts "eco slew: $split split buffers; [slow_pins $slew_limit] load pins over [format %.0f $slew_limit] ps"
+  # Data slews: stronger drivers, then the nets still slow split by position
+  # into groups behind buffers of their own (split_loads.tcl).
+  set left [strengthen $slew_limit 0 "slew"]
+  if {$left ne {}} {
+    source [file join [file dirname [info script]] split_loads.tcl]
+    set split [split_slow_nets $slew_limit 12 BUFx12f_ASAP7_75t_L]
+    puts "eco slew: $split split buffers; [slow_pins $slew_limit] load pins over [format %.0f $slew_limit] ps"
+  }
+  report_slack strengthened
+} else {
+  # The second round changes no footprint: drivers of pins over the limit
+  # take a faster flavour, while the design's worst hold slack does not fall.
+  set quickened 0
+  foreach driver [slow_drivers $slew_guard 0] {
+    if {[get_ports -quiet [get_full_name $driver]] ne ""} continue
+    set cell [get_cells -of_objects $driver]
+    set quicker [flavour [get_property $cell ref_name] -1]
+    if {$quicker eq ""} continue
+    set old [get_property $cell ref_name]
+    set hold_before [sta::worst_slack -min]
+    replace_cell $cell $quicker
+    if {[sta::worst_slack -min] < min(0.0, $hold_before)} {
+      replace_cell $cell $old
+      continue
+    }
+    incr quickened
+  }
+  puts "eco: $quickened drivers of slow pins to a faster flavour"
 }
-report_slack strengthened
 
 # Hold: cells on the shortest path into each pin under the margin take a
-# slower flavour, one at a time, while the pin's setup slack stays over
-# three times the margin and the design's worst setup slack does not fall.
+# slower flavour, one at a time, while the pin's setup slack stays 10 ps over
+# the setup margin and the design's worst setup slack does not fall.
 set swaps 0
 set endpoints [all_registers -data_pins]
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fake* || ref_name == spmv_lane"] {
@@ -257,7 +299,8 @@ foreach pin $endpoints {
     set old [get_property $cell ref_name]
     set setup_before [sta::worst_slack -max]
     replace_cell $cell $slower
-    if {[get_property $pin slack_max] < 3 * $margin || [sta::worst_slack -max] < min(0.0, $setup_before)} {
+    if {[get_property $pin slack_max] < $setup_margin + 10 || [sta::worst_slack -max] < min(0.0, $setup_before)
+        || ![slews_within $cell $slew_guard]} {
       replace_cell $cell $old
       continue
     }
@@ -321,131 +364,135 @@ proc mend_setup {offer setup_margin margin} {
 }
 proc faster {cell} { flavour $cell -1 }
 puts "eco: [mend_setup faster $setup_margin $margin] cells to a faster flavour for setup"
-puts "eco: [mend_setup larger $setup_margin $margin] cells to a larger drive for setup"
+if {$route} {
+  puts "eco: [mend_setup larger $setup_margin $margin] cells to a larger drive for setup"
+}
 report_slack swapped
 
-# Hold left: each pin still under the margin gets delay buffers beside it,
-# one at a time, while its setup slack at the slow corner keeps three times
-# the margin and a buffer's delay (up to 30 ps there).
-set hold_buffers 0
-set unmended 0
-set pins {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-  set pin [get_property $path endpoint]
-  if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
-  if {[lsearch -exact $pins [get_full_name $pin]] < 0} { lappend pins [get_full_name $pin] }
-}
-puts "eco: [llength $pins] pins under the hold margin after the swaps"
-foreach name $pins {
-  set pin [get_pins $name]
-  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-  lassign [$iterm getAvgXY] found x y
-  for {set count 0} {$count < 6} {incr count} {
+if {$route} {
+  # Hold left: each pin still under the margin gets delay buffers beside it,
+  # one at a time, while its setup slack at the slow corner keeps the setup
+  # margin, a buffer's delay (up to 30 ps there) and 10 ps.
+  set hold_buffers 0
+  set unmended 0
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+    if {[lsearch -exact $pins [get_full_name $pin]] < 0} { lappend pins [get_full_name $pin] }
+  }
+  puts "eco: [llength $pins] pins under the hold margin after the swaps"
+  foreach name $pins {
     set pin [get_pins $name]
-    if {[get_property $pin slack_min] >= $margin || [get_property $pin slack_max] < 3 * $margin + 30} break
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
-    incr hold_buffers
-  }
-  if {[get_property [get_pins $name] slack_min] < 0} {
-    puts "eco: $name still misses hold by [format %.1f [expr {-[get_property [get_pins $name] slack_min]}]] ps"
-    incr unmended
-  }
-}
-puts "eco: $hold_buffers hold buffers, $unmended pins still under zero"
-report_slack buffered
-report_electrical buffered
-
-# Legalisation of the new and resized cells alone.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint [[$inst getMaster] getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    for {set count 0} {$count < 6} {incr count} {
+      set pin [get_pins $name]
+      if {[get_property $pin slack_min] >= $margin || [get_property $pin slack_max] < $setup_margin + 40} break
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+      incr hold_buffers
     }
-  } else {
-    lappend changed $inst
+    if {[get_property [get_pins $name] slack_min] < 0} {
+      puts "eco: $name still misses hold by [format %.1f [expr {-[get_property [get_pins $name] slack_min]}]] ps"
+      incr unmended
+    }
   }
-}
-puts "eco: [llength $changed] cells new or resized, [llength $locked] locked"
-# A new cell against an old one took away the access point of the old
-# one's scan enable pin (DRT-1231): new and resized cells keep a site free
-# on each side, so that the old cells' pins stay as they were routed.
-foreach inst $changed {
-  set cell [get_cells -quiet [string map {[ \\[ ] \\]} [$inst getName]]]
-  if {$cell eq ""} { error "eco: no cell [$inst getName] in the timer" }
-  set_placement_padding -instances $cell -left 1 -right 1
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+  puts "eco: $hold_buffers hold buffers, $unmended pins still under zero"
+  report_slack buffered
+  report_electrical buffered
 
-# The nets on new and resized cells get new global routes. Detailed routing
-# then starts again from the global routes of every net: with the old wires
-# kept it routed the whole design anyway, and stopped on a scan enable pin
-# without an access point on a net that the ECO had not touched (DRT-1231).
-proc unwire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
+  # Legalisation of the new and resized cells alone.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint [[$inst getMaster] getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
   }
-}
-dict for {name net} $nets { unwire $net }
-puts "eco: [dict size $nets] nets on changed cells routed globally again"
-global_route -end_incremental
-set unwired 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    unwire $net
-    incr unwired
+  puts "eco: [llength $changed] cells new or resized, [llength $locked] locked"
+  # A new cell against an old one took away the access point of the old
+  # one's scan enable pin (DRT-1231): new and resized cells keep a site free
+  # on each side, so that the old cells' pins stay as they were routed.
+  foreach inst $changed {
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} [$inst getName]]]
+    if {$cell eq ""} { error "eco: no cell [$inst getName] in the timer" }
+    set_placement_padding -instances $cell -left 1 -right 1
   }
-}
-puts "eco: detailed routing starts again on $unwired nets"
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# the flow's own routing options, as in its detailed routing step
-set route_args ""
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt] $route_args -verbose 1]
-# If the router still stops on a pin without an access point (DRT-1231),
-# routing runs again, at most three times, with the pin's net named from
-# the log.
-proc stopped_on {} {
-  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  if {![file exists $log]} { return "" }
-  set handle [open $log]
-  set text [read $handle]
-  close $handle
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$pins eq {}} { return "" }
-  lindex $pins end
+  # The nets on new and resized cells get new global routes. Detailed routing
+  # then starts again from the global routes of every net: with the old wires
+  # kept it routed the whole design anyway, and stopped on a scan enable pin
+  # without an access point on a net that the ECO had not touched (DRT-1231).
+  proc unwire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets { unwire $net }
+  puts "eco: [dict size $nets] nets on changed cells routed globally again"
+  global_route -end_incremental
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      unwire $net
+      incr unwired
+    }
+  }
+  puts "eco: detailed routing starts again on $unwired nets"
+
+  # the flow's own routing options, as in its detailed routing step
+  set route_args ""
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt] $route_args -verbose 1]
+  # If the router still stops on a pin without an access point (DRT-1231),
+  # routing runs again, at most three times, with the pin's net named from
+  # the log.
+  proc stopped_on {} {
+    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    if {![file exists $log]} { return "" }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$pins eq {}} { return "" }
+    lindex $pins end
+  }
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} break
+    set pin [stopped_on]
+    if {$attempt >= 3 || $pin eq ""} { error "eco: detailed routing failed: $message" }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on $pin: $message" }
+    puts "eco: routing stopped on $pin, whose net is routed again"
+    unwire [$iterm getNet]
+  }
+  if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 }
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} break
-  set pin [stopped_on]
-  if {$attempt >= 3 || $pin eq ""} { error "eco: detailed routing failed: $message" }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on $pin: $message" }
-  puts "eco: routing stopped on $pin, whose net is routed again"
-  unwire [$iterm getNet]
-}
-if {![design_is_routed]} { error "eco: the design has unrouted nets" }
-filler_placement $::env(FILL_CELLS)
-global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -110,28 +110,45 @@ $(TOP_HOME)/final.sum: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL_INPUTS) $(TOP_LANE
 $(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.sum
 	$(TOP_ORFS) do-finish do-gds
 
-# The last violations of the routed top are fixed in place by a scripted
-# ECO (flow/scripts/eco.tcl) in the flow variant eco, whose final report and
-# GDS steps then run as for the base. Its results are the top that sign-off,
+# The last violations of the routed top are fixed by a scripted ECO
+# (flow/scripts/eco.tcl) in two rounds: the flow variant eco1 changes cells
+# and routes again from the base's result, and the variant eco swaps
+# flavours only on eco1's extracted result. Each round's final report and
+# GDS steps run as for the base. The variant eco is the top that sign-off,
 # the views and the target scripts read.
+TOP_ECO1_RESULTS = $(TOP_HOME)/results/asap7/spmv_top/eco1
 TOP_ECO_RESULTS = $(TOP_HOME)/results/asap7/spmv_top/eco
+# The first round's routing moved hold by up to 14 ps on a trial, so it
+# aims 15 ps over; the second aims 5 ps over.
+TOP_ECO1_HOLD_MARGIN = 15
 TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_SETUP_MARGIN = 2
+TOP_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/split_loads.tcl flow/top/config.mk flow/top/top.mk
+# a round: results folder, input folder, variant, whether it routes, hold margin
+define top_eco_round
+mkdir -p $(1)
+cp $(2)/6_final.odb $(1)/6_eco_in.odb
+cp $(2)/6_final.spef $(1)/6_eco_in.spef
+for name in 6_eco_in 5_route 6_1_fill; do cp $(2)/6_final.sdc $(1)/$$name.sdc; done
+$(TOP_ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+  ECO_ROUTE=$(4) ECO_HOLD_MARGIN=$(5) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+$(TOP_ORFS) FLOW_VARIANT=$(3) do-6_final.sdc do-6_report do-gds
+endef
+
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_HOME)/eco.sum: $(TOP_RESULTS)/6_final.gds flow/scripts/eco.tcl flow/scripts/split_loads.tcl flow/top/config.mk \
-  flow/top/top.mk
+$(TOP_HOME)/eco1.sum: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
+	$(stamp)
+
+$(TOP_ECO1_RESULTS)/6_final.gds: $(TOP_HOME)/eco1.sum
+	$(call top_eco_round,$(TOP_ECO1_RESULTS),$(TOP_RESULTS),eco1,1,$(TOP_ECO1_HOLD_MARGIN))
+
+$(TOP_HOME)/eco.sum: $(TOP_ECO1_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
 	$(stamp)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_HOME)/eco.sum
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
-	for name in 6_eco_in 5_route 6_1_fill; do cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/$$name.sdc; done
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(call top_eco_round,$(TOP_ECO_RESULTS),$(TOP_ECO1_RESULTS),eco,0,$(TOP_ECO_HOLD_MARGIN))
 
 # the bump positions of the power grid into the sign-off configuration
 .PHONY: top-power-sources
