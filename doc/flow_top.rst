@@ -90,7 +90,7 @@ The first round (variant ``eco1``, from the base) changes cells and routes again
 
 - clock pins: each driver of a clock pin over 54 ps at the slow corner takes the next stronger buffer, up to BUFx24; a clock net still slow, with four loads or more, has its loads split by position into two groups behind BUFx12f buffers of their own. Sign-off's limit is 60 ps at TT, and the wire-bound slews of the top read the same at SS;
 - data pins: each driver of a pin over 90% of the Liberty limit takes the next stronger buffer or inverter, a port gets a buffer beside its pin, and a net still slow has its loads split into groups of at most 12 behind BUFx12f buffers (``flow/scripts/split_loads.tcl``);
-- hold: each register data pin or macro input under the round's hold margin (15 ps in the first round, since its routing moved hold by up to 14 ps on a trial, and 5 ps in the second) takes a slower threshold-voltage flavour (SLVT to LVT to RVT) on the cells of its shortest path, one cell at a time, the launching flop last, while its setup slack stays over 12 ps, the design's worst setup slack does not fall, and no load of the cell goes over 98% of the slew limit;
+- hold: each register data pin or macro input under the round's hold margin (10 ps in the first round, since its routing moved hold by up to 14 ps on a trial, and 5 ps in the second) takes a slower threshold-voltage flavour (SLVT to LVT to RVT) on the cells of its shortest path, one cell at a time, the launching flop last, while its setup slack stays over 12 ps, the design's worst setup slack does not fall, and no load of the cell goes over 98% of the slew limit;
 - setup: each path under 2 ps takes faster flavours, then larger drives of the same function, one cell at a time, while the pin's slack rises, the worst setup slack does not fall and its hold stays over the margin;
 - hold left: each pin still under the margin gets BUFx2 delay buffers beside it, one at a time, while its setup slack keeps 42 ps.
 

@@ -49,4 +49,4 @@ hold at TT                 -9.5 ps, 8 endpoints       -4.4 ps, 1 endpoint
 slews over 320 ps at SS    53, up to 486 ps           45, up to 447 ps
 =========================  =========================  =========================
 
-The new routes moved the parasitics that the edits had been timed on, so the misses moved too: the worst hold miss halved while more endpoints fell just under zero, and the worst slews are now the north scan inputs' long wires into their BUFx16f repair buffers (``wire3372/A`` 447 ps, fed by the ECO's BUFx6f port buffer over 110 um), and the row-length queue's split groups of 24 loads behind BUFx6f (331 to 343 ps). The ECO therefore got a second round on the routed result that changes no footprint (flavour swaps, and faster flavours for drivers of slow pins), and its first round splits into groups of 12 behind BUFx12f, aims at 90% of the slew limit and mends hold to 15 ps. The second round, run on that trial's routed result as a trial of its own, left setup met at every corner, hold -7.8 ps at FF on 51 endpoints (the input buffer's stream registers into its SRAMs' write data) and 21 slews over the limit at SS, up to 440 ps on the same north scan inputs (``signoff run --only slack,electrical,clocks``). The release's own figures are in *Release 1.0*.
+The new routes moved the parasitics that the edits had been timed on, so the misses moved too: the worst hold miss halved while more endpoints fell just under zero, and the worst slews are now the north scan inputs' long wires into their BUFx16f repair buffers (``wire3372/A`` 447 ps, fed by the ECO's BUFx6f port buffer over 110 um), and the row-length queue's split groups of 24 loads behind BUFx6f (331 to 343 ps). The ECO therefore got a second round on the routed result that changes no footprint (flavour swaps, and faster flavours for drivers of slow pins), and its first round splits into groups of 12 behind BUFx12f, aims at 90% of the slew limit and mends hold to 10 ps (at 15 ps its flavour swaps alone ran over 12 minutes; at 10 ps its edits took 7 minutes: 1,605 cells slower, 511 hold buffers, 624 cells new or resized, largest move 16.6 um). The second round, run on that trial's routed result as a trial of its own, left setup met at every corner, hold -7.8 ps at FF on 51 endpoints (the input buffer's stream registers into its SRAMs' write data) and 21 slews over the limit at SS, up to 440 ps on the same north scan inputs (``signoff run --only slack,electrical,clocks``). The release's own figures are in *Release 1.0*.

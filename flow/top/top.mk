@@ -119,8 +119,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.sum
 TOP_ECO1_RESULTS = $(TOP_HOME)/results/asap7/spmv_top/eco1
 TOP_ECO_RESULTS = $(TOP_HOME)/results/asap7/spmv_top/eco
 # The first round's routing moved hold by up to 14 ps on a trial, so it
-# aims 15 ps over; the second aims 5 ps over.
-TOP_ECO1_HOLD_MARGIN = 15
+# aims 10 ps over (at 15 ps its flavour swaps alone ran over 12 minutes);
+# the second aims 5 ps over.
+TOP_ECO1_HOLD_MARGIN = 10
 TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_SETUP_MARGIN = 2
 TOP_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/split_loads.tcl flow/top/config.mk flow/top/top.mk
