@@ -1,29 +1,3 @@
-# Last violations on the routed database, in two rounds. The routed
-# database and its extracted parasitics are copied into the round's variant
-# folder as 6_eco_in.*, and the result is written as that variant's
-# 6_1_fill.odb, from which the flow's final report and GDS steps run.
-#
-# The first round (ECO_ROUTE = 1) changes cells and routes again. In order:
-# clock and data drivers whose loads read slow slews take a
-# stronger cell, and data nets still slow have their loads split behind
-# buffers; cells on hold and setup paths swap threshold-voltage flavour,
-# which keeps their footprint, pins and wires; hold misses that are left,
-# on paths whose cells are all of the slowest flavour, get delay buffers
-# beside their pins. Every edit is timed on the extracted parasitics of the
-# nets that stay; the timer reads new nets without wire, which the margins
-# cover, and the final report extracts the result again. The cells that the
-# ECO did not resize or add are locked while the others are legalised, the
-# nets on changed cells get new global routes, and detailed routing starts
-# again from the global routes of every net.
-#
-# The second round (ECO_ROUTE = 0) runs on the first's extracted result and
-# changes no footprint, since detailed routing moved the parasitics that the
-# first round's edits were timed on: flavour swaps for hold and setup, and
-# faster flavours for drivers of slow pins. Its wires stay as they are.
-#
-# A first form that legalised 80 hold buffers with every cell free moved 160
-# cells, and detailed routing of their nets stopped on a pin without an
-# access point (DRT-1231).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set_propagated_clock [all_clocks]
@@ -35,12 +9,12 @@ set block [ord::get_db_block]
 set route $::env(ECO_ROUTE)
 set margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-# data slews aim under this share of the Liberty limit, clock pins under
-# this slew (sign-off's limit at TT is 60 ps; the slow corner reads more)
+# Sign-off's clock slew limit is 60 ps at TT, and the top's wire-bound
+# clock slews read the same at SS, so clock pins aim under 54 ps there.
 set slew_share 0.90
 set clock_slew_target 54.0
 set slew_limit [expr {[sta::max_slew_check_limit] * $slew_share}]
-# no swap takes a load over this
+# slew ceiling for swaps
 set slew_guard [expr {[sta::max_slew_check_limit] * 0.98}]
 
 proc report_slack {label} {
@@ -57,7 +31,7 @@ proc report_electrical {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 }
 
-# the same cell in the next slower or faster flavour, or nothing
+# next flavour up or down
 proc flavour {cell direction} {
   set order {SL L R}
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $cell -> stem flavour]} { return "" }
@@ -68,12 +42,12 @@ proc flavour {cell direction} {
   return $name
 }
 
-# a master's name without its flavour, which a swap keeps
+# master without its flavour
 proc footprint {cell} {
   regsub {_ASAP7_75t_(SL|L|R)$} $cell {}
 }
 
-# the next stronger buffer or inverter of the same flavour, or nothing
+# next stronger buffer or inverter
 proc stronger {cell} {
   set ladders {
     {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -91,8 +65,7 @@ proc stronger {cell} {
   return ""
 }
 
-# cells on a path, endpoint side first, the launching flop last, without
-# clock gates and macros
+# path cells from the endpoint back, gates and macros aside
 proc path_cells {path} {
   set cells {}
   foreach point [lreverse [get_property $path points]] {
@@ -103,7 +76,7 @@ proc path_cells {path} {
   return $cells
 }
 
-# the driving pin or input port of the net on a pin
+# driver of a pin's net
 proc driver_of {pin} {
   set net [get_nets -of_objects $pin]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] { return $driver }
@@ -111,8 +84,7 @@ proc driver_of {pin} {
   return ""
 }
 
-# The drivers of the input pins that read a slew over a limit, on clock
-# nets or on data nets.
+# drivers of slow clock or data pins
 proc slow_drivers {limit clock} {
   set drivers {}
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
@@ -125,7 +97,7 @@ proc slow_drivers {limit clock} {
   return $drivers
 }
 
-# whether the loads of a cell's outputs read slews within a limit
+# load slews of a cell within a limit
 proc slews_within {cell limit} {
   foreach output [get_pins -of_objects $cell -filter "direction == output"] {
     foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
@@ -136,8 +108,7 @@ proc slews_within {cell limit} {
   return 1
 }
 
-# Each round, every driver of a slow load takes the next stronger cell; an
-# input port gets a buffer beside its pin. Returns the drivers left slow.
+# stronger drivers of slow pins, buffers at slow ports
 proc strengthen {limit clock label} {
   set block [ord::get_db_block]
   set resized 0
@@ -150,7 +121,7 @@ proc strengthen {limit clock label} {
     foreach driver $drivers {
       set name [get_full_name $driver]
       if {[get_ports -quiet $name] ne ""} {
-        # the clock ports feed the tree's root, which the ECO leaves alone
+        # clock ports feed the tree's root
         if {$clock} continue
         set bterm [$block findBTerm $name]
         lassign [$bterm getFirstPinLocation] found x y
@@ -180,9 +151,7 @@ report_slack routed
 report_electrical routed
 
 if {$route} {
-  # Every cell is recorded with its master, so that the new and the resized
-  # ones are known afterwards. Fillers go, and the global router starts its
-  # incremental mode, before the first edit.
+  # masters before the edits
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters [$inst getName] [footprint [[$inst getMaster] getName]] }
   remove_fillers
@@ -193,12 +162,9 @@ if {$route} {
   }
   global_route -start_incremental
 
-  # Clock pins first, since their drivers move the clock arrivals that hold
-  # and setup are then judged on. A clock net still slow with its driver at
-  # the strongest buffer has its loads split by position into groups behind
-  # clock buffers of their own, as the tree's leaves are. The grouping is
-  # that of split_slow_nets in split_loads.tcl, which takes signal nets only;
-  # that file is an input of the lane's routing, so it is left as it is.
+  # Clock pins come first, because their drivers move the arrivals that hold
+  # and setup are then judged on. The grouping follows split_slow_nets, which
+  # takes signal nets only and is an input of the lane's routing.
   proc split_clock_net {net groups} {
     set loads {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -222,7 +188,7 @@ if {$route} {
         lappend pins $pin
       }
       set name eco_clksplit_$::clock_splits
-      # the new cell's name takes a number and its loads' hierarchy
+      # insert_buffer adds a number and the loads' hierarchy to the name
       set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
         -location [list [ord::dbu_to_microns [expr {round($sx / [llength $group])}]] \
           [ord::dbu_to_microns [expr {round($sy / [llength $group])}]]] \
@@ -248,8 +214,7 @@ if {$route} {
   set left [slow_drivers $clock_slew_target 1]
   puts "eco clock slew: $::clock_splits split buffers, [llength $left] drivers still of pins over the target"
 
-  # Data slews: stronger drivers, then the nets still slow split by position
-  # into groups behind buffers of their own (split_loads.tcl).
+  # data slews
   set left [strengthen $slew_limit 0 "slew"]
   if {$left ne {}} {
     source [file join [file dirname [info script]] split_loads.tcl]
@@ -258,8 +223,7 @@ if {$route} {
   }
   report_slack strengthened
 } else {
-  # The second round changes no footprint: drivers of pins over the limit
-  # take a faster flavour, while the design's worst hold slack does not fall.
+  # faster drivers of slow pins
   set quickened 0
   foreach driver [slow_drivers $slew_guard 0] {
     if {[get_ports -quiet [get_full_name $driver]] ne ""} continue
@@ -278,9 +242,7 @@ if {$route} {
   puts "eco: $quickened drivers of slow pins to a faster flavour"
 }
 
-# Hold: cells on the shortest path into each pin under the margin take a
-# slower flavour, one at a time, while the pin's setup slack stays 10 ps over
-# the setup margin and the design's worst setup slack does not fall.
+# hold by slower flavours
 set swaps 0
 set endpoints [all_registers -data_pins]
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fake* || ref_name == spmv_lane"] {
@@ -309,7 +271,7 @@ foreach pin $endpoints {
 }
 puts "eco: $swaps cells to a slower flavour for hold"
 
-# the same function at the next larger drive, or nothing
+# next larger drive of the same function
 proc larger {cell} {
   set form {^(.*)x([0-9]+)(p[0-9]+)?(f?)(_ASAP7_75t_(SL|L|R))$}
   if {![regexp $form $cell -> stem whole part fast suffix]} { return "" }
@@ -329,12 +291,8 @@ proc larger {cell} {
   return $best
 }
 
-# Setup: cells on the worst path into each pin under the setup margin take
-# the cell that a procedure offers (a faster flavour, a larger drive), one
-# at a time, while the pin's slack rises, the design's worst setup slack
-# does not fall, and the pin's hold stays over the margin. The endpoints are
-# taken first, since a change frees the paths found before it. Returns the
-# number of cells changed.
+# setup by the cells that an offer gives; the failing endpoints are taken
+# first, since a change frees the paths found before it
 proc mend_setup {offer setup_margin margin} {
   set changed 0
   set failing {}
@@ -370,9 +328,7 @@ if {$route} {
 report_slack swapped
 
 if {$route} {
-  # Hold left: each pin still under the margin gets delay buffers beside it,
-  # one at a time, while its setup slack at the slow corner keeps the setup
-  # margin, a buffer's delay (up to 30 ps there) and 10 ps.
+  # delay buffers for hold left; one costs up to 30 ps at the slow corner
   set hold_buffers 0
   set unmended 0
   set pins {}
@@ -403,7 +359,7 @@ if {$route} {
   report_slack buffered
   report_electrical buffered
 
-  # Legalisation of the new and resized cells alone.
+  # legalise new and resized cells only
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -418,9 +374,8 @@ if {$route} {
     }
   }
   puts "eco: [llength $changed] cells new or resized, [llength $locked] locked"
-  # A new cell against an old one took away the access point of the old
-  # one's scan enable pin (DRT-1231): new and resized cells keep a site free
-  # on each side, so that the old cells' pins stay as they were routed.
+  # A site is kept free beside each new or resized cell, so that no old
+  # cell's pin loses the access that it was routed with.
   foreach inst $changed {
     set cell [get_cells -quiet [string map {[ \\[ ] \\]} [$inst getName]]]
     if {$cell eq ""} { error "eco: no cell [$inst getName] in the timer" }
@@ -429,10 +384,9 @@ if {$route} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
-  # The nets on new and resized cells get new global routes. Detailed routing
-  # then starts again from the global routes of every net: with the old wires
-  # kept it routed the whole design anyway, and stopped on a scan enable pin
-  # without an access point on a net that the ECO had not touched (DRT-1231).
+  # Detailed routing starts again from every net's global route. With the
+  # old wires kept it routed the whole design anyway, and stopped on a scan
+  # enable pin without an access point on an untouched net (DRT-1231).
   proc unwire {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -458,7 +412,7 @@ if {$route} {
   }
   puts "eco: detailed routing starts again on $unwired nets"
 
-  # the flow's own routing options, as in its detailed routing step
+  # the flow's routing options
   set route_args ""
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
@@ -469,9 +423,8 @@ if {$route} {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt] $route_args -verbose 1]
-  # If the router still stops on a pin without an access point (DRT-1231),
-  # routing runs again, at most three times, with the pin's net named from
-  # the log.
+  # The router names a pin without access (DRT-1231) only in the log, and
+  # routing then runs again, at most three times.
   proc stopped_on {} {
     set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
     if {![file exists $log]} { return "" }

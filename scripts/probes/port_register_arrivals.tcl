@@ -1,11 +1,5 @@
-# Clock arrival at the top's port registers, for the record of the port skew
-# miss: the registers that a path from a data input port ends at or a path
-# to an output port starts from (scan and reset ports aside), grouped by
-# branch head and unit, with a histogram in 25 ps bins and the earliest and
-# latest pins. It reports and judges nothing; sign-off's clocks check does.
-#
-# Run in the flow's environment on a routed top with sign-off's SPEF of one
-# corner, for example:
+# clock arrival at the top's port registers, by branch head and unit, for
+# the record; sign-off's clocks check is what judges them. Run in the flow:
 #   make -C build/top -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/top/config.mk \
 #     WORK_HOME=$PWD/build/top FLOW_VARIANT=eco run RUN_LOG_NAME_STEM=port_registers \
 #     RUN_SCRIPT=$PWD/scripts/probes/port_register_arrivals.tcl \

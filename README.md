@@ -45,7 +45,7 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs `signoff
 |---|---|
 | `make lane-synth`, `lane-floorplan`, `lane-place` | the lane's flow, stage by stage, each from the last saved database |
 | `make lane-cts`, `lane-route`, `lane-final`, `lane-views`, `lane-signoff` | the lane to GDS, its hand-off views and its sign-off run |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-eco`, `top-views`, `top-signoff` | the top's flow against the lane's views, its threshold-voltage ECO, its hand-off views and its sign-off run |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-eco`, `top-views`, `top-signoff` | the top's flow against the lane's views, its two ECO rounds, its hand-off views and its sign-off run |
 | `make top-power-sources` | the bump points of the top's power grid into its sign-off configuration |
 | `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC with a checksum manifest in `build/handoff` |
 | `make gather-latency-netlist`, `idle-clocked`, `idle-power-ss` | the gather latency on the lane's final netlist, what stays clocked in idle, and the power ratio at SS |
@@ -71,4 +71,4 @@ A stage reruns when the content of its inputs changes. `build/` holds every resu
 | `designs/`, `signoff/` | sign-off configurations, with the locked limits |
 | `doc/` | plan, interface, design review, protocol models, verification, lane and top flows, targets, integration, gather latency and idle power |
 | `runs/` | the table of runs and their records |
-| `scripts/` | CI, target checks and the model runner |
+| `scripts/` | CI, target checks, the model runner and report probes (`scripts/probes/`) |
