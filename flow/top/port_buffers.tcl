@@ -51,17 +51,14 @@ proc nearest_load {net x y skip} {
   return $nearest
 }
 
-# a buffer at a point, driving the net from it on, with the driver on a new net
-proc buffer_at {block master name x y net} {
+# a placed buffer at a point inside the core
+proc place_buffer {block master name x y} {
   set core [$block getCoreArea]
   set buffer [odb::dbInst_create $block $master $name]
-  set input [odb::dbNet_create $block ${name}_net]
   $buffer setLocation [clamp $x [$core xMin] [expr {[$core xMax] - [$master getWidth]}]] \
     [clamp $y [$core yMin] [expr {[$core yMax] - [$master getHeight]}]]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm A] connect $input
-  return $input
+  return $buffer
 }
 
 set clock_ports {}
@@ -75,9 +72,16 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getName] in $clock_ports} continue
   lassign [$bterm getFirstPinLocation] found x y
   if {!$found || [nearest_load $net $x $y $bterm] <= $limit} continue
-  set input [buffer_at $block $master portin_$inputs $x $y $net]
-  $bterm disconnect
-  $bterm connect $input
+  # the port keeps its net, and the loads move behind the buffer
+  set loads [$net getITerms]
+  set buffer [place_buffer $block $master portin_$inputs $x $y]
+  set output [odb::dbNet_create $block portin_${inputs}_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
   incr inputs
 }
 foreach lane [$block getInsts] {
@@ -87,9 +91,12 @@ foreach lane [$block getInsts] {
     if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} continue
     lassign [$iterm getAvgXY] found x y
     if {[nearest_load $net $x $y $iterm] <= $limit} continue
-    set output [buffer_at $block $master laneout_[$lane getName]_$added $x $y $net]
+    set buffer [place_buffer $block $master laneout_[$lane getName]_$added $x $y]
+    set output [odb::dbNet_create $block laneout_[$lane getName]_${added}_net]
     $iterm disconnect
     $iterm connect $output
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $net
     incr added
   }
 }
