@@ -50,3 +50,24 @@ slews over 320 ps at SS    53, up to 486 ps           45, up to 447 ps
 =========================  =========================  =========================
 
 The new routes moved the parasitics that the edits had been timed on, so the misses moved too: the worst hold miss halved while more endpoints fell just under zero, and the worst slews are now the north scan inputs' long wires into their BUFx16f repair buffers (``wire3372/A`` 447 ps, fed by the ECO's BUFx6f port buffer over 110 um), and the row-length queue's split groups of 24 loads behind BUFx6f (331 to 343 ps). The ECO therefore got a second round on the routed result that changes no footprint (flavour swaps, and faster flavours for drivers of slow pins), and its first round splits into groups of 12 behind BUFx12f, aims at 90% of the slew limit and mends hold to 10 ps (at 15 ps its flavour swaps alone ran over 12 minutes; at 10 ps its edits took 7 minutes: 1,605 cells slower, 511 hold buffers, 624 cells new or resized, largest move 16.6 um). The second round, run on that trial's routed result as a trial of its own, left setup met at every corner, hold -7.8 ps at FF on 51 endpoints (the input buffer's stream registers into its SRAMs' write data) and 21 slews over the limit at SS, up to 440 ps on the same north scan inputs (``signoff run --only slack,electrical,clocks``). The release's own figures are in *Release 1.0*.
+
+The release
+-----------
+
+In the release build at d902eda (``make signoff``), on the flow's extraction (``eco`` lines of each round's log):
+
+=================================  ==========================================================
+Step                               Result
+=================================  ==========================================================
+routed top, before the ECO         setup -40.0 ps at SS, hold -15.2 ps at FF
+first round: clock pins            59 drivers resized, 18 split buffers
+first round: data pins             154 drivers resized; 37 pins left between 288 and 320 ps
+first round: swaps and sizes       1,376 slower for hold, 27 faster and 3 larger for setup
+first round: hold buffers          336 pins under 10 ps, 463 BUFx2
+first round: legalisation          578 cells new or resized, 51,963 locked, largest move 27.7 um
+first round, routed again          setup +3.5 ps at SS, hold -11.5 ps at FF
+second round                       35 faster drivers of slow pins, 45 slower for hold;
+                                   setup +3.5 ps at SS, hold -1.5 ps at FF
+=================================  ==========================================================
+
+The first round took 51 minutes, most of them in detailed routing on eight threads, and the second 3 minutes. Sign-off then read setup met at every corner, hold -1.5 ps at FF on one endpoint, output hold -42.7 ps at SS in shift mode on ``scan_out[7]``, and 8 slews over the limit at every corner, up to 497 ps (*Release 1.0*). The output hold in shift is a path that the ECO does not time: the flow's SDC holds the scan outputs with multicycles, and neither round reads the shift mode's SDC.

@@ -25,4 +25,17 @@ The flow's own extraction of the routed top reads the same slews as sign-off's (
 
 Sign-off's clock slew limit is 60 ps at TT; the register port's leaf net ``net6601`` (20 flops over 50 by 34 um behind ``wire6610``) read 121 ps there and 121.4 ps at SS on sign-off's SPEF, so the wire sets it and the ECO judges clock pins at the slow corner.
 
-The figures after these changes are those of the release run (*Release 1.0*).
+The release build at d902eda read 8 pins over the limit at every corner (53, 35 and 52 at f2b116f):
+
+.. code-block:: text
+
+   wire3383/A                              0.320000    0.496965   -0.176965 (VIOLATED)
+   wire3370/A                              0.320000    0.479547   -0.159547 (VIOLATED)
+   wire3378/A                              0.320000    0.432769   -0.112769 (VIOLATED)
+   wire3374/A                              0.320000    0.427376   -0.107376 (VIOLATED)
+   place6143/A                             0.320000    0.399647   -0.079647 (VIOLATED)
+   place6139/A                             0.320000    0.382502   -0.062502 (VIOLATED)
+   wire6598/A                              0.320000    0.370530   -0.050530 (VIOLATED)
+   wire3372/A                              0.320000    0.331285   -0.011285 (VIOLATED)
+
+The row-length queue's nets and the register port's tree are clear. Every pin left is the far end of a wire of about 100 um across a lane, where no buffer can stand: the north scan inputs, now driven by buffers at their pins (``portin_50`` into ``wire3383``), and two lane outputs into the channel above. The ECO's stronger drivers did not help these, and made some worse: a repair buffer at the far end is itself the driver of slow pins, so it grew too (``wire3383`` to BUFx24), and its larger input loaded the same resistive wire. The class stays open. A wider rule on those nets, a smaller buffer at their far end, or the scan ports of lane 3 moved to its south channel would address the cause; none was run.

@@ -4,7 +4,7 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 ![spmv_top, routed](doc/images/spmv_top.png)
 
-The routed top (216.00 x 432.00 um) at commit f2b116f after its ECO, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
+The routed top (216.00 x 432.00 um) of release 1.0 (commit d902eda) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
 
 The design is **not signed off**. The lane is routed to GDS with its hand-off views, and its whole `signoff` run ends **SIGNOFF PASS**. The top is routed to GDS from the RTL of commit cd95c43 (the frozen RTL with flopped root-gate enables, runs/root-gate-enables.rst) and mended by a threshold-voltage ECO (`make top-eco`), and its whole run at commit f2b116f ends with slack (setup -5.4 ps at SS, hold -18.6 ps at FF on 122 endpoints), clocks (port skew 188.2 ps, clock slew 121.0 ps), electrical (53 slews up to 486 ps) and record open in signoff/pending with their figures and causes. Its levels check failed because the lane's run predated the change to the top's RTL; the lane's whole run was repeated afterwards (SIGNOFF PASS, 29 checks) and the top's levels check alone then passes (`signoff run --only levels`), but the top's whole run was not repeated. The power grid's M9 now meets the kit's width rule, and the top's drop is 1.46% on VDD and 1.58% on VSS. The records are in runs/, with their table in runs/runs.rst.
 
