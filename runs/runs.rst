@@ -29,4 +29,8 @@ top, trunks, leaves levelled         clock tree       -179.8    n/a     -123.8  
 top, trunks, flopped gate enables    global route     -30.9     -175    -9.0     0         n/a    die 93,312      top-clock-trunk.rst
 top, frozen RTL, flavour-swap ECO    ECO              +1.1      0       +2.8     n/a       n/a    die 93,312      top-eco.rst
 top, trunks, routed, swap ECO        GDS, sign-off    -5.4      -5.4    -18.6    0         0      die 93,312      top-eco.rst
+top, one-round ECO trial, f2b116f    ECO, sign-off    -9.5      -9.5    -8.9     0         n/a    die 93,312      top-eco.rst
+same, second round (swaps)           ECO, sign-off    +2.3      0       -7.8     0         n/a    die 93,312      top-eco.rst
+top, release attempt, 3371e2d        GDS, sign-off    met       0       -1.9     0         n/a    die 93,312      release-1.0.rst
+release 1.0, top, d902eda            GDS, sign-off    +3.5      0       -1.5     0         0      die 93,312      release-1.0.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================

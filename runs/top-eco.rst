@@ -14,7 +14,7 @@ Second form: threshold-voltage swaps only
 The second form changed only threshold-voltage flavours, which keep each cell's footprint, pins and wires. On the top at f2b116f it took setup from -36.0 to -5.4 ps at SS and hold from -31.9 to -17.5 ps at FF on the flow's extraction (760 cells slower, 27 faster), and sign-off then read setup -5.4 ps, hold -18.6 ps at FF on 122 endpoints and 53 slews over the limit at SS (*Runs*). The hold misses left were on paths whose cells were all of the slowest flavour already: for example ``u_vecload/port_valid`` to the gate control's ``reset_count[1]/SI``, through five BUFx2 of RVT, with its capture clock 110 ps after its launch.
 
 Third form: slews, swaps, sizes and delay buffers, in two rounds
----------------------------------------------------------------
+----------------------------------------------------------------
 
 The flow's own extraction of that top read the same slews as sign-off's (``wire3379/A`` 486.3 ps in both, 53 pins over at the slow corner), so the ECO judges slews on it as well as timing. The third form strengthens the drivers of slow clock and data pins, splits the nets that stay slow, swaps flavours and drive strengths, and puts delay buffers on the hold misses that swaps cannot mend. The new and resized cells are legalised with every other cell locked, keeping a site free on each side.
 

@@ -6,28 +6,28 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed top (216.00 x 432.00 um) of release 1.0 (commit d902eda) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
 
-The design is **not signed off**. The lane is routed to GDS with its hand-off views, and its whole `signoff` run ends **SIGNOFF PASS**. The top is routed to GDS from the RTL of commit cd95c43 (the frozen RTL with flopped root-gate enables, runs/root-gate-enables.rst) and mended by a threshold-voltage ECO (`make top-eco`), and its whole run at commit f2b116f ends with slack (setup -5.4 ps at SS, hold -18.6 ps at FF on 122 endpoints), clocks (port skew 188.2 ps, clock slew 121.0 ps), electrical (53 slews up to 486 ps) and record open in signoff/pending with their figures and causes. Its levels check failed because the lane's run predated the change to the top's RTL; the lane's whole run was repeated afterwards (SIGNOFF PASS, 29 checks) and the top's levels check alone then passes (`signoff run --only levels`), but the top's whole run was not repeated. The power grid's M9 now meets the kit's width rule, and the top's drop is 1.46% on VDD and 1.58% on VSS. The records are in runs/, with their table in runs/runs.rst.
+The design is **not signed off**. Release 1.0 is commit d902eda, built by `make signoff` from a clean clone (runs/release-1.0.rst). The lane is routed to GDS with its hand-off views, and its whole `signoff` run and its `signoff run --release` both end **SIGNOFF PASS**. The top is routed to GDS from the RTL of commit cd95c43 (the frozen RTL with flopped root-gate enables, runs/root-gate-enables.rst) and mended by two ECO rounds (`make top-eco`, runs/top-eco.rst), and its whole run ends **SIGNOFF OPEN** (26 checks passed, structure, LVS, DRC, equivalence, crossings, IR and power among them): setup is met at every corner, and slack (hold -1.5 ps at FF on one endpoint, shift-mode output hold -42.7 ps on `scan_out[7]`), clocks (port skew 200.3 ps against 62.5, one clock pin at 271.9 ps against 60), electrical (8 slews up to 497 ps on wires across a lane) and record stay open in signoff/pending with their figures and causes. Of the project's own scripts, SLVT share, clock gating, floorplan, IR sum, lane scan shift and the 256x128 check pass on the release; flat timing fails on output hold and on sink skew. The top's scan shift and idle power scripts had not finished when these figures were written, and their rows give the last measured run. The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup -5.4 ps at SS on 1 endpoint, hold -18.6 ps at FF on 122; flat (func): setup -5.4 ps at SS, hold -3.8, -9.5 and -18.6 ps at SS, TT and FF; shift: hold -16.6 ps at SS | lane sign-off run, 5bdacae; top sign-off run, f2b116f; `make target-flat-timing`, f2b116f |
-| Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` in the top's sign-off run, f2b116f |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup met at SS, TT and FF in both modes, hold -1.5 ps at FF on 1 endpoint, output hold in shift -42.7 ps at SS on `scan_out[7]`; flat: setup +3.5 ps at SS, hold +3.3, -3.6 and -10.5 ps at SS, TT and FF (func) and -59.0, -30.0 and -19.8 ps (shift), the worst being output holds | both sign-off runs and `make target-flat-timing` of release 1.0, d902eda |
+| Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` in the top's sign-off run of release 1.0, d902eda |
 | Gather latency | at most 9 cycles | 9 on RTL and on the lane's final netlist | `tests/gather_latency/run.sh`, `make gather-latency-netlist`, 5a8b959 |
-| Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts`, f2b116f |
+| Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts`, release 1.0, d902eda |
 | Lane size | about 26,000 cells | 26,309 synthesized, 24,387 routed without buffers and ties | lane sign-off run, 5bdacae |
-| Top size | about 31,000 cells (plan) | 31,273 synthesized, 52,387 placed with 14,340 timing repair and 1,442 clock buffers | top sign-off run, f2b116f |
-| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | `signoff --only coverage`, f2b116f |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | top sign-off run and `signoff --only mutants` on the lane, f2b116f |
+| Top size | about 31,000 cells (plan) | 31,273 synthesized, 52,550 placed after the ECO | top sign-off run of release 1.0, d902eda |
+| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | both sign-off runs of release 1.0, d902eda |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | both sign-off runs of release 1.0, d902eda |
 | Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/ |
-| SLVT share | at most 32% | lane 23.3%, top 11.2%, chip 19.5% (routed) | `scripts/target_slvt.py`, f2b116f |
-| Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, f2b116f |
+| SLVT share | at most 32% | lane 23.3%, top 11.2%, chip 19.5% (routed) | `scripts/target_slvt.py`, release 1.0, d902eda |
+| Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, release 1.0, d902eda |
 | Idle over full-load power | at most 15% | 3.7% at TT: 3.066 mW idle, 82.641 mW at full load (routed netlists, sign-off SPEF); the top before the clock trunks read 2.2% | `scripts/target_idle_power.py`, f2b116f; 5bdacae |
-| Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 483.3 ps at SS, 408.7 at TT, 367.0 at FF (func); top port-register skew 188.2 ps at SS (limit 62.5), lane 30.9 ps | `make target-flat-timing`; both sign-off runs, f2b116f |
-| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.461% = 1.867%, VSS 0.605% + 1.577% = 2.182% | `scripts/target_ir_drop.py` on both sign-off runs, f2b116f |
-| Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py`, f2b116f |
-| No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py`, f2b116f |
+| Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 517.9 ps at SS, 437.5 at TT, 391.7 at FF; top port-register skew 200.3 ps at SS (limit 62.5), lane 30.9 ps | `make target-flat-timing` and both sign-off runs of release 1.0, d902eda |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.460% = 1.865%, VSS 0.605% + 1.578% = 2.183% | `scripts/target_ir_drop.py` on both sign-off runs of release 1.0, d902eda |
+| Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py`, release 1.0, d902eda |
+| No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py`, release 1.0, d902eda |
 
 The SRAM timing views are typical only, so every timing figure that rests on a macro is an estimate.
 
