@@ -43,13 +43,13 @@ The target stops with a list when any of these files is missing. It also stops w
 
 Each timing model is written from an SDC without ``set_driving_cell``, in a session that loads one corner only. With several corners loaded, the fast model takes the slow clock-to-output delays, which hides hold misses at the level above. The SRAM models are typical only, so every timing figure that rests on a macro is an estimate.
 
-``make handoff`` was run at commit d4e7507 on the present results (lane and top of the frozen RTL, both sign-off runs) and wrote 24 files and the manifest. It was seen to fail on three bad inputs:
+``make handoff`` was first run at commit d4e7507 and wrote 24 files and the manifest. On the release build it stopped, because it took the top's GDS as the base variant's while sign-off had judged the ECO's; the script now takes the variant from the results folder, and on the release build of d902eda it wrote 24 files and the manifest (top verdict OPEN). It was seen to fail on three bad inputs:
 
 =========================================================  ==============================================================
 Bad input                                                  Result
 =========================================================  ==============================================================
 ``LANE_SIGNOFF`` set to a folder that does not exist       missing views: its three SPEF files and ``report.json``
-``TOP_SIGNOFF`` set to the lane's sign-off run             the report records no input ending in ``spmv_top/base/6_final.gds``
+``TOP_SIGNOFF`` set to the lane's sign-off run             the report records no input ending in ``spmv_top/eco/6_final.gds``
 a copy of the lane views with a comment line added to the  the top was signed off against another ``spmv_lane_SS.lib``
 slow Liberty file
 =========================================================  ==============================================================

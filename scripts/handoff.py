@@ -70,10 +70,12 @@ def main():
     verdicts = {}
 
     # each sign-off run must have judged the GDS and constraints handed off
-    for name, _, _, signoff in arguments.level:
+    for name, results, _, signoff in arguments.level:
         path = os.path.join(signoff, "report.json")
         verdicts[name], inputs = report(path)
-        expected = {f"{name}.gds": f"/{name}/base/6_final.gds"}
+        # the flow variant that the views came from: base, or the top's eco
+        variant = os.path.basename(os.path.normpath(results))
+        expected = {f"{name}.gds": f"/{name}/{variant}/6_final.gds"}
         expected.update({f"{name}.{mode}.sdc": f"constraints/{name}.{mode}.sdc" for mode in MODES})
         for target, tail in expected.items():
             if judged(inputs, tail, path) != hashes[name][target]:
