@@ -50,3 +50,19 @@ free, east and south   684.5             765.2                  +81
 =====================  ================  =====================  ================
 
 The lanes' clocks now move together from the tree to global routing, within 25 ps of each other, where lane 1 had come 109 ps late on the old tree. The free registers' trees, which run along the south margin and the west strip, came 64 and 81 ps later on global-route parasitics, and the branches were levelled again there. Hold still needs many buffers: the tree stage's stock repair added 11,581 and the pin chains 1,850 (30 ps of margin on lane paths), and global routing read -80.1 ps at the fast corner after the levelling and took 3,845 more, for -9.0 ps hold at FF and -30.9 ps setup at SS on global-route parasitics. The trunk removed the lane-end detours but not the spread inside the builder's trees (the unit branches' flops range over 150 ps, with single flops on the vector broadcast's and the distributor's branches at 300 to 375 ps), which is what the hold repair pays for. That spread is left open.
+
+Release 1.0
+-----------
+
+The release build at d902eda read port skew of 200.3, 139.9 and 106.3 ps at SS, TT and FF (318, 36 and 1 of 651 port registers over 62.5 ps), worst ``u_vecload/tready_q`` at 489.4 ps against a mean of 689.7 ps at SS. Flat, with both SPEFs, the ``clk`` sinks spread 517.9, 437.5 and 391.7 ps. The earliest sinks at FF in ``make target-flat-timing`` are single flops of the vector broadcast and the distributor, and the latest the register port's flops and an input buffer SRAM:
+
+.. code-block:: text
+
+   early    173.3  u_vecload/half_free$_SDFF_PN1_/CLK
+   early    234.5  u_dist/err_col$_SDFF_PN0_/CLK
+   early    294.0  u_vecload/err_vec_len$_SDFF_PN0_/CLK
+   early    299.1  u_vecload/tready_q$_DFF_PN0_/CLK
+   late     511.3  u_regport/u_core/row_count[7]$_SDFFE_PN0P_/CLK
+   late     565.1  u_inbuf/u_col5/u_macro/rclk
+
+The ECO's stronger clock drivers and split leaves cleared the register port's slow clock pins (56 over 60 ps at TT at f2b116f), and one pin now reads 271.9 ps at TT (``u_gate_ctrl/lane_gate[0].hold_count[0]``), whose cause was not traced. Levelling the early flops' leaves in the ECO, with delay buffers ahead of their clock pins, was judged from these figures but not run.
