@@ -29,7 +29,7 @@ Run                                 Verdict
 lane, ``make signoff``              SIGNOFF PASS, 29 checks passed
 lane, ``signoff run --release``     SIGNOFF PASS, 29 checks passed (15 minutes on three cores)
 top, ``make signoff``               SIGNOFF OPEN, 26 checks passed; open: slack, clocks, electrical, record
-top, ``signoff run --release``      not finished when this record was written; every check that had finished agreed with the whole run, open items failing
+top, ``signoff run --release``      SIGNOFF FAIL, 26 checks passed; failed: slack, clocks, electrical, record (61 minutes on four cores)
 ==================================  ============================================================
 
 The top's open checks, each with its row in signoff/pending:
@@ -57,7 +57,7 @@ Script                                 Figure                                   
 ``scripts/target_ir_drop.py``          VDD 0.406% + 1.460% = 1.865%, VSS 0.605% + 1.578% = 2.183%          PASS
 ``scan_shift.py``, lane                8 chains of 394 to 395 flops, 3,154 in all                          PASS
 ``scan_shift.py``, top                 not finished when this record was written
-``target_idle_power.py``               not finished when this record was written
+``target_idle_power.py``               3.278 mW idle over 82.984 mW at full load, 4.0% at TT               PASS
 =====================================  ==================================================================  ========
 
 The flat hold misses are output holds: ``s_vec_tready`` from ``u_vecload/tready_q`` in func at FF, whose clock comes about 200 ps before the port registers' mean, and ``scan_out[7]`` in shift at SS, which the top's own run also reports. The top's drop, from its sign-off run, is 1.46% on VDD and 1.58% on VSS, as before the release, since the grid did not change.
@@ -75,7 +75,7 @@ top, first ECO round                                   51 minutes
 top, second ECO round                                  3 minutes
 top, views                                             5 minutes
 top, ``signoff run`` (four cores)                      58 minutes, beside the release run
-target scripts                                         flat timing about 25 minutes; the rest had not finished
+target scripts                                         flat timing about 25 minutes, idle power about 10
 =====================================================  =========================
 
 The top's synthesis and floorplan came from the first attempt, where they took 5 minutes.

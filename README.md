@@ -6,7 +6,7 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed top (216.00 x 432.00 um) of release 1.0 (commit d902eda) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
 
-The design is **not signed off**. Release 1.0 is commit d902eda, built by `make signoff` from a clean clone (runs/release-1.0.rst). The lane is routed to GDS with its hand-off views, and its whole `signoff` run and its `signoff run --release` both end **SIGNOFF PASS**. The top is routed to GDS from the RTL of commit cd95c43 (the frozen RTL with flopped root-gate enables, runs/root-gate-enables.rst) and mended by two ECO rounds (`make top-eco`, runs/top-eco.rst), and its whole run ends **SIGNOFF OPEN** (26 checks passed, structure, LVS, DRC, equivalence, crossings, IR and power among them): setup is met at every corner, and slack (hold -1.5 ps at FF on one endpoint, shift-mode output hold -42.7 ps on `scan_out[7]`), clocks (port skew 200.3 ps against 62.5, one clock pin at 271.9 ps against 60), electrical (8 slews up to 497 ps on wires across a lane) and record stay open in signoff/pending with their figures and causes. Of the project's own scripts, SLVT share, clock gating, floorplan, IR sum, lane scan shift and the 256x128 check pass on the release; flat timing fails on output hold and on sink skew. The top's scan shift and idle power scripts had not finished when these figures were written, and their rows give the last measured run. The records are in runs/, with their table in runs/runs.rst.
+The design is **not signed off**. Release 1.0 is commit d902eda, built by `make signoff` from a clean clone (runs/release-1.0.rst). The lane is routed to GDS with its hand-off views, and its whole `signoff` run and its `signoff run --release` both end **SIGNOFF PASS**. The top is routed to GDS from the RTL of commit cd95c43 (the frozen RTL with flopped root-gate enables, runs/root-gate-enables.rst) and mended by two ECO rounds (`make top-eco`, runs/top-eco.rst), and its whole run ends **SIGNOFF OPEN** (26 checks passed, structure, LVS, DRC, equivalence, crossings, IR and power among them): setup is met at every corner, and slack (hold -1.5 ps at FF on one endpoint, shift-mode output hold -42.7 ps on `scan_out[7]`), clocks (port skew 200.3 ps against 62.5, one clock pin at 271.9 ps against 60), electrical (8 slews up to 497 ps on wires across a lane) and record stay open in signoff/pending with their figures and causes. Of the project's own scripts, SLVT share, clock gating, floorplan, IR sum, idle power, lane scan shift and the 256x128 check pass on the release; flat timing fails on output hold and on sink skew. The top's scan shift script had not finished when these figures were written. The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ The design is **not signed off**. Release 1.0 is commit d902eda, built by `make 
 | Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/ |
 | SLVT share | at most 32% | lane 23.3%, top 11.2%, chip 19.5% (routed) | `scripts/target_slvt.py`, release 1.0, d902eda |
 | Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, release 1.0, d902eda |
-| Idle over full-load power | at most 15% | 3.7% at TT: 3.066 mW idle, 82.641 mW at full load (routed netlists, sign-off SPEF); the top before the clock trunks read 2.2% | `scripts/target_idle_power.py`, f2b116f; 5bdacae |
+| Idle over full-load power | at most 15% | 4.0% at TT: 3.278 mW idle, 82.984 mW at full load (routed netlists, sign-off SPEF) | `scripts/target_idle_power.py`, release 1.0, d902eda |
 | Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 517.9 ps at SS, 437.5 at TT, 391.7 at FF; top port-register skew 200.3 ps at SS (limit 62.5), lane 30.9 ps | `make target-flat-timing` and both sign-off runs of release 1.0, d902eda |
 | Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.460% = 1.865%, VSS 0.605% + 1.578% = 2.183% | `scripts/target_ir_drop.py` on both sign-off runs of release 1.0, d902eda |
 | Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py`, release 1.0, d902eda |
