@@ -42,7 +42,7 @@ The top's open checks, each with its row in signoff/pending:
 Figures
 -------
 
-The project's own scripts on the release (``make -k targets``, on the final layouts and the sign-off runs' SPEF):
+The project's own scripts on the release (``make -k targets``, on the final layouts and the sign-off runs' SPEF). They were also started by hand once the top's sign-off run had written its SPEF, with the same commands, and gave the same figures; ``make signoff`` itself ends with an error, since flat timing fails:
 
 =====================================  ==================================================================  ========
 Script                                 Figure                                                              Verdict
@@ -56,7 +56,7 @@ Script                                 Figure                                   
 ``scripts/target_floorplan_top.py``    die 216.000 x 432.000 um, channels 11.880 um, 858 pins on edges     PASS
 ``scripts/target_ir_drop.py``          VDD 0.406% + 1.460% = 1.865%, VSS 0.605% + 1.578% = 2.183%          PASS
 ``scan_shift.py``, lane                8 chains of 394 to 395 flops, 3,154 in all                          PASS
-``scan_shift.py``, top                 not finished when this record was written
+``scan_shift.py``, top                 40 chains of 39 to 1,065 flops, 20,106 in all                       PASS
 ``target_idle_power.py``               3.278 mW idle over 82.984 mW at full load, 4.0% at TT               PASS
 =====================================  ==================================================================  ========
 
