@@ -42,7 +42,7 @@ The top's open checks, each with its row in signoff/pending:
 Figures
 -------
 
-The project's own scripts on the release (``make -k targets``, on the final layouts and the sign-off runs' SPEF). They were also started by hand once the top's sign-off run had written its SPEF, with the same commands, and gave the same figures; ``make signoff`` itself ends with an error, since flat timing fails:
+The project's own scripts on the release (``make -k targets``, on the final layouts and the sign-off runs' SPEF). Flat timing, idle power and the scan shifts were also started by hand, with the same commands, once the top's sign-off run had written its SPEF; every script that finished in both gave the same figures, and the idle power figure is from the run by hand, since ``make signoff`` had not reached it when this record was written. ``make signoff`` ends with an error, since flat timing fails:
 
 =====================================  ==================================================================  ========
 Script                                 Figure                                                              Verdict
