@@ -6,7 +6,7 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed top (216.00 x 432.00 um) of release 1.0 (commit d902eda) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
 
-The design is **not signed off**. Release 1.0 is commit d902eda, built by `make signoff` from a clean clone (runs/release-1.0.rst). The lane is routed to GDS with its hand-off views, and its whole `signoff` run and its `signoff run --release` both end **SIGNOFF PASS**. The top is routed to GDS from the RTL of commit cd95c43 (the frozen RTL with flopped root-gate enables, runs/root-gate-enables.rst) and mended by two ECO rounds (`make top-eco`, runs/top-eco.rst), and its whole run ends **SIGNOFF OPEN** (26 checks passed, structure, LVS, DRC, equivalence, crossings, IR and power among them): setup is met at every corner, and slack (hold -1.5 ps at FF on one endpoint, shift-mode output hold -42.7 ps on `scan_out[7]`), clocks (port skew 200.3 ps against 62.5, one clock pin at 271.9 ps against 60), electrical (8 slews up to 497 ps on wires across a lane) and record stay open in signoff/pending with their figures and causes. Of the project's own scripts, SLVT share, clock gating, floorplan, IR sum, idle power, scan shift at both levels and the 256x128 check pass on the release; flat timing fails on output hold and on sink skew. The records are in runs/, with their table in runs/runs.rst.
+The design is **not signed off**. Release 1.0 is commit d902eda, built by `make signoff` from a clean clone (runs/release-1.0.rst gives the run and how it deviated: the lane's stages ran first, and the top was rebuilt from placement after a fault in the first attempt). The lane is routed to GDS with its hand-off views, and its whole `signoff` run and its `signoff run --release` both end **SIGNOFF PASS**. The top is routed to GDS from the RTL of commit cd95c43 (the frozen RTL with flopped root-gate enables, runs/root-gate-enables.rst) and mended by two ECO rounds (`make top-eco`, runs/top-eco.rst), and its whole run ends **SIGNOFF OPEN** (26 checks passed, structure, LVS, DRC, equivalence, crossings, IR and power among them): setup is met at every corner, and slack (hold -1.5 ps at FF on one endpoint, shift-mode output hold -42.7 ps on `scan_out[7]`), clocks (port skew 200.3 ps against 62.5, one clock pin at 271.9 ps against 60), electrical (8 slews up to 497 ps on wires across a lane) and record stay open in signoff/pending with their figures and causes; its `signoff run --release` ends **SIGNOFF FAIL** on the same items. Of the project's own scripts, SLVT share, clock gating, floorplan, IR sum, idle power, scan shift at both levels and the 256x128 check pass on the release; flat timing fails on output hold and on sink skew. The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
 
