@@ -20,7 +20,7 @@ The design is **not signed off**. Release 1.0 is commit d902eda, built by `make 
 | Top size | about 31,000 cells (plan) | 31,273 synthesized, 52,550 placed after the ECO | top sign-off run of release 1.0, d902eda |
 | Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | both sign-off runs of release 1.0, d902eda |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | both sign-off runs of release 1.0, d902eda |
-| Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/ |
+| Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both sign-off runs of release 1.0, d902eda |
 | SLVT share | at most 32% | lane 23.3%, top 11.2%, chip 19.5% (routed) | `scripts/target_slvt.py`, release 1.0, d902eda |
 | Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, release 1.0, d902eda |
 | Idle over full-load power | at most 15% | 4.0% at TT: 3.278 mW idle, 82.984 mW at full load (routed netlists, sign-off SPEF) | `scripts/target_idle_power.py`, release 1.0, d902eda |
