@@ -25,8 +25,14 @@ set outside [at_mean_arrival clk]
 set register_side [at_mean_arrival reg_clk]
 
 # every port at half the shift period
-set core_inputs [get_ports {s_nz_tdata[*] s_nz_tkeep[*] s_nz_tuser* s_nz_tlast s_nz_tvalid s_vec_tdata[*] s_vec_tlast s_vec_tvalid m_res_tready scan_en scan_in[*]}]
-set core_outputs [get_ports {s_nz_tready s_vec_tready m_res_tdata[*] m_res_tlast m_res_tvalid scan_out[*]}]
+set core_chains {}
+for {set k 0} {$k < 40} {incr k} {
+  if {$k != 7} { lappend core_chains $k }
+}
+set core_inputs [get_ports [concat {s_nz_tdata[*] s_nz_tkeep[*] s_nz_tuser* s_nz_tlast s_nz_tvalid s_vec_tdata[*] s_vec_tlast s_vec_tvalid m_res_tready scan_en} \
+  [lmap k $core_chains {format {scan_in[%d]} $k}]]]
+set core_outputs [get_ports [concat {s_nz_tready s_vec_tready m_res_tdata[*] m_res_tlast m_res_tvalid} \
+  [lmap k $core_chains {format {scan_out[%d]} $k}]]]
 set_input_delay {*}$outside -max 5000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 5000 $core_outputs
@@ -38,6 +44,12 @@ set_input_delay {*}$register_side -max 5000 $reg_inputs
 set_input_delay {*}$register_side -min 0 $reg_inputs
 set_output_delay {*}$register_side -max 5000 $reg_outputs
 set_output_delay {*}$register_side -min 0 $reg_outputs
+# chain 7 holds the reg_clk flops alone and shifts on reg_clk, so its ports
+# count from reg_clk, as in the functional and flow constraints
+set_input_delay {*}$register_side -max 5000 [get_ports {scan_in[7]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register_side -max 5000 [get_ports {scan_out[7]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[7]}]
 
 # register port crossings
 set host_request [get_pins {u_regport/u_host/request$*/CLK}]
