@@ -160,6 +160,10 @@ if {$route} {
   } else {
     source $::env(PLATFORM_DIR)/fastroute.tcl
   }
+  # a level's own global routing settings, such as the top's routing over its lanes
+  if {[env_var_exists_and_non_empty ECO_GRT_TCL]} {
+    source $::env(ECO_GRT_TCL)
+  }
   global_route -start_incremental
 
   # Clock pins come first, because their drivers move the arrivals that hold

@@ -11,18 +11,13 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt: $released clock nets routed without their spacing rule"
 
-# The long clock nets, the trunks through the channel and the repeaters to
-# the lanes' clk pins, take twice the width and spacing on M4 to M7, the
-# layers that global routing gives clock nets.
-create_ndr -name clock_trunk -width {M4:2* M5:2* M6:2* M7:2*} -spacing {M4:2* M5:2* M6:2* M7:2*}
-set assigned 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^(clktrunk_|clknet_u_lane)} [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr assigned
-  }
-}
-puts "grt: $assigned trunk and lane clock nets on the double rule"
+# The lanes' M7 is open to the global router (route_over_lanes.tcl).
+source [file join [file dirname [info script]] route_over_lanes.tcl]
+
+# The long clock nets, the trunks through the channels and the repeaters to
+# the lanes' clk pins, route at the default width: the double rule that this
+# hook once created was written in a form that create_ndr rejects (ODB-1009),
+# so it never took effect, and it is no longer made.
 
 # After global routing, setup is repaired, the clock branches are levelled
 # again on its parasitics, and the hold misses left get buffers at their

@@ -82,7 +82,7 @@ TOP_CTS_INPUTS = flow/common.mk flow/top/config.mk flow/top/cts_pre.tcl flow/top
   flow/top/clock_trunk.tcl \
   flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl constraints/spmv_top.flow.sdc
 TOP_ROUTE_INPUTS = flow/common.mk flow/top/config.mk flow/top/grt_pre.tcl flow/top/clock_align.tcl \
-  flow/top/hold_mend.tcl flow/scripts/supplies.tcl flow/scripts/split_loads.tcl flow/scripts/grt_pre.tcl
+  flow/top/route_over_lanes.tcl flow/top/hold_mend.tcl flow/scripts/supplies.tcl flow/scripts/split_loads.tcl flow/scripts/grt_pre.tcl
 TOP_FINAL_INPUTS = flow/common.mk flow/top/config.mk $(TOP_LANE_VIEWS)/spmv_lane.gds
 
 .PHONY: top-cts top-route top-final top-signoff
@@ -124,7 +124,8 @@ TOP_ECO_RESULTS = $(TOP_HOME)/results/asap7/spmv_top/eco
 TOP_ECO1_HOLD_MARGIN = 10
 TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_SETUP_MARGIN = 2
-TOP_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/split_loads.tcl flow/top/config.mk flow/top/top.mk
+TOP_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/split_loads.tcl flow/top/config.mk flow/top/top.mk \
+  flow/top/route_over_lanes.tcl
 # a round: results folder, input folder, variant, whether it routes, hold margin
 define top_eco_round
 mkdir -p $(1)
@@ -132,7 +133,8 @@ cp $(2)/6_final.odb $(1)/6_eco_in.odb
 cp $(2)/6_final.spef $(1)/6_eco_in.spef
 for name in 6_eco_in 5_route 6_1_fill; do cp $(2)/6_final.sdc $(1)/$$name.sdc; done
 $(TOP_ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-  ECO_ROUTE=$(4) ECO_HOLD_MARGIN=$(5) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+  ECO_ROUTE=$(4) ECO_HOLD_MARGIN=$(5) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+  ECO_GRT_TCL=$(PROJECT)/flow/top/route_over_lanes.tcl
 $(TOP_ORFS) FLOW_VARIANT=$(3) do-6_final.sdc do-6_report do-gds
 endef
 
