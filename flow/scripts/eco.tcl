@@ -217,6 +217,10 @@ if {$route} {
   }
   set left [slow_drivers $clock_slew_target 1]
   puts "eco clock slew: $::clock_splits split buffers, [llength $left] drivers still of pins over the target"
+  # a level's own clock edits, such as the top's levelling of its port registers
+  if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
+    source $::env(ECO_CLOCK_TCL)
+  }
 
   # data slews
   set left [strengthen $slew_limit 0 "slew"]

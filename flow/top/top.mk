@@ -124,8 +124,12 @@ TOP_ECO_RESULTS = $(TOP_HOME)/results/asap7/spmv_top/eco
 TOP_ECO1_HOLD_MARGIN = 10
 TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_SETUP_MARGIN = 2
+# Port registers more than this before the latest one at the slow corner get
+# delay buffers ahead of their clock pins in the first round
+# (flow/top/port_level.tcl); sign-off allows 62.5 ps either side of their mean.
+TOP_ECO_PORT_SPAN = 50
 TOP_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/split_loads.tcl flow/top/config.mk flow/top/top.mk \
-  flow/top/route_over_lanes.tcl
+  flow/top/route_over_lanes.tcl flow/top/port_level.tcl
 # a round: results folder, input folder, variant, whether it routes, hold margin
 define top_eco_round
 mkdir -p $(1)
@@ -134,7 +138,8 @@ cp $(2)/6_final.spef $(1)/6_eco_in.spef
 for name in 6_eco_in 5_route 6_1_fill; do cp $(2)/6_final.sdc $(1)/$$name.sdc; done
 $(TOP_ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
   ECO_ROUTE=$(4) ECO_HOLD_MARGIN=$(5) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-  ECO_GRT_TCL=$(PROJECT)/flow/top/route_over_lanes.tcl
+  ECO_GRT_TCL=$(PROJECT)/flow/top/route_over_lanes.tcl \
+  ECO_CLOCK_TCL=$(PROJECT)/flow/top/port_level.tcl ECO_PORT_SPAN=$(TOP_ECO_PORT_SPAN)
 $(TOP_ORFS) FLOW_VARIANT=$(3) do-6_final.sdc do-6_report do-gds
 endef
 

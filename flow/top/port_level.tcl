@@ -1,0 +1,130 @@
+# Port registers levelled by delay buffers, in the ECO's first round, after
+# the clock drivers are strengthened and before hold and setup are mended.
+#
+# Sign-off holds every register on a port path of clk within 5% of the
+# period (62.5 ps) of their mean clock arrival, at each corner. The tree
+# builder balances the top's branches as wholes (clock_align.tcl), but
+# inside a branch single flops near a trunk tap, such as the vector load's
+# control flops, come up to 200 ps before the others. Delay can only be
+# added, so the latest port register sets the mark: every port register
+# more than ECO_PORT_SPAN ps before it at the slow corner, where the spread
+# is widest, gets buffers ahead of its clock pin until it is within the
+# span. The registers of one clock net that need delay share each buffer, in
+# steps: the first buffer drives all of them, the next those that still
+# need more, and so on. A register whose own paths out have less setup slack
+# than a step keeps its clock, and is listed.
+
+# data ports: clocks, resets, scan and test ports aside
+proc level_data_ports {ports} {
+  set kept {}
+  foreach port $ports {
+    if {![regexp {^(clk|reg_clk|rst_n|reg_rst_n|scan_|test_mode)} [get_full_name $port]]} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+
+# clock pin of a flop of the core clock, or nothing
+proc level_clock_pin {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} { return "" }
+  set name [get_full_name $cell]
+  if {![regexp {^(SDF|DFF|ASYNC)} [get_property $cell ref_name]]} { return "" }
+  if {[string match u_regport/u_host/* $name] || [string match *sync* $name]} { return "" }
+  get_pins -quiet $name/CLK
+}
+
+# clock pins of the flops on paths from and to the data ports
+proc port_register_pins {} {
+  set found [dict create]
+  foreach pin [get_fanout -from [level_data_ports [all_inputs]] -endpoints_only -flat] {
+    set clock [level_clock_pin $pin]
+    if {$clock ne ""} { dict set found [get_full_name $clock] $clock }
+  }
+  foreach pin [get_fanin -to [level_data_ports [all_outputs]] -startpoints_only -flat] {
+    set clock [level_clock_pin $pin]
+    if {$clock ne ""} { dict set found [get_full_name $clock] $clock }
+  }
+  dict values $found
+}
+
+# worst setup slack of the paths out of a flop
+proc level_out_slack {clock} {
+  set worst 1e9
+  foreach output [get_pins -of_objects [get_cells -of_objects $clock] -filter "direction == output"] {
+    set slack [get_property $output slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc level_report {label pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set total 0.0
+  foreach arrival $arrivals { set total [expr {$total + $arrival}] }
+  set mean [expr {$total / max(1, [llength $arrivals])}]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  puts [format "eco ports %s: %d port registers, %.1f to %.1f ps, mean %.1f, %.1f ps below and %.1f above it" \
+    $label [llength $pins] $low $high $mean [expr {$mean - $low}] [expr {$high - $mean}]]
+  return $high
+}
+
+proc level_port_registers {span step_guess setup_margin buffer} {
+  set pins [port_register_pins]
+  if {![llength $pins]} { error "eco ports: no port registers found" }
+  set latest [level_report before $pins]
+  set mark [expr {$latest - $span}]
+  # early pins by clock net
+  set nets [dict create]
+  foreach pin $pins {
+    if {[get_property $pin arrival_max_rise] >= $mark} continue
+    dict lappend nets [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+  set added 0
+  set held {}
+  dict for {net names} $nets {
+    set net [get_nets $net]
+    for {set step 0} {$step < 12} {incr step} {
+      set group {}
+      foreach name $names {
+        set pin [get_pins $name]
+        set need [expr {$mark - [get_property $pin arrival_max_rise]}]
+        if {$need < $step_guess / 2.0} continue
+        if {[level_out_slack $pin] < $step_guess + $setup_margin} {
+          if {[lsearch -exact $held $name] < 0} { lappend held $name }
+          continue
+        }
+        lappend group $pin
+      }
+      if {![llength $group]} break
+      set sx 0.0
+      set sy 0.0
+      foreach pin $group {
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+        lassign [$iterm getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set x [ord::dbu_to_microns [expr {round($sx / [llength $group])}]]
+      set y [ord::dbu_to_microns [expr {round($sy / [llength $group])}]]
+      set name eco_portlevel_$added
+      set buffer_inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer -net $net -load_pins $group \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
+      set new_net [[$buffer_inst findITerm Y] getNet]
+      $new_net setSigType CLOCK
+      set net [get_nets [$new_net getName]]
+      incr added
+      set names [lmap pin $group {get_full_name $pin}]
+    }
+  }
+  foreach name $held {
+    puts [format "eco ports: %s keeps its clock, %.1f ps early, with %.1f ps of setup out" $name \
+      [expr {$mark - [get_property [get_pins $name] arrival_max_rise]}] [level_out_slack [get_pins $name]]]
+  }
+  puts "eco ports: $added delay buffers on [dict size $nets] clock nets, [llength $held] registers held by setup"
+  level_report after $pins
+}
+
+level_port_registers $::env(ECO_PORT_SPAN) 25.0 10.0 BUFx12_ASAP7_75t_L
