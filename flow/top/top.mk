@@ -118,10 +118,12 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.sum
 # the views and the target scripts read.
 TOP_ECO1_RESULTS = $(TOP_HOME)/results/asap7/spmv_top/eco1
 TOP_ECO_RESULTS = $(TOP_HOME)/results/asap7/spmv_top/eco
-# The first round's routing moved hold by up to 14 ps on a trial, so it
-# aims 10 ps over (at 15 ps its flavour swaps alone ran over 12 minutes);
-# the second aims 5 ps over.
-TOP_ECO1_HOLD_MARGIN = 10
+# The first round's routing moved hold by up to 14 ps on a trial, and in
+# release 1.0 from +10 ps to -11.5 ps at FF, which left one endpoint whose
+# cells were all of the slowest flavour 1.5 ps short after the second round.
+# So the first round aims 15 ps over (its flavour swaps then ran over 12
+# minutes on a trial); the second, which only swaps flavours, aims 5 ps over.
+TOP_ECO1_HOLD_MARGIN = 15
 TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_SETUP_MARGIN = 2
 # Port registers more than this before the latest one at the slow corner get
