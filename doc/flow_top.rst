@@ -69,7 +69,9 @@ The builder grows a tree below each trunk's last repeater, each head and each ga
 Routing
 -------
 
-``flow/top/grt_pre.tcl`` takes the builder's double-spacing rule off the tree's nets, because the incremental router gave it up one net at a time after the repair, about seven minutes a net, in the register port's margin. The trunks and the lane repeaters' nets take a rule of double width and spacing instead, on M4 to M7, the platform's layers for clock nets. Signals route on M2 to M7. After global routing:
+``flow/top/grt_pre.tcl`` takes the builder's double-spacing rule off the tree's nets, because the incremental router gave it up one net at a time after the repair, about seven minutes a net, in the register port's margin. Clock nets route on M4 to M7 at the default width; up to commit 51de83b the hook also created a double rule for the trunks, in a form that ``create_ndr`` rejects (ODB-1009), so that rule never applied and is no longer made. Signals route on M2 to M7.
+
+The global router blocks every routing layer over a hard macro (LEF class BLOCK), whatever the macro's obstructions say, so up to release 1.0 no net crossed a lane: M7 over the lanes carried 3 of 384 signal segments, and nets between channels went round the lanes through the east and west strips on M2 to M5 (*Routing over the lanes*). The lane's abstract obstructs M1 to M6 only. ``flow/top/route_over_lanes.tcl`` wraps ``global_route`` so that the lane master is a core cell while the global router runs and a block for everything else (pin access, legalisation, detailed routing and the written database); the router then takes M7 over the lanes and still honours the obstructions below it. A global-routing cell that straddles a lane's west or east edge keeps the capacity of its sliver outside the lane on M2 to M6, and the router ran M7 up such columns and dropped to M2 in the sliver, too narrow for detailed routing; so M7 is taken out of the cells within 0.9 um of those edges. The ECO sources the same script. After global routing:
 
 1. slews are repaired with a margin of 20% (``SLEW_MARGIN``), and nets whose loads read over 240 ps are split into groups behind buffers of their own, as in the lane;
 2. setup is repaired by the stock repair and routed incrementally;
@@ -89,8 +91,9 @@ ECO
 The first round (variant ``eco1``, from the base) changes cells and routes again. In order:
 
 - clock pins: each driver of a clock pin over 54 ps at the slow corner takes the next stronger buffer, up to BUFx24; a clock net still slow, with four loads or more, has its loads split by position into two groups behind BUFx12f buffers of their own. Sign-off's limit is 60 ps at TT, and the wire-bound slews of the top read the same at SS;
+- port registers (``flow/top/port_level.tcl``): the flops on paths from and to the data ports (650 on release 1.0) are compared at the slow corner, where their arrivals spread most, and every one more than 50 ps (``TOP_ECO_PORT_SPAN``) before the latest gets BUFx12 delay buffers ahead of its clock pin until it is within the span. The flops of one clock net share each buffer, in steps, and a flop whose own paths out have less setup slack than a step plus 10 ps keeps its clock. Sign-off holds these registers within 62.5 ps of their mean at every corner;
 - data pins: each driver of a pin over 90% of the Liberty limit takes the next stronger buffer or inverter, a port gets a buffer beside its pin, and a net still slow has its loads split into groups of at most 12 behind BUFx12f buffers (``flow/scripts/split_loads.tcl``);
-- hold: each register data pin or macro input under the round's hold margin (10 ps in the first round, since its routing moved hold by up to 14 ps on a trial, and 5 ps in the second) takes a slower threshold-voltage flavour (SLVT to LVT to RVT) on the cells of its shortest path, one cell at a time, the launching flop last, while its setup slack stays over 12 ps, the design's worst setup slack does not fall, and no load of the cell goes over 98% of the slew limit;
+- hold: each register data pin or macro input under the round's hold margin (15 ps in the first round, since its routing moved hold from the 10 ps aimed at to -11.5 ps at FF in release 1.0, and 5 ps in the second) takes a slower threshold-voltage flavour (SLVT to LVT to RVT) on the cells of its shortest path, one cell at a time, the launching flop last, while its setup slack stays over 12 ps, the design's worst setup slack does not fall, and no load of the cell goes over 98% of the slew limit;
 - setup: each path under 2 ps takes faster flavours, then larger drives of the same function, one cell at a time, while the pin's slack rises, the worst setup slack does not fall and its hold stays over the margin;
 - hold left: each pin still under the margin gets BUFx2 delay buffers beside it, one at a time, while its setup slack keeps 42 ps.
 

@@ -11,7 +11,7 @@ Structure
 - The root gates stay in their fence beside the ``clk`` pin. The port's net drives only the nine root gates and three branch heads.
 - Every clock load west of the lane column's middle leaves the east strip on a trunk of BUFx12 repeaters placed in the channel between lanes 1 and 2, at most 40 um apart, one row per trunk: one for the stream input registers (with the clock gates in front of them), one for the other ungated registers, and one for each unit gate with loads in the west strip. The builder grows a tree below each trunk's last repeater in the west strip.
 - The ungated loads in the east and south go behind a head buffer beside the root gates, so that the builder does not balance the root gates against flops.
-- The trunks and the repeaters to the lanes' ``clk`` pins take a non-default rule of double width and spacing on M4 to M7, the layers that global routing gives clock nets (``flow/top/grt_pre.tcl``).
+- The trunks and the repeaters to the lanes' ``clk`` pins were meant to take a non-default rule of double width and spacing on M4 to M7, the layers that global routing gives clock nets (``flow/top/grt_pre.tcl``). The rule was written in a form that ``create_ndr`` rejects (ODB-1009 in every routing log up to release 1.0), so it never applied: every run in this record routed the trunks at the default width. The rule was removed at commit 5e9ce17.
 
 ``flow/top/clock_align.tcl`` then levels the branches (each root gate, and each head on the port's net) by delay buffers ahead of the head, against the latest branch, where a lane's flops count at its ``clk`` pin plus the mean of its timing view's shortest and longest insertion delay (265.2 ps at SS). The stream input registers are set 25 ps ahead of the others, because their input delays count from the flops' mean with no minimum. After global routing the same step runs again on its parasitics, first taking delay buffers out of branches that came late.
 
