@@ -229,6 +229,76 @@ if {$route} {
     set split [split_slow_nets $slew_limit 12 BUFx12f_ASAP7_75t_L]
     puts "eco slew: $split split buffers; [slow_pins $slew_limit] load pins over [format %.0f $slew_limit] ps"
   }
+  # A net still slow after that is long: at the top, a net whose ends lie on
+  # either side of a lane goes round it through a channel (u_rowq/_3088_/A
+  # read 456 ps at SS from a BUFx3 152 um away across lane 1 on the first
+  # routing over the lanes). It gets a repeater halfway between its driver
+  # and its loads' centre; a point over a hard macro moves to the nearest
+  # point 2 um outside it, in a channel or strip. Up to two rounds.
+  proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend boxes [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $v}]
+    }
+    return $boxes
+  }
+  proc outside_macros {x y boxes} {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      set best {}
+      set best_distance inf
+      foreach point [list [list [expr {$x0 - 2}] $y] [list [expr {$x1 + 2}] $y] \
+          [list $x [expr {$y0 - 2}]] [list $x [expr {$y1 + 2}]]] {
+        lassign $point px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+          set best $point
+          set best_distance $distance
+        }
+      }
+      return [outside_macros {*}$best $boxes]
+    }
+    return [list $x $y]
+  }
+  proc repeat_slow_nets {limit buffer_cell} {
+    set boxes [macro_boxes]
+    set added 0
+    foreach driver [slow_drivers $limit 0] {
+      if {[get_ports -quiet [get_full_name $driver]] ne ""} continue
+      set net [get_nets -of_objects $driver]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {![llength $loads]} continue
+      set sx 0.0
+      set sy 0.0
+      foreach pin $loads {
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+        lassign [$iterm getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set iterm [[sta::sta_to_db_inst [$driver instance]] findITerm [get_property $driver lib_pin_name]]
+      lassign [$iterm getAvgXY] found dx dy
+      set n [llength $loads]
+      set x [ord::dbu_to_microns [expr {round(($dx + $sx / $n) / 2.0)}]]
+      set y [ord::dbu_to_microns [expr {round(($dy + $sy / $n) / 2.0)}]]
+      lassign [outside_macros $x $y $boxes] x y
+      set name eco_repeat_$::repeaters
+      insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+      puts [format "eco: repeater %s on %s at %.1f %.1f" $name [get_full_name $net] $x $y]
+      incr ::repeaters
+      incr added
+    }
+    return $added
+  }
+  set ::repeaters 0
+  for {set round 0} {$round < 2} {incr round} {
+    if {![repeat_slow_nets $slew_limit BUFx12f_ASAP7_75t_L]} break
+  }
+  puts "eco slew: $::repeaters repeaters; [slow_pins $slew_limit] load pins over [format %.0f $slew_limit] ps"
   report_slack strengthened
 } else {
   # faster drivers of slow pins
