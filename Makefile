@@ -14,12 +14,13 @@ PLACE_INPUTS = flow/common.mk flow/lane/config.mk flow/scripts/scan_stitch.tcl f
 .PHONY: kit lane-synth lane-floorplan lane-place lane-timing ci-lane-place
 
 # each stage depends on a stamp of its inputs' hashes, which is rewritten only
-# when a hash changes
+# when a hash changes. The new hashes go to a file of the shell's own, since
+# make signoff runs two makes that can reach one stamp at once: with a shared
+# file, one make's mv left the other comparing a half-written list, which
+# rewrote the lane's synthesis stamp unchanged and started its synthesis.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $^ > $@.new
-@cmp -s $@.new $@ || mv $@.new $@
-@rm -f $@.new
+@sha256sum $^ > $@.$$$$.new && { cmp -s $@.$$$$.new $@ && rm -f $@.$$$$.new || mv $@.$$$$.new $@; }
 endef
 
 kit: $(KIT)/manifest.txt
