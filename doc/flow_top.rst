@@ -92,7 +92,7 @@ The first round (variant ``eco1``, from the base) changes cells and routes again
 
 - clock pins: each driver of a clock pin over 54 ps at the slow corner takes the next stronger buffer, up to BUFx24; a clock net still slow, with four loads or more, has its loads split by position into two groups behind BUFx12f buffers of their own. Sign-off's limit is 60 ps at TT, and the wire-bound slews of the top read the same at SS;
 - port registers (``flow/top/port_level.tcl``): the flops on paths from and to the data ports (650 on release 1.0) are compared at the slow corner, where their arrivals spread most, and every one more than 50 ps (``TOP_ECO_PORT_SPAN``) before the latest gets BUFx12 delay buffers ahead of its clock pin until it is within the span. The flops of one clock net share each buffer, in steps, and a flop whose own paths out have less setup slack than a step plus 10 ps keeps its clock. Sign-off holds these registers within 62.5 ps of their mean at every corner;
-- data pins: each driver of a pin over 90% of the Liberty limit takes the next stronger buffer or inverter, a port gets a buffer beside its pin, and a net still slow has its loads split into groups of at most 12 behind BUFx12f buffers (``flow/scripts/split_loads.tcl``);
+- data pins: each driver of a pin over 90% of the Liberty limit takes the next stronger buffer or inverter, a port gets a buffer beside its pin, and a net still slow has its loads split into groups of at most 12 behind BUFx12f buffers (``flow/scripts/split_loads.tcl``). A net still slow after that is long, such as one whose ends lie on either side of a lane and which goes round it through a channel: it gets a BUFx12f repeater halfway between its driver and its loads' centre, moved 2 um outside any hard macro that the point would fall on, in up to two rounds;
 - hold: each register data pin or macro input under the round's hold margin (15 ps in the first round, since its routing moved hold from the 10 ps aimed at to -11.5 ps at FF in release 1.0, and 5 ps in the second) takes a slower threshold-voltage flavour (SLVT to LVT to RVT) on the cells of its shortest path, one cell at a time, the launching flop last, while its setup slack stays over 12 ps, the design's worst setup slack does not fall, and no load of the cell goes over 98% of the slew limit;
 - setup: each path under 2 ps takes faster flavours, then larger drives of the same function, one cell at a time, while the pin's slack rises, the worst setup slack does not fall and its hold stays over the margin;
 - hold left: each pin still under the margin gets BUFx2 delay buffers beside it, one at a time, while its setup slack keeps 42 ps.
