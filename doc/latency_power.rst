@@ -60,7 +60,7 @@ standard cells       80.732           1.813
 memories             91.996           3.738
 ===================  ===============  ===============
 
-The idle power is 1.813 mW against 80.732 mW at full load, a ratio of 2.2% against the limit of 15%. On the top rebuilt at commit f2b116f, with the flopped root-gate enables and the clock trunks, the same script reads 3.066 mW against 82.641 mW, 3.7%, and on release 1.0 (commit d902eda, after the two ECO rounds) 3.278 mW against 82.984 mW, 4.0%. The delay buffers that now stand ahead of the root gates on the free clock run in idle; their share of the rise was not measured. The memories are not part of the ratio, and their figures rest on the kit's abstract Liberty models, so they are estimates.
+The idle power is 1.813 mW against 80.732 mW at full load, a ratio of 2.2% against the limit of 15%. On the top rebuilt at commit f2b116f, with the flopped root-gate enables and the clock trunks, the same script reads 3.066 mW against 82.641 mW, 3.7%, on release 1.0 (commit d902eda, after the two ECO rounds) 3.278 mW against 82.984 mW, 4.0%, and on release 1.1 (commit c53b1df, routed over the lanes) 2.736 mW against 81.972 mW, 3.3%. The delay buffers that now stand ahead of the root gates on the free clock run in idle; their share of the rise was not measured. The memories are not part of the ratio, and their figures rest on the kit's abstract Liberty models, so they are estimates.
 
 Of the idle figure, 0.653 mW is leakage (0.058 mW sequential, 0.551 mW combinational, 0.044 mW clock). The rest is the clock network ahead of the root gates (0.943 mW) and the flops that it still clocks (0.217 mW). ``make idle-clocked`` (``scripts/idle_clocked.py``, at commit 8f653a0) counts, in the idle dump, every flop, clock gate and memory whose clock pin toggles:
 

@@ -33,4 +33,6 @@ top, one-round ECO trial, f2b116f    ECO, sign-off    -9.5      -9.5    -8.9    
 same, second round (swaps)           ECO, sign-off    +2.3      0       -7.8     0         n/a    die 93,312      top-eco.rst
 top, release attempt, 3371e2d        GDS, sign-off    met       0       -1.9     0         n/a    die 93,312      release-1.0.rst
 release 1.0, top, d902eda            GDS, sign-off    +3.5      0       -1.5     0         0      die 93,312      release-1.0.rst
+top, routed over the lanes, 5e9ce17  detailed route   -0.6      -0.6    +8.4     0         22     die 93,312      top-route-over-lanes.rst
+release 1.1, top, c53b1df            GDS, sign-off    met       0       -5.9     0         0      die 93,312      release-1.1.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================

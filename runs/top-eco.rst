@@ -71,3 +71,29 @@ second round                       35 faster drivers of slow pins, 45 slower for
 =================================  ==========================================================
 
 The first round took 51 minutes, most of them in detailed routing on eight threads, and the second 3 minutes. Sign-off then read setup met at every corner, hold -1.5 ps at FF on one endpoint, output hold -42.7 ps at SS in shift mode on ``scan_out[7]``, and 8 slews over the limit at every corner, up to 497 ps (*Release 1.0*). The output hold in shift is a path that the ECO does not time: the flow's SDC holds the scan outputs with multicycles, and neither round reads the shift mode's SDC.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit c53b1df) adds two steps to the first round, after the clock drivers: the port registers are levelled by delay buffers (``flow/top/port_level.tcl``), and a data net still slow after the stronger drivers and splits gets a repeater halfway along (*Routing over the lanes*). The first round aims 15 ps over hold. On the top routed over the lanes, on the flow's extraction (``eco`` lines of each round's log):
+
+=================================  ==========================================================
+Step                               Result
+=================================  ==========================================================
+routed top, before the ECO         setup -35.5 ps at SS, hold -10.6 ps at FF, 6 pins over
+                                   320 ps of slew
+first round: clock pins            55 drivers resized, 18 split buffers; 11 drivers left,
+                                   10 of them of SRAM clock pins
+first round: port registers        650 flops from 490.3 to 700.5 ps at SS (mean 652.8), to
+                                   639.1 to 700.5 ps (mean 666.6) with 32 delay buffers on
+                                   23 clock nets; none held back by its setup slack
+first round: data pins             27 drivers resized, 4 repeaters; 1 pin left over 288 ps
+first round: swaps and sizes       3,766 slower for hold, none faster or larger for setup
+first round: hold buffers          414 pins under 15 ps, 462 BUFx2
+first round: legalisation          558 cells new or resized, 51,177 locked
+first round, routed again          setup -2.8 ps at SS, hold -14.7 ps at FF
+second round                       23 slower for hold, 2 faster for setup;
+                                   setup +6.1 ps at SS, hold -5.9 ps at FF
+=================================  ==========================================================
+
+Before its new routing the first round stood at setup +2.6 ps at SS and hold +13.9 ps at FF; the routing moved hold by 28.6 ps at the worst endpoint, more than in release 1.0 (21.5 ps). Sign-off then read hold -5.9 ps at FF on 2 endpoints, both as the flow's extraction did, setup met at every corner, and no slew or clock-pin slew over its limit (*Release 1.1*).

@@ -53,4 +53,19 @@ The last is in the script from commit 2360286: crossings use columns that lie wh
 Results
 -------
 
-Pending: the top rebuilt from the clock tree at commit 2360286.
+The top rebuilt from global routing at commit 2360286 (the stages before it as in release 1.0), then the ECO of release 1.1 (commit c53b1df). Figures of the flow are its own reports on its own extraction; sign-off's are from the whole run of release 1.1.
+
+==================================================  ==========================  ==========================
+Figure                                              Release 1.0 (d902eda)       Release 1.1 (c53b1df)
+==================================================  ==========================  ==========================
+global route: wire                                  485,228 um                  468,641 um
+global route, end: setup at SS, hold at FF          -46.0 ps, +3.0 ps           +1.6 ps, +6.0 ps
+global route: hold buffers at single pins           3,922                       3,242
+detailed route: violations left                     0                           0
+routed base: setup at SS, hold at FF                n/a                         -35.5 ps, -10.6 ps
+routed base: pins over the slew limit (SS)          53 (at f2b116f)             6, up to 456.5 ps
+sign-off: pins over the slew limit                  8, up to 497 ps             0
+sign-off: clock pins over 60 ps at TT               1, 271.9 ps                 0
+==================================================  ==========================  ==========================
+
+The 6 slow pins of the routed base were a net from the east strip to the west strip across lane 1 (``u_rowq/_3088_/A``, 456.5 ps), which cannot cross a lane on M7 and went round it through a channel, and five vector-load data pins 145 um up the west strip from a BUFx2 (up to 334.7 ps). The ECO's stronger drivers mended the five; the first, with three others, took a repeater (``flow/scripts/eco.tcl``).
