@@ -24,7 +24,7 @@ top, ``make top-signoff``           SIGNOFF FAIL, 26 checks passed; failed: cloc
                                     open: slack, record
 ==================================  ============================================================
 
-Clocks and electrical failed only on their pending rows: every measured item passed, and each check asked for its row to be removed (``fail pending/*: nothing fails under the pending row spmv_top:clocks: remove the row``). The rows were removed at 996122d. ``signoff run --release`` was not run on release 1.1.
+Clocks and electrical failed only on their pending rows: every measured item passed, and each check asked for its row to be removed (``fail pending/*: nothing fails under the pending row spmv_top:clocks: remove the row``). The rows were removed at 996122d, and ``signoff run signoff/spmv_top.toml --only slack,clocks,electrical`` on the same build at that commit read clocks PASS (16 of 16 items) and electrical PASS (13 of 13), with slack OPEN on the same two hold misses (SIGNOFF PARTIAL, as any run of some groups is). ``signoff run --release`` was not run on release 1.1.
 
 The top's items, from its report:
 

@@ -6,7 +6,7 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed top (216.00 x 432.00 um) of release 1.1 (commit c53b1df) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
 
-The design is **not signed off**. Release 1.1 is commit c53b1df (runs/release-1.1.rst gives the run and how it deviated from a clean build: it reused release 1.0's build folder for the stages whose inputs had not changed, and ran the steps of `make signoff` by hand in its order). The lane is routed to GDS with its hand-off views, and its whole `signoff` run ends **SIGNOFF PASS**. The top is routed to GDS from the RTL of commit cd95c43, with its global routing taking M7 over the lanes (runs/top-route-over-lanes.rst), and mended by two ECO rounds (`make top-eco`, runs/top-eco.rst). Its whole run ended **SIGNOFF FAIL** with 26 checks passed: every measured item of clocks (port skew 49.0, 51.4 and 60.1 ps at SS, TT and FF against 62.5; clock slew 49.1 ps at TT against 60) and of electrical (no slew over the limit) passes, and those two checks failed only because their pending rows, which the release's commit still listed, no longer had a miss under them; the rows are removed since commit 996122d, and a later run of those groups alone is in runs/release-1.1.rst. Setup is met at every corner; hold misses by 5.9 ps at FF on 2 endpoints (slack, open in signoff/pending), and record stays open until a passing run is recorded. `signoff run --release` was not run on release 1.1. Of the project's own scripts, SLVT share, clock gating, floorplan, IR sum, idle power, scan shift at both levels and the 256x128 check pass on the release; flat timing fails (setup -7.2 ps at SS on a clock-gate enable from `m_res_tready`, hold -5.9 ps at FF, sink skew 478.5 ps against 100). The records are in runs/, with their table in runs/runs.rst.
+The design is **not signed off**. Release 1.1 is commit c53b1df (runs/release-1.1.rst gives the run and how it deviated from a clean build: it reused release 1.0's build folder for the stages whose inputs had not changed, and ran the steps of `make signoff` by hand in its order). The lane is routed to GDS with its hand-off views, and its whole `signoff` run ends **SIGNOFF PASS**. The top is routed to GDS from the RTL of commit cd95c43, with its global routing taking M7 over the lanes (runs/top-route-over-lanes.rst), and mended by two ECO rounds (`make top-eco`, runs/top-eco.rst). Its whole run ended **SIGNOFF FAIL** with 26 checks passed: every measured item of clocks (port skew 49.0, 51.4 and 60.1 ps at SS, TT and FF against 62.5; clock slew 49.1 ps at TT against 60) and of electrical (no slew over the limit) passes, and those two checks failed only because their pending rows, which the release's commit still listed, no longer had a miss under them; the rows are removed since commit 996122d, after which a run of slack, clocks and electrical alone on the same build read clocks and electrical PASS and slack OPEN (runs/release-1.1.rst). Setup is met at every corner; hold misses by 5.9 ps at FF on 2 endpoints (slack, open in signoff/pending), and record stays open until a passing run is recorded. `signoff run --release` was not run on release 1.1. Of the project's own scripts, SLVT share, clock gating, floorplan, IR sum, idle power, scan shift at both levels and the 256x128 check pass on the release; flat timing fails (setup -7.2 ps at SS on a clock-gate enable from `m_res_tready`, hold -5.9 ps at FF, sink skew 478.5 ps against 100). The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
 
