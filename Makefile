@@ -115,9 +115,14 @@ endef
 $(LANE_VIEWS)/spmv_lane.lef: $(LANE_RESULTS)/6_final.gds flow/scripts/write_views.tcl constraints/spmv_lane.flow.sdc
 	$(call write_views,spmv_lane,$(LANE_RESULTS),$(LANE_VIEWS),$(LANE_ORFS))
 
+# Arguments for both levels' whole sign-off runs: 'make signoff
+# SIGNOFF_ARGS=--record' writes their figures to runs/signoff.csv, which the
+# record check compares later runs with.
+SIGNOFF_ARGS ?=
+
 # the whole sign-off of the routed lane
 lane-signoff: $(LANE_RESULTS)/6_final.gds
-	signoff run signoff/spmv_lane.toml -j 4 --out build/signoff/spmv_lane
+	signoff run signoff/spmv_lane.toml -j 4 --out build/signoff/spmv_lane $(SIGNOFF_ARGS)
 
 -include flow/top/top.mk
 -include scripts/targets.mk

@@ -17,12 +17,30 @@ set slew_limit [expr {[sta::max_slew_check_limit] * $slew_share}]
 # slew ceiling for swaps
 set slew_guard [expr {[sta::max_slew_check_limit] * 0.98}]
 
+# Worst slack over the path groups, from the paths themselves. The timer's
+# own running worst (sta::worst_slack) went stale after a clock buffer's
+# flavour changed: it read -1162.7 ps of setup where report_checks and a
+# fresh load read +6.1 ps.
+proc path_worst {delay args} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set slack [get_property $path slack]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# endpoints under zero
+proc path_failing {delay args} {
+  llength [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 {*}$args]
+}
+
 proc report_slack {label} {
   foreach corner $::env(CORNERS) {
-    puts [format "eco %s %s: setup wns %.1f ps, tns %.1f ps; hold wns %.1f ps, tns %.1f ps" \
+    puts [format "eco %s %s: setup wns %.1f ps, %d endpoints under zero; hold wns %.1f ps, %d endpoints under zero" \
       $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+      [path_worst max -corner $corner] [path_failing max -corner $corner] \
+      [path_worst min -corner $corner] [path_failing min -corner $corner]]
   }
 }
 
@@ -320,7 +338,11 @@ if {$route} {
   puts "eco: $quickened drivers of slow pins to a faster flavour"
 }
 
-# hold by slower flavours
+# Hold by slower flavours, a step a cell in each pass. The first round,
+# whose delay buffers follow, takes one pass. The second, which adds no
+# cell, repeats its passes until one changes nothing: on release 1.1 one
+# pass took a path's OR4 and AND3 from SL to L only, and its endpoint still
+# missed hold by 1.3 ps at FF, where R on the OR4 gave +6.1 ps.
 set swaps 0
 set endpoints [all_registers -data_pins]
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fake* || ref_name == spmv_lane"] {
@@ -328,26 +350,31 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fake* || ref_name ==
     if {![get_property $pin is_clock]} { lappend endpoints $pin }
   }
 }
-foreach pin $endpoints {
-  set slack [get_property $pin slack_min]
-  if {$slack eq "" || $slack >= $margin} continue
-  set path [find_timing_paths -to $pin -path_delay min]
-  foreach cell [path_cells $path] {
-    if {[get_property $pin slack_min] >= $margin} break
-    set slower [flavour [get_property $cell ref_name] 1]
-    if {$slower eq ""} continue
-    set old [get_property $cell ref_name]
-    set setup_before [sta::worst_slack -max]
-    replace_cell $cell $slower
-    if {[get_property $pin slack_max] < $setup_margin + 10 || [sta::worst_slack -max] < min(0.0, $setup_before)
-        || ![slews_within $cell $slew_guard]} {
-      replace_cell $cell $old
-      continue
+set passes [expr {$route ? 1 : 4}]
+for {set pass 0} {$pass < $passes} {incr pass} {
+  set swaps_before $swaps
+  foreach pin $endpoints {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= $margin} continue
+    set path [find_timing_paths -to $pin -path_delay min]
+    foreach cell [path_cells $path] {
+      if {[get_property $pin slack_min] >= $margin} break
+      set slower [flavour [get_property $cell ref_name] 1]
+      if {$slower eq ""} continue
+      set old [get_property $cell ref_name]
+      set setup_before [sta::worst_slack -max]
+      replace_cell $cell $slower
+      if {[get_property $pin slack_max] < $setup_margin + 10 || [sta::worst_slack -max] < min(0.0, $setup_before)
+          || ![slews_within $cell $slew_guard]} {
+        replace_cell $cell $old
+        continue
+      }
+      incr swaps
     }
-    incr swaps
   }
+  if {$swaps == $swaps_before} break
 }
-puts "eco: $swaps cells to a slower flavour for hold"
+puts "eco: $swaps cells to a slower flavour for hold in [expr {min($pass + 1, $passes)}] passes"
 
 # next larger drive of the same function
 proc larger {cell} {
@@ -402,6 +429,152 @@ proc faster {cell} { flavour $cell -1 }
 puts "eco: [mend_setup faster $setup_margin $margin] cells to a faster flavour for setup"
 if {$route} {
   puts "eco: [mend_setup larger $setup_margin $margin] cells to a larger drive for setup"
+}
+# Hold by the clocks, in the second round only, since the first adds delay
+# buffers. An endpoint still under the margin after the swaps above has its
+# data path at the slowest flavour or bound by setup; on release 1.1
+# u_vecload/tready_q missed by 5.9 ps at FF behind seven port-levelling
+# buffers that clock it alone. So the buffers and inverters on its capture
+# clock, from the flop back, step to a faster flavour, and those on the
+# launching flop's clock to a slower one. A cell is taken only while it
+# clocks at most 16 registers and no clock gate or macro, and a step stays
+# only if the endpoint gains and every pin of those registers keeps its
+# hold over the margin (or what it had) and its setup over the setup margin
+# plus 10 ps (or what it had). With port registers given (ECO_PORT_TCL),
+# none of those moves further from the port registers' mean than it was or
+# than 25 ps, at each corner.
+if {!$route} {
+  proc clock_sinks {driver limit} {
+    set sinks {}
+    set front [list $driver]
+    while {[llength $front]} {
+      set next {}
+      foreach out $front {
+        foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+          set cell [get_cells -of_objects $load]
+          set ref [get_property $cell ref_name]
+          if {[regexp {^(BUF|INV)} $ref]} {
+            lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+          } elseif {[regexp {^(SDF|DFF|ASYNC)} $ref]} {
+            lappend sinks $cell
+          } else {
+            return {}
+          }
+        }
+      }
+      if {[llength $sinks] > $limit} { return {} }
+      set front $next
+    }
+    return $sinks
+  }
+  # buffers and inverters on a flop's clock, from the flop back
+  proc clock_cells {flop} {
+    set cells {}
+    set pin [get_pins -quiet [get_full_name $flop]/CLK]
+    while {$pin ne "" && [llength $cells] < 16} {
+      set driver [driver_of $pin]
+      if {$driver eq "" || [get_ports -quiet [get_full_name $driver]] ne ""} break
+      set cell [get_cells -of_objects $driver]
+      if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} break
+      lappend cells $cell
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return $cells
+  }
+  proc pin_slacks {sinks} {
+    set slacks [dict create]
+    foreach flop $sinks {
+      foreach pin [get_pins -of_objects $flop] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} continue
+        dict set slacks [get_full_name $pin] [list [get_property $pin slack_min] [get_property $pin slack_max]]
+      }
+    }
+    return $slacks
+  }
+  set ::port_flops {}
+  set ::port_means [dict create]
+  if {[env_var_exists_and_non_empty ECO_PORT_TCL]} {
+    source $::env(ECO_PORT_TCL)
+    set ::port_flops [lmap pin [port_register_pins] {get_full_name [get_cells -of_objects $pin]}]
+    foreach corner $::env(CORNERS) { dict set ::port_means $corner [port_mean_arrival $corner] }
+  }
+  # distances of port registers among the sinks from the mean, by corner
+  proc port_distances {sinks} {
+    set distances [dict create]
+    foreach flop $sinks {
+      if {[lsearch -exact $::port_flops [get_full_name $flop]] < 0} continue
+      foreach corner $::env(CORNERS) {
+        set arrival [port_clock_arrival $flop $corner]
+        if {$arrival eq ""} continue
+        dict set distances "[get_full_name $flop] $corner" [expr {abs($arrival - [dict get $::port_means $corner])}]
+      }
+    }
+    return $distances
+  }
+  # one step of a clock cell; kept if the endpoint gains and the rest holds
+  proc clock_step {cell direction endpoint margin setup_margin} {
+    set next [flavour [get_property $cell ref_name] $direction]
+    if {$next eq ""} { return 0 }
+    set sinks [clock_sinks [get_pins -of_objects $cell -filter "direction == output"] 16]
+    if {$sinks eq {}} { return 0 }
+    set old [get_property $cell ref_name]
+    set before [get_property [get_pins $endpoint] slack_min]
+    set slacks [pin_slacks $sinks]
+    set distances [port_distances $sinks]
+    set setup_before [path_worst max]
+    set hold_before [path_worst min]
+    replace_cell $cell $next
+    set kept [expr {[get_property [get_pins $endpoint] slack_min] > $before + 0.05
+      && [path_worst max] >= min(0.0, $setup_before) && [path_worst min] >= min(0.0, $hold_before)}]
+    if {$kept} {
+      dict for {name pair} $slacks {
+        if {$name eq $endpoint} continue
+        lassign $pair hold setup
+        set pin [get_pins $name]
+        set hold_now [get_property $pin slack_min]
+        set setup_now [get_property $pin slack_max]
+        if {[string is double -strict $hold] && [string is double -strict $hold_now]
+            && $hold_now < min($hold, $margin)} { set kept 0; break }
+        if {[string is double -strict $setup] && [string is double -strict $setup_now]
+            && $setup_now < min($setup, $setup_margin + 10)} { set kept 0; break }
+      }
+    }
+    if {$kept} {
+      dict for {key distance} [port_distances $sinks] {
+        if {$distance > max([dict get $distances $key], 25.0)} { set kept 0; break }
+      }
+    }
+    if {!$kept} {
+      replace_cell $cell $old
+      return 0
+    }
+    return 1
+  }
+  set clock_swaps 0
+  set names {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+    lappend names [get_full_name $pin]
+  }
+  foreach name $names {
+    set path [find_timing_paths -to [get_pins $name] -path_delay min]
+    set capture [get_cells -of_objects [get_pins $name]]
+    set start [get_property $path startpoint]
+    set sides [list $capture -1]
+    if {[get_ports -quiet [get_full_name $start]] eq ""} { lappend sides [get_cells -of_objects $start] 1 }
+    foreach {flop direction} $sides {
+      if {![regexp {^(SDF|DFF|ASYNC)} [get_property $flop ref_name]]} continue
+      foreach cell [clock_cells $flop] {
+        if {[get_property [get_pins $name] slack_min] >= $margin} break
+        while {[get_property [get_pins $name] slack_min] < $margin && [clock_step $cell $direction $name $margin $setup_margin]} {
+          incr clock_swaps
+        }
+      }
+    }
+    puts [format "eco: %s hold %.1f ps after its clocks" $name [get_property [get_pins $name] slack_min]]
+  }
+  puts "eco: $clock_swaps clock cells a flavour faster or slower for hold"
 }
 report_slack swapped
 

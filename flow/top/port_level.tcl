@@ -14,40 +14,7 @@
 # need more, and so on. A register whose own paths out have less setup slack
 # than a step keeps its clock, and is listed.
 
-# data ports: clocks, resets, scan and test ports aside
-proc level_data_ports {ports} {
-  set kept {}
-  foreach port $ports {
-    if {![regexp {^(clk|reg_clk|rst_n|reg_rst_n|scan_|test_mode)} [get_full_name $port]]} {
-      lappend kept $port
-    }
-  }
-  return $kept
-}
-
-# clock pin of a flop of the core clock, or nothing
-proc level_clock_pin {pin} {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {$cell eq ""} { return "" }
-  set name [get_full_name $cell]
-  if {![regexp {^(SDF|DFF|ASYNC)} [get_property $cell ref_name]]} { return "" }
-  if {[string match u_regport/u_host/* $name] || [string match *sync* $name]} { return "" }
-  get_pins -quiet $name/CLK
-}
-
-# clock pins of the flops on paths from and to the data ports
-proc port_register_pins {} {
-  set found [dict create]
-  foreach pin [get_fanout -from [level_data_ports [all_inputs]] -endpoints_only -flat] {
-    set clock [level_clock_pin $pin]
-    if {$clock ne ""} { dict set found [get_full_name $clock] $clock }
-  }
-  foreach pin [get_fanin -to [level_data_ports [all_outputs]] -startpoints_only -flat] {
-    set clock [level_clock_pin $pin]
-    if {$clock ne ""} { dict set found [get_full_name $clock] $clock }
-  }
-  dict values $found
-}
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # worst setup slack of the paths out of a flop
 proc level_out_slack {clock} {

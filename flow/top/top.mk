@@ -131,7 +131,7 @@ TOP_ECO_SETUP_MARGIN = 2
 # (flow/top/port_level.tcl); sign-off allows 62.5 ps either side of their mean.
 TOP_ECO_PORT_SPAN = 50
 TOP_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/split_loads.tcl flow/top/config.mk flow/top/top.mk \
-  flow/top/route_over_lanes.tcl flow/top/port_level.tcl
+  flow/top/route_over_lanes.tcl flow/top/port_level.tcl flow/top/port_registers.tcl
 # a round: results folder, input folder, variant, whether it routes, hold margin
 define top_eco_round
 mkdir -p $(1)
@@ -141,7 +141,8 @@ for name in 6_eco_in 5_route 6_1_fill; do cp $(2)/6_final.sdc $(1)/$$name.sdc; d
 $(TOP_ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
   ECO_ROUTE=$(4) ECO_HOLD_MARGIN=$(5) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   ECO_GRT_TCL=$(PROJECT)/flow/top/route_over_lanes.tcl \
-  ECO_CLOCK_TCL=$(PROJECT)/flow/top/port_level.tcl ECO_PORT_SPAN=$(TOP_ECO_PORT_SPAN)
+  ECO_CLOCK_TCL=$(PROJECT)/flow/top/port_level.tcl ECO_PORT_SPAN=$(TOP_ECO_PORT_SPAN) \
+  ECO_PORT_TCL=$(PROJECT)/flow/top/port_registers.tcl
 $(TOP_ORFS) FLOW_VARIANT=$(3) do-6_final.sdc do-6_report do-gds
 endef
 
@@ -176,4 +177,4 @@ $(TOP_VIEWS)/spmv_top.lef: $(TOP_ECO_RESULTS)/6_final.gds flow/scripts/write_vie
 # The whole sign-off of the routed top. Its levels check wants the lane's
 # own whole run, which the configuration names.
 top-signoff: $(TOP_ECO_RESULTS)/6_final.gds
-	signoff run signoff/spmv_top.toml -j 4 --out build/signoff/spmv_top
+	signoff run signoff/spmv_top.toml -j 4 --out build/signoff/spmv_top $(SIGNOFF_ARGS)
