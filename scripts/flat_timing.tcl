@@ -145,10 +145,58 @@ if {[dict get $options -top_spef] ne ""} {
   puts "flat_timing: $joined nets across the lane pins read whole"
 }
 
+# Port budgets as the top's sign-off sets them. The top's SDC counts its
+# port delays from the register nearest the mean clock arrival
+# (at_mean_arrival), which at the top leaves the lanes and the memories out
+# as blocks. Read flat, the lanes' 12,636 flops would join that mean and
+# move it later, so that the port budgets would no longer
+# be the top's: on release 1.1 that alone gave -7.2 ps of setup from
+# m_res_tready. So the SDC's at_mean_arrival is read as top_mean_arrival,
+# which takes the same register with the lanes' and memories' pins aside.
+proc top_mean_arrival {clock} {
+  set all [::clock_arrival::latencies]
+  if {![dict exists $all $clock]} { fail "no register latencies of $clock" }
+  set pins {}
+  set times {}
+  dict for {pin corners} [dict get $all $clock] {
+    set name [sta::get_full_name $pin]
+    if {[regexp {^u_lane[0-9]+/} $name]} continue
+    if {[string match fake* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} continue
+    dict set pins $pin $corners
+    dict for {corner time} $corners { dict lappend times $corner $time }
+  }
+  if {![dict size $pins]} { fail "no top register of $clock" }
+  set means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $clock] { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} { fail "no upright top register of $clock" }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set flat_means [lindex [::clock_arrival::measure $clock] 2]
+  dict for {corner mean} $means {
+    puts [format "flat_timing: %s mean arrival %.1f ps over %d top registers, %.1f ps over all %d" $clock \
+      [expr {$mean * 1e12}] [dict size $pins] [expr {[dict get $flat_means $corner] * 1e12}] \
+      [dict size [dict get $all $clock]]]
+  }
+  puts "flat_timing: $clock port delays count from $label"
+  return [list -clock $clock -reference_pin $pin]
+}
+
 # constraints of the top, with clocks through the built tree
 set ::clock_tree_built 1
 cd $project
-source constraints/spmv_top.$mode.sdc
+set sdc_text [read [set channel [open constraints/spmv_top.$mode.sdc]]]
+close $channel
+set references [regsub -all {\[at_mean_arrival } $sdc_text {[top_mean_arrival } sdc_text]
+if {$references != 2} {
+  fail "constraints/spmv_top.$mode.sdc has $references at_mean_arrival calls, not 2 (clk and reg_clk)"
+}
+eval $sdc_text
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
