@@ -63,7 +63,7 @@ The kit's Verilog models are read at run time and copied once for each flavour. 
 Flat timing
 -----------
 
-``flat_timing.tcl`` starts itself again in OpenSTA once for each mode (``func``, ``shift``) and corner (SS, TT, FF). Each session reads the kit's Liberty files of the corner and the memories' views, links the lane netlist under the top, reads the lane SPEF with ``-path u_laneK`` for each lane and the top SPEF, sources ``constraints/spmv_top.MODE.sdc``, propagates the clocks and times with the SDC's OCV derates. The scene passes when the worst setup and hold slack are at least 0 and the skew of ``clk`` is at most 100 ps. Every session also writes the worst setup and hold path through each group of lane pins (entries, vector, partials, control, scan), inputs and outputs apart, to ``MODE.CORNER.lane_ports.rpt``. That report is not judged. It is the flat side of a comparison with the top's sign-off against the lane's timing view.
+``flat_timing.tcl`` starts itself again in OpenSTA once for each mode (``func``, ``shift``) and corner (SS, TT, FF). Each session reads the kit's Liberty files of the corner and the memories' views, links the lane netlist under the top, reads the lane SPEF with ``-path u_laneK`` for each lane and the top SPEF, sources ``constraints/spmv_top.MODE.sdc``, propagates the clocks and times with the SDC's OCV derates. The SDC counts its port delays from the register nearest the mean clock arrival (``at_mean_arrival``), which at the top, where the lanes and memories are blocks, is taken over the top's own registers. Read flat, the lanes' flops would join that mean (678.0 ps against 649.0 ps at SS on release 1.1), so the session reads the SDC with ``at_mean_arrival`` replaced by its own ``top_mean_arrival``, which leaves the pins inside the lanes and the memories' clock pins out and prints both means and the register chosen. The port budgets are then those of the top's sign-off, and the session fails unless the SDC has exactly the two calls, for ``clk`` and ``reg_clk``. The scene passes when the worst setup and hold slack are at least 0 and the skew of ``clk`` is at most 100 ps. Every session also writes the worst setup and hold path through each group of lane pins (entries, vector, partials, control, scan), inputs and outputs apart, to ``MODE.CORNER.lane_ports.rpt``. That report is not judged. It is the flat side of a comparison with the top's sign-off against the lane's timing view.
 
 Parasitics
 ~~~~~~~~~~

@@ -97,3 +97,30 @@ second round                       23 slower for hold, 2 faster for setup;
 =================================  ==========================================================
 
 Before its new routing the first round stood at setup +2.6 ps at SS and hold +13.9 ps at FF; the routing moved hold by 28.6 ps at the worst endpoint, more than in release 1.0 (21.5 ps). Sign-off then read hold -5.9 ps at FF on 2 endpoints, both as the flow's extraction did, setup met at every corner, and no slew or clock-pin slew over its limit (*Release 1.1*).
+
+Second round: repeated swaps and clock steps
+--------------------------------------------
+
+Release 1.1's two endpoints under hold at FF had different causes (sign-off's FF timing and the second round's own report agreed to 0.1 ps):
+
+- ``u_gate_ctrl/unit_enable[0]`` (-1.3 ps), from ``s_nz_tvalid``: the second round takes each cell of a path one flavour slower in a single pass, which took the path's ``OR4x1`` and ``AND3x1`` from SL to L only. With the ``OR4x1`` at R, a probe read +6.1 ps at the pin.
+- ``u_vecload/tready_q`` (-5.9 ps), from ``u_vecload/swapped_seen[2]``: every cell of the data path was already R, the slowest flavour. The capture clock comes through seven of the port levelling's BUFx12 in a row, which clock this flop alone and take 108 ps at FF after a 16.1 ps wire from the leaf buffer.
+
+The second round now repeats its passes of hold swaps until one changes nothing, and for an endpoint still under the margin steps the buffers and inverters on its capture clock, from the flop back, to a faster flavour, and those on its launching flop's clock to a slower one (``flow/scripts/eco.tcl``). A cell is taken only while it clocks at most 16 registers and no clock gate or macro. A step stays only if the endpoint gains, the worst setup and hold slack over all paths do not fall under zero (or what they were), every pin of the registers that the cell clocks keeps its hold over the margin and its setup over the setup margin plus 10 ps (or what it had), and no port register among them moves further from the port registers' mean than it was or than 25 ps, at each corner (``flow/top/port_registers.tcl``). The first round, whose delay buffers follow its swaps, is unchanged.
+
+The timer's running worst slack (``sta::worst_slack``) went stale once a clock buffer's flavour changed: on the trial below it read -1162.7 ps of setup after ``wire6619`` stepped to L, where ``report_checks`` in the same session and a fresh load of the result read +6.1 ps. The clock steps and the ECO's slack lines (``eco ... wns``) therefore take the worst slack from the paths (``find_timing_paths``, one path per group), and count the endpoints under zero.
+
+On release 1.1's first-round result (``eco1/6_final.odb`` and its SPEF), the new second round gave, by its own report (``6_eco.log``):
+
+=================================  ==========================================================
+Step                               Result
+=================================  ==========================================================
+first round, routed again          setup -2.8 ps at SS, hold -14.7 ps at FF, 8 endpoints
+                                   under zero
+swaps for hold                     24 slower in 3 passes; hold -5.9 ps at FF, 1 endpoint
+swaps for setup                    2 faster; setup +6.1 ps at SS
+clock steps                        15 cells a flavour faster or slower for 5 endpoints;
+                                   ``tready_q`` at +6.2 ps
+second round, end                  setup +6.1 ps at SS, hold +15.2 ps at SS and +5.4 ps at
+                                   FF, no endpoint under zero
+=================================  ==========================================================

@@ -1,0 +1,25 @@
+Clock sink skew across the hierarchy
+====================================
+
+The target holds the spread of the ``clk`` arrival over every register and memory clock pin of the core domain, both levels read flat, within 100 ps at every corner (*Roding-SpMV target scripts*, section Flat timing). This record reads where the spread comes from on release 1.1 (commit c53b1df), from the sink lists that ``make target-flat-timing`` wrote for that release (``func.CORNER.sinks.rpt``, 20,110 sinks: 12,636 in the lanes, 7,474 at the top with its SRAMs). The target is not met; this is an analysis, not a fix.
+
+Spread by part
+--------------
+
+Arrivals in ps, ``func`` mode (``shift`` gives the same sinks and arrivals):
+
+======  ===============  ===============  ===============  ===========  ============
+Corner  All sinks        Middle 99%       Lanes only       Top median   Lane median
+======  ===============  ===============  ===============  ===========  ============
+SS      280.4 to 758.9   571.3 to 734.4   667.6 to 739.2   655.8        705.7
+TT      202.6 to 608.6   432.1 to 545.1   497.9 to 550.9   478.9        521.7
+FF      159.5 to 524.4   343.7 to 443.8   401.2 to 447.0   380.8        418.0
+======  ===============  ===============  ===============  ===========  ============
+
+Three things make up the 478.5, 406.0 and 364.8 ps:
+
+- Single flops at the top far from the rest. The earliest are ``u_vecload/half_free`` (280.4 ps at SS) and ``u_dist/err_col`` (380.4 ps), then about ten of the vector load's control flops (463 to 478 ps at SS); they sit on the trunk's taps, and the ECO's levelling takes only the port registers (*Top ECO*). The latest is one SRAM clock pin, ``u_inbuf/u_col5/u_macro/rclk``, 9.5 ps after the next sink at SS and 57.7 ps at TT.
+- The top's registers as a whole come before the lanes' flops: the medians lie 49.9, 42.8 and 37.2 ps apart at SS, TT and FF. ``clock_align.tcl`` balances the top's branches at SS against each lane's ``clk`` pin plus the mean insertion delay that the lane's timing view gives; this record did not find why the medians still differ.
+- The two trees scale differently between corners: the top's is long wire, the lanes' is cells. The top's SRAM clock above reads 758.9 ps at SS and 524.4 ps at FF (0.69), a lane's SRAM clock 736.6 and 446.5 ps (0.61). A tree balanced at one corner spreads again at the others.
+
+Even the middle 99% spans 163.1 ps at SS. Taking in the outliers alone would leave the target missed; it needs the top's tree balanced against the lanes' own flops at all three corners, which the top's clock structure (*Top clock trunk through the channel*) does not do. Flat timing stays a miss on this item in signoff/pending.
