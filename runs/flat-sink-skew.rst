@@ -23,3 +23,23 @@ Three things make up the 478.5, 406.0 and 364.8 ps:
 - The two trees scale differently between corners: the top's is long wire, the lanes' is cells. The top's SRAM clock above reads 758.9 ps at SS and 524.4 ps at FF (0.69), a lane's SRAM clock 736.6 and 446.5 ps (0.61). A tree balanced at one corner spreads again at the others.
 
 Even the middle 99% spans 163.1 ps at SS. Taking in the outliers alone would leave the target missed; it needs the top's tree balanced against the lanes' own flops at all three corners, which the top's clock structure (*Top clock trunk through the channel*) does not do. Flat timing stays a miss on this item in signoff/pending.
+
+Levelling the sink groups
+-------------------------
+
+The branch levelling of ``clock_align.tcl`` balances means, so it cannot narrow a spread that lies inside the branches. A second step, ``level_sinks``, moves every group of sinks on one clock net, and every lane, into a window that ends at the latest sink and is 85 ps wide, by delay buffers (*Roding-SpMV top implementation flow*, section Clock tree). It runs at the tree stage, again after global routing, and in the ECO's first round on the extracted parasitics with a 5 ps margin. Each stage prints an estimate of the flat spread from the top's sinks and each lane's ``clk`` pin plus its timing view's shortest and longest insertion delay, without derates. The trials ran on the placement of the release 1.2 build (commit f4c51f4) in a build folder of their own.
+
+===================================================  ==========  ==========  =============  ============
+Tree stage trial                                     SS spread   FF spread   Delay buffers  Hold buffers
+===================================================  ==========  ==========  =============  ============
+release 1.2, branch levelling only                   504.6       366.0       0              12,986
+groups to the lanes' middle, derates on              338.0       245.7       1,119          11,124
+groups to the lanes' middle, derates off             122.3       134.0       1,439          11,059
+window from the latest sink, fences kept             89.1        93.2        4,229          4,013
+same, branch heads first                             90.3        92.7        3,637          3,968
+same, shared drivers first                           87.0        88.1        831            9,251
+===================================================  ==========  ==========  =============  ============
+
+Spreads are in ps, read after the levelling, and the hold buffers are those of the repair and the single-pin chains that follow it. The first trials levelled every group to the middle of the lanes' flops, which left the register port's far end and the input buffer's sixth memory as late as before, and their delay buffers were legalised out of the register port's fence, which made that group later still. The window that ends at the latest sink brings every group within reach of those. Levelled groups need far fewer hold buffers, because the top's flops then take the clock together. Placing the buffers ahead of shared drivers cut the delay buffers to 831, but global routing then read hold 32.9 ps short at FF (4,639 pins under the margin), against 27.4 ps for branch heads first, which was taken.
+
+With branch heads first, global routing moved the spread from 90.3 to 112.9 ps at SS, and the levelling there brought it to 89.9 ps (75.2 at FF) with 42 more buffers. Detailed routing moved it to 135.7 ps at SS and 96.5 ps at FF, with the lanes' clock 20 to 30 ps later against the top's than on global routing; the ECO's first round added 143 buffers and read 95.9 and 81.9 ps.

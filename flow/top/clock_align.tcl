@@ -213,3 +213,275 @@ proc report_branches {} {
       $head [llength $pins] [branch_mean $pins] $low $high]
   }
 }
+
+# The flat sink spread counts every register and memory of the core domain,
+# the lanes' flops included, so branch means alone leave it wide: the
+# builder's leaves spread around each mean, single flops on a trunk's taps
+# come hundreds of ps early, and the register port's far corner comes late.
+# Every group of sinks on one clock net, and every lane, is therefore
+# delayed by buffers of its own until it lies within the skew limit of the
+# latest sink, at both corners.
+set ::sink_skew_limit 100.0
+set ::sink_skew_margin 15.0
+
+# the SDC's derates again, after a spread read without them
+proc restore_derates {} {
+  set handle [open $::env(TIMING_SDC)]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(set memories |set_timing_derate )} $line]} {
+      uplevel #0 $line
+    }
+  }
+  close $handle
+}
+
+# shortest and longest insertion delay of a lane's timing view, by corner
+proc lane_views {} {
+  set views [dict create]
+  foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
+    set handle [open [lsearch -inline -glob $files *spmv_lane_$corner.lib]]
+    set text [read $handle]
+    close $handle
+    set start [string first {pin("clk")} $text]
+    set text [string range $text $start [string first {pin(} $text [expr {$start + 5}]]]
+    set values [regexp -all -inline {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
+    if {[llength $values] != 4} {
+      error "no min and max clock tree rise in the lane's $corner view"
+    }
+    dict set views $corner [lsort -real [list [lindex $values 1] [lindex $values 3]]]
+  }
+  return $views
+}
+
+# a pin's clock arrival, late at the slow corner or early at the fast one;
+# an inverted sink takes the rising edge as its fall, so the earlier counts
+proc sink_arrival {pin corner} {
+  if {$corner eq "slow"} {
+    expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+  } else {
+    expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
+  }
+}
+
+# the top's register and memory clock pins of clk; a clock gate passes the
+# clock on and is part of the tree
+proc top_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "spmv_lane"} continue
+    set passes 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} { set passes 1 }
+    }
+    if {$passes} continue
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    if {![string is double -strict [get_property $pin arrival_max_rise]]} continue
+    lappend sinks $pin
+  }
+  return $sinks
+}
+
+# The groups: the top's sinks on each clock net, and each lane's clk pin,
+# whose flops span its view's shortest to longest insertion delay.
+proc sink_groups {views} {
+  set nets [dict create]
+  foreach pin [top_sinks] {
+    dict lappend nets [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  set groups [dict values $nets]
+  foreach pin [get_pins u_lane*/clk] {
+    lappend groups [list $pin]
+  }
+  return $groups
+}
+
+# earliest and latest sink of a group at a corner
+proc group_span {pins corner views} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set arrival [sink_arrival $pin $corner]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "spmv_lane"} {
+      lassign [dict get $views $corner] shortest longest
+      set low [expr {min($low, $arrival + $shortest)}]
+      set high [expr {max($high, $arrival + $longest)}]
+    } else {
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+  }
+  list $low $high
+}
+
+# one delay buffer between a group's net and its pins, beside the pins and
+# in their fence, if they have one
+proc delay_group {pins} {
+  set block [ord::get_db_block]
+  set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+  set input [[lindex $iterms 0] getNet]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count 0
+  while {[$block findInst clkleaf_$count] ne "NULL"} { incr count }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkleaf_$count]
+  set net [odb::dbNet_create $block clkleaf_${count}_net]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  set group [[[lindex $iterms 0] getInst] getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# how far a group lies outside the window at its worse corner, with its
+# spans moved by a number of buffers
+proc window_miss {spans window step count} {
+  set miss 0.0
+  foreach corner {slow fast} {
+    lassign [dict get $spans $corner] low high
+    lassign [dict get $window $corner] floor ceiling
+    set shift [expr {$count * [dict get $step $corner]}]
+    set miss [expr {max($miss, $floor - $low - $shift, $high + $shift - $ceiling)}]
+  }
+  return $miss
+}
+
+# The window at each corner ends at the latest sink and is the skew limit,
+# less a margin for routing, wide.
+proc sink_window {groups views} {
+  set spans [dict create]
+  set window [dict create]
+  foreach corner {slow fast} {
+    set latest -1e9
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set span [group_span [lindex $groups $index] $corner $views]
+      dict set spans $index $corner $span
+      set latest [expr {max($latest, [lindex $span 1])}]
+    }
+    dict set window $corner [list [expr {$latest - $::sink_skew_limit + $::sink_skew_margin}] $latest]
+  }
+  list $spans $window
+}
+
+# the number of buffers, up to a limit, that leaves a group least outside
+# the window at its worse corner
+proc group_buffers {spans window step limit} {
+  set best 0
+  set best_miss [window_miss $spans $window $step 0]
+  for {set count 1} {$count <= $limit} {incr count} {
+    set miss [window_miss $spans $window $step $count]
+    if {$miss < $best_miss - 1.0} {
+      set best $count
+      set best_miss $miss
+    }
+  }
+  return $best
+}
+
+# Whole branches move first: a head gains the buffers that every group below
+# it needs. Then each group gains the buffers, up to four a round, that it
+# still needs, judged by the last round's mean gain a buffer. The flat spread
+# is read without derates, so they are off meanwhile.
+proc level_sinks {parasitics} {
+  unset_timing_derate
+  set views [lane_views]
+  set groups [sink_groups $views]
+  set step [dict create slow 22.0 fast 13.0]
+
+  lassign [clock_branches] heads
+  lassign [sink_window $groups $views] spans window
+  set needs [dict create]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set head [branch_of [lindex $groups $index 0] $heads]
+    if {$head eq ""} continue
+    set count [group_buffers [dict get $spans $index] $window $step 12]
+    if {![dict exists $needs $head] || $count < [dict get $needs $head]} {
+      dict set needs $head $count
+    }
+  }
+  set added 0
+  dict for {head count} $needs {
+    lassign [dict get $heads $head] inst mterm
+    for {set k 0} {$k < $count} {incr k} {
+      add_delay $inst $mterm
+    }
+    incr added $count
+    if {$count} {
+      puts "clock: sink levelling, branch $head delayed by $count buffers"
+    }
+  }
+  estimate_parasitics $parasitics
+
+  for {set round 0} {$round < 12} {incr round} {
+    lassign [sink_window $groups $views] spans window
+    set chosen {}
+    set buffers 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set count [group_buffers [dict get $spans $index] $window $step 4]
+      if {$count} {
+        lappend chosen [list $index $count]
+        incr buffers $count
+      }
+    }
+    if {![llength $chosen]} break
+    foreach choice $chosen {
+      lassign $choice index count
+      for {set k 0} {$k < $count} {incr k} {
+        delay_group [lindex $groups $index]
+      }
+    }
+    estimate_parasitics $parasitics
+    foreach corner {slow fast} {
+      set gain 0.0
+      foreach choice $chosen {
+        lassign $choice index count
+        set before [lindex [dict get $spans $index $corner] 0]
+        set after [lindex [group_span [lindex $groups $index] $corner $views] 0]
+        set gain [expr {$gain + ($after - $before) / $count}]
+      }
+      dict set step $corner [expr {$gain / [llength $chosen]}]
+    }
+    incr added $buffers
+    puts [format "clock: sink levelling round %d, window %.1f to %.1f ps at SS and %.1f to %.1f ps at FF, %d groups delayed by %d buffers, %.1f ps at SS and %.1f ps at FF a buffer" \
+      $round {*}[dict get $window slow] {*}[dict get $window fast] [llength $chosen] $buffers \
+      [dict get $step slow] [dict get $step fast]]
+  }
+  puts "clock: sink levelling added $added delay buffers"
+  restore_derates
+}
+
+# the spread of the top's sinks and the lanes' flops, at both corners
+proc report_sink_spread {} {
+  unset_timing_derate
+  set views [lane_views]
+  set sinks [top_sinks]
+  foreach corner {slow fast} {
+    set low 1e9
+    set high -1e9
+    foreach pin [get_pins u_lane*/clk] {
+      lassign [group_span [list $pin] $corner $views] lane_low lane_high
+      set low [expr {min($low, $lane_low)}]
+      set high [expr {max($high, $lane_high)}]
+    }
+    set arrivals [lsort -real [lmap pin $sinks {sink_arrival $pin $corner}]]
+    set count [llength $arrivals]
+    puts [format "clock: %s sinks, %d at the top from %.1f to %.1f ps (median %.1f, 1%% %.1f, 99%% %.1f), lanes' flops %.1f to %.1f ps, whole spread %.1f ps" \
+      $corner $count [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 2}]] \
+      [lindex $arrivals [expr {$count / 100}]] [lindex $arrivals [expr {$count * 99 / 100}]] $low $high \
+      [expr {max($high, [lindex $arrivals end]) - min($low, [lindex $arrivals 0])}]]
+  }
+  restore_derates
+}

@@ -31,6 +31,11 @@ proc repair_clock_nets {args} {
 # instances allow (RSZ-0060), mostly on the stream inputs.
 rename repair_timing_helper repair_timing_helper_stock
 proc repair_timing_helper {args} {
+  report_sink_spread
+  level_sinks -placement
+  detailed_placement
+  estimate_parasitics -placement
+  report_sink_spread
   repair_timing_helper_stock -max_buffer_percent 40 {*}$args
 }
 source [file join [file dirname [info script]] .. scripts cts_post.tcl]

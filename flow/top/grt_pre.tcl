@@ -51,6 +51,8 @@ proc repair_timing_helper {args} {
   report_slack setup_repaired
   report_branches
   rebalance_branches -global_routing
+  report_sink_spread
+  level_sinks -global_routing
   # The delay buffers are odb edits, which the router's incremental mode
   # does not know (legalisation stopped in its callback), so the design is
   # legalised and routed again in full.
@@ -60,6 +62,7 @@ proc repair_timing_helper {args} {
     {*}$::env(GLOBAL_ROUTE_ARGS)
   estimate_parasitics -global_routing
   report_slack clock_aligned
+  report_sink_spread
   # 5 ps over the tree stage's margin, for the step to detailed routes
   mend_hold [expr {$::env(HOLD_SLACK_MARGIN) + 5}] -global_routing grt_hold
   report_slack hold_mended

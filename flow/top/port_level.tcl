@@ -94,4 +94,79 @@ proc level_port_registers {span step_guess setup_margin buffer} {
   level_report after $pins
 }
 
+source [file join [file dirname [info script]] clock_align.tcl]
+# On the routed top, in the ECO's first round, the groups are levelled again
+# on the extracted parasitics, since detailed routing moved the lanes' clk
+# pins and the top's leaves apart again. The buffers go in by insert_buffer,
+# which the router's incremental mode follows, and new nets are timed
+# without wire until the ECO routes them.
+proc level_sinks_routed {margin} {
+  set ::sink_skew_margin $margin
+  unset_timing_derate
+  set views [lane_views]
+  set groups [sink_groups $views]
+  set step [dict create slow 22.0 fast 13.0]
+  set added 0
+  for {set round 0} {$round < 6} {incr round} {
+    lassign [sink_window $groups $views] spans window
+    set chosen {}
+    set buffers 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set count [group_buffers [dict get $spans $index] $window $step 4]
+      if {$count} {
+        lappend chosen [list $index $count]
+        incr buffers $count
+      }
+    }
+    if {![llength $chosen]} break
+    foreach choice $chosen {
+      lassign $choice index count
+      set pins [lindex $groups $index]
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] \
+        [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
+      for {set k 0} {$k < $count} {incr k} {
+        set name eco_clkleaf_$::eco_leaf_count
+        incr ::eco_leaf_count
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+          -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -location $location \
+          -buffer_name $name -net_name ${name}_net]]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        set group [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getGroup]
+        if {$group ne "NULL"} {
+          $group addInst $buffer
+        }
+      }
+    }
+    foreach corner {slow fast} {
+      set gain 0.0
+      foreach choice $chosen {
+        lassign $choice index count
+        set before [lindex [dict get $spans $index $corner] 0]
+        set after [lindex [group_span [lindex $groups $index] $corner $views] 0]
+        set gain [expr {$gain + ($after - $before) / $count}]
+      }
+      dict set step $corner [expr {$gain / [llength $chosen]}]
+    }
+    incr added $buffers
+    puts [format "eco sinks round %d, window %.1f to %.1f ps at SS and %.1f to %.1f ps at FF, %d groups delayed by %d buffers, %.1f ps at SS and %.1f ps at FF a buffer" \
+      $round {*}[dict get $window slow] {*}[dict get $window fast] [llength $chosen] $buffers \
+      [dict get $step slow] [dict get $step fast]]
+  }
+  puts "eco sinks: $added delay buffers"
+  restore_derates
+}
+set ::eco_leaf_count 0
+
+# every sink group first, into the window of the flat clock skew
+report_sink_spread
+level_sinks_routed 5.0
+report_sink_spread
+
 level_port_registers $::env(ECO_PORT_SPAN) 25.0 10.0 BUFx12_ASAP7_75t_L

@@ -130,7 +130,7 @@ TOP_ECO_SETUP_MARGIN = 2
 # delay buffers ahead of their clock pins in the first round
 # (flow/top/port_level.tcl); sign-off allows 62.5 ps either side of their mean.
 TOP_ECO_PORT_SPAN = 50
-TOP_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/split_loads.tcl flow/top/config.mk flow/top/top.mk \
+TOP_ECO_INPUTS = flow/top/clock_align.tcl flow/scripts/eco.tcl flow/scripts/split_loads.tcl flow/top/config.mk flow/top/top.mk \
   flow/top/route_over_lanes.tcl flow/top/port_level.tcl flow/top/port_registers.tcl
 # a round: results folder, input folder, variant, whether it routes, hold margin
 define top_eco_round
