@@ -36,4 +36,5 @@ release 1.0, top, d902eda            GDS, sign-off    +3.5      0       -1.5    
 top, routed over the lanes, 5e9ce17  detailed route   -0.6      -0.6    +8.4     0         22     die 93,312      top-route-over-lanes.rst
 release 1.1, top, c53b1df            GDS, sign-off    met       0       -5.9     0         0      die 93,312      release-1.1.rst
 top, 1.1's first round, new second   ECO              +6.1      0       +5.4     n/a       n/a    die 93,312      top-eco.rst
+release 1.2, top, f4c51f4            GDS, sign-off    +6.1      0       +5.4     0         0      die 93,312      release-1.2.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================

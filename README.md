@@ -4,30 +4,30 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 ![spmv_top, routed](doc/images/spmv_top.png)
 
-The routed top (216.00 x 432.00 um) of release 1.1 (commit c53b1df) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
+The routed top (216.00 x 432.00 um) of release 1.1 (commit c53b1df, whose routing release 1.2 repeats) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
 
-The design is **not signed off**. Release 1.1 is commit c53b1df (runs/release-1.1.rst gives the run and how it deviated from a clean build: it reused release 1.0's build folder for the stages whose inputs had not changed, and ran the steps of `make signoff` by hand in its order). The lane is routed to GDS with its hand-off views, and its whole `signoff` run ends **SIGNOFF PASS**. The top is routed to GDS from the RTL of commit cd95c43, with its global routing taking M7 over the lanes (runs/top-route-over-lanes.rst), and mended by two ECO rounds (`make top-eco`, runs/top-eco.rst). Its whole run ended **SIGNOFF FAIL** with 26 checks passed: every measured item of clocks (port skew 49.0, 51.4 and 60.1 ps at SS, TT and FF against 62.5; clock slew 49.1 ps at TT against 60) and of electrical (no slew over the limit) passes, and those two checks failed only because their pending rows, which the release's commit still listed, no longer had a miss under them; the rows are removed since commit 996122d, after which a run of slack, clocks and electrical alone on the same build read clocks and electrical PASS and slack OPEN (runs/release-1.1.rst). Setup is met at every corner; hold misses by 5.9 ps at FF on 2 endpoints (slack, open in signoff/pending), and record stays open until a passing run is recorded. `signoff run --release` was not run on release 1.1. Of the project's own scripts, SLVT share, clock gating, floorplan, IR sum, idle power, scan shift at both levels and the 256x128 check pass on the release; flat timing fails (setup -7.2 ps at SS on a clock-gate enable from `m_res_tready`, hold -5.9 ps at FF, sink skew 478.5 ps against 100). The records are in runs/, with their table in runs/runs.rst.
+The design is **not signed off**: both levels end **SIGNOFF PASS**, and of the project's own scripts flat timing still fails on the clock sink skew. Release 1.2 is commit f4c51f4, built by `make signoff` from an empty build folder (runs/release-1.2.rst). The lane's recorded run ended SIGNOFF PASS. The top's recorded run met every measured item (setup +6.1 ps at SS, hold +5.4 ps at FF, port skew 49.1, 51.6 and 60.3 ps against 62.5, no slew over the limit, IR drop 1.458% and 1.577% against 1.7%) and failed only because its pending rows for slack and record no longer had a miss under them. With those rows removed (commit f3a7c34), `signoff run` on the same build ended SIGNOFF PASS with 29 checks passed. Of the project's own scripts, SLVT share, clock gating, floorplan, IR sum, idle power, scan shift at both levels and the 256x128 check pass. Flat timing meets setup and hold at every corner in both modes but reads a clock sink skew of 478.5, 406.0 and 364.8 ps at SS, TT and FF against 100 ps (flat_timing in signoff/pending, runs/flat-sink-skew.rst). The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup +6.1 ps at SS, hold -5.9 ps at FF on 2 endpoints (both modes), +11.8 ps at TT, +15.2 ps at SS; flat: setup -7.2 ps at SS (func; met in shift), hold +15.2, +11.8 and -5.9 ps at SS, TT and FF in both modes | both sign-off runs and `make target-flat-timing` of release 1.1, c53b1df |
-| Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` in the top's sign-off run of release 1.1, c53b1df |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup +6.1 ps at SS, hold +15.2, +12.7 and +5.4 ps at SS, TT and FF (both modes); flat: setup +6.1 ps at SS, hold +15.2, +12.7 and +0.7 ps at SS, TT and FF (both modes) | both sign-off runs and `make target-flat-timing` of release 1.2, f4c51f4 |
+| Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` in the top's sign-off run of release 1.2, f4c51f4 |
 | Gather latency | at most 9 cycles | 9 on RTL and on the lane's final netlist | `tests/gather_latency/run.sh`, `make gather-latency-netlist`, 5a8b959 |
-| Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts`, release 1.1, c53b1df |
+| Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts`, release 1.2, f4c51f4 |
 | Lane size | about 26,000 cells | 26,309 synthesized, 24,387 routed without buffers and ties | lane sign-off run, 5bdacae |
-| Top size | about 31,000 cells (plan) | 31,273 synthesized, 51,744 placed after the ECO | top sign-off run of release 1.1, c53b1df |
-| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | both sign-off runs of release 1.1, c53b1df |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | both sign-off runs of release 1.1, c53b1df |
-| Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both sign-off runs of release 1.1, c53b1df |
-| SLVT share | at most 32% | lane 23.3%, top 11.2%, chip 19.6% (routed) | `scripts/target_slvt.py`, release 1.1, c53b1df |
-| Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, release 1.1, c53b1df |
-| Idle over full-load power | at most 15% | 3.3% at TT: 2.736 mW idle, 81.972 mW at full load (routed netlists, sign-off SPEF) | `scripts/target_idle_power.py`, release 1.1, c53b1df |
-| Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 478.5 ps at SS, 406.0 at TT, 364.8 at FF; top port-register skew 49.0, 51.4 and 60.1 ps at SS, TT and FF (limit 62.5), lane 30.9 ps | `make target-flat-timing` and both sign-off runs of release 1.1, c53b1df |
-| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.458% = 1.863%, VSS 0.605% + 1.577% = 2.182% | `scripts/target_ir_drop.py` on both sign-off runs of release 1.1, c53b1df |
-| Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py`, release 1.1, c53b1df |
-| No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py`, release 1.1, c53b1df |
+| Top size | about 31,000 cells (plan) | 31,273 synthesized, 51,744 placed after the ECO | top sign-off run of release 1.2, f4c51f4 |
+| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | both sign-off runs of release 1.2, f4c51f4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | both sign-off runs of release 1.2, f4c51f4 |
+| Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both sign-off runs of release 1.2, f4c51f4 |
+| SLVT share | at most 32% | lane 23.3%, top 11.2%, chip 19.6% (routed) | `scripts/target_slvt.py`, release 1.2, f4c51f4 |
+| Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, release 1.2, f4c51f4 |
+| Idle over full-load power | at most 15% | 3.3% at TT: 2.740 mW idle, 81.989 mW at full load (routed netlists, sign-off SPEF) | `scripts/target_idle_power.py`, release 1.2, f4c51f4 |
+| Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 478.5 ps at SS, 406.0 at TT, 364.8 at FF; top port-register skew 49.1, 51.6 and 60.3 ps at SS, TT and FF (limit 62.5), lane 30.9 ps | `make target-flat-timing` and both sign-off runs of release 1.2, f4c51f4 |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.458% = 1.863%, VSS 0.605% + 1.577% = 2.182% | `scripts/target_ir_drop.py` on both sign-off runs of release 1.2, f4c51f4 |
+| Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py`, release 1.2, f4c51f4 |
+| No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py`, release 1.2, f4c51f4 |
 
 The SRAM timing views are typical only, so every timing figure that rests on a macro is an estimate.
 
