@@ -43,3 +43,17 @@ same, shared drivers first                           87.0        88.1        831
 Spreads are in ps, read after the levelling, and the hold buffers are those of the repair and the single-pin chains that follow it. The first trials levelled every group to the middle of the lanes' flops, which left the register port's far end and the input buffer's sixth memory as late as before, and their delay buffers were legalised out of the register port's fence, which made that group later still. The window that ends at the latest sink brings every group within reach of those. Levelled groups need far fewer hold buffers, because the top's flops then take the clock together. Placing the buffers ahead of shared drivers cut the delay buffers to 831, but global routing then read hold 32.9 ps short at FF (4,639 pins under the margin), against 27.4 ps for branch heads first, which was taken.
 
 With branch heads first, global routing moved the spread from 90.3 to 112.9 ps at SS, and the levelling there brought it to 89.9 ps (75.2 at FF) with 42 more buffers. Detailed routing moved it to 135.7 ps at SS and 96.5 ps at FF, with the lanes' clock 20 to 30 ps later against the top's than on global routing; the ECO's first round added 143 buffers and read 95.9 and 81.9 ps.
+
+Flat timing on the result (release 1.3, commit e27b3e3) reads:
+
+======  ===============  ===============  ===============  ===============  ==========
+Corner  All sinks        Lanes only       Top, less one    Late memory      Release 1.2
+======  ===============  ===============  ===============  ===============  ==========
+SS      733.6 to 859.2   746.5 to 834.5   733.6 to 804.2   859.2            478.5
+TT      536.9 to 651.9   554.5 to 621.9   536.9 to 589.4   651.9            406.0
+FF      426.1 to 534.3   446.0 to 503.8   426.1 to 482.3   534.3            364.8
+======  ===============  ===============  ===============  ===============  ==========
+
+The spread is 125.6, 115.0 and 108.2 ps at SS, TT and FF. The late memory clock pin is ``u_inbuf/u_col5/u_macro/rclk``, to which the ECO's levelling gave eight buffers in three rounds: from the second round on, its new net was timed without wire, so it read early again. Without that pin the spread would be 100.9, 85.0 and 77.7 ps. The remaining differences lie between the estimate and flat timing: the lanes' flops flat span 88.0 ps at SS against 92.5 ps from the views, lane 1's are the latest, and the top's earliest sink lies 12.9 ps before the lanes' earliest, against 3.4 ps in the estimate.
+
+The target is still missed. The next step, committed after release 1.3 and not yet built, judges the groups once in the ECO, before any buffer goes in, and widens the ECO's margin to 10 ps.

@@ -37,4 +37,7 @@ top, routed over the lanes, 5e9ce17  detailed route   -0.6      -0.6    +8.4    
 release 1.1, top, c53b1df            GDS, sign-off    met       0       -5.9     0         0      die 93,312      release-1.1.rst
 top, 1.1's first round, new second   ECO              +6.1      0       +5.4     n/a       n/a    die 93,312      top-eco.rst
 release 1.2, top, f4c51f4            GDS, sign-off    +6.1      0       +5.4     0         0      die 93,312      release-1.2.rst
+top, sink groups levelled            clock tree       +23.6     0       +5.0     n/a       n/a    die 93,312      flat-sink-skew.rst
+top, levelled at shared drivers      global route     +4.3      0       -32.9    0         n/a    die 93,312      flat-sink-skew.rst
+release 1.3, top, e27b3e3            GDS, sign-off    +18.9     0       +0.9     0         0      die 93,312      release-1.3.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
