@@ -98,8 +98,11 @@ source [file join [file dirname [info script]] clock_align.tcl]
 # On the routed top, in the ECO's first round, the groups are levelled again
 # on the extracted parasitics, since detailed routing moved the lanes' clk
 # pins and the top's leaves apart again. The buffers go in by insert_buffer,
-# which the router's incremental mode follows, and new nets are timed
-# without wire until the ECO routes them.
+# which the router's incremental mode follows. New nets are timed without
+# wire until the ECO routes them, so the groups are judged once, before any
+# buffer goes in: on release 1.3 later rounds read the input buffer's sixth
+# memory early through its new unwired net, gave it six buffers, and made it
+# the latest sink by 25 ps at SS in flat timing.
 proc level_sinks_routed {margin} {
   set ::sink_skew_margin $margin
   unset_timing_derate
@@ -107,12 +110,12 @@ proc level_sinks_routed {margin} {
   set groups [sink_groups $views]
   set step [dict create slow 22.0 fast 13.0]
   set added 0
-  for {set round 0} {$round < 6} {incr round} {
+  for {set round 0} {$round < 1} {incr round} {
     lassign [sink_window $groups $views] spans window
     set chosen {}
     set buffers 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
-      set count [group_buffers [dict get $spans $index] $window $step 4]
+      set count [group_buffers [dict get $spans $index] $window $step 8]
       if {$count} {
         lappend chosen [list $index $count]
         incr buffers $count
@@ -166,7 +169,7 @@ set ::eco_leaf_count 0
 
 # every sink group first, into the window of the flat clock skew
 report_sink_spread
-level_sinks_routed 5.0
+level_sinks_routed 10.0
 report_sink_spread
 
 level_port_registers $::env(ECO_PORT_SPAN) 25.0 10.0 BUFx12_ASAP7_75t_L
