@@ -56,4 +56,15 @@ FF      426.1 to 534.3   446.0 to 503.8   426.1 to 482.3   534.3            364.
 
 The spread is 125.6, 115.0 and 108.2 ps at SS, TT and FF. The late memory clock pin is ``u_inbuf/u_col5/u_macro/rclk``, to which the ECO's levelling gave eight buffers in three rounds: from the second round on, its new net was timed without wire, so it read early again. Without that pin the spread would be 100.9, 85.0 and 77.7 ps. The remaining differences lie between the estimate and flat timing: the lanes' flops flat span 88.0 ps at SS against 92.5 ps from the views, lane 1's are the latest, and the top's earliest sink lies 12.9 ps before the lanes' earliest, against 3.4 ps in the estimate.
 
-The target is still missed. The next step, committed after release 1.3 and not yet built, judges the groups once in the ECO, before any buffer goes in, and widens the ECO's margin to 10 ps.
+The target is still missed. Commit f7c7e74 therefore judges the groups once in the ECO, before any buffer goes in, and widens the ECO's margin to 10 ps.
+
+A trial of f7c7e74's ECO on release 1.3's routed top (the same base, both ECO rounds again, 202 delay buffers) ran ``signoff run --only parasitics,slack`` into a folder of its own (slack PASS, 48 items) and flat timing in func at SS and FF on its SPEF files. TT and the shift mode were not run, nor the rest of sign-off.
+
+======  ===============  ===============  ==============================  ==========
+Corner  All sinks        Lanes only       ``u_inbuf/u_col5/u_macro/rclk``  Skew
+======  ===============  ===============  ==============================  ==========
+SS      701.5 to 834.2   746.3 to 834.2   701.5, 31.5 ps before the next  132.7 FAIL
+FF      429.2 to 503.7   (not read)       not an extreme                  74.5 PASS
+======  ===============  ===============  ==============================  ==========
+
+Flat setup is +16.1 ps at SS and hold +0.7 ps at FF. The same memory clock pin is now the earliest sink at SS instead of the latest: with two buffers it comes 31.5 ps early, with eight it came 24.7 ps late. The flow's timing of that one pin differs from flat timing on the sign-off SPEF by tens of ps, and without it the spread at SS would be 101.2 ps. Why its two extractions differ was not found in this session; it is the next thing to read, before any change to the levelling.
