@@ -60,11 +60,11 @@ The target is still missed. Commit f7c7e74 therefore judges the groups once in t
 
 A trial of f7c7e74's ECO on release 1.3's routed top (the same base, both ECO rounds again, 202 delay buffers) ran ``signoff run --only parasitics,slack`` into a folder of its own (slack PASS, 48 items) and flat timing in func at SS and FF on its SPEF files. TT and the shift mode were not run, nor the rest of sign-off.
 
-======  ===============  ===============  ==============================  ==========
-Corner  All sinks        Lanes only       ``u_inbuf/u_col5/u_macro/rclk``  Skew
-======  ===============  ===============  ==============================  ==========
-SS      701.5 to 834.2   746.3 to 834.2   701.5, 31.5 ps before the next  132.7 FAIL
-FF      429.2 to 503.7   (not read)       not an extreme                  74.5 PASS
-======  ===============  ===============  ==============================  ==========
+======  ===============  ===============  ================================  ==========
+Corner  All sinks        Lanes only       ``u_inbuf/u_col5/u_macro/rclk``   Skew
+======  ===============  ===============  ================================  ==========
+SS      701.5 to 834.2   746.3 to 834.2   701.5, 31.5 ps before the next    132.7 FAIL
+FF      429.2 to 503.7   not read         not an extreme                    74.5 PASS
+======  ===============  ===============  ================================  ==========
 
 Flat setup is +16.1 ps at SS and hold +0.7 ps at FF. The same memory clock pin is now the earliest sink at SS instead of the latest: with two buffers it comes 31.5 ps early, with eight it came 24.7 ps late. The flow's timing of that one pin differs from flat timing on the sign-off SPEF by tens of ps, and without it the spread at SS would be 101.2 ps. Why its two extractions differ was not found in this session; it is the next thing to read, before any change to the levelling.
