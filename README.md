@@ -6,7 +6,7 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed top (216.00 x 432.00 um) of release 1.3 (commit e27b3e3) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
 
-The design is **not signed off**: both levels end **SIGNOFF PASS**, and of the project's own scripts flat timing still fails on the clock sink skew. Release 1.3 is commit e27b3e3 (runs/release-1.3.rst). It levels every group of the top's clock sinks, and every lane, into the window of the flat skew, and its steps ran by hand on a build folder that began as a copy of release 1.2's lane and top placement, whose inputs it shares. Its top's recorded `signoff` run ended SIGNOFF PASS with 28 checks (setup +18.9 ps at SS, hold +0.9 ps at FF, port skew 23.5, 33.4 and 39.7 ps against 62.5, no slew over the limit, IR drop 1.504% and 1.580% against 1.7%), and the lane's is release 1.2's SIGNOFF PASS. Release 1.2 (commit f4c51f4, runs/release-1.2.rst) is the last built by `make signoff` from an empty build folder; its top passed with 29 checks once the stale pending rows were removed (commit f3a7c34). Of the project's own scripts on release 1.3, SLVT share, clock gating, floorplan, IR sum, idle power, scan shift at both levels and the 256x128 check pass. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 125.6, 115.0 and 108.2 ps at SS, TT and FF against 100 ps (478.5, 406.0 and 364.8 ps on release 1.2), most of the excess from one memory clock pin that the ECO delayed too far (flat_timing in signoff/pending, runs/flat-sink-skew.rst). The head of main changes that ECO step and has not been built. The records are in runs/, with their table in runs/runs.rst.
+The design is **not signed off**: both levels end **SIGNOFF PASS**, and of the project's own scripts flat timing still fails on the clock sink skew. Release 1.3 is commit e27b3e3 (runs/release-1.3.rst). It levels every group of the top's clock sinks, and every lane, into the window of the flat skew, and its steps ran by hand on a build folder that began as a copy of release 1.2's lane and top placement, whose inputs it shares. Its top's recorded `signoff` run ended SIGNOFF PASS with 28 checks (setup +18.9 ps at SS, hold +0.9 ps at FF, port skew 23.5, 33.4 and 39.7 ps against 62.5, no slew over the limit, IR drop 1.504% and 1.580% against 1.7%), and the lane's is release 1.2's SIGNOFF PASS. Release 1.2 (commit f4c51f4, runs/release-1.2.rst) is the last built by `make signoff` from an empty build folder; its top passed with 29 checks once the stale pending rows were removed (commit f3a7c34). Of the project's own scripts on release 1.3, SLVT share, clock gating, floorplan, IR sum, idle power, scan shift at both levels and the 256x128 check pass. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 125.6, 115.0 and 108.2 ps at SS, TT and FF against 100 ps (478.5, 406.0 and 364.8 ps on release 1.2), most of the excess from one memory clock pin that the ECO delayed too far (flat_timing in signoff/pending, runs/flat-sink-skew.rst). The head of main changes that ECO step. A trial of it on release 1.3's routed top read 74.5 ps at FF and 132.7 ps at SS, where the same memory clock pin now comes 31.5 ps early. The rest of the sinks span 101.2 ps. That head has not been through `make signoff`. The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
 
