@@ -64,9 +64,9 @@ Clock tree
 1. Loads west of the lane column's middle leave the east strip on trunks of BUFx12 repeaters, at most 40 um apart, in the channel between lanes 1 and 2: one trunk for the stream input registers and the clock gates in front of them, one for the other free registers, and one for each unit gate with loads in the west strip.
 2. The free loads in the east strip and the south margin go behind a head buffer beside the root gates, so that the port's net drives only the root gates and the heads.
 
-The builder grows a tree below each trunk's last repeater, each head and each gate, and skips the trunks' one-load nets. ``flow/top/cts_post.tcl`` then buffers clock wires over 60 um and levels the branches with ``flow/top/clock_align.tcl``. A branch is a root gate or a head with everything below it. A lane's flops count at its ``clk`` pin plus the mean of its timing view's shortest and longest insertion delay. Each branch gets delay buffers ahead of its head until its mean is within 10 ps of the latest branch, and the stream input registers stand 25 ps ahead, since their input delays count from the flops' mean with no minimum. The unit gates therefore see their clock one tree depth ahead of their flops. The shared step (``flow/scripts/cts_post.tcl``) hangs the memories on the register tree, reads the SDC again and repairs setup and hold at both corners, with up to 40% new buffers. Pins still under the hold margin get chains of buffers of their own (``flow/top/hold_mend.tcl``). Paths into and out of a lane take 20 ps more margin there, since the lane's timing view is optimistic for hold at its ports (*Flat timing against the lane's timing view*).
+The builder grows a tree below each trunk's last repeater, each head and each gate, and skips the trunks' one-load nets. ``flow/top/cts_post.tcl`` then buffers clock wires over 60 um and levels the branches with ``flow/top/clock_align.tcl``. A branch is a root gate or a head with everything below it. A lane's flops count at its ``clk`` pin plus the mean of its timing view's shortest and longest insertion delay. Each branch gets delay buffers ahead of its head until its mean is within 10 ps of the latest branch, and the stream input registers stand 25 ps ahead, since their input delays count from the flops' mean with no minimum. The unit gates therefore see their clock one tree depth ahead of their flops. The shared step (``flow/scripts/cts_post.tcl``) hangs the memories on the register tree, each on a buffer of its own beside the nearest leaf of its tree. For the input buffer's columns in the west strip that leaf lies 63 to 187 um from the pin, and the pin's 24 fF at the end of that wire gave up to 148 ps of wire delay and 352 ps of slew at SS on release 1.3. At the top the shared 40 um wire repair is replaced by repeaters on those nets alone, on the line from the buffer to the pin, the last beside the pin, with no stretch over 40 um (34 repeaters on ten pins). The step then reads the SDC again and repairs setup and hold at both corners, with up to 40% new buffers. Pins still under the hold margin get chains of buffers of their own (``flow/top/hold_mend.tcl``). Paths into and out of a lane take 20 ps more margin there, since the lane's timing view is optimistic for hold at its ports (*Flat timing against the lane's timing view*).
 
-The branch means leave the flat spread of ``clk`` wide, because the builder's leaves spread around each mean, single flops on a trunk's taps come hundreds of ps early, and the register port's far end and one of the input buffer's memories come late. Before the repair, ``level_sinks`` in ``flow/top/clock_align.tcl`` therefore moves every group of sinks into one window at both corners. A group is the top's registers and memory clock pins on one clock net, or one lane, whose flops span its ``clk`` pin arrival plus its timing view's shortest to longest insertion delay. The window ends at the latest sink and is 85 ps wide, the 100 ps skew target less 15 ps for routing. Each branch head first gets the buffers that every group below it needs, and then each group gets delay buffers of its own between its net and its pins, placed beside the pins and inside their fence, up to four a round, until no buffer brings a group nearer the window. The arrivals are read without the SDC's derates, as the flat skew is. The step repeats after global routing, once the branches are levelled again, and in the ECO's first round on the extracted parasitics with a 10 ps margin (``flow/top/port_level.tcl``). There every group is judged once, before any buffer goes in, since the ECO times its new nets without wire. Each stage prints the estimated spread (``clock: slow sinks ...``), and ``scripts/probes/sink_spread.tcl`` prints it for any saved stage.
+The branch means leave the flat spread of ``clk`` wide, because the builder's leaves spread around each mean, single flops on a trunk's taps come hundreds of ps early, and the register port's far end and one of the input buffer's memories come late. Before the repair, ``level_sinks`` in ``flow/top/clock_align.tcl`` therefore moves every group of sinks into one window at both corners. A group is the top's registers and memory clock pins on one clock net, or one lane, whose flops span its ``clk`` pin arrival plus its timing view's shortest to longest insertion delay. The window ends at the latest sink and is 85 ps wide, the 100 ps skew target less 15 ps for routing. Each branch head first gets the buffers that every group below it needs, and then each group gets delay buffers of its own between its net and its pins, placed beside the pins and inside their fence, up to four a round, until no buffer brings a group nearer the window. The arrivals are read without the SDC's derates, as the flat skew is. The step repeats after global routing, once the branches are levelled again, and in the ECO's first round on the extracted parasitics, with a 15 ps margin as well (``flow/top/port_level.tcl``): flat timing reads the lanes' latest flops about 5 ps later than their timing view gives, since the view's insertion delay does not follow the slew at the ``clk`` pin. There every group is judged once, before any buffer goes in, since the ECO times its new nets without wire. Each stage prints the estimated spread (``clock: slow sinks ...``), and ``scripts/probes/sink_spread.tcl`` prints it for any saved stage.
 
 Routing
 -------
@@ -93,7 +93,7 @@ ECO
 The first round (variant ``eco1``, from the base) changes cells and routes again. In order:
 
 - clock pins: each driver of a clock pin over 54 ps at the slow corner takes the next stronger buffer, up to BUFx24; a clock net still slow, with four loads or more, has its loads split by position into two groups behind BUFx12f buffers of their own. Sign-off's limit is 60 ps at TT, and the wire-bound slews of the top read the same at SS;
-- sink groups (``flow/top/port_level.tcl``): every group of the top's sinks and every lane is levelled again into the window of the flat clock skew, on the extracted parasitics, with a 10 ps margin and in one round (section Clock tree). Detailed routing had moved the spread from 89.9 to 135.7 ps at SS on the first routed trial;
+- sink groups (``flow/top/port_level.tcl``): every group of the top's sinks and every lane is levelled again into the window of the flat clock skew, on the extracted parasitics, with a 15 ps margin and in one round (section Clock tree). Detailed routing had moved the spread from 89.9 to 135.7 ps at SS on the first routed trial;
 - port registers (``flow/top/port_level.tcl``): the flops on paths from and to the data ports (650 on release 1.0) are compared at the slow corner, where their arrivals spread most, and every one more than 50 ps (``TOP_ECO_PORT_SPAN``) before the latest gets BUFx12 delay buffers ahead of its clock pin until it is within the span. The flops of one clock net share each buffer, in steps, and a flop whose own paths out have less setup slack than a step plus 10 ps keeps its clock. Sign-off holds these registers within 62.5 ps of their mean at every corner;
 - data pins: each driver of a pin over 90% of the Liberty limit takes the next stronger buffer or inverter, a port gets a buffer beside its pin, and a net still slow has its loads split into groups of at most 12 behind BUFx12f buffers (``flow/scripts/split_loads.tcl``). A net still slow after that is long, such as one whose ends lie on either side of a lane and which goes round it through a channel: it gets a BUFx12f repeater halfway between its driver and its loads' centre, moved 2 um outside any hard macro that the point would fall on, in up to two rounds;
 - hold: each register data pin or macro input under the round's hold margin (15 ps in the first round, since its routing moved hold from the 10 ps aimed at to -11.5 ps at FF in release 1.0, and 5 ps in the second) takes a slower threshold-voltage flavour (SLVT to LVT to RVT) on the cells of its shortest path, one cell at a time, the launching flop last, while its setup slack stays over 12 ps, the design's worst setup slack does not fall, and no load of the cell goes over 98% of the slew limit;

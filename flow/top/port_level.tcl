@@ -103,6 +103,13 @@ source [file join [file dirname [info script]] clock_align.tcl]
 # buffer goes in: on release 1.3 later rounds read the input buffer's sixth
 # memory early through its new unwired net, gave it six buffers, and made it
 # the latest sink by 25 ps at SS in flat timing.
+#
+# The margin is 15 ps. A trial of a 10 ps margin (f7c7e74 on release 1.3's
+# routed top) read the lanes' latest flops 5.1 ps later in flat timing than
+# the lane's timing view gives (834.2 against 829.1 ps at SS), since the
+# view's insertion delay is one figure whatever the slew at the clk pin, and
+# the input buffer's data registers came 6.1 ps below the window after
+# routing (733.0 against 739.1 ps), which left 101.2 ps of spread.
 proc level_sinks_routed {margin} {
   set ::sink_skew_margin $margin
   unset_timing_derate
@@ -169,7 +176,7 @@ set ::eco_leaf_count 0
 
 # every sink group first, into the window of the flat clock skew
 report_sink_spread
-level_sinks_routed 10.0
+level_sinks_routed 15.0
 report_sink_spread
 
 level_port_registers $::env(ECO_PORT_SPAN) 25.0 10.0 BUFx12_ASAP7_75t_L
