@@ -68,3 +68,34 @@ FF      429.2 to 503.7   not read         not an extreme                    74.5
 ======  ===============  ===============  ================================  ==========
 
 Flat setup is +16.1 ps at SS and hold +0.7 ps at FF. The same memory clock pin is now the earliest sink at SS instead of the latest: with two buffers it comes 31.5 ps early, with eight it came 24.7 ps late. The flow's timing of that one pin differs from flat timing on the sign-off SPEF by tens of ps, and without it the spread at SS would be 101.2 ps. Why its two extractions differ was not found in this session; it is the next thing to read, before any change to the levelling.
+
+The memory clock pin's long wire
+--------------------------------
+
+The extractions do not differ. On the trial's routed top, OpenROAD with the flow's own SPEF reads that pin at 701.5 ps at SS, as flat timing does, and the next sinks (the input buffer's data registers) at 733.0 ps, also as flat timing does. (Read in OpenROAD, the sign-off SPEF leaves every net whose instance names hold a ``/`` unannotated, STA-1648, so it is no measure there; flat timing reads it in OpenSTA from the netlist.) The clock paths of the pin, from ``report_checks -format full_clock_expanded`` on the flow's SPEF at SS without derates:
+
+==============================  ======================  =========================================
+Point                           Base (release 1.3)      Trial of f7c7e74, after the ECO
+==============================  ======================  =========================================
+``clkbuf_macro_15/Y``           560.3 ps                567.6 ps
+wire to the next pin            148.1 ps, 49.1 fF       47.0 ps, 25.5 fF, to the first ECO buffer
+slew at that pin                352.4 ps                149.4 ps
+two ECO buffers                 none                    87.0 ps
+``u_col5/u_macro/rclk``         708.4 ps                701.5 ps
+==============================  ======================  =========================================
+
+The shared tree step gives each memory clock pin a buffer of its own beside the nearest leaf of its tree. The input buffer's columns stand in the west strip, and the nearest leaf of the input buffer's tree lay 63 to 189 um from five of their six pin pairs (wclk and rclk). The pin's 24 fF at the end of that wire made the wire slow, and a delay buffer put beside the pin took that load off the wire, so that two buffers moved the pin 6.9 ps earlier where the levelling counted 22 ps later each. The levelling was right about the rest; the pin's own net was the cause. The same pin, at 763.9 ps before the levelling at the tree stage, was the latest top sink there, and the window ended on it.
+
+Commit 2b7fdc6 puts repeaters on those nets at the tree stage, no stretch over 40 um, the last beside the pin (34 repeaters on ten pins), and widens the ECO's margin to 15 ps, since flat timing read the lanes' latest flops 5.1 ps later than their timing view gives (834.2 against 829.1 ps at SS on the trial). On release 1.3's placement, in a build folder of its own, the tree stage and global routing then read:
+
+=============================  ==================  ==================
+Tree stage and global routing  Release 1.3         2b7fdc6
+=============================  ==================  ==================
+latest top sink before         763.9 ps            751.6 ps
+levelling delay buffers        3,637               898
+tree stage hold buffers        3,266               1,890
+spread after levelling, SS/FF  90.3 / 92.7 ps      86.0 / 75.9 ps
+global route, spread SS/FF     89.9 / 75.2 ps      91.2 / 84.9 ps
+global route setup at SS       +11.3 ps            -5.0 ps, one endpoint
+global route hold at FF        +3.3 ps             +5.5 ps
+=============================  ==================  ==================
