@@ -237,20 +237,24 @@ Sign-off
 
 ``make lane-signoff`` runs ``signoff`` on ``signoff/spmv_lane.toml`` into ``build/signoff/spmv_lane``, with ``[power]`` feeding the lane at the 221 crossings of each rail given under Power grid. The lane is tested where it stands, by the top's bench, as ``u_lane0`` to ``u_lane3``.
 
+The lane's sign-off run of release 1.4 (commit 2b7fdc6, whose lane inputs are those of releases 1.2 and 1.3) reads:
+
 ===============================  ===============================================
 Item                             Result
 ===============================  ===============================================
-setup WNS, func, SS / TT / FF    +241 / +505 / +636 ps
-hold WNS, func, SS / TT / FF     +22 / +16 / +5.4 ps
-setup WNS, shift, SS             +4,774 ps
-hold WNS, shift, FF              +5.4 ps
+setup WNS, func, SS / TT / FF    +157.5 / +453.0 / +599.4 ps
+hold WNS, func, SS / TT / FF     +12.5 / +13.9 / +0.7 ps
+setup WNS, shift, SS             +4,760.7 ps
+hold WNS, shift, FF              +0.7 ps
 TNS                              0 in both modes and at every corner
-static IR drop                   0.61% VSS, 0.41% VDD
-DRC, routing, LVS                clean (DRC on 36 of 150 windows for each of two seeds)
+port skew, clock slew            30.9 ps, 37.8 ps
+static IR drop                   0.605% VSS, 0.406% VDD
+DRC, routing, LVS                clean
 power, sustained workload        49.0 mW, 43.4 mW of it in the memories
+verdict                          SIGNOFF PASS, 27 checks passed
 ===============================  ===============================================
 
-Every check passes but ``rtl``, which is open in ``signoff/pending``. Synthesis drops bit 101 of the first stage-5 carry-save row of the multiplier (``g_tree[5].g_group[0].first[101]``), and the four stage-6 registers that read it are not matched to the RTL. The memories' timing views are typical only, so every slack that touches them is an estimate.
+The memories' timing views are typical only, so every slack that touches them is an estimate. An earlier lane, built before the RTL freeze, read +241 ps of setup at SS and left ``rtl`` open, since synthesis dropped a constant bit of the multiplier's stage-5 carry-save row; the frozen RTL drops that bit itself (*RTL freeze*).
 
 Checks
 ------

@@ -40,4 +40,7 @@ release 1.2, top, f4c51f4            GDS, sign-off    +6.1      0       +5.4    
 top, sink groups levelled            clock tree       +23.6     0       +5.0     n/a       n/a    die 93,312      flat-sink-skew.rst
 top, levelled at shared drivers      global route     +4.3      0       -32.9    0         n/a    die 93,312      flat-sink-skew.rst
 release 1.3, top, e27b3e3            GDS, sign-off    +18.9     0       +0.9     0         0      die 93,312      release-1.3.rst
+top, one-round levelling, f7c7e74    ECO, flat        +16.1     0       +0.7     n/a       n/a    die 93,312      flat-sink-skew.rst
+top, clock repeaters, 2b7fdc6        global route     -5.0      -5.0    +5.5     0         n/a    die 93,312      flat-sink-skew.rst
+release 1.4, top, 2b7fdc6            GDS, sign-off    +4.3      0       +5.4     0         0      die 93,312      release-1.4.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
