@@ -66,3 +66,30 @@ The release build at d902eda read port skew of 200.3, 139.9 and 106.3 ps at SS, 
    late     565.1  u_inbuf/u_col5/u_macro/rclk
 
 The ECO's stronger clock drivers and split leaves cleared the register port's slow clock pins (56 over 60 ps at TT at f2b116f), and one pin now reads 271.9 ps at TT (``u_gate_ctrl/lane_gate[0].hold_count[0]``), whose cause was not traced. Levelling the early flops' leaves in the ECO, with delay buffers ahead of their clock pins, was judged from these figures but not run.
+
+Trunk spacing rule trial
+------------------------
+
+``flow/top/grt_pre.tcl`` takes the tree builder's double-spacing rule (``CTS_NDR_1``) off every clock net before global routing, since the router's incremental mode once gave it up one net at a time, about seven minutes a net, in the register port's margin. A double-width rule is not possible on M4 to M7: the technology LEF's width tables allow 0.024 um and then 0.12 um on M4 and M5, and 0.032 and then 0.16 um on M6 and M7. A trial after release 1.4 gave the spacing rule back to the trunks alone: the builder's 457 nets lost it as before, and the 44 nets named ``clktrunk_*_net`` and ``clknet_u_laneK_N`` (the trunks and the repeaters to the lanes' ``clk`` pins) took it again. It ran from release 1.4's clock tree (the same database) in a build folder of its own, through global and detailed routing, both ECO rounds, ``signoff run --only parasitics`` and flat timing in func at SS, TT and FF. The shift mode and the rest of sign-off were not run. The hook's change was:
+
+.. code-block:: tcl
+
+   foreach net [[ord::get_db_block] getNets] {
+     if {[regexp {^(clktrunk_.*_net|clknet_u_lane[0-3]_[0-9]+)$} [$net getName]]} {
+       $net setNonDefaultRule $rule   ;# the rule taken off the builder's nets
+     }
+   }
+
+===================================  =====================  =====================
+Item                                 Release 1.4            Trunk rule trial
+===================================  =====================  =====================
+global routing, wall time            13 minutes             11 minutes
+global routing, hold buffers         3,408                  3,026
+global routing, setup / hold         -5.0 / +5.5 ps         -5.3 / +6.7 ps
+detailed routing violations          0                      0
+ECO levelling delay buffers          562                    546
+flat setup at SS, hold at FF         +4.3 / +0.7 ps         +4.4 / +0.7 ps
+flat sink skew, SS / TT / FF         92.6 / 80.0 / 75.7     86.8 / 80.6 / 78.9
+===================================  =====================  =====================
+
+Global routing did not stall with the rule on these 44 nets, and detailed routing ended clean. The trial is not in the flow: it has not been through ``make signoff``, and the top's clock nets in every release so far route without a non-default rule.
