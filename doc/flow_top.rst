@@ -71,7 +71,7 @@ The branch means leave the flat spread of ``clk`` wide, because the builder's le
 Routing
 -------
 
-``flow/top/grt_pre.tcl`` takes the builder's double-spacing rule off the tree's nets, because the incremental router gave it up one net at a time after the repair, about seven minutes a net, in the register port's margin. Clock nets route on M4 to M7 at the default width; up to commit 51de83b the hook also created a double rule for the trunks, in a form that ``create_ndr`` rejects (ODB-1009), so that rule never applied and is no longer made. Signals route on M2 to M7.
+``flow/top/grt_pre.tcl`` takes the builder's double-spacing rule (default width, twice the spacing) off the 457 nets of its trees, because the incremental router gave it up one net at a time after the repair, about seven minutes a net, in the register port's margin. It then gives the same rule back to the 44 nets above the trees: the trunks through the channels (``clktrunk_*_net``) and the repeaters from the lane gates to the lanes' ``clk`` pins (``clknet_u_laneK_N``). On these nets global routing did not stall, and detailed routing ended clean (*Top clock trunk through the channel*, section *Trunk spacing rule trial*). Double width is not possible on M4 to M7: their width tables in the technology LEF allow 0.024 um and then 0.12 um on M4 and M5, and 0.032 um and then 0.16 um on M6 and M7. Up to commit 51de83b the hook created a double rule of its own for the trunks, in a form that ``create_ndr`` rejects (ODB-1009), so that rule never applied. Clock nets route on M4 to M7 and signals on M2 to M7.
 
 The global router blocks every routing layer over a hard macro (LEF class BLOCK), whatever the macro's obstructions say, so up to release 1.0 no net crossed a lane: M7 over the lanes carried 3 of 384 signal segments, and nets between channels went round the lanes through the east and west strips on M2 to M5 (*Routing over the lanes*). The lane's abstract obstructs M1 to M6 only. ``flow/top/route_over_lanes.tcl`` wraps ``global_route`` so that the lane master is a core cell while the global router runs and a block for everything else (pin access, legalisation, detailed routing and the written database); the router then takes M7 over the lanes and still honours the obstructions below it. A global-routing cell that straddles a lane's west or east edge keeps the capacity of its sliver outside the lane on M2 to M6, and the router ran M7 up such columns and dropped to M2 in the sliver, too narrow for detailed routing; so M7 is taken out of the cells within 0.9 um of those edges. The ECO sources the same script. After global routing:
 

@@ -233,7 +233,7 @@ Clock tree
 
 The clock root stands at ``clk``, at the middle of the east edge, in a 10.8 um fence with the nine root gates. No clock net of the top is drawn across a lane, because over a lane the top owns only M7, which is vertical, and a clock wire there would couple into the lane's own routing below it and sit outside the lane's timing view. Every clock branch with loads in the west strip leaves the east strip on a trunk of repeaters, at most 40 um apart, placed in the channel between lanes 1 and 2, which is level with the root. There is one trunk for the stream input registers, one for the other free registers, and one for each unit gate with loads in the west strip. The tree below each trunk stays in the west strip and the channels. Each lane's ``clk`` pin is on the lane's east edge, so its root gate reaches it through the east strip alone, with a repeater every 40 um. The free registers of the east strip and the south margin hang on a head buffer beside the root gates.
 
-Clock nets of the top are routed on M4 to M7: M4 and M6 carry the horizontal runs in the channels and margins, and M5 and M7 the vertical runs in the strips. The trunks and the nets from the lane gates to the lanes take a non-default rule of twice the width and spacing; the trees below them take the default rule. Each branch (a root gate, or a head on the root net, with all below it) is balanced at SS against each lane's flops, which take the clock at the lane's ``clk`` pin plus the mean of the lane's timing view's shortest and longest insertion delay, and the stream input registers stand 25 ps ahead of the rest, because their input delays count from the flops' mean with no minimum.
+Clock nets of the top are routed on M4 to M7: M4 and M6 carry the horizontal runs in the channels and margins, and M5 and M7 the vertical runs in the strips. The trunks and the nets from the lane gates to the lanes take a non-default rule of twice the spacing at the default width, since the technology's width tables on M4 to M7 allow no wire of twice the default width; the trees below them take the default rule. Each branch (a root gate, or a head on the root net, with all below it) is balanced at SS against each lane's flops, which take the clock at the lane's ``clk`` pin plus the mean of the lane's timing view's shortest and longest insertion delay, and the stream input registers stand 25 ps ahead of the rest, because their input delays count from the flops' mean with no minimum.
 
 Clock gating
 ~~~~~~~~~~~~

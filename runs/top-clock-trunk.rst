@@ -92,4 +92,4 @@ flat setup at SS, hold at FF         +4.3 / +0.7 ps         +4.4 / +0.7 ps
 flat sink skew, SS / TT / FF         92.6 / 80.0 / 75.7     86.8 / 80.6 / 78.9
 ===================================  =====================  =====================
 
-Global routing did not stall with the rule on these 44 nets, and detailed routing ended clean. The trial is not in the flow: it has not been through ``make signoff``, and the top's clock nets in every release so far route without a non-default rule.
+Global routing did not stall with the rule on these 44 nets, and detailed routing ended clean. Up to release 1.4 the top's clock nets routed without a non-default rule. The flow then took the trial's change over, with checks that stop the hook when no rule or no trunk net is found, and the release after 1.4 is its first full ``make signoff``.

@@ -1,23 +1,42 @@
-# The tree's root nets carry a double-spacing rule. After the repair of
-# global routing the incremental router gave that rule up one clock net at
-# a time, about seven minutes a net, in the register port's margin, so the
-# clock nets are routed without it from the start.
+# The tree's root nets carry a double-spacing rule (default width, twice
+# the spacing, on M1 to M9; all 190 of the builder's rules read the same).
+# After the repair of global routing the incremental router gave that rule
+# up one clock net at a time, about seven minutes a net, in the register
+# port's margin, so the builder's nets are routed without it.
 set released 0
+set rule NULL
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
     $net setNonDefaultRule NULL
     incr released
   }
 }
 puts "grt: $released clock nets routed without their spacing rule"
 
+# The trunks through the channels (clktrunk_*_net) and the repeaters to the
+# lanes' clk pins (clknet_u_laneK_N), the long nets above the trees, take
+# the rule again. Double width is not possible on M4 to M7, whose width
+# tables allow 0.024 um and then 0.12 um (M4, M5), 0.032 um and then
+# 0.16 um (M6, M7). On release 1.4's clock tree these 44 nets routed with
+# the rule without a stall and detailed routing ended clean.
+if {$rule eq "NULL"} {
+  error "grt: the tree has no non-default rule to give the trunks"
+}
+set kept 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^(clktrunk_.*_net|clknet_u_lane[0-3]_[0-9]+)$} [$net getName]]} {
+    $net setNonDefaultRule $rule
+    incr kept
+  }
+}
+if {$kept == 0} {
+  error "grt: no trunk or lane clock net found for the spacing rule"
+}
+puts "grt: $kept trunk and lane clock nets on the spacing rule [$rule getName]"
+
 # The lanes' M7 is open to the global router (route_over_lanes.tcl).
 source [file join [file dirname [info script]] route_over_lanes.tcl]
-
-# The long clock nets, the trunks through the channels and the repeaters to
-# the lanes' clk pins, route at the default width: the double rule that this
-# hook once created was written in a form that create_ndr rejects (ODB-1009),
-# so it never took effect, and it is no longer made.
 
 # After global routing, setup is repaired, the clock branches are levelled
 # again on its parasitics, and the hold misses left get buffers at their
