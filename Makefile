@@ -18,9 +18,11 @@ PLACE_INPUTS = flow/common.mk flow/lane/config.mk flow/scripts/scan_stitch.tcl f
 # make signoff runs two makes that can reach one stamp at once: with a shared
 # file, one make's mv left the other comparing a half-written list, which
 # rewrote the lane's synthesis stamp unchanged and started its synthesis.
+# Paths are written relative to the checkout, so that a build folder kept
+# from a checkout at another path is reused where the contents are equal.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $^ > $@.$$$$.new && { cmp -s $@.$$$$.new $@ && rm -f $@.$$$$.new || mv $@.$$$$.new $@; }
+@sha256sum $(patsubst $(PROJECT)/%,%,$^) > $@.$$$$.new && { cmp -s $@.$$$$.new $@ && rm -f $@.$$$$.new || mv $@.$$$$.new $@; }
 endef
 
 kit: $(KIT)/manifest.txt

@@ -25,7 +25,7 @@ Target                   Steps                                                  
 ``make ci-lane-place``   through global placement, then the placement checks               ``3_3_place_gp.odb``
 =======================  ================================================================  =======================
 
-Each stage depends on a stamp that holds the hashes of its inputs: the RTL, constraints and synthesis hook for synthesis, and the previous stage's database and its own hooks for the later stages. A stamp is rewritten only when a hash changes, and a file that is touched but not changed reruns nothing. Each make writes the new hashes to a file of its own before comparing them, since ``make signoff`` runs two makes that can reach one stamp at once. Both configuration files are inputs of every stage. The lane's flow uses four threads and the top's eight (``NUM_CORES``, fixed, since results repeat exactly only at one count), and the stock metric reports are skipped (``SKIP_REPORT_METRICS``).
+Each stage depends on a stamp that holds the hashes of its inputs: the RTL, constraints and synthesis hook for synthesis, and the previous stage's database and its own hooks for the later stages. A stamp is rewritten only when a hash changes, and a file that is touched but not changed reruns nothing. Each make writes the new hashes to a file of its own before comparing them, since ``make signoff`` runs two makes that can reach one stamp at once. Paths in a stamp are relative to the checkout, so a build folder kept from a checkout at another path is reused where the contents are equal; up to release 1.4 they were absolute, and a release clone at a new path rebuilt the lane from synthesis. Both configuration files are inputs of every stage. The lane's flow uses four threads and the top's eight (``NUM_CORES``, fixed, since results repeat exactly only at one count), and the stock metric reports are skipped (``SKIP_REPORT_METRICS``).
 
 Macro set
 ---------
