@@ -43,4 +43,6 @@ release 1.3, top, e27b3e3            GDS, sign-off    +18.9     0       +0.9    
 top, one-round levelling, f7c7e74    ECO, flat        +16.1     0       +0.7     n/a       n/a    die 93,312      flat-sink-skew.rst
 top, clock repeaters, 2b7fdc6        global route     -5.0      -5.0    +5.5     0         n/a    die 93,312      flat-sink-skew.rst
 release 1.4, top, 2b7fdc6            GDS, sign-off    +4.3      0       +5.4     0         0      die 93,312      release-1.4.rst
+top, trunk spacing rule trial        ECO, flat        +4.4      0       +0.7     0         n/a    die 93,312      top-clock-trunk.rst
+release 1.5, top, 11cf6dd            GDS, sign-off    +4.4      0       +4.8     0         0      die 93,312      release-1.5.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================

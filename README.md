@@ -4,30 +4,30 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 ![spmv_top, routed](doc/images/spmv_top.png)
 
-The routed top (216.00 x 432.00 um) of release 1.4 (commit 2b7fdc6) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
+The routed top (216.00 x 432.00 um) of release 1.5 (commit 11cf6dd) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
 
-Both levels are signed off: release 1.4 (commit 2b7fdc6, runs/release-1.4.rst) ends **SIGNOFF PASS** at `spmv_lane` (27 checks) and at `spmv_top` (28 checks), and every project script passes on it, flat timing included. It was built by `make signoff SIGNOFF_ARGS=--record` in a clone of main with `build/` linked to an empty folder: the clone was made at a6947be and moved to 2b7fdc6 while the top's synthesis ran, before any stage that reads a file the two commits differ in, so the lane comes from files equal in both and the top from its clock tree on from 2b7fdc6. The top's sign-off reads setup +4.3 ps at SS, hold +5.4 ps at FF, port skew 12.6, 19.0 and 29.8 ps against 62.5, no slew over the limit and IR drop 1.471% and 1.580% against 1.7%. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 92.6, 80.0 and 75.7 ps at SS, TT and FF against 100 ps (125.6, 115.0 and 108.2 ps on release 1.3). The step that closed it gives the input buffer's memories repeaters on their clock nets, whose wires of up to 189 um into a 24 fF pin had made one memory clock pin the outlier (runs/flat-sink-skew.rst). Nothing stands in signoff/pending. One request of the clock design is still open: the top's clock nets route without a non-default rule, which the flow takes off ahead of global routing, since the router's incremental mode stalled on it (doc/flow_top.rst). The records are in runs/, with their table in runs/runs.rst.
+Both levels are signed off: release 1.5 (commit 11cf6dd, runs/release-1.5.rst) ends **SIGNOFF PASS** at `spmv_lane` (27 checks) and at `spmv_top` (28 checks), and every project script passes on it, flat timing included. It was built by `make signoff SIGNOFF_ARGS=--record` in a clean clone whose `build/` held a copy of release 1.4's build folder, so the lane and the top up to its clock tree, whose inputs are unchanged, were kept, and the top was built again from global routing. A second `make signoff` of the same commit from an empty build folder made the same lane and the same final top database, byte for byte. Release 1.5 adds the last request of the clock design: the trunks through the channel and the repeaters to the lanes' `clk` pins, 44 nets, route with a non-default rule of double spacing, while the trees below them route at the default rule (doc/flow_top.rst); double width is not possible on M4 to M7, whose width tables skip from 0.024 um to 0.12 um and from 0.032 um to 0.16 um. The top's sign-off reads setup +4.4 ps at SS, hold +4.8 ps at FF, port skew 19.0, 25.4 and 31.1 ps at SS, TT and FF against 62.5, no slew over the limit and IR drop 1.470% and 1.580% against 1.7%. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 86.8, 80.6 and 78.9 ps at SS, TT and FF against 100 ps. Nothing stands in signoff/pending. Release 1.4 (commit 2b7fdc6, runs/release-1.4.rst), built from an empty folder, signed off both levels before the rule was kept. The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup +4.3 ps at SS, hold +13.5, +12.0 and +5.4 ps at SS, TT and FF (both modes); flat: setup +4.3 ps at SS, hold +13.5, +12.0 and +0.7 ps at SS, TT and FF (both modes) | lane and top sign-off runs and `make target-flat-timing` of release 1.4, 2b7fdc6 |
-| Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` in the top's sign-off run of release 1.4, 2b7fdc6 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup +4.4 ps at SS, hold +14.2, +12.4 and +4.8 ps at SS, TT and FF (both modes); flat: setup +4.4 ps at SS, hold +14.2, +12.4 and +0.7 ps at SS, TT and FF (both modes) | lane and top sign-off runs and `make target-flat-timing` of release 1.5, 11cf6dd |
+| Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` in the top's sign-off run of release 1.5, 11cf6dd |
 | Gather latency | at most 9 cycles | 9 on RTL and on the lane's final netlist | `tests/gather_latency/run.sh`, `make gather-latency-netlist`, 5a8b959 |
-| Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts`, release 1.4, 2b7fdc6 |
+| Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts`, release 1.5, 11cf6dd |
 | Lane size | about 26,000 cells | 26,309 synthesized, 24,387 routed without buffers and ties | lane sign-off run, 5bdacae |
-| Top size | about 31,000 cells (plan) | 31,273 synthesized, 53,252 placed after the ECO | top sign-off run of release 1.4, 2b7fdc6 |
-| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | lane and top sign-off runs of release 1.4, 2b7fdc6 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | lane and top sign-off runs of release 1.4, 2b7fdc6 |
-| Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both sign-off runs of release 1.4 |
-| SLVT share | at most 32% | lane 23.3%, top 10.9%, chip 19.4% (routed) | `scripts/target_slvt.py`, release 1.4, 2b7fdc6 |
-| Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, release 1.4, 2b7fdc6 |
-| Idle over full-load power | at most 15% | 3.6% at TT: 3.077 mW idle, 86.514 mW at full load (routed netlists, sign-off SPEF) | `scripts/target_idle_power.py`, release 1.4, 2b7fdc6 |
-| Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 92.6 ps at SS, 80.0 at TT, 75.7 at FF; top port-register skew 12.6, 19.0 and 29.8 ps at SS, TT and FF (limit 62.5), lane 30.9 ps | `make target-flat-timing` and the sign-off runs of release 1.4, 2b7fdc6 |
-| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.471% = 1.876%, VSS 0.605% + 1.580% = 2.185% | `scripts/target_ir_drop.py` on the sign-off runs of release 1.4, 2b7fdc6 |
-| Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py`, release 1.4, 2b7fdc6 |
-| No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py`, release 1.4, 2b7fdc6 |
+| Top size | about 31,000 cells (plan) | 31,273 synthesized, 52,364 placed after the ECO | top sign-off run of release 1.5, 11cf6dd |
+| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | lane and top sign-off runs of release 1.5, 11cf6dd |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | lane and top sign-off runs of release 1.5, 11cf6dd |
+| Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both sign-off runs of release 1.5 |
+| SLVT share | at most 32% | lane 23.3%, top 11.1%, chip 19.5% (routed) | `scripts/target_slvt.py`, release 1.5, 11cf6dd |
+| Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, release 1.5, 11cf6dd |
+| Idle over full-load power | at most 15% | 3.6% at TT: 3.131 mW idle, 86.684 mW at full load (routed netlists, sign-off SPEF) | `scripts/target_idle_power.py`, release 1.5, 11cf6dd |
+| Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 86.8 ps at SS, 80.6 at TT, 78.9 at FF; top port-register skew 19.0, 25.4 and 31.1 ps at SS, TT and FF in func and up to 35.6 ps in shift (limit 62.5), lane 30.9 ps | `make target-flat-timing` and the sign-off runs of release 1.5, 11cf6dd |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.470% = 1.875%, VSS 0.605% + 1.580% = 2.185% | `scripts/target_ir_drop.py` on the sign-off runs of release 1.5, 11cf6dd |
+| Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py`, release 1.5, 11cf6dd |
+| No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py`, release 1.5, 11cf6dd |
 
 The SRAM timing views are typical only, so every timing figure that rests on a macro is an estimate.
 
