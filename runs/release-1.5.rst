@@ -95,4 +95,4 @@ The earliest sink at SS is a receive register of the collector (``g_lane[3].u_re
 Run from an empty build folder
 ------------------------------
 
-A second ``make signoff SIGNOFF_ARGS=--record`` of 11cf6dd ran from 08:50 in a clone of its own, with ``build/`` linked to an empty folder. Its lane sign-off ended SIGNOFF PASS with 27 checks, and its lane's final database, netlist, abstract and timing views equal release 1.4's byte for byte (the GDS differs in the time stamp of its header). Its top's placement, clock tree, final database and final netlist after both ECO rounds equal those of the run above byte for byte. Its top sign-off, from 12:17 to 13:10, ended SIGNOFF PASS with 28 checks, with every figure equal to the run above but for the simulation's wall time, and the ``runs/signoff.csv`` that it recorded equals this release's. Its target scripts had not ended when this record was written.
+A second ``make signoff SIGNOFF_ARGS=--record`` of 11cf6dd ran from 08:50 in a clone of its own, with ``build/`` linked to an empty folder. Its lane sign-off ended SIGNOFF PASS with 27 checks, and its lane's final database, netlist, abstract and timing views equal release 1.4's byte for byte (the GDS differs in the time stamp of its header). Its top's placement, clock tree, final database and final netlist after both ECO rounds equal those of the run above byte for byte. Its top sign-off, from 12:17 to 13:10, ended SIGNOFF PASS with 28 checks, with every figure equal to the run above but for the simulation's wall time, and the ``runs/signoff.csv`` that it recorded equals this release's. Its target scripts then passed with the same figures as this release's, and the run ended at 14:00 with exit status 0, so the release also stands as built from an empty folder.
