@@ -127,6 +127,7 @@ lane-signoff: $(LANE_RESULTS)/6_final.gds
 	signoff run signoff/spmv_lane.toml -j 4 --out build/signoff/spmv_lane $(SIGNOFF_ARGS)
 
 -include flow/top/top.mk
+-include flow/top/func.mk
 -include scripts/targets.mk
 -include scripts/handoff.mk
 

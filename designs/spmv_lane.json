@@ -21,7 +21,7 @@
   "bench": {
     "top": "spmv_tb",
     "files": [
-      "rtl/top/*.sv",
+      "build/eco/rtl/top/*.sv",
       "tb/spmv_tb.sv"
     ],
     "inc": [],

@@ -23,6 +23,9 @@ step() {
 lane_placed=build/lane/results/asap7/spmv_lane/base/3_3_place_gp.odb
 top_synth=build/top/results/asap7/spmv_top/base/1_2_yosys.v
 
+# release 1.6's RTL, release 1.5's with the ECO's patch
+step eco-rtl make eco-rtl
+
 # function checks of both levels
 step lane-function signoff run signoff/spmv_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lane-function
 step top-function signoff run signoff/spmv_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-function
