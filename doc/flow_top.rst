@@ -17,6 +17,7 @@ Target                  Steps                                                   
                         chains, detailed route
 ``make top-final``      fill, extraction, GDS merged with the lane's GDS                   ``6_final.gds``
 ``make top-eco``        two ECO rounds: repairs routed again, then flavour swaps           ``eco/6_final.gds``
+``make top-eco-func``   the functional ECO of release 1.6 on release 1.5's final top       ``func/6_final.gds``
 ``make top-signoff``    the ``signoff`` command on ``signoff/spmv_top.toml``               ``build/signoff/spmv_top``
 ======================  ================================================================  ========================
 
@@ -103,5 +104,19 @@ The first round (variant ``eco1``, from the base) changes cells and routes again
 Every edit is timed on the extracted parasitics of the nets that stay; new nets read without wire, which the margins cover. The cells that the ECO did not add or resize are locked, the others keep a site free on each side and are legalised, and the nets on them are routed globally again. Detailed routing then starts again from the global routes of every net. With the old wires kept, the router had worked through the whole design anyway and stopped on a scan enable pin without an access point (DRT-1231) on a net that the ECO had not touched, so this round takes about as long as the first detailed routing (46 minutes on eight threads).
 
 The new routes move the parasitics that the first round's edits were timed on. The second round (variant ``eco``, from ``eco1``) changes no footprint and leaves the wires as they are: drivers of pins over 98% of the slew limit take a faster flavour while the worst hold slack does not fall, and the hold and setup swaps run again, the hold swaps in passes until one changes nothing. An endpoint still under the margin then has the buffers and inverters on its clocks stepped, from the flop back: those on the capture clock to a faster flavour, those on the launching flop's clock to a slower one. A cell is taken only while it clocks at most 16 registers and no clock gate or macro, and a step stays only if the endpoint gains, the worst setup and hold slack over all paths do not fall under zero, every pin of the registers it clocks keeps its hold over the margin and its setup over the setup margin plus 10 ps (or what it had), and no port register among them moves further from the port registers' mean than it was or than 25 ps at either corner (``flow/top/port_registers.tcl``, given as ``ECO_PORT_TCL``). The clock steps read the worst slack from the paths, since the timer's running figure went stale after a clock buffer's flavour changed (*Top ECO*, section Second round: repeated swaps and clock steps). Sign-off, the views and the target scripts read the variant ``eco``.
+
+Functional ECO
+--------------
+
+A change of function after sign-off is made on the routed top without moving a placed cell. The RTL in ``rtl/`` stays that of the signed-off release, so that ``make top-eco`` rebuilds its final database, and the change is a patch in ``eco/`` that ``make eco-rtl`` applies to a copy in ``build/eco/rtl``. The bench, both sign-off configurations and the ECO's synthesis read the copy. Release 1.6 adds ``ERROR.NONFINITE`` this way (``eco/nonfinite/rtl.patch``), and the next change follows the same steps:
+
+1. ``make top-func-synth`` synthesises the patched RTL with the flow's own script, settings and lane views (variant ``func1``). Its netlist is the one that sign-off's equivalence check compares with.
+2. The patch (``flow/top/eco_patch.py``). Both synthesised netlists are flattened by Yosys against the cells' Liberty, and the start database's cell names are listed. Every register and macro of the new netlist is matched with the old one by name (clock gates, which synthesis names by number, are followed as part of each register's clock) and its next state is simulated in both, over 4,096 random patterns of the registers' outputs and the ports, a quarter of them biased towards ones and a quarter towards zeros so that wide AND terms such as an exponent of all ones are exercised. A register with a different next state, or one that is new, is part of the patch with its data cone, copied from the new netlist back to registers, ports and gates that already compute the same logic in the start database (matched by structure, buffers aside). A change of a clock, a clock enable, a set or reset, a macro input or an output port stops the script, since the patch does not handle it. The script writes ``build/top/func_patch/patch.tcl``. For release 1.6 it finds one new register (``u_collect/u_output/nonfinite_sent``) and one changed register (``u_regport/u_core/error_flags[3]``); ``read_data[3]`` already read ``error_flags[3]`` at address 0x08, so its next state does not change.
+3. The patch round (``flow/top/eco_func.tcl``, variant ``func1``) loads release 1.5's final top and adds the patch's cells and nets. New flops are scan flops (``SDFH``) on the clock net and scan enable net of a named register of the same clock and enable, given in ``FUNC_CLOCKS``: ``nonfinite_sent`` samples ``m_res_tready`` like ``row_sent`` and takes ``row_sent``'s levelled clock net. Each new flop is appended to the core-clock chain (0 to 6, never chain 7, which holds only ``reg_clk`` flops) with the fewest flops and the shortest detour, and the chain order is written for the scan shift test. The gates that drove only the changed registers' old data inputs are removed, back through gates with no other load.
+4. New cells start at the centre of the placed pins on their nets and are legalised with every start cell locked. The patch's register-port cells, and any new cell placed inside the register port's exclusive fence, join the fence's group first. Long patch nets get BUFx4 repeaters halfway between driver and loads, judged on placement parasitics at 80% of the slew limit, and on a start net only the patch's own loads go behind one. The patch's endpoints (the changed data inputs, the new flops' data and scan inputs) get BUFx2 delay buffers where their hold slack is under 15 ps (``TOP_FUNC_HOLD_MARGIN``).
+5. Fill is taken out while the patch is placed. Every start filler that no patch cell covers is put back under its own name and place, and new fill closes the gaps. Only the nets on patch cells and on pins that changed are unwired and routed again; the other nets keep their wires.
+6. The base's second ECO round (``flow/scripts/eco.tcl`` without routing, variant ``func``) runs on the extracted result: flavour swaps for slew, hold and setup and the clock steps, which move no cell. Sign-off, the views and the target scripts read the variant ``func``.
+
+Sign-off's ``[frozen]`` check compares the final top with release 1.5's (``build/top/results/asap7/spmv_top/eco/6_final.odb``): placement, pins, pin order, outline and clock tree, with the patch's cells, the removed gates and the fillers under patch cells excepted. ``build/top/results/asap7/spmv_top/func1/changes.txt`` lists every added and removed cell.
 
 The figures of the routed top are in *Runs* and in the README.

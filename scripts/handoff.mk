@@ -8,7 +8,7 @@ HANDOFF = $(PROJECT)/build/handoff
 handoff:
 	scripts/handoff.py --out $(HANDOFF) \
 	  --level spmv_lane $(LANE_RESULTS) $(LANE_VIEWS) $(LANE_SIGNOFF) \
-	  --level spmv_top $(TOP_ECO_RESULTS) $(TOP_VIEWS) $(TOP_SIGNOFF)
+	  --level spmv_top $(TOP_FINAL_RESULTS) $(TOP_VIEWS) $(TOP_SIGNOFF)
 
 # gather latency on the lane's final netlist with the kit's cell models
 gather-latency-netlist:

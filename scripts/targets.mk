@@ -1,7 +1,7 @@
 # the targets that signoff does not measure, on the final layouts and the
 # sign-off runs' parasitics; run as make -k targets
 LANE_FINAL = $(LANE_RESULTS)/6_final
-TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
+TOP_FINAL = $(TOP_FINAL_RESULTS)/6_final
 LANE_SIGNOFF = build/signoff/spmv_lane
 TOP_SIGNOFF = build/signoff/spmv_top
 TARGET_CHECKS = target-macros target-slvt target-gating target-floorplan target-ir target-scan-lane \
@@ -31,7 +31,7 @@ target-scan-lane:
 
 target-scan-top:
 	scripts/scan_shift/scan_shift.py --lane $(LANE_FINAL).v --lane-chains $(LANE_HOME)/scan_chains.txt \
-	  --top $(TOP_FINAL).v --top-chains $(TOP_HOME)/scan_chains.txt
+	  --top $(TOP_FINAL).v --top-chains $(TOP_FINAL_RESULTS)/scan_chains.txt
 
 target-flat-timing:
 	scripts/flat_timing.tcl -lane $(LANE_FINAL).v -top $(TOP_FINAL).v \

@@ -130,7 +130,7 @@ TOP_ECO_SETUP_MARGIN = 2
 # delay buffers ahead of their clock pins in the first round
 # (flow/top/port_level.tcl); sign-off allows 62.5 ps either side of their mean.
 TOP_ECO_PORT_SPAN = 50
-TOP_ECO_INPUTS = flow/top/clock_align.tcl flow/scripts/eco.tcl flow/scripts/split_loads.tcl flow/top/config.mk flow/top/top.mk \
+TOP_ECO_INPUTS = flow/top/clock_align.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/split_loads.tcl flow/top/config.mk flow/top/top.mk \
   flow/top/route_over_lanes.tcl flow/top/port_level.tcl flow/top/port_registers.tcl
 # a round: results folder, input folder, variant, whether it routes, hold margin
 define top_eco_round
@@ -165,16 +165,3 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_HOME)/eco.sum
 .PHONY: top-power-sources
 top-power-sources: $(TOP_RESULTS)/2_floorplan.odb
 	python3 scripts/power_sources.py $(TOP_RESULTS)/power_sources.toml signoff/spmv_top.toml
-
-# hand-off views of the routed top, as for the lane
-TOP_VIEWS = $(TOP_HOME)/views
-.PHONY: top-views
-top-views: $(TOP_VIEWS)/spmv_top.lef
-
-$(TOP_VIEWS)/spmv_top.lef: $(TOP_ECO_RESULTS)/6_final.gds flow/scripts/write_views.tcl constraints/spmv_top.flow.sdc
-	$(call write_views,spmv_top,$(TOP_ECO_RESULTS),$(TOP_VIEWS),$(TOP_ORFS) FLOW_VARIANT=eco)
-
-# The whole sign-off of the routed top. Its levels check wants the lane's
-# own whole run, which the configuration names.
-top-signoff: $(TOP_ECO_RESULTS)/6_final.gds
-	signoff run signoff/spmv_top.toml -j 4 --out build/signoff/spmv_top $(SIGNOFF_ARGS)
