@@ -112,11 +112,11 @@ A change of function after sign-off is made on the routed top without moving a p
 
 1. ``make top-func-synth`` synthesises the patched RTL with the flow's own script, settings and lane views (variant ``func1``). Its netlist is the one that sign-off's equivalence check compares with.
 2. The patch (``flow/top/eco_patch.py``). Both synthesised netlists are flattened by Yosys against the cells' Liberty, and the start database's cell names are listed. Every register and macro of the new netlist is matched with the old one by name (clock gates, which synthesis names by number, are followed as part of each register's clock) and its next state is simulated in both, over 4,096 random patterns of the registers' outputs and the ports, a quarter of them biased towards ones and a quarter towards zeros so that wide AND terms such as an exponent of all ones are exercised. A register with a different next state, or one that is new, is part of the patch with its data cone, copied from the new netlist back to registers, ports and gates that already compute the same logic in the start database (matched by structure, buffers aside). A change of a clock, a clock enable, a set or reset, a macro input or an output port stops the script, since the patch does not handle it. The script writes ``build/top/func_patch/patch.tcl``. For release 1.6 it finds one new register (``u_collect/u_output/nonfinite_sent``) and one changed register (``u_regport/u_core/error_flags[3]``); ``read_data[3]`` already read ``error_flags[3]`` at address 0x08, so its next state does not change.
-3. The patch round (``flow/top/eco_func.tcl``, variant ``func1``) loads release 1.5's final top and adds the patch's cells and nets. New flops are scan flops (``SDFH``) on the clock net and scan enable net of a named register of the same clock and enable, given in ``FUNC_CLOCKS``: ``nonfinite_sent`` samples ``m_res_tready`` like ``row_sent`` and takes ``row_sent``'s levelled clock net. Each new flop is appended to the core-clock chain (0 to 6, never chain 7, which holds only ``reg_clk`` flops) with the fewest flops and the shortest detour, and the chain order is written for the scan shift test. The gates that drove only the changed registers' old data inputs are removed, back through gates with no other load.
+3. The patch round (``flow/top/eco_func.tcl``, variant ``func1``) loads release 1.5's final top and adds the patch's cells and nets. New flops are scan flops (``SDFH``) on the clock net and scan enable net of a named register of the same clock and enable, given in ``FUNC_CLOCKS``: ``nonfinite_sent`` samples ``m_res_tready`` like ``row_sent`` and takes ``row_sent``'s levelled clock net. Each new flop is appended to the core-clock chain (0 to 6, never chain 7, which holds only ``reg_clk`` flops) with the fewest flops and the shortest detour, and the chain order is written for the scan shift test. The flop takes over the chain's path to its ``scan_out`` port back through buffers that drive nothing else; a buffer that also drives functional loads stays on the old flop, since a trial that moved one fed the new flop's output into the collector's receive buffer and sign-off's equivalence check failed on ``u_collect.sum_share[30]``. The gates that drove only the changed registers' old data inputs are removed, back through gates with no other load.
 4. New cells start at the centre of the placed pins on their nets and are legalised with every start cell locked. The patch's register-port cells, and any new cell placed inside the register port's exclusive fence, join the fence's group first. Long patch nets get BUFx4 repeaters halfway between driver and loads, judged on placement parasitics at 80% of the slew limit, and on a start net only the patch's own loads go behind one. The patch's endpoints (the changed data inputs, the new flops' data and scan inputs) get BUFx2 delay buffers where their hold slack is under 15 ps (``TOP_FUNC_HOLD_MARGIN``).
-5. Fill is taken out while the patch is placed. Every start filler that no patch cell covers is put back under its own name and place, and new fill closes the gaps. Only the nets on patch cells and on pins that changed are unwired and routed again; the other nets keep their wires.
+5. Fill is taken out while the patch is placed and put in again over the whole die, because ``filler_placement`` fills every gap as if no filler stood there: start fillers put back beside it overlapped the new ones on a trial. Only the nets on patch cells and on pins that changed are unwired and routed again; the other nets keep their wires.
 6. The base's second ECO round (``flow/scripts/eco.tcl`` without routing, variant ``func``) runs on the extracted result: flavour swaps for slew, hold and setup and the clock steps, which move no cell. Sign-off, the views and the target scripts read the variant ``func``.
 
-Sign-off's ``[frozen]`` check compares the final top with release 1.5's (``build/top/results/asap7/spmv_top/eco/6_final.odb``): placement, pins, pin order, outline and clock tree, with the patch's cells, the removed gates and the fillers under patch cells excepted. ``build/top/results/asap7/spmv_top/func1/changes.txt`` lists every added and removed cell.
+Sign-off's ``[frozen]`` check compares the final top with release 1.5's (``build/top/results/asap7/spmv_top/eco/6_final.odb``): placement, pins, pin order, outline and clock tree, with the new flop and the removed gates excepted; added cells and fill do not count as changes of placement. ``build/top/results/asap7/spmv_top/func1/changes.txt`` lists every added and removed cell.
 
 The figures of the routed top are in *Runs* and in the README.

@@ -175,13 +175,13 @@ What each reset clears, and what a request or a beat at the first cycle after it
 Scan
 ----
 
-The engine has 40 scan chains, which shift with ``scan_en`` high at 10 ns. Chains 0 to 7 are the top's, with the ``reg_clk`` flops alone on chain 7, and chains 8k+8 to 8k+15 are lane k's. The lengths below are from the chain orders that the scan stitch wrote (``build/lane/scan_chains.txt`` and ``build/top/scan_chains.txt``), and ``make target-scan-top`` shifted random bits through all 40 chains of the routed netlists without an error.
+The engine has 40 scan chains, which shift with ``scan_en`` high at 10 ns. Chains 0 to 7 are the top's, with the ``reg_clk`` flops alone on chain 7, and chains 8k+8 to 8k+15 are lane k's. The lengths below are from the chain orders that the scan stitch wrote (``build/lane/scan_chains.txt``, and for the top ``build/top/results/asap7/spmv_top/func/scan_chains.txt``, where the functional ECO of release 1.6 appended ``u_collect/u_output/nonfinite_sent`` to chain 5), and ``make target-scan-top`` shifts random bits through all 40 chains of the routed netlists.
 
 ===================  ======================  =============================
 Chains               Flops in each           Clock
 ===================  ======================  =============================
-0, 2, 4              1,064                   ``clk``
-1, 3, 5, 6           1,065                   ``clk``
+0, 1, 3              1,064                   ``clk``
+2, 4, 5, 6           1,065                   ``clk``
 7                    39                      ``reg_clk``
 8k+11, 8k+15         395                     ``clk`` (lane k)
 other lane chains    394                     ``clk`` (lane k)

@@ -12,14 +12,7 @@ foreach inst [$block getInsts] { dict set start [$inst getName] [$inst getPlacem
 set start_nets [dict create]
 foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
 
-# Fill is taken out for the patch and put back where the patch left room, so
-# that every start filler that no patch cell covers keeps its name and place.
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} continue
-  lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+# fill is taken out while the patch is placed
 remove_fillers
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
@@ -192,18 +185,28 @@ foreach pair $patch_clocks {
     if {$best eq "" || $detour < [lindex $best 1]} { set best [list $chain $detour $tail $port] }
   }
   lassign $best chain detour tail port
-  # the load on the tail's output that leads to the port, back through port buffers
+  # The load that leads to the port alone, back through buffers that drive
+  # nothing else: a buffer whose net has functional loads too stays as it is.
   set net [$port getNet]
   set toward $port
   while {1} {
     set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {$iterm ne $toward} {
+        incr others
+      }
+    }
     if {$driver eq ""} { error "eco: scan_out\[$chain\] has no driver" }
-    if {[$driver getInst] eq $tail} break
-    set toward [[$driver getInst] findITerm A]
-    if {$toward eq "NULL"} { error "eco: scan_out\[$chain\] is driven by [[$driver getInst] getName]" }
+    if {[$driver getInst] eq $tail || $others || [llength [$net getBTerms]] > ($toward eq $port)} break
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    set toward [$buffer findITerm A]
     set net [$toward getNet]
   }
+  puts "eco: scan_out\[$chain\] path taken from [$net getName] at [expr {$toward eq $port ? "the port" : [[$toward getInst] getName]}]"
   touch $net
   $toward disconnect
   $toward connect [[$flop findITerm QN] getNet]
@@ -404,36 +407,8 @@ puts "eco: $hold_buffers hold buffers"
 
 touch_new
 
-# start fill where no patch cell stands, then new fill in the gaps
-set patch_boxes {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]]} continue
-  set box [$inst getBBox]
-  lappend patch_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set restored 0
-set dropped {}
-foreach filler $fillers {
-  lassign $filler name master x y orient
-  set cell [$db findMaster $master]
-  set x1 [expr {$x + [$cell getWidth]}]
-  set y1 [expr {$y + [$cell getHeight]}]
-  set clash 0
-  foreach box $patch_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} { set clash 1; break }
-  }
-  if {$clash} {
-    lappend dropped $name
-    continue
-  }
-  set inst [odb::dbInst_create $block $cell $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
-puts "eco: $restored start fillers kept, [llength $dropped] under patch cells: $dropped"
+# New fill everywhere: filler_placement fills every gap as if no filler
+# stood there, so start fillers cannot be kept beside it.
 filler_placement $::env(FILL_CELLS)
 global_connect
 
@@ -458,6 +433,5 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name $removed { puts $handle "removed $name" }
-foreach name $dropped { puts $handle "filler $name" }
 close $handle
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
