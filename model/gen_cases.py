@@ -881,6 +881,117 @@ def workload():
     return case
 
 
+# non-finite results, NONFINITE against its clear, and register reads while rows stream
+
+NONFINITE_TRIALS = 32
+STREAM_MATRICES = 120
+STREAM_WINDOWS = 12
+
+
+def nonfinite():
+    case = Case("nonfinite")
+    rng = random.Random(808)
+    largest = 0x7FEF_FFFF_FFFF_FFFF
+    one, positive, negative, zero, two, minus_two, nan = range(7)
+    entries = ramp_window(1.0, 0.25)
+    entries[one] = bits(1.0)
+    entries[positive] = m.POSITIVE_INFINITY
+    entries[negative] = m.NEGATIVE_INFINITY
+    entries[zero] = 0
+    entries[two] = bits(2.0)
+    entries[minus_two] = bits(-2.0)
+    entries[nan] = 0xFFF8_0000_0000_0001
+
+    # finite rows only, with each exponent bit clear in turn and every other field at its limit
+    segment = case.segment()
+    segment.vector(entries)
+    rows = Rows()
+    for position in range(11):
+        for sign in (0, 1):
+            exponent = 0x7FF ^ 1 << position
+            rows.row([normal(sign, exponent, rng.getrandbits(52) | 1 << 52)], [one])
+    rows.row([largest, largest | 1 << 63], [one, one])
+    rows.row([bits(1e308), bits(1e308), bits(-1e308)], [one, one, one])
+    rows.row([largest, bits(-1e300)], [one, two])
+    rows.index(0xFFFF_FFFE, high_bits=0xFFF0_0000)
+    rows.row([bits(-3.0)] * 3, [one] * 3)
+    rows.index(0x7FFF_FFFF, high_bits=0x7FF8_0000)
+    rows.row([bits(2.0 ** -1000)], [minus_two])
+    segment.beats(rows.beats(window_end=False, matrix_end=True, rng=rng))
+    case.close(segment)
+
+    # one non-finite row in each matrix, then ERROR is read and cleared
+    kinds = [
+        [(bits(1.0), positive)],
+        [(bits(-1.0), positive)],
+        [(largest, two)],
+        [(largest, minus_two)],
+        [(m.POSITIVE_INFINITY, zero)],
+        [(m.CANONICAL_NAN, one)],
+        [(0xFFF0_0000_0000_0001, two)],
+        [(bits(-1.0), nan)],
+    ]
+    for kind in kinds:
+        segment = case.segment()
+        rows = Rows()
+        rows.row([bits(1.5)], [one])
+        rows.row([value for value, _ in kind], [entry for _, entry in kind])
+        rows.row([bits(2.5)], [two])
+        segment.beats(rows.beats(window_end=False, matrix_end=True, rng=rng))
+        case.close(segment, writes=[(ERROR_ADDRESS, m.ERROR_NONFINITE)])
+
+    # infinities of both signs met in one lane, shares that overflow, and row sums that overflow
+    for first, second, same_lane in ((m.POSITIVE_INFINITY, m.NEGATIVE_INFINITY, True),
+                                     (m.POSITIVE_INFINITY, m.NEGATIVE_INFINITY, False),
+                                     (bits(1e308), bits(1e308), True), (bits(-1e308), bits(-1e308), True),
+                                     (bits(1.5e308), bits(1.5e308), False), (bits(-1.5e308), bits(-1.5e308), False)):
+        segment = case.segment()
+        rows = Rows()
+        rows.row([bits(0.5)], [one])
+        rows.align(0)
+        rows.product(first, one)
+        rows.align(0 if same_lane else 1)
+        rows.product(second, one, row_end=True)
+        rows.row([bits(-0.5)], [one])
+        segment.beats(rows.beats(window_end=False, matrix_end=True, rng=rng))
+        case.close(segment, writes=[(ERROR_ADDRESS, m.ERROR_NONFINITE)])
+
+    # one held matrix for each trial, its row infinite or NaN
+    segment = case.segment()
+    for trial in range(2 * NONFINITE_TRIALS):
+        rows = Rows()
+        rows.row([(bits(1.0), bits(-1.0), m.POSITIVE_INFINITY)[trial % 3]], [(positive, positive, zero)[trial % 3]])
+        segment.beats(rows.beats(window_end=False, matrix_end=True, rng=rng), held=True)
+    case.close(segment, writes=[(ERROR_ADDRESS, 0xFF)])
+
+    # short matrices, with one non-finite row halfway, for reads of the counters while rows stream
+    segment = case.segment()
+    for matrix in range(STREAM_MATRICES):
+        rows = Rows()
+        if matrix % 5 == 0:
+            rows.index(rng.getrandbits(12))
+        for _ in range(rng.randrange(1, 5)):
+            length = rng.randrange(1, 7)
+            rows.row([random_normal(rng, 4) for _ in range(length)], [rng.randrange(8, 512) for _ in range(length)])
+        if matrix == STREAM_MATRICES // 2:
+            rows.row([bits(1.0)], [negative])
+        segment.beats(rows.beats(window_end=False, matrix_end=True, rng=rng))
+    case.close(segment)
+
+    # a matrix over the next windows, for reads of WINDOW_COUNT across its swaps
+    segment = case.segment()
+    for number in range(STREAM_WINDOWS):
+        segment.vector(random_window(rng, 6))
+    for number in range(STREAM_WINDOWS + 1):
+        rows = Rows(number)
+        for _ in range(6):
+            length = rng.randrange(1, 5)
+            rows.row([random_normal(rng, 6) for _ in range(length)], [rng.randrange(512) for _ in range(length)])
+        segment.beats(rows.beats(matrix_end=number == STREAM_WINDOWS, rng=rng))
+    case.close(segment)
+    return case
+
+
 def all_cases():
     return [
         directed(),
@@ -896,6 +1007,7 @@ def all_cases():
         reset_case("reset_reg", 702, [(KEPT, True), (KEPT, False)]),
         reset_case("reset_both", 703, [(FRESH, True), (CUT, False), (FRESH, True), (KEPT, True)]),
         workload(),
+        nonfinite(),
     ]
 
 

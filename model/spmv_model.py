@@ -16,6 +16,7 @@ LANES = 4
 ERROR_COL = 1 << 0
 ERROR_ROW_OPEN = 1 << 1
 ERROR_VEC_LEN = 1 << 2
+ERROR_NONFINITE = 1 << 3
 
 ID_VALUE = 0x5350_4D56
 STATUS_IDLE = 0x10
@@ -52,6 +53,10 @@ def is_nan(value):
 
 def is_infinity(value):
     return exponent_of(value) == 0x7FF and fraction_of(value) == 0
+
+
+def is_nonfinite(value):
+    return exponent_of(value) == 0x7FF
 
 
 def is_zero(value):
@@ -317,7 +322,11 @@ class Engine:
             self.error |= ERROR_ROW_OPEN
         shares = [self.lanes[lane].close() for lane in range(LANES) if self.open_mask >> lane & 1]
         count = min(self.open_count, COUNT_LIMIT)
-        self.results.append({"data": result_word(row_sum(shares), self.row_index, count), "last": 0})
+        value = row_sum(shares)
+        # the engine sets NONFINITE when the host takes the beat, which is the same once every result has left
+        if is_nonfinite(value):
+            self.error |= ERROR_NONFINITE
+        self.results.append({"data": result_word(value, self.row_index, count), "last": 0})
         self.row_count += 1
         self.row_index = (self.row_index + 1) & MASK32
         for lane in self.lanes:

@@ -204,5 +204,50 @@ class Streams(unittest.TestCase):
         self.assertEqual(results[0]["data"] >> 96, 2047)
 
 
+class NonFinite(unittest.TestCase):
+
+    def window(self):
+        entries = [bits(1.0)] * 512
+        entries[1] = m.POSITIVE_INFINITY
+        entries[2] = 0
+        entries[3] = bits(-2.0)
+        return m.vector_beats(entries)
+
+    def error_after(self, records):
+        beats = [m.nz_beat(records, window_end=True, matrix_end=True)]
+        results, registers = m.run_engine(beats, self.window())
+        return results, registers["ERROR"]
+
+    def test_products(self):
+        largest = 0x7FEF_FFFF_FFFF_FFFF
+        for record in ((bits(1.0), 1, 1), (bits(-1.0), 1, 1), (m.POSITIVE_INFINITY, 2, 1), (largest, 3, 1),
+                       (largest | 1 << 63, 3, 1), (0xFFF8_0000_0000_0001, 0, 1)):
+            results, error = self.error_after([record])
+            self.assertTrue(m.is_nonfinite(results[0]["data"] & m.MASK64))
+            self.assertEqual(error, m.ERROR_NONFINITE)
+
+    def test_row_sum_overflow(self):
+        for value in (bits(1.5e308), bits(-1.5e308)):
+            results, error = self.error_after([(value, 0, 0), (value, 4, 1)])
+            self.assertEqual(results[0]["data"] & m.MASK64, m.signed_infinity(m.sign_of(value)))
+            self.assertEqual(error, m.ERROR_NONFINITE)
+
+    def test_finite_rows_and_closing_beat(self):
+        largest = 0x7FEF_FFFF_FFFF_FFFF
+        results, error = self.error_after([(largest, 0, 1), (largest | 1 << 63, 4, 1), (0xFFF0_0000_0000_0005, m.INDEX_COLUMN, 0),
+                                           (bits(1.0), 5, 1)])
+        self.assertEqual(results[2]["data"] >> 64 & m.MASK32, 5)
+        self.assertEqual(results[-1]["last"], 1)
+        self.assertEqual(error, 0)
+
+    def test_clear(self):
+        engine = m.Engine()
+        engine.run([m.nz_beat([(bits(1.0), 1, 1)], window_end=True, matrix_end=True)], self.window())
+        engine.register_write(m.REGISTER_ADDRESSES["ERROR"], m.ERROR_COL)
+        self.assertEqual(engine.register_read(m.REGISTER_ADDRESSES["ERROR"]), m.ERROR_NONFINITE)
+        engine.register_write(m.REGISTER_ADDRESSES["ERROR"], m.ERROR_NONFINITE)
+        self.assertEqual(engine.register_read(m.REGISTER_ADDRESSES["ERROR"]), 0)
+
+
 if __name__ == "__main__":
     unittest.main()
