@@ -41,7 +41,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=workload"
+      "+test=workload",
+      "+test=nonfinite"
     ]
   },
   "spec": "doc/plan.rst",

@@ -964,15 +964,16 @@ def nonfinite():
         segment.beats(rows.beats(window_end=False, matrix_end=True, rng=rng), held=True)
     case.close(segment, writes=[(ERROR_ADDRESS, 0xFF)])
 
-    # short matrices, with one non-finite row halfway, for reads of the counters while rows stream
+    # short matrices of one-record rows, a beat each, with one non-finite row halfway, for reads
+    # of the counters while rows stream. A counter then moves by a few counts within one read.
     segment = case.segment()
     for matrix in range(STREAM_MATRICES):
         rows = Rows()
         if matrix % 5 == 0:
             rows.index(rng.getrandbits(12))
         for _ in range(rng.randrange(1, 5)):
-            length = rng.randrange(1, 7)
-            rows.row([random_normal(rng, 4) for _ in range(length)], [rng.randrange(8, 512) for _ in range(length)])
+            rows.row([random_normal(rng, 4)], [rng.randrange(8, 512)])
+            rows.align(0)
         if matrix == STREAM_MATRICES // 2:
             rows.row([bits(1.0)], [negative])
         segment.beats(rows.beats(window_end=False, matrix_end=True, rng=rng))

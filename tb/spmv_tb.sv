@@ -21,6 +21,8 @@ module spmv_tb;
   localparam logic [7:0] ADDRESS_MATRICES = 8'h18;
   localparam logic [7:0] ADDRESS_WINDOWS = 8'h1C;
   localparam logic [31:0] ID_VALUE = 32'h5350_4D56;
+  localparam int ERROR_BIT_COL = 0;
+  localparam int ERROR_BIT_NONFINITE = 3;
 
   // clocks
 
@@ -185,6 +187,7 @@ module spmv_tb;
   int           nz_released = 0;
   int           nz_held_sent = 0;
   int           vec_taken = 0;
+  longint       window_ends_taken = 0;
 
   assign s_nz_tvalid = nz_valid & host_up;
   assign s_nz_tdata = nz_word[383:0];
@@ -213,6 +216,7 @@ module spmv_tb;
         head = head + 1;
         nz_taken <= nz_taken + 1;
         nz_records <= nz_records + product_records(nz_word[383:0], nz_word[431:384]);
+        if (nz_word[432]) window_ends_taken <= window_ends_taken + 1;
         if (nz_first_cycle < 0) nz_first_cycle <= cycle;
         nz_last_cycle <= cycle;
         gap = -1;
@@ -244,6 +248,9 @@ module spmv_tb;
   int           vec_gap = -1;
   int           vec_seen_segment = -1;
   longint       vec_last_cycle = -1;
+  int           vec_in_window = 0;
+  longint       windows_started = 0;
+  longint       windows_complete = 0;
 
   assign s_vec_tvalid = vec_valid & host_up;
   assign s_vec_tdata = vec_word[127:0];
@@ -274,6 +281,13 @@ module spmv_tb;
         head = head + 1;
         vec_taken <= vec_taken + 1;
         vec_last_cycle <= cycle;
+        if (vec_in_window == 0) windows_started <= windows_started + 1;
+        if (vec_word[128] || vec_in_window == 255) begin
+          windows_complete <= windows_complete + 1;
+          vec_in_window <= 0;
+        end else begin
+          vec_in_window <= vec_in_window + 1;
+        end
         gap = -1;
       end
       if (!vec_valid || s_vec_tready) begin
@@ -302,6 +316,10 @@ module spmv_tb;
   logic         res_waiting = 1'b0;
   logic [128:0] res_held = '0;
   longint       res_last_cycle = -1;
+  longint       rows_taken = 0;
+  longint       matrices_taken = 0;
+  longint       records_in_rows = 0;
+  longint       nonfinite_taken = 0;
 
   assign m_res_tready = res_ready & host_up;
 
@@ -328,6 +346,13 @@ module spmv_tb;
         end
         res_head <= res_head + 1;
         res_last_cycle <= cycle;
+        if (expected[128]) begin
+          matrices_taken <= matrices_taken + 1;
+        end else begin
+          rows_taken <= rows_taken + 1;
+          records_in_rows <= records_in_rows + expected[127:96];
+          if (&expected[62:52]) nonfinite_taken <= nonfinite_taken + 1;
+        end
         if (m_res_tlast) pause = res_pause_after_last;
       end
       res_waiting <= m_res_tvalid === 1'b1 && !m_res_tready;
@@ -653,7 +678,7 @@ module spmv_tb;
     run_segment(2, 20000);
     register_write(ADDRESS_ERROR, 32'hFF);
     back_to_back(24);
-    error_trials(3);
+    error_trials(3, ERROR_BIT_COL);
   endtask
 
   // accesses whose request rises on the first reg_clk edge that sees the acknowledge low
@@ -677,26 +702,40 @@ module spmv_tb;
     end
   endtask
 
-  // each trial releases the beat that sets ERROR.COL one cycle later against the same request.
+  // each trial sets the error one cycle later against the same request: ERROR.COL by releasing
+  // a held beat, ERROR.NONFINITE by taking a non-finite row that waits at the result port.
   // a read misses the error only when it comes no earlier than the access, so at every delay
   // either the read saw it or the clear must have left it set
   localparam int ERROR_TRIALS = 32;
 
-  task automatic error_trial(input logic write, input int delay, output logic [31:0] during, output logic [31:0] after);
+  task automatic error_trial(input int flag, input logic write, input int delay, output logic [31:0] during,
+                             output logic [31:0] after);
     register_write(ADDRESS_ERROR, 32'hFF);
     register_expect(ADDRESS_ERROR, 32'h0, "ERROR before a trial");
-    wait_cycles(40);
+    if (flag == ERROR_BIT_NONFINITE) begin
+      res_hold = 1'b1;
+      nz_released <= nz_released + 1;
+      wait_cycles(80);
+      if (m_res_tvalid !== 1'b1) fail($sformatf("error trial %0d: the non-finite row is not waiting at the result port", delay));
+    end else begin
+      wait_cycles(40);
+    end
     @(posedge reg_clk);
     fork
       begin
         wait_cycles(delay);
-        nz_released <= nz_released + 1;
+        if (flag == ERROR_BIT_NONFINITE) begin
+          // off the edge, so that the result sink sees it at the next one
+          #0.1 res_hold = 1'b0;
+        end else begin
+          nz_released <= nz_released + 1;
+        end
       end
       begin
         @(posedge reg_clk);
         reg_addr <= ADDRESS_ERROR;
         reg_write <= write;
-        reg_wdata <= 32'h1;
+        reg_wdata <= 32'h1 << flag;
         reg_request <= 1'b1;
         @(posedge reg_clk);
         wait_ack(1'b1, "an error trial");
@@ -710,32 +749,146 @@ module spmv_tb;
     register_access(1'b0, ADDRESS_ERROR, 32'h0, after);
   endtask
 
-  task automatic error_trials(input int number);
+  task automatic error_trials(input int number, input int flag);
     logic [31:0] during;
     logic [31:0] after;
     logic seen [ERROR_TRIALS];
     logic kept [ERROR_TRIALS];
     int first_unseen;
+    string name;
+    name = flag == ERROR_BIT_NONFINITE ? "NONFINITE" : "COL";
     start_segment(number);
     for (int delay = 0; delay < ERROR_TRIALS; delay++) begin
-      error_trial(1'b0, delay, during, after);
-      seen[delay] = during[0];
-      if (after !== 32'h1) fail($sformatf("error trial %0d: ERROR reads %08x after a column error", delay, after));
+      error_trial(flag, 1'b0, delay, during, after);
+      seen[delay] = during[flag];
+      if (after !== 32'h1 << flag) fail($sformatf("error trial %0d: ERROR reads %08x after ERROR.%s was set", delay, after, name));
     end
     for (int delay = 0; delay < ERROR_TRIALS; delay++) begin
-      error_trial(1'b1, delay, during, after);
-      kept[delay] = after[0];
-      if (after[31:1] !== 31'h0) fail($sformatf("error trial %0d: ERROR reads %08x", delay, after));
+      error_trial(flag, 1'b1, delay, during, after);
+      kept[delay] = after[flag];
+      if ((after & ~(32'h1 << flag)) !== 32'h0) fail($sformatf("error trial %0d: ERROR reads %08x", delay, after));
     end
     first_unseen = ERROR_TRIALS;
     for (int delay = ERROR_TRIALS - 1; delay >= 0; delay--) begin
       if (!seen[delay]) first_unseen = delay;
-      if (!seen[delay] && !kept[delay]) fail($sformatf("error trial %0d: ERROR.COL cleared by a write in the cycle that set it", delay));
+      if (!seen[delay] && !kept[delay]) fail($sformatf("error trial %0d: ERROR.%s cleared by a write in the cycle that set it", delay, name));
     end
-    if (first_unseen == 0 || first_unseen == ERROR_TRIALS) fail("error trials do not reach both sides of the access");
-    $display("error trials: the read misses the error from delay %0d", first_unseen);
+    if (first_unseen == 0 || first_unseen == ERROR_TRIALS) fail($sformatf("ERROR.%s trials do not reach both sides of the access", name));
+    $display("ERROR.%s trials: the read misses the error from delay %0d", name, first_unseen);
     finish_segment(number, 20000);
     check_registers(number);
+  endtask
+
+  // reads while a segment streams
+
+  // The bounds come from the model's beats that the host has taken so far, counted
+  // from power-on, so these reads serve only runs without a core reset. Each read
+  // must lie between its bounds at the request and at the acknowledge, and no
+  // counter may go back, so a read that mixes bits of two values fails.
+  localparam int WATCH_ERROR = 0;
+  localparam int WATCH_NNZ = 1;
+  localparam int WATCH_ROWS = 2;
+  localparam int WATCH_MATRICES = 3;
+  localparam int WATCH_WINDOWS = 4;
+  localparam int WATCH_ALL = 5'b11111;
+  localparam logic [7:0] WATCH_ADDRESS [5] = '{ADDRESS_ERROR, ADDRESS_NNZ, ADDRESS_ROWS, ADDRESS_MATRICES, ADDRESS_WINDOWS};
+  localparam string WATCH_NAME [5] = '{"ERROR", "NNZ_COUNT", "ROW_COUNT", "MATRIX_COUNT", "WINDOW_COUNT"};
+
+  logic watch_stop = 1'b0;
+  logic windows_aligned = 1'b0;
+  longint nonfinite_cleared = 0;
+
+  // With windows_aligned, a read of WINDOW_COUNT is raised once the vector stream has
+  // taken this beat of a window, which places its access before the swap (seven cycles
+  // after the last beat while the marker waits) and its capture after it.
+  localparam int WINDOW_READ_BEAT = 241;
+
+  function automatic longint lowest(input int kind);
+    case (kind)
+      WATCH_NNZ: return records_in_rows;
+      WATCH_ROWS: return rows_taken;
+      WATCH_MATRICES: return matrices_taken;
+      WATCH_WINDOWS: return windows_started > 0 ? windows_started - 1 : 0;
+      default: return nonfinite_taken;
+    endcase
+  endfunction
+
+  function automatic longint highest(input int kind);
+    case (kind)
+      WATCH_NNZ: return nz_records;
+      WATCH_ROWS: return rows_taken;
+      WATCH_MATRICES: return matrices_taken;
+      WATCH_WINDOWS: return windows_complete < window_ends_taken + 1 ? windows_complete : window_ends_taken + 1;
+      default: return nonfinite_taken;
+    endcase
+  endfunction
+
+  task automatic watched_read(input int number, input int kind, input logic [31:0] previous, output logic [31:0] value);
+    longint low;
+    longint high;
+    logic [31:0] allowed;
+    if (kind == WATCH_WINDOWS && windows_aligned) begin
+      while (vec_in_window < WINDOW_READ_BEAT && int'(vec_segment(vec_head)) == number && !watch_stop) @(posedge clk);
+    end
+    @(posedge reg_clk);
+    reg_addr <= WATCH_ADDRESS[kind];
+    reg_write <= 1'b0;
+    reg_request <= 1'b1;
+    low = lowest(kind);
+    @(posedge reg_clk);
+    wait_ack(1'b1, "a read while rows stream");
+    value = reg_rdata;
+    high = highest(kind);
+    reg_request <= 1'b0;
+    @(posedge reg_clk);
+    wait_ack(1'b0, "a read while rows stream");
+    if (kind == WATCH_ERROR) begin
+      allowed = seg_memory[number][63:32];
+      if ((value & ~allowed) != 0 || (previous & ~value) != 0) begin
+        fail($sformatf("segment %0d: ERROR reads %08x while rows stream, after %08x, with %08x at the end", number, value, previous, allowed));
+      end
+      if (low > nonfinite_cleared && !value[ERROR_BIT_NONFINITE]) fail($sformatf("segment %0d: ERROR reads %08x after a non-finite row", number, value));
+      if (high == nonfinite_cleared && value[ERROR_BIT_NONFINITE]) fail($sformatf("segment %0d: ERROR reads %08x before any non-finite row", number, value));
+    end else if (longint'(value) < low || longint'(value) > high || value < previous) begin
+      fail($sformatf("segment %0d: %s reads %0d while rows stream, expected %0d to %0d and not below %0d", number, WATCH_NAME[kind], value,
+                     low, high, previous));
+    end
+  endtask
+
+  task automatic watch_registers(input int number, input int kinds);
+    logic [31:0] previous [5];
+    logic [31:0] value;
+    int reads;
+    reads = 0;
+    foreach (previous[kind]) previous[kind] = 32'h0;
+    while (!watch_stop) begin
+      for (int kind = 0; kind < 5 && !watch_stop; kind++) begin
+        if (kinds[kind]) begin
+          watched_read(number, kind, previous[kind], value);
+          previous[kind] = value;
+          reads++;
+        end
+      end
+    end
+    $display("segment %0d: %0d register reads while rows streamed", number, reads);
+  endtask
+
+  task automatic run_watched(input int number, input int limit, input int kinds);
+    start_segment(number);
+    watch_stop = 1'b0;
+    fork
+      begin
+        finish_segment(number, limit);
+        watch_stop = 1'b1;
+      end
+      watch_registers(number, kinds);
+    join
+    check_registers(number);
+  endtask
+
+  task automatic clear_errors(input logic [31:0] flags);
+    register_write(ADDRESS_ERROR, flags);
+    if (flags[ERROR_BIT_NONFINITE]) nonfinite_cleared = nonfinite_taken;
   endtask
 
   task automatic test_random;
@@ -743,7 +896,29 @@ module spmv_tb;
     vec_stall_percent = 20;
     res_ready_percent = 60;
     power_on_plain();
-    run_segment(0, 60000);
+    run_watched(0, 60000, WATCH_ALL);
+  endtask
+
+  // one finite segment, then one segment for each kind of non-finite row, each followed by a clear
+  localparam int NONFINITE_SEGMENTS = 14;
+
+  task automatic test_nonfinite;
+    power_on_plain();
+    run_segment(0, 20000);
+    for (int number = 1; number <= NONFINITE_SEGMENTS; number++) begin
+      run_segment(number, 20000);
+      clear_errors(32'h1 << ERROR_BIT_NONFINITE);
+      register_expect(ADDRESS_ERROR, 32'h0, "ERROR after clearing NONFINITE");
+    end
+    error_trials(NONFINITE_SEGMENTS + 1, ERROR_BIT_NONFINITE);
+    clear_errors(32'hFF);
+
+    // a slow nonzero stream, so that a counter moves by a few counts within one read
+    nz_stall_percent = 85;
+    run_watched(NONFINITE_SEGMENTS + 2, 40000, WATCH_ALL & ~(1 << WATCH_WINDOWS));
+    nz_stall_percent = 0;
+    windows_aligned = 1'b1;
+    run_watched(NONFINITE_SEGMENTS + 3, 40000, 1 << WATCH_WINDOWS);
   endtask
 
   task automatic test_window;
@@ -987,6 +1162,7 @@ module spmv_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
+      "nonfinite": test_nonfinite();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(8);
