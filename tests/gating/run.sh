@@ -1,21 +1,32 @@
 #!/bin/sh
 # usage: tests/gating/run.sh [bench test ...], default every run of the bench
-# FAULT=patch applies a patch (tests/cases/gating) to a copy of rtl/ under test,
+# FAULT=patch applies a patch (tests/cases/gating) to a copy of the RTL under test,
 # and the run must then fail.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/tb/gating
 frozen=0a1aaa6
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-rtl=$root/rtl
-tests=${*:-"directed special errors random1 random2 window bursts reset_core reset_reg reset_both workload"}
+rtl=$root/build/eco/rtl
+tests=${*:-"directed special errors random1 random2 window bursts reset_core reset_reg reset_both workload nonfinite"}
 mkdir -p "$out"
 cd "$root"
 
-# the frozen RTL comes from its commit, so both builds share the bench
+# release 1.6's RTL is release 1.5's with the ECO's patch, written by make eco-rtl
+make -s eco-rtl > /dev/null || {
+  echo "gating FAIL: make eco-rtl did not write build/eco/rtl"
+  exit 1
+}
+
+# The frozen RTL comes from its commit, so both builds share the bench. It gets
+# the ECO's patch too, because release 1.6's bench reads ERROR.NONFINITE.
 rm -rf "$out/frozen"
 mkdir -p "$out/frozen"
 git archive "$frozen" rtl | tar -x -C "$out/frozen"
+patch -s -d "$out/frozen" -p1 < eco/nonfinite/rtl.patch || {
+  echo "gating FAIL: eco/nonfinite/rtl.patch does not apply to the frozen RTL"
+  exit 1
+}
 
 build() {
   name=$1
@@ -34,7 +45,7 @@ build() {
 if [ -n "$FAULT" ]; then
   rm -rf "$out/faulty"
   mkdir -p "$out/faulty"
-  cp -r rtl "$out/faulty/rtl"
+  cp -r "$rtl" "$out/faulty/rtl"
   patch -s -d "$out/faulty" -p1 < "$FAULT" || {
     echo "gating FAIL: $FAULT does not apply"
     exit 1

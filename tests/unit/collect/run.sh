@@ -5,17 +5,22 @@ set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out="$root/build/collect"
-csum="${CSUM_SOURCE:-$root/rtl/top/spmv_csum.sv}"
+top="$root/build/eco/rtl/top"
+csum="${CSUM_SOURCE:-$top/spmv_csum.sv}"
 mkdir -p "$out"
+
+# release 1.6's top, written by make eco-rtl
+make -s -C "$root" eco-rtl > /dev/null
 
 iverilog -g2012 -o "$out/spmv_collect_tb.vvp" "$@" \
   "$root/rtl/common/spmv_pkg.sv" \
   "$root/tb/macros/fakeregfile_128x64.v" \
   "$root/rtl/common/spmv_rf_128x64.sv" \
+  "$root/rtl/lane/spmv_retire.sv" \
   "$csum" \
-  "$root/rtl/top/spmv_collect_rxbuf.sv" \
-  "$root/rtl/top/spmv_collect_out.sv" \
-  "$root/rtl/top/spmv_collect.sv" \
+  "$top/spmv_collect_rxbuf.sv" \
+  "$top/spmv_collect_out.sv" \
+  "$top/spmv_collect.sv" \
   "$root/tests/unit/collect/spmv_collect_tb.sv"
 
 vvp -n "$out/spmv_collect_tb.vvp" ${SEED:+"+seed=$SEED"} | tee "$out/spmv_collect_tb.log"

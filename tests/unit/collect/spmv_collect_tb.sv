@@ -28,6 +28,7 @@ module spmv_collect_tb;
   logic             m_res_tvalid;
   logic             m_res_tready;
   logic             row_sent;
+  logic             nonfinite_sent;
   logic             matrix_sent;
   logic             busy;
 
@@ -49,6 +50,7 @@ module spmv_collect_tb;
     .m_res_tvalid(m_res_tvalid),
     .m_res_tready(m_res_tready),
     .row_sent    (row_sent),
+    .nonfinite_sent(nonfinite_sent),
     .matrix_sent (matrix_sent),
     .busy        (busy)
   );
@@ -70,6 +72,7 @@ module spmv_collect_tb;
   int expect_total;
   int expect_next;
   int row_total;
+  int nonfinite_total;
   int end_total;
 
   // traffic settings, in percent
@@ -83,6 +86,7 @@ module spmv_collect_tb;
   int credits [4];
   int credit_pipe [4][CREDIT_DELAY];
   int row_pulses;
+  int nonfinite_pulses;
   int matrix_pulses;
   int first_take;
   int last_take;
@@ -105,8 +109,10 @@ module spmv_collect_tb;
     expect_total = 0;
     expect_next = 0;
     row_total = 0;
+    nonfinite_total = 0;
     end_total = 0;
     row_pulses = 0;
+    nonfinite_pulses = 0;
     matrix_pulses = 0;
     first_take = -1;
     last_take = -1;
@@ -132,6 +138,7 @@ module spmv_collect_tb;
     logic [63:0] share;
     real         total;
     int          pick;
+    int          infinite_lane;
 
     row_index = 32'd0;
     for (int n = 0; n < items; n++) begin
@@ -158,9 +165,18 @@ module spmv_collect_tb;
         mask = full_masks ? 4'hF : 4'($urandom_range(15, 1));
         count = 11'($urandom_range(2047, 1));
         total = 0.0;
+
+        // an infinite share in a few rows, which gives an infinite result
+        infinite_lane = -1;
+        if ($urandom_range(99) < 3) begin
+          for (int lane = 3; lane >= 0; lane--) begin
+            if (mask[lane]) infinite_lane = lane;
+          end
+        end
         for (int lane = 0; lane < 4; lane++) begin
           if (mask[lane]) begin
             share = $realtobits($itor($urandom_range(1 << 20, 1)) / 16.0);
+            if (lane == infinite_lane) share = $urandom_range(1) ? 64'hFFF0_0000_0000_0000 : 64'h7FF0_0000_0000_0000;
             share_bits[lane][share_total[lane]] = share;
             share_total[lane] = share_total[lane] + 1;
             total = total + $bitstoreal(share);
@@ -173,6 +189,7 @@ module spmv_collect_tb;
         expect_last[expect_total] = 1'b0;
         expect_total = expect_total + 1;
         row_total = row_total + 1;
+        nonfinite_total = nonfinite_total + int'(infinite_lane >= 0);
         row_index = row_index + 32'd1;
       end
     end
@@ -194,8 +211,11 @@ module spmv_collect_tb;
     end else begin
       reset_edges = 0;
       if (q_ready === 1'bx || m_res_tvalid === 1'bx || m_res_tlast === 1'bx || busy === 1'bx
-          || ^part_credit === 1'bx || row_sent === 1'bx || matrix_sent === 1'bx) begin
+          || ^part_credit === 1'bx || row_sent === 1'bx || matrix_sent === 1'bx || nonfinite_sent === 1'bx) begin
         fail("control output unknown");
+      end
+      if (nonfinite_sent && !row_sent) begin
+        fail("nonfinite_sent without row_sent");
       end
 
       // result port
@@ -221,6 +241,7 @@ module spmv_collect_tb;
       stalled_last = m_res_tlast;
       m_res_tready <= $urandom_range(99) < ready_rate;
       row_pulses = row_pulses + int'(row_sent);
+      nonfinite_pulses = nonfinite_pulses + int'(nonfinite_sent);
       matrix_pulses = matrix_pulses + int'(matrix_sent);
 
       // queue, holding an item until it is taken
@@ -305,15 +326,15 @@ module spmv_collect_tb;
                        credits[lane], share_next[lane], share_total[lane]));
       end
     end
-    if (row_pulses != row_total || matrix_pulses != end_total) begin
-      fail($sformatf("%s: row_sent %0d of %0d, matrix_sent %0d of %0d", name, row_pulses, row_total,
-                     matrix_pulses, end_total));
+    if (row_pulses != row_total || matrix_pulses != end_total || nonfinite_pulses != nonfinite_total) begin
+      fail($sformatf("%s: row_sent %0d of %0d, nonfinite_sent %0d of %0d, matrix_sent %0d of %0d", name, row_pulses,
+                     row_total, nonfinite_pulses, nonfinite_total, matrix_pulses, end_total));
     end
     if (held_peak > 128) begin
       fail($sformatf("%s: %0d results held", name, held_peak));
     end
-    $display("%-14s items %4d  rows %4d  closing %3d  held peak %3d  beats %4d in %4d cycles", name,
-             item_total, row_total, end_total, held_peak, expect_next, last_take - first_take + 1);
+    $display("%-14s items %4d  rows %4d  non-finite %3d  closing %3d  held peak %3d  beats %4d in %4d cycles", name,
+             item_total, row_total, nonfinite_total, end_total, held_peak, expect_next, last_take - first_take + 1);
   endtask
 
   task automatic set_rates(input int q_percent, input int lane_percent, input int ready_percent);

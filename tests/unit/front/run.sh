@@ -5,16 +5,20 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/front
 mkdir -p "$build"
 
+# release 1.6's top, written by make eco-rtl
+make -s -C "$root" eco-rtl > /dev/null
+top=$root/build/eco/rtl/top
+
 iverilog -g2012 -o "$build/front_tb.vvp" \
   "$root/rtl/common/spmv_pkg.sv" \
   "$root/rtl/common/spmv_rf_64x64.sv" \
   "$root/rtl/common/spmv_sram_256x32.sv" \
   "$root/tb/macros/fakeregfile_64x64.v" \
   "$root/tb/macros/fakeram7_256x32.v" \
-  "$root/rtl/top/spmv_inbuf.sv" \
-  "$root/rtl/top/spmv_dist_port.sv" \
-  "$root/rtl/top/spmv_dist.sv" \
-  "$root/rtl/top/spmv_rowq.sv" \
+  "$top/spmv_inbuf.sv" \
+  "$top/spmv_dist_port.sv" \
+  "$top/spmv_dist.sv" \
+  "$top/spmv_rowq.sv" \
   "$root/tests/unit/front/front_tb.sv" \
   2> >(grep -v 'sorry: constant selects' >&2)
 

@@ -5,6 +5,10 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/top_rtl/unit
 mkdir -p "$build"
 
+# release 1.6's top, written by make eco-rtl
+make -s -C "$root" eco-rtl > /dev/null
+top=$root/build/eco/rtl/top
+
 # the clock gate wrapper needs the kit's own cell model
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -13,17 +17,17 @@ common=(
   "$root/rtl/common/spmv_sync2.sv"
   "$root/rtl/common/spmv_reset_sync.sv"
   "$root/rtl/common/spmv_clock_gate.sv"
-  "$root/rtl/top/spmv_top_resets.sv"
+  "$top/spmv_top_resets.sv"
 )
 
 status=0
 for bench in ${BENCHES:-tb_vecload tb_regport}; do
   case $bench in
     tb_vecload)
-      sources=("$root/rtl/top/spmv_vecload.sv" "$root/rtl/top/spmv_gate_ctrl.sv" "$root/tests/unit/top/tb_window_lane.sv")
+      sources=("$top/spmv_vecload.sv" "$top/spmv_gate_ctrl.sv" "$root/tests/unit/top/tb_window_lane.sv")
       ;;
     tb_regport)
-      sources=("$root/rtl/top/spmv_regport_host.sv" "$root/rtl/top/spmv_regport_core.sv" "$root/rtl/top/spmv_regport.sv")
+      sources=("$top/spmv_regport_host.sv" "$top/spmv_regport_core.sv" "$top/spmv_regport.sv")
       ;;
   esac
   iverilog -g2012 -s "$bench" -o "$build/$bench.vvp" "${common[@]}" "${sources[@]}" \

@@ -44,6 +44,7 @@ module tb_regport;
   logic       err_vec_len;
   logic [2:0] nnz_added;
   logic       row_sent;
+  logic       nonfinite_sent;
   logic       matrix_sent;
   logic       window_swapped;
 
@@ -82,6 +83,7 @@ module tb_regport;
     .err_vec_len   (err_vec_len),
     .nnz_added     (nnz_added),
     .row_sent      (row_sent),
+    .nonfinite_sent(nonfinite_sent),
     .matrix_sent   (matrix_sent),
     .window_swapped(window_swapped)
   );
@@ -128,12 +130,13 @@ module tb_regport;
     end
   end
 
-  // raise ROW_OPEN in exactly the cycle in which the core performs a request
+  // raise ROW_OPEN and NONFINITE in exactly the cycle in which the core performs a request
   logic collide;
 
   always @(posedge clk) begin
     if (collide) begin
       err_row_open <= u_regport.u_core.request_rise;
+      nonfinite_sent <= u_regport.u_core.request_rise;
     end
   end
 
@@ -228,6 +231,7 @@ module tb_regport;
     PULSE_ERR_COL,
     PULSE_ERR_VEC_LEN,
     PULSE_ROW_SENT,
+    PULSE_NONFINITE_SENT,
     PULSE_MATRIX_SENT,
     PULSE_WINDOW_SWAPPED
   } pulse_t;
@@ -236,13 +240,15 @@ module tb_regport;
     @(posedge clk);
     err_col <= (which == PULSE_ERR_COL);
     err_vec_len <= (which == PULSE_ERR_VEC_LEN);
-    row_sent <= (which == PULSE_ROW_SENT);
+    row_sent <= (which == PULSE_ROW_SENT || which == PULSE_NONFINITE_SENT);
+    nonfinite_sent <= (which == PULSE_NONFINITE_SENT);
     matrix_sent <= (which == PULSE_MATRIX_SENT);
     window_swapped <= (which == PULSE_WINDOW_SWAPPED);
     @(posedge clk);
     err_col <= 1'b0;
     err_vec_len <= 1'b0;
     row_sent <= 1'b0;
+    nonfinite_sent <= 1'b0;
     matrix_sent <= 1'b0;
     window_swapped <= 1'b0;
   endtask
@@ -305,15 +311,18 @@ module tb_regport;
     // errors, a new error wins over its clear
     pulse(PULSE_ERR_COL);
     pulse(PULSE_ERR_VEC_LEN);
+    pulse(PULSE_NONFINITE_SENT);
     lane_error = 4'b1000;
-    expect_register(ADDR_ERROR, 32'h0000_0085, "ERROR set");
+    expect_register(ADDR_ERROR, 32'h0000_008D, "ERROR set");
     lane_error = 4'b0;
     write_register(ADDR_ERROR, 32'h0000_0081);
-    expect_register(ADDR_ERROR, 32'h0000_0004, "ERROR after clear");
+    expect_register(ADDR_ERROR, 32'h0000_000C, "ERROR after clear");
+    write_register(ADDR_ERROR, 32'h0000_0008);
+    expect_register(ADDR_ERROR, 32'h0000_0004, "ERROR after clearing NONFINITE");
     collide = 1'b1;
-    write_register(ADDR_ERROR, 32'h0000_0006);
+    write_register(ADDR_ERROR, 32'h0000_000E);
     collide = 1'b0;
-    expect_register(ADDR_ERROR, 32'h0000_0002, "ERROR set in the cycle of its clear");
+    expect_register(ADDR_ERROR, 32'h0000_000A, "ERROR set in the cycle of its clear");
     write_register(ADDR_ERROR, 32'hFFFF_FFFF);
     expect_register(ADDR_ERROR, 32'h0, "ERROR cleared");
 
@@ -324,11 +333,12 @@ module tb_regport;
     nnz_added <= 3'd3;
     @(posedge clk);
     nnz_added <= 3'd0;
-    repeat (5) pulse(PULSE_ROW_SENT);
+    repeat (4) pulse(PULSE_ROW_SENT);
+    pulse(PULSE_NONFINITE_SENT);
     repeat (2) pulse(PULSE_MATRIX_SENT);
     repeat (3) pulse(PULSE_WINDOW_SWAPPED);
     expect_register(ADDR_NNZ_COUNT, 32'd7, "NNZ_COUNT");
-    expect_register(ADDR_ROW_COUNT, 32'd5, "ROW_COUNT");
+    expect_register(ADDR_ROW_COUNT, 32'd6, "ROW_COUNT with the non-finite row of the error checks");
     expect_register(ADDR_MATRIX_COUNT, 32'd2, "MATRIX_COUNT");
     expect_register(ADDR_WINDOW_COUNT, 32'd3, "WINDOW_COUNT");
     read_register(ADDR_ERROR, value);
@@ -451,6 +461,7 @@ module tb_regport;
     err_vec_len = 1'b0;
     nnz_added = 3'd0;
     row_sent = 1'b0;
+    nonfinite_sent = 1'b0;
     matrix_sent = 1'b0;
     window_swapped = 1'b0;
     scratch_writes = 0;
