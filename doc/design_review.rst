@@ -1,7 +1,7 @@
 Roding-SpMV design review
 =========================
 
-The plan was reviewed twice against the requirements, independently of its writing, by working concrete cases through it. Each finding below gives the failing case, its severity, the fix that is now in the specification, and the test or run that covers it. The first thirteen rows come from the first review and the last six from the second. The bench runs are named as in *Roding-SpMV verification*, section Runs.
+The plan was reviewed twice against the requirements, independently of its writing, by working concrete cases through it, and its late change of release 1.6 was reviewed in the same way. Each finding below gives the failing case, its severity, the fix that is now in the specification, and the test or run that covers it. The first thirteen rows come from the first review, rows 14 to 19 from the second and rows 20 to 24 from the review of release 1.6. The bench runs are named as in *Roding-SpMV verification*, section Runs.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,32 @@ The plan was reviewed twice against the requirements, independently of its writi
      - serious
      - ``m_res_tlast`` marks the end of a matrix. After each matrix's last row the engine sends one closing beat with count zero, queued in row order.
      - run ``test=directed`` (empty last window, all-zero matrix)
+   * - 20
+     - ``read_data`` is one clock-gated register (enable ``access & ~access_write``) in release 1.5's netlist. A new bit 3 on the free clock would follow ``ROW_COUNT`` for the 16 to 24 core cycles until ``reg_clk`` takes it, so a read of 7 while rows stream returns 15, and equivalence fails on its clock. The review of the change also took ``error_flags[3]`` as removed by synthesis as a constant. In release 1.5's netlist the flop ``u_regport/u_core/error_flags[3]`` exists, because its next state was constant zero only through its reset and its own loop, so the ECO changes its next state rather than adding it.
+     - serious
+     - ``read_data[3]`` keeps its flop and gate, and only its data input gains ``error_flags[3]`` for address 0x08. ``nonfinite_sent`` is the only new flop.
+     - run ``test=nonfinite`` (each counter read while rows stream, every read between the model's bounds) and the reads of ``test=random``, which both fail with ``read_data[3]`` loaded in every cycle, and the equivalence check of the ECO's sign-off run
+   * - 21
+     - The collector (east strip, mid-height) and the register port (south margin) are about 200 um apart. 34 fF of wire on an ``SDFH`` output gives over 320 ps of slew at SS.
+     - serious
+     - The patch's nets get repeaters and hold buffers of their own, which count as patch cells and are excepted in the frozen check.
+     - the ECO's sign-off runs (electrical and slack)
+   * - 22
+     - Chain 7 holds only ``reg_clk`` flops and its ports are timed from ``reg_clk``. Appending ``error_flags[3]`` or ``nonfinite_sent`` there makes a ``reg_clk`` to ``clk`` shift path whose hold margin is a difference of clock trees.
+     - serious
+     - New flops join chains 0 to 6 only.
+     - the ECO's shift-mode sign-off and the scan flush
+   * - 23
+     - The register port's fence is exclusive, so legalization pushes cells that are outside its group away, new register-port cells included.
+     - minor
+     - The new cells join the fence's group before placement.
+     - the ECO's sign-off placement and the floorplan check
+   * - 24
+     - ``nonfinite_sent`` samples ``m_res_tready``, so it is a port register, and sign-off holds its clock within 62.5 ps of the port registers' mean.
+     - minor
+     - It hangs on the levelled clock net of ``row_sent``.
+     - the ECO's sign-off clocks (port skew)
 
-Every bench run named above passes on the RTL and on the synthesized and final netlists of both levels, in the ``bench`` and ``gatesim`` checks of the lane's and the top's sign-off runs. Both protocol models end with ``No error found`` (see *Roding-SpMV protocol models*).
+Every bench run named above passes on the RTL and on the synthesized and final netlists of both levels, in the ``bench`` and ``gatesim`` checks of the lane's and the top's sign-off runs of release 1.5. Run ``test=nonfinite`` and the reads of ``test=random`` pass on release 1.6's RTL (*Non-finite flag bench*), and their netlist runs are part of the ECO's sign-off runs. Both protocol models end with ``No error found`` (see *Roding-SpMV protocol models*).
 
 The clock trunk through the channels, the clock routing rule, the M9 strap groups and the flopped root-gate enables were added to the plan after the second review and have not been reviewed.

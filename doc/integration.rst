@@ -3,7 +3,7 @@ Roding-SpMV integration notes
 
 The engine is delivered as the hardened block ``spmv_top`` (216.00 x 432.00 um), which contains four copies of the hardened partition ``spmv_lane`` (140.94 x 93.96 um). The accelerator places 32 engines beside its HBM stacks. These notes give what the chip level needs to place, feed, clock, reset, test and time one engine. The ports and their protocol are specified in *Roding-SpMV interface*.
 
-Both levels are signed off: on release 1.5 (commit 11cf6dd) the lane's and the top's whole sign-off runs end SIGNOFF PASS, and the project's target scripts, flat timing across both levels included, pass (*Release 1.5*). Every figure below names the run that gave it, and all of them come from the lane and top routed from the RTL frozen at commit 0a1aaa6.
+Both levels are signed off: on release 1.5 (commit 11cf6dd) the lane's and the top's whole sign-off runs end SIGNOFF PASS, and the project's target scripts, flat timing across both levels included, pass (*Release 1.5*). Every figure below names the run that gave it, and all of them come from the lane and top routed from the RTL frozen at commit 0a1aaa6. Release 1.6 adds ``ERROR.NONFINITE`` (section Registers) by a functional ECO on the top, and the figures below are still release 1.5's.
 
 Hand-off views
 --------------
@@ -213,6 +213,26 @@ Figures to hold at the chip
      - standard cells 1.813 mW idle and 80.732 mW at full load, 2.2% at TT (``make target-power``), and 5.407 mW against 69.129 mW, 7.8% at SS (``make idle-power-ss``)
 
 The idle power, the clocks that run while the engine is idle and the gated-flop share are derived in *Roding-SpMV gather latency and idle power*.
+
+Registers
+---------
+
+The register port and the outcomes of its accesses are specified in *Roding-SpMV interface*, section Register port. The map of release 1.6 is:
+
+=======  ================  ======  ================================================================
+Address  Name              Access  Content
+=======  ================  ======  ================================================================
+0x00     ``ID``            RO      ``0x5350_4D56``
+0x04     ``STATUS``        RO      bits 3:0 ``lane_busy`` of lanes 0 to 3, bit 4 ``IDLE``
+0x08     ``ERROR``         RW1C    bit 0 ``COL``, bit 1 ``ROW_OPEN``, bit 2 ``VEC_LEN``, bit 3 ``NONFINITE``, bits 7:4 ``LANE``
+0x0C     ``SCRATCH``       RW      free for the host
+0x10     ``NNZ_COUNT``     RO      product records accepted
+0x14     ``ROW_COUNT``     RO      row result beats sent
+0x18     ``MATRIX_COUNT``  RO      closing beats sent
+0x1C     ``WINDOW_COUNT``  RO      window swaps completed by all four lanes
+=======  ================  ======  ================================================================
+
+``ERROR.NONFINITE`` is new in release 1.6. It is set by every row result beat with an infinite or NaN value that the host takes, so a host that polls ``ERROR`` after a matrix learns whether any row overflowed or met a NaN without reading the values, and it is cleared by writing 0x08.
 
 Data handling
 -------------

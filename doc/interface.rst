@@ -1,7 +1,7 @@
 Roding-SpMV interface
 =====================
 
-The engine has three AXI4-Stream interfaces on the core clock ``clk``, a register port on its own clock ``reg_clk``, two resets and the scan port. All stream signals are sampled and driven on the rising edge of ``clk``. The formats of records, vector beats and result beats, the rules for rows, windows and matrices, and the arithmetic are given in *Roding-SpMV implementation plan*.
+The engine has three AXI4-Stream interfaces on the core clock ``clk``, a register port on its own clock ``reg_clk``, two resets and the scan port. This is the interface of release 1.6, which adds ``ERROR.NONFINITE`` to release 1.5 and changes nothing else. All stream signals are sampled and driven on the rising edge of ``clk``. The formats of records, vector beats and result beats, the rules for rows, windows and matrices, and the arithmetic are given in *Roding-SpMV implementation plan*.
 
 Ports
 -----
@@ -122,7 +122,7 @@ Address  Name              Access  Reset            Content
 =======  ================  ======  ===============  ================================================
 0x00     ``ID``            RO      ``0x5350_4D56``  constant
 0x04     ``STATUS``        RO      ``0x0000_0010``  bits 3:0 ``lane_busy`` of lanes 0 to 3, bit 4 ``IDLE``, set when no beat, entry, partial, queue item or result is held anywhere in the core
-0x08     ``ERROR``         RW1C    0                bit 0 ``COL``, bit 1 ``ROW_OPEN``, bit 2 ``VEC_LEN``, bits 7:4 ``LANE`` (``lane_error`` of lanes 0 to 3)
+0x08     ``ERROR``         RW1C    0                bit 0 ``COL``, bit 1 ``ROW_OPEN``, bit 2 ``VEC_LEN``, bit 3 ``NONFINITE``, bits 7:4 ``LANE`` (``lane_error`` of lanes 0 to 3)
 0x0C     ``SCRATCH``       RW      0                free for the host
 0x10     ``NNZ_COUNT``     RO      0                product records accepted, modulo 2 to the 32
 0x14     ``ROW_COUNT``     RO      0                row result beats sent, closing beats not counted
@@ -130,7 +130,9 @@ Address  Name              Access  Reset            Content
 0x1C     ``WINDOW_COUNT``  RO      0                window swaps completed by all four lanes
 =======  ================  ======  ===============  ================================================
 
-Other addresses read as zero, and writes to them and to read-only registers are ignored. Writing a one to an ``ERROR`` bit clears it. An error that is set in the same cycle as its clear stays set. The error bits are sticky until cleared or until ``rst_n``. The counters are sampled in the core cycle in which the request is performed, so their value against traffic in flight is free.
+Other addresses read as zero, and writes to them and to read-only registers are ignored. Writing a one to an ``ERROR`` bit clears it. An error that is set in the same cycle as its clear stays set. The error bits are sticky until cleared or until ``rst_n``. The counters and ``ERROR`` are sampled in the core cycle in which the request is performed, so their value against traffic in flight is free, but a read always returns the value of one cycle.
+
+``ERROR.NONFINITE`` is set when a row result beat whose value is an infinity or a NaN (``m_res_tdata[62:52]`` all ones) is taken, that is, at an edge with ``m_res_tvalid`` and ``m_res_tready`` high and ``m_res_tlast`` low. The infinities and NaNs that a row can give are defined in *Roding-SpMV implementation plan*, section Arithmetic.
 
 Outcomes where requests meet
 ----------------------------
@@ -146,6 +148,9 @@ register access during ``rst_n``            not acknowledged while the core is i
 acknowledged request during ``rst_n``       stays acknowledged until ``reg_req`` falls, and is not performed again
 register access during ``reg_rst_n``        abandoned, but a write that reached the core before the reset takes effect, so a later read returns either value
 ``ERROR`` clear against a new error         the error stays set
+``NONFINITE`` clear against a row beat      the bit stays set when a non-finite row beat is taken in the cycle in which the clear is performed
+closing beat taken                          never sets ``NONFINITE``, since its value is zero
+register read against a counter or error    returns the value of one core cycle between the request and the acknowledge, never a mix of two
 stream back-pressure                        no beat is lost or repeated on any stream, at any pattern of ``TVALID`` and ``TREADY``
 row-length queue read and write             share one macro port, results leave in row order whatever the interleaving, and the distributor waits when the queue's buffer is full
 result port held low                        results wait in the result buffer, then in the partial buffers and the lanes, then the nonzero stream stops, and nothing is lost

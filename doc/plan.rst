@@ -3,7 +3,7 @@ Roding-SpMV implementation plan
 
 Roding-SpMV is one engine of a scientific-computing accelerator. It multiplies a sparse matrix, streamed as nonzero records, by a dense vector held in on-chip windows, and returns one FP64 result for each nonempty matrix row. Four identical lanes each take one record slot of every input beat, so four nonzeros are consumed in every cycle. The design is built for ASAP7 at 800 MHz in two levels. ``spmv_lane`` is a hardened partition, placed four times in ``spmv_top`` as ``u_lane0`` (south) to ``u_lane3`` (north).
 
-This document is the specification of the block. The ports, the register map and the rules that a host must follow are given in *Roding-SpMV interface*. The faults found in the first floorplan and their fixes are listed in *Roding-SpMV design review*.
+This document is the specification of the block, at release 1.6. The ports, the register map and the rules that a host must follow are given in *Roding-SpMV interface*. The faults found in the first floorplan and their fixes are listed in *Roding-SpMV design review*.
 
 Names
 -----
@@ -200,10 +200,14 @@ Collector and result buffer
 
 The collector holds one receive buffer of ``PART_CREDITS`` partials for each lane, and returns a ``part_credit`` pulse for each partial that it takes. It takes one item per cycle. A row item waits until every lane in its mask has a partial and the result buffer has room, then takes those partials into the sum pipeline (see Row sum), and its result takes the index R. Index items set R, and a matrix-end item queues a closing beat and clears R. The result buffer (two ``fakeregfile_128x64``, the value in one, and the index, count and closing flag in the other, 128 entries) feeds a registered output stage with a skid buffer.
 
+The output stage registers one-cycle pulses for the register port in the cycle after a beat is taken: ``row_sent`` for a row beat, ``matrix_sent`` for a closing beat, and ``nonfinite_sent`` for a row beat whose value has a biased exponent of all ones (an infinity or a NaN). ``nonfinite_sent`` is therefore never high without ``row_sent``, and a closing beat, whose value is zero, never raises it.
+
 Register port
 ~~~~~~~~~~~~~
 
-The register port is a four-phase request and acknowledge on ``reg_clk``. The request crosses into the core by a two-flop synchronizer, and the address, write flag and write data, which the host holds while ``reg_req`` is high, are sampled by the core when the synchronized request rises. The core performs the access in one cycle, holds the read data and raises its acknowledge, which crosses back by a two-flop synchronizer. The ``reg_clk`` side captures the read data into its own flops when the synchronized acknowledge rises and raises ``reg_ack``. The registers are listed in *Roding-SpMV interface*.
+The register port is a four-phase request and acknowledge on ``reg_clk``. The request crosses into the core by a two-flop synchronizer, and the address, write flag and write data, which the host holds while ``reg_req`` is high, are sampled by the core when the synchronized request rises. The core performs the access in one cycle, holds the read data and raises its acknowledge, which crosses back by a two-flop synchronizer. The read data register loads only in the cycle in which a read is performed, so every bit of a read comes from that one cycle, although the ``reg_clk`` side takes it 16 to 24 core cycles later. The ``reg_clk`` side captures the read data into its own flops when the synchronized acknowledge rises and raises ``reg_ack``. The registers are listed in *Roding-SpMV interface*.
+
+The error flags are sticky core flops. Each is set by its source (``err_col``, ``err_row_open``, ``err_vec_len``, ``nonfinite_sent``, ``lane_error``) and cleared by a write of one to its bit, and a source that is high in the cycle of the clear wins. ``NONFINITE`` is ``error_flags[3]``.
 
 Memories
 --------
@@ -371,6 +375,21 @@ Throughput
 ----------
 
 The engine sustains four nonzeros per cycle when rows hold four or more product records on average, row-index records are at most one in eight rows, every window holds at least 4 x (256 + L) records, the next vector window is offered while the current one is processed, and ``m_res_tready`` stays high. A window load takes 256 cycles and four records a cycle consume 1,024 records in 256 cycles, so the handover latency L is lost in full unless a window holds more records than that. Bursts of short rows are absorbed by the packed queue items and the partial buffers.
+
+Release 1.6
+-----------
+
+Release 1.6 adds ``ERROR.NONFINITE`` as a functional ECO on release 1.5's routed top, whose database is rebuilt from the committed files. ``rtl/`` keeps release 1.5, and the RTL change is ``eco/nonfinite/rtl.patch``, which ``make eco-rtl`` applies to a copy in ``build/eco/rtl``. The lane is not touched, so its database, views and GDS stay release 1.5's.
+
+The patch is the fan-in cones of the registers whose next state changes. Release 1.5's netlist already holds ``u_regport/u_core/error_flags[3]``, whose next state was zero only through its reset and its own loop, and ``read_data[3]`` with the clock gate that synthesis put on all of ``read_data`` (enable ``access & ~access_write``). The ECO changes their data inputs, and ``nonfinite_sent`` is the only new flop. The rules below come from *Roding-SpMV design review*, findings 14 to 18:
+
+- ``read_data[3]`` keeps its flop and its gate, so a read never mixes bits of two cycles.
+- The patch's nets from the collector in the east strip to the register port in the south margin (about 200 um) get repeaters and hold buffers of their own, which count as patch cells.
+- New flops are scan flops appended to a chain of 0 to 6, never chain 7, which holds only ``reg_clk`` flops.
+- New register-port cells join the register port's exclusive fence before placement.
+- ``nonfinite_sent`` samples ``m_res_tready``, so it is a port register and hangs on the levelled clock net of ``row_sent``.
+
+Only the patch's cells are placed and only the nets that it touches are routed again. Sign-off's frozen check compares the result with release 1.5's database, with the patch's cells and the new flops excepted.
 
 Verification
 ------------

@@ -10,6 +10,8 @@ Reference model
 
 One rule is not written in the plan and is taken by the model. A row sum whose shares cancel exactly is positive zero, as is an accumulator sum of zero.
 
+The model sets ``ERROR.NONFINITE`` when it forms a row result with an all-ones exponent, while the engine sets it when the host takes that beat. The two agree at every register check after a segment, because a segment ends only when all its results have been taken. For reads while a segment streams the bench bounds the bit itself (section Reads while rows stream).
+
 ``model/test_spmv_model.py`` holds hand-worked cases for every rounding step (ties to even, carry out, overflow, flush to zero after rounding), the special operands of the products, the alignment of negative terms, the truncation of the row sum and the stream rules. It also compares ``fmul`` with the host's binary64 product over 20,000 normal operand pairs, and the share with the correctly rounded exact sum wherever the terms fit in the accumulator. It is run with ``python3 -m unittest test_spmv_model`` in ``model/``.
 
 ``model/gen_cases.py`` builds the traffic of every run, runs the model over it and writes four files for each case into ``tests/cases/``. ``tests/gen_window_burst.py`` writes the case ``window_burst`` in the same way, with the classes of ``gen_cases.py``. The traffic is fixed by seeds in the scripts, so the files only change when a script does.
@@ -58,6 +60,8 @@ These checks apply in every run:
      - a segment is not finished within its cycle limit
    * - registers after a segment
      - ``ERROR``, the four counters, ``STATUS``, ``ID`` and, where the segment allows it, ``SCRATCH`` differ from the model
+   * - reads while rows stream (runs ``random`` and ``nonfinite``)
+     - ``ERROR`` or a counter lies outside its bounds from the model's beats that the host has taken, or a counter goes back
    * - scan ports
      - ``scan_en`` is not low, or a bit of ``scan_in`` has not taken both values by the end of the run
    * - watchdog
@@ -87,7 +91,7 @@ Each run is one entry of ``+test=NAME`` and ends with ``BENCH PASS`` or with ``B
      - A column outside its window (the product is still formed with bits 8:0), a row left open at a window end, a row-index record and a matrix end that close a row, a vector window of 100 beats followed by one of 256, then ``ERROR`` cleared bit by bit, ``SCRATCH`` patterns, writes to ``ID`` and ``NNZ_COUNT``, and reads of unmapped addresses and of addresses with bits 1:0 set. Then a vector load of 300 beats with ``s_vec_tlast`` only on the last, 24 register accesses back to back, and the error trials below.
      - ``ERROR``, ``SCRATCH``, ``ID``, counters, unmapped addresses
    * - ``random +seed=N``
-     - Three matrices of one to three windows with rows of 1 to 200 records, random row-index records, absent slots, column errors, and rows of up to 12 records left open at a window end. Records and windows hold random full-precision values and a few of twelve special values (zeros, subnormals, infinities, NaNs, the largest and smallest normals). The host holds off 30% of nonzero beats and 20% of vector beats, and ``m_res_tready`` is high in 60% of the cycles. Seeds 1 and 2 give two different streams.
+     - Three matrices of one to three windows with rows of 1 to 200 records, random row-index records, absent slots, column errors, and rows of up to 12 records left open at a window end. Records and windows hold random full-precision values and a few of twelve special values (zeros, subnormals, infinities, NaNs, the largest and smallest normals), so some rows are infinite or NaN. The host holds off 30% of nonzero beats and 20% of vector beats, and ``m_res_tready`` is high in 60% of the cycles. ``ERROR`` and the four counters are read in turn for as long as the segment streams. Seeds 1 and 2 give two different streams.
      - Stream back-pressure, review finding 3
    * - ``window``
      - A 40-record window followed at once by the next, the host order vec W0, vec W1, nz W0, vec W2, nz W1, nz W2 from one ordered queue, a matrix ending with TUSER and TLAST with no later vector window, idle gaps of 1 to 200 cycles between beats, result back-pressure of 40 cycles after every closing beat, and single trailing beats after gaps of 150 to 270 cycles. Last, vec W0, W1 and W2 are all offered before nz W0, which follows 150 cycles after W1 is taken. W2 must not be taken before the window-end beat of nz W0, and the rest must then complete. Then, after both resets, the case ``window_burst``: a matrix of 32 windows in which each window's nonzeros are one burst of six beats to idle lanes, offered 16 vector beats before the end of the next vector window and held back 0 to 31 cycles more, so that the first entries reach the lanes in every cycle around the rise of ``win_ready``.
@@ -107,6 +111,9 @@ Each run is one entry of ``+test=NAME`` and ends with ``BENCH PASS`` or with ``B
    * - ``workload``
      - Five windows of about 1,200 records, rows of 2 to 8 records, TKEEP full, the next vector window offered while the current one runs and ``m_res_tready`` high, then an idle phase with the streams stalled and the clocks running.
      - Throughput, review findings 7, 11 and 17
+   * - ``nonfinite``
+     - A window and a matrix of finite rows only, whose values have each exponent bit clear in turn, with both signs, the largest normal, shares and row sums close to overflow, and row-index records whose ignored value bits hold an all-ones exponent, then ``ERROR`` must read zero. Then 14 matrices of one infinite or NaN row each, read and cleared after each: infinities of both signs from an infinite operand and from a product that overflows, NaNs from infinity times zero and from NaN operands of both signs, infinities of both signs met in one lane and in two, shares of both signs that overflow in one lane, and row sums of both signs that overflow from two finite shares. Then 64 trials of ``NONFINITE`` against its clear, 120 short matrices of one-record rows with one infinite row halfway, read while they stream with ``s_nz_tvalid`` held off 85% of the time, and last a matrix over 12 more windows with ``WINDOW_COUNT`` read across every swap.
+     - ``ERROR.NONFINITE``, register reads, review findings 20 and 24
 
 The ``reset_both`` run is given ``+verilator+rand+reset+2`` so that every register, memory and bench variable starts at a random value.
 
@@ -125,7 +132,25 @@ The results of traffic that a core reset cuts are not all defined. Every beat th
 Errors against their clears
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each trial clears ``ERROR``, then releases a held beat that sets ``ERROR.COL`` a number of core cycles after a ``reg_clk`` edge, and raises an access to ``ERROR`` on the next ``reg_clk`` edge. The delay runs from 0 to 31 cycles, once with a read and once with a write of one to ``COL``. Because both clocks keep a fixed phase, a read and a write started alike are performed in the same core cycle. A read misses the error only when the error is set no earlier than that cycle, so at every delay either the read saw the bit or the bit must be set after the write. The run fails on a delay where neither holds, which is an error lost to a clear in its own cycle, and when the reads do not both see and miss the error within the delays.
+Each trial clears ``ERROR`` and sets one error a number of core cycles after a ``reg_clk`` edge, and raises an access to ``ERROR`` on the next ``reg_clk`` edge. In run ``errors`` the error is ``COL``, set by the release of a held beat. In run ``nonfinite`` it is ``NONFINITE``, set by an infinite or NaN row beat that waits at the result port with ``m_res_tready`` low until the delay has run. The delay runs from 0 to 31 cycles, once with a read and once with a write of one to the error's bit. Because both clocks keep a fixed phase, a read and a write started alike are performed in the same core cycle. A read misses the error only when the error is set no earlier than that cycle, so at every delay either the read saw the bit or the bit must be set after the write. The run fails on a delay where neither holds, which is an error lost to a clear in its own cycle, and when the reads do not both see and miss the error within the delays.
+
+Reads while rows stream
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In runs ``random`` and ``nonfinite`` the host reads registers in turn for as long as a segment streams, and each read is checked against bounds taken from the model's beats that the host has taken, once when the request rises and once when ``reg_ack`` is seen. Both runs have no core reset, so the counts run from power-on as the registers do.
+
+================  ==================================  ==========================================
+Register          At least (at the request)           At most (at the acknowledge)
+================  ==================================  ==========================================
+``NNZ_COUNT``     product records of the row beats    product records in the nonzero beats
+``ROW_COUNT``     row beats                           row beats
+``MATRIX_COUNT``  closing beats                       closing beats
+``WINDOW_COUNT``  vector windows begun, less one      windows complete, and window-end beats plus one
+================  ==================================  ==========================================
+
+No counter may read less than at its last read. ``ERROR.NONFINITE`` must be set once an infinite or NaN row beat has been taken since the last clear, and clear while none has, and the other bits of ``ERROR`` must lie within the model's value at the end of the segment and never fall. A read that mixes bits of two values of a register falls outside these bounds once the value moves by a few counts within the read, and the streams are slow enough for that. ``WINDOW_COUNT`` moves only at a swap, so its reads in run ``nonfinite`` are raised once the vector stream has taken beat 241 of a window. The access then comes before the swap, which is seven cycles after the last vector beat while the marker waits, and the read data is captured after it.
+
+A copy of release 1.6's RTL in which ``read_data[3]`` loads in every cycle (``tests/cases/bench/read_data_bit3_free.patch``, applied in ``build/eco/rtl``) fails ``random`` at both seeds on ``ROW_COUNT`` and ``nonfinite`` in its ``NONFINITE`` trials. With the trials' checks taken out, the reads of ``NNZ_COUNT``, ``ROW_COUNT``, ``MATRIX_COUNT`` and ``WINDOW_COUNT`` each fail ``nonfinite`` on their own (*Non-finite flag bench*).
 
 Resets during a register write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,6 +207,9 @@ Not covered
 
 - The credit counters and the partial-buffer occupancy are not visible at the ports. A lost credit shows only as a stall or a deadlock of a later run.
 - ``ERROR.LANE`` is never set, because the credit protocol never overfills a lane FIFO, so only its zero value is checked.
+- A closing beat carries the value zero, so no input can show that it never sets ``ERROR.NONFINITE``. Every NaN that the engine sends is the canonical positive NaN, so NaN results of both signs cannot be sent, and only NaN operands of both signs are.
+- The lower bound of ``NNZ_COUNT`` during a read counts only the records of rows already returned, so a read that is low by fewer records than the rows in flight hold passes. The reads of ``WINDOW_COUNT`` straddle a swap only while the swap comes seven cycles after the last vector beat.
+- The reads while rows stream are not run in a run with a core reset.
 - A vector window of more than 256 beats without ``s_vec_tlast`` is checked only under the reading given in Reference model.
 - The access latency of the register port is not checked, since the interface gives it only roughly.
 - Scan shift is covered by the project's scan shift simulation. The bench only shows that ``scan_in`` does not reach the results while ``scan_en`` is low, and it does not look at ``scan_out``, whose value in the functional mode the interface does not give.
