@@ -118,7 +118,7 @@ The plan was reviewed twice against the requirements, independently of its writi
      - The patch's nets get repeaters and hold buffers of their own, which count as patch cells and are excepted in the frozen check.
      - the ECO's sign-off runs (electrical and slack)
    * - 22
-     - Chain 7 holds only ``reg_clk`` flops and its ports are timed from ``reg_clk``. Appending ``error_flags[3]`` or ``nonfinite_sent`` there makes a ``reg_clk`` to ``clk`` shift path whose hold margin is a difference of clock trees.
+     - Chain 7 holds only ``reg_clk`` flops and its ports are timed from ``reg_clk``. Appending a new core flop such as ``nonfinite_sent`` there makes a ``reg_clk`` to ``clk`` shift path whose hold margin is a difference of clock trees.
      - serious
      - New flops join chains 0 to 6 only.
      - the ECO's shift-mode sign-off and the scan flush

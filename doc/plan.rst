@@ -381,15 +381,15 @@ Release 1.6
 
 Release 1.6 adds ``ERROR.NONFINITE`` as a functional ECO on release 1.5's routed top, whose database is rebuilt from the committed files. ``rtl/`` keeps release 1.5, and the RTL change is ``eco/nonfinite/rtl.patch``, which ``make eco-rtl`` applies to a copy in ``build/eco/rtl``. The lane is not touched, so its database, views and GDS stay release 1.5's.
 
-The patch is the fan-in cones of the registers whose next state changes. Release 1.5's netlist already holds ``u_regport/u_core/error_flags[3]``, whose next state was zero only through its reset and its own loop, and ``read_data[3]`` with the clock gate that synthesis put on all of ``read_data`` (enable ``access & ~access_write``). The ECO changes their data inputs, and ``nonfinite_sent`` is the only new flop. The rules below come from *Roding-SpMV design review*, findings 14 to 18:
+The patch is the fan-in cones of the registers whose next state changes. Release 1.5's netlist already holds ``u_regport/u_core/error_flags[3]``, whose next state was zero only through its reset and its own loop, and ``read_data[3]`` with the clock gate that synthesis put on all of ``read_data`` (enable ``access & ~access_write``). The ECO changes their data inputs, and ``nonfinite_sent`` is the only new flop. The rules below come from *Roding-SpMV design review*, rows 20 to 24:
 
 - ``read_data[3]`` keeps its flop and its gate, so a read never mixes bits of two cycles.
 - The patch's nets from the collector in the east strip to the register port in the south margin (about 200 um) get repeaters and hold buffers of their own, which count as patch cells.
-- New flops are scan flops appended to a chain of 0 to 6, never chain 7, which holds only ``reg_clk`` flops.
+- The new flop is a scan flop appended to one of chains 0 to 6, never to chain 7, which holds only ``reg_clk`` flops.
 - New register-port cells join the register port's exclusive fence before placement.
 - ``nonfinite_sent`` samples ``m_res_tready``, so it is a port register and hangs on the levelled clock net of ``row_sent``.
 
-Only the patch's cells are placed and only the nets that it touches are routed again. Sign-off's frozen check compares the result with release 1.5's database, with the patch's cells and the new flops excepted.
+Only the patch's cells are placed and only the nets that it touches are routed again. Sign-off's frozen check compares the result with release 1.5's database, with the patch's cells and the new flop excepted.
 
 Verification
 ------------

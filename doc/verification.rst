@@ -113,7 +113,7 @@ Each run is one entry of ``+test=NAME`` and ends with ``BENCH PASS`` or with ``B
      - Throughput, review findings 7, 11 and 17
    * - ``nonfinite``
      - A window and a matrix of finite rows only, whose values have each exponent bit clear in turn, with both signs, the largest normal, shares and row sums close to overflow, and row-index records whose ignored value bits hold an all-ones exponent, then ``ERROR`` must read zero. Then 14 matrices of one infinite or NaN row each, read and cleared after each: infinities of both signs from an infinite operand and from a product that overflows, NaNs from infinity times zero and from NaN operands of both signs, infinities of both signs met in one lane and in two, shares of both signs that overflow in one lane, and row sums of both signs that overflow from two finite shares. Then 64 trials of ``NONFINITE`` against its clear, 120 short matrices of one-record rows with one infinite row halfway, read while they stream with ``s_nz_tvalid`` held off 85% of the time, and last a matrix over 12 more windows with ``WINDOW_COUNT`` read across every swap.
-     - ``ERROR.NONFINITE``, register reads, review findings 20 and 24
+     - ``ERROR.NONFINITE``, register reads, review finding 20
 
 The ``reset_both`` run is given ``+verilator+rand+reset+2`` so that every register, memory and bench variable starts at a random value.
 
@@ -192,6 +192,8 @@ The check was seen to fail on a planted fault. A copy of ``spmv_lane.sv`` in whi
 Project tests
 -------------
 
+The project tests that read the top take release 1.6's RTL from ``build/eco/rtl`` and run ``make eco-rtl`` first: the four-state check, the unit tests in ``tests/unit`` and ``tests/gating``, which applies the ECO's patch to its frozen RTL as well, so that both of its builds pass the same bench.
+
 Gather latency
 ~~~~~~~~~~~~~~
 
@@ -217,16 +219,18 @@ Not covered
 Mutants
 -------
 
-``signoff run`` with ``--only lock,design,bench,mutants,coverage`` was run on both configurations with the bench and cases above, at three cores (``-j 3``). All eleven runs pass, together in about 6 s of simulation.
+``signoff run`` with ``--only lock,design,bench,mutants,coverage`` was run on both configurations of release 1.6 at commit 75e1636, after ``make eco-rtl``, at three cores (``-j 3``, ``--out build/ci/lane-function`` and ``build/ci/top-function``). All twelve runs pass, together in about 6 s of simulation. The ``lock`` check had nothing to compare in that checkout.
 
-=====  ==================  ======================  ==================  =======================  =======
-Level  All mutants caught  Control mutants caught  Lines and branches  Run folder               Time
-=====  ==================  ======================  ==================  =======================  =======
-lane   27 of 30 (bar 26)   19 of 20 (bar 14)       99.5%, 99.4%        ``build/lane-function``  3.5 min
-top    30 of 30 (bar 26)   17 of 20 (bar 14)       99.2%, 99.2%        ``build/top-function``   10 min
-=====  ==================  ======================  ==================  =======================  =======
+=====  ==================  ======================  ==================  ===========================  =======
+Level  All mutants caught  Control mutants caught  Lines and branches  Run folder                   Time
+=====  ==================  ======================  ==================  ===========================  =======
+lane   27 of 30 (bar 26)   19 of 20 (bar 14)       99.5%, 99.4%        ``build/ci/lane-function``   2.8 min
+top    29 of 30 (bar 26)   17 of 20 (bar 14)       99.2%, 99.2%        ``build/ci/top-function``    8.0 min
+=====  ==================  ======================  ==================  ===========================  =======
 
-The lines and branches are 403 of 405 and 180 of 181 in the lane, and 1,171 of 1,180 and 485 of 489 at the top. The top's ``all`` draw lost its one survivor (mutant 20 in ``spmv_gate_ctrl.sv``, line 58, ``ent_valid | vec_event`` inverted in lane 1's event term) to the ``window_burst`` case. With that term inverted the gate of lane 1 relies on its hold count for the first three cycles of a run of entry and vector events, and on the lane's sampled busy flag after them. When the run starts with a change of ``win_ready`` at an idle lane and entries follow in the next cycles, the busy flag comes one cycle too late, because that change alone does not make the lane busy. The gate then stays closed at the edge that should take the third entry. The entry is lost and the row's result differs from the model (segment 0, result beat 80).
+The lines and branches are 403 of 405 and 180 of 181 in the lane, and 1,180 of 1,189 and 487 of 491 at the top. The survivors are the eight that are discussed below. Neither draw holds a mutant of the ECO's logic. Two made by hand in ``spmv_collect_out.sv`` are caught by run ``nonfinite`` alone: the exponent test without bit 52 fails the finite segment (``ERROR`` reads 0x08, expected 0), and ``nonfinite_sent`` without ``taken`` fails the ``NONFINITE`` trials.
+
+Before release 1.6, the top's ``all`` draw lost its one survivor (mutant 20 in ``spmv_gate_ctrl.sv``, line 58, ``ent_valid | vec_event`` inverted in lane 1's event term) to the ``window_burst`` case. With that term inverted the gate of lane 1 relies on its hold count for the first three cycles of a run of entry and vector events, and on the lane's sampled busy flag after them. When the run starts with a change of ``win_ready`` at an idle lane and entries follow in the next cycles, the busy flag comes one cycle too late, because that change alone does not make the lane busy. The gate then stays closed at the edge that should take the third entry. The entry is lost and the row's result differs from the model (segment 0, result beat 80).
 
 The root-gate enables were then taken from flops (commit cd95c43, *RTL freeze*). The top's whole sign-off run on that RTL (commit f2b116f) caught 29 of 30 and 17 of 20 in control. Two survivors are new, both in ``spmv_gate_ctrl.sv``: mutant 18 (all) holds lane 1's sample of ``win_ready`` at 1, and mutant 93 (control) holds bit 1 of the reset hold count at 1. Each only keeps a root gate open longer, which the bench cannot see because gating does not change what the ports show. The test for them is ``tests/gating``, which runs the bench on the frozen and the present RTL side by side and fails on a gate open in the workload's idle phase; these two mutants were not injected into it. The other two control survivors are top 96 and top 113 below.
 

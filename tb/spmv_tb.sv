@@ -781,7 +781,7 @@ module spmv_tb;
 
   // reads while a segment streams
 
-  // The bounds come from the model's beats that the host has taken so far, counted
+  // the bounds come from the model's beats that the host has taken so far, counted
   // from power-on, so these reads serve only runs without a core reset. Each read
   // must lie between its bounds at the request and at the acknowledge, and no
   // counter may go back, so a read that mixes bits of two values fails.
@@ -798,7 +798,7 @@ module spmv_tb;
   logic windows_aligned = 1'b0;
   longint nonfinite_cleared = 0;
 
-  // With windows_aligned, a read of WINDOW_COUNT is raised once the vector stream has
+  // with windows_aligned, a read of WINDOW_COUNT is raised once the vector stream has
   // taken this beat of a window, which places its access before the swap (seven cycles
   // after the last beat while the marker waits) and its capture after it.
   localparam int WINDOW_READ_BEAT = 241;

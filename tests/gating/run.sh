@@ -18,7 +18,7 @@ make -s eco-rtl > /dev/null || {
   exit 1
 }
 
-# The frozen RTL comes from its commit, so both builds share the bench. It gets
+# the frozen RTL comes from its commit, so both builds share the bench. It gets
 # the ECO's patch too, because release 1.6's bench reads ERROR.NONFINITE.
 rm -rf "$out/frozen"
 mkdir -p "$out/frozen"
