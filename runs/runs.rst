@@ -45,4 +45,6 @@ top, clock repeaters, 2b7fdc6        global route     -5.0      -5.0    +5.5    
 release 1.4, top, 2b7fdc6            GDS, sign-off    +4.3      0       +5.4     0         0      die 93,312      release-1.4.rst
 top, trunk spacing rule trial        ECO, flat        +4.4      0       +0.7     0         n/a    die 93,312      top-clock-trunk.rst
 release 1.5, top, 11cf6dd            GDS, sign-off    +4.4      0       +4.8     0         0      die 93,312      release-1.5.rst
+release 1.6 bench, release 1.5 RTL   bench, 4 fail    n/a       n/a     n/a      n/a       n/a    n/a             nonfinite-bench.rst
+release 1.6 bench and mutants        bench, mutants   n/a       n/a     n/a      n/a       n/a    n/a             nonfinite-bench.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================

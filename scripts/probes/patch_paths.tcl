@@ -22,12 +22,14 @@ while {[gets $handle line] >= 0} {
 close $handle
 if {![llength $cells]} { error "no added cell in $::env(PROBE_CHANGES)" }
 
+# A path object lasts only until the next search, so each one is read at once.
 foreach delay {max min} {
   set worst {}
   foreach name $cells {
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
       foreach path [find_timing_paths -through $pin -path_delay $delay -group_path_count 1] {
-        lappend worst [list [get_property $path slack] $name $path]
+        lappend worst [list [get_property $path slack] $name \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
       }
     }
   }
@@ -35,12 +37,13 @@ foreach delay {max min} {
   puts "patch paths ($delay): [llength $worst] through [llength $cells] cells"
   set shown {}
   foreach item $worst {
-    lassign $item slack name path
-    set key "[get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
-    if {$key in $shown} continue
-    lappend shown $key
-    puts [format "patch path %s %.1f ps: %s through %s" $delay $slack $key $name]
-    if {[llength $shown] == 1} { report_checks -path_delay $delay -through [get_pins -of_objects [get_cells $name] -filter "direction == output"] -format full_clock_expanded -digits 1 }
+    lassign $item slack name start end
+    if {"$start $end" in $shown} continue
+    lappend shown "$start $end"
+    puts [format "patch path %s %.1f ps: %s to %s through %s" $delay $slack $start $end $name]
     if {[llength $shown] >= 5} break
   }
+  lassign [lindex $worst 0] slack name
+  report_checks -path_delay $delay -through [get_pins -of_objects [get_cells $name] -filter "direction == output"] \
+    -format full_clock_expanded -digits 1
 }

@@ -1,0 +1,72 @@
+Top functional ECO: the non-finite flag
+=======================================
+
+Release 1.6 adds ``ERROR.NONFINITE`` to release 1.5's routed top by ``make top-eco-func`` (*Roding-SpMV top implementation flow*, section Functional ECO). Both trials below ran in a clone whose build folder was a copy of release 1.5's, so the start database was release 1.5's final top (``eco/6_final.odb``) as its own release run left it. The stage ran on eight threads beside other runs, and its make targets were run with the base's stages taken as up to date (``make -o``), since that folder's stamps came from another checkout.
+
+The patch
+---------
+
+``flow/top/eco_patch.py`` compared 7,561 registers and macros of the two synthesised netlists over 4,096 patterns. Two differ: ``u_collect/u_output/nonfinite_sent`` is new, and the next state of ``u_regport/u_core/error_flags[3]`` changed. Release 1.5's netlist already holds ``error_flags[3]``, whose next state was zero through its reset and its own loop, and ``read_data[3]`` already read it at address 0x08, so ``read_data[3]`` is not in the patch. 630 registers compute the same next state from gates that synthesis built differently in the two runs, with other buffers and other don't-care choices; sign-off's equivalence check proves them.
+
+.. code-block:: text
+
+   eco_patch: 7561 registers and macros compared over 4096 patterns, 2 changed or new, 630 equal in simulation but built differently
+   eco_patch: 12 cells (1 flops), 12 nets, 1 pins rewired
+   eco: 2 dead cells removed: grt_hold_493 u_regport/u_core/_1592_
+   eco: scan_out[5] path taken from net6020 at place6028
+   eco: u_collect/u_output/nonfinite_sent$_SDFF_PN0_ appended to scan chain 5 at position 1064, after u_collect/g_lane\[0\].u_receive/entry\[222\]$_DFFE_PP_, 3.1 um of detour
+   eco: 5 repeaters
+   eco: 0 hold buffers
+   eco: 45 nets routed again
+
+The patch is one scan flop (SDFHx1, on ``row_sent``'s clock net ``clkleaf_200_net`` and its scan enable net), eleven gates of the two cones (five of them in the register port's fence), and five BUFx4 repeaters on the nets from the collector in the east strip to the register port in the south margin and from the core reset synchronizer. The old data input of ``error_flags[3]`` lost its hold buffer ``grt_hold_493`` and the gate ``_1592_``, which drove nothing else. Placement parasitics gave the patch's endpoints 39.0 to 61.9 ps of hold slack, so no hold buffer went in. Detailed routing of the 45 touched nets took 30:51 on eight threads and ended with no violation after four passes (385, 123, 115, 0); its first pass works over the whole die. The flavour round then swapped one driver of a slow pin and nothing else. The whole stage took 38:49.
+
+Trial 1 (f0786eb)
+-----------------
+
+The first trial failed three checks of sign-off:
+
+.. code-block:: text
+
+   FAIL  placement    3 of 4 items passed, 265 s
+           fail legal: check_placement: overlap (118430): FILLER_0_1014_1 (DECAPx10_ASAP7_75t_L) overlaps FILLER_0_1014 (DECAPx10_ASAP7_75t_L), ...
+   FAIL  equiv        5 of 6 items passed, 299 s
+           fail registers: 1 of 7555 registers' next states differ from the synthesised netlist: u_collect.sum_share[30]
+   FAIL  lvs          6 of 7 items passed, 475 s
+           fail shorts: 91764 shorts: the inside of FILLER_0_134 to the inside of FILLER_0_134_1, ...
+
+The script had put every start filler that no patch cell covered back under its own name and place, and then ran ``filler_placement``, which fills every gap as if no filler stood there, so the die held two layers of fill. The fill is now placed anew, and sign-off's frozen placement does not count fill. The equivalence failure came from the scan chain. The new flop was to take over the path from chain 5's last flop to ``scan_out[5]``, and the script walked back from the port through buffers, past a buffer whose net also fed the collector's receive logic, and moved that buffer's input to the new flop. The walk now stops at a net with any other load. The same fault made the workload fail on the final netlist in the power check (``result beat 3: got ... c017ce25fec1a712 ..., expected ... c017ce25fea1a712``). The bench also failed on ``ERROR`` in that run, since the model and bench of release 1.6 had not yet been merged.
+
+Trial 2 (87d6e58, bench from 4c75bd6)
+-------------------------------------
+
+Sign-off of the lane and of the top, with release 1.6's bench, in that order:
+
+.. code-block:: text
+
+   SIGNOFF PASS spmv_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 106 s
+           note: placement: frozen.except allows 2 changes
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  equiv        6 of 6 items passed, 124 s
+
+The worst paths through the patch's cells, on sign-off's parasitics (``scripts/probes/patch_paths.tcl``):
+
+.. code-block:: text
+
+   patch path max 248.8 ps: m_res_tready to u_collect/u_output/nonfinite_sent$_SDFF_PN0_/D through u_collect/u_output/eco_func_1          (SS)
+   patch path max 501.1 ps: u_collect/u_output/nonfinite_sent$_SDFF_PN0_/QN to u_regport/u_core/error_flags[3]$_SDFF_PN0_/D through eco_func_repeat_018239   (SS)
+   patch path min 27.4 ps: m_res_tready to u_collect/u_output/nonfinite_sent$_SDFF_PN0_/D through u_collect/u_output/eco_func_1           (FF)
+   patch path min 31.5 ps: u_regport/u_core/access_wdata[3]$_DFFE_PP_/QN to u_regport/u_core/error_flags[3]$_SDFF_PN0_/D through u_regport/u_core/eco_func_7   (FF)
+
+``make target-scan-top`` on the result: ``PASS scan shift, top: 40 chains of 39 to 1065 flops, 20107 in all``.
+
+Before and after
+----------------
+
+FIGURES
+
+Not checked
+-----------
+
+The patch's classification rests on simulation: a register whose next state changed only under patterns that the 4,096 did not reach would be left out, and sign-off's equivalence check is what proves the result. Trial 2's figures come from a build folder copied from release 1.5's, with the base's stages taken as up to date. Release 1.6 itself is the run of ``make signoff`` from an empty build folder, which is recorded in its own release record.
