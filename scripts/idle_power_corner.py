@@ -17,7 +17,9 @@ def fail(message):
 # The power sessions that scripts/target_idle_power.py wrote at TT, moved to
 # another corner: the kit's Liberty files and the sign-off SPEF of that
 # corner, and SPEF copies in this run's own folder. The dumps are the TT run's.
-def rewrite(script, run, out, corner):
+# The copy folder is replaced by position, since a TT run made in another
+# checkout names it by that checkout's path.
+def rewrite(script, out, corner):
     try:
         with open(script) as stream:
             lines = stream.read().splitlines()
@@ -29,8 +31,11 @@ def rewrite(script, run, out, corner):
     moved = []
     for line in lines:
         line = line.replace("_TT_nldm_", f"_{corner}_nldm_").replace("parasitics/TT.spef", f"parasitics/{corner}.spef")
-        if line.startswith("read_signoff_spef") or "loaded_unannotated" in line:
-            line = line.replace(run, out)
+        if line.startswith("read_signoff_spef"):
+            words = line.split()
+            line = " ".join(words[:2] + [out] + words[3:])
+        elif "loaded_unannotated" in line:
+            line = re.sub(r"\S+/(unannotated_\w+\.rpt)", out + r"/\1", line)
         moved.append(line)
     for path in re.findall(r"(/\S+\.(?:lib\.gz|lib|spef))\b", "\n".join(moved)):
         if not os.path.isfile(path):
@@ -69,7 +74,7 @@ def main():
     for window in WINDOWS:
         script = os.path.join(out, f"power_{window}.tcl")
         with open(script, "w") as stream:
-            stream.write(rewrite(os.path.join(run, f"power_{window}.tcl"), run, out, arguments.corner))
+            stream.write(rewrite(os.path.join(run, f"power_{window}.tcl"), out, arguments.corner))
         log = open(os.path.join(out, f"power_{window}.log"), "w")
         sessions[window] = (subprocess.Popen(["sta", "-no_init", "-exit", script], stdout=log, stderr=subprocess.STDOUT), log)
 
