@@ -1,7 +1,7 @@
 Roding-SpMV gather latency and idle power
 =========================================
 
-Each lane reads the vector entry of a record's column from its window macros in the cycle after issue, and the rebank onto four 256x64 macros put a bank and half select into that read cycle without a spare stage. The clock gates of the engine stop every lane and every top unit when the streams stall. The gather latency and the idle power below are measured on the RTL frozen at commit 0a1aaa6 and on the lane and top routed from it.
+Each lane reads the vector entry of a record's column from its window macros in the cycle after issue, and the rebank onto four 256x64 macros put a bank and half select into that read cycle without a spare stage. The clock gates of the engine stop every lane and every top unit when the streams stall. The gather latency below is measured on the RTL frozen at commit 0a1aaa6 and on the lane routed from it, and the idle power on release 1.5 (commit 11cf6dd).
 
 Gather latency
 --------------
@@ -39,7 +39,7 @@ The bench measures the uncontended latency only. An entry that waits in the FIFO
 Idle and full-load power
 ------------------------
 
-The specification limits the standard-cell power with the streams stalled and the clocks running to 15% of the power at full load. The figures come from ``make target-power`` (``scripts/target_idle_power.py``), recorded at commit 5bdacae. It simulates the testbench's sustained workload (``+test=workload``) in Verilator on the routed netlists of both levels, with the lane netlist under each ``u_laneK``, and dumps the activity over each window. OpenSTA then reads each dump with the functional SDC, the kit's TT Liberty files and the sign-off runs' SPEF files of both levels, and every driver with a load is annotated. The standard-cell power is the total of ``report_power`` less its macro and pad rows.
+The specification limits the standard-cell power with the streams stalled and the clocks running to 15% of the power at full load. The figures come from ``make target-power`` (``scripts/target_idle_power.py``) in the ``make signoff`` run of release 1.5 (*Release 1.5*, section Figures). It simulates the testbench's sustained workload (``+test=workload``) in Verilator on the routed netlists of both levels, with the lane netlist under each ``u_laneK``, and dumps the activity over each window. OpenSTA then reads each dump with the functional SDC, the kit's Liberty files and the sign-off runs' SPEF files of both levels, and every driver with a load is annotated. The standard-cell power is the total of ``report_power`` less its macro and pad rows.
 
 ==============  =====================  ===============================================================
 Window          Time (ns)              Content
@@ -48,21 +48,49 @@ load            403.8 to 2,278.8       from the first to the last nonzero beat a
 idle            2,579.4 to 4,454.4     as long, from 200 cycles after the last result, with both streams stalled and both clocks running
 ==============  =====================  ===============================================================
 
-The dumps give the activity of 568,307 pins, and 292 pins have none. The simulation has no cell delays, so glitch power is left out.
+The dumps give the activity of 573,100 pins, and 292 pins have none. The simulation has no cell delays, so glitch power is left out.
 
-===================  ===============  ===============
-Group (mW)           Full load        Idle
-===================  ===============  ===============
-sequential           20.359           0.274
-combinational        42.693           0.551
-clock                17.693           0.987
-standard cells       80.732           1.813
-memories             91.996           3.738
-===================  ===============  ===============
+The specification names no corner for this ratio, and the only corner that it names is the slow corner of the core clock (SS, 0.63 V, 100 C). ``make target-power`` reads at TT (0.70 V, 25 C), as does the sign-off command's power check. ``make idle-power-ss`` (``scripts/idle_power_corner.py``) therefore repeats its two OpenSTA sessions at SS, on the same dumps, with the kit's SS Liberty files and the sign-off runs' SS SPEF files, and holds the ratio to the same limit. Every driver with a load is annotated there too. ``make signoff`` does not run it, so the SS figures of release 1.5 were made afterwards at commit 1f5788d, on that release's dumps and netlists and its sign-off runs' SS SPEF files, with the command of ``make idle-power-ss`` and an output folder of its own::
 
-The idle power is 1.813 mW against 80.732 mW at full load, a ratio of 2.2% against the limit of 15%. On the top rebuilt at commit f2b116f, with the flopped root-gate enables and the clock trunks, the same script reads 3.066 mW against 82.641 mW, 3.7%, on release 1.0 (commit d902eda, after the two ECO rounds) 3.278 mW against 82.984 mW, 4.0%, and on release 1.1 (commit c53b1df, routed over the lanes) 2.736 mW against 81.972 mW, 3.3%. The delay buffers that now stand ahead of the root gates on the free clock run in idle; their share of the rise was not measured. The memories are not part of the ratio, and their figures rest on the kit's abstract Liberty models, so they are estimates.
+    scripts/idle_power_corner.py --run build/targets/idle_power --corner SS --out OUT
 
-Of the idle figure, 0.653 mW is leakage (0.058 mW sequential, 0.551 mW combinational, 0.044 mW clock). The rest is the clock network ahead of the root gates (0.943 mW) and the flops that it still clocks (0.217 mW). ``make idle-clocked`` (``scripts/idle_clocked.py``, at commit 8f653a0) counts, in the idle dump, every flop, clock gate and memory whose clock pin toggles:
+===================  ===============  ===============  ===============  ===============
+Group (mW)           Load at TT       Idle at TT       Load at SS       Idle at SS
+===================  ===============  ===============  ===============  ===============
+sequential           20.197           0.271            16.779           0.626
+combinational        43.134           0.869            37.802           3.800
+clock                23.365           1.991            19.328           2.101
+standard cells       86.684           3.131            73.899           6.526
+memories             92.041           3.738            92.041           3.738
+ratio                                 3.6%                              8.8%
+===================  ===============  ===============  ===============  ===============
+
+On release 1.5 the idle power is 3.131 mW against 86.684 mW at full load at TT, a ratio of 3.6%, and 6.526 mW against 73.899 mW at SS, 8.8%. Both are within the limit of 15%. Leakage makes 0.654 mW of the idle figure at TT and 4.496 mW at SS, where it is taken at 100 C. Most of the rest at TT is the clock network that still runs in idle, ahead of the root gates and on ``reg_clk`` (1.935 mW of internal and switching power in the clock group), and the flops that it clocks (0.223 mW). The memories are not part of the ratio, and their figures rest on the kit's abstract Liberty models, so they are estimates. They have one Liberty model for every corner, so their rows do not change. The SS sessions read the activity of the TT simulation, since the simulation has no cell delays and the switching does not depend on the corner.
+
+.. note::
+
+   Release 1.6's figures, at TT and at SS, will replace those of release 1.5 in this section when that release is built.
+
+The same script read the ratio on the first top routed from the frozen RTL, on the top at f2b116f and on every release. The idle and load columns are at TT.
+
+=============================================  ==========  ==========  ========  ========
+Build                                          Idle (mW)   Load (mW)   TT        SS
+=============================================  ==========  ==========  ========  ========
+first routed top, 5bdacae                      1.813       80.732      2.2%      7.8%
+trunks and flopped gate enables, f2b116f       3.066       82.641      3.7%      not run
+release 1.0, d902eda                           3.278       82.984      4.0%      not run
+release 1.1, c53b1df                           2.736       81.972      3.3%      not run
+release 1.2, f4c51f4                           2.740       81.989      3.3%      not run
+release 1.3, e27b3e3                           3.213       91.302      3.5%      not run
+release 1.4, 2b7fdc6                           3.077       86.514      3.6%      not run
+release 1.5, 11cf6dd                           3.131       86.684      3.6%      8.8%
+=============================================  ==========  ==========  ========  ========
+
+The SS figure of 5bdacae was made at commit 812b934 on that build's dumps (5.407 mW against 69.129 mW). From 5bdacae to release 1.5 the idle clock group rose from 0.987 to 1.991 mW, with the clock trunks and the delay buffers that now stand ahead of the root gates on the free clock. Their share of the rise was not measured cell by cell.
+
+The clocked flops and the gated share below were measured at commit 8f653a0, on the routed top of that time. The clocked flops were not counted again on release 1.5, whose own target scripts read a gated share of 90.5% in the lane, 96.9% at the top and 98.8% for the engine (*Release 1.5*, section Figures).
+
+``make idle-clocked`` (``scripts/idle_clocked.py``, at commit 8f653a0) counts, in the idle dump, every flop, clock gate and memory whose clock pin toggles:
 
 =========================  ======  ==================================================================
 Unit                       Flops   Clocked in idle because
@@ -87,19 +115,5 @@ engine                 19,931 of 20,155           98.9%   85%
 =====================  =========================  ======  ========
 
 The engine counts every lane flop as gated, because each lane's ``clk`` pin is driven by its root gate. The 224 ungated flops are exactly those clocked in idle.
-
-The specification names no corner for this ratio, and the only corner that it names is the slow corner of the core clock (SS, 0.63 V, 100 C). ``make target-power`` reads at TT (0.70 V, 25 C), as does the sign-off command's power check. ``make idle-power-ss`` (``scripts/idle_power_corner.py``) therefore repeats its two OpenSTA sessions at SS, on the same dumps, with the kit's SS Liberty files and the sign-off runs' SS SPEF files, and holds the ratio to the same limit. Every driver with a load is annotated there too.
-
-===================  ===============  ===============  ===============  ===============
-Group (mW)           Load at TT       Idle at TT       Load at SS       Idle at SS
-===================  ===============  ===============  ===============  ===============
-sequential           20.359           0.274            17.082           0.716
-combinational        42.693           0.551            37.451           3.550
-clock                17.693           0.987            14.605           1.143
-standard cells       80.732           1.813            69.129           5.407
-ratio                                 2.2%                              7.8%
-===================  ===============  ===============  ===============  ===============
-
-At SS the idle power is 5.407 mW against 69.129 mW at full load, 7.8%, within the limit of 15%. Leakage at 100 C makes 4.459 mW of the idle figure, against 0.653 mW at TT. The memories have one Liberty model for every corner, so their rows do not change. The SS run was made at commit 812b934 on the dumps of the TT run above. Its activity is that of the TT simulation, since the simulation has no cell delays and the switching does not depend on the corner.
 
 Both scripts of this note were seen to fail. ``scripts/idle_clocked.py`` stops on a dump without the engine's scope and on a file that is not a dump. ``scripts/idle_power_corner.py`` stops when a SPEF file of the corner is missing, and it gives FAIL at 100.0% when the full-load dump is read as the idle one.
