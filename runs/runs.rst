@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner for setup and the fast corner for hold, in ps. The SRAM views are typical only, so every slack is an estimate.
+One row for each run that decided something. Slack is at the slow corner for setup and the fast corner for hold, in ps. The SRAM views are typical only, so every slack is an estimate. The DRC count is that of the windows that the run's drc check drew, not of the whole die (*DRC window coverage*).
 
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
 Run                                  Stage reached    WNS       TNS     Hold     Overflow  DRC    Area (um2)      Record
@@ -45,4 +45,5 @@ top, clock repeaters, 2b7fdc6        global route     -5.0      -5.0    +5.5    
 release 1.4, top, 2b7fdc6            GDS, sign-off    +4.3      0       +5.4     0         0      die 93,312      release-1.4.rst
 top, trunk spacing rule trial        ECO, flat        +4.4      0       +0.7     0         n/a    die 93,312      top-clock-trunk.rst
 release 1.5, top, 11cf6dd            GDS, sign-off    +4.4      0       +4.8     0         0      die 93,312      release-1.5.rst
+lane, DRC seeds 1 to 29, 11cf6dd     DRC only         n/a       n/a     n/a      n/a       0      die 13,243      drc-coverage.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================

@@ -1,0 +1,94 @@
+DRC window coverage
+===================
+
+On ASAP7 the drc check of ``signoff`` runs the flow's KLayout deck (258 rules) on square windows of about 10 um, not on the whole GDS. The die is divided into a grid of such windows, and each run draws 36 of them or a fifth of them, whichever is more. The draw is set by the run's seed and favours the windows that hold more signal wire. Each window is cut with every shape that touches it and its 0.6 um margin kept whole, and a marker counts when it touches the window. Markers of the rules that stock blocks also break are counted apart and not judged. Every run says how many windows it checked, as the lane's sign-off run of release 1.5 did:
+
+::
+
+    note: the deck ran on 36 of the die's 150 windows; --seed draws others
+    note: 22394 markers lie in 15 rules that stock blocks break too, and are not judged
+
+==========  ====================  ===============================  ================================
+Level       Die (um)              Windows                          Drawn by each run
+==========  ====================  ===============================  ================================
+lane        140.94 x 93.96        150, 15 columns by 10 rows       36
+top         216.00 x 432.00       968                              194
+==========  ====================  ===============================  ================================
+
+A window of the lane is 9.396 um square. Below, column 0 is the west edge and row 0 the south edge. The windows that a run checked are read from its ``drc`` folder, where ``windowN.gds`` holds the shapes cut for one window. That window is the only one of the grid whose margin every shape of the file touches, apart from the tap cell that the check adds.
+
+Lane
+----
+
+The lane's GDS is that of release 1.5 (commit 11cf6dd, sha256 ``c5f0331f...``), whose database equals release 1.4's and which release 1.6 keeps, so every run below counts for all three releases. The release's own sign-off run drew the windows of the default seed. Seeds 1 to 29 were then run one after another in a clone of main from commit 001dae0 on, with ``build/`` linked to release 1.5's build folder, on four cores:
+
+::
+
+    signoff run signoff/spmv_lane.toml --only drc --seed N -j 4 --out build/signoff/lane-drc-seed-N
+
+No commit in that span changes an input of the check (the lane's GDS and database and ``designs/spmv_lane.json``), and every ``report.json`` names the same GDS. Each run ended SIGNOFF PARTIAL with the drc check passed, for example seed 1:
+
+::
+
+    PASS  drc          3 of 3 items passed, 271 s
+            note: the deck ran on 36 of the die's 150 windows; --seed draws others
+            note: 23443 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The minutes are the wall time of each command. The release run's drc took 685 s inside the whole sign-off run, beside the other checks. "New" counts the windows that no earlier row checked, and "Together" the windows checked by that row and every row above it. The stock markers are given with the number of stock rules that they fall in.
+
+======  ========  =======  ===  ==========  =============  ======
+Seed    Minutes   Windows  New  Together    Stock markers  Judged
+======  ========  =======  ===  ==========  =============  ======
+none    11.4           36   36  36, 24.0%   22,394 (15)         0
+1       4.5            36   22  58, 38.7%   23,443 (16)         0
+2       4.7            36   18  76, 50.7%   23,923 (14)         0
+3       4.7            36    6  82, 54.7%   24,397 (16)         0
+4       4.5            36    5  87, 58.0%   22,685 (15)         0
+5       4.5            36    5  92, 61.3%   23,032 (15)         0
+6       4.4            36    6  98, 65.3%   24,151 (14)         0
+7       4.7            36    2  100, 66.7%  22,693 (15)         0
+8       4.3            36    1  101, 67.3%  23,226 (15)         0
+9       4.7            36    1  102, 68.0%  22,979 (14)         0
+10      4.4            36    0  102, 68.0%  22,578 (13)         0
+11      4.6            36    0  102, 68.0%  23,146 (15)         0
+12      4.8            36    1  103, 68.7%  23,580 (16)         0
+13      4.8            36    0  103, 68.7%  22,541 (14)         0
+14      4.5            36    0  103, 68.7%  23,021 (16)         0
+15      4.8            36    1  104, 69.3%  22,816 (14)         0
+16      4.8            36    1  105, 70.0%  22,384 (15)         0
+17      4.8            36    0  105, 70.0%  22,670 (15)         0
+18      4.9            36    0  105, 70.0%  23,190 (15)         0
+19      4.8            36    0  105, 70.0%  22,694 (15)         0
+20      4.8            36    1  106, 70.7%  22,271 (15)         0
+21      5.1            36    1  107, 71.3%  23,348 (13)         0
+22      4.9            36    2  109, 72.7%  23,815 (14)         0
+23      4.5            36    2  111, 74.0%  23,234 (14)         0
+24      4.6            36    2  113, 75.3%  22,962 (14)         0
+25      4.5            36    0  113, 75.3%  22,469 (14)         0
+26      4.7            36    1  114, 76.0%  22,564 (15)         0
+27      5.0            36    2  116, 77.3%  23,253 (15)         0
+28      4.9            36    0  116, 77.3%  23,556 (15)         0
+29      4.5            36    0  116, 77.3%  23,005 (15)         0
+======  ========  =======  ===  ==========  =============  ======
+
+The release run and seeds 1 to 29 together checked 116 of the lane's 150 windows, 77.3%, and no run found a marker outside the stock rules. The stock markers fall in 16 rules in all, most of them in the via arrays under the supply straps (``V4.M5.AUX.2``, ``V5.M6.AUX.2``, ``V2.M3.AUX.2``) and in the kit's cells (``M1.S.2``, ``LIG.S.4-5``). In the map below, ``#`` is a window that at least one run checked and ``.`` one that none did. Row 9 is at the top.
+
+::
+
+    row 9   ....##.#######.
+    row 8   #.#...########.
+    row 7   .##...########.
+    row 6   ..#.###########
+    row 5   ###############
+    row 4   ##############.
+    row 3   ..#..#########.
+    row 2   ..#..##########
+    row 1   .#############.
+    row 0   ###..######.###
+
+The draw favours wire, so the first two seeds added 40 windows and the last 20 seeds added 14. Of the 34 windows that no run checked, 23 lie over the four window macros (columns 0, 1, 3 and 4), 3 over the partial buffer in the north-east corner (column 14, rows 7 to 9), 2 beside the north-east corner of ``u_bank3`` (column 5, rows 7 and 8) and 6 along the edges (columns 2 and 6 in row 9, column 11 in row 0, and column 14 in rows 1, 3 and 4). The memories have no layout in the kit and are checked as their LEF pins, so those windows hold mostly the wires over them and the straps. The 34 windows are not checked by any run, and their DRC is unknown.
+
+Top
+---
+
+The top's sign-off run of release 1.5 checked 194 of its 968 windows and found no marker outside 19 stock rules (270,632 markers, not judged). The run from an empty build folder drew the same 194. The top's GDS changes in release 1.6, so its further seeds will be run on release 1.6's GDS, with the same command on ``signoff/spmv_top.toml``. They have not been run yet.
