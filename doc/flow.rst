@@ -239,9 +239,9 @@ Sign-off
 
 The lane's sign-off run of release 1.5 (commit 11cf6dd, whose lane inputs are those of releases 1.2 to 1.4) reads:
 
-===============================  ===============================================
+===============================  ==================================================
 Item                             Result
-===============================  ===============================================
+===============================  ==================================================
 setup WNS, func, SS / TT / FF    +157.5 / +453.0 / +599.4 ps
 hold WNS, func, SS / TT / FF     +12.5 / +13.9 / +0.7 ps
 setup WNS, shift, SS             +4,760.7 ps
@@ -249,10 +249,13 @@ hold WNS, shift, FF              +0.7 ps
 TNS                              0 in both modes and at every corner
 port skew, clock slew            30.9 ps, 37.8 ps
 static IR drop                   0.605% VSS, 0.406% VDD
-DRC, routing, LVS                clean
+DRC                              no marker beyond stock rules in 36 of 150 windows
+routing, LVS                     clean
 power, sustained workload        49.0 mW, 43.4 mW of it in the memories
 verdict                          SIGNOFF PASS, 27 checks passed
-===============================  ===============================================
+===============================  ==================================================
+
+The DRC check runs the deck's 258 rules on a drawn share of the die's 10 um windows and does not judge the markers of the 15 rules that stock blocks also break (22,394 in the windows drawn). The other windows are not checked by the sign-off run. Seeds 1 to 29 on the same GDS bring the windows checked to 116 of the 150 and found no judged marker either (*DRC window coverage*).
 
 The memories' timing views are typical only, so every slack that touches them is an estimate. An earlier lane, built before the RTL freeze, read +241 ps of setup at SS and left ``rtl`` open, since synthesis dropped a constant bit of the multiplier's stage-5 carry-save row; the frozen RTL drops that bit itself (*RTL freeze*).
 

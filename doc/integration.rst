@@ -3,7 +3,7 @@ Roding-SpMV integration notes
 
 The engine is delivered as the hardened block ``spmv_top`` (216.00 x 432.00 um), which contains four copies of the hardened partition ``spmv_lane`` (140.94 x 93.96 um). The accelerator places 32 engines beside its HBM stacks. These notes give what the chip level needs to place, feed, clock, reset, test and time one engine. The ports and their protocol are specified in *Roding-SpMV interface*.
 
-Both levels are signed off: on release 1.5 (commit 11cf6dd) the lane's and the top's whole sign-off runs end SIGNOFF PASS, and the project's target scripts, flat timing across both levels included, pass (*Release 1.5*). Every figure below names the run that gave it, and all of them come from the lane and top routed from the RTL frozen at commit 0a1aaa6.
+Both levels are signed off: on release 1.5 (commit 11cf6dd) the lane's and the top's whole sign-off runs end SIGNOFF PASS, and the project's target scripts, flat timing across both levels included, pass (*Release 1.5*). Their DRC checks cover a drawn share of each die's 10 um windows, 36 of the lane's 150 and 194 of the top's 968, and 29 further seeds on the lane's GDS bring its windows checked to 116 of 150 (*DRC window coverage*). Every figure below names the run that gave it, and all of them come from the lane and top routed from the RTL frozen at commit 0a1aaa6.
 
 Hand-off views
 --------------

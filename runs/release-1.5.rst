@@ -36,7 +36,7 @@ lane, ``make lane-signoff`` (recorded)      SIGNOFF PASS, 27 checks passed
 top, ``make top-signoff`` (recorded)        SIGNOFF PASS, 28 checks passed
 ==========================================  =============================================================
 
-In both runs the lock check had no lock to compare in the clone, record writes and does not compare in a recorded run, and frozen, antenna, rebuilt and faults had nothing to judge. The lane's figures equal those of release 1.4 but for the simulation's wall time. The top's items, against release 1.4:
+In both runs the lock check had no lock to compare in the clone, record writes and does not compare in a recorded run, and frozen, antenna, rebuilt and faults had nothing to judge. The drc check of each run ran the deck's 258 rules on the 10 um windows that it drew, 36 of the lane's 150 and 194 of the top's 968, and the other windows were not checked. In the windows drawn it found no marker outside the 15 rules at the lane and 19 at the top that stock blocks also break, whose 22,394 and 270,632 markers are not judged. Seeds 1 to 29 on the lane's GDS, run after the release, bring the lane's windows checked to 116 of 150 without a judged marker (*DRC window coverage*). The lane's figures equal those of release 1.4 but for the simulation's wall time. The top's items, against release 1.4:
 
 ===================================  ===========================  ===========================
 Item                                 Release 1.4                  Release 1.5
@@ -95,4 +95,4 @@ The earliest sink at SS is a receive register of the collector (``g_lane[3].u_re
 Run from an empty build folder
 ------------------------------
 
-A second ``make signoff SIGNOFF_ARGS=--record`` of 11cf6dd ran from 08:50 in a clone of its own, with ``build/`` linked to an empty folder. Its lane sign-off ended SIGNOFF PASS with 27 checks, and its lane's final database, netlist, abstract and timing views equal release 1.4's byte for byte (the GDS differs in the time stamp of its header). Its top's placement, clock tree, final database and final netlist after both ECO rounds equal those of the run above byte for byte. Its top sign-off, from 12:17 to 13:10, ended SIGNOFF PASS with 28 checks, with every figure equal to the run above but for the simulation's wall time, and the ``runs/signoff.csv`` that it recorded equals this release's. Its target scripts then passed with the same figures as this release's, and the run ended at 14:00 with exit status 0, so the release also stands as built from an empty folder.
+A second ``make signoff SIGNOFF_ARGS=--record`` of 11cf6dd ran from 08:50 in a clone of its own, with ``build/`` linked to an empty folder. Its lane sign-off ended SIGNOFF PASS with 27 checks, its drc on the same 36 windows, and its lane's final database, netlist, abstract and timing views equal release 1.4's byte for byte (the GDS differs in the time stamp of its header). Its top's placement, clock tree, final database and final netlist after both ECO rounds equal those of the run above byte for byte. Its top sign-off, from 12:17 to 13:10, ended SIGNOFF PASS with 28 checks, its drc on the same 194 windows, with every figure equal to the run above but for the simulation's wall time, and the ``runs/signoff.csv`` that it recorded equals this release's. Its target scripts then passed with the same figures as this release's, and the run ended at 14:00 with exit status 0, so the release also stands as built from an empty folder.

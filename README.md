@@ -6,7 +6,7 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed top (216.00 x 432.00 um) of release 1.5 (commit 11cf6dd) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
 
-Both levels are signed off: release 1.5 (commit 11cf6dd, runs/release-1.5.rst) ends **SIGNOFF PASS** at `spmv_lane` (27 checks) and at `spmv_top` (28 checks), and every project script passes on it, flat timing included. It was built by `make signoff SIGNOFF_ARGS=--record` in a clean clone whose `build/` held a copy of release 1.4's build folder, so the lane and the top up to its clock tree, whose inputs are unchanged, were kept, and the top was built again from global routing. A second `make signoff` of the same commit from an empty build folder made the same lane and the same final top database, byte for byte, and its sign-off runs and target scripts passed with the same figures. Release 1.5 adds the last request of the clock design: the trunks through the channel and the repeaters to the lanes' `clk` pins, 44 nets, route with a non-default rule of double spacing, while the trees below them route at the default rule (doc/flow_top.rst); double width is not possible on M4 to M7, whose width tables skip from 0.024 um to 0.12 um and from 0.032 um to 0.16 um. The top's sign-off reads setup +4.4 ps at SS, hold +4.8 ps at FF, port skew 19.0, 25.4 and 31.1 ps at SS, TT and FF against 62.5, no slew over the limit and IR drop 1.470% and 1.580% against 1.7%. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 86.8, 80.6 and 78.9 ps at SS, TT and FF against 100 ps. Closed: every sign-off check at both levels, flat timing and skew across the hierarchy, and every target below. Open: nothing; signoff/pending and tb/pending are empty and removed. The one known deviation is the pair of locked size limits that misstate the requirements (below), which the design passes. Release 1.4 (commit 2b7fdc6, runs/release-1.4.rst), built from an empty folder, signed off both levels before the rule was kept. The records are in runs/, with their table in runs/runs.rst.
+Both levels are signed off: release 1.5 (commit 11cf6dd, runs/release-1.5.rst) ends **SIGNOFF PASS** at `spmv_lane` (27 checks) and at `spmv_top` (28 checks), and every project script passes on it, flat timing included. It was built by `make signoff SIGNOFF_ARGS=--record` in a clean clone whose `build/` held a copy of release 1.4's build folder, so the lane and the top up to its clock tree, whose inputs are unchanged, were kept, and the top was built again from global routing. A second `make signoff` of the same commit from an empty build folder made the same lane and the same final top database, byte for byte, and its sign-off runs and target scripts passed with the same figures. Release 1.5 adds the last request of the clock design: the trunks through the channel and the repeaters to the lanes' `clk` pins, 44 nets, route with a non-default rule of double spacing, while the trees below them route at the default rule (doc/flow_top.rst); double width is not possible on M4 to M7, whose width tables skip from 0.024 um to 0.12 um and from 0.032 um to 0.16 um. The top's sign-off reads setup +4.4 ps at SS, hold +4.8 ps at FF, port skew 19.0, 25.4 and 31.1 ps at SS, TT and FF against 62.5, no slew over the limit and IR drop 1.470% and 1.580% against 1.7%. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 86.8, 80.6 and 78.9 ps at SS, TT and FF against 100 ps. Closed: every sign-off check at both levels, flat timing and skew across the hierarchy, and every target below, where DRC covers only the 10 um windows that the runs drew (36 of the lane's 150 and 194 of the top's 968, and 116 of the lane's with 29 more seeds in runs/drc-coverage.rst). Open: nothing; signoff/pending and tb/pending are empty and removed. The one known deviation is the pair of locked size limits that misstate the requirements (below), which the design passes. Release 1.4 (commit 2b7fdc6, runs/release-1.4.rst), built from an empty folder, signed off both levels before the rule was kept. The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
 
