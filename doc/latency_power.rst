@@ -88,32 +88,30 @@ release 1.5, 11cf6dd                           3.131       86.684      3.6%     
 
 The SS figure of 5bdacae was made at commit 812b934 on that build's dumps (5.407 mW against 69.129 mW). From 5bdacae to release 1.5 the idle clock group rose from 0.987 to 1.991 mW, with the clock trunks and the delay buffers that now stand ahead of the root gates on the free clock. Their share of the rise was not measured cell by cell.
 
-The clocked flops and the gated share below were measured at commit 8f653a0, on the routed top of that time. The clocked flops were not counted again on release 1.5, whose own target scripts read a gated share of 90.5% in the lane, 96.9% at the top and 98.8% for the engine (*Release 1.5*, section Figures).
-
-``make idle-clocked`` (``scripts/idle_clocked.py``, at commit 8f653a0) counts, in the idle dump, every flop, clock gate and memory whose clock pin toggles:
+``make idle-clocked`` (``scripts/idle_clocked.py``) counts, in the idle dump, every flop, clock gate and memory whose clock pin toggles. On the idle dump of release 1.5, run at commit 8a626f0, it finds:
 
 =========================  ======  ==================================================================
 Unit                       Flops   Clocked in idle because
 =========================  ======  ==================================================================
 ``u_regport``              181     the register port's ``reg_clk`` side and its synchronizers and control on ``clk`` are not gated
-``u_gate_ctrl``            25      the root gates' enables come from flops on the early branch beside the gates
+``u_gate_ctrl``            33      the root gates' enables come from flops on the early branch beside the gates
 ``u_vecload``              9       the vector broadcast's beat counter and input register flags run ahead of its root gate
 ``u_resets``               8       the reset synchronizers
 ``u_inbuf``                1       the input register's valid flag, which opens the input buffer's gate
 =========================  ======  ==================================================================
 
-That is 224 of the engine's 20,155 flops. None of the 339 clock gates (179 in the top and 40 in each lane) passes a clock edge in the idle window, and no memory is clocked, so every lane flop and every flop behind a unit gate is stopped.
+That is 232 of the engine's 20,163 flops. None of the 339 clock gates (179 in the top and 40 in each lane) passes a clock edge in the idle window, and no memory is clocked, so every lane flop and every flop behind a unit gate is stopped. At commit 8f653a0, on the routed top of that time, the count was 224 of 20,155, with 25 in ``u_gate_ctrl``.
 
-``make target-gating`` (``scripts/target_clock_gating.py``), run on the routed databases at commit 8f653a0, finds the clock-gated share of flops:
+``make target-gating`` (``scripts/target_clock_gating.py``) on the routed databases of release 1.5, run at the same commit, finds the clock-gated share of flops:
 
 =====================  =========================  ======  ========
 Level                  Flops behind a clock gate  Share   Limit
 =====================  =========================  ======  ========
 lane                   2,854 of 3,154             90.5%   85%
-top                    7,315 of 7,539             97.0%   85%
-engine                 19,931 of 20,155           98.9%   85%
+top                    7,315 of 7,547             96.9%   85%
+engine                 19,931 of 20,163           98.8%   85%
 =====================  =========================  ======  ========
 
-The engine counts every lane flop as gated, because each lane's ``clk`` pin is driven by its root gate. The 224 ungated flops are exactly those clocked in idle.
+The engine counts every lane flop as gated, because each lane's ``clk`` pin is driven by its root gate. The top's 232 ungated flops are as many as the flops clocked in idle. The shares equal those of the release's own ``make signoff`` run.
 
 Both scripts of this note were seen to fail. ``scripts/idle_clocked.py`` stops on a dump without the engine's scope and on a file that is not a dump. ``scripts/idle_power_corner.py`` stops when a SPEF file of the corner is missing, and it gives FAIL at 100.0% when the full-load dump is read as the idle one.
