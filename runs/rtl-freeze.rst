@@ -27,6 +27,10 @@ every root gate's enable taken from a     top sign-off of the routed frozen RTL,
 flop in ``spmv_gate_ctrl`` (bd4efe2,      setup -19.9 ps at SS on 12 endpoints, all from   not yet rebuilt from it
 comments in c032ec3)                      ``u_collect/u_output/matrix_sent`` into
                                           ``u_gate_collect/u_icg/ENA``
+``ERROR`` bit 3, ``NONFINITE`` (001dae0)  the requirement of a sticky flag for a row       bench, mutants and coverage below; the
+                                          result that is infinite or NaN (Roding-SpMV      routed top is changed by the functional
+                                          interface, section Register port), kept as       ECO of release 1.6
+                                          ``eco/nonfinite/rtl.patch``
 ========================================  ===============================================  ==========================================
 
 Root gate enables from flops
@@ -107,3 +111,11 @@ Not run
 ~~~~~~~
 
 The physical flow was not run on the changed RTL, so the setup slack into the root gates, the enable flops' placement and the clock tree around them are not measured yet. ``flow/top/clock_align.tcl`` will align the enable flops with the core flops as it does every ``u_gate_ctrl`` register. A Yosys synthesis of ``spmv_gate_ctrl`` alone, against the kit's sequential Liberty, maps the nine enable flops to ``DFFASRHQNx1`` and the rest to plain flops. The unit bench ``tests/unit/top`` (``tb_vecload``) connects the gate control by its former ports and no longer elaborates (``port scan_en is not a port of u_gate_ctrl``). It was not updated. The survivor table of *Roding-SpMV verification* still names the freeze's two gate control survivors.
+
+Non-finite result flag
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 sets ``ERROR`` bit 3 when the engine sends a row result whose exponent is all ones, an infinity or a NaN of either sign. The change touches three files of ``rtl/top`` and no file of the lane. It is kept as a patch, ``eco/nonfinite/rtl.patch``, which ``make eco-rtl`` applies to a copy of ``rtl/`` in ``build/eco/rtl``, so that ``rtl/`` stays release 1.5's and ``make top-eco`` still rebuilds release 1.5's top, the start of the ECO. The patch adds one register, ``u_collect/u_output/nonfinite_sent``, set on the edge after a non-closing result beat is taken with an exponent of all ones, alike to ``row_sent``, and gives ``u_regport/u_core/error_flags[3]`` the same set-against-clear rule as bits 0 to 2: a set in the cycle of a write of one to the bit wins.
+
+The checks on the changed RTL are recorded in *Non-finite flag bench*: the bench's run ``nonfinite`` and its reads of ``ERROR`` in the random runs against the model pass on the changed RTL and fail on release 1.5's; the unit tests of the register port and the collector check the flag and its source; mutants and coverage at both levels are unchanged (lane 27 of 30 and 19 of 20, 99.5% and 99.4%; top 29 of 30 and 17 of 20, 99.2% and 99.2%). The layout is changed by the functional ECO on release 1.5's routed top, whose equivalence with the synthesised changed RTL and whose frozen placement and clock tree are checked by sign-off (*Top functional ECO: the non-finite flag* and *Release 1.6*).
+

@@ -48,4 +48,6 @@ release 1.5, top, 11cf6dd            GDS, sign-off    +4.4      0       +4.8    
 release 1.6 bench, release 1.5 RTL   bench, 4 fail    n/a       n/a     n/a      n/a       n/a    n/a             nonfinite-bench.rst
 release 1.6 bench and mutants        bench, mutants   n/a       n/a     n/a      n/a       n/a    n/a             nonfinite-bench.rst
 lane, DRC seeds 1 to 29, 11cf6dd     DRC only         n/a       n/a     n/a      n/a       0      die 13,243      drc-coverage.rst
+top, functional ECO 1, f0786eb       ECO, sign-off    n/a       n/a     n/a      0         n/a    die 93,312      top-eco-func.rst
+top, functional ECO 2, 87d6e58       ECO, sign-off    +4.4      0       +3.3     0         n/a    die 93,312      top-eco-func.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
