@@ -45,13 +45,15 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs `signoff
 |---|---|
 | `make lane-synth`, `lane-floorplan`, `lane-place` | the lane's flow, stage by stage, each from the last saved database |
 | `make lane-cts`, `lane-route`, `lane-final`, `lane-views`, `lane-signoff` | the lane to GDS, its hand-off views and its sign-off run |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-eco`, `top-views`, `top-signoff` | the top's flow against the lane's views, its two ECO rounds, its hand-off views and its sign-off run |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top's flow against the lane's views from `rtl/` (release 1.5's RTL) and its two ECO rounds: release 1.5's final top, the start of the functional ECO |
+| `make eco-rtl`, `top-func-synth`, `top-eco-func` | release 1.6's RTL (`eco/nonfinite/rtl.patch` on a copy of `rtl/` in `build/eco/rtl`), its synthesis, and the functional ECO on release 1.5's routed top (doc/flow_top.rst, section Functional ECO) |
+| `make top-views`, `top-signoff` | the final top's hand-off views and its sign-off run |
 | `make top-power-sources` | the bump points of the top's power grid into its sign-off configuration |
 | `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC with a checksum manifest in `build/handoff` |
 | `make gather-latency-netlist`, `idle-clocked`, `idle-power-ss` | the gather latency on the lane's final netlist, what stays clocked in idle, and the power ratio at SS |
 | `make pictures` | the layout pictures in `doc/images` from the flow's final images |
 | `make targets` | the project's own target scripts on both final layouts |
-| `make signoff` | every level from a clean checkout to GDS, the top's ECO, both sign-off runs, then the target scripts |
+| `make signoff` | every level from a clean checkout to GDS, the top's two ECO rounds and the functional ECO, both sign-off runs, then the target scripts |
 | `make test` | model tests, gather latency, four-state reset check |
 | `make model` | the two Murphi models of the window handover |
 | `make ci` | the CI checks |
@@ -63,6 +65,7 @@ A stage reruns when the content of its inputs changes. `build/` holds every resu
 | Folder | Holds |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `lane/`, `top/` |
+| `eco/` | RTL patches of functional ECOs: `nonfinite/rtl.patch`, release 1.6's change to `rtl/top` |
 | `tb/`, `tests/` | the top-level bench, own macro models, project tests and generated cases |
 | `model/` | the bit-exact Python reference model and the case generator |
 | `murphi/` | the protocol models |
