@@ -120,14 +120,14 @@ VDD    0.406%              1.575%              1.981%               ``u_collect/
 VSS    0.605%              1.486%              2.091%               ``u_lane0``
 =====  ==================  ==================  ===================  =================
 
-The lane's figures are from its sign-off run, the top's from its own, and the sums from ``make target-ir`` on both. They were measured with the 12 um M9 straps, and the change to strap groups needs a new top run before they stand for the delivered grid.
+The lane's figures are from its sign-off run, the top's from its own, and the sums from ``make target-ir`` on both. They were measured with the 12 um M9 straps, and the change to strap groups needs a new top run before they stand for the delivered grid. The table is from the runs of the routed design before release 1.0 (commit 2832fe6) and has not been redone since; release 1.5's sums, with the strap groups, are in section Figures to hold at the chip.
 
 Clocks
 ------
 
 ``clk`` (1.25 ns) and ``reg_clk`` (10 ns) are asynchronous, and the engine's only paths between them are the register port's synchronized handshake and the core reset's synchronizer into the ``reg_clk`` domain. The clock root and the root gates of the lanes and top units stand at ``clk`` on the east edge. The top's tree drives each lane's ``clk`` pin from its root gate, and the lane's own tree carries it on to the lane's flops.
 
-The insertion delays below are rising-edge figures in ps. The minimum and maximum are the clock tree paths of the timing models that ``make handoff`` delivers. The mean is the sign-off run's mean clock arrival at the level's port registers, from which its port budgets count. It is taken with the sign-off run's parasitics and derates, so it can lie above the model's maximum, as for ``reg_clk`` at SS.
+The insertion delays below are rising-edge figures in ps. The minimum and maximum are the clock tree paths of the timing models that ``make handoff`` delivers. The mean is the sign-off run's mean clock arrival at the level's port registers, from which its port budgets count. It is taken with the sign-off run's parasitics and derates, so it can lie above the model's maximum, as for ``reg_clk`` at SS. The table is from the views and sign-off runs of the routed design before release 1.0 (commit 2832fe6) and has not been redone since; the clock trees of later releases differ, so the figures of the hand-off views that ``make handoff`` delivers are the ones to read.
 
 ======  =============================  =============================  ================================
 Corner  Lane ``clk``: min, max, mean   Top ``clk``: min, max, mean    Top ``reg_clk``: min, max, mean
@@ -137,7 +137,7 @@ TT      172.1, 228.3, 201.8            348.6, 614.8, 483.0            96.6, 111.
 FF      139.5, 188.7, 161.4            280.9, 524.4, 389.3            76.7, 88.5, 87.6
 ======  =============================  =============================  ================================
 
-The chip's registers that drive or sample the engine's ports must be balanced against the top's mean arrival, because the port budgets below start there. The spread of the top's ``clk`` model (312 ps at SS) includes the lanes' flops behind the root gates. It is the spread that the specification's skew limit of 100 ps across the hierarchy addresses, and the engine does not meet that limit yet.
+The chip's registers that drive or sample the engine's ports must be balanced against the top's mean arrival, because the port budgets below start there. The spread of the top's ``clk`` model (312 ps at SS) includes the lanes' flops behind the root gates. It is the spread that the specification's skew limit of 100 ps across the hierarchy addresses. That figure is of the design before release 1.0; release 1.5 meets the limit with 86.8 ps at SS (section Figures to hold at the chip).
 
 Port budgets and drivers
 ------------------------
@@ -201,16 +201,18 @@ Figures to hold at the chip
      - Engine's figure and run
    * - clock
      - ``clk`` at 1.25 ns at SS (0.63 V, 100 C) and ``reg_clk`` at 10 ns
-     - top setup -19.9 ps at SS and hold -6.4 ps at FF (top sign-off run), lane setup +157.5 ps and hold +0.7 ps (lane sign-off run)
+     - top setup +4.4 ps at SS and hold +4.8 ps at FF (top sign-off run of release 1.5), lane setup +157.5 ps and hold +0.7 ps (lane sign-off run of release 1.5, and of release 1.6's run from an empty folder); flat setup +4.4 ps at SS and hold +0.7 ps at FF (``make target-flat-timing``, release 1.5)
    * - skew
-     - the chip's registers at the engine's ports balanced against the top's mean ``clk`` arrival (651.5 ps at SS)
-     - top port-register skew 100.9 to 115.5 ps at SS, TT and FF against 62.5 ps (top sign-off run), and 600.5 ps across the hierarchy flat at SS against the specification's 100 ps (``make target-flat-timing``)
+     - the chip's registers at the engine's ports balanced against the top's mean ``clk`` arrival at its port registers (section Clocks)
+     - top port-register skew 19.0, 25.4 and 31.1 ps at SS, TT and FF against 62.5 ps (top sign-off run of release 1.5), and a flat ``clk`` sink skew of 86.8, 80.6 and 78.9 ps at SS, TT and FF against the specification's 100 ps (``make target-flat-timing``, release 1.5)
    * - IR drop
      - the nominal supply at the bumps, since the engine's 2.5% counts from there
-     - 1.981% on VDD and 2.091% on VSS (``make target-ir`` on both sign-off runs)
+     - 1.875% on VDD and 2.185% on VSS (``make target-ir`` on both sign-off runs of release 1.5)
    * - idle power
      - the streams stalled with ``TVALID`` low and the clocks running
-     - standard cells 1.813 mW idle and 80.732 mW at full load, 2.2% at TT (``make target-power``), and 5.407 mW against 69.129 mW, 7.8% at SS (``make idle-power-ss``)
+     - standard cells 3.131 mW idle and 86.684 mW at full load, 3.6% at TT (``make target-power``, release 1.5), and 6.526 mW against 73.899 mW, 8.8% at SS (``make idle-power-ss`` on release 1.5's dumps)
+
+The figures of this table are release 1.5's, the signed-off release; its runs are recorded in *Release 1.5*. Release 1.6 changes the top only by the functional ECO, and its figures take their place when its release run has ended.
 
 The idle power, the clocks that run while the engine is idle and the gated-flop share are derived in *Roding-SpMV gather latency and idle power*.
 

@@ -64,7 +64,21 @@ The worst paths through the patch's cells, on sign-off's parasitics (``scripts/p
 Before and after
 ----------------
 
-FIGURES
+The flow's own timing report of the stage's final database (``6_report``, placement-stage parasitics of the flow, not sign-off's) against that of release 1.5's final top in the same build folder:
+
+=====================================  ==================  ==================
+Figure                                 Release 1.5         Trial 2
+=====================================  ==================  ==================
+setup, SS                              +4.4 ps             +4.4 ps
+hold, FF                               +3.4 ps             +3.3 ps
+cells added                            n/a                 12 (1 flop)
+cells removed                          n/a                 2
+start cells moved                      n/a                 0
+nets routed again                      n/a                 45
+detailed routing violations at end     0                   0
+=====================================  ==================  ==================
+
+Trial 2's top sign-off run was stopped in its drc check, after every check that had ended had passed, so it wrote no ``report.json``: its sign-off figures (setup, hold, skew, IR drop, power, cells, wire) and its frozen counts by kind are not recorded here. They come from release 1.6's own run (*Release 1.6*).
 
 Not checked
 -----------
