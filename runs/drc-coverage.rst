@@ -15,7 +15,7 @@ lane        140.94 x 93.96        150, 15 columns by 10 rows       36
 top         216.00 x 432.00       968                              194
 ==========  ====================  ===============================  ================================
 
-A window of the lane is 9.396 um square. Below, column 0 is the west edge and row 0 the south edge. The windows that a run checked are read from its ``drc`` folder, where ``windowN.gds`` holds the shapes cut for one window. That window is the only one of the grid whose margin every shape of the file touches, apart from the tap cell that the check adds.
+A window of the lane is 9.396 um square. Below, column 0 is the west edge and row 0 the south edge. The windows that a run checked are read from its ``drc`` folder, where ``windowN.gds`` holds the shapes cut for one window. That window is the only one of the grid whose margin every shape of the file touches, apart from the tap cell that the check adds. ``scripts/probes/drc_windows.py`` does this count; the lane's table below was counted before that script was written, by the same rule.
 
 Lane
 ----
@@ -91,4 +91,4 @@ The draw favours wire, so the first two seeds added 40 windows and the last 20 s
 Top
 ---
 
-The top's sign-off run of release 1.5 checked 194 of its 968 windows and found no marker outside 19 stock rules (270,632 markers, not judged). The run from an empty build folder drew the same 194. The top's GDS changes in release 1.6, so its further seeds will be run on release 1.6's GDS, with the same command on ``signoff/spmv_top.toml``. They have not been run yet.
+The top's sign-off run of release 1.5 checked 194 of its 968 windows and found no marker outside 19 stock rules (270,632 markers, not judged). The run from an empty build folder drew the same 194. The top's GDS changes in release 1.6, so its further seeds are to be run on release 1.6's GDS, with the same command on ``signoff/spmv_top.toml`` and each with its own output folder, and counted with ``scripts/probes/drc_windows.py``, which lists the windows of each run's ``drc`` folder, the share that the runs checked together and a map. They have not been run: release 1.6's run from an empty build folder was stopped before its functional ECO, so no GDS of release 1.6's top exists yet (*Release 1.6*).
