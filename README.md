@@ -6,7 +6,9 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed top (216.00 x 432.00 um) of release 1.5 (commit 11cf6dd) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
 
-Both levels are signed off: release 1.5 (commit 11cf6dd, runs/release-1.5.rst) ends **SIGNOFF PASS** at `spmv_lane` (27 checks) and at `spmv_top` (28 checks), and every project script passes on it, flat timing included. It was built by `make signoff SIGNOFF_ARGS=--record` in a clean clone whose `build/` held a copy of release 1.4's build folder, so the lane and the top up to its clock tree, whose inputs are unchanged, were kept, and the top was built again from global routing. A second `make signoff` of the same commit from an empty build folder made the same lane and the same final top database, byte for byte, and its sign-off runs and target scripts passed with the same figures. Release 1.5 adds the last request of the clock design: the trunks through the channel and the repeaters to the lanes' `clk` pins, 44 nets, route with a non-default rule of double spacing, while the trees below them route at the default rule (doc/flow_top.rst); double width is not possible on M4 to M7, whose width tables skip from 0.024 um to 0.12 um and from 0.032 um to 0.16 um. The top's sign-off reads setup +4.4 ps at SS, hold +4.8 ps at FF, port skew 19.0, 25.4 and 31.1 ps at SS, TT and FF against 62.5, no slew over the limit and IR drop 1.470% and 1.580% against 1.7%. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 86.8, 80.6 and 78.9 ps at SS, TT and FF against 100 ps. Closed: every sign-off check at both levels, flat timing and skew across the hierarchy, and every target below, where DRC covers only the 10 um windows that the runs drew (36 of the lane's 150 and 194 of the top's 968, and 116 of the lane's with 29 more seeds in runs/drc-coverage.rst). Open: nothing; signoff/pending and tb/pending are empty and removed. The one known deviation is the pair of locked size limits that misstate the requirements (below), which the design passes. Release 1.4 (commit 2b7fdc6, runs/release-1.4.rst), built from an empty folder, signed off both levels before the rule was kept. The records are in runs/, with their table in runs/runs.rst.
+Release 1.5 (commit 11cf6dd, runs/release-1.5.rst) is the signed-off design. Release 1.6, open, adds `ERROR` bit 3, `NONFINITE`, a sticky flag of row results that are infinite or NaN (doc/interface.rst), by a functional ECO on release 1.5's routed top: `rtl/` stays release 1.5's, the change is `eco/nonfinite/rtl.patch`, and `make top-eco-func` adds the patch computed from the two synthesised netlists to release 1.5's final top, keeping every placed cell (doc/flow_top.rst, section Functional ECO). In the trial of the ECO at 87d6e58 (runs/top-eco-func.rst) the patch was one scan flop, 11 gates and 5 repeaters, with two dead cells removed and 45 nets routed again; the lane's sign-off with release 1.6's bench ended SIGNOFF PASS, and the top's sign-off passed every check that ended, `frozen` and `equiv` among them, before it was stopped in its drc check. Release 1.6's run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder, at 9bba34e (runs/release-1.6.rst), signed off the lane (SIGNOFF PASS, 28 checks, and `signoff run --release` SIGNOFF PASS, 29 checks, its figures equal to release 1.5's recorded ones) and rebuilt release 1.5's top, equal byte for byte to a build of 11cf6dd up to its final database before the ECO rounds; it was stopped in the functional ECO's patch round, before the top's sign-off, since a whole run would take an estimated eight to nine hours on the machine of this run, and it continues in the same build folder. Until that run ends SIGNOFF PASS at both levels, release 1.6 is not signed off, and the figures below are release 1.5's.
+
+Release 1.5 ends **SIGNOFF PASS** at `spmv_lane` (27 checks) and at `spmv_top` (28 checks), and every project script passes on it, flat timing included. It was built by `make signoff SIGNOFF_ARGS=--record` in a clean clone whose `build/` held a copy of release 1.4's build folder, so the lane and the top up to its clock tree, whose inputs are unchanged, were kept, and the top was built again from global routing. A second `make signoff` of the same commit from an empty build folder made the same lane and the same final top database, byte for byte, and its sign-off runs and target scripts passed with the same figures. To build it, check out 11cf6dd and run `make signoff`; on release 1.6's commits `make top-eco` builds the same final top, the start of the ECO. Release 1.5 adds the last request of the clock design: the trunks through the channel and the repeaters to the lanes' `clk` pins, 44 nets, route with a non-default rule of double spacing, while the trees below them route at the default rule (doc/flow_top.rst); double width is not possible on M4 to M7, whose width tables skip from 0.024 um to 0.12 um and from 0.032 um to 0.16 um. The top's sign-off reads setup +4.4 ps at SS, hold +4.8 ps at FF, port skew 19.0, 25.4 and 31.1 ps at SS, TT and FF against 62.5, no slew over the limit and IR drop 1.470% and 1.580% against 1.7%. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 86.8, 80.6 and 78.9 ps at SS, TT and FF against 100 ps. Closed in release 1.5: every sign-off check at both levels, flat timing and skew across the hierarchy, and every target below, where DRC covers only the 10 um windows that the runs drew (36 of the lane's 150 and 194 of the top's 968, and 116 of the lane's with 29 more seeds in runs/drc-coverage.rst). Open: release 1.6 as above; signoff/pending and tb/pending are empty and removed. The one known deviation is the pair of locked size limits that misstate the requirements (below), which the design passes. Release 1.4 (commit 2b7fdc6, runs/release-1.4.rst), built from an empty folder, signed off both levels before the rule was kept. The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
 
@@ -18,8 +20,8 @@ Both levels are signed off: release 1.5 (commit 11cf6dd, runs/release-1.5.rst) e
 | Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts`, release 1.5, 11cf6dd |
 | Lane size | about 26,000 cells | 26,309 synthesized, 24,387 routed without buffers and ties | lane sign-off run, 5bdacae |
 | Top size | about 31,000 cells (plan) | 31,273 synthesized, 52,364 placed after the ECO | top sign-off run of release 1.5, 11cf6dd |
-| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | lane and top sign-off runs of release 1.5, 11cf6dd |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | lane and top sign-off runs of release 1.5, 11cf6dd |
+| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | lane and top sign-off runs of release 1.5, 11cf6dd; the same on release 1.6's RTL with its bench (`signoff run --only lock,design,bench,mutants,coverage`, 75e1636, runs/nonfinite-bench.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | lane and top sign-off runs of release 1.5, 11cf6dd; the same on release 1.6's RTL with its bench (`signoff run --only lock,design,bench,mutants,coverage`, 75e1636, runs/nonfinite-bench.rst) |
 | Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both sign-off runs of release 1.5 |
 | SLVT share | at most 32% | lane 23.3%, top 11.1%, chip 19.5% (routed) | `scripts/target_slvt.py`, release 1.5, 11cf6dd |
 | Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, release 1.5, 11cf6dd |
