@@ -8,7 +8,7 @@ The routed top (216.00 x 432.00 um) of release 1.5 (commit 11cf6dd) after its tw
 
 Release 1.5 (commit 11cf6dd, runs/release-1.5.rst) is the signed-off design. Release 1.6, open, adds `ERROR` bit 3, `NONFINITE`, a sticky flag of row results that are infinite or NaN (doc/interface.rst), by a functional ECO on release 1.5's routed top: `rtl/` stays release 1.5's, the change is `eco/nonfinite/rtl.patch`, and `make top-eco-func` adds the patch computed from the two synthesised netlists to release 1.5's final top, keeping every placed cell (doc/flow_top.rst, section Functional ECO). In the trial of the ECO at 87d6e58 (runs/top-eco-func.rst) the patch was one scan flop, 11 gates and 5 repeaters, with two dead cells removed and 45 nets routed again; the lane's sign-off with release 1.6's bench ended SIGNOFF PASS, and the top's sign-off passed every check that ended, `frozen` and `equiv` among them, before it was stopped in its drc check. Release 1.6's run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder, at 9bba34e (runs/release-1.6.rst), signed off the lane (SIGNOFF PASS, 28 checks, and `signoff run --release` SIGNOFF PASS, 29 checks, its figures equal to release 1.5's recorded ones) and rebuilt release 1.5's top, equal byte for byte to a build of 11cf6dd up to its final database before the ECO rounds; it was stopped in the functional ECO's patch round, before the top's sign-off, since a whole run would take an estimated eight to nine hours on the machine of this run, and it continues in the same build folder. Until that run ends SIGNOFF PASS at both levels, release 1.6 is not signed off, and the figures below are release 1.5's.
 
-Release 1.5 ends **SIGNOFF PASS** at `spmv_lane` (27 checks) and at `spmv_top` (28 checks), and every project script passes on it, flat timing included. It was built by `make signoff SIGNOFF_ARGS=--record` in a clean clone whose `build/` held a copy of release 1.4's build folder, so the lane and the top up to its clock tree, whose inputs are unchanged, were kept, and the top was built again from global routing. A second `make signoff` of the same commit from an empty build folder made the same lane and the same final top database, byte for byte, and its sign-off runs and target scripts passed with the same figures. To build it, check out 11cf6dd and run `make signoff`; on release 1.6's commits `make top-eco` builds the same final top, the start of the ECO. Release 1.5 adds the last request of the clock design: the trunks through the channel and the repeaters to the lanes' `clk` pins, 44 nets, route with a non-default rule of double spacing, while the trees below them route at the default rule (doc/flow_top.rst); double width is not possible on M4 to M7, whose width tables skip from 0.024 um to 0.12 um and from 0.032 um to 0.16 um. The top's sign-off reads setup +4.4 ps at SS, hold +4.8 ps at FF, port skew 19.0, 25.4 and 31.1 ps at SS, TT and FF against 62.5, no slew over the limit and IR drop 1.470% and 1.580% against 1.7%. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 86.8, 80.6 and 78.9 ps at SS, TT and FF against 100 ps. Closed in release 1.5: every sign-off check at both levels, flat timing and skew across the hierarchy, and every target below, where DRC covers only the 10 um windows that the runs drew (36 of the lane's 150 and 194 of the top's 968, and 116 of the lane's with 29 more seeds in runs/drc-coverage.rst). Open: release 1.6 as above; signoff/pending and tb/pending are empty and removed. The one known deviation is the pair of locked size limits that misstate the requirements (below), which the design passes. Release 1.4 (commit 2b7fdc6, runs/release-1.4.rst), built from an empty folder, signed off both levels before the rule was kept. The records are in runs/, with their table in runs/runs.rst.
+Release 1.5 ends **SIGNOFF PASS** at `spmv_lane` (27 checks) and at `spmv_top` (28 checks), and every project script passes on it, flat timing included. It was built by `make signoff SIGNOFF_ARGS=--record` in a clean clone whose `build/` held a copy of release 1.4's build folder, so the lane and the top up to its clock tree, whose inputs are unchanged, were kept, and the top was built again from global routing. A second `make signoff` of the same commit from an empty build folder made the same lane and the same final top database, byte for byte, and its sign-off runs and target scripts passed with the same figures. To build it, check out 11cf6dd and run `make signoff`; on release 1.6's commits `make top-eco` builds the same final top, the start of the ECO. Release 1.5 adds the last request of the clock design: the trunks through the channel and the repeaters to the lanes' `clk` pins, 44 nets, route with a non-default rule of double spacing, while the trees below them route at the default rule (doc/flow_top.rst); double width is not possible on M4 to M7, whose width tables skip from 0.024 um to 0.12 um and from 0.032 um to 0.16 um. The top's sign-off reads setup +4.4 ps at SS, hold +4.8 ps at FF, port skew 19.0, 25.4 and 31.1 ps at SS, TT and FF against 62.5, no slew over the limit and IR drop 1.470% and 1.580% against 1.7%. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 86.8, 80.6 and 78.9 ps at SS, TT and FF against 100 ps. Closed in release 1.5: every sign-off check at both levels, flat timing and skew across the hierarchy, and every target below, where DRC covers only the 10 um windows that the runs drew (36 of the lane's 150 and 194 of the top's 968, and 116 of the lane's with 29 more seeds in runs/drc-coverage.rst). Open, all of release 1.6 (runs/release-1.6.rst): the rest of its functional ECO in the run from an empty folder, its top's sign-off with `frozen` and `equiv`, `signoff run --release` at the top, flat timing, the scan flush with the new chain lengths, IR and every target script on its top, the DRC seeds on its top's GDS, and the byte comparison of its start database after the two ECO rounds (equal to a build of 11cf6dd up to the final database before them). None of these has failed; they have not run, so signoff/pending and tb/pending, which hold failing items, are empty and removed. The one known deviation is the pair of locked size limits that misstate the requirements (below), which the design passes. Release 1.4 (commit 2b7fdc6, runs/release-1.4.rst), built from an empty folder, signed off both levels before the rule was kept. The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
 
