@@ -1,7 +1,7 @@
 Roding-SpMV gather latency and idle power
 =========================================
 
-Each lane reads the vector entry of a record's column from its window macros in the cycle after issue, and the rebank onto four 256x64 macros put a bank and half select into that read cycle without a spare stage. The clock gates of the engine stop every lane and every top unit when the streams stall. The gather latency below is measured on the RTL frozen at commit 0a1aaa6 and on the lane routed from it, and the idle power on release 1.5 (commit 11cf6dd).
+Each lane reads the vector entry of a record's column from its window macros in the cycle after issue, and the rebank onto four 256x64 macros put a bank and half select into that read cycle without a spare stage. The clock gates of the engine stop every lane and every top unit when the streams stall. The gather latency below is measured on the RTL frozen at commit 0a1aaa6 and on the lane routed from it, and the idle power on release 1.6 (commit 9bba34e).
 
 Gather latency
 --------------
@@ -39,7 +39,7 @@ The bench measures the uncontended latency only. An entry that waits in the FIFO
 Idle and full-load power
 ------------------------
 
-The specification limits the standard-cell power with the streams stalled and the clocks running to 15% of the power at full load. The figures come from ``make target-power`` (``scripts/target_idle_power.py``) in the ``make signoff`` run of release 1.5 (*Release 1.5*, section Figures). It simulates the testbench's sustained workload (``+test=workload``) in Verilator on the routed netlists of both levels, with the lane netlist under each ``u_laneK``, and dumps the activity over each window. OpenSTA then reads each dump with the functional SDC, the kit's Liberty files and the sign-off runs' SPEF files of both levels, and every driver with a load is annotated. The standard-cell power is the total of ``report_power`` less its macro and pad rows.
+The specification limits the standard-cell power with the streams stalled and the clocks running to 15% of the power at full load. The figures come from ``make target-power`` (``scripts/target_idle_power.py``) in the ``make signoff`` run of release 1.6 from an empty build folder (*Release 1.6*, section Figures). It simulates the testbench's sustained workload (``+test=workload``) in Verilator on the routed netlists of both levels, with the lane netlist under each ``u_laneK``, and dumps the activity over each window. OpenSTA then reads each dump with the functional SDC, the kit's Liberty files and the sign-off runs' SPEF files of both levels, and every driver with a load is annotated. The standard-cell power is the total of ``report_power`` less its macro and pad rows.
 
 ==============  =====================  ===============================================================
 Window          Time (ns)              Content
@@ -48,28 +48,24 @@ load            403.8 to 2,278.8       from the first to the last nonzero beat a
 idle            2,579.4 to 4,454.4     as long, from 200 cycles after the last result, with both streams stalled and both clocks running
 ==============  =====================  ===============================================================
 
-The dumps give the activity of 573,100 pins, and 292 pins have none. The simulation has no cell delays, so glitch power is left out.
+The dumps give the activity of 573,152 pins, and 292 pins have none. The simulation has no cell delays, so glitch power is left out.
 
-The specification names no corner for this ratio, and the only corner that it names is the slow corner of the core clock (SS, 0.63 V, 100 C). ``make target-power`` reads at TT (0.70 V, 25 C), as does the sign-off command's power check. ``make idle-power-ss`` (``scripts/idle_power_corner.py``) therefore repeats its two OpenSTA sessions at SS, on the same dumps, with the kit's SS Liberty files and the sign-off runs' SS SPEF files, and holds the ratio to the same limit. Every driver with a load is annotated there too. ``make signoff`` does not run it, so the SS figures of release 1.5 were made afterwards at commit 1f5788d, on that release's dumps and netlists and its sign-off runs' SS SPEF files, with the command of ``make idle-power-ss`` and an output folder of its own::
+The specification names no corner for this ratio, and the only corner that it names is the slow corner of the core clock (SS, 0.63 V, 100 C). ``make target-power`` reads at TT (0.70 V, 25 C), as does the sign-off command's power check. ``make idle-power-ss`` (``scripts/idle_power_corner.py``) therefore repeats its two OpenSTA sessions at SS, on the same dumps, with the kit's SS Liberty files and the sign-off runs' SS SPEF files, and holds the ratio to the same limit. Every driver with a load is annotated there too. ``make signoff`` does not run it, so the SS figures of release 1.6 were made after the target scripts, by ``make idle-power-ss`` in the same clone and build folder, on that run's dumps and netlists and its sign-off runs' SS SPEF files::
 
-    scripts/idle_power_corner.py --run build/targets/idle_power --corner SS --out OUT
+    scripts/idle_power_corner.py --run build/targets/idle_power --corner SS --out build/targets/idle_power_SS
 
 ===================  ===============  ===============  ===============  ===============
 Group (mW)           Load at TT       Idle at TT       Load at SS       Idle at SS
 ===================  ===============  ===============  ===============  ===============
-sequential           20.197           0.271            16.779           0.626
-combinational        43.134           0.869            37.802           3.800
-clock                23.365           1.991            19.328           2.101
-standard cells       86.684           3.131            73.899           6.526
+sequential           20.198           0.271            16.780           0.626
+combinational        43.138           0.870            37.806           3.802
+clock                23.371           1.996            19.332           2.105
+standard cells       86.695           3.137            73.909           6.533
 memories             92.041           3.738            92.041           3.738
 ratio                                 3.6%                              8.8%
 ===================  ===============  ===============  ===============  ===============
 
-On release 1.5 the idle power is 3.131 mW against 86.684 mW at full load at TT, a ratio of 3.6%, and 6.526 mW against 73.899 mW at SS, 8.8%. Both are within the limit of 15%. Leakage makes 0.654 mW of the idle figure at TT and 4.496 mW at SS, where it is taken at 100 C. Most of the rest at TT is the clock network that still runs in idle, ahead of the root gates and on ``reg_clk`` (1.935 mW of internal and switching power in the clock group), and the flops that it clocks (0.223 mW). The memories are not part of the ratio, and their figures rest on the kit's abstract Liberty models, so they are estimates. They have one Liberty model for every corner, so their rows do not change. The SS sessions read the activity of the TT simulation, since the simulation has no cell delays and the switching does not depend on the corner.
-
-.. note::
-
-   Release 1.6's figures, at TT and at SS, will replace those of release 1.5 in this section when that release is built.
+On release 1.6 the idle power is 3.137 mW against 86.695 mW at full load at TT, a ratio of 3.6%, and 6.533 mW against 73.909 mW at SS, 8.8%. Both are within the limit of 15%. Leakage makes 0.654 mW of the idle figure at TT and 4.497 mW at SS, where it is taken at 100 C. Most of the rest at TT is the clock network that still runs in idle, ahead of the root gates and on ``reg_clk`` (1.939 mW of internal and switching power in the clock group), and the flops that it clocks (0.223 mW). Release 1.5's figures were 3.131 against 86.684 mW at TT and 6.526 against 73.899 mW at SS, the same ratios; its SS figures were made at commit 1f5788d on that release's dumps. The memories are not part of the ratio, and their figures rest on the kit's abstract Liberty models, so they are estimates. They have one Liberty model for every corner, so their rows do not change. The SS sessions read the activity of the TT simulation, since the simulation has no cell delays and the switching does not depend on the corner.
 
 The same script read the ratio on the first top routed from the frozen RTL, on the top at f2b116f and on every release. The idle and load columns are at TT.
 
@@ -84,11 +80,12 @@ release 1.2, f4c51f4                           2.740       81.989      3.3%     
 release 1.3, e27b3e3                           3.213       91.302      3.5%      not run
 release 1.4, 2b7fdc6                           3.077       86.514      3.6%      not run
 release 1.5, 11cf6dd                           3.131       86.684      3.6%      8.8%
+release 1.6, 9bba34e                           3.137       86.695      3.6%      8.8%
 =============================================  ==========  ==========  ========  ========
 
 The SS figure of 5bdacae was made at commit 812b934 on that build's dumps (5.407 mW against 69.129 mW). From 5bdacae to release 1.5 the idle clock group rose from 0.987 to 1.991 mW, with the clock trunks and the delay buffers that now stand ahead of the root gates on the free clock. Their share of the rise was not measured cell by cell.
 
-``make idle-clocked`` (``scripts/idle_clocked.py``) counts, in the idle dump, every flop, clock gate and memory whose clock pin toggles. On the idle dump of release 1.5, run at commit 8a626f0, it finds:
+``make idle-clocked`` (``scripts/idle_clocked.py``) counts, in the idle dump, every flop, clock gate and memory whose clock pin toggles. On the idle dump of release 1.6's run, in the same clone after the target scripts, it finds the same units and counts as on release 1.5's dump (run at commit 8a626f0):
 
 =========================  ======  ==================================================================
 Unit                       Flops   Clocked in idle because
@@ -100,18 +97,18 @@ Unit                       Flops   Clocked in idle because
 ``u_inbuf``                1       the input register's valid flag, which opens the input buffer's gate
 =========================  ======  ==================================================================
 
-That is 232 of the engine's 20,163 flops. None of the 339 clock gates (179 in the top and 40 in each lane) passes a clock edge in the idle window, and no memory is clocked, so every lane flop and every flop behind a unit gate is stopped. At commit 8f653a0, on the routed top of that time, the count was 224 of 20,155, with 25 in ``u_gate_ctrl``.
+That is 232 of the engine's 20,164 flops; the functional ECO's new flop hangs on ``row_sent``'s clock net, behind a clock gate, and is stopped in idle. None of the 339 clock gates (179 in the top and 40 in each lane) passes a clock edge in the idle window, and no memory is clocked, so every lane flop and every flop behind a unit gate is stopped. At commit 8f653a0, on the routed top of that time, the count was 224 of 20,155, with 25 in ``u_gate_ctrl``.
 
-``make target-gating`` (``scripts/target_clock_gating.py``) on the routed databases of release 1.5, run at the same commit, finds the clock-gated share of flops:
+``make target-gating`` (``scripts/target_clock_gating.py``) on the routed databases of release 1.6, in its ``make signoff`` run, finds the clock-gated share of flops:
 
 =====================  =========================  ======  ========
 Level                  Flops behind a clock gate  Share   Limit
 =====================  =========================  ======  ========
 lane                   2,854 of 3,154             90.5%   85%
-top                    7,315 of 7,547             96.9%   85%
-engine                 19,931 of 20,163           98.8%   85%
+top                    7,316 of 7,548             96.9%   85%
+engine                 19,932 of 20,164           98.8%   85%
 =====================  =========================  ======  ========
 
-The engine counts every lane flop as gated, because each lane's ``clk`` pin is driven by its root gate. The top's 232 ungated flops are as many as the flops clocked in idle. The shares equal those of the release's own ``make signoff`` run.
+The engine counts every lane flop as gated, because each lane's ``clk`` pin is driven by its root gate. The top's 232 ungated flops are as many as the flops clocked in idle. Release 1.5 had one gated flop fewer at the top, with the same shares.
 
 Both scripts of this note were seen to fail. ``scripts/idle_clocked.py`` stops on a dump without the engine's scope and on a file that is not a dump. ``scripts/idle_power_corner.py`` stops when a SPEF file of the corner is missing, and it gives FAIL at 100.0% when the full-load dump is read as the idle one.

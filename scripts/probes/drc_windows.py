@@ -7,7 +7,9 @@ Each DRC_DIR is the drc folder of one `signoff run` (build/signoff/NAME/drc),
 in the order in which the runs are to be counted. The folder holds one
 windowN.gds per window checked: the die's shapes that touch the window or its
 0.6 um margin, kept whole, and the die's boundary on layer 235/0. The die is
-read from that boundary and cut into ceil(side / 10 um) squares on each side.
+the largest box on that layer; a smaller one there is the outline of a block
+instance that touches the window, such as a lane at the top, and counts as a
+shape. The die is cut into ceil(side / 10 um) squares on each side.
 A window file is given to the one square whose margin the most shapes touch;
 the script stops when two squares tie, when the shapes outside that square
 are more than the tap cell that the check adds (200 shapes within 2 um), when
@@ -27,6 +29,10 @@ import sys
 import klayout.db as db
 
 MARGIN_UM = 0.6
+# the check's window edges lie on the database grid, up to 0.3 nm from the
+# exact fractions used here, so a shape that ends within 1 nm of a margin
+# counts as touching it
+TOUCH_UM = 0.001
 BOUNDARY = (235, 0)
 # the tap cell that the check adds, the only shapes allowed outside the window
 TAP_SHAPES_MAX = 200
@@ -41,7 +47,7 @@ def die_and_shapes(path):
         sys.exit(f"drc_windows: {path}: {len(tops)} top cells, expected one")
     top = tops[0]
     dbu = layout.dbu
-    die = None
+    outlines = []
     boxes = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -50,11 +56,19 @@ def die_and_shapes(path):
             box = it.shape().bbox().transformed(it.trans())
             it.next()
             if (info.layer, info.datatype) == BOUNDARY:
-                die = box
+                outlines.append(box)
             else:
                 boxes.append(box)
-    if die is None:
+    if not outlines:
         sys.exit(f"drc_windows: {path}: no die boundary on layer {BOUNDARY[0]}/{BOUNDARY[1]}")
+    # the die holds every other outline on the layer
+    die = max(outlines, key=lambda box: box.area())
+    for box in outlines:
+        if box != die:
+            if not die.contains(box.p1) or not die.contains(box.p2):
+                sys.exit(f"drc_windows: {path}: outline {box} on layer {BOUNDARY[0]}/{BOUNDARY[1]} "
+                         f"is not inside the die {die}")
+            boxes.append(box)
     if not boxes:
         sys.exit(f"drc_windows: {path}: no shape")
     return dbu, die, boxes
@@ -80,10 +94,11 @@ def window_of(path):
         y1 = (box.bottom - die.bottom) * dbu
         y2 = (box.top - die.bottom) * dbu
         # square c touches [x1, x2] when c*s - m <= x2 and (c+1)*s + m >= x1
-        span = (max(0, math.ceil((x1 - MARGIN_UM) / size - 1 - 1e-9)),
-                min(cols - 1, math.floor((x2 + MARGIN_UM) / size + 1e-9)),
-                max(0, math.ceil((y1 - MARGIN_UM) / size - 1 - 1e-9)),
-                min(rows - 1, math.floor((y2 + MARGIN_UM) / size + 1e-9)))
+        reach = MARGIN_UM + TOUCH_UM
+        span = (max(0, math.ceil((x1 - reach) / size - 1 - 1e-9)),
+                min(cols - 1, math.floor((x2 + reach) / size + 1e-9)),
+                max(0, math.ceil((y1 - reach) / size - 1 - 1e-9)),
+                min(rows - 1, math.floor((y2 + reach) / size + 1e-9)))
         spans.append(span)
         counts[span] = counts.get(span, 0) + 1
     touched = {}
