@@ -3,7 +3,7 @@ Roding-SpMV integration notes
 
 The engine is delivered as the hardened block ``spmv_top`` (216.00 x 432.00 um), which contains four copies of the hardened partition ``spmv_lane`` (140.94 x 93.96 um). The accelerator places 32 engines beside its HBM stacks. These notes give what the chip level needs to place, feed, clock, reset, test and time one engine. The ports and their protocol are specified in *Roding-SpMV interface*.
 
-Both levels are signed off: on release 1.5 (commit 11cf6dd) the lane's and the top's whole sign-off runs end SIGNOFF PASS, and the project's target scripts, flat timing across both levels included, pass (*Release 1.5*). Their DRC checks cover a drawn share of each die's 10 um windows, 36 of the lane's 150 and 194 of the top's 968, and 29 further seeds on the lane's GDS bring its windows checked to 116 of 150 (*DRC window coverage*). Every figure below names the run that gave it, and all of them come from the lane and top routed from the RTL frozen at commit 0a1aaa6. Release 1.6 adds ``ERROR.NONFINITE`` (section Registers) by a functional ECO on the top, and the figures below are still release 1.5's.
+Both levels are signed off: on release 1.6 (commit 9bba34e) the lane's and the top's whole sign-off runs end SIGNOFF PASS, with ``signoff run --release`` too, and the project's target scripts, flat timing across both levels included, pass (*Release 1.6*). Their DRC checks cover a drawn share of each die's 10 um windows, 36 of the lane's 150 and 194 of the top's 968, and further seeds bring the windows checked to 116 of the lane's 150 and 448 of the top's 968 (*DRC window coverage*). Every figure below names the run that gave it. The lane is routed from the RTL frozen at commit 0a1aaa6, and the top from that RTL with release 1.6's functional ECO, which adds ``ERROR.NONFINITE`` (section Registers) to release 1.5's routed top.
 
 Hand-off views
 --------------
@@ -113,31 +113,35 @@ M9 runs vertically under each bump column and carries only that column's rail, a
 
 The sign-off runs feed the grid at the bumps, with four points along each strap of the group under each 16 um pad (``signoff/spmv_top.toml``, 768 points per rail), and the lane at the 221 crossings of each rail. The memories draw their budget power, so the drops are estimates.
 
-=====  ==================  ==================  ===================  =================
-Rail   Lane (limit 0.8%)   Top (limit 1.7%)    Sum (limit 2.5%)     Worst place at the top
-=====  ==================  ==================  ===================  =================
-VDD    0.406%              1.575%              1.981%               ``u_collect/u_result_lo``
-VSS    0.605%              1.486%              2.091%               ``u_lane0``
-=====  ==================  ==================  ===================  =================
+=====  ==================  ==================  ===================  ============================================
+Rail   Lane (limit 0.8%)   Top (limit 1.7%)    Sum (limit 2.5%)     Worst place
+=====  ==================  ==================  ===================  ============================================
+VDD    0.406%              1.470%              1.875%               lane: ``u_partial_buffer/u_partial/u_macro``;
+                                                                    top: ``u_collect/u_result_lo/u_macro``
+VSS    0.605%              1.580%              2.185%               lane: ``u_partial_buffer/u_partial/u_macro``;
+                                                                    top: ``u_lane0``
+=====  ==================  ==================  ===================  ============================================
 
-The lane's figures are from its sign-off run, the top's from its own, and the sums from ``make target-ir`` on both. They were measured with the 12 um M9 straps, and the change to strap groups needs a new top run before they stand for the delivered grid. The table is from the runs of the routed design before release 1.0 (commit 2832fe6) and has not been redone since; release 1.5's sums, with the strap groups, are in section Figures to hold at the chip.
+The lane's figures are from its sign-off run, the top's from its own, and the sums from ``make target-ir`` on both, all in release 1.6's run of ``make signoff`` (*Release 1.6*), with the strap groups described above. The sums equal release 1.5's.
 
 Clocks
 ------
 
 ``clk`` (1.25 ns) and ``reg_clk`` (10 ns) are asynchronous, and the engine's only paths between them are the register port's synchronized handshake and the core reset's synchronizer into the ``reg_clk`` domain. The clock root and the root gates of the lanes and top units stand at ``clk`` on the east edge. The top's tree drives each lane's ``clk`` pin from its root gate, and the lane's own tree carries it on to the lane's flops.
 
-The insertion delays below are rising-edge figures in ps. The minimum and maximum are the clock tree paths of the timing models that ``make handoff`` delivers. The mean is the sign-off run's mean clock arrival at the level's port registers, from which its port budgets count. It is taken with the sign-off run's parasitics and derates, so it can lie above the model's maximum, as for ``reg_clk`` at SS. The table is from the views and sign-off runs of the routed design before release 1.0 (commit 2832fe6) and has not been redone since; the clock trees of later releases differ, so the figures of the hand-off views that ``make handoff`` delivers are the ones to read.
+The insertion delays below are rising-edge figures in ps. The minimum and maximum are the clock tree paths of the timing models that ``make handoff`` delivers. The mean is the sign-off run's mean clock arrival at the level's port registers, from which its port budgets count. It is taken with the sign-off run's parasitics and derates, so it can lie above the model's maximum, as for ``reg_clk`` at SS. The figures are release 1.6's: the top's views of its run of ``make signoff`` and its sign-off run (*Release 1.6*), and the lane's views and sign-off run, whose figures equal those of every release since 2832fe6, as the lane's database does.
 
 ======  =============================  =============================  ================================
 Corner  Lane ``clk``: min, max, mean   Top ``clk``: min, max, mean    Top ``reg_clk``: min, max, mean
 ======  =============================  =============================  ================================
-SS      229.5, 300.9, 273.5            471.5, 783.5, 651.5            131.9, 151.8, 153.8
-TT      172.1, 228.3, 201.8            348.6, 614.8, 483.0            96.6, 111.4, 111.3
-FF      139.5, 188.7, 161.4            280.9, 524.4, 389.3            76.7, 88.5, 87.6
+SS      229.5, 300.9, 273.5            653.9, 765.4, 698.2            128.5, 144.9, 152.2
+TT      172.1, 228.3, 201.8            477.8, 344.3, 510.8            94.2, 106.2, 110.1
+FF      139.5, 188.7, 161.4            378.8, 277.4, 406.2            75.0, 84.9, 86.8
 ======  =============================  =============================  ================================
 
-The chip's registers that drive or sample the engine's ports must be balanced against the top's mean arrival, because the port budgets below start there. The spread of the top's ``clk`` model (312 ps at SS) includes the lanes' flops behind the root gates. It is the spread that the specification's skew limit of 100 ps across the hierarchy addresses. That figure is of the design before release 1.0; release 1.5 meets the limit with 86.8 ps at SS (section Figures to hold at the chip).
+The top's ``clk`` model at TT and FF gives a maximum below its minimum, and below the earliest sink arrival that flat timing reads (502.2 ps at TT and 394.2 at FF in release 1.6, ``make target-flat-timing``). Each model is written by OpenROAD's ``write_timing_model`` in a session of its own with one corner loaded; the cause of these two figures was not found, so the top's ``clk`` minimum and maximum at TT and FF are not to be used, and the chip reads the mean and the flat spread instead. At SS the model's range, 653.9 to 765.4 ps, lies within 40 ps of flat timing's spread of 693.0 to 780.2 ps.
+
+The chip's registers that drive or sample the engine's ports must be balanced against the top's mean arrival, because the port budgets below start there. The spread of clock arrival over every register and memory clock pin of the engine, lanes included, is what the specification's skew limit of 100 ps across the hierarchy addresses; flat timing reads it in section Figures to hold at the chip.
 
 Port budgets and drivers
 ------------------------
@@ -201,18 +205,18 @@ Figures to hold at the chip
      - Engine's figure and run
    * - clock
      - ``clk`` at 1.25 ns at SS (0.63 V, 100 C) and ``reg_clk`` at 10 ns
-     - top setup +4.4 ps at SS and hold +4.8 ps at FF (top sign-off run of release 1.5), lane setup +157.5 ps and hold +0.7 ps (lane sign-off run of release 1.5, and of release 1.6's run from an empty folder); flat setup +4.4 ps at SS and hold +0.7 ps at FF (``make target-flat-timing``, release 1.5)
+     - top setup +4.4 ps at SS and hold +5.0 ps at FF (top sign-off run), lane setup +157.5 ps and hold +0.7 ps (lane sign-off run); flat setup +4.4 ps at SS and hold +0.7 ps at FF (``make target-flat-timing``)
    * - skew
      - the chip's registers at the engine's ports balanced against the top's mean ``clk`` arrival at its port registers (section Clocks)
-     - top port-register skew 19.0, 25.4 and 31.1 ps at SS, TT and FF against 62.5 ps (top sign-off run of release 1.5), and a flat ``clk`` sink skew of 86.8, 80.6 and 78.9 ps at SS, TT and FF against the specification's 100 ps (``make target-flat-timing``, release 1.5)
+     - top port-register skew 19.1, 25.5 and 31.2 ps at SS, TT and FF against 62.5 ps (top sign-off run), and a flat ``clk`` sink skew of 87.1, 80.6 and 78.9 ps at SS, TT and FF against the specification's 100 ps (``make target-flat-timing``)
    * - IR drop
      - the nominal supply at the bumps, since the engine's 2.5% counts from there
-     - 1.875% on VDD and 2.185% on VSS (``make target-ir`` on both sign-off runs of release 1.5)
+     - 1.875% on VDD and 2.185% on VSS (``make target-ir`` on both sign-off runs)
    * - idle power
      - the streams stalled with ``TVALID`` low and the clocks running
-     - standard cells 3.131 mW idle and 86.684 mW at full load, 3.6% at TT (``make target-power``, release 1.5), and 6.526 mW against 73.899 mW, 8.8% at SS (``make idle-power-ss`` on release 1.5's dumps)
+     - standard cells 3.137 mW idle and 86.695 mW at full load, 3.6% at TT (``make target-power``), and 6.533 mW against 73.909 mW, 8.8% at SS (``make idle-power-ss`` on the same dumps)
 
-The figures of this table are release 1.5's, the signed-off release; its runs are recorded in *Release 1.5*. Release 1.6 changes the top only by the functional ECO, and its figures take their place when its release run has ended.
+The figures of this table are release 1.6's, from its run of ``make signoff`` from an empty build folder at 9bba34e and the scripts run after it in the same build, recorded in *Release 1.6*. Release 1.5's figures differ from them by at most 0.3 ps in timing and skew and 0.011 mW in power (*Release 1.5*).
 
 The idle power, the clocks that run while the engine is idle and the gated-flop share are derived in *Roding-SpMV gather latency and idle power*.
 

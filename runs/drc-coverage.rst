@@ -12,15 +12,15 @@ On ASAP7 the drc check of ``signoff`` runs the flow's KLayout deck (258 rules) o
 Level       Die (um)              Windows                          Drawn by each run
 ==========  ====================  ===============================  ================================
 lane        140.94 x 93.96        150, 15 columns by 10 rows       36
-top         216.00 x 432.00       968                              194
+top         216.00 x 432.00       968, 22 columns by 44 rows       194
 ==========  ====================  ===============================  ================================
 
-A window of the lane is 9.396 um square. Below, column 0 is the west edge and row 0 the south edge. The windows that a run checked are read from its ``drc`` folder, where ``windowN.gds`` holds the shapes cut for one window. That window is the only one of the grid whose margin every shape of the file touches, apart from the tap cell that the check adds. ``scripts/probes/drc_windows.py`` does this count; the lane's table below was counted before that script was written, by the same rule.
+A window of the lane is 9.396 um square, and one of the top 9.818 um. Below, column 0 is the west edge and row 0 the south edge. The windows that a run checked are read from its ``drc`` folder, where ``windowN.gds`` holds the shapes cut for one window. That window is the only one of the grid whose margin every shape of the file touches, apart from the tap cell that the check adds; at the top a file also holds the whole outline of a lane that touches the window, on the die's boundary layer. ``scripts/probes/drc_windows.py`` does this count; the lane's table below was counted before that script was written, by the same rule.
 
 Lane
 ----
 
-The lane's GDS is that of release 1.5 (commit 11cf6dd, sha256 ``c5f0331f...``), whose database equals release 1.4's and which release 1.6 keeps, so every run below counts for all three releases. The release's own sign-off run drew the windows of the default seed. Seeds 1 to 29 were then run one after another in a clone of main from commit 001dae0 on, with ``build/`` linked to release 1.5's build folder, on four cores:
+The lane's GDS is that of release 1.5 (commit 11cf6dd, sha256 ``c5f0331f...``), whose database equals release 1.4's. Release 1.6 keeps the lane's inputs, and its run from an empty build folder built the lane again: that GDS file (sha256 ``edd795f5...``) differs from release 1.5's, and the two were not compared shape by shape, since release 1.5's file is not on the machine of that run. Its sign-off drc drew 36 windows with 22,394 stock markers in 15 rules, release 1.5's counts. The seeds below ran on release 1.5's file. The release's own sign-off run drew the windows of the default seed. Seeds 1 to 29 were then run one after another in a clone of main from commit 001dae0 on, with ``build/`` linked to release 1.5's build folder, on four cores:
 
 ::
 
@@ -91,4 +91,82 @@ The draw favours wire, so the first two seeds added 40 windows and the last 20 s
 Top
 ---
 
-The top's sign-off run of release 1.5 checked 194 of its 968 windows and found no marker outside 19 stock rules (270,632 markers, not judged). The run from an empty build folder drew the same 194. The top's GDS changes in release 1.6, so its further seeds are to be run on release 1.6's GDS, with the same command on ``signoff/spmv_top.toml`` and each with its own output folder, and counted with ``scripts/probes/drc_windows.py``, which lists the windows of each run's ``drc`` folder, the share that the runs checked together and a map. They have not been run: release 1.6's run from an empty build folder was stopped before its functional ECO, so no GDS of release 1.6's top exists yet (*Release 1.6*).
+The top's sign-off run of release 1.5 checked 194 of its 968 windows and found no marker outside 19 stock rules (270,632 markers, not judged). Release 1.6 changes the top's GDS, so its seeds ran on release 1.6's top, the GDS of its run from an empty build folder (*Release 1.6*, sha256 ``372510c0...``), in that run's clone at 9bba34e with ``build/`` linked to its folder. The recorded sign-off run drew the windows of the default seed, and its ``signoff run --release`` drew 194 window files of the same names and sizes. Seeds 1 to 6 then ran in two chains side by side, from 06:43, beside the top's sign-off runs, the target scripts and a build of release 1.5's top, on three cores each and each with an output folder of its own:
+
+::
+
+    signoff run signoff/spmv_top.toml --only drc --seed N -j 3 --out OUT_N
+
+Each ended SIGNOFF PARTIAL with the drc check passed, for example seed 1:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4022 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeregfile_128x64, fakeregfile_64x64
+            note: the deck ran on 194 of the die's 968 windows; --seed draws others
+            note: 269242 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The minutes are the wall time of each command, and for the default seed the drc check's own time inside the recorded sign-off run. The windows were counted with ``scripts/probes/drc_windows.py`` on the seven ``drc`` folders in the order of the table, after its fix for the top's windows (a lane's outline on the boundary layer, and shapes that end on a window's margin):
+
+======  ========  =======  ===  ==========  =============  ======
+Seed    Minutes   Windows  New  Together    Stock markers  Judged
+======  ========  =======  ===  ==========  =============  ======
+none    76.2          194  194  194, 20.0%  270,654 (19)        0
+1       67.1          194   67  261, 27.0%  269,242 (19)        0
+2       66.0          194   50  311, 32.1%  270,931 (19)        0
+3       61.9          194   37  348, 36.0%  269,832 (19)        0
+4       60.3          194   36  384, 39.7%  271,155 (19)        0
+5       59.0          194   35  419, 43.3%  267,975 (19)        0
+6       60.5          194   29  448, 46.3%  270,263 (19)        0
+======  ========  =======  ===  ==========  =============  ======
+
+The release run and seeds 1 to 6 together checked 448 of the top's 968 windows, 46.3%, and no run found a marker outside the 19 stock rules. Seeds 7 to 29 were not run, for want of time: each took about an hour on three cores. In the map below, ``#`` is a window that at least one run checked and ``.`` one that none did. Row 43 is at the top.
+
+::
+
+    row 43  ..#...#....##....###..
+    row 42  .#..#....#.....#......
+    row 41  ..#######.....#.#..#..
+    row 40  .#.###..#....#.##..#..
+    row 39  #.###...#.#.....#..#..
+    row 38  #.####....#.#....###.#
+    row 37  #.###....#.....#...#..
+    row 36  ..####......#..#.#...#
+    row 35  #..##.#...#.##.#.#...#
+    row 34  .##.#...#.#.#....#.##.
+    row 33  #.#.#.....#.####.#####
+    row 32  ###..###....#...#####.
+    row 31  #.###.##..........####
+    row 30  .#.##.#...#......#.###
+    row 29  #..###..#.##..#.#.####
+    row 28  ...###...#....#.#.####
+    row 27  #.###.#.......#.#####.
+    row 26  #####..##..####....###
+    row 25  ..#.#.#.#...##..#..###
+    row 24  .#.###.##.#.#....#####
+    row 23  ##..##....##......####
+    row 22  ######.......#########
+    row 21  ##########..##########
+    row 20  #####........#.....###
+    row 19  ########.#....#...####
+    row 18  #####..##.......#.####
+    row 17  ...###..##..#..#######
+    row 16  #####.........#...####
+    row 15  #.###..#.......#..####
+    row 14  ..###..###..##....####
+    row 13  ..####.....#.....#.##.
+    row 12  ..####........##..###.
+    row 11  ##########.#.########.
+    row 10  ###.#.....#..#######..
+    row 9   ..###......##.........
+    row 8   ...##.......#.....##..
+    row 7   #.###.....#.......#..#
+    row 6   ..####...#.#.#.#..#...
+    row 5   ######.#....#.....#..#
+    row 4   #####..#...##.......#.
+    row 3   .#......#..##..#.#....
+    row 2   .#..##...#...#...###..
+    row 1   #.#.....##..#.....#...
+    row 0   ###..#########........
+
+The draw favours the top's own signal wire, which over the lanes is mostly the M7 crossings. Of the 570 windows whose centre lies over a lane, 202 were checked, and of the 398 others, 246. The 520 windows that no run checked are not checked at the top, and their DRC is unknown; inside a lane's outline the lane's own layout is checked by the lane's runs above, but the top's wires over the lanes and the lane's edges against the top's cells are not.

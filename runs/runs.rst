@@ -51,5 +51,7 @@ lane, DRC seeds 1 to 29, 11cf6dd     DRC only         n/a       n/a     n/a     
 top, functional ECO 1, f0786eb       ECO, sign-off    n/a       n/a     n/a      0         n/a    die 93,312      top-eco-func.rst
 top, functional ECO 2, 87d6e58       ECO, sign-off    +4.4      0       +3.3     0         n/a    die 93,312      top-eco-func.rst
 release 1.6, lane, 9bba34e           GDS, sign-off    +157.5    0       +0.7     0         0      die 13,243      release-1.6.rst
-release 1.6, top, 9bba34e            ECO, stopped     -5.3      -5.3    +6.7     0         n/a    die 93,312      release-1.6.rst
+release 1.6, top, 9bba34e            GDS, sign-off    +4.4      0       +5.0     0         0      die 93,312      release-1.6.rst
+release 1.5 top rebuilt, 11cf6dd     ECO rounds       +4.4      0       +3.4     n/a       n/a    die 93,312      release-1.6.rst
+top, DRC seeds 1 to 6, 9bba34e       DRC only         n/a       n/a     n/a      n/a       0      die 93,312      drc-coverage.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================

@@ -4,36 +4,36 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 ![spmv_top, routed](doc/images/spmv_top.png)
 
-The routed top (216.00 x 432.00 um) of release 1.5 (commit 11cf6dd) after its two ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image (`make pictures`).
+The routed top (216.00 x 432.00 um) of release 1.6 (commit 9bba34e), with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image of release 1.6's run from an empty build folder (`make pictures`).
 
-Release 1.5 (commit 11cf6dd, runs/release-1.5.rst) is the signed-off design. Release 1.6, open, adds `ERROR` bit 3, `NONFINITE`, a sticky flag of row results that are infinite or NaN (doc/interface.rst), by a functional ECO on release 1.5's routed top: `rtl/` stays release 1.5's, the change is `eco/nonfinite/rtl.patch`, and `make top-eco-func` adds the patch computed from the two synthesised netlists to release 1.5's final top, keeping every placed cell (doc/flow_top.rst, section Functional ECO). In the trial of the ECO at 87d6e58 (runs/top-eco-func.rst) the patch was one scan flop, 11 gates and 5 repeaters, with two dead cells removed and 45 nets routed again; the lane's sign-off with release 1.6's bench ended SIGNOFF PASS, and the top's sign-off passed every check that ended, `frozen` and `equiv` among them, before it was stopped in its drc check. Release 1.6's run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder, at 9bba34e (runs/release-1.6.rst), signed off the lane (SIGNOFF PASS, 28 checks, and `signoff run --release` SIGNOFF PASS, 29 checks, its figures equal to release 1.5's recorded ones) and rebuilt release 1.5's top, equal byte for byte to a build of 11cf6dd up to its final database before the ECO rounds; it was stopped in the functional ECO's patch round, before the top's sign-off, since a whole run would take an estimated eight to nine hours on the machine of this run, and it continues in the same build folder. Until that run ends SIGNOFF PASS at both levels, release 1.6 is not signed off, and the figures below are release 1.5's.
+Release 1.6 (commit 9bba34e, runs/release-1.6.rst) is the signed-off design. It adds `ERROR` bit 3, `NONFINITE`, a sticky flag of row results that are infinite or NaN (doc/interface.rst), to release 1.5 by a functional ECO on release 1.5's routed top: `rtl/` stays release 1.5's, the change is `eco/nonfinite/rtl.patch`, and `make top-eco-func` adds the patch computed from the two synthesised netlists to release 1.5's final top, keeping every placed cell (doc/flow_top.rst, section Functional ECO; runs/top-eco-func.rst). The patch is one scan flop, 11 gates and 5 repeaters; two dead cells were removed, one driver was resized, no start cell moved, and 112 nets have new wires. Its run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder, in a clean clone of 9bba34e, ran from 23:01 on 26 December to 04:50 on 27 December, was stopped in the functional ECO, and was continued in the same clone and folder from 05:30 to 09:07 (runs/release-1.6.rst). It ends **SIGNOFF PASS** at `spmv_lane` (28 checks) and at `spmv_top` (30 checks, `frozen` and `equiv` among them), and every project script passes on it, flat timing and the scan flush of the new chain lengths included. `signoff run --release` ends SIGNOFF PASS at the lane (29 checks) and at the top (31 checks), its record check finding every figure within 2% of runs/signoff.csv. The top's sign-off reads setup +4.4 ps at SS, hold +5.0 ps at FF, port skew 19.1, 25.5 and 31.2 ps at SS, TT and FF against 62.5, no slew over the limit and IR drop 1.470% and 1.580% against 1.7%. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 87.1, 80.6 and 78.9 ps at SS, TT and FF against 100 ps. DRC covers only the 10 um windows that the runs drew: 36 of the lane's 150 per run and 116 with 29 more seeds (runs/drc-coverage.rst), and 194 of the top's 968 per run and 448 with 6 more seeds on release 1.6's top, none of them with a judged marker. The start database of the ECO, release 1.5's final top after its two ECO rounds, was rebuilt in that run from committed files and equals a build of release 1.5's commit 11cf6dd byte for byte. The one known deviation is the pair of locked size limits that misstate the requirements (below), which the design passes; signoff/pending and tb/pending hold failing items and are empty and removed.
 
-Release 1.5 ends **SIGNOFF PASS** at `spmv_lane` (27 checks) and at `spmv_top` (28 checks), and every project script passes on it, flat timing included. It was built by `make signoff SIGNOFF_ARGS=--record` in a clean clone whose `build/` held a copy of release 1.4's build folder, so the lane and the top up to its clock tree, whose inputs are unchanged, were kept, and the top was built again from global routing. A second `make signoff` of the same commit from an empty build folder made the same lane and the same final top database, byte for byte, and its sign-off runs and target scripts passed with the same figures. To build it, check out 11cf6dd and run `make signoff`; on release 1.6's commits `make top-eco` builds the same final top, the start of the ECO. Release 1.5 adds the last request of the clock design: the trunks through the channel and the repeaters to the lanes' `clk` pins, 44 nets, route with a non-default rule of double spacing, while the trees below them route at the default rule (doc/flow_top.rst); double width is not possible on M4 to M7, whose width tables skip from 0.024 um to 0.12 um and from 0.032 um to 0.16 um. The top's sign-off reads setup +4.4 ps at SS, hold +4.8 ps at FF, port skew 19.0, 25.4 and 31.1 ps at SS, TT and FF against 62.5, no slew over the limit and IR drop 1.470% and 1.580% against 1.7%. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 86.8, 80.6 and 78.9 ps at SS, TT and FF against 100 ps. Closed in release 1.5: every sign-off check at both levels, flat timing and skew across the hierarchy, and every target below, where DRC covers only the 10 um windows that the runs drew (36 of the lane's 150 and 194 of the top's 968, and 116 of the lane's with 29 more seeds in runs/drc-coverage.rst). Open, all of release 1.6 (runs/release-1.6.rst): the rest of its functional ECO in the run from an empty folder, its top's sign-off with `frozen` and `equiv`, `signoff run --release` at the top, flat timing, the scan flush with the new chain lengths, IR and every target script on its top, the DRC seeds on its top's GDS, and the byte comparison of its start database after the two ECO rounds (equal to a build of 11cf6dd up to the final database before them). None of these has failed; they have not run, so signoff/pending and tb/pending, which hold failing items, are empty and removed. The one known deviation is the pair of locked size limits that misstate the requirements (below), which the design passes. Release 1.4 (commit 2b7fdc6, runs/release-1.4.rst), built from an empty folder, signed off both levels before the rule was kept. The records are in runs/, with their table in runs/runs.rst.
+Release 1.5 (commit 11cf6dd, runs/release-1.5.rst), the design before the functional ECO, ended SIGNOFF PASS at both levels (27 and 28 checks) in two runs of `make signoff`, one from an empty folder. To build it, check out 11cf6dd and run `make signoff`; on release 1.6's commits `make top-eco` builds the same final top, the start of the functional ECO. Release 1.4 (commit 2b7fdc6, runs/release-1.4.rst), built from an empty folder, signed off both levels before the clock trunks kept their double-spacing rule through routing. The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup +4.4 ps at SS, hold +14.2, +12.4 and +4.8 ps at SS, TT and FF (both modes); flat: setup +4.4 ps at SS, hold +14.2, +12.4 and +0.7 ps at SS, TT and FF (both modes) | lane and top sign-off runs and `make target-flat-timing` of release 1.5, 11cf6dd |
-| Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` in the top's sign-off run of release 1.5, 11cf6dd |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup +4.4 ps at SS, hold +14.3, +12.4 and +5.0 ps at SS, TT and FF (both modes); flat: setup +4.4 ps at SS, hold +14.3, +12.4 and +0.7 ps at SS, TT and FF (both modes) | lane and top sign-off runs and `make target-flat-timing` of release 1.6, 9bba34e |
+| Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000 | bench run `test=workload` in the top's sign-off run of release 1.6, 9bba34e |
 | Gather latency | at most 9 cycles | 9 on RTL and on the lane's final netlist | `tests/gather_latency/run.sh`, `make gather-latency-netlist`, 5a8b959 |
-| Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts`, release 1.5, 11cf6dd |
+| Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts` in the top's sign-off run of release 1.6, 9bba34e |
 | Lane size | about 26,000 cells | 26,309 synthesized, 24,387 routed without buffers and ties | lane sign-off run, 5bdacae |
-| Top size | about 31,000 cells (plan) | 31,273 synthesized, 52,364 placed after the ECO | top sign-off run of release 1.5, 11cf6dd |
-| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | lane and top sign-off runs of release 1.5, 11cf6dd; the same on release 1.6's RTL with its bench (`signoff run --only lock,design,bench,mutants,coverage`, 75e1636, runs/nonfinite-bench.rst) |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | lane and top sign-off runs of release 1.5, 11cf6dd; the same on release 1.6's RTL with its bench (`signoff run --only lock,design,bench,mutants,coverage`, 75e1636, runs/nonfinite-bench.rst) |
-| Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both sign-off runs of release 1.5 |
-| SLVT share | at most 32% | lane 23.3%, top 11.1%, chip 19.5% (routed) | `scripts/target_slvt.py`, release 1.5, 11cf6dd |
-| Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, release 1.5, 11cf6dd |
-| Idle over full-load power | at most 15% | 3.6% at TT: 3.131 mW idle, 86.684 mW at full load (routed netlists, sign-off SPEF) | `scripts/target_idle_power.py`, release 1.5, 11cf6dd |
-| Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 86.8 ps at SS, 80.6 at TT, 78.9 at FF; top port-register skew 19.0, 25.4 and 31.1 ps at SS, TT and FF in func and up to 35.6 ps in shift (limit 62.5), lane 30.9 ps | `make target-flat-timing` and the sign-off runs of release 1.5, 11cf6dd |
-| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.470% = 1.875%, VSS 0.605% + 1.580% = 2.185% | `scripts/target_ir_drop.py` on the sign-off runs of release 1.5, 11cf6dd |
-| Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py`, release 1.5, 11cf6dd |
-| No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py`, release 1.5, 11cf6dd |
+| Top size | about 31,000 cells (plan) | 30,973 synthesized from release 1.6's RTL, 52,379 placed after the functional ECO (release 1.5: 31,273 and 52,364) | top sign-off run of release 1.6, 9bba34e |
+| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.2% and 99.2% | lane and top sign-off runs of release 1.6, 9bba34e |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | lane and top sign-off runs of release 1.6, 9bba34e |
+| Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both sign-off runs of release 1.6 |
+| SLVT share | at most 32% | lane 23.3%, top 11.1%, chip 19.5% (routed) | `scripts/target_slvt.py`, release 1.6, 9bba34e |
+| Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, release 1.6, 9bba34e |
+| Idle over full-load power | at most 15% | 3.6% at TT: 3.137 mW idle, 86.695 mW at full load (routed netlists, sign-off SPEF); 8.8% at SS (6.533 over 73.909 mW, `make idle-power-ss`) | `scripts/target_idle_power.py`, release 1.6, 9bba34e |
+| Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 87.1 ps at SS, 80.6 at TT, 78.9 at FF; top port-register skew 19.1, 25.5 and 31.2 ps at SS, TT and FF in func and up to 35.7 ps in shift (limit 62.5), lane 30.9 ps | `make target-flat-timing` and the sign-off runs of release 1.6, 9bba34e |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.470% = 1.875%, VSS 0.605% + 1.580% = 2.185% | `scripts/target_ir_drop.py` on the sign-off runs of release 1.6, 9bba34e |
+| Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py`, release 1.6, 9bba34e |
+| No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py`, release 1.6, 9bba34e |
 
 The SRAM timing views are typical only, so every timing figure that rests on a macro is an estimate.
 
-The locked size limits are 52,000 cells for the lane and 28,000 for the top. The lane's is twice the requirements' estimate of 26,000, and the top's lies below the plan's corrected 31,000 cells; the top's sign-off run counts 31,273 cells at synthesis and judges its size goals met.
+The locked size limits are 52,000 cells for the lane and 28,000 for the top. The lane's is twice the requirements' estimate of 26,000, and the top's lies below the plan's corrected 31,000 cells; the top's sign-off run of release 1.6 counts 30,973 cells at synthesis (29,094 without buffers and ties, against a bar of 42,000) and judges its size goals met.
 
 ## Tools
 
