@@ -133,6 +133,6 @@ The plan was reviewed twice against the requirements, independently of its writi
      - It hangs on the levelled clock net of ``row_sent``.
      - the ECO's sign-off clocks (port skew)
 
-Every bench run named above passes on the RTL and on the synthesized and final netlists of both levels, in the ``bench`` and ``gatesim`` checks of the lane's and the top's sign-off runs of release 1.5. Run ``test=nonfinite`` and the reads of ``test=random`` pass on release 1.6's RTL (*Non-finite flag bench*), and their netlist runs are part of the ECO's sign-off runs. Both protocol models end with ``No error found`` (see *Roding-SpMV protocol models*).
+Every bench run named above passes on the RTL and on the synthesized and final netlists of both levels, in the ``bench`` and ``gatesim`` checks of the lane's and the top's sign-off runs of release 1.5 and of release 1.6. Run ``test=nonfinite`` and the reads of ``test=random`` pass on release 1.6's RTL (*Non-finite flag bench*) and on its final top's netlist, in the ``gatesim`` check of release 1.6's top sign-off run (*Release 1.6*). Both protocol models end with ``No error found`` (see *Roding-SpMV protocol models*).
 
 The clock trunk through the channels, the clock routing rule, the M9 strap groups and the flopped root-gate enables were added to the plan after the second review and have not been reviewed.

@@ -237,7 +237,7 @@ Sign-off
 
 ``make lane-signoff`` runs ``signoff`` on ``signoff/spmv_lane.toml`` into ``build/signoff/spmv_lane``, with ``[power]`` feeding the lane at the 221 crossings of each rail given under Power grid. The lane is tested where it stands, by the top's bench, as ``u_lane0`` to ``u_lane3``.
 
-The lane's sign-off run of release 1.5 (commit 11cf6dd, whose lane inputs are those of releases 1.2 to 1.4) reads:
+The lane's sign-off run of release 1.5 (commit 11cf6dd, whose lane inputs are those of releases 1.2 to 1.4 and of release 1.6) reads as follows; release 1.6's run from an empty build folder gave the same figures, with 28 checks passed, the lock check among them (*Release 1.6*):
 
 ===============================  ==================================================
 Item                             Result

@@ -3,7 +3,7 @@ Roding-SpMV integration notes
 
 The engine is delivered as the hardened block ``spmv_top`` (216.00 x 432.00 um), which contains four copies of the hardened partition ``spmv_lane`` (140.94 x 93.96 um). The accelerator places 32 engines beside its HBM stacks. These notes give what the chip level needs to place, feed, clock, reset, test and time one engine. The ports and their protocol are specified in *Roding-SpMV interface*.
 
-Both levels are signed off: on release 1.6 (commit 9bba34e) the lane's and the top's whole sign-off runs end SIGNOFF PASS, with ``signoff run --release`` too, and the project's target scripts, flat timing across both levels included, pass (*Release 1.6*). Their DRC checks cover a drawn share of each die's 10 um windows, 36 of the lane's 150 and 194 of the top's 968, and further seeds bring the windows checked to 116 of the lane's 150 and 448 of the top's 968 (*DRC window coverage*). Every figure below names the run that gave it. The lane is routed from the RTL frozen at commit 0a1aaa6, and the top from that RTL with release 1.6's functional ECO, which adds ``ERROR.NONFINITE`` (section Registers) to release 1.5's routed top.
+Both levels are signed off: on release 1.6 (commit 9bba34e) the lane's and the top's whole sign-off runs end SIGNOFF PASS, with ``signoff run --release`` too, and the project's target scripts, flat timing across both levels included, pass (*Release 1.6*). Their DRC checks cover a drawn share of each die's 10 um windows, 36 of the lane's 150 and 194 of the top's 968, and further seeds bring the windows checked to 116 of the lane's 150 (101 of them on release 1.6's own lane GDS) and 448 of the top's 968 (*DRC window coverage*). Every figure below names the run that gave it. The lane is routed from the RTL frozen at commit 0a1aaa6, and the top from that RTL with release 1.6's functional ECO, which adds ``ERROR.NONFINITE`` (section Registers) to release 1.5's routed top.
 
 Hand-off views
 --------------

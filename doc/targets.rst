@@ -145,6 +145,6 @@ flat timing            setup -5.4 ps, hold -3.8 ps, sink skew 483.3 ps at SS in 
 idle power             3.066 mW idle, 82.641 mW at full load, 3.7% at TT                    pass
 =====================  ===================================================================  ==========================
 
-Flat timing first read -40.0 ps of hold and 600.5 ps of skew at SS. The hold came mostly from the wire lost on the nets across the lane pins, and the skew was OpenSTA's setup skew of ``clk``, whose worst pair ends at a root clock gate. With the nets joined and the skew taken over the sinks, it fails in every mode and corner on the skew (235.9 to 297.8 ps), on hold at SS (-11.9 ps, the partial outputs) and FF (-9.7 ps, lane 3's entry inputs) and on setup at SS in ``func`` (-20.0 ps, as in the top's sign-off). The comparison with the lane's timing view is in *Flat timing against the lane's timing view*. On the top at f2b116f, with 20 ps more hold margin on lane paths at the top, flat hold equals the top's own sign-off figures, and the skew (483.3 ps at SS) is set by the top's clock trees (*Top clock trunk through the channel*). Flat timing stands as a miss in the README. On release 1.3, after the top's sink groups were levelled, it meets setup and hold at every corner in both modes and reads a sink skew of 125.6, 115.0 and 108.2 ps at SS, TT and FF (*Release 1.3*). On release 1.4, with repeaters on the input buffer's memory clock nets, it passes in both modes at every corner: setup +4.3 ps at SS, hold +0.7 ps at FF and a sink skew of 92.6, 80.0 and 75.7 ps at SS, TT and FF (*Release 1.4*). On release 1.5, with the trunks and the lanes' clock repeaters on the double-spacing rule, it passes again: setup +4.4 ps at SS, hold +0.7 ps at FF and a sink skew of 86.8, 80.6 and 78.9 ps (*Release 1.5*).
+Flat timing first read -40.0 ps of hold and 600.5 ps of skew at SS. The hold came mostly from the wire lost on the nets across the lane pins, and the skew was OpenSTA's setup skew of ``clk``, whose worst pair ends at a root clock gate. With the nets joined and the skew taken over the sinks, it fails in every mode and corner on the skew (235.9 to 297.8 ps), on hold at SS (-11.9 ps, the partial outputs) and FF (-9.7 ps, lane 3's entry inputs) and on setup at SS in ``func`` (-20.0 ps, as in the top's sign-off). The comparison with the lane's timing view is in *Flat timing against the lane's timing view*. On the top at f2b116f, with 20 ps more hold margin on lane paths at the top, flat hold equals the top's own sign-off figures, and the skew (483.3 ps at SS) is set by the top's clock trees (*Top clock trunk through the channel*). Flat timing stands as a miss in the README. On release 1.3, after the top's sink groups were levelled, it meets setup and hold at every corner in both modes and reads a sink skew of 125.6, 115.0 and 108.2 ps at SS, TT and FF (*Release 1.3*). On release 1.4, with repeaters on the input buffer's memory clock nets, it passes in both modes at every corner: setup +4.3 ps at SS, hold +0.7 ps at FF and a sink skew of 92.6, 80.0 and 75.7 ps at SS, TT and FF (*Release 1.4*). On release 1.5, with the trunks and the lanes' clock repeaters on the double-spacing rule, it passes again: setup +4.4 ps at SS, hold +0.7 ps at FF and a sink skew of 86.8, 80.6 and 78.9 ps (*Release 1.5*). On release 1.6, after the functional ECO, it passes with setup +4.4 ps at SS, hold +0.7 ps at FF and a sink skew of 87.1, 80.6 and 78.9 ps (*Release 1.6*).
 
 The idle-power script first stopped on the routed netlists: it read the SPEF files as they are, which left 137,844 drivers unannotated, and OpenSTA's ``read_vcd`` then failed with ``stoll`` on a real value of the harness (the load window starts at 403.8 ns). It now reads the SPEF files as ``flat_timing.tcl`` does (``scripts/parasitics.tcl``) and takes the real variables' value changes out of each dump.

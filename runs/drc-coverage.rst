@@ -88,6 +88,11 @@ The release run and seeds 1 to 29 together checked 116 of the lane's 150 windows
 
 The draw favours wire, so the first two seeds added 40 windows and the last 20 seeds added 14. Of the 34 windows that no run checked, 23 lie over the four window macros (columns 0, 1, 3 and 4), 3 over the partial buffer in the north-east corner (column 14, rows 7 to 9), 2 beside the north-east corner of ``u_bank3`` (column 5, rows 7 and 8) and 6 along the edges (columns 2 and 6 in row 9, column 11 in row 0, and column 14 in rows 1, 3 and 4). The memories have no layout in the kit and are checked as their LEF pins, so those windows hold mostly the wires over them and the straps. The 34 windows are not checked by any run, and their DRC is unknown.
 
+Release 1.6's lane GDS
+~~~~~~~~~~~~~~~~~~~~~~
+
+Seeds 1 to 8 ran again on the lane's GDS from release 1.6's run from an empty build folder (sha256 ``edd795f5...``), in that run's clone at 9bba34e, from 10:12 to 10:51 UTC on 27 December, in two chains of three cores each (about ten minutes a seed), and were counted with ``scripts/probes/drc_windows.py`` after its fix, with the release run's own sign-off folder first. Each run drew as many new windows, and found as many stock markers in as many rules, as the run of the same seed on release 1.5's file in the table above: 36, 22, 18, 6, 5, 5, 6, 2 and 1 new windows, 101 of 150 together, and from 22,394 to 24,397 markers; none found a judged marker. The rest of the table's seeds ran on release 1.5's file only. They count for release 1.6 as far as the two files hold the same shapes, which these nine runs agree with but do not prove, since release 1.5's file was not on the machine of release 1.6's run.
+
 Top
 ---
 

@@ -53,5 +53,6 @@ top, functional ECO 2, 87d6e58       ECO, sign-off    +4.4      0       +3.3    
 release 1.6, lane, 9bba34e           GDS, sign-off    +157.5    0       +0.7     0         0      die 13,243      release-1.6.rst
 release 1.6, top, 9bba34e            GDS, sign-off    +4.4      0       +5.0     0         0      die 93,312      release-1.6.rst
 release 1.5 top rebuilt, 11cf6dd     ECO rounds       +4.4      0       +3.4     n/a       n/a    die 93,312      release-1.6.rst
+lane, DRC seeds 1 to 8, 9bba34e      DRC only         n/a       n/a     n/a      n/a       0      die 13,243      drc-coverage.rst
 top, DRC seeds 1 to 6, 9bba34e       DRC only         n/a       n/a     n/a      n/a       0      die 93,312      drc-coverage.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================
