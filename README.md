@@ -8,6 +8,8 @@ The routed top (216.00 x 432.00 um) of release 1.6 (commit 9bba34e), with its si
 
 Release 1.6 (commit 9bba34e, runs/release-1.6.rst) is the signed-off design. It adds `ERROR` bit 3, `NONFINITE`, a sticky flag of row results that are infinite or NaN (doc/interface.rst), to release 1.5 by a functional ECO on release 1.5's routed top: `rtl/` stays release 1.5's, the change is `eco/nonfinite/rtl.patch`, and `make top-eco-func` adds the patch computed from the two synthesised netlists to release 1.5's final top, keeping every placed cell (doc/flow_top.rst, section Functional ECO; runs/top-eco-func.rst). The patch is one scan flop, 11 gates and 5 repeaters; two dead cells were removed, one driver was resized, no start cell moved, and 112 nets have new wires. Its run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder, in a clean clone of 9bba34e, ran from 23:01 on 26 December to 04:50 on 27 December, was stopped in the functional ECO, and was continued in the same clone and folder from 05:30 to 09:07 (runs/release-1.6.rst). It ends **SIGNOFF PASS** at `spmv_lane` (28 checks) and at `spmv_top` (30 checks, `frozen` and `equiv` among them), and every project script passes on it, flat timing and the scan flush of the new chain lengths included. `signoff run --release` ends SIGNOFF PASS at the lane (29 checks) and at the top (31 checks), its record check finding every figure within 2% of runs/signoff.csv. The top's sign-off reads setup +4.4 ps at SS, hold +5.0 ps at FF, port skew 19.1, 25.5 and 31.2 ps at SS, TT and FF against 62.5, no slew over the limit and IR drop 1.470% and 1.580% against 1.7%. Flat timing meets setup and hold at every corner in both modes and reads a clock sink skew of 87.1, 80.6 and 78.9 ps at SS, TT and FF against 100 ps. DRC covers only the 10 um windows that the runs drew: 36 of the lane's 150 per run, 116 with 29 more seeds on release 1.5's lane GDS, and 101 with 8 seeds on release 1.6's, which gave the same windows and markers seed for seed (runs/drc-coverage.rst), and 194 of the top's 968 per run and 448 with 6 more seeds on release 1.6's top, none of them with a judged marker. The start database of the ECO, release 1.5's final top after its two ECO rounds, was rebuilt in that run from committed files and equals a build of release 1.5's commit 11cf6dd byte for byte. To build release 1.6, run `make signoff` on 9bba34e or any later commit; from an empty build folder it took 9 h 26 min of running on the machine of its run. One weakness of the hand-off views is known: the top's `clk` timing models at TT and FF give a maximum clock tree path below their minimum, for a cause not found, so the chip reads the sign-off mean arrival and the flat spread instead (doc/integration.rst, section Clocks). The one known deviation is the pair of locked size limits that misstate the requirements (below), which the design passes; signoff/pending and tb/pending hold failing items and are empty and removed.
 
+Closed in release 1.6, all in its run at 9bba34e: every sign-off check at both levels, `frozen` and `equiv` included, `signoff run --release` at both levels, flat timing and skew across the hierarchy, the scan flush, IR, idle power and every target below, and the byte comparison of the ECO's start database with a build of 11cf6dd. Open, none of them failing: DRC of the windows that no run drew (34 of the lane's 150 and 520 of the top's 968; top seeds 7 to 29 not run), the cause of the top's TT and FF `clk` timing models giving a maximum below their minimum, and the patch's paths at TT, which were read only at SS and FF (runs/top-eco-func.rst).
+
 Release 1.5 (commit 11cf6dd, runs/release-1.5.rst), the design before the functional ECO, ended SIGNOFF PASS at both levels (27 and 28 checks) in two runs of `make signoff`, one from an empty folder. To build it, check out 11cf6dd and run `make signoff`; on release 1.6's commits `make top-eco` builds the same final top, the start of the functional ECO. Release 1.4 (commit 2b7fdc6, runs/release-1.4.rst), built from an empty folder, signed off both levels before the clock trunks kept their double-spacing rule through routing. The records are in runs/, with their table in runs/runs.rst.
 
 ## Targets and results
