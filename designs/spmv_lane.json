@@ -21,7 +21,7 @@
   "bench": {
     "top": "spmv_tb",
     "files": [
-      "build/eco/rtl/top/*.sv",
+      "rtl/top/*.sv",
       "tb/spmv_tb.sv"
     ],
     "inc": [],

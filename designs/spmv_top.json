@@ -4,7 +4,7 @@
     "rtl/common/spmv_pkg.sv",
     "rtl/common/spmv_[!p]*.sv",
     "rtl/lane/*.sv",
-    "build/eco/rtl/top/*.sv"
+    "rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [

@@ -108,7 +108,7 @@ The new routes move the parasitics that the first round's edits were timed on. T
 Functional ECO
 --------------
 
-A change of function after sign-off is made on the routed top without moving a placed cell. The RTL in ``rtl/`` stays that of the signed-off release, so that ``make top-eco`` rebuilds its final database, and the change is a patch in ``eco/`` that ``make eco-rtl`` applies to a copy in ``build/eco/rtl``. The bench, both sign-off configurations and the ECO's synthesis read the copy. Release 1.6 adds ``ERROR.NONFINITE`` this way (``eco/nonfinite/rtl.patch``), and the next change follows the same steps:
+A change of function after sign-off can be made on the routed top without moving a placed cell. Release 1.6 adds ``ERROR.NONFINITE`` this way (``eco/nonfinite/rtl.patch``) to release 1.5's routed top. Release 1.7 holds that change in ``rtl/`` and builds the top from it, so its sign-off, views and target scripts read the variant ``eco``. The ECO's files stay in the tree outside the build, since the Makefile no longer includes ``flow/top/func.mk``, and they run as they stand at commit 9bba34e. There ``rtl/`` stays release 1.5's, so that ``make top-eco`` rebuilds its final database, and the change is a patch that ``make eco-rtl`` applies to a copy in ``build/eco/rtl``, which the bench, both sign-off configurations and the ECO's synthesis read. The steps at that commit are:
 
 1. ``make top-func-synth`` synthesises the patched RTL with the flow's own script, settings and lane views (variant ``func1``). Its netlist is the one that sign-off's equivalence check compares with.
 2. The patch (``flow/top/eco_patch.py``). Both synthesised netlists are flattened by Yosys against the cells' Liberty, and the start database's cell names are listed. Every register and macro of the new netlist is matched with the old one by name (clock gates, which synthesis names by number, are followed as part of each register's clock) and its next state is simulated in both, over 4,096 random patterns of the registers' outputs and the ports, a quarter of them biased towards ones and a quarter towards zeros so that wide AND terms such as an exponent of all ones are exercised. A register with a different next state, or one that is new, is part of the patch with its data cone, copied from the new netlist back to registers, ports and gates that already compute the same logic in the start database (matched by structure, buffers aside). A change of a clock, a clock enable, a set or reset, a macro input or an output port stops the script, since the patch does not handle it. The script writes ``build/top/func_patch/patch.tcl``. For release 1.6 it finds one new register (``u_collect/u_output/nonfinite_sent``) and one changed register (``u_regport/u_core/error_flags[3]``); ``read_data[3]`` already read ``error_flags[3]`` at address 0x08, so its next state does not change.
@@ -117,6 +117,6 @@ A change of function after sign-off is made on the routed top without moving a p
 5. Fill is taken out while the patch is placed and put in again over the whole die, because ``filler_placement`` fills every gap as if no filler stood there: start fillers put back beside it overlapped the new ones on a trial. Only the nets on patch cells and on pins that changed are unwired and routed again; the other nets keep their wires.
 6. The base's second ECO round (``flow/scripts/eco.tcl`` without routing, variant ``func``) runs on the extracted result: flavour swaps for slew, hold and setup and the clock steps, which move no cell. Sign-off, the views and the target scripts read the variant ``func``.
 
-Sign-off's ``[frozen]`` check compares the final top with release 1.5's (``build/top/results/asap7/spmv_top/eco/6_final.odb``): placement, pins, pin order, outline and clock tree, with the new flop and the removed gates excepted; added cells and fill do not count as changes of placement. ``build/top/results/asap7/spmv_top/func1/changes.txt`` lists every added and removed cell.
+At that commit, sign-off's ``[frozen]`` check compares the final top with release 1.5's (``build/top/results/asap7/spmv_top/eco/6_final.odb``): placement, pins, pin order, outline and clock tree, with the new flop and the removed gates excepted; added cells and fill do not count as changes of placement. ``build/top/results/asap7/spmv_top/func1/changes.txt`` lists every added and removed cell.
 
 The figures of the routed top are in *Runs* and in the README.

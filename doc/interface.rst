@@ -1,7 +1,7 @@
 Roding-SpMV interface
 =====================
 
-The engine has three AXI4-Stream interfaces on the core clock ``clk``, a register port on its own clock ``reg_clk``, two resets and the scan port. This is the interface of release 1.6, which adds ``ERROR.NONFINITE`` to release 1.5 and changes nothing else. All stream signals are sampled and driven on the rising edge of ``clk``. The formats of records, vector beats and result beats, the rules for rows, windows and matrices, and the arithmetic are given in *Roding-SpMV implementation plan*.
+The engine has three AXI4-Stream interfaces on the core clock ``clk``, a register port on its own clock ``reg_clk``, two resets and the scan port. This is the interface of release 1.7. All stream signals are sampled and driven on the rising edge of ``clk``. The formats of records, vector beats and result beats, the rules for rows, windows and matrices, and the arithmetic are given in *Roding-SpMV implementation plan*.
 
 Ports
 -----
@@ -81,9 +81,9 @@ The streams follow AXI4-Stream. A transfer takes place on a rising edge of ``clk
 
 Every matrix must end with a beat that has ``s_nz_tlast`` set, and every window of nonzeros with a beat that has ``s_nz_tuser[0]`` set. A matrix normally ends with both set on its last beat. A beat may carry no present record (``s_nz_tkeep`` at zero), which gives every lane an empty entry, so an empty final window is sent as one such beat with both flags set.
 
-Vector windows are loaded in the order in which the nonzero windows use them, one window for each window-end beat, with 256 beats and ``s_vec_tlast`` on the last. A ``s_vec_tlast`` on any other beat sets ``ERROR.VEC_LEN`` and completes the window anyway, and the beat count then starts again at zero. A window also completes at its 256th beat without ``s_vec_tlast``, and later beats belong to the next window. Vector window w+1 is accepted once all four lanes have swapped to window w, and a window-end beat is sent to the lanes without waiting for the beat after it. A host that feeds both streams from one ordered queue must keep two rules, or the queue deadlocks:
+Vector windows are loaded in the order in which the nonzero windows use them, one window for each window-end beat, with 256 beats and ``s_vec_tlast`` on the last. A ``s_vec_tlast`` on any other beat sets ``ERROR.VEC_LEN`` and completes the window anyway, and the entries that it did not write are undefined. The beat count then starts again at zero. A window also completes at its 256th beat without ``s_vec_tlast``, and later beats belong to the next window. Vector window w+1 is accepted once all four lanes have swapped to window w, and a window-end beat is sent to the lanes without waiting for the beat after it. A host that feeds both streams from one ordered queue must keep two rules, or the queue deadlocks:
 
-- vector window w is queued ahead of the nonzeros of window w, unless all of those nonzeros fit in the input buffer and the lane FIFOs (64 + 16 beats),
+- every nonzero beat of window w or later that is queued ahead of vector window w fits in the input buffer and the lane FIFOs (64 + 16 beats),
 - vector window w+2 is queued only after the window-end beat of nonzero window w.
 
 The order vec W0, vec W1, nz W0, vec W2, nz W1, vec W3, nz W2 and so on keeps both. Separate queues for the two streams need neither rule.
@@ -93,7 +93,7 @@ Results leave in row order. Each matrix gives one result beat for each row that 
 Throughput
 ~~~~~~~~~~
 
-The engine takes one nonzero beat (four records) per cycle when rows hold four or more product records on average, row-index records are at most one in eight rows, every window holds at least 4 x (256 + L) records with L = 6, the next vector window is offered while the current one is processed, and ``m_res_tready`` stays high. It then returns at most one result per cycle. Short rows and bursts of one-record rows are taken at full rate while the partial buffers have room.
+The engine takes one nonzero beat (four records) per cycle when rows, row-index items and matrix ends together average at most one per beat, every window holds at least 4 x (256 + L) records with L = 6, the next vector window is offered while the current one is processed, and ``m_res_tready`` stays high. A row-index record gives one to three row-index items (see *Roding-SpMV implementation plan*, section Row-length queue). A window of n beats then takes n cycles, and the engine returns at most one result per cycle. Short rows and bursts of one-record rows are taken at full rate while the partial buffers have room.
 
 Integration
 ~~~~~~~~~~~
@@ -121,7 +121,7 @@ Registers
 Address  Name              Access  Reset            Content
 =======  ================  ======  ===============  ================================================
 0x00     ``ID``            RO      ``0x5350_4D56``  constant
-0x04     ``STATUS``        RO      ``0x0000_0010``  bits 3:0 ``lane_busy`` of lanes 0 to 3, bit 4 ``IDLE``, set when no beat, entry, partial, queue item or result is held anywhere in the core
+0x04     ``STATUS``        RO      ``0x0000_0010``  bits 3:0 ``lane_busy`` of lanes 0 to 3, bit 4 ``IDLE``, set when no beat, entry, partial, queue item or result is held anywhere in the core, and a vector window held in a half, complete or not, does not clear it
 0x08     ``ERROR``         RW1C    0                bit 0 ``COL``, bit 1 ``ROW_OPEN``, bit 2 ``VEC_LEN``, bit 3 ``NONFINITE``, bits 7:4 ``LANE`` (``lane_error`` of lanes 0 to 3)
 0x0C     ``SCRATCH``       RW      0                free for the host
 0x10     ``NNZ_COUNT``     RO      0                product records accepted, modulo 2 to the 32
@@ -142,11 +142,11 @@ Case                                        Outcome
 ==========================================  ==================================================================================
 vector write against gather                 never on one macro: writes go to the shadow half, gathers read the active half
 vector load against the end of a window     the load of window w+1 is accepted only after all four lanes have swapped to w, and ``s_vec_tready`` is low until then
-window swap against issue                   the marker issues first and gathers from the old half, and entries after it issue only after the swap, from the new half
+window swap against issue                   the marker gathers from the old half, the lane swaps in the marker's cycle if the next window is loaded by then, or else once it is, and entries after the marker issue after the swap, from the new half
 marker without a next window                the marker and its closes issue at once, and only the swap and later entries wait for the next window
-register access during ``rst_n``            not acknowledged while the core is in reset, and performed after it on the reset values
-acknowledged request during ``rst_n``       stays acknowledged until ``reg_req`` falls, and is not performed again
-register access during ``reg_rst_n``        abandoned, but a write that reached the core before the reset takes effect, so a later read returns either value
+register access during ``rst_n``            not acknowledged from the second ``reg_clk`` edge after the assertion of ``rst_n`` until the core has left reset, and performed after it on the reset values
+acknowledged request during ``rst_n``       stays acknowledged until ``reg_req`` falls, and is not performed again, which includes an access acknowledged at the first ``reg_clk`` edge after the assertion of ``rst_n``
+register access during ``reg_rst_n``        abandoned, but a write that reached the core before the reset takes effect, so a later read returns either value, and a ``reg_req`` still high when ``reg_rst_n`` is released starts a new access
 ``ERROR`` clear against a new error         the error stays set
 ``NONFINITE`` clear against a row beat      the bit stays set when a non-finite row beat is taken in the cycle in which the clear is performed
 closing beat taken                          never sets ``NONFINITE``, since its value is zero
@@ -166,7 +166,7 @@ Reset          Minimum length                     Effect
 ``reg_rst_n``  4 ``reg_clk`` cycles               clears ``reg_ack``, ``reg_rdata`` and the request in progress, and the core carries on
 =============  =================================  ==============================================================
 
-Both resets are asserted asynchronously and may be asserted at any time, alone or together. While ``rst_n`` is active, ``s_nz_tready``, ``s_vec_tready`` and ``m_res_tvalid`` are low. They and the register port return to service within 16 ``clk`` cycles of the release of ``rst_n``, and a beat or request presented in the first cycle after the release is taken as soon as ``TREADY`` or the port allows, never lost. While ``reg_rst_n`` is active ``reg_ack`` is low. No control output (``TREADY``, ``TVALID``, ``TLAST``, ``reg_ack``) is unknown after a reset.
+Both resets are asserted asynchronously and may be asserted at any time, alone or together. While ``rst_n`` is active, ``s_nz_tready``, ``s_vec_tready`` and ``m_res_tvalid`` are low, from its assertion on. The streams return to service within 16 ``clk`` cycles of the release of ``rst_n``, and the register port takes a request held through the reset within four ``reg_clk`` cycles of the release. A beat or request presented in the first cycle after the release is taken as soon as ``TREADY`` or the port allows, never lost. While ``reg_rst_n`` is active, ``reg_ack`` is low from its assertion on. No control output (``TREADY``, ``TVALID``, ``TLAST``, ``reg_ack``) is unknown after a reset.
 
 A core reset ends the traffic in progress. The result beats that leave before it are an exact prefix of the results that the stream would have given. After the release the engine holds no window (the first window after reset is written into half 1), the window number and the row index are zero, and the host must start a new matrix and send its vector windows from the first. While ``reg_rst_n`` alone is active, the streams and the core carry on, and a request is not started.
 

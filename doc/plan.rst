@@ -3,7 +3,7 @@ Roding-SpMV implementation plan
 
 Roding-SpMV is one engine of a scientific-computing accelerator. It multiplies a sparse matrix, streamed as nonzero records, by a dense vector held in on-chip windows, and returns one FP64 result for each nonempty matrix row. Four identical lanes each take one record slot of every input beat, so four nonzeros are consumed in every cycle. The design is built for ASAP7 at 800 MHz in two levels. ``spmv_lane`` is a hardened partition, placed four times in ``spmv_top`` as ``u_lane0`` (south) to ``u_lane3`` (north).
 
-This document is the specification of the block, at release 1.6. The ports, the register map and the rules that a host must follow are given in *Roding-SpMV interface*. The faults found in the first floorplan and their fixes are listed in *Roding-SpMV design review*.
+This document is the specification of the block, at release 1.7. The ports, the register map and the rules that a host must follow are given in *Roding-SpMV interface*. The faults found in the first floorplan and their fixes are listed in *Roding-SpMV design review*.
 
 Names
 -----
@@ -107,13 +107,13 @@ Each lane holds 1,024 FP64 entries in four ``fakeram_256x64`` macros, as two hal
 
 The halves change by a four-phase handshake between the vector broadcast and each lane, on two levels: ``win_ready`` to the lane (the shadow half holds a complete window) and ``win_swapped`` from it. The lane keeps ``active`` (the active half), ``active_loaded`` (zero after reset) and ``swap_pending`` (one after reset).
 
-1. An entry issues only when ``active_loaded`` is one and ``swap_pending`` is zero. The marker issues under the same rule, at once, and gathers from the active half, so the last rows of a window close without another vector load. Only after the marker has issued is ``swap_pending`` set. Later entries belong to the next window and wait for the swap.
-2. The lane swaps when ``swap_pending`` is one, its registered ``win_ready`` is one, ``win_swapped`` is zero and no vector write is pending inside the lane. Then ``active`` inverts, ``active_loaded`` becomes one, ``swap_pending`` becomes zero and ``win_swapped`` rises.
+1. An entry issues only when ``active_loaded`` is one and ``swap_pending`` is zero. The marker issues under the same rule, at once, and gathers from the active half, so the last rows of a window close without another vector load. If the lane cannot swap in the marker's cycle, ``swap_pending`` is set, and later entries, which belong to the next window, wait for the swap.
+2. The lane swaps when ``swap_pending`` is one or the marker issues, its registered ``win_ready`` is one, ``win_swapped`` is zero and no vector write is pending inside the lane. Then ``active`` inverts, ``active_loaded`` becomes one, ``swap_pending`` becomes zero and ``win_swapped`` rises. ``active`` changes only at the edge that ends the marker's issue cycle, so the marker gathers from the old half and the first entry of the next window can issue in the next cycle, from the new half.
 3. The lane drops ``win_swapped`` when its registered ``win_ready`` is zero.
 4. The broadcast writes the first window after reset into half 1. It may write into a half once every lane has reported ``win_swapped`` for the window before, since the swap has released that half.
 5. After the last write of a window the broadcast raises ``win_ready`` to every lane, and drops it once all four have raised ``win_swapped``. It raises ``win_ready`` again only after all four have dropped ``win_swapped``.
 
-The handover latency L is the number of cycles from the swap of the last lane to the first write of the next window into that lane. L is 6 cycles in the RTL (lane ``win_swapped`` register, top sample register, ``s_vec_tready`` register, input register, lane register copy, lane port register). These rules were checked in two Murphi models before the RTL was written (see *Roding-SpMV protocol models*).
+The handover latency L is the number of cycles from the swap of the last lane to the first write of the next window into that lane. L is 6 cycles in the RTL (lane ``win_swapped`` register, top sample register, ``s_vec_tready`` register, input register, lane register copy, lane port register). These rules are checked in two Murphi models (see *Roding-SpMV protocol models*).
 
 Partials and lane state
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,7 +205,7 @@ The output stage registers one-cycle pulses for the register port in the cycle a
 Register port
 ~~~~~~~~~~~~~
 
-The register port is a four-phase request and acknowledge on ``reg_clk``. The request crosses into the core by a two-flop synchronizer, and the address, write flag and write data, which the host holds while ``reg_req`` is high, are sampled by the core when the synchronized request rises. The core performs the access in one cycle, holds the read data and raises its acknowledge, which crosses back by a two-flop synchronizer. The read data register loads only in the cycle in which a read is performed, so every bit of a read comes from that one cycle, although the ``reg_clk`` side takes it 16 to 24 core cycles later. The ``reg_clk`` side captures the read data into its own flops when the synchronized acknowledge rises and raises ``reg_ack``. The registers are listed in *Roding-SpMV interface*.
+The register port is a four-phase request and acknowledge on ``reg_clk``. Its ``reg_clk`` side has the states IDLE, LOAD, WAIT and ACKED. A ``reg_req`` seen in IDLE moves it to LOAD once the core is out of reset and the core's acknowledge is seen low. In LOAD the write flag, address and write data are loaded into held flops, and the request to the core rises at the edge that leaves LOAD for WAIT. The request crosses into the core by a two-flop synchronizer, and the core samples the held fields when the synchronized request rises. The core performs the access in one cycle, holds the read data and raises its acknowledge, which crosses back by a two-flop synchronizer. The read data register loads only in the cycle in which a read is performed, so every bit of a read comes from that one cycle, although the ``reg_clk`` side takes it 16 to 24 core cycles later. The ``reg_clk`` side captures the read data into its own flops when the synchronized acknowledge rises, moves to ACKED and raises ``reg_ack``, and it returns to IDLE and drops ``reg_ack`` when ``reg_req`` falls. The registers are listed in *Roding-SpMV interface*.
 
 The error flags are sticky core flops. Each is set by its source (``err_col``, ``err_row_open``, ``err_vec_len``, ``nonfinite_sent``, ``lane_error``) and cleared by a write of one to its bit, and a source that is high in the cycle of the clear wins. ``NONFINITE`` is ``error_flags[3]``.
 
@@ -253,7 +253,7 @@ Enable flops
 
 Every root gate's enable is the output of a flop in ``spmv_gate_ctrl``, on the ungated ``clk``, with no logic between the flop and the gate. A gate at the root takes its clock about 450 ps before the gated flops whose state decides its enable (0.26 ns against 0.72 ns in the routed top), so logic between those flops and the gate has about 0.8 ns. The routed top from the frozen RTL missed setup by 19.9 ps at SS on that path, from the collector's ``matrix_sent`` through its busy logic and the enable's OR tree into ``u_gate_collect``.
 
-The flop takes at edge k the enable that the gate needs after edge k, so the gate passes every edge that it passed when the enable was combinational. Its input is therefore built from the next values of the terms: the D side of a register where that is a few gates deep, or otherwise a term that is known one cycle earlier and is high whenever the next value is. Because every unit's terms also count one cycle late, the next value of a unit's contents can be bounded by the terms of the present cycle, which are part of the enable already. The flops are set at once by the core reset, as the combinational reset term was. Like the synchronizers, they keep that asynchronous set and are not scanned.
+The flop takes at edge k the enable that the gate needs after edge k, so the gate passes every edge that it passed when the enable was combinational. Its input is therefore built from the next values of the terms: the D side of a register where that is a few gates deep, or otherwise a term that is known one cycle earlier and is high whenever the next value is. Because every unit's terms also count one cycle late, the next value of a unit's contents can be bounded by the terms of the present cycle, which are part of the enable already. The flops are set at once by the core reset, so every root gate is enabled from its assertion. Like the synchronizers, they keep that asynchronous set and are not scanned.
 
 ================  ==================================  ================================================================================================  ====================
 Gate              Term                                Next value                                                                                        Reason
@@ -289,23 +289,25 @@ The logic ahead of each enable flop runs from gated flops to the flop, so it car
 Resets
 ~~~~~~
 
-Both resets are asserted asynchronously and released through two-flop synchronizers at the top. Core flops use synchronous reset from the synchronized ``rst_n``, which reaches each lane through one register stage. The root gates are enabled while the reset is active and for eight cycles after, longer than the lane's reset stages, so that every lane flop leaves reset on a running clock. While either reset is active, no stream accepts a transfer and the register port does not acknowledge.
+Both resets are asserted asynchronously and released through two-flop synchronizers at the top. Core flops use synchronous reset from the synchronized ``rst_n``, which reaches each lane through one register stage. The root gates are enabled while the reset is active and for eight cycles after, longer than the lane's reset stages, so that every lane flop leaves reset on a running clock. While ``rst_n`` is active no stream accepts a transfer, because ``s_nz_tready``, ``s_vec_tready`` and ``m_res_tvalid`` are gated with the synchronized reset. While ``reg_rst_n`` is active the register port does not acknowledge, and while ``rst_n`` is active it acknowledges nothing from the second ``reg_clk`` edge on.
 
-A reset of ``rst_n`` alone clears every core register: buffers, lanes, windows (no half is loaded after it), the queue, the collector, the row index, the window number, the error bits, the counters and ``SCRATCH``. Results not yet sent are lost. ``rst_n`` also reaches the ``reg_clk`` domain through its own synchronizer. While it is active there, a request that has not been acknowledged is held and is performed after the core has left reset. A request that was acknowledged before the core reset stays acknowledged, and a ``reg_clk`` flag that ``rst_n`` does not clear blocks it until ``reg_req`` falls, so it is never performed again. ``reg_ack`` and ``reg_rdata`` are ``reg_clk`` flops that only ``reg_rst_n`` clears, so a core reset changes ``reg_ack`` only on a ``reg_clk`` edge.
+A reset of ``rst_n`` alone clears every core register: buffers, lanes, windows (no half is loaded after it), the queue, the collector, the row index, the window number, the error bits, the counters and ``SCRATCH``. Results not yet sent are lost. ``rst_n`` also reaches the ``reg_clk`` domain through the register port's reset synchronizer (``u_core_reset_sync``) and one more ``reg_clk`` flop (``core_ready``), so the handshake acts on it one ``reg_clk`` edge late. An access whose acknowledge has crossed can still be acknowledged at the first ``reg_clk`` edge after ``rst_n`` is asserted, and it then counts as acknowledged before the reset. From the second edge on, no access is acknowledged while the core is in reset. A core reset seen in LOAD or WAIT returns the handshake to IDLE with the request low, so the held access is performed after the reset on the reset values. An access acknowledged before the core reset stays in ACKED, which ``rst_n`` does not clear, until ``reg_req`` falls, so it is never performed again. The acknowledge synchronizer is cleared by ``reg_rst_n`` only. An acknowledge that a core reset overtook leaves it before ``core_ready`` rises again, and no access starts while the synchronized acknowledge is high.
 
-A reset of ``reg_rst_n`` alone clears the ``reg_clk`` side of the register port: ``reg_ack`` and ``reg_rdata`` fall to zero and a request in progress is abandoned. The core, its registers and the streams carry on. A write whose request had reached the core before the reset takes effect.
+A reset of ``reg_rst_n`` alone clears the ``reg_clk`` side of the register port: ``reg_ack`` and ``reg_rdata`` fall to zero and a request in progress is abandoned. The handshake's flops (the state, the request, the register of ``reg_ack`` and ``reg_rdata``) have synchronous resets from the synchronized ``reg_rst_n``, and ``reg_ack`` is gated with that reset, so it is low at once. A ``reg_req`` still high at the release starts a new access. The core, its registers and the streams carry on. A write whose request had reached the core before the reset takes effect.
 
 =============  ============================  ====================================================
 Reset          Minimum length                Covers
 =============  ============================  ====================================================
 ``rst_n``      16 ``clk`` cycles (20 ns)     two synchronizer stages, the register stage into the lanes, the lane's own reset stage and the gate enables, with margin
-``reg_rst_n``  4 ``reg_clk`` cycles (40 ns)  the core's sight of the dropped request (three ``clk`` cycles) and the clearing of its acknowledge
+``reg_rst_n``  4 ``reg_clk`` cycles (40 ns)  the ``reg_clk`` edge that clears the request, the core's sight of the dropped request (three ``clk`` cycles) and the clearing of its acknowledge
 =============  ============================  ====================================================
 
 Scan
 ~~~~
 
-Flops without an asynchronous reset are swapped for ``SDFH`` scan flops after floorplan by the project's own odb script and stitched by location after global placement: 8 chains in each lane and 8 at the top, with ``reg_clk`` flops in a chain of their own. Chains 0 to 7 are the top's, and chains 8k+8 to 8k+15 are lane k's. Clock gates take ``scan_en`` on their test-enable pin. No chain ends on a synchronizer's first stage. The synchronizers and reset synchronizers keep their asynchronous reset and are not scanned. The ``shift`` mode holds ``scan_en`` at 1 by case analysis and clocks both clocks at 10 ns.
+Flops without an asynchronous reset or set are swapped for ``SDFH`` scan flops after floorplan by the project's own odb script and stitched by location after global placement: 8 chains in each lane and 8 at the top, with ``reg_clk`` flops in a chain of their own. Chains 0 to 7 are the top's, and chains 8k+8 to 8k+15 are lane k's. The chain lengths are given in *Roding-SpMV integration notes*, section Scan. Clock gates take ``scan_en`` on their test-enable pin. No chain ends on a synchronizer's first stage.
+
+The top leaves out 19 flops, which keep their asynchronous reset or set: the 10 stages of its synchronizers and reset synchronizers (the core and ``reg_clk`` reset synchronizers, the register port's core reset synchronizer, and the acknowledge and request synchronizers) and the 9 root-gate enable flops. The register port's handshake flops and the vector broadcast's ``tready_q`` have synchronous resets from the synchronized resets and are on the chains. The ``shift`` mode holds ``scan_en`` at 1 by case analysis and clocks both clocks at 10 ns.
 
 Floorplan
 ---------
@@ -374,24 +376,11 @@ The row sum includes its own rounding stage (3,802 cells). The first synthesis w
 Throughput
 ----------
 
-The engine sustains four nonzeros per cycle when rows hold four or more product records on average, row-index records are at most one in eight rows, every window holds at least 4 x (256 + L) records, the next vector window is offered while the current one is processed, and ``m_res_tready`` stays high. A window load takes 256 cycles and four records a cycle consume 1,024 records in 256 cycles, so the handover latency L is lost in full unless a window holds more records than that. Bursts of short rows are absorbed by the packed queue items and the partial buffers.
+The engine sustains four nonzeros per cycle when rows, row-index items and matrix ends together average at most one per beat, every window holds at least 4 x (256 + L) records, the next vector window is offered while the current one is processed, and ``m_res_tready`` stays high. The first condition is the collector's, because it takes one queue item per cycle and returns at most one result per cycle, and a row-index record writes one to three items (see Row-length queue). Bursts of short rows are absorbed by the packed queue items and the partial buffers.
 
-Release 1.6
------------
-
-Release 1.6 adds ``ERROR.NONFINITE`` as a functional ECO on release 1.5's routed top, whose database is rebuilt from the committed files. ``rtl/`` keeps release 1.5, and the RTL change is ``eco/nonfinite/rtl.patch``, which ``make eco-rtl`` applies to a copy in ``build/eco/rtl``. The lane is not touched, so its database, views and GDS stay release 1.5's.
-
-The patch is the fan-in cones of the registers whose next state changes. Release 1.5's netlist already holds ``u_regport/u_core/error_flags[3]``, whose next state was zero only through its reset and its own loop, and ``read_data[3]`` with the clock gate that synthesis put on all of ``read_data`` (enable ``access & ~access_write``). The ECO changes their data inputs, and ``nonfinite_sent`` is the only new flop. The rules below come from *Roding-SpMV design review*, rows 20 to 24:
-
-- ``read_data[3]`` keeps its flop and its gate, so a read never mixes bits of two cycles.
-- The patch's nets from the collector in the east strip to the register port in the south margin (about 200 um) get repeaters and hold buffers of their own, which count as patch cells.
-- The new flop is a scan flop appended to one of chains 0 to 6, never to chain 7, which holds only ``reg_clk`` flops.
-- New register-port cells join the register port's exclusive fence before placement.
-- ``nonfinite_sent`` samples ``m_res_tready``, so it is a port register and hangs on the levelled clock net of ``row_sent``.
-
-Only the patch's cells are placed and only the nets that it touches are routed again. Sign-off's frozen check compares the result with release 1.5's database, with the patch's cells and the new flop excepted.
+A lane swaps halves in the cycle in which the marker issues if the next window is loaded by then, so the swap costs no cycle and a window of n beats takes n cycles. The load of window w+2 into the half that window w frees can start only after all four lanes have swapped to window w+1. It reaches the lanes L cycles later and takes 256 cycles, so window w+1 must last 256 + L cycles for its marker to find window w+2 loaded. A window of at least 4 x (256 + L) records holds at least 256 + L beats and lasts that long.
 
 Verification
 ------------
 
-The reference model (``model/``) implements this document bit for bit. The self-checking testbench at ``spmv_top`` compares every result with the model, and its sustained workload prints ``FIGURE nnz_per_kcycle``, the nonzeros accepted per 1,000 cycles from the first to the last accepted beat, and gives the activity for power. The lane is tested where it stands, by the top's bench. The project's own scripts cover what the ``signoff`` command does not: the scan shift through all 40 chains, the four-state reset check, flat timing and skew, gather latency, idle to full-load power, clock-gated flop share, SLVT share, channel widths, pin sides and the absence of ``fakeram_256x128``.
+The reference model (``model/``) implements this document bit for bit. The self-checking testbench at ``spmv_top`` compares every result with the model, and its sustained workload gives the activity for power and prints ``FIGURE nnz_per_kcycle``, the steady-state rate of nonzeros accepted per 1,000 cycles from the 200th accepted nonzero beat (the input buffer is full by then) to the last accepted beat. The workload is 24 windows of 300 full beats with rows of 2 to 8 records and no row-index records, with both streams started together and ``m_res_tready`` high. The lane is tested where it stands, by the top's bench. The project's own scripts cover what the ``signoff`` command does not: the scan shift through all 40 chains, the four-state reset check, flat timing and skew, gather latency, idle to full-load power, clock-gated flop share, SLVT share, channel widths, pin sides and the absence of ``fakeram_256x128``.

@@ -100,7 +100,7 @@ Each run is one entry of ``+test=NAME`` and ends with ``BENCH PASS`` or with ``B
      - 16 rows of four records and a row of 448 records, then 64 one-record rows and a row of 448 records, then rows 0 to 9 held behind a low ``m_res_tready`` while a row-index record of 1000 and a new row arrive, then 1,000 rows, each after a row-index record of three queue items, with ``m_res_tready`` held low for 4,000 cycles so that the result buffer, the partial buffers and the queue fill and the nonzero stream stops. Last, 600 beats mix row-index records of one to three queue items with rows of 1 to 9 records, so that the queue's write buffer takes every count of items per cycle, while ``m_res_tready`` is low for 300 cycles in every 500.
      - Throughput, result port held low, review findings 8, 15 and 16
    * - ``reset_core``
-     - ``rst_n`` alone at four points of mid-traffic, once for 40 cycles and three times for 16 cycles, the last two with no complete segment between them, with the next beat, vector beat and register write in the first cycle after each release, then ``rst_n`` at 16 cycles in 54 places of a ``SCRATCH`` write. Then 48 segments of one vector window and a matrix of three rows, each cut by ``rst_n`` 0 to 47 cycles after its last vector beat, so that the resets meet the window handshake with ``win_swapped`` high and shares leaving the retire stages.
+     - ``rst_n`` alone at four points of mid-traffic, once for 40 cycles and three times for 16 cycles, the last two with no complete segment between them, with the next beat, vector beat and register write in the first cycle after each release, then ``rst_n`` at 16 cycles in 54 places of a ``SCRATCH`` write. Then 48 segments of one vector window and a matrix of three rows, each cut by ``rst_n`` 0 to 47 cycles after its last vector beat, so that the resets meet the window handshake with ``win_swapped`` high and shares leaving the retire stages. Last, three trials assert ``rst_n`` 0.615, 0.3 and 1.2 ns after a ``clk`` edge while result beats leave with ``m_res_tready`` held high through the assertion. ``s_nz_tready``, ``s_vec_tready`` and ``m_res_tvalid`` must be low at every ``clk`` edge in reset, and ``reg_ack`` may rise after the assertion only at the first ``reg_clk`` edge, for an access that then counts as acknowledged before the reset.
      - Resets, review findings 4, 5 and 18
    * - ``reset_reg``
      - ``reg_rst_n`` alone during a register read in mid-traffic, with a read in the first ``reg_clk`` cycle after it, then ``reg_rst_n`` at 4 cycles in 54 places of a ``SCRATCH`` write, then more traffic whose counters continue.
@@ -109,7 +109,7 @@ Each run is one entry of ``+test=NAME`` and ends with ``BENCH PASS`` or with ``B
      - Both resets at their minimum lengths from a random start state, then together in mid-traffic, then together in 54 places of a ``SCRATCH`` write.
      - Resets, review findings 4, 5 and 18
    * - ``workload``
-     - Five windows of about 1,200 records, rows of 2 to 8 records, TKEEP full, the next vector window offered while the current one runs and ``m_res_tready`` high, then an idle phase with the streams stalled and the clocks running.
+     - 24 windows of 300 full beats, rows of 2 to 8 records, no row-index records, both streams started together with every vector window offered at once and ``m_res_tready`` high, then an idle phase with the streams stalled and the clocks running, then 12 windows of 262 full beats with rows of 4 to 8 records, the least length that the interface rates for one beat per cycle.
      - Throughput, review findings 7, 11 and 17
    * - ``nonfinite``
      - A window and a matrix of finite rows only, whose values have each exponent bit clear in turn, with both signs, the largest normal, shares and row sums close to overflow, and row-index records whose ignored value bits hold an all-ones exponent, then ``ERROR`` must read zero. Then 14 matrices of one infinite or NaN row each, read and cleared after each: infinities of both signs from an infinite operand and from a product that overflows, NaNs from infinity times zero and from NaN operands of both signs, infinities of both signs met in one lane and in two, shares of both signs that overflow in one lane, and row sums of both signs that overflow from two finite shares. Then 64 trials of ``NONFINITE`` against its clear, 120 short matrices of one-record rows with one infinite row halfway, read while they stream with ``s_nz_tvalid`` held off 85% of the time, and last a matrix over 12 more windows with ``WINDOW_COUNT`` read across every swap.
@@ -120,7 +120,7 @@ The ``reset_both`` run is given ``+verilator+rand+reset+2`` so that every regist
 Figures
 ~~~~~~~
 
-``workload`` prints ``FIGURE nnz_per_kcycle``, the product records taken per 1,000 cycles from the first to the last accepted nonzero beat, against the goal of 3,990. It also prints ``load_start_ns`` and ``load_end_ns`` around that stretch of full load, and ``idle_start_ns`` and ``idle_end_ns`` around an idle phase of the same length that starts 200 cycles after the last result. The power check takes its activity between these times.
+``workload`` prints ``FIGURE nnz_per_kcycle``, the product records taken per 1,000 cycles from the 200th accepted nonzero beat to the last, against the goal of 3,990. The run fails unless ``s_nz_tready`` has fallen before the 200th beat, so the input buffer is full and cannot hide a lost cycle. ``FIGURE tight_nnz_per_kcycle`` is the same rate on the 262-beat windows. The run also prints ``load_start_ns`` and ``load_end_ns`` around the first 1,500 cycles of the measured stretch, and ``idle_start_ns`` and ``idle_end_ns`` around an idle phase of the same length that starts 200 cycles after the last result. The power check takes its activity between these times.
 
 ``bursts`` sends both bursts with ``s_nz_tvalid`` held high and fails if either takes more than 128 cycles at the port. It then compares the cycles from the first beat to the closing result beat of the 64 short rows with those of the 16 rows of four records, which carry few queue items. ``FIGURE burst_cycles`` is 128 plus that difference, and the run fails above 130.
 

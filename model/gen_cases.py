@@ -833,6 +833,18 @@ def reset_case(name, seed, plan):
     return case
 
 
+def fresh_segment(case, rng):
+    """A segment after a reset whose first register write marks it, checked in full."""
+    segment = case.segment(FRESH, reset=True)
+    case.engine.register_write(m.REGISTER_ADDRESSES["SCRATCH"], SCRATCH_AFTER_RESET | len(case.segments) - 1)
+    segment.vector(random_window(rng, 10))
+    rows = Rows(0)
+    random_rows(rng, rows, 200, spread=10)
+    segment.beats(rows.beats(matrix_end=True, rng=rng))
+    case.close(segment)
+    return case
+
+
 def window_reset_trials(case, seed, count):
     """Segments of one vector window and one matrix, each cut by rst_n a cycle later than the one before."""
     rng = random.Random(seed)
@@ -844,39 +856,73 @@ def window_reset_trials(case, seed, count):
             rows.row([random_normal(rng, 10) for _ in range(4)], [rng.randrange(512) for _ in range(4)])
         segment.beats(rows.beats(matrix_end=True, rng=rng), after=m.WINDOW_BEATS)
         case.close(segment)
-    segment = case.segment(FRESH, reset=True)
-    case.engine.register_write(m.REGISTER_ADDRESSES["SCRATCH"], SCRATCH_AFTER_RESET | len(case.segments) - 1)
-    segment.vector(random_window(rng, 10))
-    rows = Rows(0)
-    random_rows(rng, rows, 200, spread=10)
-    segment.beats(rows.beats(matrix_end=True, rng=rng))
-    case.close(segment)
-    return case
+    return fresh_segment(case, rng)
 
 
 WINDOW_RESET_TRIALS = 48
+RESULT_RESET_ROWS = 120
+RESULT_RESET_TRIALS = 3
+
+
+def result_reset_trials(case, seed, count):
+    """Segments of short rows whose results wait at the result port, each cut by rst_n while they leave."""
+    rng = random.Random(seed)
+    for number in range(count):
+        segment = case.segment(CUT, reset=number > 0)
+        segment.vector(random_window(rng, 10))
+        rows = Rows(0)
+        for _ in range(RESULT_RESET_ROWS):
+            length = rng.randrange(1, 4)
+            rows.row([random_normal(rng, 10) for _ in range(length)], [rng.randrange(512) for _ in range(length)])
+        segment.beats(rows.beats(matrix_end=True, rng=rng))
+        case.close(segment)
+    return fresh_segment(case, rng)
+
+
+def reset_core():
+    case = reset_case("reset_core", 701, [(CUT, True), (FRESH, True), (CUT, False), (FRESH, True), (CUT, False),
+                                          (CUT, True), (FRESH, True), (KEPT, True)])
+    window_reset_trials(case, 704, WINDOW_RESET_TRIALS)
+    return result_reset_trials(case, 705, RESULT_RESET_TRIALS)
 
 
 # sustained workload
 
-def workload():
-    case = Case("workload")
-    rng = random.Random(606)
-    windows = 5
-    segment = case.segment()
+WORKLOAD_WINDOWS = 24
+WORKLOAD_BEATS = 300
+TIGHT_WINDOWS = 12
+TIGHT_BEATS = 262
+
+
+def filled_rows(rng, rows, records, lengths):
+    """Rows whose lengths come from lengths and add up to records."""
+    shortest = min(lengths)
+    while records:
+        length = rng.choice([n for n in lengths if n == records or records - n >= shortest])
+        rows.row([random_normal(rng, 10) for _ in range(length)], [rng.randrange(512) for _ in range(length)])
+        records -= length
+
+
+def steady_windows(rng, segment, windows, beats, lengths):
+    """Full beats, every vector window offered from the start, and both streams free to start together."""
     for number in range(windows):
         segment.vector(random_window(rng, 10))
     for number in range(windows):
         rows = Rows(number)
-        while len(rows.slots) < 1200:
-            length = rng.choice((2, 3, 4, 4, 5, 6, 7, 8))
-            rows.row([random_normal(rng, 10) for _ in range(length)], [rng.randrange(512) for _ in range(length)])
-        while len(rows.slots) % 4:
-            rows.slots.pop()
-        value, column, _ = rows.slots[-1]
-        rows.slots[-1] = (value, column, 1)
-        beats = rows.beats(matrix_end=number == windows - 1, rng=rng)
-        segment.beats(beats, after=m.WINDOW_BEATS + 1 if number == 0 else 0)
+        filled_rows(rng, rows, 4 * beats, lengths)
+        segment.beats(rows.beats(matrix_end=number == windows - 1, rng=rng))
+
+
+def workload():
+    case = Case("workload")
+    rng = random.Random(606)
+    segment = case.segment()
+    steady_windows(rng, segment, WORKLOAD_WINDOWS, WORKLOAD_BEATS, (2, 3, 4, 4, 5, 6, 7, 8))
+    case.close(segment)
+
+    # windows of 4 x (256 + 6) records, the least that the stated throughput covers
+    segment = case.segment()
+    steady_windows(rng, segment, TIGHT_WINDOWS, TIGHT_BEATS, (4, 5, 6, 7, 8))
     case.close(segment)
     return case
 
@@ -1002,9 +1048,7 @@ def all_cases():
         random_case(2),
         window(),
         bursts(),
-        window_reset_trials(reset_case("reset_core", 701, [(CUT, True), (FRESH, True), (CUT, False), (FRESH, True),
-                                                           (CUT, False), (CUT, True), (FRESH, True), (KEPT, True)]),
-                            704, WINDOW_RESET_TRIALS),
+        reset_core(),
         reset_case("reset_reg", 702, [(KEPT, True), (KEPT, False)]),
         reset_case("reset_both", 703, [(FRESH, True), (CUT, False), (FRESH, True), (KEPT, True)]),
         workload(),

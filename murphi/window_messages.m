@@ -40,7 +40,7 @@ type
     inbox_count : 0 .. CHANNEL_DEPTH;
   end;
 
-  host_order_kind : enum { STREAMS_FREE, VECTOR_FIRST, NONZERO_FIRST };
+  host_order_kind : enum { STREAMS_FREE, VECTOR_FIRST, NONZERO_FIRST, NONZERO_AHEAD };
 
 var
   lane : array [lane_id] of lane_state;
@@ -79,6 +79,20 @@ begin
   return false;
 end;
 
+-- entries of windows whose vector window is not yet taken
+function waiting(l : lane_id) : 0 .. FIFO_DEPTH;
+var
+  count : 0 .. FIFO_DEPTH;
+begin
+  count := 0;
+  for i : 0 .. FIFO_DEPTH - 1 do
+    if i < lane[l].fifo_count & lane[l].fifo[i].tag >= vec_count then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 function quiescent() : boolean;
 begin
   return (host_done | vec_count = WINDOWS)
@@ -102,6 +116,19 @@ begin
     undefine target.inbox[target.inbox_count].tag;
   end;
   target.inbox_count := target.inbox_count + 1;
+end;
+
+procedure swap(var target : lane_state);
+begin
+  if target.active_loaded then
+    target.window := target.window + 1;
+  else
+    target.window := 0;
+  end;
+  target.active := 1 - target.active;
+  target.active_loaded := true;
+  target.swap_pending := false;
+  target.win_swapped := true;
 end;
 
 startstate "reset"
@@ -161,6 +188,17 @@ begin
   host_order := NONZERO_FIRST;
 end;
 
+-- the FIFOs stand for the input buffer and the lane FIFOs, which must hold
+-- every beat of window w or later that is queued ahead of vector window w
+rule "host queues a beat ahead of its vector window"
+  !host_done & host_order = STREAMS_FREE
+  & nz_window < WINDOWS & nz_window >= vec_count
+  & forall l : lane_id do waiting(l) < FIFO_DEPTH endforall
+==>
+begin
+  host_order := NONZERO_AHEAD;
+end;
+
 ruleset marker : boolean do
   rule "distributor sends a beat"
     nz_window < WINDOWS & host_order != VECTOR_FIRST
@@ -182,13 +220,17 @@ ruleset marker : boolean do
     else
       nz_started := true;
     end;
+    if host_order = NONZERO_AHEAD then
+      host_order := STREAMS_FREE;
+    end;
   end;
 endruleset;
 
 -- vector broadcast
 
 rule "broadcast starts a window"
-  shadow_free & !host_done & vec_count < WINDOWS & host_order != NONZERO_FIRST
+  shadow_free & !host_done & vec_count < WINDOWS
+  & host_order != NONZERO_FIRST & host_order != NONZERO_AHEAD
 ==>
 begin
   for l : lane_id do
@@ -335,8 +377,13 @@ ruleset l : lane_id do
         "gather reads data of another window";
     end;
 
+    -- the marker swaps at once when the next window is ready
     if head.marker then
-      lane[l].swap_pending := true;
+      if lane[l].win_ready & !lane[l].win_swapped then
+        swap(lane[l]);
+      else
+        lane[l].swap_pending := true;
+      end;
     end;
   end;
 
@@ -344,15 +391,7 @@ ruleset l : lane_id do
     lane[l].swap_pending & lane[l].win_ready & !lane[l].win_swapped
   ==>
   begin
-    if lane[l].active_loaded then
-      lane[l].window := lane[l].window + 1;
-    else
-      lane[l].window := 0;
-    end;
-    lane[l].active := 1 - lane[l].active;
-    lane[l].active_loaded := true;
-    lane[l].swap_pending := false;
-    lane[l].win_swapped := true;
+    swap(lane[l]);
   end;
 
   rule "lane drops win_swapped"

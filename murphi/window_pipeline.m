@@ -212,6 +212,7 @@ ruleset send : 0 .. 2 * COLUMNS; write : boolean; toggle_ready : boolean do
     head : entry;
     issue : boolean;
     bypass : boolean;
+    swap : boolean;
     start : boolean;
     drives_write : boolean;
     raise : boolean;
@@ -313,9 +314,10 @@ ruleset send : 0 .. 2 * COLUMNS; write : boolean; toggle_ready : boolean do
     end;
 
     -- window state
-    if issue & head.marker then
-      swap_pending := true;
-    elsif swap_pending & last_win_ready_q & !last_win_swapped & !last_vec_q.valid then
+    -- a marker may swap in its own issue cycle, after its gather from the old half
+    swap := (swap_pending | (issue & head.marker))
+            & last_win_ready_q & !last_win_swapped & !last_vec_q.valid;
+    if swap then
       active := 1 - active;
       if active_loaded then
         lane_window := lane_window + 1;
@@ -324,6 +326,10 @@ ruleset send : 0 .. 2 * COLUMNS; write : boolean; toggle_ready : boolean do
       end;
       active_loaded := true;
       swap_pending := false;
+    elsif issue & head.marker then
+      swap_pending := true;
+    end;
+    if swap then
       win_swapped := true;
     elsif last_win_swapped & !last_win_ready_q then
       win_swapped := false;

@@ -23,9 +23,6 @@ step() {
 lane_placed=build/lane/results/asap7/spmv_lane/base/3_3_place_gp.odb
 top_synth=build/top/results/asap7/spmv_top/base/1_2_yosys.v
 
-# release 1.6's RTL, release 1.5's with the ECO's patch
-step eco-rtl make eco-rtl
-
 # function checks of both levels
 step lane-function signoff run signoff/spmv_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lane-function
 step top-function signoff run signoff/spmv_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-function
@@ -34,6 +31,11 @@ step top-function signoff run signoff/spmv_top.toml --only lock,design,bench,mut
 step model python3 model/test_spmv_model.py
 step gather-latency tests/gather_latency/run.sh
 step xcheck tests/xcheck/run.sh
+
+# reset cones of the reg_clk flops and the flops left out of scan, on a Yosys read of the RTL
+step reset-cone scripts/check_reset_cone.py
+step unscanned-top scripts/check_unscanned.py --level spmv_top
+step unscanned-lane scripts/check_unscanned.py --level spmv_lane
 
 # lane through global placement with its placement and floorplan checks, then the early checks
 step lane-place make ci-lane-place

@@ -27,11 +27,13 @@ target-ir:
 	scripts/target_ir_drop.py $(LANE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
 
 target-scan-lane:
-	scripts/scan_shift/scan_shift.py --lane $(LANE_FINAL).v --lane-chains $(LANE_HOME)/scan_chains.txt
+	scripts/scan_shift/scan_shift.py --lane $(LANE_FINAL).v --lane-chains $(LANE_HOME)/scan_chains.txt \
+	  --lane-unscanned tests/cases/unscanned/spmv_lane.txt
 
 target-scan-top:
 	scripts/scan_shift/scan_shift.py --lane $(LANE_FINAL).v --lane-chains $(LANE_HOME)/scan_chains.txt \
-	  --top $(TOP_FINAL).v --top-chains $(TOP_FINAL_RESULTS)/scan_chains.txt
+	  --lane-unscanned tests/cases/unscanned/spmv_lane.txt \
+	  --top $(TOP_FINAL).v --top-chains $(TOP_SCAN_CHAINS) --top-unscanned tests/cases/unscanned/spmv_top.txt
 
 target-flat-timing:
 	scripts/flat_timing.tcl -lane $(LANE_FINAL).v -top $(TOP_FINAL).v \

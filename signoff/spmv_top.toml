@@ -1,20 +1,10 @@
 include = "signoff/spmv_top.limits.toml"
 design = "designs/spmv_top.json"
 
-# Release 1.6 is release 1.5's top with ERROR.NONFINITE added by a
-# functional ECO (make top-eco-func), so equivalence compares it with the new
-# RTL's synthesis.
 [files]
-synth = "build/top/results/asap7/spmv_top/func1/1_2_yosys.v"
-odb = "build/top/results/asap7/spmv_top/func/6_final.odb"
-gds = "build/top/results/asap7/spmv_top/func/6_final.gds"
-
-# The ECO starts from release 1.5's final top, rebuilt by make top-eco.
-[frozen]
-start = "build/top/results/asap7/spmv_top/eco/6_final.odb"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_collect.u_output.nonfinite_sent$_SDFF_PN0_", "grt_hold_493", "u_regport.u_core._1592_"]
-reason = "nonfinite_sent is the patch's new flop on row_sent's clock net; grt_hold_493 and _1592_ drove only the old data input of error_flags[3] and are swept as dead"
+synth = "build/top/results/asap7/spmv_top/base/1_2_yosys.v"
+odb = "build/top/results/asap7/spmv_top/eco/6_final.odb"
+gds = "build/top/results/asap7/spmv_top/eco/6_final.gds"
 
 # The top is fed at the bumps, four points along each of the six M9 straps
 # under each 16 um pad. flow/top/pdn.tcl writes them (power_sources.toml) and
@@ -158,7 +148,7 @@ reason = "four-phase request and acknowledge of the register port, each through 
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through two-flop reset synchronizers in each domain that uses them"
+reason = "asserted asynchronously and released through two-flop reset synchronizers in each domain that uses them; reg_clk logic takes the core reset only from its synchronizer through one more flop"
 
 [[crossing]]
 scheme = "qualified"

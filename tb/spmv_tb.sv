@@ -2,7 +2,7 @@
 
 module spmv_tb;
 
-  localparam int NZ_DEPTH = 8192;
+  localparam int NZ_DEPTH = 16384;
   localparam int VEC_DEPTH = 32768;
   localparam int RES_DEPTH = 8192;
   localparam int SEG_DEPTH = 64;
@@ -182,8 +182,11 @@ module spmv_tb;
   int           nz_gap = -1;
   int           nz_seen_segment = -1;
   longint       nz_records = 0;
-  longint       nz_first_cycle = -1;
   longint       nz_last_cycle = -1;
+  int           nz_mark_beat = 0;
+  longint       nz_mark_cycle = -1;
+  longint       nz_mark_records = 0;
+  logic         nz_pushed_back = 1'b0;
   int           nz_released = 0;
   int           nz_held_sent = 0;
   int           vec_taken = 0;
@@ -205,11 +208,15 @@ module spmv_tb;
       nz_valid <= 1'b0;
       nz_seen_segment <= segment;
       nz_taken <= 0;
+      nz_mark_cycle <= -1;
+      nz_pushed_back <= 1'b0;
       if (jump) head = nz_jump_to;
       gap = -1;
     end else if (segment != nz_seen_segment) begin
       nz_seen_segment <= segment;
       nz_taken <= 0;
+      nz_mark_cycle <= -1;
+      nz_pushed_back <= 1'b0;
       gap = -1;
     end else begin
       if (nz_valid && s_nz_tready) begin
@@ -217,10 +224,14 @@ module spmv_tb;
         nz_taken <= nz_taken + 1;
         nz_records <= nz_records + product_records(nz_word[383:0], nz_word[431:384]);
         if (nz_word[432]) window_ends_taken <= window_ends_taken + 1;
-        if (nz_first_cycle < 0) nz_first_cycle <= cycle;
         nz_last_cycle <= cycle;
+        if (nz_taken + 1 == nz_mark_beat) begin
+          nz_mark_cycle <= cycle;
+          nz_mark_records <= nz_records + product_records(nz_word[383:0], nz_word[431:384]);
+        end
         gap = -1;
       end
+      if (nz_valid && !s_nz_tready && nz_taken < nz_mark_beat) nz_pushed_back <= 1'b1;
       if (!nz_valid || s_nz_tready) begin
         next = nz_memory[head];
         nz_valid <= 1'b0;
@@ -321,7 +332,10 @@ module spmv_tb;
   longint       records_in_rows = 0;
   longint       nonfinite_taken = 0;
 
-  assign m_res_tready = res_ready & host_up;
+  // res_through_reset keeps m_res_tready up across the assertion of rst_n
+  logic res_through_reset = 1'b0;
+
+  assign m_res_tready = res_ready & (host_up | res_through_reset);
 
   always @(posedge clk) begin : result_sink
     logic [143:0] expected;
@@ -365,14 +379,16 @@ module spmv_tb;
 
   // outputs during a core reset
 
-  // a reset that is low from time zero makes no edge, so its synchronizer takes one edge more
+  // a reset that is low from time zero makes no edge and leaves the outputs unknown until
+  // its synchronizer has seen two edges. Every later reset is checked from its first edge,
+  // since a beat would be transferred there.
   int reset_edges = 0;
   int reset_settle = 2;
 
   always @(posedge clk) begin : reset_watch
     if (rst_n) begin
       reset_edges <= 0;
-      reset_settle <= 1;
+      reset_settle <= 0;
     end else begin
       reset_edges <= reset_edges + 1;
       if (reset_edges >= reset_settle && (s_nz_tready !== 1'b0 || s_vec_tready !== 1'b0 || m_res_tvalid !== 1'b0)) begin
@@ -387,26 +403,34 @@ module spmv_tb;
   logic reg_link = 1'b0;
   logic ack_before = 1'b0;
   logic request_before = 1'b0;
-  logic core_reset_seen = 1'b1;
+  logic rst_n_before = 1'b1;
+  logic rst_n_two_before = 1'b1;
   logic watch_register_port = 1'b0;
 
   assign reg_req = reg_request & reg_link;
 
   realtime ack_rise_time = 0.0;
+  realtime core_reset_edge_time = 0.0;
 
   always @(posedge reg_ack) ack_rise_time = $realtime;
 
+  // the reg_clk side sees rst_n one edge late, so an acknowledge that has already
+  // crossed may still rise at the first reg_clk edge in reset, and never later
   always @(posedge reg_clk) begin : register_watch
     if (watch_register_port) begin
       if (!reg_rst_n && reg_ack !== 1'b0) fail("reg_ack is high during reg_rst_n");
       if (reg_rst_n && reg_ack === 1'b1 && !ack_before && !request_before) fail("reg_ack rose without a request");
       if (reg_rst_n && reg_ack === 1'b0 && ack_before && request_before) fail("reg_ack fell while reg_req was high");
-      if (reg_ack === 1'b1 && !ack_before && !core_reset_seen) fail("reg_ack rose while rst_n was low");
+      if (reg_ack === 1'b1 && !ack_before && !rst_n_before && !rst_n_two_before) begin
+        fail("reg_ack rose after the first reg_clk edge of rst_n");
+      end
       if (reg_rst_n && reg_ack !== 1'b0 && reg_ack !== 1'b1) fail("reg_ack is unknown");
     end
+    if (!rst_n && rst_n_before) core_reset_edge_time = $realtime;
     ack_before <= reg_ack === 1'b1;
     request_before <= reg_req;
-    core_reset_seen <= rst_n;
+    rst_n_before <= rst_n;
+    rst_n_two_before <= rst_n_before;
   end
 
   task automatic wait_ack(input logic level, input string what);
@@ -522,14 +546,16 @@ module spmv_tb;
 
   // resets
 
-  // reset edges are placed 0.3 ns after a core edge, which no reg_clk edge meets
-  task automatic align_to_core;
+  // reset edges are placed 0.3 ns after a core edge unless stated otherwise. reg_clk
+  // edges come 0.175 ns after one, so the two never meet.
+  task automatic align_to_core(input real offset);
     @(posedge clk);
-    #0.3;
+    #(offset);
   endtask
 
   task automatic assert_resets(input logic core, input logic port);
-    align_to_core();
+    align_to_core(0.3);
+    if (port && reg_ack === 1'b1) port_resets_on_ack++;
     if (core) begin
       host_up = 1'b0;
       checking = 1'b0;
@@ -620,8 +646,8 @@ module spmv_tb;
   // wait until a share of a segment's beats is in, then a random number of cycles
   task automatic wait_into_segment(input int number, input int percent, input int spread);
     int target;
-    target = nz_beats_of(number) * percent / 100;
-    while (nz_head - first_nz(number) < target) @(posedge clk);
+    target = first_nz(number) + nz_beats_of(number) * percent / 100;
+    while (nz_head < target) @(posedge clk);
     wait_cycles($urandom_range(spread, 0));
   endtask
 
@@ -639,12 +665,43 @@ module spmv_tb;
   localparam int WINDOW_RESET_TRIALS = 48;
 
   task automatic cut_after_window(input int number, input int delay);
+    int vec_end;
     start_segment(number);
-    while (vec_head < first_vec(number + 1)) @(posedge clk);
+    vec_end = first_vec(number + 1);
+    while (vec_head < vec_end) @(posedge clk);
     if (cycle > vec_last_cycle + 1 + delay) fail($sformatf("segment %0d: the reset %0d cycles after the window is late", number, delay));
     while (cycle < vec_last_cycle + 1 + delay) @(posedge clk);
     assert_resets(1'b1, 1'b0);
     resume(1'b1, 16, 1'b0, 4, number + 1);
+  endtask
+
+  // rst_n at a given time after a core edge while result beats leave with m_res_tready
+  // high, so a beat is offered at the first edge in reset unless m_res_tvalid falls at once.
+  // The results of the next trial wait from its start.
+  localparam int RESULT_RESET_TRIALS = 3;
+  localparam real RESULT_RESET_OFFSET [RESULT_RESET_TRIALS] = '{0.615, 0.3, 1.2};
+
+  task automatic cut_results(input int number, input real offset);
+    int nz_end;
+    int vec_end;
+    nz_end = first_nz(number + 1);
+    vec_end = first_vec(number + 1);
+    while (nz_head < nz_end || vec_head < vec_end) @(posedge clk);
+    wait_cycles(200);
+    res_hold = 1'b0;
+    wait_cycles(8);
+    align_to_core(offset);
+    if (m_res_tvalid !== 1'b1 || m_res_tready !== 1'b1) fail($sformatf("segment %0d: no result beat leaves at the reset", number));
+    res_through_reset = 1'b1;
+    host_up = 1'b0;
+    checking = 1'b0;
+    rst_n = 1'b0;
+    #0.1;
+    res_hold = 1'b1;
+    $display("segment %0d cut by rst_n %0.3f ns after a clk edge, after %0d of %0d results", number, offset,
+             res_head - first_res(number), first_res(number + 1) - first_res(number));
+    resume(1'b1, 16, 1'b0, 4, number + 1);
+    res_through_reset = 1'b0;
   endtask
 
   // tests
@@ -991,16 +1048,35 @@ module spmv_tb;
     check_registers(5);
   endtask
 
+  // the rate is counted from beat WORKLOAD_MARK_BEAT on, once the input buffer and the lane
+  // FIFOs are full, so that they cannot hide a lost cycle at a window swap
+  localparam int WORKLOAD_MARK_BEAT = 200;
+
+  task automatic measure_rate(input int number, output real rate, output longint from_cycle);
+    nz_mark_beat = WORKLOAD_MARK_BEAT;
+    start_segment(number);
+    finish_segment(number, 40000);
+    nz_mark_beat = 0;
+    if (nz_mark_cycle < 0) fail($sformatf("segment %0d: beat %0d was never taken", number, WORKLOAD_MARK_BEAT));
+    if (!nz_pushed_back) fail($sformatf("segment %0d: s_nz_tready never fell before beat %0d", number, WORKLOAD_MARK_BEAT));
+    rate = real'(nz_records - nz_mark_records) * 1000.0 / real'(nz_last_cycle - nz_mark_cycle);
+    from_cycle = nz_mark_cycle;
+    $display("segment %0d: %0d beats after beat %0d in %0d cycles", number, nz_beats_of(number) - WORKLOAD_MARK_BEAT,
+             WORKLOAD_MARK_BEAT, nz_last_cycle - nz_mark_cycle);
+  endtask
+
+  // the power windows take 1,500 cycles of the steady state, to keep the netlist runs short
+  localparam int POWER_WINDOW_CYCLES = 1500;
+
   task automatic test_workload;
     real rate;
+    longint from_cycle;
     real load_start;
     real load_end;
     real idle_start;
-    start_segment(0);
-    finish_segment(0, 40000);
-    rate = real'(nz_records) * 1000.0 / real'(nz_last_cycle - nz_first_cycle + 1);
-    load_start = real'(nz_first_cycle) * period_ns;
-    load_end = real'(nz_last_cycle) * period_ns;
+    measure_rate(0, rate, from_cycle);
+    load_start = real'(from_cycle) * period_ns;
+    load_end = real'(from_cycle + POWER_WINDOW_CYCLES) * period_ns;
     $display("FIGURE nnz_per_kcycle %0.1f", rate);
     $display("FIGURE load_start_ns %0.1f", load_start);
     $display("FIGURE load_end_ns %0.1f", load_end);
@@ -1010,6 +1086,11 @@ module spmv_tb;
     wait_cycles(int'((load_end - load_start) / period_ns));
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     check_registers(0);
+
+    // windows of the least length that the interface rates for one beat per cycle
+    measure_rate(1, rate, from_cycle);
+    $display("FIGURE tight_nnz_per_kcycle %0.1f", rate);
+    check_registers(1);
   endtask
 
   // mid-traffic resets
@@ -1031,6 +1112,14 @@ module spmv_tb;
     for (int delay = 0; delay < WINDOW_RESET_TRIALS; delay++) cut_after_window(8 + delay, delay);
     finish_segment(8 + WINDOW_RESET_TRIALS, 40000);
     check_registers(8 + WINDOW_RESET_TRIALS);
+    res_hold = 1'b1;
+    start_segment(9 + WINDOW_RESET_TRIALS);
+    for (int trial = 0; trial < RESULT_RESET_TRIALS; trial++) begin
+      cut_results(9 + WINDOW_RESET_TRIALS + trial, RESULT_RESET_OFFSET[trial]);
+    end
+    res_hold = 1'b0;
+    finish_segment(9 + WINDOW_RESET_TRIALS + RESULT_RESET_TRIALS, 40000);
+    check_registers(9 + WINDOW_RESET_TRIALS + RESULT_RESET_TRIALS);
   endtask
 
   task automatic test_reset_reg;
@@ -1074,8 +1163,10 @@ module spmv_tb;
 
   logic [31:0] scratch_known = 32'h0;
   int acknowledged_trials = 0;
+  int port_resets_on_ack = 0;
 
-  // a write is acknowledged before the reset when reg_ack rose before the reset was asserted
+  // a write is acknowledged before the reset when reg_ack rose before the reset was
+  // asserted, or for rst_n also at the first reg_clk edge after it
   task automatic trial_write(input logic core, input logic port, input int delay, input logic [31:0] value);
     logic acknowledged;
     realtime request_time;
@@ -1114,7 +1205,7 @@ module spmv_tb;
       end
     join
     reg_request <= 1'b0;
-    acknowledged = ack_rise_time > request_time && ack_rise_time < reset_time;
+    acknowledged = ack_rise_time > request_time && (ack_rise_time < reset_time || core && ack_rise_time == core_reset_edge_time);
     if (acknowledged) acknowledged_trials++;
     wait_cycles(24);
     reg_link = 1'b1;
@@ -1132,12 +1223,16 @@ module spmv_tb;
     register_expect(ADDRESS_ID, ID_VALUE, "ID after a trial");
   endtask
 
+  // a port reset must meet a high reg_ack between reg_clk edges in some trial
   task automatic transfer_trials(input logic core, input logic port);
     acknowledged_trials = 0;
+    port_resets_on_ack = 0;
     for (int delay = 0; delay < 160; delay += 3) begin
       trial_write(core, port, delay, 32'hC0DE_0000 | delay);
     end
-    $display("register write trials: 54, %0d acknowledged before the reset", acknowledged_trials);
+    $display("register write trials: 54, %0d acknowledged before the reset, %0d with reg_rst_n on a high reg_ack", acknowledged_trials,
+             port_resets_on_ack);
+    if (port && port_resets_on_ack == 0) fail("no trial asserts reg_rst_n while reg_ack is high");
   endtask
 
   // sequence

@@ -1,7 +1,8 @@
-# Release 1.6 adds ERROR.NONFINITE as a functional ECO on release 1.5's
-# routed top. rtl/ stays release 1.5's, which the base flow builds; the RTL
-# change is eco/nonfinite/rtl.patch, applied to a copy in build/eco/rtl, which
-# the bench, the sign-off configurations and the ECO's synthesis read.
+# Release 1.6's functional ECO on release 1.5's routed top, which added
+# ERROR.NONFINITE. The Makefile no longer includes this file, since rtl/ holds
+# that change and the top is built from it; it runs as it stands at commit
+# 9bba34e, where rtl/ is release 1.5's and eco/nonfinite/rtl.patch is applied
+# to a copy in build/eco/rtl.
 FUNC_PATCH = eco/nonfinite/rtl.patch
 FUNC_RTL = build/eco/rtl
 FUNC_TOP_RTL = $(patsubst rtl/%,$(FUNC_RTL)/%,$(sort $(wildcard rtl/top/*.sv)))

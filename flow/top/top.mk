@@ -165,3 +165,21 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_HOME)/eco.sum
 .PHONY: top-power-sources
 top-power-sources: $(TOP_RESULTS)/2_floorplan.odb
 	python3 scripts/power_sources.py $(TOP_RESULTS)/power_sources.toml signoff/spmv_top.toml
+
+# The final top is the second ECO round's result, with the base's scan chains.
+TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
+TOP_SCAN_CHAINS = $(TOP_HOME)/scan_chains.txt
+
+# hand-off views of the final top, as for the lane
+TOP_VIEWS = $(TOP_HOME)/views
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/spmv_top.lef
+
+$(TOP_VIEWS)/spmv_top.lef: $(TOP_FINAL_RESULTS)/6_final.gds flow/scripts/write_views.tcl constraints/spmv_top.flow.sdc
+	$(call write_views,spmv_top,$(TOP_FINAL_RESULTS),$(TOP_VIEWS),$(TOP_ORFS) FLOW_VARIANT=eco)
+
+# The whole sign-off of the final top. Its levels check wants the lane's
+# own whole run, which the configuration names.
+.PHONY: top-signoff
+top-signoff: $(TOP_FINAL_RESULTS)/6_final.gds
+	signoff run signoff/spmv_top.toml -j 4 --out build/signoff/spmv_top $(SIGNOFF_ARGS)

@@ -54,7 +54,10 @@ module spmv_lane_window (
   logic swap;
   logic drop_swapped;
 
-  assign swap = swap_pending & ready & !win_swapped & !write_valid;
+  // the marker's own issue may swap at once, so that the next window's first
+  // entry issues in the following cycle; the marker gathers from the old
+  // half, since active changes only at the edge that ends its issue
+  assign swap = (swap_pending | (issue & issue_win_end)) & ready & !win_swapped & !write_valid;
   assign drop_swapped = win_swapped & !ready;
   assign window_open = active_loaded & !swap_pending;
 

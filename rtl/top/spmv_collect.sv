@@ -20,6 +20,7 @@ module spmv_collect (
   input  logic             m_res_tready,
 
   output logic             row_sent,
+  output logic             nonfinite_sent,
   output logic             matrix_sent,
   output logic             busy,
   output logic [3:0]       credit_next
@@ -257,6 +258,7 @@ module spmv_collect (
     .m_res_tvalid(m_res_tvalid),
     .m_res_tready(m_res_tready),
     .row_sent    (row_sent),
+    .nonfinite_sent(nonfinite_sent),
     .matrix_sent (matrix_sent),
     .busy        (output_busy)
   );

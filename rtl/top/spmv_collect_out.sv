@@ -10,6 +10,7 @@ module spmv_collect_out (
   output logic         m_res_tvalid,
   input  logic         m_res_tready,
   output logic         row_sent,
+  output logic         nonfinite_sent,
   output logic         matrix_sent,
   output logic         busy
 );
@@ -31,6 +32,7 @@ module spmv_collect_out (
   logic              skid_pop;
   logic              taken;
   logic [2:0]        beats_held;
+  logic              nonfinite;
 
   // read admission
   // a read made now lands two edges later and m_res_tready is kept out of
@@ -96,20 +98,27 @@ module spmv_collect_out (
     end
   end
 
+  // an infinity or NaN has an exponent of all ones
+  assign nonfinite = &out_beat[62:52];
+
   // beats taken by the host
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_sent <= 1'b0;
+      nonfinite_sent <= 1'b0;
       matrix_sent <= 1'b0;
     end else begin
       row_sent <= taken && !out_last;
+      nonfinite_sent <= taken && !out_last && nonfinite;
       matrix_sent <= taken && out_last;
     end
   end
 
   assign m_res_tdata = {21'b0, out_beat};
   assign m_res_tlast = out_last;
-  assign m_res_tvalid = out_valid;
+  // low at once while the core reset is active, since out_valid clears only
+  // at the first edge in reset
+  assign m_res_tvalid = out_valid & rst_n;
 
   assign busy = out_valid || !skid_empty || row_sent || matrix_sent;
 

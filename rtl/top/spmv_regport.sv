@@ -18,6 +18,7 @@ module spmv_regport (
   input  logic        err_vec_len,
   input  logic [2:0]  nnz_added,
   input  logic        row_sent,
+  input  logic        nonfinite_sent,
   input  logic        matrix_sent,
   input  logic        window_swapped
 );
@@ -72,6 +73,7 @@ module spmv_regport (
     .err_vec_len   (err_vec_len),
     .nnz_added     (nnz_added),
     .row_sent      (row_sent),
+    .nonfinite_sent(nonfinite_sent),
     .matrix_sent   (matrix_sent),
     .window_swapped(window_swapped)
   );

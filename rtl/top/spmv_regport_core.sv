@@ -15,6 +15,7 @@ module spmv_regport_core (
   input  logic        err_vec_len,
   input  logic [2:0]  nnz_added,
   input  logic        row_sent,
+  input  logic        nonfinite_sent,
   input  logic        matrix_sent,
   input  logic        window_swapped
 );
@@ -116,7 +117,7 @@ module spmv_regport_core (
   end
 
   // error flags, a new error wins over its clear
-  assign error_set = {lane_error, 1'b0, err_vec_len, err_row_open, err_col};
+  assign error_set = {lane_error, nonfinite_sent, err_vec_len, err_row_open, err_col};
   assign error_clear = write_error ? access_wdata[7:0] : 8'd0;
 
   always_ff @(posedge clk) begin

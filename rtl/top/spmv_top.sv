@@ -118,6 +118,7 @@ module spmv_top (
   logic       err_vec_len;
   logic [2:0] nnz_added;
   logic       row_sent;
+  logic       nonfinite_sent;
   logic       matrix_sent;
   logic       window_swapped;
 
@@ -320,6 +321,7 @@ module spmv_top (
     .m_res_tvalid(m_res_tvalid),
     .m_res_tready(m_res_tready),
     .row_sent    (row_sent),
+    .nonfinite_sent(nonfinite_sent),
     .matrix_sent (matrix_sent),
     .busy        (collect_busy),
     .credit_next (credit_next)
@@ -370,6 +372,7 @@ module spmv_top (
     .err_vec_len   (err_vec_len),
     .nnz_added     (nnz_added),
     .row_sent      (row_sent),
+    .nonfinite_sent(nonfinite_sent),
     .matrix_sent   (matrix_sent),
     .window_swapped(window_swapped)
   );

@@ -117,9 +117,7 @@ module spmv_vecload (
     end
   end
 
-  // cleared at once by a core reset, since a beat taken on the edge that
-  // applies the synchronous reset would be lost
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tready_q <= 1'b0;
     end else begin
@@ -127,7 +125,9 @@ module spmv_vecload (
     end
   end
 
-  assign s_vec_tready = tready_q & ~last_pending;
+  // low at once while the core reset is active, since tready_q clears only
+  // at the first edge in reset and a beat taken on that edge would be lost
+  assign s_vec_tready = tready_q & ~last_pending & rst_n;
 
   assign event_next = in_valid | (ready_next ^ window_ready);
 

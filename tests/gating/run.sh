@@ -7,16 +7,10 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/tb/gating
 frozen=0a1aaa6
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-rtl=$root/build/eco/rtl
+rtl=$root/rtl
 tests=${*:-"directed special errors random1 random2 window bursts reset_core reset_reg reset_both workload nonfinite"}
 mkdir -p "$out"
 cd "$root"
-
-# release 1.6's RTL is release 1.5's with the ECO's patch, written by make eco-rtl
-make -s eco-rtl > /dev/null || {
-  echo "gating FAIL: make eco-rtl did not write build/eco/rtl"
-  exit 1
-}
 
 # the frozen RTL comes from its commit, so both builds share the bench. It gets
 # the ECO's patch too, because release 1.6's bench reads ERROR.NONFINITE.

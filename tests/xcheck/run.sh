@@ -7,15 +7,9 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 cd "$root"
 
-# release 1.6's top is release 1.5's with the ECO's patch, written by make eco-rtl
-make -s eco-rtl > /dev/null || {
-  echo "xcheck FAIL: make eco-rtl did not write build/eco/rtl"
-  exit 1
-}
-
 # kit cells are read as libraries, so only the cells that the RTL instantiates are elaborated
 iverilog -g2012 -o "$out/xcheck.vvp" -s spmv_xcheck_tb \
-  rtl/common/spmv_pkg.sv rtl/common/spmv_[!p]*.sv rtl/lane/*.sv build/eco/rtl/top/*.sv tb/macros/*.v \
+  rtl/common/spmv_pkg.sv rtl/common/spmv_[!p]*.sv rtl/lane/*.sv rtl/top/*.sv tb/macros/*.v \
   -l "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -l "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
   -l "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" -l "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   -l "$cells/asap7sc7p5t_OA_RVT_TT_201020.v" \

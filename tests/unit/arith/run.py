@@ -25,8 +25,7 @@ MASK160 = (1 << 160) - 1
 RTL_COMMON = [ROOT / "rtl/common/spmv_pkg.sv"]
 RTL_ARITH = [ROOT / "rtl/lane" / name for name in
              ("spmv_fmul.sv", "spmv_acc.sv", "spmv_retire.sv", "spmv_lane_math.sv")]
-# release 1.6's top is written by make eco-rtl
-RTL_CSUM = [ROOT / "build/eco/rtl/top/spmv_csum.sv"]
+RTL_CSUM = [ROOT / "rtl/top/spmv_csum.sv"]
 
 
 def word(sign, exponent, fraction):
@@ -528,7 +527,6 @@ def main():
     out = Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
     failures = 0
-    subprocess.run(["make", "-s", "-C", str(ROOT), "eco-rtl"], check=True, stdout=subprocess.DEVNULL)
 
     for constant, latency in (("MATH_CLOSE_LATENCY", MATH_CLOSE_LATENCY), ("CSUM_LATENCY", CSUM_LATENCY)):
         exported = package_latency(constant)

@@ -5,12 +5,10 @@ set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out="$root/build/collect"
-top="$root/build/eco/rtl/top"
+top="$root/rtl/top"
 csum="${CSUM_SOURCE:-$top/spmv_csum.sv}"
 mkdir -p "$out"
 
-# release 1.6's top, written by make eco-rtl
-make -s -C "$root" eco-rtl > /dev/null
 
 iverilog -g2012 -o "$out/spmv_collect_tb.vvp" "$@" \
   "$root/rtl/common/spmv_pkg.sv" \

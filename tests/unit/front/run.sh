@@ -5,9 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/front
 mkdir -p "$build"
 
-# release 1.6's top, written by make eco-rtl
-make -s -C "$root" eco-rtl > /dev/null
-top=$root/build/eco/rtl/top
+top=$root/rtl/top
 
 iverilog -g2012 -o "$build/front_tb.vvp" \
   "$root/rtl/common/spmv_pkg.sv" \

@@ -5,9 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/top_rtl/unit
 mkdir -p "$build"
 
-# release 1.6's top, written by make eco-rtl
-make -s -C "$root" eco-rtl > /dev/null
-top=$root/build/eco/rtl/top
+top=$root/rtl/top
 
 # the clock gate wrapper needs the kit's own cell model
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -108,9 +108,21 @@ module tb_regport;
     end
   end
 
+  // The reg_clk side takes rst_n through a flop, so an acknowledge that had
+  // crossed may still rise at the first reg_clk edge in reset. It counts as
+  // given before the reset.
+  int core_reset_edges;
+  bit ack_at_first_edge;
+
+  always @(posedge reg_clk) begin
+    core_reset_edges = (rst_n === 1'b1) ? 0 : core_reset_edges + 1;
+  end
+
   always @(posedge reg_ack) begin
     ack_rise_time = $time;
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 && core_reset_edges == 1) begin
+      ack_at_first_edge = 1'b1;
+    end else if (rst_n !== 1'b1) begin
       fail("reg_ack rose while rst_n is active");
     end
   end
@@ -356,6 +368,7 @@ module tb_regport;
       value = 32'hC0DE_0000 + offset;
       scramble();
       ack_rise_time = 0;
+      ack_at_first_edge = 1'b0;
       fork
         access(1'b1, ADDR_SCRATCH, value, rdata, done);
         begin
@@ -371,8 +384,8 @@ module tb_regport;
       end
 
       // an acknowledged write stays done, any other is performed after the reset
-      acknowledged += (ack_rise_time < reset_time);
-      expect_register(ADDR_SCRATCH, (ack_rise_time < reset_time) ? 32'h0 : value,
+      acknowledged += (ack_rise_time < reset_time || ack_at_first_edge);
+      expect_register(ADDR_SCRATCH, (ack_rise_time < reset_time || ack_at_first_edge) ? 32'h0 : value,
                       $sformatf("SCRATCH after a core reset at offset %0d", offset));
       expect_register(ADDR_ERROR, 32'h0, "ERROR after a core reset");
     end

@@ -46,7 +46,7 @@ module tb_window_lane #(
   logic [127:0] memory [2][256];
 
   assign issue = (pending > 0) & active_loaded & ~swap_pending;
-  assign swap = swap_pending & ready & ~win_swapped & ~write_valid;
+  assign swap = (swap_pending | issue) & ready & ~win_swapped & ~write_valid;
   assign drop = win_swapped & ~ready;
 
   function automatic logic [127:0] pattern(input int phase, input int window_index, input int address);
