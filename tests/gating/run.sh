@@ -22,6 +22,24 @@ patch -s -d "$out/frozen" -p1 < eco/nonfinite/rtl.patch || {
   exit 1
 }
 
+# It also takes every change of rtl/ since release 1.6 (11cf6dd with the same patch),
+# since the bench compares the two runs edge by edge and those changes move its timing.
+rm -rf "$out/release16"
+mkdir -p "$out/release16"
+git archive 11cf6dd rtl | tar -x -C "$out/release16"
+patch -s -d "$out/release16" -p1 < eco/nonfinite/rtl.patch
+status=0
+(cd "$out/release16" && diff -ruN rtl "$root/rtl") > "$out/since16.patch" || status=$?
+if [ $status -gt 1 ]; then
+  echo "gating FAIL: the changes since release 1.6 could not be listed"
+  exit 1
+fi
+sed -i "s#$root/rtl#rtl#" "$out/since16.patch"
+patch -s -d "$out/frozen" -p0 < "$out/since16.patch" || {
+  echo "gating FAIL: the changes since release 1.6 do not apply to the frozen RTL"
+  exit 1
+}
+
 build() {
   name=$1
   source=$2
