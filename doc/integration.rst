@@ -3,7 +3,7 @@ Roding-SpMV integration notes
 
 The engine is delivered as the hardened block ``spmv_top`` (216.00 x 432.00 um), which contains four copies of the hardened partition ``spmv_lane`` (140.94 x 93.96 um). The accelerator places 32 engines beside its HBM stacks. These notes give what the chip level needs to place, feed, clock, reset, test and time one engine. The ports and their protocol are specified in *Roding-SpMV interface*.
 
-Both levels are signed off: on release 1.6 (commit 9bba34e) the lane's and the top's whole sign-off runs end SIGNOFF PASS, with ``signoff run --release`` too, and the project's target scripts, flat timing across both levels included, pass (*Release 1.6*). Their DRC checks cover a drawn share of each die's 10 um windows, 36 of the lane's 150 and 194 of the top's 968, and further seeds bring the windows checked to 116 of the lane's 150 (101 of them on release 1.6's own lane GDS) and 448 of the top's 968 (*DRC window coverage*). Every figure below names the run that gave it. The lane is routed from the RTL frozen at commit 0a1aaa6, and the top from that RTL with release 1.6's functional ECO, which adds ``ERROR.NONFINITE`` (section Registers) to release 1.5's routed top.
+Both levels are signed off: on release 1.6 (commit 9bba34e) the lane's and the top's whole sign-off runs end SIGNOFF PASS, with ``signoff run --release`` too, and the project's target scripts, flat timing across both levels included, pass (*Release 1.6*). Their DRC checks cover a drawn share of each die's 10 um windows, 36 of the lane's 150 and 194 of the top's 968, and further seeds bring the windows checked to 116 of the lane's 150 (101 of them on release 1.6's own lane GDS) and 448 of the top's 968 (*DRC window coverage*). Every figure below names the run that gave it. The lane is routed from the RTL frozen at commit 0a1aaa6, and the top from that RTL with release 1.6's functional ECO, which adds ``ERROR.NONFINITE`` (section Registers) to release 1.5's routed top. Release 1.7, on main from commit eb169e5, changes the outputs and the register port in reset, the scan chains of the top and the lane's window swap, and is built from ``rtl/`` in one run. It is not signed off yet, so every figure below is release 1.6's.
 
 Hand-off views
 --------------
@@ -191,7 +191,7 @@ Chains               Flops in each           Clock
 other lane chains    394                     ``clk`` (lane k)
 ===================  ======================  =============================
 
-A load of all chains takes 1,065 shifts. The chains invert, because the kit's scan flop has only an inverting output, so a chain of odd length delivers the complement of what entered. The synchronizers and reset synchronizers keep their asynchronous reset and are not scanned (48 flops of the top). Every clock gate takes ``scan_en`` on its test-enable pin.
+A load of all chains takes 1,065 shifts. The chains invert, because the kit's scan flop has only an inverting output, so a chain of odd length delivers the complement of what entered. Flops with an asynchronous reset or set are not scanned, because the kit's scan flop has neither. In release 1.6 these are 56 flops of the top: its 10 synchronizer and reset synchronizer stages, its 9 root-gate enable flops and 37 functional flops (the register port's handshake and read data, and ``s_vec_tready``'s flop). In release 1.7 the 37 have synchronous resets and are on the chains, chain 7 then holding 76 ``reg_clk`` flops, and the 19 left out are listed in ``tests/cases/unscanned/spmv_top.txt``. The lane has none. Every clock gate takes ``scan_en`` on its test-enable pin.
 
 Figures to hold at the chip
 ---------------------------
