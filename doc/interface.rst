@@ -166,7 +166,7 @@ Reset          Minimum length                     Effect
 ``reg_rst_n``  4 ``reg_clk`` cycles               clears ``reg_ack``, ``reg_rdata`` and the request in progress, and the core carries on
 =============  =================================  ==============================================================
 
-Both resets are asserted asynchronously and may be asserted at any time, alone or together. While ``rst_n`` is active, ``s_nz_tready``, ``s_vec_tready`` and ``m_res_tvalid`` are low, from its assertion on. The streams return to service within 16 ``clk`` cycles of the release of ``rst_n``, and the register port takes a request held through the reset within four ``reg_clk`` cycles of the release. A beat or request presented in the first cycle after the release is taken as soon as ``TREADY`` or the port allows, never lost. While ``reg_rst_n`` is active, ``reg_ack`` is low from its assertion on. No control output (``TREADY``, ``TVALID``, ``TLAST``, ``reg_ack``) is unknown after a reset.
+Both resets are asserted asynchronously and may be asserted at any time, alone or together. While ``rst_n`` is active, ``s_nz_tready``, ``s_vec_tready`` and ``m_res_tvalid`` are low, from its assertion on. The streams return to service within 16 ``clk`` cycles of the release of ``rst_n``, and the register port acknowledges a request presented at the release within eight ``reg_clk`` cycles of it. A beat or request presented in the first cycle after the release is taken as soon as ``TREADY`` or the port allows, never lost. While ``reg_rst_n`` is active, ``reg_ack`` is low from its assertion on. No control output (``TREADY``, ``TVALID``, ``TLAST``, ``reg_ack``) is unknown after a reset.
 
 A core reset ends the traffic in progress. The result beats that leave before it are an exact prefix of the results that the stream would have given. After the release the engine holds no window (the first window after reset is written into half 1), the window number and the row index are zero, and the host must start a new matrix and send its vector windows from the first. While ``reg_rst_n`` alone is active, the streams and the core carry on, and a request is not started.
 

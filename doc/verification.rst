@@ -100,7 +100,7 @@ Each run is one entry of ``+test=NAME`` and ends with ``BENCH PASS`` or with ``B
      - 16 rows of four records and a row of 448 records, then 64 one-record rows and a row of 448 records, then rows 0 to 9 held behind a low ``m_res_tready`` while a row-index record of 1000 and a new row arrive, then 1,000 rows, each after a row-index record of three queue items, with ``m_res_tready`` held low for 4,000 cycles so that the result buffer, the partial buffers and the queue fill and the nonzero stream stops. Last, 600 beats mix row-index records of one to three queue items with rows of 1 to 9 records, so that the queue's write buffer takes every count of items per cycle, while ``m_res_tready`` is low for 300 cycles in every 500.
      - Throughput, result port held low, review findings 8, 15 and 16
    * - ``reset_core``
-     - ``rst_n`` alone at four points of mid-traffic, once for 40 cycles and three times for 16 cycles, the last two with no complete segment between them, with the next beat, vector beat and register write in the first cycle after each release, then ``rst_n`` at 16 cycles in 54 places of a ``SCRATCH`` write. Then 48 segments of one vector window and a matrix of three rows, each cut by ``rst_n`` 0 to 47 cycles after its last vector beat, so that the resets meet the window handshake with ``win_swapped`` high and shares leaving the retire stages. Last, three trials assert ``rst_n`` 0.615, 0.3 and 1.2 ns after a ``clk`` edge while result beats leave with ``m_res_tready`` held high through the assertion. ``s_nz_tready``, ``s_vec_tready`` and ``m_res_tvalid`` must be low at every ``clk`` edge in reset, and ``reg_ack`` may rise after the assertion only at the first ``reg_clk`` edge, for an access that then counts as acknowledged before the reset.
+     - ``rst_n`` alone at four points of mid-traffic, once for 40 cycles and three times for 16 cycles, the last two with no complete segment between them, with the next beat, vector beat and register write in the first cycle after each release, then ``rst_n`` at 16 cycles in 54 places of a ``SCRATCH`` write. Then 48 segments of one vector window and a matrix of three rows, each cut by ``rst_n`` 0 to 47 cycles after its last vector beat, so that the resets meet the window handshake with ``win_swapped`` high and shares leaving the retire stages. Last, three trials assert ``rst_n`` 0.615, 0.3 and 1.2 ns after a ``clk`` edge while result beats leave with ``m_res_tready`` held high through the assertion. ``s_nz_tready``, ``s_vec_tready`` and ``m_res_tvalid`` must be low at every ``clk`` edge in reset, and ``reg_ack`` may rise after the assertion only at the first ``reg_clk`` edge, for an access that then counts as acknowledged before the reset. The write in the first cycle after each release of ``rst_n`` alone must be acknowledged by the eighth ``reg_clk`` edge after the release.
      - Resets, review findings 4, 5 and 18
    * - ``reset_reg``
      - ``reg_rst_n`` alone during a register read in mid-traffic, with a read in the first ``reg_clk`` cycle after it, then ``reg_rst_n`` at 4 cycles in 54 places of a ``SCRATCH`` write, then more traffic whose counters continue.

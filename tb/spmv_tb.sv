@@ -414,6 +414,15 @@ module spmv_tb;
 
   always @(posedge reg_ack) ack_rise_time = $realtime;
 
+  // reg_clk edges from the release of rst_n to a rise of reg_ack
+  localparam int RELEASE_ACK_EDGES = 8;
+  int release_edges = 0;
+  int ack_release_edges = 0;
+
+  always @(posedge rst_n) release_edges = 0;
+  always @(posedge reg_clk) release_edges++;
+  always @(posedge reg_ack) ack_release_edges = release_edges;
+
   // the reg_clk side sees rst_n one edge late, so an acknowledge that has already
   // crossed may still rise at the first reg_clk edge in reset, and never later
   always @(posedge reg_clk) begin : register_watch
@@ -611,6 +620,9 @@ module spmv_tb;
         reg_link = 1'b1;
         if (core) begin
           register_write(ADDRESS_SCRATCH, SCRATCH_AFTER_RESET | next);
+          if (!port && ack_release_edges > RELEASE_ACK_EDGES) begin
+            fail($sformatf("the write after rst_n was acknowledged %0d reg_clk edges after the release", ack_release_edges));
+          end
         end else begin
           register_expect(ADDRESS_ID, ID_VALUE, "ID in the first cycle after reg_rst_n");
         end

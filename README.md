@@ -16,7 +16,7 @@ Release 1.7 is the design on main from commit eb169e5. It is not signed off yet:
 
 Release 1.6 (commit 9bba34e, runs/release-1.6.rst) is signed off. It added `ERROR.NONFINITE` to release 1.5 by a functional ECO on release 1.5's routed top (doc/flow_top.rst, section Functional ECO; runs/top-eco-func.rst). Its run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder, stopped once and continued in the same clone and folder, ends **SIGNOFF PASS** at `spmv_lane` (28 checks) and at `spmv_top` (30 checks, `frozen` and `equiv` among them), every project script passes on it, and `signoff run --release` ends SIGNOFF PASS at both levels (29 and 31 checks). The figures in the table below are release 1.6's unless a row names release 1.7. DRC covers only the 10 um windows that the runs drew: 36 of the lane's 150 per run, 116 with 29 more seeds on release 1.5's lane GDS and 101 with 8 seeds on release 1.6's, and 194 of the top's 968 per run and 448 with 6 more seeds on release 1.6's top, none with a judged marker (runs/drc-coverage.rst). One weakness of release 1.6's hand-off views is known: the top's `clk` timing models at TT and FF give a maximum clock tree path below their minimum, for a cause not found, so the chip reads the sign-off mean arrival and the flat spread instead (doc/integration.rst, section Clocks). To build release 1.6, check out 9bba34e and run `make signoff`; from an empty build folder it took 9 h 26 min of running. Release 1.5 (commit 11cf6dd, runs/release-1.5.rst) and release 1.4 (commit 2b7fdc6, runs/release-1.4.rst) were signed off before it. The records are in runs/, with their table in runs/runs.rst.
 
-Open: release 1.7's layout, both sign-off runs, `signoff run --release` and the target scripts; DRC of the windows that no run drew; the cause of release 1.6's TT and FF `clk` timing models giving a maximum below their minimum. The register port's return to service after `rst_n` (the request held through the reset is taken at the fourth `reg_clk` edge after the release) was read once in a separate simulation and no bench check holds it. signoff/pending and tb/pending hold failing items and are empty and removed: nothing fails so far.
+Open: release 1.7's layout, both sign-off runs, `signoff run --release` and the target scripts; DRC of the windows that no run drew; the cause of release 1.6's TT and FF `clk` timing models giving a maximum below their minimum. signoff/pending and tb/pending hold failing items and are empty and removed: nothing fails so far.
 
 ## Targets and results
 
