@@ -1,0 +1,50 @@
+Release 1.7
+===========
+
+Release 1.7 mends three faults of release 1.6's top and one loss of throughput in the lane, and is built from ``rtl/`` at both levels in one run of the flow. ``ERROR.NONFINITE``, which release 1.6 added by a functional ECO, is part of ``rtl/``, and the ECO's files stay in the tree outside the build (they run at commit 9bba34e).
+
+The faults and their tests
+--------------------------
+
+Each test below was run on release 1.7's RTL, where it passes, and on release 1.6's (commit 9bba34e, ``rtl/`` with ``eco/nonfinite/rtl.patch`` applied in a scratch folder), where it fails.
+
+``m_res_tvalid`` at the reset edge. ``m_res_tvalid`` came straight from ``out_valid``, a flop with a synchronous reset, so it stayed high until the first ``clk`` edge in reset, and a result beat was transferred at that edge with ``m_res_tready`` high. ``s_vec_tready`` was held low only because ``tready_q`` had an asynchronous clear. Both outputs are now gated with the synchronized core reset, as ``s_nz_tready`` was. The bench checks the three stream outputs at every ``clk`` edge in reset, no longer excusing the first, and ``reset_core`` gains three trials that assert ``rst_n`` 0.615, 0.3 and 1.2 ns after a ``clk`` edge while results leave with ``m_res_tready`` held high. On release 1.6 ``reset_core`` fails with ``during rst_n: ... m_res_tvalid 1``.
+
+The core reset as data in the register port. The ``reg_clk`` side took the output of its core reset synchronizer, which falls between ``reg_clk`` edges, into ``start`` and into the WAIT branch, and the acknowledge synchronizer was cleared through it. The handshake now takes that output through one more ``reg_clk`` flop (``core_ready``), the acknowledge synchronizer is cleared by ``reg_rst_n`` only, and the request rises one edge after ``start``, from a new LOAD state, so that a ``reg_rst_n`` asserted at that edge cannot leave a request with partly loaded fields. ``scripts/check_reset_cone.py`` walks the data, enable, reset and set inputs of every ``reg_clk`` flop back to flop outputs and ports on a Yosys read of the RTL, and fails on ``rst_n`` or on a flop that ``rst_n`` clears at once, with ``core_ready`` the one listed exception. On release 1.6 it fails on 9 of 13 ``reg_clk`` registers (the state, the request, ``reg_ack``, ``reg_rdata`` and the held fields, and both acknowledge synchronizer stages).
+
+Functional flops outside scan. The register port's state, request, ``reg_ack`` and ``reg_rdata`` and the vector broadcast's ``tready_q`` had asynchronous resets, so the scan swap left them out. They now have synchronous resets from the synchronized resets, with ``reg_ack`` gated by the synchronized ``reg_rst_n``. ``scripts/check_unscanned.py`` lists every flop with an asynchronous reset or set on the same read and compares the list with ``tests/cases/unscanned/spmv_top.txt`` (19 flops) and ``spmv_lane.txt`` (none). On release 1.6 it finds 56 at the top and fails on the 37 that the list leaves out. The scan flush (``make target-scan-top``) compares the flops on no chain of the final netlist with the same list.
+
+The one-edge latency of the core reset in ``reg_clk`` is stated in the interface: an access whose acknowledge has crossed may still be acknowledged at the first ``reg_clk`` edge after ``rst_n`` is asserted and counts then as acknowledged before the reset. The bench's two register checks that assumed no latency allow exactly that edge, and fail on a design whose ``reg_ack`` rises at the second edge (tried on a scratch copy). The write in the first cycle after a release of ``rst_n`` alone must be acknowledged by the eighth ``reg_clk`` edge; a bound of seven fails.
+
+Sustained throughput
+--------------------
+
+The workload run counted from the first to the last accepted beat, and its 64-beat input buffer and the lane FIFOs took up the cycle that each window swap lost, so it read 4,000.0 on release 1.6. The run now streams 24 windows of 300 full beats, rows of 2 to 8 records and no row-index records, with both streams started together, and counts from the 200th accepted beat, when the input buffer is full (the run fails unless ``s_nz_tready`` has fallen by then). A second segment of 12 windows of 262 beats, rows of 4 to 8 records, is the least window that the interface rates for one beat per cycle.
+
+The lane set ``swap_pending`` only after the marker had issued and issued nothing while it was set, so each swap cost a cycle. It now swaps in the marker's own cycle when the next window is loaded (``swap = (swap_pending | (issue & issue_win_end)) & ready & !win_swapped & !write_valid``). Both Murphi models, changed to the new rule, end with no error found (221,902 and 97,048 states).
+
+==============================  ==========================  ==========================
+Figure                          Release 1.6's RTL           Release 1.7's RTL
+==============================  ==========================  ==========================
+``nnz_per_kcycle``              3,986.9 (7,000 beats in     4,000.0 (7,000 in 7,000)
+                                7,023 cycles)
+``tight_nnz_per_kcycle``        3,985.1 (2,944 in 2,955)    4,000.0 (2,944 in 2,944)
+==============================  ==========================  ==========================
+
+Release 1.7's figures are from ``signoff run signoff/spmv_top.toml --only lock,design,bench,mutants,coverage``, and release 1.6's from ``signoff run --only lock,design,bench,goals`` on a copy of the configuration that names release 1.6's RTL, in which the locked goal of 3,990 fails. The power windows of the run are the first 1,500 cycles of the measured stretch and an idle phase of the same length, as long as release 1.6's.
+
+Function checks
+---------------
+
+CI at commit eb169e5 (``.ci/run`` in a clean clone with an empty HOME) passed all 12 steps. Its function checks read, for release 1.7's RTL:
+
+=====  ===========  ============  ===============  ==================
+Level  Lines        Branches      Mutants caught   Control mutants
+=====  ===========  ============  ===============  ==================
+lane   99.5%        99.4%         27 of 30         19 of 20
+top    99.6%        99.4%         29 of 30         18 of 20
+=====  ===========  ============  ===============  ==================
+
+No new test was found for the survivors. Two at the top only keep a root gate open longer, which the ports cannot show, and two lose a reset whose effect is gone within two cycles of a reset that lasts at least 16. Three in the lane give the same outputs: an exponent constant in ``spmv_retire`` that yields the same signed zero either way, a node of the trailing-zero tree that matters only when the sticky bit is zero anyway, and the ``operand_x`` enable in ``spmv_lane_window``, whose loaded value is never used.
+
+``tests/gating/run.sh`` compares the root-gate enables with the combinational enables of the RTL frozen at 0a1aaa6 edge by edge. The frozen copy now also takes every change of ``rtl/`` since release 1.6, since the LOAD state and the earlier swap move the bench's timing, and the comparison passes on all 12 runs; the fault ``collect_open_in_idle.patch`` still fails it.
