@@ -18,6 +18,8 @@ RESULT = re.compile(r"^chain (\d+) length (\d+) checked (\d+) errors (\d+) first
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 CELL_SUFFIX = re.compile(r"\$_[A-Z]+_[A-Z0-9]*_$")
+# synthesis names a synchronizer's last stage after the output that it drives
+SYNC_OUTPUT = re.compile(r"(sync[^.]*)\.(rst_out_n|data_out)$")
 
 
 def fail(message):
@@ -79,7 +81,8 @@ def check_unchained(netlist_path, module, members, list_path):
     for name in sorted(members - flops):
         print(f"FAIL {module}: the chain order names {name}, which is no flop of {netlist_path}")
         passed = False
-    unchained = {CELL_SUFFIX.sub("", name).replace("/", "."): name for name in flops - members}
+    unchained = {SYNC_OUTPUT.sub(r"\1.stage2", CELL_SUFFIX.sub("", name).replace("/", ".")): name
+                 for name in flops - members}
     if len(unchained) != len(flops - members):
         fail(f"two flops of {module} that no chain holds have the same register name")
     listed = read_unscanned(list_path)

@@ -44,15 +44,15 @@ module spmv_top (clk, rst_n, s_nz_tdata, s_nz_tkeep, s_nz_tuser, s_nz_tlast, s_n
  SDFHx1_ASAP7_75t_R \u_regport/u_host/request$_SDFFE_PN0P_ (.CLK(reg_clk), .D(1'b0), .SE(scan_en), .SI(middle[2]), .QN(scan_out[7]));
 
  DFFASRHQNx1_ASAP7_75t_R \u_resets/u_core_sync/stage1$_DFF_PN0_ (.CLK(clk), .D(1'b1), .RESETN(rst_n), .SETN(1'b1), .QN());
- DFFASRHQNx1_ASAP7_75t_R \u_resets/u_core_sync/stage2$_DFF_PN0_ (.CLK(clk), .D(1'b1), .RESETN(rst_n), .SETN(1'b1), .QN());
+ DFFASRHQNx1_ASAP7_75t_R \u_resets/u_core_sync/rst_out_n$_DFF_PN0_ (.CLK(clk), .D(1'b1), .RESETN(rst_n), .SETN(1'b1), .QN());
  DFFASRHQNx1_ASAP7_75t_R \u_resets/u_reg_sync/stage1$_DFF_PN0_ (.CLK(reg_clk), .D(1'b1), .RESETN(reg_rst_n), .SETN(1'b1), .QN());
- DFFASRHQNx1_ASAP7_75t_R \u_resets/u_reg_sync/stage2$_DFF_PN0_ (.CLK(reg_clk), .D(1'b1), .RESETN(reg_rst_n), .SETN(1'b1), .QN());
+ DFFASRHQNx1_ASAP7_75t_R \u_resets/u_reg_sync/rst_out_n$_DFF_PN0_ (.CLK(reg_clk), .D(1'b1), .RESETN(reg_rst_n), .SETN(1'b1), .QN());
  DFFASRHQNx1_ASAP7_75t_R \u_regport/u_core_reset_sync/stage1$_DFF_PN0_ (.CLK(reg_clk), .D(1'b1), .RESETN(rst_n), .SETN(1'b1), .QN());
- DFFASRHQNx1_ASAP7_75t_R \u_regport/u_core_reset_sync/stage2$_DFF_PN0_ (.CLK(reg_clk), .D(1'b1), .RESETN(rst_n), .SETN(1'b1), .QN());
+ DFFASRHQNx1_ASAP7_75t_R \u_regport/u_core_reset_sync/rst_out_n$_DFF_PN0_ (.CLK(reg_clk), .D(1'b1), .RESETN(rst_n), .SETN(1'b1), .QN());
  DFFASRHQNx1_ASAP7_75t_R \u_regport/u_host/u_ack_sync/stage1$_DFF_PN0_ (.CLK(reg_clk), .D(1'b1), .RESETN(reg_rst_n), .SETN(1'b1), .QN());
- DFFASRHQNx1_ASAP7_75t_R \u_regport/u_host/u_ack_sync/stage2$_DFF_PN0_ (.CLK(reg_clk), .D(1'b1), .RESETN(reg_rst_n), .SETN(1'b1), .QN());
+ DFFASRHQNx1_ASAP7_75t_R \u_regport/u_host/u_ack_sync/data_out$_DFF_PN0_ (.CLK(reg_clk), .D(1'b1), .RESETN(reg_rst_n), .SETN(1'b1), .QN());
  DFFASRHQNx1_ASAP7_75t_R \u_regport/u_core/u_request_sync/stage1$_DFF_PN0_ (.CLK(clk), .D(1'b1), .RESETN(rst_n), .SETN(1'b1), .QN());
- DFFASRHQNx1_ASAP7_75t_R \u_regport/u_core/u_request_sync/stage2$_DFF_PN0_ (.CLK(clk), .D(1'b1), .RESETN(rst_n), .SETN(1'b1), .QN());
+ DFFASRHQNx1_ASAP7_75t_R \u_regport/u_core/u_request_sync/data_out$_DFF_PN0_ (.CLK(clk), .D(1'b1), .RESETN(rst_n), .SETN(1'b1), .QN());
  DFFASRHQNx1_ASAP7_75t_R \u_gate_ctrl/lane_gate\[0\].enable_q$_DFF_PN1_ (.CLK(clk), .D(1'b1), .RESETN(1'b1), .SETN(rst_n), .QN());
  DFFASRHQNx1_ASAP7_75t_R \u_gate_ctrl/lane_gate\[1\].enable_q$_DFF_PN1_ (.CLK(clk), .D(1'b1), .RESETN(1'b1), .SETN(rst_n), .QN());
  DFFASRHQNx1_ASAP7_75t_R \u_gate_ctrl/lane_gate\[2\].enable_q$_DFF_PN1_ (.CLK(clk), .D(1'b1), .RESETN(1'b1), .SETN(rst_n), .QN());
