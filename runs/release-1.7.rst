@@ -48,3 +48,28 @@ top    99.6%        99.4%         29 of 30         18 of 20
 No new test was found for the survivors. Two at the top only keep a root gate open longer, which the ports cannot show, and two lose a reset whose effect is gone within two cycles of a reset that lasts at least 16. Three in the lane give the same outputs: an exponent constant in ``spmv_retire`` that yields the same signed zero either way, a node of the trailing-zero tree that matters only when the sticky bit is zero anyway, and the ``operand_x`` enable in ``spmv_lane_window``, whose loaded value is never used.
 
 ``tests/gating/run.sh`` compares the root-gate enables with the combinational enables of the RTL frozen at 0a1aaa6 edge by edge. The frozen copy now also takes every change of ``rtl/`` since release 1.6, since the LOAD state and the earlier swap move the bench's timing, and the comparison passes on all 12 runs; the fault ``collect_open_in_idle.patch`` still fails it.
+
+The run from an empty build folder
+----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` runs in a clone under ``/work`` with ``build/`` linked to an empty folder, on four threads for the lane and eight for the top. The machine had been replaced, so nothing of release 1.6's build was on it. The lane's flow began at 18:35 UTC on 27 December from ``make lane-views`` at commit 9ee0205, whose lane inputs and top inputs equal those of eb169e5 and later commits, and the rest of ``make signoff`` followed in the same clone at ccfddb0 from 21:06, when the lane's views were written. The commits after it change the bench's checks, records, documents and the scan flush's name mapping, and no input of the layout.
+
+The lane took 10 minutes from synthesis to the clock tree, 13 minutes of global routing and 122 minutes of detailed routing on four threads (iteration 0 left 9,276 violations, the last none), against 74 minutes of detailed routing in release 1.6's run on the machine before. Its recorded sign-off ended::
+
+    SIGNOFF PASS spmv_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ===========================  ===========================
+Item                                   Release 1.6                  Release 1.7
+=====================================  ===========================  ===========================
+setup, SS func                         +157.5 ps                    +99.8 ps
+hold, FF func and shift                +0.7 ps                      +6.5 ps
+cells at synthesis                     26,309                       26,239
+placed cells                           n/a                          29,153
+wire length                            150,769 um                   153,581 um
+power at TT, workload run              49.0 mW                      59.2 mW (47.8 in the macros)
+IR drop, VDD and VSS                   0.406% and 0.605%            0.587% and 0.733%
+port skew at SS                        30.9 ps                      29.1 ps
+DRC, windows drawn                     36 of 150, no judged marker  36 of 150, no judged marker
+=====================================  ===========================  ===========================
+
+The worst setup path is ``u_math/u_acc/out_sum[159]`` to ``u_math/u_retire/r1_lead_zeros[3]`` and the worst hold ``u_entry/fifo[6][72]`` to the window bank's address at FF. The power check takes the activity of the whole workload run, which is now mostly full load (24 windows and 12 more against release 1.6's 5 windows and an idle phase of the same length), so the power and with it the IR drop rise. The same holds at the top, whose IR limit of 1.7% release 1.6 met with 1.470% and 1.580%.
