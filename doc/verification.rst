@@ -1,7 +1,7 @@
 Roding-SpMV verification
 ========================
 
-The engine is verified at ``spmv_top`` by one self-checking testbench that compares every result beat bit for bit with a reference model. The lane is tested where it stands, inside the top. The model and the bench were written from *Roding-SpMV implementation plan* and *Roding-SpMV interface* only, by an author other than the RTL's. Two project tests cover what the bench cannot see from the ports: the gather latency and the control outputs after reset in a four-state simulation.
+The engine is verified at ``spmv_top`` by one self-checking testbench that compares every result beat bit for bit with a reference model. The lane is tested where it stands, inside the top. The model and the bench were written from *Roding-SpMV implementation plan* and *Roding-SpMV interface* only, by an author other than the RTL's. Project tests cover what the bench cannot see from the ports: the gather latency, the control outputs after reset in a four-state simulation, the root clock gates against the frozen RTL, the path of the core reset into the ``reg_clk`` flops and the flops left out of scan.
 
 Reference model
 ---------------
@@ -49,9 +49,9 @@ These checks apply in every run:
    * - vector beat order
      - a vector beat is taken before the count of nonzero beats that its line names
    * - outputs during ``rst_n``
-     - ``s_nz_tready``, ``s_vec_tready`` or ``m_res_tvalid`` is not low from the second rising edge after the assertion
+     - ``s_nz_tready``, ``s_vec_tready`` or ``m_res_tvalid`` is not low at a rising edge of ``clk`` while ``rst_n`` is low
    * - ``reg_ack`` protocol
-     - it rises without a request, falls while ``reg_req`` is high, rises while ``rst_n`` is low, is high during ``reg_rst_n`` or is unknown
+     - it rises without a request, falls while ``reg_req`` is high, rises at a ``reg_clk`` edge at which ``rst_n`` is low other than the first after the assertion, is high during ``reg_rst_n`` or is unknown
    * - register port service
      - no acknowledge, or no fall of the acknowledge, within 100 ``reg_clk`` cycles
    * - back-to-back accesses
@@ -100,7 +100,7 @@ Each run is one entry of ``+test=NAME`` and ends with ``BENCH PASS`` or with ``B
      - 16 rows of four records and a row of 448 records, then 64 one-record rows and a row of 448 records, then rows 0 to 9 held behind a low ``m_res_tready`` while a row-index record of 1000 and a new row arrive, then 1,000 rows, each after a row-index record of three queue items, with ``m_res_tready`` held low for 4,000 cycles so that the result buffer, the partial buffers and the queue fill and the nonzero stream stops. Last, 600 beats mix row-index records of one to three queue items with rows of 1 to 9 records, so that the queue's write buffer takes every count of items per cycle, while ``m_res_tready`` is low for 300 cycles in every 500.
      - Throughput, result port held low, review findings 8, 15 and 16
    * - ``reset_core``
-     - ``rst_n`` alone at four points of mid-traffic, once for 40 cycles and three times for 16 cycles, the last two with no complete segment between them, with the next beat, vector beat and register write in the first cycle after each release, then ``rst_n`` at 16 cycles in 54 places of a ``SCRATCH`` write. Then 48 segments of one vector window and a matrix of three rows, each cut by ``rst_n`` 0 to 47 cycles after its last vector beat, so that the resets meet the window handshake with ``win_swapped`` high and shares leaving the retire stages. Last, three trials assert ``rst_n`` 0.615, 0.3 and 1.2 ns after a ``clk`` edge while result beats leave with ``m_res_tready`` held high through the assertion. ``s_nz_tready``, ``s_vec_tready`` and ``m_res_tvalid`` must be low at every ``clk`` edge in reset, and ``reg_ack`` may rise after the assertion only at the first ``reg_clk`` edge, for an access that then counts as acknowledged before the reset. The write in the first cycle after each release of ``rst_n`` alone must be acknowledged by the eighth ``reg_clk`` edge after the release.
+     - ``rst_n`` alone at four points of mid-traffic, once for 40 cycles and three times for 16 cycles, the last two with no complete segment between them, then ``rst_n`` at 16 cycles in 54 places of a ``SCRATCH`` write. Then 48 segments of one vector window and a matrix of three rows, each cut by ``rst_n`` 0 to 47 cycles after its last vector beat, so that the resets meet the window handshake with ``win_swapped`` high and shares leaving the retire stages. Last, three trials assert ``rst_n`` 0.615, 0.3 and 1.2 ns after a ``clk`` edge while result beats leave with ``m_res_tready`` held high through the assertion. After every release but those of the ``SCRATCH`` trials, the next beat, vector beat and a register write come in the first cycle, and the write must be acknowledged by the eighth ``reg_clk`` edge after the release.
      - Resets, review findings 4, 5 and 18
    * - ``reset_reg``
      - ``reg_rst_n`` alone during a register read in mid-traffic, with a read in the first ``reg_clk`` cycle after it, then ``reg_rst_n`` at 4 cycles in 54 places of a ``SCRATCH`` write, then more traffic whose counters continue.
@@ -120,7 +120,7 @@ The ``reset_both`` run is given ``+verilator+rand+reset+2`` so that every regist
 Figures
 ~~~~~~~
 
-``workload`` prints ``FIGURE nnz_per_kcycle``, the product records taken per 1,000 cycles from the 200th accepted nonzero beat to the last, against the goal of 3,990. The run fails unless ``s_nz_tready`` has fallen before the 200th beat, so the input buffer is full and cannot hide a lost cycle. ``FIGURE tight_nnz_per_kcycle`` is the same rate on the 262-beat windows. The run also prints ``load_start_ns`` and ``load_end_ns`` around the first 1,500 cycles of the measured stretch, and ``idle_start_ns`` and ``idle_end_ns`` around an idle phase of the same length that starts 200 cycles after the last result. The power check takes its activity between these times.
+``workload`` prints ``FIGURE nnz_per_kcycle``, the product records taken per 1,000 cycles from the 200th accepted nonzero beat to the last, against the goal of 3,990. The run fails unless ``s_nz_tready`` has fallen before the 200th beat, so the input buffer is full and cannot hide a lost cycle. ``FIGURE tight_nnz_per_kcycle`` is the same rate on the 262-beat windows. The run also prints ``load_start_ns`` and ``load_end_ns`` around the first 1,500 cycles of the measured stretch, and ``idle_start_ns`` and ``idle_end_ns`` around an idle phase of the same length that starts 200 cycles after the last result of the 300-beat windows. The idle power check (``make target-power``) takes its activity between these times.
 
 ``bursts`` sends both bursts with ``s_nz_tvalid`` held high and fails if either takes more than 128 cycles at the port. It then compares the cycles from the first beat to the closing result beat of the 64 short rows with those of the 16 rows of four records, which carry few queue items. ``FIGURE burst_cycles`` is 128 plus that difference, and the run fails above 130.
 
@@ -150,7 +150,7 @@ Register          At least (at the request)           At most (at the acknowledg
 
 No counter may read less than at its last read. ``ERROR.NONFINITE`` must be set once an infinite or NaN row beat has been taken since the last clear, and clear while none has, and the other bits of ``ERROR`` must lie within the model's value at the end of the segment and never fall. A read that mixes bits of two values of a register falls outside these bounds once the value moves by a few counts within the read, and the streams are slow enough for that. ``WINDOW_COUNT`` moves only at a swap, so its reads in run ``nonfinite`` are raised once the vector stream has taken beat 241 of a window. The access then comes before the swap, which is seven cycles after the last vector beat while the marker waits, and the read data is captured after it.
 
-A copy of release 1.6's RTL in which ``read_data[3]`` loads in every cycle (``tests/cases/bench/read_data_bit3_free.patch``, applied in ``build/eco/rtl``) fails ``random`` at both seeds on ``ROW_COUNT`` and ``nonfinite`` in its ``NONFINITE`` trials. With the trials' checks taken out, the reads of ``NNZ_COUNT``, ``ROW_COUNT``, ``MATRIX_COUNT`` and ``WINDOW_COUNT`` each fail ``nonfinite`` on their own (*Non-finite flag bench*).
+A copy of release 1.6's RTL in which ``read_data[3]`` loads in every cycle fails ``random`` at both seeds on ``ROW_COUNT`` and ``nonfinite`` in its ``NONFINITE`` trials. With the trials' checks taken out, the reads of ``NNZ_COUNT``, ``ROW_COUNT``, ``MATRIX_COUNT`` and ``WINDOW_COUNT`` each fail ``nonfinite`` on their own (*Non-finite flag bench*). The fault is ``tests/cases/bench/read_data_bit3_free.patch``, which changes ``top/spmv_regport_core.sv`` and is applied with ``patch -p1`` inside a copy of ``rtl/``. It applies to release 1.7's ``rtl/`` as well, but has not been run on it.
 
 Resets during a register write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,7 +160,7 @@ Each of the 54 trials writes a new value to ``SCRATCH`` and asserts the reset 0 
 =====================  ===========================================================================
 Reset                  ``SCRATCH`` after the trial
 =====================  ===========================================================================
-``rst_n``              zero when ``reg_ack`` rose before the reset, else the written value
+``rst_n``              zero when ``reg_ack`` rose before the reset or at the first ``reg_clk`` edge after it, else the written value
 ``reg_rst_n``          the value before the trial or the written value
 both                   zero
 =====================  ===========================================================================
@@ -187,12 +187,12 @@ lane, ``shift``      1 by case analysis                            5,000 ps maxi
 
 The multicycles of the top's flow constraints serve placement and repair only. Sign-off reads the ``func`` and ``shift`` files of each level alone, so in the shift mode it times every path from ``scan_in``, to ``scan_out`` and from ``scan_en`` at the 10 ns shift period without an exception. In the functional mode the top's false paths stand in for the case analysis on ``scan_en``, which does not reach through the lanes' timing views. They are safe only while no flop takes its scan input with ``scan_en`` low, and the random ``scan_in`` of every run is the test of that.
 
-The check was seen to fail on a planted fault. A copy of ``spmv_lane.sv`` in which bit 0 of ``ent_value`` is XORed with the lane's ``scan_in[5]`` while ``scan_en`` is low fails the ``directed`` run at segment 0, result beat 6 (value ``3ff8000000000001`` against ``3ff8000000000000``). A copy of the bench that holds ``scan_in`` at zero fails with ``scan_in bits ffffffffff never toggled``, and one that raises ``scan_en`` fails with ``scan_en is not low in a functional run``. The gate-level runs (``signoff`` gatesim) were not run with this bench, since no netlist was built alongside it.
+The check was seen to fail on a planted fault. A copy of ``spmv_lane.sv`` in which bit 0 of ``ent_value`` is XORed with the lane's ``scan_in[5]`` while ``scan_en`` is low fails the ``directed`` run at segment 0, result beat 6 (value ``3ff8000000000001`` against ``3ff8000000000000``). A copy of the bench that holds ``scan_in`` at zero fails with ``scan_in bits ffffffffff never toggled``, and one that raises ``scan_en`` fails with ``scan_en is not low in a functional run``. In the lane's recorded sign-off run of release 1.7 (*Release 1.7*) the gate-level check (``signoff`` gatesim) passes all twelve runs on the lane's synthesized and final netlists, each from four start states. The top's gate-level runs of release 1.7 are not recorded yet.
 
 Project tests
 -------------
 
-The project tests that read the top take release 1.6's RTL from ``build/eco/rtl`` and run ``make eco-rtl`` first: the four-state check, the unit tests in ``tests/unit`` and ``tests/gating``, which applies the ECO's patch to its frozen RTL as well, so that both of its builds pass the same bench.
+The project tests read ``rtl/`` directly, as the bench does. CI runs the model's tests, the gather latency test, the four-state check and the two checks of the RTL below, and the unit tests in ``tests/unit`` and ``tests/gating`` are outside CI.
 
 Gather latency
 ~~~~~~~~~~~~~~
@@ -204,6 +204,21 @@ Four-state reset check
 
 ``tests/xcheck/run.sh`` simulates ``spmv_top`` in Icarus with the macro models of ``tb/macros`` and the kit's cell models, read from ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` as libraries. Both resets are released, and then a register read, one vector window and one beat with TUSER and TLAST are sent. In every cycle after the release ``s_nz_tready``, ``s_vec_tready``, ``m_res_tvalid``, ``m_res_tlast`` and ``reg_ack`` must be 0 or 1. The run prints a summary and exits non-zero on any unknown value or when no result beat came out. ``tests/xcheck/run.sh +inject_x`` forces ``s_nz_tready`` to X for three cycles and shows the failing case.
 
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+``tests/gating/run.sh`` builds the bench twice, on ``rtl/`` and on the RTL frozen at commit 0a1aaa6, whose root-gate enables are combinational, and runs every bench run on both. The frozen copy is taken from that commit and gets the ECO's patch (``eco/nonfinite/rtl.patch``) and every change of ``rtl/`` since release 1.6, whose RTL is commit 11cf6dd with the same patch, so that both builds pass the same bench with the same timing. From the fourth ``clk`` edge after the core first enters reset, the test fails when the stream outputs, ``reg_ack`` or ``reg_rdata`` of the two builds differ at an edge or a gate is closed on an edge that the frozen RTL's gate passes. In the workload run it also fails when a gate is open in the idle window or its share of open edges in the load window rises by more than 15 points. ``FAULT=PATCH tests/gating/run.sh`` applies a patch of ``tests/cases/gating`` to a copy of ``rtl/``, and the test must then fail.
+
+Core reset in the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reg_clk`` side of the register port must see the core reset only at ``reg_clk`` edges, because the output of its core reset synchronizer falls between them. ``scripts/check_reset_cone.py`` reads the top's RTL with Yosys, flattened and with the lanes as black boxes, and follows the data, enable, reset and set inputs of every ``reg_clk`` register back through the logic to flop outputs and ports. A register fails when that cone holds ``rst_n`` or a flop that ``rst_n`` clears at once, at the flop's asynchronous pin or through another such flop. The two synchronizer stages take ``rst_n`` at their reset pins and are allowed. A flop listed with its reason in ``tests/cases/reset_cone/exempt.txt`` may take a stage's output as data, and the list holds ``u_regport.u_host.core_ready`` alone. The check passes on release 1.7's RTL in CI at commit eb169e5 and fails on release 1.6's RTL on 9 of its 13 ``reg_clk`` registers (*Release 1.7*).
+
+Flops outside scan
+~~~~~~~~~~~~~~~~~~
+
+The scan swap leaves out every flop with an asynchronous reset or set. ``scripts/check_unscanned.py --level spmv_top`` lists those flops on the same Yosys read and fails unless the list equals ``tests/cases/unscanned/spmv_top.txt``, which names 19: the six stages of the three reset synchronizers, the four stages of the register port's two handshake synchronizers and the nine root-gate enables. ``--level spmv_lane`` compares the lane with ``spmv_lane.txt``, which names none. Both pass on release 1.7's RTL in CI at commit eb169e5. On release 1.6's RTL the top's check finds 56 such flops and fails on the 37 that the list leaves out (*Release 1.7*). The scan flush (``make target-scan-top``) compares the flops on no chain of the final netlist with the same list.
+
 Not covered
 -----------
 
@@ -213,28 +228,26 @@ Not covered
 - The lower bound of ``NNZ_COUNT`` during a read counts only the records of rows already returned, so a read that is low by fewer records than the rows in flight hold passes. The reads of ``WINDOW_COUNT`` straddle a swap only while the swap comes seven cycles after the last vector beat.
 - The reads while rows stream are not run in a run with a core reset.
 - A vector window of more than 256 beats without ``s_vec_tlast`` is checked only under the reading given in Reference model.
-- The access latency of the register port is not checked, since the interface gives it only roughly.
+- The interface leaves the register port's access latency free except after a release of ``rst_n``. The bench checks that bound only in run ``reset_core``, for the write in the first cycle after a release of ``rst_n`` alone, and not after both resets together or for a request held through the reset. Other accesses are held only to the register port's service limit in the checks above. The return of the streams to service within 16 ``clk`` cycles of the release of ``rst_n`` is not checked.
 - Scan shift is covered by the project's scan shift simulation. The bench only shows that ``scan_in`` does not reach the results while ``scan_en`` is low, and it does not look at ``scan_out``, whose value in the functional mode the interface does not give.
 
 Mutants
 -------
 
-``signoff run`` with ``--only lock,design,bench,mutants,coverage`` was run on both configurations of release 1.6 at commit 75e1636, after ``make eco-rtl``, at three cores (``-j 3``, ``--out build/ci/lane-function`` and ``build/ci/top-function``). All twelve runs pass, together in about 6 s of simulation. The ``lock`` check had nothing to compare in that checkout.
+The mutant and coverage figures of release 1.7 come from two runs of ``signoff``. The lane's are from its recorded sign-off run (*Release 1.7*, section The run from an empty build folder), which read the present RTL and bench. The top's are from the CI step ``top-function`` at commit eb169e5 (``signoff run signoff/spmv_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-function``, *Release 1.7*, section Function checks). Its RTL is release 1.7's, and its bench lacks only the bound of eight ``reg_clk`` edges on the write after a release of ``rst_n``. All twelve runs pass in both. The limits are 85% of all mutants and 70% of the control mutants.
 
-=====  ==================  ======================  ==================  ===========================  =======
-Level  All mutants caught  Control mutants caught  Lines and branches  Run folder                   Time
-=====  ==================  ======================  ==================  ===========================  =======
-lane   27 of 30 (bar 26)   19 of 20 (bar 14)       99.5%, 99.4%        ``build/ci/lane-function``   2.8 min
-top    29 of 30 (bar 26)   17 of 20 (bar 14)       99.2%, 99.2%        ``build/ci/top-function``    8.0 min
-=====  ==================  ======================  ==================  ===========================  =======
+=====  ============  ===============  ========================  ====================  ===================
+Level  All mutants   Control mutants  Lines                     Branches              Run
+=====  ============  ===============  ========================  ====================  ===================
+lane   27 of 30      19 of 20         403 of 405 (99.51%)       180 of 181 (99.45%)   recorded sign-off
+top    29 of 30      18 of 20         1,187 of 1,192 (99.58%)   490 of 493 (99.39%)   CI at eb169e5
+=====  ============  ===============  ========================  ====================  ===================
 
-The lines and branches are 403 of 405 and 180 of 181 in the lane, and 1,180 of 1,189 and 487 of 491 at the top. The survivors are the eight that are discussed below. Neither draw holds a mutant of the ECO's logic. Two made by hand in ``spmv_collect_out.sv`` are caught by run ``nonfinite`` alone: the exponent test without bit 52 fails the finite segment (``ERROR`` reads 0x08, expected 0), and ``nonfinite_sent`` without ``taken`` fails the ``NONFINITE`` trials.
+The counts leave out the mutants that the tool proved equivalent, one in each draw of the lane and two and four at the top, and one of the top's that it set aside by its own rule without proof (mutant 24, the chip enable of a window macro held at 1). The lines and branches that no run reaches are the lane FIFO's overflow (``spmv_lane_entry.sv`` line 123, see Not covered) and, at the top, the default case of ``head_index_part`` in ``spmv_collect.sv`` (line 137) and the item kind of all ones in ``item_entries`` of ``spmv_rowq.sv`` (line 72).
 
-Before release 1.6, the top's ``all`` draw lost its one survivor (mutant 20 in ``spmv_gate_ctrl.sv``, line 58, ``ent_valid | vec_event`` inverted in lane 1's event term) to the ``window_burst`` case. With that term inverted the gate of lane 1 relies on its hold count for the first three cycles of a run of entry and vector events, and on the lane's sampled busy flag after them. When the run starts with a change of ``win_ready`` at an idle lane and entries follow in the next cycles, the busy flag comes one cycle too late, because that change alone does not make the lane busy. The gate then stays closed at the edge that should take the third entry. The entry is lost and the row's result differs from the model (segment 0, result beat 80).
+The top's draw holds no mutant of the ``ERROR.NONFINITE`` logic. Two made by hand in ``spmv_collect_out.sv`` were caught by run ``nonfinite`` alone on release 1.6's RTL, whose logic for the flag is release 1.7's (*Non-finite flag bench*). The exponent test without bit 52 fails the finite segment (``ERROR`` reads 0x08, expected 0), and ``nonfinite_sent`` without ``taken`` fails the ``NONFINITE`` trials.
 
-The root-gate enables were then taken from flops (commit cd95c43, *RTL freeze*). The top's whole sign-off run on that RTL (commit f2b116f) caught 29 of 30 and 17 of 20 in control. Two survivors are new, both in ``spmv_gate_ctrl.sv``: mutant 18 (all) holds lane 1's sample of ``win_ready`` at 1, and mutant 93 (control) holds bit 1 of the reset hold count at 1. Each only keeps a root gate open longer, which the bench cannot see because gating does not change what the ports show. The test for them is ``tests/gating``, which runs the bench on the frozen and the present RTL side by side and fails on a gate open in the workload's idle phase; these two mutants were not injected into it. The other two control survivors are top 96 and top 113 below.
-
-The other survivors change nothing that a port of the engine shows, for the reasons below. Each argument covers every input, not only the bench's.
+The seven survivors change nothing that a port of the engine shows, for the reasons below, and each argument covers every input, not only the bench's. Two of them, top 18 and top 93, only keep a root gate open on more edges. A run that told such a mutant apart from the design would show a register that keeps its value only because its gate is closed, and gating is a power measure that the specification does not let change what the ports show. This is the design's rule and is not proved here, and only power changes while it holds. ``tests/gating`` holds both as fault patches (``ready_seen_stuck.patch`` and ``reset_hold_stuck.patch``). Each failed that test on the RTL of the freeze (*RTL freeze*). On release 1.7's RTL (``FAULT=tests/cases/gating/PATCH.patch tests/gating/run.sh workload`` at commit 8b1d98e) ``reset_hold_stuck.patch`` still fails it, with every gate open in the idle window, but ``ready_seen_stuck.patch`` passes. The vector broadcast's gate is then open on 100.00% of the load window's edges against 87.33% with the frozen RTL, a rise of 12.67 points under the limit of 15. No test of release 1.7 therefore catches top 18, and this is a weakness of the workload run of ``tests/gating``.
 
 .. list-table::
    :header-rows: 1
@@ -245,14 +258,14 @@ The other survivors change nothing that a port of the engine shows, for the reas
    * - lane 12, ``spmv_retire.sv`` line 191, bit 0 of the constant in ``$signed(exponent) <= -13'sd1``
      - Yosys reads the constant as a one-bit signed one, so the mutant compares ``exponent <= 0``. The two differ only when the biased exponent of the share's leading one is exactly 0 and the rounding carries, where the design gives the smallest normal and the mutant gives zero. A carry needs all 52 kept fraction bits set, and at that exponent the lowest of them weighs 2 to the -1075. Every product that reaches the accumulator is zero or a normal FP64 value, because subnormal products are flushed, so it is a whole multiple of 2 to the -1074. Sums keep that, and so does the accumulator's truncation, which clears the bits below a power of two. The bit of weight 2 to the -1075 is therefore always zero, and no input makes the two compares differ where they are used.
    * - lane 26, ``spmv_retire.sv`` line 70, ``left_found`` of node 31 at level 2 of the trailing-zero tree stuck at 1
-     - The node covers sum bits 124 to 127. With the fault the count is still exact whenever a bit below 124 is set. Otherwise it reads 124 or 125 where the true count is 124 or more (an all-zero sum takes the zero path and is not counted). The count only feeds the sticky bit, which is set when the leading and trailing zeros together are fewer than 106, so any count of 124 or more leaves it clear in both versions.
-   * - lane 20, ``spmv_lane_window.sv`` line 208, the load condition ``read_valid & read_has_rec`` of ``operand_value`` and ``operand_x`` stuck at 1
-     - The operand registers then also load for an entry without a record and in idle cycles. The multiplier takes its operands only when ``in_valid`` is high, and for an entry with a record both versions load the same values in the same cycle. For an entry without a record, the product's NaN, infinity and normal flags all carry ``in_has_rec`` and are zero, and every data register of the multiplier and the accumulator loads only under the normal flag. The one register that still takes the operands is the product's sign, and the accumulator reads the sign only together with the infinity or normal flag. No share, and so no port, changes.
-   * - lane 104, ``spmv_lane_window.sv`` line 77, the reset of ``win_swapped``
-     - At the first edge of the lane's reset ``ready`` is cleared, so from the second edge on the rule that drops ``win_swapped`` clears it and no swap can set it. The flag can therefore differ only between the first two edges of the lane's reset. The lane's reset is the top's synchronized ``rst_n`` one register later, so the top's registers that read ``win_swapped`` (the vector broadcast and the gate control) are already in reset at those edges and stay in reset for at least 16 cycles. The same holds from a random start.
-   * - top 93, ``spmv_gate_ctrl.sv`` line 46, bit 1 of the next reset hold count stuck at 1
-     - The count then runs 8, 7, 6, 7, 6 and never reaches zero, so the reset term holds all nine root gates open for good. In the RTL ``scan_en`` reaches only the root gates and their enables, so the engine then behaves exactly as with ``scan_en`` high, with every clock running. A run that told the two apart would show a register that keeps its value only because its gate is closed, and gating is a power measure that the specification does not let change what the ports show. This is the design's rule and is not proved here, and only power changes while it holds.
+     - The node covers sum bits 124 to 127. With the fault the count is still exact whenever a bit below 124 is set. Otherwise it reads between 124 and 127 where the true count is 124 or more (an all-zero sum takes the zero path and is not counted). The count only feeds the sticky bit, which is set when the leading and trailing zeros together are fewer than 106, so any count of 124 or more leaves it clear in both versions.
+   * - lane 20, ``spmv_lane_window.sv`` line 211, the load condition ``read_valid & read_has_rec`` of ``operand_x`` stuck at 1
+     - ``operand_x`` then also loads for an entry without a record and in idle cycles. The multiplier takes its operands only when ``in_valid`` (``operand_valid``) is high, and for an entry with a record both versions load the same value at the same edge. For an entry without a record, the product's NaN, infinity and normal flags all carry ``in_has_rec`` and are zero, and every data register of the multiplier and the accumulator loads only under the normal flag. The one register that still takes the operand is the product's sign, and the accumulator reads the sign only together with the infinity or normal flag. No share, and so no port, changes.
+   * - lane 104, ``spmv_lane_window.sv`` line 80, the reset of ``win_swapped``
+     - At the first edge of the lane's reset ``ready`` is cleared. From the second edge on no swap can set ``win_swapped``, since a swap needs ``ready``, and the rule that drops the flag while ``ready`` is low clears it. The flag can therefore differ only between the first two edges of the lane's reset, and the lane's own ``lane_busy`` register is in reset at those edges. The lane's reset is the top's synchronized ``rst_n`` two registers later (the stage beside the lane and the lane's port register), so the top's registers that read ``win_swapped`` (in the vector broadcast and the gate control) are already in reset at those edges and stay in reset for at least 16 cycles, while the root-gate enables are held at 1. The same holds from a random start.
+   * - top 18, ``spmv_gate_ctrl.sv`` line 108, lane 1's sample of ``win_ready`` stuck at 1 in ``ready_seen``
+     - ``ready_seen`` is reset to zero in both versions and feeds only the vector broadcast's gate term ``lane_enable & (ready_seen ^ win_swapped)``, which is ORed into that gate's enable. With bit 1 held at 1 outside reset, lane 1's part of the term is true while lane 1's gate is open and its ``win_swapped`` is low. That adds edges at which the gate is open. It also drops the term where the design's sample is low and ``win_swapped`` high. That happens only after the vector broadcast has lowered ``win_ready`` to all four lanes once all have swapped, and until the lanes drop ``win_swapped``. Then every lane's sample is low and every ``win_swapped`` high, and the change of ``win_ready`` has opened every lane's gate through its event term, so lanes 0, 2 and 3 keep the term true. The mutant therefore only adds edges at which the vector broadcast's root gate is open, and the input of no other register changes.
+   * - top 93, ``spmv_gate_ctrl.sv`` line 60, bit 1 of the next reset hold count stuck at 1
+     - The count then runs 8, 7, 6, 7, 6 and never reaches zero, so the reset term holds all nine root gates open for good. In the RTL ``scan_en`` reaches only the test enables of the root gates, so the engine then behaves exactly as with ``scan_en`` high, with every clock running.
    * - top 96, ``spmv_retire.sv`` line 230 in lane 1, the reset of ``out_valid``
-     - In the first cycle of the lane's reset ``out_valid`` then repeats the last ``r2_valid`` and may write one share into entry 0 of the partial buffer. At the same edges the buffer's pointers and its count of stored partials are reset, and from the second edge ``out_valid`` is zero again. A stored partial is read only after the count has risen, so the first share after the reset rewrites entry 0 before it is read, and the stale word is never seen.
-   * - top 113, ``spmv_regport_core.sv`` line 71, ``acknowledge | access`` stuck at 1
-     - The core's acknowledge then rises with ``access``, one core cycle before the read data is registered and the write takes effect. The request rises on a ``reg_clk`` edge and the acknowledge follows it at most four core edges (5 ns) later in either version, so with the specified 1.25 ns and 10 ns periods both are first sampled at the same ``reg_clk`` edge. ``reg_rdata`` is taken two ``reg_clk`` edges after that, long after the read data settles. A ``rst_n`` between the two acknowledge times clears the acknowledge synchronizer at once, as it does in the design, and the held request is performed again after the reset. The ports therefore show the same values in every cycle.
+     - At the first edge of the lane's reset ``out_valid`` then repeats the last ``r2_valid``, so a share may be written into entry 0 of the partial buffer at the second edge. The buffer's pointers and its count of stored partials are in reset from the first edge on, so that write is not counted, and from the second edge ``out_valid`` is zero again. A stored partial is read only after the count has risen, so the first share after the reset rewrites entry 0 before it is read, and the stale word is never seen.
