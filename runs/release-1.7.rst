@@ -72,4 +72,11 @@ port skew at SS                        30.9 ps                      29.1 ps
 DRC, windows drawn                     36 of 150, no judged marker  36 of 150, no judged marker
 =====================================  ===========================  ===========================
 
+``signoff run signoff/spmv_lane.toml --release -j 4`` on the same build, from 21:39 to 22:02 with its own output folder, ended::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS spmv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the run's figures with the rows that the recorded run had just written to ``runs/signoff.csv``.
+
 The worst setup path is ``u_math/u_acc/out_sum[159]`` to ``u_math/u_retire/r1_lead_zeros[3]`` and the worst hold ``u_entry/fifo[6][72]`` to the window bank's address at FF. The power check takes the activity of the whole workload run, which is now mostly full load (24 windows and 12 more against release 1.6's 5 windows and an idle phase of the same length), so the power and with it the IR drop rise. The same holds at the top, whose IR limit of 1.7% release 1.6 met with 1.470% and 1.580%.

@@ -6,7 +6,7 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed top (216.00 x 432.00 um) of release 1.6 (commit 9bba34e), with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image of release 1.6's run from an empty build folder (`make pictures` at 9bba34e).
 
-Release 1.7 is the design on main from commit eb169e5. It is not signed off yet: its run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder is in progress (runs/release-1.7.rst). Its lane has ended **SIGNOFF PASS** (28 checks, recorded in runs/signoff.csv): setup +99.8 ps at SS, hold +6.5 ps at FF, IR drop 0.587% and 0.733% against 0.8%. Its top is being routed, and until the top also ends SIGNOFF PASS the signed-off design is release 1.6. Release 1.7 changes release 1.6 as follows, each change tested in the bench or the project's checks and seen to fail on release 1.6:
+Release 1.7 is the design on main from commit eb169e5. It is not signed off yet: its run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder is in progress (runs/release-1.7.rst). Its lane has ended **SIGNOFF PASS** (28 checks, recorded in runs/signoff.csv): setup +99.8 ps at SS, hold +6.5 ps at FF, IR drop 0.587% and 0.733% against 0.8%; `signoff run --release` on the same lane ended SIGNOFF PASS too (29 checks, record 21 of 21). Its top is being routed, and until the top also ends SIGNOFF PASS the signed-off design is release 1.6. Release 1.7 changes release 1.6 as follows, each change tested in the bench or the project's checks and seen to fail on release 1.6:
 
 - `m_res_tvalid` and `s_vec_tready` are low from the assertion of `rst_n`, like `s_nz_tready` (doc/interface.rst, section Resets). Release 1.6 could transfer a result beat at the first `clk` edge in reset.
 - The register port's `reg_clk` side takes the core reset only through one flop after its reset synchronizer, raises the request from a new LOAD state, and resets its handshake flops synchronously from the synchronized `reg_rst_n`, with `reg_ack` gated by it. So no `reg_clk` flop takes a signal that `rst_n` clears at once, and those flops and vecload's `tready_q` are on the scan chains. The top leaves 19 flops out of scan, its synchronizer stages and root-gate enables (`tests/cases/unscanned/spmv_top.txt`), against 56 in release 1.6. An access whose acknowledge has crossed may be acknowledged at the first `reg_clk` edge after `rst_n` is asserted and counts then as acknowledged before the reset.
@@ -16,7 +16,7 @@ Release 1.7 is the design on main from commit eb169e5. It is not signed off yet:
 
 Release 1.6 (commit 9bba34e, runs/release-1.6.rst) is signed off. It added `ERROR.NONFINITE` to release 1.5 by a functional ECO on release 1.5's routed top (doc/flow_top.rst, section Functional ECO; runs/top-eco-func.rst). Its run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder, stopped once and continued in the same clone and folder, ends **SIGNOFF PASS** at `spmv_lane` (28 checks) and at `spmv_top` (30 checks, `frozen` and `equiv` among them), every project script passes on it, and `signoff run --release` ends SIGNOFF PASS at both levels (29 and 31 checks). The figures in the table below are release 1.6's unless a row names release 1.7. DRC covers only the 10 um windows that the runs drew: 36 of the lane's 150 per run, 116 with 29 more seeds on release 1.5's lane GDS and 101 with 8 seeds on release 1.6's, and 194 of the top's 968 per run and 448 with 6 more seeds on release 1.6's top, none with a judged marker (runs/drc-coverage.rst). One weakness of release 1.6's hand-off views is known: the top's `clk` timing models at TT and FF give a maximum clock tree path below their minimum, for a cause not found, so the chip reads the sign-off mean arrival and the flat spread instead (doc/integration.rst, section Clocks). To build release 1.6, check out 9bba34e and run `make signoff`; from an empty build folder it took 9 h 26 min of running. Release 1.5 (commit 11cf6dd, runs/release-1.5.rst) and release 1.4 (commit 2b7fdc6, runs/release-1.4.rst) were signed off before it. The records are in runs/, with their table in runs/runs.rst.
 
-Open: release 1.7's top layout and sign-off, `signoff run --release` at both levels and the target scripts; the IR drop of release 1.7's top, since the workload run whose activity the power check takes is now mostly full load and raised the lane's drop from 0.605% to 0.733% on VSS, while release 1.6's top had 1.580% against 1.7%; DRC of the windows that no run drew; the cause of release 1.6's TT and FF `clk` timing models giving a maximum below their minimum. signoff/pending and tb/pending hold failing items and are empty and removed: nothing fails so far.
+Open: release 1.7's top layout and sign-off, the top's `signoff run --release` and the target scripts; the IR drop of release 1.7's top, since the workload run whose activity the power check takes is now mostly full load and raised the lane's drop from 0.605% to 0.733% on VSS, while release 1.6's top had 1.580% against 1.7%; DRC of the windows that no run drew; the cause of release 1.6's TT and FF `clk` timing models giving a maximum below their minimum. signoff/pending and tb/pending hold failing items and are empty and removed: nothing fails so far.
 
 ## Targets and results
 
