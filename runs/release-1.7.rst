@@ -72,7 +72,7 @@ port skew at SS                        30.9 ps                      29.1 ps
 DRC, windows drawn                     36 of 150, no judged marker  36 of 150, no judged marker
 =====================================  ===========================  ===========================
 
-``signoff run signoff/spmv_lane.toml --release -j 4`` on the same build, from 21:39 to 22:02 with its own output folder, ended::
+``signoff run signoff/spmv_lane.toml --release -j 4`` on the same build, from 21:38 to 22:00 with its own output folder, ended::
 
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS spmv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
