@@ -80,3 +80,20 @@ DRC, windows drawn                     36 of 150, no judged marker  36 of 150, n
 Its record check compared the run's figures with the rows that the recorded run had just written to ``runs/signoff.csv``.
 
 The worst setup path is ``u_math/u_acc/out_sum[159]`` to ``u_math/u_retire/r1_lead_zeros[3]`` and the worst hold ``u_entry/fifo[6][72]`` to the window bank's address at FF. The power check takes the activity of the whole workload run, which is now mostly full load (24 windows and 12 more against release 1.6's 5 windows and an idle phase of the same length), so the power and with it the IR drop rise. The same holds at the top, whose IR limit of 1.7% release 1.6 met with 1.470% and 1.580%.
+
+The top
+-------
+
+The top's flow began at 21:06 beside the lane's sign-off, on eight threads. Synthesis counts 31,090 cells (release 1.6: 30,973), and the scan swap rebuilt 7,531 flops and left out the 19 of the list.
+
+=================================  ==============  ===========================================================
+Stage                              UTC             Result
+=================================  ==============  ===========================================================
+synthesis to placement             21:06 to 21:18
+clock tree                         21:18 to 21:31  setup +3.8 ps at SS, hold +5.0 ps at FF, 1,808 hold buffers
+global routing                     21:31 to 21:57  no overflow; setup -6.4 ps at SS, hold +9.2 ps at FF,
+                                                   2,834 hold buffers (release 1.6: -5.3 ps, +6.7 ps, 3,026)
+detailed routing                   from 21:59      iteration 0 left 15,954 violations
+=================================  ==============  ===========================================================
+
+The setup miss at global routing is the kind that the two scripted ECO rounds mend, as from release 1.6's -5.3 ps to +4.4 ps. The ECO rounds, the views, the top's recorded sign-off, ``signoff run --release`` and the target scripts follow in the same clone.
