@@ -93,6 +93,24 @@ Release 1.6's lane GDS
 
 Seeds 1 to 8 ran again on the lane's GDS from release 1.6's run from an empty build folder (sha256 ``edd795f5...``), in that run's clone at 9bba34e, from 10:12 to 10:51 UTC on 27 December, in two chains of three cores each (about ten minutes a seed), and were counted with ``scripts/probes/drc_windows.py`` after its fix, with the release run's own sign-off folder first. Each run drew as many new windows, and found as many stock markers in as many rules, as the run of the same seed on release 1.5's file in the table above: 36, 22, 18, 6, 5, 5, 6, 2 and 1 new windows, 101 of 150 together, and from 22,394 to 24,397 markers; none found a judged marker. The rest of the table's seeds ran on release 1.5's file only. They count for release 1.6 as far as the two files hold the same shapes, which these nine runs agree with but do not prove, since release 1.5's file was not on the machine of release 1.6's run.
 
+Release 1.7's lane GDS
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 changes the lane's RTL, so its lane GDS (sha256 ``c069728b...``, from its run from an empty build folder) is new. Its recorded sign-off run drew the default seed's windows, and seeds 1 to 5 then ran in that run's clone, two at a time on three cores each, beside the top's detailed routing (13 to 15 minutes a seed). Each ended SIGNOFF PARTIAL with the drc check passed and no judged marker:
+
+======  =======  ===  ========  =====================
+Seed    Windows  New  Together  Stock markers
+======  =======  ===  ========  =====================
+0       36       36   36        22,683 in 16 rules
+1       36       23   59        23,184 in 15 rules
+2       36       17   76        23,998 in 13 rules
+3       36       6    82        24,259 in 16 rules
+4       36       5    87        23,044 in 15 rules
+5       36       3    90        23,301 in 14 rules
+======  =======  ===  ========  =====================
+
+Seed 0 is the recorded sign-off run. The windows were counted with ``scripts/probes/drc_windows.py`` on the six ``drc`` folders in this order. Together they checked 90 of the 150 windows of release 1.7's lane, 60.0%. The other 60 are not checked on this GDS.
+
 Top
 ---
 
