@@ -96,7 +96,7 @@ Seeds 1 to 8 ran again on the lane's GDS from release 1.6's run from an empty bu
 Release 1.7's lane GDS
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.7 changes the lane's RTL, so its lane GDS (sha256 ``c069728b...``, from its run from an empty build folder) is new. Its recorded sign-off run drew the default seed's windows, and seeds 1 to 7 then ran in that run's clone, two at a time on three cores each, beside the top's detailed routing (13 to 15 minutes a seed). Each ended SIGNOFF PARTIAL with the drc check passed and no judged marker:
+Release 1.7 changes the lane's RTL, so its lane GDS (sha256 ``c069728b...``, from its run from an empty build folder) is new. Its recorded sign-off run drew the default seed's windows, and seeds 1 to 7 then ran in that run's clone, two at a time on three cores each, beside the top's detailed routing (12 to 15 minutes a seed). Each ended SIGNOFF PARTIAL with the drc check passed and no judged marker:
 
 ======  =======  ===  ========  =====================
 Seed    Windows  New  Together  Stock markers
