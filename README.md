@@ -14,6 +14,10 @@ Release 1.7 is the design on main from commit eb169e5. It is not signed off yet:
 - `ERROR.NONFINITE` is in `rtl/`, and both levels are built from `rtl/` in one run of the flow. Release 1.6's functional ECO (`eco/nonfinite/`, `flow/top/func.mk`, `flow/top/eco_func.tcl`, `flow/top/eco_patch.py`, `flow/top/eco_cells.tcl`) stays in the tree outside the build and CI, and runs as it stands at commit 9bba34e.
 - The interface states the host queue's first rule over every beat queued ahead of a vector window, the collector's throughput condition, what an unwritten vector entry holds, that a held vector window leaves `STATUS.IDLE` set, and that a request still high at the release of `reg_rst_n` starts a new access.
 
+![spmv_lane, routed](doc/images/spmv_lane.png)
+
+The routed lane (140.94 x 93.96 um) of release 1.7, the flow's final image of its run from an empty build folder: the four window macros in two columns at the west, the partial buffer in the north-east corner, the logic between them and the M6 supply straps across the lane.
+
 Release 1.6 (commit 9bba34e, runs/release-1.6.rst) is signed off. It added `ERROR.NONFINITE` to release 1.5 by a functional ECO on release 1.5's routed top (doc/flow_top.rst, section Functional ECO; runs/top-eco-func.rst). Its run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder, stopped once and continued in the same clone and folder, ends **SIGNOFF PASS** at `spmv_lane` (28 checks) and at `spmv_top` (30 checks, `frozen` and `equiv` among them), every project script passes on it, and `signoff run --release` ends SIGNOFF PASS at both levels (29 and 31 checks). The figures in the table below are release 1.6's unless a row names release 1.7. DRC covers only the 10 um windows that the runs drew: 36 of the lane's 150 per run, 116 with 29 more seeds on release 1.5's lane GDS and 101 with 8 seeds on release 1.6's, and 194 of the top's 968 per run and 448 with 6 more seeds on release 1.6's top, none with a judged marker (runs/drc-coverage.rst). One weakness of release 1.6's hand-off views is known: the top's `clk` timing models at TT and FF give a maximum clock tree path below their minimum, for a cause not found, so the chip reads the sign-off mean arrival and the flat spread instead (doc/integration.rst, section Clocks). To build release 1.6, check out 9bba34e and run `make signoff`; from an empty build folder it took 9 h 26 min of running. Release 1.5 (commit 11cf6dd, runs/release-1.5.rst) and release 1.4 (commit 2b7fdc6, runs/release-1.4.rst) were signed off before it. The records are in runs/, with their table in runs/runs.rst.
 
 Open: release 1.7's top layout and sign-off, the top's `signoff run --release` and the target scripts; the IR drop of release 1.7's top, since the workload run whose activity the power check takes is now mostly full load and raised the lane's drop from 0.605% to 0.733% on VSS, while release 1.6's top had 1.580% against 1.7%; DRC of the windows that no run drew; the cause of release 1.6's TT and FF `clk` timing models giving a maximum below their minimum. signoff/pending and tb/pending hold failing items and are empty and removed: nothing fails so far.
