@@ -93,7 +93,10 @@ synthesis to placement             21:06 to 21:18
 clock tree                         21:18 to 21:31  setup +3.8 ps at SS, hold +5.0 ps at FF, 1,808 hold buffers
 global routing                     21:31 to 21:57  no overflow; setup -6.4 ps at SS, hold +9.2 ps at FF,
                                                    2,834 hold buffers (release 1.6: -5.3 ps, +6.7 ps, 3,026)
-detailed routing                   from 21:59      iteration 0 left 15,954 violations
+detailed routing                   21:59 to 23:57  15,954 violations after iteration 0, none after iteration 7
+final and GDS                      23:57 to 00:00
+first ECO round                    from 00:00      on entry: setup +5.6 ps at SS, hold -35.4 ps at SS and
+                                                   -24.5 ps at FF (77 and 336 endpoints under zero)
 =================================  ==============  ===========================================================
 
-The setup miss at global routing is the kind that the two scripted ECO rounds mend, as from release 1.6's -5.3 ps to +4.4 ps. The ECO rounds, the views, the top's recorded sign-off, ``signoff run --release`` and the target scripts follow in the same clone.
+The first ECO round levels the port registers' clocks and mends hold by flavour swaps and delay buffers before it routes again, and the second swaps flavours only, as in release 1.6, whose base top entered the rounds at -5.3 ps of setup and left them at +4.4 ps. The ECO rounds, the views, the top's recorded sign-off, ``signoff run --release`` and the target scripts follow in the same clone. Beside the first round, a sign-off run with only the power and IR checks reads the base's final top (``base/6_final.odb``) from a copy of the configuration, to learn early whether the mostly full-load workload keeps the top's IR drop under its limit.
