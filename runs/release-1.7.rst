@@ -99,4 +99,11 @@ first ECO round                    from 00:00      on entry: setup +5.6 ps at SS
                                                    -24.5 ps at FF (77 and 336 endpoints under zero)
 =================================  ==============  ===========================================================
 
-The first ECO round levels the port registers' clocks and mends hold by flavour swaps and delay buffers before it routes again, and the second swaps flavours only, as in release 1.6, whose base top entered the rounds at -5.3 ps of setup and left them at +4.4 ps. The ECO rounds, the views, the top's recorded sign-off, ``signoff run --release`` and the target scripts follow in the same clone. Beside the first round, a sign-off run with only the power and IR checks reads the base's final top (``base/6_final.odb``) from a copy of the configuration, to learn early whether the mostly full-load workload keeps the top's IR drop under its limit.
+The first ECO round levels the port registers' clocks and mends hold by flavour swaps and delay buffers before it routes again, and the second swaps flavours only, as in release 1.6, whose base top entered the rounds at -5.3 ps of setup and left them at +4.4 ps. The ECO rounds, the views, the top's recorded sign-off, ``signoff run --release`` and the target scripts follow in the same clone. Beside the first round, a sign-off run with only the power and IR checks reads the base's final top (``base/6_final.odb``) from a copy of the configuration, to learn early whether the mostly full-load workload keeps the top's IR drop under its limit. It does not::
+
+    FAIL  ir           0 of 2 items passed, 565 s
+            fail drop/VSS: 1.9069 % (at most 1.7), 13.3 mV at u_lane0 (109.679, 55.09)
+            fail drop/VDD: 1.8111 % (at most 1.7), 12.7 mV at u_collect/u_result_lo/u_macro (210.74, 167.376)
+    figures: power_mw=336.33
+
+Of the 336.3 mW, 312.5 mW are in the lanes (59.19 mW each, their own runs' figure) and the top's macros, and 23.8 mW in the top's own cells. Release 1.6's top drew 269.9 mW with lanes of 49.0 mW, over a workload run that was half idle (five windows of load, then an idle phase of the same length). With the lane's 0.733% the drop on VSS sums to 2.640% against 2.5%. The ECO rounds change a few hundred cells and no strap, so the final top will read about the same. Both misses stand in signoff/pending. The top's grid must be strengthened, over the lanes and beside the collector's memories where the worst drops lie, and the top laid out again.

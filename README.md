@@ -20,7 +20,9 @@ The routed lane (140.94 x 93.96 um) of release 1.7, the flow's final image of it
 
 Release 1.6 (commit 9bba34e, runs/release-1.6.rst) is signed off. It added `ERROR.NONFINITE` to release 1.5 by a functional ECO on release 1.5's routed top (doc/flow_top.rst, section Functional ECO; runs/top-eco-func.rst). Its run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder, stopped once and continued in the same clone and folder, ends **SIGNOFF PASS** at `spmv_lane` (28 checks) and at `spmv_top` (30 checks, `frozen` and `equiv` among them), every project script passes on it, and `signoff run --release` ends SIGNOFF PASS at both levels (29 and 31 checks). The figures in the table below are release 1.6's unless a row names release 1.7. DRC covers only the 10 um windows that the runs drew: 36 of the lane's 150 per run, 116 with 29 more seeds on release 1.5's lane GDS and 101 with 8 seeds on release 1.6's, and 194 of the top's 968 per run and 448 with 6 more seeds on release 1.6's top, none with a judged marker (runs/drc-coverage.rst). One weakness of release 1.6's hand-off views is known: the top's `clk` timing models at TT and FF give a maximum clock tree path below their minimum, for a cause not found, so the chip reads the sign-off mean arrival and the flat spread instead (doc/integration.rst, section Clocks). To build release 1.6, check out 9bba34e and run `make signoff`; from an empty build folder it took 9 h 26 min of running. Release 1.5 (commit 11cf6dd, runs/release-1.5.rst) and release 1.4 (commit 2b7fdc6, runs/release-1.4.rst) were signed off before it. The records are in runs/, with their table in runs/runs.rst.
 
-Open: release 1.7's top layout and sign-off, the top's `signoff run --release` and the target scripts; the IR drop of release 1.7's top, since the workload run whose activity the power check takes is now mostly full load and raised the lane's drop from 0.605% to 0.733% on VSS, while release 1.6's top had 1.580% against 1.7%; DRC of the windows that no run drew; the cause of release 1.6's TT and FF `clk` timing models giving a maximum below their minimum. signoff/pending and tb/pending hold failing items and are empty and removed: nothing fails so far.
+One miss of release 1.7 is known and stands in signoff/pending: the top's static IR drop. A sign-off run with only the power and IR checks on the top's routed database before its ECO rounds reads 1.907% on VSS and 1.811% on VDD against the top's 1.7%, and 2.640% on VSS with the lane's 0.733% against 2.5% in all. The power check takes the activity of the whole workload run, which is now mostly full load, so the top's power is 336.3 mW against release 1.6's 269.9 mW, nearly all of the rise in the lanes' macros (59.2 mW a lane against 49.0). Release 1.6's drops (1.470% and 1.580%) rest on a run that was half idle. The top's power grid must carry more, which needs a new layout of the top.
+
+Open: release 1.7's top ECO rounds and sign-off, the top's `signoff run --release` and the target scripts, and the top's IR drop above; DRC of the windows that no run drew; the cause of release 1.6's TT and FF `clk` timing models giving a maximum below their minimum. signoff/pending holds the IR drop of release 1.7's top and the sum of the two levels' drops; tb/pending is empty and removed.
 
 ## Targets and results
 
