@@ -106,4 +106,4 @@ The first ECO round levels the port registers' clocks and mends hold by flavour 
             fail drop/VDD: 1.8111 % (at most 1.7), 12.7 mV at u_collect/u_result_lo/u_macro (210.74, 167.376)
     figures: power_mw=336.33
 
-Of the 336.3 mW, 312.5 mW are in the lanes (59.19 mW each, their own runs' figure) and the top's macros, and 23.8 mW in the top's own cells. Release 1.6's top drew 269.9 mW with lanes of 49.0 mW, over a workload run that was half idle (five windows of load, then an idle phase of the same length). With the lane's 0.733% the drop on VSS sums to 2.640% against 2.5%. The ECO rounds change a few hundred cells and no strap, so the final top will read about the same. Both misses stand in signoff/pending. The top's grid must be strengthened, over the lanes and beside the collector's memories where the worst drops lie, and the top laid out again.
+Of the 336.3 mW, 312.5 mW are in the lanes (59.19 mW each, their own runs' figure) and the top's macros, and 23.8 mW in the top's own cells. Release 1.6's top drew 269.9 mW with lanes of 49.0 mW, over a workload run that was half idle (five windows of load, then an idle phase of the same length). With the lane's 0.733% the drop on VSS sums to 2.640% against 2.5%. The ECO rounds change a few hundred cells and no strap, so the final top will read about the same. Both misses stand in signoff/pending. The check's voltage files (``ir/VSS.voltage.csv`` and ``ir/VDD.voltage.csv``) place the misses. On VSS every lane's pins lie 12.4 to 13.4 mV from the bumps, against 11.9 mV (1.7% of 0.7 V), and the top's own cells at most 11.3 mV, in the west strip. On VDD the lanes' pins lie 8.9 to 9.7 mV away, and the collector's result memories in the east strip 12.1 and 12.7 mV. The top's grid must be strengthened over the lanes for VSS and beside the collector's memories for VDD, and the top laid out again.
