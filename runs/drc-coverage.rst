@@ -96,7 +96,7 @@ Seeds 1 to 8 ran again on the lane's GDS from release 1.6's run from an empty bu
 Release 1.7's lane GDS
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.7 changes the lane's RTL, so its lane GDS (sha256 ``c069728b...``, from its run from an empty build folder) is new. Its recorded sign-off run drew the default seed's windows, and seeds 1 to 7 then ran in that run's clone, two at a time on three cores each, beside the top's detailed routing (12 to 15 minutes a seed). Each ended SIGNOFF PARTIAL with the drc check passed and no judged marker:
+Release 1.7 changes the lane's RTL, so its lane GDS (sha256 ``c069728b...``, from its run from an empty build folder) is new. Its recorded sign-off run drew the default seed's windows, and seeds 1 to 13 then ran in that run's clone, two at a time on three cores each, beside the top's detailed routing and ECO round (12 to 16 minutes a seed). Each ended SIGNOFF PARTIAL with the drc check passed and no judged marker:
 
 ======  =======  ===  ========  =====================
 Seed    Windows  New  Together  Stock markers
@@ -109,9 +109,15 @@ Seed    Windows  New  Together  Stock markers
 5       36       3    90        23,301 in 14 rules
 6       36       4    94        23,890 in 13 rules
 7       36       2    96        22,623 in 12 rules
+8       36       3    99        23,099 in 15 rules
+9       36       2    101       22,930 in 15 rules
+10      36       0    101       22,794 in 14 rules
+11      36       0    101       23,049 in 14 rules
+12      36       2    103       23,293 in 16 rules
+13      36       0    103       22,460 in 15 rules
 ======  =======  ===  ========  =====================
 
-Seed 0 is the recorded sign-off run. The windows were counted with ``scripts/probes/drc_windows.py`` on the eight ``drc`` folders in this order. Together they checked 96 of the 150 windows of release 1.7's lane, 64.0%. The other 54 are not checked on this GDS.
+Seed 0 is the recorded sign-off run. The windows were counted with ``scripts/probes/drc_windows.py`` on the fourteen ``drc`` folders in this order. Together they checked 103 of the 150 windows of release 1.7's lane, 68.7%, and seeds 10, 11 and 13 drew no new window. The other 47 are not checked on this GDS.
 
 Top
 ---

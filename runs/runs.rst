@@ -57,5 +57,5 @@ lane, DRC seeds 1 to 8, 9bba34e      DRC only         n/a       n/a     n/a     
 top, DRC seeds 1 to 6, 9bba34e       DRC only         n/a       n/a     n/a      n/a       0      die 93,312      drc-coverage.rst
 release 1.7 bench, both RTLs         bench, goals     n/a       n/a     n/a      n/a       n/a    n/a             release-1.7.rst
 release 1.7, lane, ccfddb0           GDS, sign-off    +99.8     0       +6.5     0         0      die 13,243      release-1.7.rst
-lane, DRC seeds 1 to 7, ccfddb0      DRC only         n/a       n/a     n/a      n/a       0      die 13,243      drc-coverage.rst
+lane, DRC seeds 1 to 13, ccfddb0     DRC only         n/a       n/a     n/a      n/a       0      die 13,243      drc-coverage.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================

@@ -6,7 +6,7 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed top (216.00 x 432.00 um) of release 1.7 before its ECO rounds, from its run from an empty build folder, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image of the base top (`build/top/reports/asap7/spmv_top/base/final_routing.webp.png`, reduced as `make pictures` does); release 1.6's picture (at 9bba34e) shows the same arrangement and differs in the detail of the wires.
 
-Release 1.7 is the design on main from commit eb169e5. It is not signed off yet: its run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder is in progress (runs/release-1.7.rst). Its lane has ended **SIGNOFF PASS** (28 checks, recorded in runs/signoff.csv): setup +99.8 ps at SS, hold +6.5 ps at FF, IR drop 0.587% and 0.733% against 0.8%; `signoff run --release` on the same lane ended SIGNOFF PASS too (29 checks, record 21 of 21), and its drc and seeds 1 to 7 checked 96 of the lane's 150 windows with no judged marker (runs/drc-coverage.rst). Its top is routed without a violation and is in the first of its two scripted ECO rounds, and until the top also ends SIGNOFF PASS the signed-off design is release 1.6. Release 1.7 changes release 1.6 as follows, each change tested in the bench or the project's checks and seen to fail on release 1.6:
+Release 1.7 is the design on main from commit eb169e5. It is not signed off yet: its run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder is in progress (runs/release-1.7.rst). Its lane has ended **SIGNOFF PASS** (28 checks, recorded in runs/signoff.csv): setup +99.8 ps at SS, hold +6.5 ps at FF, IR drop 0.587% and 0.733% against 0.8%; `signoff run --release` on the same lane ended SIGNOFF PASS too (29 checks, record 21 of 21), and its drc and seeds 1 to 13 checked 103 of the lane's 150 windows with no judged marker (runs/drc-coverage.rst). Its top is routed without a violation and is in the first of its two scripted ECO rounds, and until the top also ends SIGNOFF PASS the signed-off design is release 1.6. Release 1.7 changes release 1.6 as follows, each change tested in the bench or the project's checks and seen to fail on release 1.6:
 
 - `m_res_tvalid` and `s_vec_tready` are low from the assertion of `rst_n`, like `s_nz_tready` (doc/interface.rst, section Resets). Release 1.6 could transfer a result beat at the first `clk` edge in reset.
 - The register port's `reg_clk` side takes the core reset only through one flop after its reset synchronizer, raises the request from a new LOAD state, and resets its handshake flops synchronously from the synchronized `reg_rst_n`, with `reg_ack` gated by it. So no `reg_clk` flop takes a signal that `rst_n` clears at once, and those flops and vecload's `tready_q` are on the scan chains. The top leaves 19 flops out of scan, its synchronizer stages and root-gate enables (`tests/cases/unscanned/spmv_top.txt`), against 56 in release 1.6. An access whose acknowledge has crossed may be acknowledged at the first `reg_clk` edge after `rst_n` is asserted and counts then as acknowledged before the reset.
