@@ -28,12 +28,12 @@ Open: release 1.7's top ECO rounds and sign-off, the top's `signoff run --releas
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup +4.4 ps at SS, hold +14.3, +12.4 and +5.0 ps at SS, TT and FF (both modes); flat: setup +4.4 ps at SS, hold +14.3, +12.4 and +0.7 ps at SS, TT and FF (both modes) | lane and top sign-off runs and `make target-flat-timing` of release 1.6, 9bba34e |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup +4.4 ps at SS, hold +14.3, +12.4 and +5.0 ps at SS, TT and FF (both modes); flat: setup +4.4 ps at SS, hold +14.3, +12.4 and +0.7 ps at SS, TT and FF (both modes) | lane and top sign-off runs and `make target-flat-timing` of release 1.6, 9bba34e; release 1.7's lane: setup +99.8 ps at SS, hold +6.5 ps at FF in its recorded sign-off at ccfddb0 (runs/release-1.7.rst); release 1.7's top not signed off |
 | Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000.0 in steady state from the 200th beat, and 4,000.0 on 262-beat windows (release 1.6's RTL: 3,986.9 and 3,985.1) | bench run `test=workload` on release 1.7's RTL, CI's `signoff run --only ...,bench` at eb169e5 |
 | Gather latency | at most 9 cycles | 9 on RTL and on the lane's final netlist | `tests/gather_latency/run.sh`, `make gather-latency-netlist`, 5a8b959 |
 | Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts` in the top's sign-off run of release 1.6, 9bba34e |
-| Lane size | about 26,000 cells | 26,309 synthesized, 24,387 routed without buffers and ties | lane sign-off run, 5bdacae |
-| Top size | about 31,000 cells (plan) | 30,973 synthesized from release 1.6's RTL, 52,379 placed after the functional ECO (release 1.5: 31,273 and 52,364) | top sign-off run of release 1.6, 9bba34e |
+| Lane size | about 26,000 cells | 26,309 synthesized, 24,387 routed without buffers and ties | lane sign-off run, 5bdacae; release 1.7: 26,239 synthesized, recorded lane sign-off at ccfddb0 |
+| Top size | about 31,000 cells (plan) | 30,973 synthesized from release 1.6's RTL, 52,379 placed after the functional ECO (release 1.5: 31,273 and 52,364) | top sign-off run of release 1.6, 9bba34e; release 1.7: 31,090 at synthesis in its run from an empty folder at ccfddb0 |
 | Coverage, lines and branches | 90% | release 1.7's RTL: lane 99.5% and 99.4%, top 99.6% and 99.4% (release 1.6: top 99.2% and 99.2%) | CI's function checks of both levels at eb169e5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | release 1.7's RTL: lane 27 of 30 and 19 of 20, top 29 of 30 and 18 of 20 (release 1.6: top 17 of 20) | CI's function checks of both levels at eb169e5 |
 | Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both sign-off runs of release 1.6 |
@@ -41,7 +41,7 @@ Open: release 1.7's top ECO rounds and sign-off, the top's `signoff run --releas
 | Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, release 1.6, 9bba34e |
 | Idle over full-load power | at most 15% | 3.6% at TT: 3.137 mW idle, 86.695 mW at full load (routed netlists, sign-off SPEF); 8.8% at SS (6.533 over 73.909 mW, `make idle-power-ss`) | `scripts/target_idle_power.py`, release 1.6, 9bba34e |
 | Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 87.1 ps at SS, 80.6 at TT, 78.9 at FF; top port-register skew 19.1, 25.5 and 31.2 ps at SS, TT and FF in func and up to 35.7 ps in shift (limit 62.5), lane 30.9 ps | `make target-flat-timing` and the sign-off runs of release 1.6, 9bba34e |
-| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.470% = 1.875%, VSS 0.605% + 1.580% = 2.185% | `scripts/target_ir_drop.py` on the sign-off runs of release 1.6, 9bba34e |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.470% = 1.875%, VSS 0.605% + 1.580% = 2.185% | `scripts/target_ir_drop.py` on the sign-off runs of release 1.6, 9bba34e; release 1.7: lane 0.587% and 0.733% (recorded sign-off at ccfddb0), top 1.811% and 1.907% on its routed database before the ECO rounds, a miss in signoff/pending |
 | Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py`, release 1.6, 9bba34e |
 | No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py`, release 1.6, 9bba34e |
 
