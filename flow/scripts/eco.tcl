@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set_propagated_clock [all_clocks]
+# supply wires added to the routed database before any cell changes
+if {[env_var_exists_and_non_empty ECO_GRID_TCL]} {
+  source $::env(ECO_GRID_TCL)
+}
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef

@@ -111,8 +111,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_HOME)/final.sum
 	$(TOP_ORFS) do-finish do-gds
 
 # The last violations of the routed top are fixed by a scripted ECO
-# (flow/scripts/eco.tcl) in two rounds: the flow variant eco1 changes cells
-# and routes again from the base's result, and the variant eco swaps
+# (flow/scripts/eco.tcl) in two rounds: the flow variant eco1 adds supply
+# straps (flow/top/grid_eco.tcl), changes cells and routes again from the
+# base's result, and the variant eco swaps
 # flavours only on eco1's extracted result. Each round's final report and
 # GDS steps run as for the base. The variant eco is the top that sign-off,
 # the views and the target scripts read.
@@ -131,8 +132,9 @@ TOP_ECO_SETUP_MARGIN = 2
 # (flow/top/port_level.tcl); sign-off allows 62.5 ps either side of their mean.
 TOP_ECO_PORT_SPAN = 50
 TOP_ECO_INPUTS = flow/top/clock_align.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/split_loads.tcl flow/top/config.mk flow/top/top.mk \
-  flow/top/route_over_lanes.tcl flow/top/port_level.tcl flow/top/port_registers.tcl
-# a round: results folder, input folder, variant, whether it routes, hold margin
+  flow/top/route_over_lanes.tcl flow/top/port_level.tcl flow/top/port_registers.tcl flow/top/grid_eco.tcl
+# a round: results folder, input folder, variant, whether it routes, hold
+# margin, and the grid script that the round applies first (if any)
 define top_eco_round
 mkdir -p $(1)
 cp $(2)/6_final.odb $(1)/6_eco_in.odb
@@ -142,7 +144,7 @@ $(TOP_ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(PROJECT)/flow/scripts/eco.tcl RUN
   ECO_ROUTE=$(4) ECO_HOLD_MARGIN=$(5) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   ECO_GRT_TCL=$(PROJECT)/flow/top/route_over_lanes.tcl \
   ECO_CLOCK_TCL=$(PROJECT)/flow/top/port_level.tcl ECO_PORT_SPAN=$(TOP_ECO_PORT_SPAN) \
-  ECO_PORT_TCL=$(PROJECT)/flow/top/port_registers.tcl
+  ECO_PORT_TCL=$(PROJECT)/flow/top/port_registers.tcl ECO_GRID_TCL=$(6)
 $(TOP_ORFS) FLOW_VARIANT=$(3) do-6_final.sdc do-6_report do-gds
 endef
 
@@ -153,7 +155,7 @@ $(TOP_HOME)/eco1.sum: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
 	$(stamp)
 
 $(TOP_ECO1_RESULTS)/6_final.gds: $(TOP_HOME)/eco1.sum
-	$(call top_eco_round,$(TOP_ECO1_RESULTS),$(TOP_RESULTS),eco1,1,$(TOP_ECO1_HOLD_MARGIN))
+	$(call top_eco_round,$(TOP_ECO1_RESULTS),$(TOP_RESULTS),eco1,1,$(TOP_ECO1_HOLD_MARGIN),$(PROJECT)/flow/top/grid_eco.tcl)
 
 $(TOP_HOME)/eco.sum: $(TOP_ECO1_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
 	$(stamp)
