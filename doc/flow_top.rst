@@ -50,12 +50,19 @@ Layer   Use                         Width um  Pitch um  Grid
 M1, M2  rails                       0.018     0.54      core
 M5      straps                      0.12      2.7       core; 0.54 over the memories
 M6      straps                      0.576     5.4       core
-M7      straps, the lanes' feeds    0.544     10.8      core, joined to the lanes' M6
+M7      straps, the lanes' feeds    0.544     10.8      core, joined to the lanes' M6; 5.4 over the lanes and memories after the ECO
 M8      sideways to the M9 straps   2.0       6.0       core
-M9      six under each bump column  2.0       3.04      core, groups 50 um apart
+M9      six under each bump column  2.0       3.04      core, groups 50 um apart; eight after the ECO
 ======  ==========================  ========  ========  ================================
 
 M8 takes its widest straps, since each strip draws one of its rails up to 45 um sideways. M8 and M9 may be at most 2 um wide and then need 1 um of spacing, so the 12 um of M9 under each bump column is split into six straps on a pitch that is a multiple of the 80 nm track grid. The vias above M6 have wider cut pitches than pdngen's default, which would break the cut spacing of V6 and V7 and the via arrays of V8.
+
+The first ECO round adds straps to the routed top before it changes any cell (``flow/top/grid_eco.tcl``), so that its routing sees them:
+
+- M9: one more strap of its rail on each side of every group, a VDD strap over the east strip's result memories (beside the part of a fifth VDD group that the die holds), and a VSS strap west of the first VDD group, over the input buffer. Each is joined to every M8 strap of its rail.
+- M7: a strap of the other rail 2.688 um east of each M7 strap over a lane or a memory, so each rail's straps there stand 5.4 um apart. A new strap is cut round every signal wire on M7, and a piece is kept where it joins an M8 strap and an M6 wire of its rail (a lane's pin, or the grid's M6 strap across a memory).
+
+The top routes no signal above M7, so the M8 and M9 additions touch no routed net. Over the lanes M7 carries the top's north-south signals, which the pieces leave alone. The sustained workload keeps the lanes near full load, and before these straps the routed top dropped 13.3 mV on VSS at the lanes' pins and 12.7 mV on VDD at the result memories, against 11.9 mV. ``scripts/probes/ir_grid.tcl`` solves one rail of the grid with the per-instance power of a sign-off power run, on a placed or routed database, and reads the sign-off's figures on that top. With one layer group's resistance near zero at a time it put the VSS drop at the lanes 4.5 mV in M8 and V7, 3.3 mV in M7 and V6 and 2.0 mV in M9 and V8. Over a result memory the cells beside it read 2.3 mV less drop than the memory, which had a single VDD strap of M7.
 
 Clock tree
 ----------

@@ -109,7 +109,7 @@ VDD    20.5, 70.5, 120.5, 170.5       28.5 to 378.5 in steps of 50
 VSS    45.5, 95.5, 145.5, 195.5       53.5 to 403.5 in steps of 50
 =====  =============================  ===============================
 
-M9 runs vertically under each bump column and carries only that column's rail, as a group of six parallel straps, each 2 um wide on a 3.04 um pitch (1.04 um spacing), because the kit allows an M9 wire of at most 2 um. A group spans 17.2 um centred on its column and keeps the 12 um of metal that one strap would carry, and the groups of the two rails stand 7.8 um apart. A 16 um bump pad lands across the six straps of its group. Below M9, M8 runs horizontally in 2 um straps on a 6 um pitch and carries each strip's current sideways to the nearest group of its rail, and M7 runs vertically over the lanes in 0.544 um straps on a 10.8 um pitch. The lanes are fed where those M7 straps cross their M6 straps.
+M9 runs vertically under each bump column and carries only that column's rail, as a group of eight parallel straps, each 2 um wide on a 3.04 um pitch (1.04 um spacing), because the kit allows an M9 wire of at most 2 um. A group spans 23.3 um centred on its column, and the groups of the two rails stand 1.7 um apart. A 16 um bump pad lands across the middle six straps of its group. At the east edge two VDD straps stand over the result memories, and at the west edge one VSS strap over the input buffer. Below M9, M8 runs horizontally in 2 um straps on a 6 um pitch and carries each strip's current sideways to the nearest group of its rail. M7 runs vertically in 0.544 um straps, on a 10.8 um pitch for each rail and on 5.4 um over the lanes and the memories wherever no signal wire of the top runs. The lanes are fed where those M7 straps cross their M6 straps.
 
 The sign-off runs feed the grid at the bumps, with four points along each strap of the group under each 16 um pad (``signoff/spmv_top.toml``, 768 points per rail), and the lane at the 221 crossings of each rail. The memories draw their budget power, so the drops are estimates.
 

@@ -329,7 +329,7 @@ The west strip holds the input buffer, placed slot by slot beside the lane that 
 Power grid
 ~~~~~~~~~~
 
-Each rail is fed from a 4 x 8 array of bumps on a 50 um pitch, centred on the die, with the VSS array offset from the VDD array by 25 um in both directions. M9 runs vertically under the bump columns, and each column carries only its own rail. The kit allows M9 wires of at most 2 um, so each bump column is served by a group of six parallel straps, 2 um wide on a 3 um pitch. A group spans 17 um centred on its column and carries the 12 um of metal that one bump's current needs along half a pitch, and the groups of the two rails stand 8 um apart. M8 runs horizontally in 2 um straps on a 6 um pitch and carries each strip's current sideways to the nearest group of its rail, up to 45 um. M7 runs vertically in 0.544 um straps on a 10.8 um pitch, and its crossings with the lanes' M6 straps are the lanes' feed points. Below M7 the top's grid is the lane's. The routed top of the frozen RTL still has one 12 um strap under each column, which breaks the M9 width rule.
+Each rail is fed from a 4 x 8 array of bumps on a 50 um pitch, centred on the die, with the VSS array offset from the VDD array by 25 um in both directions. M9 runs vertically under the bump columns, and each column carries only its own rail. The kit allows M9 wires of at most 2 um, so each bump column is served by a group of eight parallel straps, 2 um wide on a 3 um pitch, six of them under the pad. A group spans 23 um centred on its column, and the groups of the two rails stand 1.7 um apart. The free columns at the die's edges take straps of the rail that has no bump column there, VDD over the result memories and VSS over the input buffer. M8 runs horizontally in 2 um straps on a 6 um pitch and carries each strip's current sideways to the nearest group of its rail, up to 45 um. M7 runs vertically in 0.544 um straps on a 10.8 um pitch for each rail, halved to 5.4 um over the lanes and memories wherever the top's signals leave room, and its crossings with the lanes' M6 straps are the lanes' feed points. At full load this grid keeps the top's drop under 1.7% on both rails, where the six-strap groups and the 10.8 um pitch left 1.9% on VSS at the lanes and 1.8% on VDD at the result memories. Below M7 the top's grid is the lane's. The routed top of the frozen RTL still has one 12 um strap under each column, which breaks the M9 width rule.
 
 Budgets
 -------

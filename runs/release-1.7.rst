@@ -107,3 +107,23 @@ The first ECO round levels the port registers' clocks and mends hold by flavour 
     figures: power_mw=336.33
 
 Of the 336.3 mW, 312.5 mW are in the lanes (59.19 mW each, their own runs' figure) and the top's macros, and 23.8 mW in the top's own cells. Release 1.6's top drew 269.9 mW with lanes of 49.0 mW, over a workload run that was half idle (five windows of load, then an idle phase of the same length). With the lane's 0.733% the drop on VSS sums to 2.640% against 2.5%. The ECO rounds change a few hundred cells and no strap, so the final top will read about the same. Both misses stand in signoff/pending. The check's voltage files (``ir/VSS.voltage.csv`` and ``ir/VDD.voltage.csv``) place the misses. On VSS every lane's pins lie 12.4 to 13.4 mV from the bumps, against 11.9 mV (1.7% of 0.7 V), and the top's own cells at most 11.3 mV, in the west strip. On VDD the lanes' pins lie 8.9 to 9.7 mV away, and the collector's result memories in the east strip 12.1 and 12.7 mV. The top's grid must be strengthened over the lanes for VSS and beside the collector's memories for VDD, and the top laid out again.
+
+The top's grid
+--------------
+
+The ECO rounds of that run were stopped before they ended, and the top was not laid out again. The grid is strengthened instead on the routed base, at the start of the first ECO round (``flow/top/grid_eco.tcl``, commit 9eca104), whose routing then runs round the new straps. The top routes no signal above M7, so M8 and M9 take straps freely, and over the lanes and memories M7 takes pieces between the signal wires.
+
+``scripts/probes/ir_grid.tcl`` solves one rail with the per-instance power of the sign-off power run above (its ``instances.tsv``, and the lanes' and memories' figures of its IR script), on a database given to it. On the base's ``6_final.odb`` it reads the sign-off's own figures. With the resistance of one layer group set near zero it locates the drop, and with the grid script applied to a copy of the same database it estimates the gain:
+
+==========================================  ===============  ===============
+Base's routed top, probe run                VSS, worst       VDD, worst
+==========================================  ===============  ===============
+as routed (sign-off read 1.907%, 1.811%)    1.91%, 13.3 mV   1.81%, 12.7 mV
+M9 and V8 near zero                         1.61%            1.09%
+M8 and V7 near zero                         1.25%            1.11%
+M7 and V6 near zero                         1.43%            not run
+M9 straps and M7 over the lanes added       1.61%, 11.3 mV   1.67%, 11.7 mV
+the same and M7 over the memories           1.61%, 11.3 mV   1.48%, 10.4 mV
+==========================================  ===============  ===============
+
+The script adds 18 M9 straps with 1,287 V8 vias, and 80 M7 pieces in 113 columns over the lanes and memories, with 1,137 V7 and 1,273 V6 vias. Six pieces were dropped because no M8 strap or no M6 wire of their rail fell within them. Both rails stay connected in every shape. Over the result memory the cells beside it read 8.5 mV on VDD against the memory's 11.7 mV before the M7 pieces over the memories, which had a single VDD strap of M7 across them. The worst VSS point stays at the lanes (11.3 mV against 11.9 mV).
