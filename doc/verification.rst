@@ -247,7 +247,7 @@ The counts leave out the mutants that the tool proved equivalent, one in each dr
 
 The top's draw holds no mutant of the ``ERROR.NONFINITE`` logic. Two made by hand in ``spmv_collect_out.sv`` were caught by run ``nonfinite`` alone on release 1.6's RTL, whose logic for the flag is release 1.7's (*Non-finite flag bench*). The exponent test without bit 52 fails the finite segment (``ERROR`` reads 0x08, expected 0), and ``nonfinite_sent`` without ``taken`` fails the ``NONFINITE`` trials.
 
-The seven survivors change nothing that a port of the engine shows, for the reasons below, and each argument covers every input, not only the bench's. Two of them, top 18 and top 93, only keep a root gate open on more edges. A run that told such a mutant apart from the design would show a register that keeps its value only because its gate is closed, and gating is a power measure that the specification does not let change what the ports show. This is the design's rule and is not proved here, and only power changes while it holds. ``tests/gating`` holds both as fault patches (``ready_seen_stuck.patch`` and ``reset_hold_stuck.patch``). Each failed that test on the RTL of the freeze (*RTL freeze*). On release 1.7's RTL (``FAULT=tests/cases/gating/PATCH.patch tests/gating/run.sh workload`` at commit 8b1d98e) ``reset_hold_stuck.patch`` still fails it, with every gate open in the idle window, but ``ready_seen_stuck.patch`` passes. The vector broadcast's gate is then open on 100.00% of the load window's edges against 87.33% with the frozen RTL, a rise of 12.67 points under the limit of 15. No test of release 1.7 therefore catches top 18, and this is a weakness of the workload run of ``tests/gating``.
+The seven survivors change nothing that a port of the engine shows, for the reasons below, and each argument covers every input, not only the bench's. Two of them, top 18 and top 93, only keep a root gate open on more edges. A run that told such a mutant apart from the design would show a register that keeps its value only because its gate is closed, and gating is a power measure that the specification does not let change what the ports show. This is the design's rule and is not proved here, and only power changes while it holds. ``tests/gating`` holds both as fault patches (``ready_seen_stuck.patch`` and ``reset_hold_stuck.patch``). Each failed that test on the RTL of the freeze (*RTL freeze*). On release 1.7's RTL the vector broadcast's gate is open on 100.00% of the workload's load window, against 87.33% with the frozen RTL, because pending swaps hold it open, so the load share cannot tell top 18 apart. The test therefore also traces ``win_ready`` and ``win_swapped`` and fails on any edge at which the current gate is open, the frozen one closed and no open lane has a swap pending (its ``win_ready`` of the cycle before differs from its ``win_swapped``). Release 1.7's RTL has no such edge in any of the 12 runs (its added edges are 655 in ``window``, 131 in ``bursts`` and 874 in ``workload``, each with a swap pending). ``ready_seen_stuck.patch`` fails all 12 runs (595 such edges in ``workload``), and ``reset_hold_stuck.patch`` fails ``workload`` with every gate open in the idle window and the other 11 runs on this rule.
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,7 @@ top    99.6%        99.4%         29 of 30         18 of 20
 
 No new test was found for the survivors. Two at the top only keep a root gate open longer, which the ports cannot show, and two lose a reset whose effect is gone within two cycles of a reset that lasts at least 16. Three in the lane give the same outputs for every input that the lane can receive: an exponent constant in ``spmv_retire`` that differs only for a carry at exponent zero, which no sum reaches since every sum is a multiple of 2 to the -1074, a node of the trailing-zero tree that matters only when the sticky bit is zero anyway, and the ``operand_x`` enable in ``spmv_lane_window``, whose loaded value is never used. The arguments are in *Roding-SpMV verification*, section Mutants.
 
-``tests/gating/run.sh`` compares the root-gate enables with the combinational enables of the RTL frozen at 0a1aaa6 edge by edge. The frozen copy now also takes every change of ``rtl/`` since release 1.6, since the LOAD state and the earlier swap move the bench's timing, and the comparison passes on all 12 runs. The faults ``collect_open_in_idle.patch`` and ``reset_hold_stuck.patch`` still fail it, but ``ready_seen_stuck.patch`` (top mutant 18, lane 1's sample of ``win_ready`` held at 1) no longer does: in the new workload the vector broadcast's gate is open in 87.33% of the load window, and the fault raises that by 12.67 points, under the limit of 15. That fault is a weakness of the gating test's workload and stands as such.
+``tests/gating/run.sh`` compares the root-gate enables with the combinational enables of the RTL frozen at 0a1aaa6 edge by edge. The frozen copy now also takes every change of ``rtl/`` since release 1.6, since the LOAD state and the earlier swap move the bench's timing, and the comparison passes on all 12 runs. The faults ``collect_open_in_idle.patch`` and ``reset_hold_stuck.patch`` still fail it, but ``ready_seen_stuck.patch`` (top mutant 18, lane 1's sample of ``win_ready`` held at 1) no longer did: the vector broadcast's gate is open on every edge of the new workload's load window with and without the fault (87.33% with the frozen RTL), so its load share rose by 12.67 points in both, under the limit of 15. The test now traces ``win_ready`` and ``win_swapped`` too and fails on an edge at which the gate is open where the frozen RTL's is closed with no swap pending in an open lane. Release 1.7's RTL has none in its 12 runs, and the fault fails all 12 (595 such edges in ``workload``); the other three faults still fail.
 
 The run from an empty build folder
 ----------------------------------
