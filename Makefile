@@ -127,6 +127,7 @@ lane-signoff: $(LANE_RESULTS)/6_final.gds
 	signoff run signoff/spmv_lane.toml -j 4 --out build/signoff/spmv_lane $(SIGNOFF_ARGS)
 
 -include flow/top/top.mk
+-include flow/top/skew.mk
 -include scripts/targets.mk
 -include scripts/handoff.mk
 
@@ -137,7 +138,7 @@ lane-signoff: $(LANE_RESULTS)/6_final.gds
 .PHONY: pictures
 pictures:
 	convert $(LANE_HOME)/reports/asap7/spmv_lane/base/final_all.webp.png -resize 640x440 PNG8:doc/images/spmv_lane.png
-	convert $(TOP_HOME)/reports/asap7/spmv_top/eco/final_routing.webp.png -resize 440x880 PNG8:doc/images/spmv_top.png
+	convert $(TOP_HOME)/reports/asap7/spmv_top/skew/final_routing.webp.png -resize 440x880 PNG8:doc/images/spmv_top.png
 
 # checks outside the flow
 .PHONY: ci model test
@@ -164,6 +165,7 @@ signoff:
 	$(MAKE) lane-views
 	$(MAKE) lane-signoff & lane=$$!; $(MAKE) top-final; top=$$?; wait $$lane && test $$top = 0
 	$(MAKE) top-eco
+	$(MAKE) top-skew
 	$(MAKE) top-views
 	$(MAKE) top-signoff
 	$(MAKE) -k targets

@@ -3,8 +3,8 @@ design = "designs/spmv_top.json"
 
 [files]
 synth = "build/top/results/asap7/spmv_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/spmv_top/eco/6_final.odb"
-gds = "build/top/results/asap7/spmv_top/eco/6_final.gds"
+odb = "build/top/results/asap7/spmv_top/skew/6_final.odb"
+gds = "build/top/results/asap7/spmv_top/skew/6_final.gds"
 
 # The top is fed at the bumps, four points along each of the six M9 straps
 # under each 16 um pad. flow/top/pdn.tcl writes them (power_sources.toml) and
