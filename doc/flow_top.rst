@@ -17,6 +17,8 @@ Target                  Steps                                                   
                         chains, detailed route
 ``make top-final``      fill, extraction, GDS merged with the lane's GDS                   ``6_final.gds``
 ``make top-eco``        two ECO rounds: repairs routed again, then flavour swaps           ``eco/6_final.gds``
+``make top-skew``       third ECO round: clock leaf buffers of early sinks a flavour       ``skew/6_final.gds``
+                        slower
 ``make top-eco-func``   the functional ECO of release 1.6 on release 1.5's final top       ``func/6_final.gds``
 ``make top-signoff``    the ``signoff`` command on ``signoff/spmv_top.toml``               ``build/signoff/spmv_top``
 ======================  ================================================================  ========================
@@ -110,7 +112,9 @@ The first round (variant ``eco1``, from the base) changes cells and routes again
 
 Every edit is timed on the extracted parasitics of the nets that stay; new nets read without wire, which the margins cover. The cells that the ECO did not add or resize are locked, the others keep a site free on each side and are legalised, and the nets on them are routed globally again. Detailed routing then starts again from the global routes of every net. With the old wires kept, the router had worked through the whole design anyway and stopped on a scan enable pin without an access point (DRT-1231) on a net that the ECO had not touched, so this round takes about as long as the first detailed routing (46 minutes on eight threads).
 
-The new routes move the parasitics that the first round's edits were timed on. The second round (variant ``eco``, from ``eco1``) changes no footprint and leaves the wires as they are: drivers of pins over 98% of the slew limit take a faster flavour while the worst hold slack does not fall, and the hold and setup swaps run again, the hold swaps in passes until one changes nothing. An endpoint still under the margin then has the buffers and inverters on its clocks stepped, from the flop back: those on the capture clock to a faster flavour, those on the launching flop's clock to a slower one. A cell is taken only while it clocks at most 16 registers and no clock gate or macro, and a step stays only if the endpoint gains, the worst setup and hold slack over all paths do not fall under zero, every pin of the registers it clocks keeps its hold over the margin and its setup over the setup margin plus 10 ps (or what it had), and no port register among them moves further from the port registers' mean than it was or than 25 ps at either corner (``flow/top/port_registers.tcl``, given as ``ECO_PORT_TCL``). The clock steps read the worst slack from the paths, since the timer's running figure went stale after a clock buffer's flavour changed (*Top ECO*, section Second round: repeated swaps and clock steps). Sign-off, the views and the target scripts read the variant ``eco``.
+The new routes move the parasitics that the first round's edits were timed on. The second round (variant ``eco``, from ``eco1``) changes no footprint and leaves the wires as they are: drivers of pins over 98% of the slew limit take a faster flavour while the worst hold slack does not fall, and the hold and setup swaps run again, the hold swaps in passes until one changes nothing. An endpoint still under the margin then has the buffers and inverters on its clocks stepped, from the flop back: those on the capture clock to a faster flavour, those on the launching flop's clock to a slower one. A cell is taken only while it clocks at most 16 registers and no clock gate or macro, and a step stays only if the endpoint gains, the worst setup and hold slack over all paths do not fall under zero, every pin of the registers it clocks keeps its hold over the margin and its setup over the setup margin plus 10 ps (or what it had), and no port register among them moves further from the port registers' mean than it was or than 25 ps at either corner (``flow/top/port_registers.tcl``, given as ``ECO_PORT_TCL``). The clock steps read the worst slack from the paths, since the timer's running figure went stale after a clock buffer's flavour changed (*Top ECO*, section Second round: repeated swaps and clock steps).
+
+The first round levels the sinks before it routes again, and its routing moves them by several ps. A third round (``flow/top/skew_eco.tcl``, variant ``skew`` from ``eco``, ``make top-skew``) takes every clock leaf buffer that drives a top sink earlier than the first round's window floor at SS (the lanes' latest estimate less 85 ps) and swaps it one flavour slower, earliest first, keeping a swap only while the worst setup and hold slack stay over the ECO margins. It changes no footprint and no wire. Sign-off, the views and the target scripts read the variant ``skew``. Its makefile (``flow/top/skew.mk``) stands apart from ``flow/top/top.mk`` because ``top.mk`` is an input of the first round.
 
 Functional ECO
 --------------

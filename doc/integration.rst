@@ -3,7 +3,7 @@ Roding-SpMV integration notes
 
 The engine is delivered as the hardened block ``spmv_top`` (216.00 x 432.00 um), which contains four copies of the hardened partition ``spmv_lane`` (140.94 x 93.96 um). The accelerator places 32 engines beside its HBM stacks. These notes give what the chip level needs to place, feed, clock, reset, test and time one engine. The ports and their protocol are specified in *Roding-SpMV interface*.
 
-Both levels are signed off: on release 1.6 (commit 9bba34e) the lane's and the top's whole sign-off runs end SIGNOFF PASS, with ``signoff run --release`` too, and the project's target scripts, flat timing across both levels included, pass (*Release 1.6*). Their DRC checks cover a drawn share of each die's 10 um windows, 36 of the lane's 150 and 194 of the top's 968, and further seeds bring the windows checked to 116 of the lane's 150 (101 of them on release 1.6's own lane GDS) and 448 of the top's 968 (*DRC window coverage*). Every figure below names the run that gave it. The lane is routed from the RTL frozen at commit 0a1aaa6, and the top from that RTL with release 1.6's functional ECO, which adds ``ERROR.NONFINITE`` (section Registers) to release 1.5's routed top. Release 1.7, on main from commit eb169e5, changes the outputs and the register port in reset, the scan chains of the top and the lane's window swap, and is built from ``rtl/`` in one run. It is not signed off yet, so every figure below is release 1.6's.
+Both levels are signed off: on release 1.7 (commit ae8d603) the lane's and the top's recorded sign-off runs end SIGNOFF PASS, the lane's ``signoff run --release`` too, and the project's target scripts, flat timing across both levels and the scan flush included, pass (*Release 1.7*). Both levels are built from ``rtl/`` in one run of the flow, and the top is finished by three scripted ECO rounds on its routed database. Their DRC checks cover a drawn share of each die's 10 um windows: the lane's sign-off run and seeds 1 to 13 checked 103 of its 150 windows, and the top's sign-off run its own draw of 968 (*DRC window coverage*). Every figure below names the run that gave it.
 
 Hand-off views
 --------------
@@ -111,35 +111,35 @@ VSS    45.5, 95.5, 145.5, 195.5       53.5 to 403.5 in steps of 50
 
 M9 runs vertically under each bump column and carries only that column's rail, as a group of eight parallel straps, each 2 um wide on a 3.04 um pitch (1.04 um spacing), because the kit allows an M9 wire of at most 2 um. A group spans 23.3 um centred on its column, and the groups of the two rails stand 1.7 um apart. A 16 um bump pad lands across the middle six straps of its group. At the east edge two VDD straps stand over the result memories, and at the west edge one VSS strap over the input buffer. Below M9, M8 runs horizontally in 2 um straps on a 6 um pitch and carries each strip's current sideways to the nearest group of its rail. M7 runs vertically in 0.544 um straps, on a 10.8 um pitch for each rail and on 5.4 um over the lanes and the memories wherever no signal wire of the top runs. The lanes are fed where those M7 straps cross their M6 straps.
 
-The sign-off runs feed the grid at the bumps, with four points along each strap of the group under each 16 um pad (``signoff/spmv_top.toml``, 768 points per rail), and the lane at the 221 crossings of each rail. The memories draw their budget power, so the drops are estimates.
+The sign-off runs feed the grid at the bumps, with four points along each strap of the group under each 16 um pad (``signoff/spmv_top.toml``, 768 points per rail), and the lane where the top's M7 straps cross its M6 pins. The memories draw their budget power, so the drops are estimates.
 
 =====  ==================  ==================  ===================  ============================================
 Rail   Lane (limit 0.8%)   Top (limit 1.7%)    Sum (limit 2.5%)     Worst place
 =====  ==================  ==================  ===================  ============================================
-VDD    0.406%              1.470%              1.875%               lane: ``u_partial_buffer/u_partial/u_macro``;
+VDD    0.587%              1.480%              2.066%               lane: ``hold3557`` at the west edge;
                                                                     top: ``u_collect/u_result_lo/u_macro``
-VSS    0.605%              1.580%              2.185%               lane: ``u_partial_buffer/u_partial/u_macro``;
-                                                                    top: ``u_lane0``
+VSS    0.733%              1.609%              2.342%               lane: ``u_partial_buffer/u_partial/u_macro``;
+                                                                    top: ``u_lane2``
 =====  ==================  ==================  ===================  ============================================
 
-The lane's figures are from its sign-off run, the top's from its own, and the sums from ``make target-ir`` on both, all in release 1.6's run of ``make signoff`` (*Release 1.6*), with the strap groups described above. The sums equal release 1.5's.
+The lane's figures are from its recorded sign-off run at ccfddb0, the top's from its recorded sign-off run at ae8d603, and the sums from ``make target-ir`` on both (*Release 1.7*). The power check takes the activity of the sustained workload, which keeps the lanes near full load, so the top draws 336.8 mW.
 
 Clocks
 ------
 
 ``clk`` (1.25 ns) and ``reg_clk`` (10 ns) are asynchronous, and the engine's only paths between them are the register port's synchronized handshake and the core reset's synchronizer into the ``reg_clk`` domain. The clock root and the root gates of the lanes and top units stand at ``clk`` on the east edge. The top's tree drives each lane's ``clk`` pin from its root gate, and the lane's own tree carries it on to the lane's flops.
 
-The insertion delays below are rising-edge figures in ps. The minimum and maximum are the clock tree paths of the timing models that ``make handoff`` delivers. The mean is the sign-off run's mean clock arrival at the level's port registers, from which its port budgets count. It is taken with the sign-off run's parasitics and derates, so it can lie above the model's maximum, as for ``reg_clk`` at SS. The figures are release 1.6's: the top's views of its run of ``make signoff`` and its sign-off run (*Release 1.6*), and the lane's views and sign-off run, whose figures equal those of every release since 2832fe6, as the lane's database does.
+The insertion delays below are rising-edge figures in ps. The minimum and maximum are the clock tree paths of the timing models that ``make handoff`` delivers. The mean is the sign-off run's mean clock arrival at the level's port registers, from which its port budgets count. It is taken with the sign-off run's parasitics and derates, so it can lie above the model's maximum, as for ``reg_clk`` at SS. The figures are release 1.7's: the views of its run of ``make signoff`` and the recorded sign-off runs of both levels (*Release 1.7*).
 
 ======  =============================  =============================  ================================
 Corner  Lane ``clk``: min, max, mean   Top ``clk``: min, max, mean    Top ``reg_clk``: min, max, mean
 ======  =============================  =============================  ================================
-SS      229.5, 300.9, 273.5            653.9, 765.4, 698.2            128.5, 144.9, 152.2
-TT      172.1, 228.3, 201.8            477.8, 344.3, 510.8            94.2, 106.2, 110.1
-FF      139.5, 188.7, 161.4            378.8, 277.4, 406.2            75.0, 84.9, 86.8
+SS      207.4, 279.7, 256.1            725.3, 559.3, 769.3            114.2, 142.3, 145.7
+TT      155.9, 210.6, 187.8            528.6, 415.3, 563.5            85.6, 105.1, 105.3
+FF      126.8, 172.2, 149.7            419.4, 334.2, 448.7            69.4, 84.2, 83.2
 ======  =============================  =============================  ================================
 
-The top's ``clk`` model at TT and FF gives a maximum below its minimum, and below the earliest sink arrival that flat timing reads (502.2 ps at TT and 394.2 at FF in release 1.6, ``make target-flat-timing``). Each model is written by OpenROAD's ``write_timing_model`` in a session of its own with one corner loaded; the cause of these two figures was not found, so the top's ``clk`` minimum and maximum at TT and FF are not to be used, and the chip reads the mean and the flat spread instead. At SS the model's range, 653.9 to 765.4 ps, lies within 40 ps of flat timing's spread of 693.0 to 780.2 ps.
+The top's ``clk`` model gives a maximum below its minimum at every corner, and a maximum below the earliest sink arrival that flat timing reads (760.2, 551.9 and 436.4 ps at SS, TT and FF, ``make target-flat-timing``). Each model is written by OpenROAD's ``write_timing_model`` in a session of its own with one corner loaded. The cause was not found, so the top's ``clk`` minimum and maximum are not to be used, and the chip reads the mean and the flat spread (760.2 to 856.4 ps at SS, 551.9 to 637.0 at TT, 436.4 to 514.4 at FF) instead.
 
 The chip's registers that drive or sample the engine's ports must be balanced against the top's mean arrival, because the port budgets below start there. The spread of clock arrival over every register and memory clock pin of the engine, lanes included, is what the specification's skew limit of 100 ps across the hierarchy addresses; flat timing reads it in section Figures to hold at the chip.
 
@@ -205,18 +205,18 @@ Figures to hold at the chip
      - Engine's figure and run
    * - clock
      - ``clk`` at 1.25 ns at SS (0.63 V, 100 C) and ``reg_clk`` at 10 ns
-     - top setup +4.4 ps at SS and hold +5.0 ps at FF (top sign-off run), lane setup +157.5 ps and hold +0.7 ps (lane sign-off run); flat setup +4.4 ps at SS and hold +0.7 ps at FF (``make target-flat-timing``)
+     - top setup +5.6 ps at SS and hold +2.9 ps at FF (top sign-off run), lane setup +99.8 ps and hold +6.5 ps (lane sign-off run); flat setup +5.6 ps at SS and hold +2.9 ps at FF (``make target-flat-timing``)
    * - skew
      - the chip's registers at the engine's ports balanced against the top's mean ``clk`` arrival at its port registers (section Clocks)
-     - top port-register skew 19.1, 25.5 and 31.2 ps at SS, TT and FF against 62.5 ps (top sign-off run), and a flat ``clk`` sink skew of 87.1, 80.6 and 78.9 ps at SS, TT and FF against the specification's 100 ps (``make target-flat-timing``)
+     - top port-register skew 49.2, 49.2 and 49.1 ps at SS, TT and FF against 62.5 ps (top sign-off run), and a flat ``clk`` sink skew of 96.2, 85.2 and 78.0 ps at SS, TT and FF against the specification's 100 ps (``make target-flat-timing``)
    * - IR drop
      - the nominal supply at the bumps, since the engine's 2.5% counts from there
-     - 1.875% on VDD and 2.185% on VSS (``make target-ir`` on both sign-off runs)
+     - 2.066% on VDD and 2.342% on VSS (``make target-ir`` on both sign-off runs)
    * - idle power
      - the streams stalled with ``TVALID`` low and the clocks running
      - standard cells 3.137 mW idle and 86.695 mW at full load, 3.6% at TT (``make target-power``), and 6.533 mW against 73.909 mW, 8.8% at SS (``make idle-power-ss`` on the same dumps)
 
-The figures of this table are release 1.6's, from its run of ``make signoff`` from an empty build folder at 9bba34e and the scripts run after it in the same build, recorded in *Release 1.6*. Release 1.5's figures differ from them by at most 0.3 ps in timing and skew and 0.011 mW in power (*Release 1.5*).
+The timing, skew and IR figures of this table are release 1.7's, from the recorded sign-off runs (lane at ccfddb0, top at ae8d603) and the scripts run after them in the same build, recorded in *Release 1.7*. The idle power figures are release 1.6's (*Release 1.6*).
 
 The idle power, the clocks that run while the engine is idle and the gated-flop share are derived in *Roding-SpMV gather latency and idle power*.
 

@@ -127,3 +127,69 @@ the same and M7 over the memories           1.61%, 11.3 mV   1.48%, 10.4 mV
 ==========================================  ===============  ===============
 
 The script adds 18 M9 straps with 1,287 V8 vias, and 80 M7 pieces in 113 columns over the lanes and memories, with 1,137 V7 and 1,273 V6 vias. Six pieces were dropped because no M8 strap or no M6 wire of their rail fell within them. Both rails stay connected in every shape. Over the result memory the cells beside it read 8.5 mV on VDD against the memory's 11.7 mV before the M7 pieces over the memories, which had a single VDD strap of M7 across them. The worst VSS point stays at the lanes (11.3 mV against 11.9 mV).
+
+The ECO rounds
+--------------
+
+The first ECO round ran again from the base's routed top with the grid script, from 03:12 on eight threads. It applied the straps as in the probe run, then mended hold from the same entry figures as before (setup +5.6 ps at SS, hold -35.4 ps at SS and -24.5 ps at FF): 211 delay buffers ahead of port-register clock pins, 401 hold buffers and 635 cells new or resized. Detailed routing of all 45,200 nets took 1 h 55 min and left no violation after its seventh iteration (16,215 after iteration 0). The second round found nothing to swap.
+
+=========================  ==============  =============================================
+Round                      UTC             Result
+=========================  ==============  =============================================
+first ECO round            03:12 to 05:50  setup +3.4 ps at SS, hold +18.8 ps at SS and
+                                           +6.0 ps at FF, no routing violation
+second ECO round           05:51 to 05:56  no cell changed
+views                      05:56 to 06:00
+=========================  ==============  =============================================
+
+Beside the first round, a sign-off run with only the grid, routing, DRC and LVS checks read the base's routed top with the straps added (the probe's database, written out with its GDS). The grid passed, and routing and LVS found one short, between a new VDD piece of M7 over the input buffer's column 1 and ``u_inbuf/net4845`` (an M7 wire of the base's routing at x = 16.528 um, from y = 110.864 um). The script cuts a piece round the signal wires but then extends each end by the taller of the two via pads, 1 um for a V7 via, where a V6 via at the end needs only 0.288 um, so a piece can reach up to 0.71 um into the space kept round a signal wire. Of the 80 pieces this is the only one that met a wire. The first round routes every signal net again, and its router took that piece as a fixed wire and routed the net round it. The script is left as it ran, since a change to it would route the top again, and the fault is listed in the README.
+
+The third round
+---------------
+
+Flat timing on the second round's top (``make target-flat-timing`` on the sign-off parasitics of a sign-off run that was stopped once its IR check had failed on the stale pending row) read a ``clk`` sink skew of 102.3 ps at SS against 100 ps, with TT at 88.8 and FF at 80.1 ps::
+
+    func   SS            6.3       18.8      102.3      670.5      557.0  FAIL
+    EARLY 754.1 u_dist/g_port[0].u_port/ent_value[20]$_DFFE_PP_/CLK
+    LATE 856.4 u_lane2/u_window/u_bank2/u_macro/clk
+
+The first round had levelled the sinks into its window (the lanes' latest estimate, 852.3 ps, less 85 ps) before it routed again, and its routing moved the earliest ones, 55 entry registers of the distributor's port 0 on six leaf buffers, to 754 ps. The third round (``flow/top/skew_eco.tcl``, commit ae8d603) swapped the 40 ``BUFx12`` leaf buffers with sinks under the floor from the L to the R flavour. The top's earliest sink moved from 754.1 to 760.2 ps at SS (the round's own estimate without derates), and setup (+3.4 ps) and hold (+6.0 ps) did not move. Flat timing on its result:
+
+=====  ======  ==========  =========  ==========
+Mode   Corner  Setup (ps)  Hold (ps)  Skew (ps)
+=====  ======  ==========  =========  ==========
+func   SS      +5.6        +18.8      96.2
+func   TT      +189.5      +14.1      85.2
+func   FF      +268.3      +2.9       78.0
+shift  SS      +249.7      +18.8      96.2
+shift  TT      +520.9      +14.1      85.2
+=====  ======  ==========  =========  ==========
+
+Sign-off of the top
+-------------------
+
+The recorded sign-off run of the final top (``make top-signoff SIGNOFF_ARGS="--record -j 11"`` at ae8d603, 07:07 to 07:58) ends::
+
+    PASS  ir           2 of 2 items passed, 1581 s
+    PASS  routing      6 of 6 items passed, 1688 s
+    PASS  drc          3 of 3 items passed, 3071 s
+    SIGNOFF PASS spmv_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+An earlier run on the second round's top, at 4333587 before signoff/pending was removed, failed its IR check on the stale row alone (``nothing fails under the pending row spmv_top:ir``) with the same drops, and was stopped. LVS and routing found no short in the final top, so the first round's routing went round the M7 piece that met ``u_inbuf/net4845`` in the base.
+
+=================================  ===========================  ===========================
+Figure                             Release 1.6 (9bba34e)        Release 1.7 (ae8d603)
+=================================  ===========================  ===========================
+setup at SS, hold at FF            +4.4 ps, +5.0 ps             +5.6 ps, +2.9 ps
+IR drop, VDD and VSS               1.470% and 1.580%            1.480% and 1.609%
+power at TT                        269.9 mW                     336.8 mW
+cells at synthesis, placed         30,973, 52,379               31,077, 54,684
+port-register skew at SS           19.1 ps                      49.2 ps (limit 62.5)
+flat sink skew at SS, TT, FF       87.1, 80.6, 78.9 ps          96.2, 85.2, 78.0 ps
+lines, branches, mutants           99.2%, 99.2%, 17 of 20       99.6%, 99.4%, 18 of 20
+                                   control                      control
+=================================  ===========================  ===========================
+
+Target scripts on the final layouts (``make -k targets`` split in two runs in the same build): SLVT 24.8% lane, 10.4% top, 20.2% chip; clock gating 90.5%, 96.5% and 98.7%; IR sums 2.066% on VDD and 2.342% on VSS; scan flush of 40 chains of 78 to 1,065 flops (20,147 in all) with the 19 listed flops off the chains; floorplan and no 256x128 pass; flat timing as in the table of the third round.
+
+The top's ``clk`` timing models of the final views give a maximum clock tree path below the minimum at every corner (SS 725.3 against 559.3 ps), where release 1.6's did at TT and FF only. The cause is not found; the integration notes give the sign-off mean and the flat spread instead.

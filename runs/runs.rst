@@ -58,4 +58,7 @@ top, DRC seeds 1 to 6, 9bba34e       DRC only         n/a       n/a     n/a     
 release 1.7 bench, both RTLs         bench, goals     n/a       n/a     n/a      n/a       n/a    n/a             release-1.7.rst
 release 1.7, lane, ccfddb0           GDS, sign-off    +99.8     0       +6.5     0         0      die 13,243      release-1.7.rst
 lane, DRC seeds 1 to 13, ccfddb0     DRC only         n/a       n/a     n/a      n/a       0      die 13,243      drc-coverage.rst
+top, grid probe on base, 9eca104     IR probe         n/a       n/a     n/a      n/a       n/a    die 93,312      release-1.7.rst
+release 1.7, top ECO 1-2, 9eca104    ECO, flat        +6.3      0       +2.6     0         n/a    die 93,312      release-1.7.rst
+release 1.7, top, ae8d603            GDS, sign-off    +5.6      0       +2.9     0         0      die 93,312      release-1.7.rst
 ===================================  ===============  ========  ======  =======  ========  =====  ==============  ===========================

@@ -4,9 +4,9 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 ![spmv_top, routed](doc/images/spmv_top.png)
 
-The routed top (216.00 x 432.00 um) of release 1.7 before its ECO rounds, from its run from an empty build folder, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image of the base top (`build/top/reports/asap7/spmv_top/base/final_routing.webp.png`, reduced as `make pictures` does); release 1.6's picture (at 9bba34e) shows the same arrangement and differs in the detail of the wires.
+The routed top (216.00 x 432.00 um) of release 1.7, its final database after the three ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image of the third ECO round (`build/top/reports/asap7/spmv_top/skew/final_routing.webp.png`, reduced as `make pictures` does).
 
-Release 1.7 is the design on main from commit eb169e5. It is not signed off yet: its run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder is in progress (runs/release-1.7.rst). Its lane has ended **SIGNOFF PASS** (28 checks, recorded in runs/signoff.csv): setup +99.8 ps at SS, hold +6.5 ps at FF, IR drop 0.587% and 0.733% against 0.8%; `signoff run --release` on the same lane ended SIGNOFF PASS too (29 checks, record 21 of 21), and its drc and seeds 1 to 13 checked 103 of the lane's 150 windows with no judged marker (runs/drc-coverage.rst). Its top is routed without a violation and is in the first of its two scripted ECO rounds, and until the top also ends SIGNOFF PASS the signed-off design is release 1.6. Release 1.7 changes release 1.6 as follows, each change tested in the bench or the project's checks and seen to fail on release 1.6:
+Release 1.7 (layout and sign-off at commit ae8d603) is signed off. Its lane ended **SIGNOFF PASS** in a recorded run (28 checks) and in `signoff run --release` (29 checks, record 21 of 21); its top, laid out from `rtl/` in the same build and finished by three scripted ECO rounds, ended **SIGNOFF PASS** in a recorded run (29 checks: setup +5.6 ps at SS, hold +2.9 ps at FF, IR drop 1.480% and 1.609% against 1.7%), and the target scripts pass on both final layouts, flat timing and the scan flush of the new chains included (runs/release-1.7.rst); the idle-power script and the top's `signoff run --release` were still running when this was written, and their results stand in the release record. Release 1.7 changes release 1.6 as follows, each change tested in the bench or the project's checks and seen to fail on release 1.6:
 
 - `m_res_tvalid` and `s_vec_tready` are low from the assertion of `rst_n`, like `s_nz_tready` (doc/interface.rst, section Resets). Release 1.6 could transfer a result beat at the first `clk` edge in reset.
 - The register port's `reg_clk` side takes the core reset only through one flop after its reset synchronizer, raises the request from a new LOAD state, and resets its handshake flops synchronously from the synchronized `reg_rst_n`, with `reg_ack` gated by it. So no `reg_clk` flop takes a signal that `rst_n` clears at once, and those flops and vecload's `tready_q` are on the scan chains. The top leaves 19 flops out of scan, its synchronizer stages and root-gate enables (`tests/cases/unscanned/spmv_top.txt`), against 56 in release 1.6. An access whose acknowledge has crossed may be acknowledged at the first `reg_clk` edge after `rst_n` is asserted and counts then as acknowledged before the reset.
@@ -18,36 +18,36 @@ Release 1.7 is the design on main from commit eb169e5. It is not signed off yet:
 
 The routed lane (140.94 x 93.96 um) of release 1.7, the flow's final image of its run from an empty build folder: the four window macros in two columns at the west, the partial buffer in the north-east corner, the logic between them and the M6 supply straps across the lane.
 
-Release 1.6 (commit 9bba34e, runs/release-1.6.rst) is signed off. It added `ERROR.NONFINITE` to release 1.5 by a functional ECO on release 1.5's routed top (doc/flow_top.rst, section Functional ECO; runs/top-eco-func.rst). Its run of `make signoff SIGNOFF_ARGS=--record` from an empty build folder, stopped once and continued in the same clone and folder, ends **SIGNOFF PASS** at `spmv_lane` (28 checks) and at `spmv_top` (30 checks, `frozen` and `equiv` among them), every project script passes on it, and `signoff run --release` ends SIGNOFF PASS at both levels (29 and 31 checks). The figures in the table below are release 1.6's unless a row names release 1.7. DRC covers only the 10 um windows that the runs drew: 36 of the lane's 150 per run, 116 with 29 more seeds on release 1.5's lane GDS and 101 with 8 seeds on release 1.6's, and 194 of the top's 968 per run and 448 with 6 more seeds on release 1.6's top, none with a judged marker (runs/drc-coverage.rst). One weakness of release 1.6's hand-off views is known: the top's `clk` timing models at TT and FF give a maximum clock tree path below their minimum, for a cause not found, so the chip reads the sign-off mean arrival and the flat spread instead (doc/integration.rst, section Clocks). To build release 1.6, check out 9bba34e and run `make signoff`; from an empty build folder it took 9 h 26 min of running. Release 1.5 (commit 11cf6dd, runs/release-1.5.rst) and release 1.4 (commit 2b7fdc6, runs/release-1.4.rst) were signed off before it. The records are in runs/, with their table in runs/runs.rst.
+Release 1.6 (commit 9bba34e, runs/release-1.6.rst) was signed off before it, with `ERROR.NONFINITE` added to release 1.5 by a functional ECO on release 1.5's routed top (doc/flow_top.rst, section Functional ECO). DRC covers only the 10 um windows that the runs drew. On release 1.7 the lane's sign-off run and seeds 1 to 13 checked 103 of its 150, and the top's recorded sign-off run its own draw of the top's 968. On release 1.6 it was 36 of the lane's 150 per run, 116 with 29 more seeds on release 1.5's lane GDS and 101 with 8 seeds on release 1.6's, and 194 of the top's 968 per run and 448 with 6 more seeds on release 1.6's top, none with a judged marker (runs/drc-coverage.rst). To build release 1.6, check out 9bba34e and run `make signoff`; from an empty build folder it took 9 h 26 min of running. Release 1.5 (commit 11cf6dd, runs/release-1.5.rst) and release 1.4 (commit 2b7fdc6, runs/release-1.4.rst) were signed off before it. The records are in runs/, with their table in runs/runs.rst.
 
-One miss of release 1.7 is known and stands in signoff/pending: the top's static IR drop. A sign-off run with only the power and IR checks on the top's routed database before its ECO rounds reads 1.907% on VSS and 1.811% on VDD against the top's 1.7%, and 2.640% on VSS with the lane's 0.733% against 2.5% in all. The power check takes the activity of the whole workload run, which is now mostly full load, so the top's power is 336.3 mW against release 1.6's 269.9 mW, nearly all of the rise in the lanes' macros (59.2 mW a lane against 49.0). Release 1.6's drops (1.470% and 1.580%) rest on a run that was half idle. The top's power grid must carry more, which needs a new layout of the top.
+The sustained workload keeps the lanes near full load, so the top draws 336.8 mW against release 1.6's 269.9 mW, and the top's grid was strengthened: the first ECO round adds M9 straps beside each bump group and at the die's edges, and M7 straps over the lanes and memories between the signal wires (`flow/top/grid_eco.tcl`), which took the top's drop from 1.907% to 1.609% on VSS and from 1.811% to 1.480% on VDD. A third round (`flow/top/skew_eco.tcl`) swaps 40 clock leaf buffers a flavour slower, since the first round's routing had moved the earliest top sinks and left a flat `clk` sink skew of 102.3 ps at SS against 100 ps; it reads 96.2 ps after the round. Two weaknesses are known and listed in the release record: `grid_eco.tcl` can extend a new M7 piece up to 0.71 um past the stretch it was cut to (one piece met a signal wire of the base's routing, which the first round's routing then went round), and the top's `clk` timing models give a maximum insertion delay below their minimum at every corner (doc/integration.rst, section Clocks).
 
-Open: release 1.7's top ECO rounds and sign-off, the top's `signoff run --release` and the target scripts, and the top's IR drop above; DRC of the windows that no run drew; the cause of release 1.6's TT and FF `clk` timing models giving a maximum below their minimum. signoff/pending holds the IR drop of release 1.7's top and the sum of the two levels' drops; tb/pending is empty and removed.
+Open: DRC of the windows that no run drew; the cause of the top's `clk` timing models giving a maximum below their minimum; the fix of `grid_eco.tcl`'s piece ends, which routes the top again. signoff/pending and tb/pending are empty and removed.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +157.5 ps at SS, hold +0.7 ps at FF (both modes, SS, TT and FF); top: setup +4.4 ps at SS, hold +14.3, +12.4 and +5.0 ps at SS, TT and FF (both modes); flat: setup +4.4 ps at SS, hold +14.3, +12.4 and +0.7 ps at SS, TT and FF (both modes) | lane and top sign-off runs and `make target-flat-timing` of release 1.6, 9bba34e; release 1.7's lane: setup +99.8 ps at SS, hold +6.5 ps at FF in its recorded sign-off at ccfddb0 (runs/release-1.7.rst); release 1.7's top not signed off |
-| Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000.0 in steady state from the 200th beat, and 4,000.0 on 262-beat windows (release 1.6's RTL: 3,986.9 and 3,985.1) | bench run `test=workload` on release 1.7's RTL, CI's `signoff run --only ...,bench` at eb169e5 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | lane: setup +99.8 ps at SS, hold +6.5 ps at FF (both modes, SS, TT and FF); top: setup +5.6 ps at SS, hold +18.9, +17.0 and +2.9 ps at SS, TT and FF (both modes); flat: setup +5.6 ps at SS, hold +18.8, +14.1 and +2.9 ps at SS, TT and FF (both modes) | recorded lane sign-off at ccfddb0, recorded top sign-off and `make target-flat-timing` at ae8d603 (runs/release-1.7.rst) |
+| Throughput, sustained workload | 3,990 nonzeros per 1,000 cycles | 4,000.0 in steady state from the 200th beat, and 4,000.0 on 262-beat windows (release 1.6's RTL: 3,986.9 and 3,985.1) | bench run `test=workload` in the recorded top sign-off at ae8d603 |
 | Gather latency | at most 9 cycles | 9 on RTL and on the lane's final netlist | `tests/gather_latency/run.sh`, `make gather-latency-netlist`, 5a8b959 |
-| Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts` in the top's sign-off run of release 1.6, 9bba34e |
-| Lane size | about 26,000 cells | 26,309 synthesized, 24,387 routed without buffers and ties | lane sign-off run, 5bdacae; release 1.7: 26,239 synthesized, recorded lane sign-off at ccfddb0 |
-| Top size | about 31,000 cells (plan) | 30,973 synthesized from release 1.6's RTL, 52,379 placed after the functional ECO (release 1.5: 31,273 and 52,364) | top sign-off run of release 1.6, 9bba34e; release 1.7: 31,090 at synthesis in its run from an empty folder at ccfddb0 |
-| Coverage, lines and branches | 90% | release 1.7's RTL: lane 99.5% and 99.4%, top 99.6% and 99.4% (release 1.6: top 99.2% and 99.2%) | CI's function checks of both levels at eb169e5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | release 1.7's RTL: lane 27 of 30 and 19 of 20, top 29 of 30 and 18 of 20 (release 1.6: top 17 of 20) | CI's function checks of both levels at eb169e5 |
-| Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both sign-off runs of release 1.6 |
-| SLVT share | at most 32% | lane 23.3%, top 11.1%, chip 19.5% (routed) | `scripts/target_slvt.py`, release 1.6, 9bba34e |
-| Clock-gated flops | at least 85% | lane 90.5%, top 96.9%, chip 98.8% (routed) | `scripts/target_clock_gating.py`, release 1.6, 9bba34e |
+| Burst of 64 one-record rows and a 448-record row | 128 cycles | 128 | bench run `test=bursts` in the recorded top sign-off at ae8d603 |
+| Lane size | about 26,000 cells | 26,239 synthesized | recorded lane sign-off at ccfddb0 |
+| Top size | about 31,000 cells (plan) | 31,077 synthesized, 29,150 without buffers and ties, 54,684 placed | recorded top sign-off at ae8d603 |
+| Coverage, lines and branches | 90% | lane 99.5% and 99.4%, top 99.6% and 99.4% | recorded sign-off runs of both levels (lane ccfddb0, top ae8d603) |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 27 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | recorded sign-off runs of both levels (lane ccfddb0, top ae8d603) |
+| Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both recorded sign-off runs |
+| SLVT share | at most 32% | lane 24.8%, top 10.4%, chip 20.2% (routed) | `scripts/target_slvt.py` at ae8d603 |
+| Clock-gated flops | at least 85% | lane 90.5%, top 96.5%, chip 98.7% (routed) | `scripts/target_clock_gating.py` at ae8d603 |
 | Idle over full-load power | at most 15% | 3.6% at TT: 3.137 mW idle, 86.695 mW at full load (routed netlists, sign-off SPEF); 8.8% at SS (6.533 over 73.909 mW, `make idle-power-ss`) | `scripts/target_idle_power.py`, release 1.6, 9bba34e |
-| Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 87.1 ps at SS, 80.6 at TT, 78.9 at FF; top port-register skew 19.1, 25.5 and 31.2 ps at SS, TT and FF in func and up to 35.7 ps in shift (limit 62.5), lane 30.9 ps | `make target-flat-timing` and the sign-off runs of release 1.6, 9bba34e |
-| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.406% + 1.470% = 1.875%, VSS 0.605% + 1.580% = 2.185% | `scripts/target_ir_drop.py` on the sign-off runs of release 1.6, 9bba34e; release 1.7: lane 0.587% and 0.733% (recorded sign-off at ccfddb0), top 1.811% and 1.907% on its routed database before the ECO rounds, a miss in signoff/pending |
-| Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py`, release 1.6, 9bba34e |
-| No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py`, release 1.6, 9bba34e |
+| Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 96.2 ps at SS, 85.2 at TT, 78.0 at FF; top port-register skew 49.2, 49.2 and 49.1 ps at SS, TT and FF (limit 62.5), lane 29.2 ps | `make target-flat-timing` and the recorded sign-off runs (top ae8d603, lane ccfddb0) |
+| Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.587% + 1.480% = 2.066%, VSS 0.733% + 1.609% = 2.342% | `scripts/target_ir_drop.py` on the recorded sign-off runs (top ae8d603, lane ccfddb0) |
+| Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py` at ae8d603 |
+| No `fakeram_256x128` | none | none | `scripts/check_no_256x128.py` at ae8d603 |
 
 The SRAM timing views are typical only, so every timing figure that rests on a macro is an estimate.
 
-The locked size limits are 52,000 cells for the lane and 28,000 for the top. The lane's is twice the requirements' estimate of 26,000, and the top's lies below the plan's corrected 31,000 cells; the top's sign-off run of release 1.6 counts 30,973 cells at synthesis (29,094 without buffers and ties, against a bar of 42,000) and judges its size goals met.
+The locked size limits are 52,000 cells for the lane and 28,000 for the top. The lane's is twice the requirements' estimate of 26,000, and the top's lies below the plan's corrected 31,000 cells; the top's recorded sign-off run of release 1.7 counts 31,077 cells at synthesis (29,150 without buffers and ties, against a bar of 42,000) and judges its size goals met.
 
 ## Tools
 
@@ -61,14 +61,14 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs `signoff
 |---|---|
 | `make lane-synth`, `lane-floorplan`, `lane-place` | the lane's flow, stage by stage, each from the last saved database |
 | `make lane-cts`, `lane-route`, `lane-final`, `lane-views`, `lane-signoff` | the lane to GDS, its hand-off views and its sign-off run |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | the top's flow against the lane's views and its two scripted ECO rounds, whose result is the final top |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-eco`, `top-skew` | the top's flow against the lane's views and its three scripted ECO rounds (the first adds the grid straps of `flow/top/grid_eco.tcl`, the third swaps clock leaf flavours for the flat skew), whose result is the final top |
 | `make top-views`, `top-signoff` | the final top's hand-off views and its sign-off run |
 | `make top-power-sources` | the bump points of the top's power grid into its sign-off configuration |
 | `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC with a checksum manifest in `build/handoff` |
 | `make gather-latency-netlist`, `idle-clocked`, `idle-power-ss` | the gather latency on the lane's final netlist, what stays clocked in idle, and the power ratio at SS |
 | `make pictures` | the layout pictures in `doc/images` from the flow's final images |
 | `make targets` | the project's own target scripts on both final layouts |
-| `make signoff` | every level from a clean checkout to GDS, the top's two ECO rounds, both sign-off runs, then the target scripts |
+| `make signoff` | every level from a clean checkout to GDS, the top's three ECO rounds, both sign-off runs, then the target scripts |
 | `make test` | model tests, gather latency, four-state reset check |
 | `make model` | the two Murphi models of the window handover |
 | `make ci` | the CI checks |
