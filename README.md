@@ -6,7 +6,7 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed top (216.00 x 432.00 um) of release 1.7, its final database after the three ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image of the third ECO round (`build/top/reports/asap7/spmv_top/skew/final_routing.webp.png`, reduced as `make pictures` does).
 
-Release 1.7 (layout and sign-off at commit ae8d603) is signed off. Its lane ended **SIGNOFF PASS** in a recorded run (28 checks) and in `signoff run --release` (29 checks, record 21 of 21); its top, laid out from `rtl/` in the same build and finished by three scripted ECO rounds, ended **SIGNOFF PASS** in a recorded run (29 checks: setup +5.6 ps at SS, hold +2.9 ps at FF, IR drop 1.480% and 1.609% against 1.7%), and the target scripts pass on both final layouts, flat timing and the scan flush of the new chains included (runs/release-1.7.rst); the idle-power script and the top's `signoff run --release` were still running when this was written, and their results stand in the release record. Release 1.7 changes release 1.6 as follows, each change tested in the bench or the project's checks and seen to fail on release 1.6:
+Release 1.7 (layout and sign-off at commit ae8d603) is signed off. Its lane ended **SIGNOFF PASS** in a recorded run (28 checks) and in `signoff run --release` (29 checks, record 21 of 21); its top, laid out from `rtl/` in the same build and finished by three scripted ECO rounds, ended **SIGNOFF PASS** in a recorded run (29 checks: setup +5.6 ps at SS, hold +2.9 ps at FF, IR drop 1.480% and 1.609% against 1.7%), and every target script passes on both final layouts, flat timing, idle power and the scan flush of the new chains included (runs/release-1.7.rst). The top's `signoff run --release` is reported in the release record. Release 1.7 changes release 1.6 as follows, each change tested in the bench or the project's checks and seen to fail on release 1.6:
 
 - `m_res_tvalid` and `s_vec_tready` are low from the assertion of `rst_n`, like `s_nz_tready` (doc/interface.rst, section Resets). Release 1.6 could transfer a result beat at the first `clk` edge in reset.
 - The register port's `reg_clk` side takes the core reset only through one flop after its reset synchronizer, raises the request from a new LOAD state, and resets its handshake flops synchronously from the synchronized `reg_rst_n`, with `reg_ack` gated by it. So no `reg_clk` flop takes a signal that `rst_n` clears at once, and those flops and vecload's `tready_q` are on the scan chains. The top leaves 19 flops out of scan, its synchronizer stages and root-gate enables (`tests/cases/unscanned/spmv_top.txt`), against 56 in release 1.6. An access whose acknowledge has crossed may be acknowledged at the first `reg_clk` edge after `rst_n` is asserted and counts then as acknowledged before the reset.
@@ -39,7 +39,7 @@ Open: DRC of the windows that no run drew; the cause of the top's `clk` timing m
 | Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both recorded sign-off runs |
 | SLVT share | at most 32% | lane 24.8%, top 10.4%, chip 20.2% (routed) | `scripts/target_slvt.py` at ae8d603 |
 | Clock-gated flops | at least 85% | lane 90.5%, top 96.5%, chip 98.7% (routed) | `scripts/target_clock_gating.py` at ae8d603 |
-| Idle over full-load power | at most 15% | 3.6% at TT: 3.137 mW idle, 86.695 mW at full load (routed netlists, sign-off SPEF); 8.8% at SS (6.533 over 73.909 mW, `make idle-power-ss`) | `scripts/target_idle_power.py`, release 1.6, 9bba34e |
+| Idle over full-load power | at most 15% | 3.5% at TT: 3.271 mW idle, 92.428 mW at full load (routed netlists, sign-off SPEF); release 1.6 at SS: 8.8% (6.533 over 73.909 mW, `make idle-power-ss`, 9bba34e) | `scripts/target_idle_power.py` at ae8d603 |
 | Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 96.2 ps at SS, 85.2 at TT, 78.0 at FF; top port-register skew 49.2, 49.2 and 49.1 ps at SS, TT and FF (limit 62.5), lane 29.2 ps | `make target-flat-timing` and the recorded sign-off runs (top ae8d603, lane ccfddb0) |
 | Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.587% + 1.480% = 2.066%, VSS 0.733% + 1.609% = 2.342% | `scripts/target_ir_drop.py` on the recorded sign-off runs (top ae8d603, lane ccfddb0) |
 | Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py` at ae8d603 |
