@@ -175,6 +175,8 @@ The recorded sign-off run of the final top (``make top-signoff SIGNOFF_ARGS="--r
     PASS  drc          3 of 3 items passed, 3071 s
     SIGNOFF PASS spmv_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+``signoff run signoff/spmv_top.toml --release -j 11`` on the same build, with its own output folder (07:58 to 08:46), ends ``SIGNOFF PASS spmv_top: 30 passed`` with ``record 22 of 22 items passed``.
+
 An earlier run on the second round's top, at 4333587 before signoff/pending was removed, failed its IR check on the stale row alone (``nothing fails under the pending row spmv_top:ir``) with the same drops, and was stopped. LVS and routing found no short in the final top, so the first round's routing went round the M7 piece that met ``u_inbuf/net4845`` in the base.
 
 =================================  ===========================  ===========================

@@ -6,7 +6,7 @@ Roding-SpMV is a four-lane FP64 sparse matrix-vector multiply engine for ASAP7 a
 
 The routed top (216.00 x 432.00 um) of release 1.7, its final database after the three ECO rounds, with its signal and clock routing shown and the power nets hidden: the four lanes in one column with 11.88 um channels, the wires that cross the lanes on M7 (pink), the clock trunks through the channel between lanes 1 and 2, the input buffer's columns west of the lanes, the collector's result buffers and the row-length queue in the east strip, and the register port across the south margin. The picture is the flow's final routing image of the third ECO round (`build/top/reports/asap7/spmv_top/skew/final_routing.webp.png`, reduced as `make pictures` does).
 
-Release 1.7 (layout and sign-off at commit ae8d603) is signed off. Its lane ended **SIGNOFF PASS** in a recorded run (28 checks) and in `signoff run --release` (29 checks, record 21 of 21); its top, laid out from `rtl/` in the same build and finished by three scripted ECO rounds, ended **SIGNOFF PASS** in a recorded run (29 checks: setup +5.6 ps at SS, hold +2.9 ps at FF, IR drop 1.480% and 1.609% against 1.7%), and every target script passes on both final layouts, flat timing, idle power and the scan flush of the new chains included (runs/release-1.7.rst). The top's `signoff run --release` is reported in the release record. Release 1.7 changes release 1.6 as follows, each change tested in the bench or the project's checks and seen to fail on release 1.6:
+Release 1.7 (layout and sign-off at commit ae8d603) is signed off. Its lane ended **SIGNOFF PASS** in a recorded run (28 checks) and in `signoff run --release` (29 checks, record 21 of 21); its top, laid out from `rtl/` in the same build and finished by three scripted ECO rounds, ended **SIGNOFF PASS** in a recorded run (29 checks: setup +5.6 ps at SS, hold +2.9 ps at FF, IR drop 1.480% and 1.609% against 1.7%), and every target script passes on both final layouts, flat timing, idle power and the scan flush of the new chains included (runs/release-1.7.rst). `signoff run --release` on the same top ended SIGNOFF PASS too (30 checks, record 22 of 22). Release 1.7 changes release 1.6 as follows, each change tested in the bench or the project's checks and seen to fail on release 1.6:
 
 - `m_res_tvalid` and `s_vec_tready` are low from the assertion of `rst_n`, like `s_nz_tready` (doc/interface.rst, section Resets). Release 1.6 could transfer a result beat at the first `clk` edge in reset.
 - The register port's `reg_clk` side takes the core reset only through one flop after its reset synchronizer, raises the request from a new LOAD state, and resets its handshake flops synchronously from the synchronized `reg_rst_n`, with `reg_ack` gated by it. So no `reg_clk` flop takes a signal that `rst_n` clears at once, and those flops and vecload's `tready_q` are on the scan chains. The top leaves 19 flops out of scan, its synchronizer stages and root-gate enables (`tests/cases/unscanned/spmv_top.txt`), against 56 in release 1.6. An access whose acknowledge has crossed may be acknowledged at the first `reg_clk` edge after `rst_n` is asserted and counts then as acknowledged before the reset.
