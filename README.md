@@ -22,7 +22,7 @@ Release 1.6 (commit 9bba34e, runs/release-1.6.rst) was signed off before it, wit
 
 The sustained workload keeps the lanes near full load, so the top draws 336.8 mW against release 1.6's 269.9 mW, and the top's grid was strengthened: the first ECO round adds M9 straps beside each bump group and at the die's edges, and M7 straps over the lanes and memories between the signal wires (`flow/top/grid_eco.tcl`), which took the top's drop from 1.907% to 1.609% on VSS and from 1.811% to 1.480% on VDD. A third round (`flow/top/skew_eco.tcl`) swaps 40 clock leaf buffers a flavour slower, since the first round's routing had moved the earliest top sinks and left a flat `clk` sink skew of 102.3 ps at SS against 100 ps; it reads 96.2 ps after the round. Two weaknesses are known and listed in the release record: `grid_eco.tcl` can extend a new M7 piece up to 0.71 um past the stretch it was cut to (one piece met a signal wire of the base's routing, which the first round's routing then went round), and the top's `clk` timing models give a maximum insertion delay below their minimum at every corner (doc/integration.rst, section Clocks).
 
-Open: DRC of the windows that no run drew; the cause of the top's `clk` timing models giving a maximum below their minimum; the fix of `grid_eco.tcl`'s piece ends, which routes the top again. signoff/pending and tb/pending are empty and removed.
+Open: DRC of the windows that no run drew; the cause of the top's `clk` timing models giving a maximum below their minimum; the fix of `grid_eco.tcl`'s piece ends, which routes the top again; CI's time, 29.6 minutes on an idle machine at 5708d32 against an aim of 20. signoff/pending and tb/pending are empty and removed.
 
 ## Targets and results
 
