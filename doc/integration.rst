@@ -167,31 +167,31 @@ Resets
 
 Both resets are active low, asserted asynchronously and released inside through two-flop synchronizers. They may be asserted at any time and in any order, alone or together. Each must stay low for its minimum length with its clock running, because the core's flops take a synchronous reset from the synchronized ``rst_n``.
 
-=============  ============================  ===================================================================
+=============  ============================  ==========================================================================================================================================================
 Reset          Minimum length                After its release
-=============  ============================  ===================================================================
-``rst_n``      16 ``clk`` cycles (20 ns)     the streams and the register port are in service within 16 ``clk`` cycles
+=============  ============================  ==========================================================================================================================================================
+``rst_n``      16 ``clk`` cycles (20 ns)     the streams are in service within 16 ``clk`` cycles, and the register port acknowledges a request presented at the release within eight ``reg_clk`` cycles
 ``reg_rst_n``  4 ``reg_clk`` cycles (40 ns)  the register port is in service again, and the core has carried on
-=============  ============================  ===================================================================
+=============  ============================  ==========================================================================================================================================================
 
 What each reset clears, and what a request or a beat at the first cycle after it does, is given in *Roding-SpMV interface*, section Resets.
 
 Scan
 ----
 
-The engine has 40 scan chains, which shift with ``scan_en`` high at 10 ns. Chains 0 to 7 are the top's, with the ``reg_clk`` flops alone on chain 7, and chains 8k+8 to 8k+15 are lane k's. The lengths below are from the chain orders that the scan stitch wrote (``build/lane/scan_chains.txt``, and for the top ``build/top/results/asap7/spmv_top/func/scan_chains.txt``, where the functional ECO of release 1.6 appended ``u_collect/u_output/nonfinite_sent`` to chain 5), and ``make target-scan-top`` shifts random bits through all 40 chains of the routed netlists.
+The engine has 40 scan chains, which shift with ``scan_en`` high at 10 ns. Chains 0 to 7 are the top's, with the ``reg_clk`` flops alone on chain 7, and chains 8k+8 to 8k+15 are lane k's. The lengths below are from the chain orders that the scan stitch (``flow/scripts/scan_stitch.tcl``) writes to ``build/lane/scan_chains.txt`` and ``build/top/scan_chains.txt``, and ``make target-scan-top`` shifts random bits through all 40 chains of the routed netlists.
 
 ===================  ======================  =============================
 Chains               Flops in each           Clock
 ===================  ======================  =============================
-0, 1, 3              1,064                   ``clk``
-2, 4, 5, 6           1,065                   ``clk``
-7                    39                      ``reg_clk``
+0, 3                 1,064                   ``clk``
+1, 2, 4, 5, 6        1,065                   ``clk``
+7                    78                      ``reg_clk``
 8k+11, 8k+15         395                     ``clk`` (lane k)
 other lane chains    394                     ``clk`` (lane k)
 ===================  ======================  =============================
 
-A load of all chains takes 1,065 shifts. The chains invert, because the kit's scan flop has only an inverting output, so a chain of odd length delivers the complement of what entered. Flops with an asynchronous reset or set are not scanned, because the kit's scan flop has neither. In release 1.6 these are 56 flops of the top: its 10 synchronizer and reset synchronizer stages, its 9 root-gate enable flops and 37 functional flops (the register port's handshake and read data, and ``s_vec_tready``'s flop). In release 1.7 the 37 have synchronous resets and are on the chains, chain 7 then holding 76 ``reg_clk`` flops, and the 19 left out are listed in ``tests/cases/unscanned/spmv_top.txt``. The lane has none. Every clock gate takes ``scan_en`` on its test-enable pin.
+A load of all chains takes 1,065 shifts. The chains invert, because the kit's scan flop has only an inverting output, so a chain of odd length delivers the complement of what entered. The 19 flops listed in ``tests/cases/unscanned/spmv_top.txt`` are on no chain, because they have an asynchronous reset or set and the kit's scan flop has neither. Every flop of the lanes is on a chain. Every clock gate takes ``scan_en`` on its test-enable pin.
 
 Figures to hold at the chip
 ---------------------------
@@ -223,7 +223,7 @@ The idle power, the clocks that run while the engine is idle and the gated-flop 
 Registers
 ---------
 
-The register port and the outcomes of its accesses are specified in *Roding-SpMV interface*, section Register port. The map of release 1.6 is:
+The register port and the outcomes of its accesses are specified in *Roding-SpMV interface*, section Register port. The register map is:
 
 =======  ================  ======  ================================================================
 Address  Name              Access  Content
@@ -238,7 +238,7 @@ Address  Name              Access  Content
 0x1C     ``WINDOW_COUNT``  RO      window swaps completed by all four lanes
 =======  ================  ======  ================================================================
 
-``ERROR.NONFINITE`` is new in release 1.6. It is set by every row result beat with an infinite or NaN value that the host takes, so a host that polls ``ERROR`` after a matrix learns whether any row overflowed or met a NaN without reading the values, and it is cleared by writing 0x08.
+``ERROR.NONFINITE`` is set by every row result beat with an infinite or NaN value that the host takes, so a host that polls ``ERROR`` after a matrix learns whether any row overflowed or met a NaN without reading the values, and it is cleared by writing 0x08.
 
 Data handling
 -------------
