@@ -214,9 +214,9 @@ Figures to hold at the chip
      - 2.066% on VDD and 2.342% on VSS (``make target-ir`` on both sign-off runs)
    * - idle power
      - the streams stalled with ``TVALID`` low and the clocks running
-     - standard cells 3.271 mW idle and 92.428 mW at full load, 3.5% at TT (``make target-power``); release 1.6 read 6.533 mW against 73.909 mW, 8.8% at SS (``make idle-power-ss``), which was not run on release 1.7
+     - standard cells 3.271 mW idle and 92.428 mW at full load, 3.5% at TT (``make target-power``), and 6.965 mW against 78.948 mW, 8.8% at SS (``make idle-power-ss``)
 
-The figures of this table are release 1.7's, from the recorded sign-off runs (lane at ccfddb0, top at ae8d603) and the scripts run after them in the same build, recorded in *Release 1.7*, except the SS idle ratio, which is release 1.6's.
+The figures of this table are release 1.7's, from the recorded sign-off runs (lane at ccfddb0, top at ae8d603) and the scripts run after them in the same build, recorded in *Release 1.7*.
 
 The idle power, the clocks that run while the engine is idle and the gated-flop share are derived in *Roding-SpMV gather latency and idle power*.
 

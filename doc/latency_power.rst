@@ -1,7 +1,7 @@
 Roding-SpMV gather latency and idle power
 =========================================
 
-Each lane reads the vector entry of a record's column from its window macros in the cycle after issue, and the rebank onto four 256x64 macros put a bank and half select into that read cycle without a spare stage. The clock gates of the engine stop every lane and every top unit when the streams stall. The gather latency below is measured on the RTL frozen at commit 0a1aaa6 and on the lane routed from it, and the idle power on release 1.6 (commit 9bba34e).
+Each lane reads the vector entry of a record's column from its window macros in the cycle after issue, and the rebank onto four 256x64 macros put a bank and half select into that read cycle without a spare stage. The clock gates of the engine stop every lane and every top unit when the streams stall. The gather latency below is measured on the RTL frozen at commit 0a1aaa6 and on the lane routed from it, and the idle power on release 1.7 (layout and sign-off at commit ae8d603).
 
 Gather latency
 --------------
@@ -39,33 +39,33 @@ The bench measures the uncontended latency only. An entry that waits in the FIFO
 Idle and full-load power
 ------------------------
 
-The specification limits the standard-cell power with the streams stalled and the clocks running to 15% of the power at full load. The figures come from ``make target-power`` (``scripts/target_idle_power.py``) in the ``make signoff`` run of release 1.6 from an empty build folder (*Release 1.6*, section Figures). It simulates the testbench's sustained workload (``+test=workload``) in Verilator on the routed netlists of both levels, with the lane netlist under each ``u_laneK``, and dumps the activity over each window. OpenSTA then reads each dump with the functional SDC, the kit's Liberty files and the sign-off runs' SPEF files of both levels, and every driver with a load is annotated. The standard-cell power is the total of ``report_power`` less its macro and pad rows.
+The specification limits the standard-cell power with the streams stalled and the clocks running to 15% of the power at full load. The figures come from ``make target-power`` (``scripts/target_idle_power.py``) run on release 1.7's final layouts after its recorded sign-off runs, in the same build (*Release 1.7*, section Sign-off of the top). It simulates the testbench's sustained workload (``+test=workload``) in Verilator on the routed netlists of both levels, with the lane netlist under each ``u_laneK``, and dumps the activity over each window. OpenSTA then reads each dump with the functional SDC, the kit's Liberty files and the sign-off runs' SPEF files of both levels, and every driver with a load is annotated. The standard-cell power is the total of ``report_power`` less its macro and pad rows.
 
 ==============  =====================  ===============================================================
 Window          Time (ns)              Content
 ==============  =====================  ===============================================================
-load            403.8 to 2,278.8       from the first to the last nonzero beat accepted, 1,500 cycles at 4,000 nonzeros per 1,000 cycles
-idle            2,579.4 to 4,454.4     as long, from 200 cycles after the last result, with both streams stalled and both clocks running
+load            550.0 to 2,425.0       1,500 cycles from the 200th nonzero beat accepted, with the input buffer full, at 4,000 nonzeros per 1,000 cycles
+idle            9,685.6 to 11,560.6    as long, from 200 cycles after the last result, with both streams stalled and both clocks running
 ==============  =====================  ===============================================================
 
-The dumps give the activity of 573,152 pins, and 292 pins have none. The simulation has no cell delays, so glitch power is left out.
+The dumps give the activity of 577,180 pins, and 292 pins have none. The simulation has no cell delays, so glitch power is left out.
 
-The specification names no corner for this ratio, and the only corner that it names is the slow corner of the core clock (SS, 0.63 V, 100 C). ``make target-power`` reads at TT (0.70 V, 25 C), as does the sign-off command's power check. ``make idle-power-ss`` (``scripts/idle_power_corner.py``) therefore repeats its two OpenSTA sessions at SS, on the same dumps, with the kit's SS Liberty files and the sign-off runs' SS SPEF files, and holds the ratio to the same limit. Every driver with a load is annotated there too. ``make signoff`` does not run it, so the SS figures of release 1.6 were made after the target scripts, by ``make idle-power-ss`` in the same clone and build folder, on that run's dumps and netlists and its sign-off runs' SS SPEF files::
+The specification names no corner for this ratio, and the only corner that it names is the slow corner of the core clock (SS, 0.63 V, 100 C). ``make target-power`` reads at TT (0.70 V, 25 C), as does the sign-off command's power check. ``make idle-power-ss`` (``scripts/idle_power_corner.py``) therefore repeats its two OpenSTA sessions at SS, on the same dumps, with the kit's SS Liberty files and the sign-off runs' SS SPEF files, and holds the ratio to the same limit. Every driver with a load is annotated there too. ``make signoff`` does not run it, so the SS figures of release 1.7 were made after the target scripts, by ``make idle-power-ss`` at commit dd555f5 (whose build inputs are those of ae8d603) in the same build folder, on that run's dumps and netlists and its sign-off runs' SS SPEF files::
 
     scripts/idle_power_corner.py --run build/targets/idle_power --corner SS --out build/targets/idle_power_SS
 
 ===================  ===============  ===============  ===============  ===============
 Group (mW)           Load at TT       Idle at TT       Load at SS       Idle at SS
 ===================  ===============  ===============  ===============  ===============
-sequential           20.198           0.271            16.780           0.626
-combinational        43.138           0.870            37.806           3.802
-clock                23.371           1.996            19.332           2.105
-standard cells       86.695           3.137            73.909           6.533
-memories             92.041           3.738            92.041           3.738
-ratio                                 3.6%                              8.8%
+sequential           20.621           0.276            17.165           0.648
+combinational        45.715           0.909            40.202           4.073
+clock                26.098           2.086            21.591           2.244
+standard cells       92.428           3.271            78.948           6.965
+memories             92.083           3.738            92.083           3.738
+ratio                                 3.5%                              8.8%
 ===================  ===============  ===============  ===============  ===============
 
-On release 1.6 the idle power is 3.137 mW against 86.695 mW at full load at TT, a ratio of 3.6%, and 6.533 mW against 73.909 mW at SS, 8.8%. Both are within the limit of 15%. Leakage makes 0.654 mW of the idle figure at TT and 4.497 mW at SS, where it is taken at 100 C. Most of the rest at TT is the clock network that still runs in idle, ahead of the root gates and on ``reg_clk`` (1.939 mW of internal and switching power in the clock group), and the flops that it clocks (0.223 mW). Release 1.5's figures were 3.131 against 86.684 mW at TT and 6.526 against 73.899 mW at SS, the same ratios; its SS figures were made at commit 1f5788d on that release's dumps. The memories are not part of the ratio, and their figures rest on the kit's abstract Liberty models, so they are estimates. They have one Liberty model for every corner, so their rows do not change. The SS sessions read the activity of the TT simulation, since the simulation has no cell delays and the switching does not depend on the corner.
+On release 1.7 the idle power is 3.271 mW against 92.428 mW at full load at TT, a ratio of 3.5%, and 6.965 mW against 78.948 mW at SS, 8.8%. Both are within the limit of 15%. Leakage makes 0.705 mW of the idle figure at TT and 4.862 mW at SS, where it is taken at 100 C. Most of the rest at TT is the clock network that still runs in idle, ahead of the root gates and on ``reg_clk`` (2.025 mW of internal and switching power in the clock group), and the flops that it clocks (0.227 mW). The groups are as ``report_power`` prints them, and the standard-cell row is its total less the macro row, so the groups' sum can differ from it by rounding. The memories are not part of the ratio, and their figures rest on the kit's abstract Liberty models, so they are estimates. They have one Liberty model for every corner, so their rows do not change. The SS sessions read the activity of the TT simulation, since the simulation has no cell delays and the switching does not depend on the corner.
 
 The same script read the ratio on the first top routed from the frozen RTL, on the top at f2b116f and on every release. The idle and load columns are at TT.
 
@@ -81,34 +81,35 @@ release 1.3, e27b3e3                           3.213       91.302      3.5%     
 release 1.4, 2b7fdc6                           3.077       86.514      3.6%      not run
 release 1.5, 11cf6dd                           3.131       86.684      3.6%      8.8%
 release 1.6, 9bba34e                           3.137       86.695      3.6%      8.8%
+release 1.7, ae8d603                           3.271       92.428      3.5%      8.8%
 =============================================  ==========  ==========  ========  ========
 
-The SS figure of 5bdacae was made at commit 812b934 on that build's dumps (5.407 mW against 69.129 mW). From 5bdacae to release 1.5 the idle clock group rose from 0.987 to 1.991 mW, with the clock trunks and the delay buffers that now stand ahead of the root gates on the free clock. Their share of the rise was not measured cell by cell.
+Release 1.6's SS figures were 6.533 mW against 73.909 mW, and release 1.5's 6.526 against 73.899 mW, made at commit 1f5788d on that release's dumps. The SS figure of 5bdacae was made at commit 812b934 on that build's dumps (5.407 mW against 69.129 mW). From 5bdacae to release 1.5 the idle clock group rose from 0.987 to 1.991 mW, with the clock trunks and the delay buffers that now stand ahead of the root gates on the free clock. Their share of the rise was not measured cell by cell.
 
-``make idle-clocked`` (``scripts/idle_clocked.py``) counts, in the idle dump, every flop, clock gate and memory whose clock pin toggles. On the idle dump of release 1.6's run, in the same clone after the target scripts, it finds the same units and counts as on release 1.5's dump (run at commit 8a626f0):
+``make idle-clocked`` (``scripts/idle_clocked.py``) counts, in the idle dump, every flop, clock gate and memory whose clock pin toggles. On the idle dump of release 1.7's target scripts it was run at commit dd555f5 in the same build folder:
 
 =========================  ======  ==================================================================
 Unit                       Flops   Clocked in idle because
 =========================  ======  ==================================================================
-``u_regport``              181     the register port's ``reg_clk`` side and its synchronizers and control on ``clk`` are not gated
+``u_regport``              217     the register port's ``reg_clk`` side and its synchronizers and control on ``clk`` are not gated
 ``u_gate_ctrl``            33      the root gates' enables come from flops on the early branch beside the gates
 ``u_vecload``              9       the vector broadcast's beat counter and input register flags run ahead of its root gate
 ``u_resets``               8       the reset synchronizers
 ``u_inbuf``                1       the input register's valid flag, which opens the input buffer's gate
 =========================  ======  ==================================================================
 
-That is 232 of the engine's 20,164 flops; the functional ECO's new flop hangs on ``row_sent``'s clock net, behind a clock gate, and is stopped in idle. None of the 339 clock gates (179 in the top and 40 in each lane) passes a clock edge in the idle window, and no memory is clocked, so every lane flop and every flop behind a unit gate is stopped. At commit 8f653a0, on the routed top of that time, the count was 224 of 20,155, with 25 in ``u_gate_ctrl``.
+That is 268 of the engine's 20,166 flops. None of the 336 clock gates (176 in the top and 40 in each lane) passes a clock edge in the idle window, and no memory is clocked, so every lane flop and every flop behind a unit gate is stopped. Of the register port's 217, the 32 flops of ``reg_rdata`` take a synchronous reset from the synchronized ``reg_rst_n`` and are behind no clock gate, and ``core_ready`` is new in release 1.7. Release 1.6's dump counted 181 in ``u_regport`` and 232 in all; the 36 more were not traced flop by flop, since that dump is not in this build.
 
-``make target-gating`` (``scripts/target_clock_gating.py``) on the routed databases of release 1.6, in its ``make signoff`` run, finds the clock-gated share of flops:
+``make target-gating`` (``scripts/target_clock_gating.py``) on the routed databases of release 1.7, in its target scripts, finds the clock-gated share of flops:
 
 =====================  =========================  ======  ========
 Level                  Flops behind a clock gate  Share   Limit
 =====================  =========================  ======  ========
 lane                   2,854 of 3,154             90.5%   85%
-top                    7,316 of 7,548             96.9%   85%
-engine                 19,932 of 20,164           98.8%   85%
+top                    7,282 of 7,550             96.5%   85%
+engine                 19,898 of 20,166           98.7%   85%
 =====================  =========================  ======  ========
 
-The engine counts every lane flop as gated, because each lane's ``clk`` pin is driven by its root gate. The top's 232 ungated flops are as many as the flops clocked in idle. Release 1.5 had one gated flop fewer at the top, with the same shares.
+The engine counts every lane flop as gated, because each lane's ``clk`` pin is driven by its root gate. The top's 268 ungated flops are as many as the flops clocked in idle. Release 1.6 had 7,316 of 7,548 top flops behind a gate (96.9%).
 
 Both scripts of this note were seen to fail. ``scripts/idle_clocked.py`` stops on a dump without the engine's scope and on a file that is not a dump. ``scripts/idle_power_corner.py`` stops when a SPEF file of the corner is missing, and it gives FAIL at 100.0% when the full-load dump is read as the idle one.

@@ -39,7 +39,7 @@ Open: DRC of the windows that no run drew; the cause of the top's `clk` timing m
 | Setup 35 ps, hold 8 ps uncertainty, 5% OCV | in every SDC | set | constraints/, read by both recorded sign-off runs |
 | SLVT share | at most 32% | lane 24.8%, top 10.4%, chip 20.2% (routed) | `scripts/target_slvt.py` at ae8d603 |
 | Clock-gated flops | at least 85% | lane 90.5%, top 96.5%, chip 98.7% (routed) | `scripts/target_clock_gating.py` at ae8d603 |
-| Idle over full-load power | at most 15% | 3.5% at TT: 3.271 mW idle, 92.428 mW at full load (routed netlists, sign-off SPEF); release 1.6 at SS: 8.8% (6.533 over 73.909 mW, `make idle-power-ss`, 9bba34e) | `scripts/target_idle_power.py` at ae8d603 |
+| Idle over full-load power | at most 15% | 3.5% at TT: 3.271 mW idle, 92.428 mW at full load (routed netlists, sign-off SPEF); 8.8% at SS: 6.965 over 78.948 mW (`make idle-power-ss` on the same dumps) | `scripts/target_idle_power.py` at ae8d603, `scripts/idle_power_corner.py` at dd555f5 on the same build |
 | Skew in the core domain, flat | 100 ps | spread of `clk` arrival over every register and memory clock pin, flat: 96.2 ps at SS, 85.2 at TT, 78.0 at FF; top port-register skew 49.2, 49.2 and 49.1 ps at SS, TT and FF (limit 62.5), lane 29.2 ps | `make target-flat-timing` and the recorded sign-off runs (top ae8d603, lane ccfddb0) |
 | Static IR drop, lane plus top | 2.5% per rail (0.8% + 1.7%) | VDD 0.587% + 1.480% = 2.066%, VSS 0.733% + 1.609% = 2.342% | `scripts/target_ir_drop.py` on the recorded sign-off runs (top ae8d603, lane ccfddb0) |
 | Channels between lanes | at most 12 um | 11.88 um | `scripts/target_floorplan_top.py` at ae8d603 |
