@@ -43,7 +43,7 @@ The target stops with a list when any of these files is missing. It also stops w
 
 Each timing model is written from an SDC without ``set_driving_cell``, in a session that loads one corner only. With several corners loaded, the fast model takes the slow clock-to-output delays, which hides hold misses at the level above. The SRAM models are typical only, so every timing figure that rests on a macro is an estimate.
 
-``make handoff`` was first run at commit d4e7507 and wrote 24 files and the manifest. On the release build it stopped, because it took the top's GDS as the base variant's while sign-off had judged the ECO's; the script now takes the variant from the results folder, and on the release build of d902eda it wrote 24 files and the manifest (top verdict OPEN), as it did on release 1.1's build of c53b1df (top verdict FAIL, from the run that still listed two pending rows with no miss under them). It was seen to fail on three bad inputs:
+``make handoff`` was first run at commit d4e7507 and wrote 24 files and the manifest. On the release build it stopped, because it took the top's GDS as the base variant's while sign-off had judged the ECO's; the script now takes the variant from the results folder, and on the release build of d902eda it wrote 24 files and the manifest (top verdict OPEN), as it did on release 1.1's build of c53b1df (top verdict FAIL, from the run that still listed two pending rows with no miss under them). On release 1.7's build, at commit 1f8c38c, it wrote 24 files and the manifest with both verdicts PASS, the top's views from the third ECO round's results. It was seen to fail on three bad inputs:
 
 =========================================================  ==============================================================
 Bad input                                                  Result
@@ -56,7 +56,7 @@ slow Liberty file
 
 Two weaknesses of the present views must be known at the chip level:
 
-- The sign-off runs extract one set of parasitics, so the three SPEF files of each level are identical (lane sha256 ``8d20779b``, top ``28ff9650``). Wire resistance and capacitance are not scaled by corner.
+- The sign-off runs extract one set of parasitics, so the three SPEF files of each level are identical (release 1.7: lane sha256 ``ad973e56``, top ``dbb04e77``). Wire resistance and capacitance are not scaled by corner.
 - The top's LEF gives its VDD and VSS pins only as 0.04 um strips where the M9 straps meet the north and south edges. The bumps must be joined to the straps at the positions given under Power, which are in the GDS but not in the LEF's pin shapes.
 
 Floorplan and pins
