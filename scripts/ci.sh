@@ -9,14 +9,15 @@ failures=()
 step() {
   local name=$1
   shift
+  local start=$SECONDS
   echo "ci: $name: $*"
   if "$@"; then
     passed=$((passed + 1))
-    echo "ci: $name passed"
+    echo "ci: $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "ci: $name FAILED"
+    echo "ci: $name FAILED in $((SECONDS - start)) s"
   fi
 }
 
