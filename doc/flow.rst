@@ -218,6 +218,8 @@ Hand-off views
 
 ``make lane-views`` writes the views of the routed lane into ``build/lane/views``. The Liberty views are written by ``flow/scripts/write_views.tcl``, one corner in each OpenROAD session, from the flow's SDC without its driving cells (``spmv_lane.views.sdc``). With several corners loaded, the fast view took the slow corner's clock-to-output. A driving cell on the clock port is counted into every arc of the model. The flow's SDC leaves ``scan_en`` free, so the views hold the arcs of both modes.
 
+The script then writes each clock port's ``min_clock_tree_path`` and ``max_clock_tree_path`` again from ``report_clock_latency -include_internal_latency``, with the derates taken out as in the model's other figures. ``write_timing_model`` picks the earliest and latest sink with a hard block's internal clock latency counted, but writes only the arrival at that block's clock pin. The lane holds no such block, and its models keep their figures (none differs by 0.01 ps or more, on release 1.7's lane at commit 81a2a0e). At the top the latest ``clk`` sink is inside a lane, and the maximum at SS rises from 559.3 ps, the arrival at lane 2's ``clk`` pin, to 839.0 ps. The script stops when the report gives no rise and fall latency for a clock or the model has no clock tree path under the clock's pin. It stopped on a copy of the lane's SDC with a clock added on the data port ``ent_valid``.
+
 ================================  ==============================================================
 File                              Content
 ================================  ==============================================================

@@ -119,7 +119,7 @@ The first round levels the sinks before it routes again, and its routing moves t
 Functional ECO
 --------------
 
-A change of function after sign-off can be made on the routed top without moving a placed cell. Release 1.6 adds ``ERROR.NONFINITE`` this way (``eco/nonfinite/rtl.patch``) to release 1.5's routed top. Release 1.7 holds that change in ``rtl/`` and builds the top from it, so its sign-off, views and target scripts read the variant ``eco``. The ECO's files stay in the tree outside the build, since the Makefile no longer includes ``flow/top/func.mk``, and they run as they stand at commit 9bba34e. There ``rtl/`` stays release 1.5's, so that ``make top-eco`` rebuilds its final database, and the change is a patch that ``make eco-rtl`` applies to a copy in ``build/eco/rtl``, which the bench, both sign-off configurations and the ECO's synthesis read. The steps at that commit are:
+A change of function after sign-off can be made on the routed top without moving a placed cell. Release 1.6 adds ``ERROR.NONFINITE`` this way (``eco/nonfinite/rtl.patch``) to release 1.5's routed top. Release 1.7 holds that change in ``rtl/`` and builds the top from it, and its sign-off, views and target scripts read the variant ``skew``. The ECO's files stay in the tree outside the build, since the Makefile no longer includes ``flow/top/func.mk``, and they run as they stand at commit 9bba34e. There ``rtl/`` stays release 1.5's, so that ``make top-eco`` rebuilds its final database, and the change is a patch that ``make eco-rtl`` applies to a copy in ``build/eco/rtl``, which the bench, both sign-off configurations and the ECO's synthesis read. The steps at that commit are:
 
 1. ``make top-func-synth`` synthesises the patched RTL with the flow's own script, settings and lane views (variant ``func1``). Its netlist is the one that sign-off's equivalence check compares with.
 2. The patch (``flow/top/eco_patch.py``). Both synthesised netlists are flattened by Yosys against the cells' Liberty, and the start database's cell names are listed. Every register and macro of the new netlist is matched with the old one by name (clock gates, which synthesis names by number, are followed as part of each register's clock) and its next state is simulated in both, over 4,096 random patterns of the registers' outputs and the ports, a quarter of them biased towards ones and a quarter towards zeros so that wide AND terms such as an exponent of all ones are exercised. A register with a different next state, or one that is new, is part of the patch with its data cone, copied from the new netlist back to registers, ports and gates that already compute the same logic in the start database (matched by structure, buffers aside). A change of a clock, a clock enable, a set or reset, a macro input or an output port stops the script, since the patch does not handle it. The script writes ``build/top/func_patch/patch.tcl``. For release 1.6 it finds one new register (``u_collect/u_output/nonfinite_sent``) and one changed register (``u_regport/u_core/error_flags[3]``); ``read_data[3]`` already read ``error_flags[3]`` at address 0x08, so its next state does not change.

@@ -129,17 +129,17 @@ Clocks
 
 ``clk`` (1.25 ns) and ``reg_clk`` (10 ns) are asynchronous, and the engine's only paths between them are the register port's synchronized handshake and the core reset's synchronizer into the ``reg_clk`` domain. The clock root and the root gates of the lanes and top units stand at ``clk`` on the east edge. The top's tree drives each lane's ``clk`` pin from its root gate, and the lane's own tree carries it on to the lane's flops.
 
-The insertion delays below are rising-edge figures in ps. The minimum and maximum are the clock tree paths of the timing models that ``make handoff`` delivers. The mean is the sign-off run's mean clock arrival at the level's port registers, from which its port budgets count. It is taken with the sign-off run's parasitics and derates, so it can lie above the model's maximum, as for ``reg_clk`` at SS. The figures are release 1.7's: the views of its run of ``make signoff`` and the recorded sign-off runs of both levels (*Release 1.7*).
+The insertion delays below are rising-edge figures in ps. The minimum and maximum are the clock tree paths of the timing models that ``make handoff`` delivers. The mean is the sign-off run's mean clock arrival at the level's port registers, from which its port budgets count. It is taken with the sign-off run's parasitics and derates, so it can lie above the model's maximum, as for ``reg_clk`` at SS. The figures are release 1.7's: the lane's views of its run of ``make signoff``, the top's views written again at commit 81a2a0e from the same final top, and the recorded sign-off runs of both levels (*Release 1.7*).
 
 ======  =============================  =============================  ================================
 Corner  Lane ``clk``: min, max, mean   Top ``clk``: min, max, mean    Top ``reg_clk``: min, max, mean
 ======  =============================  =============================  ================================
-SS      207.4, 279.7, 256.1            725.3, 559.3, 769.3            114.2, 142.3, 145.7
-TT      155.9, 210.6, 187.8            528.6, 415.3, 563.5            85.6, 105.1, 105.3
-FF      126.8, 172.2, 149.7            419.4, 334.2, 448.7            69.4, 84.2, 83.2
+SS      207.4, 279.7, 256.1            725.3, 839.0, 769.3            114.2, 142.3, 145.7
+TT      155.9, 210.6, 187.8            528.6, 625.9, 563.5            85.6, 105.1, 105.3
+FF      126.8, 172.2, 149.7            419.4, 506.3, 448.7            69.4, 84.2, 83.2
 ======  =============================  =============================  ================================
 
-The top's ``clk`` model gives a maximum below its minimum at every corner, and a maximum below the earliest sink arrival that flat timing reads (760.2, 551.9 and 436.4 ps at SS, TT and FF, ``make target-flat-timing``). Each model is written by OpenROAD's ``write_timing_model`` in a session of its own with one corner loaded. The cause was not found, so the top's ``clk`` minimum and maximum are not to be used, and the chip reads the mean and the flat spread (760.2 to 856.4 ps at SS, 551.9 to 637.0 at TT, 436.4 to 514.4 at FF) instead.
+The top's latest ``clk`` sinks are inside the lanes, so its maximum holds the lane's own tree: the arrival at a lane's ``clk`` pin plus the lane model's maximum clock tree path (at SS 559.3 ps to lane 2's pin and 279.7 ps inside it). OpenROAD's ``write_timing_model`` finds that sink but writes the arrival at the lane's pin alone, which gave a maximum below the minimum, so ``flow/scripts/write_views.tcl`` writes each clock port's clock tree paths again from ``report_clock_latency`` with the internal latency (*Roding-SpMV lane implementation flow*, section Hand-off views). The model's figures carry no derate. Flat timing, with the sign-off derates, reads a spread of 760.2 to 856.4 ps at SS, 551.9 to 637.0 at TT and 436.4 to 514.4 at FF over every sink (``make target-flat-timing``).
 
 The chip's registers that drive or sample the engine's ports must be balanced against the top's mean arrival, because the port budgets below start there. The spread of clock arrival over every register and memory clock pin of the engine, lanes included, is what the specification's skew limit of 100 ps across the hierarchy addresses; flat timing reads it in section Figures to hold at the chip.
 

@@ -194,4 +194,4 @@ lines, branches, mutants           99.2%, 99.2%, 17 of 20       99.6%, 99.4%, 18
 
 Target scripts on the final layouts (``make -k targets`` split in two runs in the same build): SLVT 24.8% lane, 10.4% top, 20.2% chip; clock gating 90.5%, 96.5% and 98.7%; IR sums 2.066% on VDD and 2.342% on VSS; scan flush of 40 chains of 78 to 1,065 flops (20,147 in all) with the 19 listed flops off the chains; floorplan and no 256x128 pass; idle power 3.271 mW against 92.428 mW at full load, 3.5% at TT (limit 15%); flat timing as in the table of the third round. ``make idle-power-ss`` and ``make idle-clocked``, run afterwards at commit dd555f5 (whose build inputs are those of ae8d603) in the same build folder, read 6.965 mW idle against 78.948 mW at full load at SS, 8.8% (limit 15%), and 268 of 20,166 flops clocked in the idle window, with none of the 336 clock gates and no memory clocked.
 
-The top's ``clk`` timing models of the final views give a maximum clock tree path below the minimum at every corner (SS 725.3 against 559.3 ps), where release 1.6's did at TT and FF only. The cause is not found; the integration notes give the sign-off mean and the flat spread instead.
+The top's ``clk`` timing models of the final views, as ``make signoff`` wrote them, gave a maximum clock tree path below the minimum at every corner (SS 725.3 against 559.3 ps), as release 1.6's did at TT and FF. ``write_timing_model`` wrote the arrival at lane 2's ``clk`` pin without the lane's own tree. At commit 81a2a0e ``flow/scripts/write_views.tcl`` writes the clock tree paths again with the lanes' internal latency. ``make top-views`` in the same build then gave a ``clk`` maximum of 839.0, 625.9 and 506.3 ps at SS, TT and FF, against minima of 725.3, 528.6 and 419.4 ps. The lane's views and every other figure of the top's views did not change, and ``make handoff`` wrote 24 files with both verdicts PASS.
