@@ -22,7 +22,7 @@ Release 1.6 (commit 9bba34e, runs/release-1.6.rst) was signed off before it, wit
 
 The sustained workload keeps the lanes near full load, so the top draws 336.8 mW against release 1.6's 269.9 mW, and the top's grid was strengthened: the first ECO round adds M9 straps beside each bump group and at the die's edges, and M7 straps over the lanes and memories between the signal wires (`flow/top/grid_eco.tcl`), which took the top's drop from 1.907% to 1.609% on VSS and from 1.811% to 1.480% on VDD. A third round (`flow/top/skew_eco.tcl`) swaps 40 clock leaf buffers a flavour slower, since the first round's routing had moved the earliest top sinks and left a flat `clk` sink skew of 102.3 ps at SS against 100 ps; it reads 96.2 ps after the round. Two weaknesses are known and listed in the release record: `grid_eco.tcl` can extend a new M7 piece up to 0.71 um past the stretch it was cut to (one piece met a signal wire of the base's routing, which the first round's routing then went round), and the top's `clk` timing models, as `make signoff` wrote them, gave a maximum insertion delay below their minimum at every corner, since `write_timing_model` left the lanes' own trees out of the maximum; the view writer now adds them (839.0 against 725.3 ps at SS, views written again at 81a2a0e, doc/integration.rst, section Clocks).
 
-Open: DRC of the windows that no run drew; the fix of `grid_eco.tcl`'s piece ends, which routes the top again; CI's time, 29.6 minutes on an idle machine at 5708d32 against an aim of 20. signoff/pending and tb/pending are empty and removed.
+Open: DRC of the windows that no run drew; the fix of `grid_eco.tcl`'s piece ends, which routes the top again. signoff/pending and tb/pending are empty and removed.
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 
 ## Building and testing
 
-The test command is `make ci`, which CI runs through `.ci/run`. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the model's own tests, the gather-latency and four-state tests, the reset-cone check of the `reg_clk` flops and the list of flops left out of scan (`scripts/check_reset_cone.py`, `scripts/check_unscanned.py`), the lane's flow through global placement with its placement and floorplan checks, and `signoff run --early` on both levels.
+The test command is `make ci`, which CI runs through `.ci/run`. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the model's own tests, the gather-latency and four-state tests, the reset-cone check of the `reg_clk` flops and the list of flops left out of scan (`scripts/check_reset_cone.py`, `scripts/check_unscanned.py`), the lane's flow through global placement with its placement and floorplan checks, and `signoff run --early` on both levels. The lane's placement, the early checks and the top's synthesis run as one chain beside the function checks, and from a clean clone with an empty HOME CI took 19.9 minutes at d29d47e (24.4 minutes at 4eb5fc7 with every step in turn), the chain being the longer part (lane placement 694 s, top synthesis 354 s).
 
 | Target | Does |
 |---|---|
