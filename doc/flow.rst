@@ -239,25 +239,24 @@ Sign-off
 
 ``make lane-signoff`` runs ``signoff`` on ``signoff/spmv_lane.toml`` into ``build/signoff/spmv_lane``, with ``[power]`` feeding the lane at the 221 crossings of each rail given under Power grid. The lane is tested where it stands, by the top's bench, as ``u_lane0`` to ``u_lane3``.
 
-The lane's sign-off run of release 1.5 (commit 11cf6dd, whose lane inputs are those of releases 1.2 to 1.4 and of release 1.6) reads as follows; release 1.6's run from an empty build folder gave the same figures, with 28 checks passed, the lock check among them (*Release 1.6*):
+The lane's recorded sign-off run of release 1.7 (commit ccfddb0, *Release 1.7*) reads as follows:
 
 ===============================  ==================================================
 Item                             Result
 ===============================  ==================================================
-setup WNS, func, SS / TT / FF    +157.5 / +453.0 / +599.4 ps
-hold WNS, func, SS / TT / FF     +12.5 / +13.9 / +0.7 ps
-setup WNS, shift, SS             +4,760.7 ps
-hold WNS, shift, FF              +0.7 ps
-TNS                              0 in both modes and at every corner
-port skew, clock slew            30.9 ps, 37.8 ps
-static IR drop                   0.605% VSS, 0.406% VDD
+setup WNS, func, SS / TT / FF    +99.8 / +396.0 / +553.3 ps
+hold WNS, func, SS / TT / FF     +18.3 / +13.3 / +6.5 ps
+setup WNS, shift, SS             +4,771.0 ps
+hold WNS, shift, FF              +6.5 ps
+port skew, clock slew            29.1 ps, 34.4 ps
+static IR drop                   0.733% VSS, 0.587% VDD
 DRC                              no marker beyond stock rules in 36 of 150 windows
 routing, LVS                     clean
-power, sustained workload        49.0 mW, 43.4 mW of it in the memories
-verdict                          SIGNOFF PASS, 27 checks passed
+power, sustained workload        59.2 mW, 47.8 mW of it in the memories
+verdict                          SIGNOFF PASS, 28 checks passed
 ===============================  ==================================================
 
-The DRC check runs the deck's 258 rules on a drawn share of the die's 10 um windows and does not judge the markers of the 15 rules that stock blocks also break (22,394 in the windows drawn). The other windows are not checked by the sign-off run. Seeds 1 to 29 on the same GDS bring the windows checked to 116 of the 150 and found no judged marker either (*DRC window coverage*).
+The DRC check runs the deck's 258 rules on a drawn share of the die's 10 um windows and does not judge the markers of the 16 rules that stock blocks also break (22,683 in the windows drawn). The other windows are not checked by the sign-off run. Further seeds on the same GDS bring the windows checked to the figure given in *DRC window coverage*, with no judged marker.
 
 The memories' timing views are typical only, so every slack that touches them is an estimate. An earlier lane, built before the RTL freeze, read +241 ps of setup at SS and left ``rtl`` open, since synthesis dropped a constant bit of the multiplier's stage-5 carry-save row; the frozen RTL drops that bit itself (*RTL freeze*).
 

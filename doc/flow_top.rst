@@ -19,7 +19,6 @@ Target                  Steps                                                   
 ``make top-eco``        two ECO rounds: repairs routed again, then flavour swaps           ``eco/6_final.gds``
 ``make top-skew``       third ECO round: clock leaf buffers of early sinks a flavour       ``skew/6_final.gds``
                         slower
-``make top-eco-func``   the functional ECO of release 1.6 on release 1.5's final top       ``func/6_final.gds``
 ``make top-signoff``    the ``signoff`` command on ``signoff/spmv_top.toml``               ``build/signoff/spmv_top``
 ======================  ================================================================  ========================
 
