@@ -129,7 +129,23 @@ The lane's synthesized netlist holds 32.3% SLVT, which placement brings down to 
 Runs on the routed databases
 ----------------------------
 
-``make -k targets`` on the routed lane and the top at commit f2b116f after its ECO, with both sign-off runs' reports and SPEF files:
+On release 1.7's final layouts (the lane of its recorded sign-off run at ccfddb0 and the top of its third ECO round at ae8d603), ``make -k targets`` gave the figures below, with both recorded sign-off runs' reports and SPEF files (*Release 1.7*). The SS idle figure is from ``make idle-power-ss`` at commit dd555f5 on the same build.
+
+=====================  ===================================================================  ==========================
+Script                 Figures                                                              Verdict
+=====================  ===================================================================  ==========================
+no 256x128             none in either netlist or database                                   pass
+SLVT share             lane 24.8%, top 10.4%, chip 20.2%                                    pass
+clock-gated flops      lane 90.5%, top 96.5%, chip 98.7%                                    pass
+floorplan of the top   die 216.00 x 432.00 um, channels 11.88 um, 858 pins on their edges   pass
+scan shift             lane 8 chains of 394 to 395, top 40 chains of 78 to 1,065            pass
+IR drop                VDD 2.066%, VSS 2.342% (lane plus top)                               pass
+flat timing            setup +5.6 ps at SS, hold +2.9 ps at FF, sink skew 96.2, 85.2 and    pass
+                       78.0 ps at SS, TT and FF
+idle power             3.271 mW idle, 92.428 mW at full load, 3.5% at TT, 8.8% at SS        pass
+=====================  ===================================================================  ==========================
+
+The first run on routed databases was ``make -k targets`` on the routed lane and the top at commit f2b116f after its ECO, with both sign-off runs' reports and SPEF files:
 
 =====================  ===================================================================  ==========================
 Script                 Figures                                                              Verdict
