@@ -1050,7 +1050,7 @@ def all_cases():
         bursts(),
         reset_core(),
         reset_case("reset_reg", 702, [(KEPT, True), (KEPT, False)]),
-        reset_case("reset_both", 703, [(FRESH, True), (CUT, False), (FRESH, True), (KEPT, True)]),
+        reset_case("reset_both", 703, [(FRESH, True), (CUT, False), (FRESH, True), (KEPT, True), (CUT, False), (FRESH, True)]),
         workload(),
         nonfinite(),
     ]

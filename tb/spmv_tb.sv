@@ -211,7 +211,9 @@ module spmv_tb;
       nz_mark_cycle <= -1;
       nz_pushed_back <= 1'b0;
       if (jump) head = nz_jump_to;
-      gap = -1;
+      // the first beat after a core reset skips its idle cycles, so that each stream
+      // offers a beat in the first cycle after the release
+      gap = 0;
     end else if (segment != nz_seen_segment) begin
       nz_seen_segment <= segment;
       nz_taken <= 0;
@@ -278,7 +280,7 @@ module spmv_tb;
       vec_seen_segment <= segment;
       vec_taken <= 0;
       if (jump) head = vec_jump_to;
-      gap = -1;
+      gap = 0;
     end else if (segment != vec_seen_segment) begin
       vec_seen_segment <= segment;
       vec_taken <= 0;
@@ -397,6 +399,51 @@ module spmv_tb;
     end
   end
 
+  // streams after a core reset
+
+  // edges count from the release of rst_n, which falls between clk edges, so the first
+  // rising edge after it is edge 1. A beat offered in the first cycle is seen at edge 2
+  // and must be taken by edge 16, the last within 16 cycles of the release.
+  localparam int RELEASE_SERVICE_EDGES = 16;
+  int service_edges = 0;
+  logic nz_waiting = 1'b0;
+  logic vec_waiting = 1'b0;
+  int core_releases = 0;
+  int nz_service_checks = 0;
+  int vec_service_checks = 0;
+  int latest_service_edge = 0;
+
+  always @(posedge clk) begin : service_watch
+    if (!rst_n) begin
+      service_edges = 0;
+      nz_waiting = 1'b0;
+      vec_waiting = 1'b0;
+    end else if (service_edges < RELEASE_SERVICE_EDGES) begin
+      service_edges++;
+      if (service_edges == 1) core_releases++;
+      if (service_edges == 2) begin
+        nz_waiting = s_nz_tvalid === 1'b1;
+        vec_waiting = s_vec_tvalid === 1'b1;
+        if (nz_waiting) nz_service_checks++;
+        if (vec_waiting) vec_service_checks++;
+      end
+      if (nz_waiting && s_nz_tvalid === 1'b1 && s_nz_tready === 1'b1) begin
+        nz_waiting = 1'b0;
+        if (service_edges > latest_service_edge) latest_service_edge = service_edges;
+      end
+      if (vec_waiting && s_vec_tvalid === 1'b1 && s_vec_tready === 1'b1) begin
+        vec_waiting = 1'b0;
+        if (service_edges > latest_service_edge) latest_service_edge = service_edges;
+      end
+      if (service_edges == RELEASE_SERVICE_EDGES && nz_waiting) begin
+        fail("the nonzero beat offered in the first cycle after rst_n is not taken by clk edge 16 after the release");
+      end
+      if (service_edges == RELEASE_SERVICE_EDGES && vec_waiting) begin
+        fail("the vector beat offered in the first cycle after rst_n is not taken by clk edge 16 after the release");
+      end
+    end
+  end
+
   // register port host
 
   logic reg_request = 1'b0;
@@ -414,14 +461,54 @@ module spmv_tb;
 
   always @(posedge reg_ack) ack_rise_time = $realtime;
 
-  // reg_clk edges from the release of rst_n to a rise of reg_ack
+  // requests at the release of rst_n
+
+  // a request counts when reg_rst_n is inactive at the first reg_clk edge after the
+  // release, the request is high at the second and reg_ack was low at the release. A
+  // request acknowledged at the first edge in reset keeps reg_ack high through the reset
+  // and does not count.
   localparam int RELEASE_ACK_EDGES = 8;
   int release_edges = 0;
-  int ack_release_edges = 0;
+  logic ack_at_release = 1'b0;
+  logic port_up_at_release = 1'b0;
+  logic request_held = 1'b0;
+  logic release_request = 1'b0;
+  int release_requests = 0;
+  int held_requests = 0;
+  int latest_ack_edge = 0;
 
-  always @(posedge rst_n) release_edges = 0;
-  always @(posedge reg_clk) release_edges++;
-  always @(posedge reg_ack) ack_release_edges = release_edges;
+  always @(posedge rst_n) begin
+    release_edges = 0;
+    ack_at_release = reg_ack === 1'b1;
+  end
+
+  always @(negedge rst_n) release_request = 1'b0;
+
+  always @(posedge reg_clk) begin : release_watch
+    release_edges++;
+    if (release_edges == 1) begin
+      port_up_at_release = reg_rst_n === 1'b1;
+      request_held = reg_req === 1'b1;
+    end
+    if (release_edges == 2 && rst_n && port_up_at_release && reg_req === 1'b1 && !ack_at_release) begin
+      release_request = 1'b1;
+      release_requests++;
+      if (request_held) held_requests++;
+    end
+  end
+
+  always @(posedge reg_ack) begin
+    if (release_request) begin
+      if (release_edges > RELEASE_ACK_EDGES && request_held) begin
+        fail($sformatf("a request held through rst_n was acknowledged %0d reg_clk edges after the release", release_edges));
+      end
+      if (release_edges > RELEASE_ACK_EDGES && !request_held) begin
+        fail($sformatf("a request raised at the release of rst_n was acknowledged %0d reg_clk edges after it", release_edges));
+      end
+      if (release_edges > latest_ack_edge) latest_ack_edge = release_edges;
+    end
+    release_request = 1'b0;
+  end
 
   // the reg_clk side sees rst_n one edge late, so an acknowledge that has already
   // crossed may still rise at the first reg_clk edge in reset, and never later
@@ -580,11 +667,12 @@ module spmv_tb;
     #0.1;
   endtask
 
-  // hold the asserted resets for core_cycles and port_cycles of their own clocks
-  task automatic release_resets(input int core_cycles, input int port_cycles);
+  // hold the asserted resets for core_cycles and port_cycles of their own clocks, or
+  // release rst_n together with reg_rst_n
+  task automatic release_resets(input int core_cycles, input int port_cycles, input logic together = 1'b0);
     fork
       if (core_cycles > 0) begin
-        #(core_cycles * period_ns);
+        #(together ? port_cycles * 10.0 : core_cycles * period_ns);
         rst_n = 1'b1;
       end
       if (port_cycles > 0) begin
@@ -595,7 +683,8 @@ module spmv_tb;
   endtask
 
   // the next segment's first beats come in the first cycle after the release, and so does a register request
-  task automatic resume(input logic core, input int core_cycles, input logic port, input int port_cycles, input int next);
+  task automatic resume(input logic core, input int core_cycles, input logic port, input int port_cycles, input int next,
+                        input logic together = 1'b0);
     if (core) begin
       jump = 1'b1;
       nz_jump_to = first_nz(next);
@@ -604,7 +693,7 @@ module spmv_tb;
       segment = next;
     end
     fork
-      release_resets(core ? core_cycles : 0, port ? port_cycles : 0);
+      release_resets(core ? core_cycles : 0, port ? port_cycles : 0, together);
       if (core) begin
         @(posedge rst_n);
         jump = 1'b0;
@@ -620,9 +709,6 @@ module spmv_tb;
         reg_link = 1'b1;
         if (core) begin
           register_write(ADDRESS_SCRATCH, SCRATCH_AFTER_RESET | next);
-          if (!port && ack_release_edges > RELEASE_ACK_EDGES) begin
-            fail($sformatf("the write after rst_n was acknowledged %0d reg_clk edges after the release", ack_release_edges));
-          end
         end else begin
           register_expect(ADDRESS_ID, ID_VALUE, "ID in the first cycle after reg_rst_n");
         end
@@ -663,13 +749,14 @@ module spmv_tb;
     wait_cycles($urandom_range(spread, 0));
   endtask
 
-  task automatic cut_segment(input int number, input int core_cycles, input logic port, input int percent);
+  task automatic cut_segment(input int number, input int core_cycles, input logic port, input int percent,
+                             input logic together = 1'b0);
     start_segment(number);
     wait_into_segment(number, percent, 200);
     assert_resets(1'b1, port);
     $display("segment %0d cut by %0s after %0d of %0d beats and %0d of %0d results", number, port ? "both resets" : "rst_n",
              nz_head - first_nz(number), nz_beats_of(number), res_head - first_res(number), first_res(number + 1) - first_res(number));
-    resume(1'b1, core_cycles, port, 4, number + 1);
+    resume(1'b1, core_cycles, port, 4, number + 1, together);
   endtask
 
   // rst_n a set number of cycles after the segment's last vector beat, which reaches the
@@ -1169,6 +1256,9 @@ module spmv_tb;
     check_registers(2);
     transfer_trials(1'b1, 1'b1);
     run_segment(3, 40000);
+    cut_segment(4, 16, 1'b1, 40, 1'b1);
+    finish_segment(5, 40000);
+    check_registers(5);
   endtask
 
   // resets in each cycle of a register write
@@ -1273,6 +1363,10 @@ module spmv_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(8);
+    $display("releases of rst_n: %0d, first-cycle beats taken by clk edge %0d at the latest (%0d nonzero, %0d vector)",
+             core_releases, latest_service_edge, nz_service_checks, vec_service_checks);
+    $display("requests at the release: %0d (%0d held through rst_n), acknowledged by reg_clk edge %0d at the latest",
+             release_requests, held_requests, latest_ack_edge);
     if (~scan_seen_high != '0 || ~scan_seen_low != '0) begin
       fail($sformatf("scan_in bits %010x never toggled", ~(scan_seen_high & scan_seen_low)));
     end else begin
