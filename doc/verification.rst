@@ -54,6 +54,10 @@ These checks apply in every run:
      - it rises without a request, falls while ``reg_req`` is high, rises at a ``reg_clk`` edge at which ``rst_n`` is low other than the first after the assertion, is high during ``reg_rst_n`` or is unknown
    * - register port service
      - no acknowledge, or no fall of the acknowledge, within 100 ``reg_clk`` cycles
+   * - streams after ``rst_n``
+     - a nonzero or vector beat offered from the first ``clk`` cycle after a release of ``rst_n`` is not taken by the 16th rising edge of ``clk`` after the release
+   * - register port after ``rst_n``
+     - a request at a release of ``rst_n`` is not acknowledged by the eighth rising edge of ``reg_clk`` after the release
    * - back-to-back accesses
      - a read returns other data than the last write or ``ID`` when each request rises on the first ``reg_clk`` edge that sees ``reg_ack`` low
    * - segment progress
@@ -68,6 +72,8 @@ These checks apply in every run:
      - the run is still going after 2 ms of simulated time
 
 A reset that is low from time zero makes no edge, so the outputs are checked from the third rising edge in that case. The registers are read 64 cycles after a segment ends, when the engine must be idle, so ``STATUS`` must read 0x10.
+
+Every release of ``rst_n`` in the bench falls between clock edges, and the edges after it are counted from the release, so the first rising edge after it is edge 1. A beat offered in the first ``clk`` cycle is first seen at edge 2, and edge 16 is the last within 16 cycles of the release. A request counts as one at the release when it is high in the first ``reg_clk`` cycle after the release, ``reg_rst_n`` is inactive at the first ``reg_clk`` edge and ``reg_ack`` is low at the release. This takes in a request raised in the first cycle and one held through the reset. A request that was acknowledged at the first ``reg_clk`` edge of the reset keeps ``reg_ack`` high through it and does not count. Each run prints how many beats and requests were checked and the latest edges at which they were taken.
 
 Runs
 ----
@@ -100,13 +106,13 @@ Each run is one entry of ``+test=NAME`` and ends with ``BENCH PASS`` or with ``B
      - 16 rows of four records and a row of 448 records, then 64 one-record rows and a row of 448 records, then rows 0 to 9 held behind a low ``m_res_tready`` while a row-index record of 1000 and a new row arrive, then 1,000 rows, each after a row-index record of three queue items, with ``m_res_tready`` held low for 4,000 cycles so that the result buffer, the partial buffers and the queue fill and the nonzero stream stops. Last, 600 beats mix row-index records of one to three queue items with rows of 1 to 9 records, so that the queue's write buffer takes every count of items per cycle, while ``m_res_tready`` is low for 300 cycles in every 500.
      - Throughput, result port held low, review findings 8, 15 and 16
    * - ``reset_core``
-     - ``rst_n`` alone at four points of mid-traffic, once for 40 cycles and three times for 16 cycles, the last two with no complete segment between them, then ``rst_n`` at 16 cycles in 54 places of a ``SCRATCH`` write. Then 48 segments of one vector window and a matrix of three rows, each cut by ``rst_n`` 0 to 47 cycles after its last vector beat, so that the resets meet the window handshake with ``win_swapped`` high and shares leaving the retire stages. Last, three trials assert ``rst_n`` 0.615, 0.3 and 1.2 ns after a ``clk`` edge while result beats leave with ``m_res_tready`` held high through the assertion. After every release but those of the ``SCRATCH`` trials, the next beat, vector beat and a register write come in the first cycle, and the write must be acknowledged by the eighth ``reg_clk`` edge after the release.
+     - ``rst_n`` alone at four points of mid-traffic, once for 40 cycles and three times for 16 cycles, the last two with no complete segment between them, then ``rst_n`` at 16 cycles in 54 places of a ``SCRATCH`` write. Then 48 segments of one vector window and a matrix of three rows, each cut by ``rst_n`` 0 to 47 cycles after its last vector beat, so that the resets meet the window handshake with ``win_swapped`` high and shares leaving the retire stages. Last, three trials assert ``rst_n`` 0.615, 0.3 and 1.2 ns after a ``clk`` edge while result beats leave with ``m_res_tready`` held high through the assertion. After every release but those of the ``SCRATCH`` trials, a vector beat and a register write come in the first cycle, and so does a nonzero beat except after the first 47 window trials, whose nonzero beats wait for the whole window. In 11 of the ``SCRATCH`` trials the write is not acknowledged before the reset and is held through it.
      - Resets, review findings 4, 5 and 18
    * - ``reset_reg``
      - ``reg_rst_n`` alone during a register read in mid-traffic, with a read in the first ``reg_clk`` cycle after it, then ``reg_rst_n`` at 4 cycles in 54 places of a ``SCRATCH`` write, then more traffic whose counters continue.
      - Resets, review finding 5
    * - ``reset_both``
-     - Both resets at their minimum lengths from a random start state, then together in mid-traffic, then together in 54 places of a ``SCRATCH`` write.
+     - Both resets at their minimum lengths from a random start state, then together in mid-traffic, then together in 54 places of a ``SCRATCH`` write. Last, both again in mid-traffic with ``rst_n`` held for 40 ns, as long as ``reg_rst_n``, so that the two are released at once. After every release but those of the ``SCRATCH`` trials, both streams offer a beat in the first cycle and a register write comes in the first ``reg_clk`` cycle after the later release.
      - Resets, review findings 4, 5 and 18
    * - ``workload``
      - 24 windows of 300 full beats, rows of 2 to 8 records, no row-index records, both streams started together with every vector window offered at once and ``m_res_tready`` high, then an idle phase with the streams stalled and the clocks running, then 12 windows of 262 full beats with rows of 4 to 8 records, the least length that the interface rates for one beat per cycle.
@@ -127,7 +133,7 @@ Figures
 Segments cut by a reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The results of traffic that a core reset cuts are not all defined. Every beat that leaves before the reset is still checked in order against the model, so the output must be an exact prefix of the expected results. The sources then drop the rest of that segment, and the next segment starts from the first cycle after the release and is checked exactly, registers included. Its ``SCRATCH`` must hold the value written in that first cycle.
+The results of traffic that a core reset cuts are not all defined. Every beat that leaves before the reset is still checked in order against the model, so the output must be an exact prefix of the expected results. The sources then drop the rest of that segment, and the next segment starts from the first cycle after the release and is checked exactly, registers included. Its ``SCRATCH`` must hold the value written in that first cycle. The first beat of each stream skips its idle cycles, so that it is offered in the first cycle too.
 
 Errors against their clears
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,6 +172,25 @@ both                   zero
 =====================  ===========================================================================
 
 ``ID`` is read after each trial to show that no stale read data or late acknowledge is left.
+
+Service after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit f93bd67 every beat offered in the first cycle after a release of ``rst_n`` is taken by edge 4, and every request at the release is acknowledged by the eighth ``reg_clk`` edge, the held ones included, so the register port's bound has no margin. Run ``reset_core`` checks 8 nonzero beats, 55 vector beats and 66 requests, 11 of them held through the reset, and run ``reset_both`` checks 3 nonzero beats, 3 vector beats and the write after its last release.
+
+The faults below are patches in ``tests/cases/bench``, each applied with ``patch -p1`` inside a copy of ``rtl/``. The bench was run on each copy at commit f93bd67 with ``signoff run CONFIG --only design,bench -j 3``, where ``CONFIG`` is a copy of ``signoff/spmv_top.toml`` that names a copy of ``designs/spmv_top.json`` reading the patched files. Every other run passes.
+
+===========================  ===========================================================  ===================================================================
+Patch                        Change                                                       Runs that fail, with the message
+===========================  ===========================================================  ===================================================================
+``nz_ready_late.patch``      ``s_nz_tready`` low for 14 more cycles after the reset       ``reset_core`` and ``reset_both``: the nonzero beat offered in the first cycle after rst_n is not taken by clk edge 16 after the release
+``vec_ready_late.patch``     ``s_vec_tready`` low for 14 more cycles after the reset      ``window``, ``reset_core`` and ``reset_both``: the vector beat offered in the first cycle after rst_n is not taken by clk edge 16 after the release
+``core_ready_stage.patch``   a second ``reg_clk`` stage before ``core_ready``              ``reset_core`` at its first cut and ``reset_both`` at its last: a request raised at the release of rst_n was acknowledged 9 reg_clk edges after it
+``held_request_late.patch``  a request that is high when the core reset reaches the       ``reset_core`` in the ``SCRATCH`` trials: a request held through rst_n was acknowledged 9 reg_clk edges after the release
+                             register port starts one edge later after the release
+===========================  ===========================================================  ===================================================================
+
+With 13 cycles in place of 14 in ``nz_ready_late.patch`` the nonzero beats are taken at edge 16 and all twelve runs pass, so the check allows edge 16 and fails at edge 17.
 
 Scan ports in functional runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,13 +253,14 @@ Not covered
 - The lower bound of ``NNZ_COUNT`` during a read counts only the records of rows already returned, so a read that is low by fewer records than the rows in flight hold passes. The reads of ``WINDOW_COUNT`` straddle a swap only while the swap comes seven cycles after the last vector beat.
 - The reads while rows stream are not run in a run with a core reset.
 - A vector window of more than 256 beats without ``s_vec_tlast`` is checked only under the reading given in Reference model.
-- The interface leaves the register port's access latency free except after a release of ``rst_n``. The bench checks that bound only in run ``reset_core``, for the write in the first cycle after a release of ``rst_n`` alone, and not after both resets together or for a request held through the reset. Other accesses are held only to the register port's service limit in the checks above. The return of the streams to service within 16 ``clk`` cycles of the release of ``rst_n`` is not checked.
+- The interface leaves the register port's access latency free except after a release of ``rst_n``. At their minimum lengths ``reg_rst_n`` is released 20 ns after ``rst_n``, so no request can be presented at the release of ``rst_n``, and after both resets the bound is checked only at the last release of run ``reset_both``, where the two are released at once. Other accesses are held only to the register port's service limit in the checks above.
+- The return of the streams to service after ``rst_n`` is checked only where a beat is offered in the first cycle. No beat is offered after the 108 releases of the ``SCRATCH`` trials in runs ``reset_core`` and ``reset_both``, nor after the release at power-on in every run but ``reset_both``. After 47 of the 48 window trials of ``reset_core``, and after the resets before the case ``window_burst`` in run ``window``, only the vector stream is checked, since the nonzero beats wait for the whole window.
 - Scan shift is covered by the project's scan shift simulation. The bench only shows that ``scan_in`` does not reach the results while ``scan_en`` is low, and it does not look at ``scan_out``, whose value in the functional mode the interface does not give.
 
 Mutants
 -------
 
-The mutant and coverage figures of release 1.7 come from two runs of ``signoff``. The lane's are from its recorded sign-off run (*Release 1.7*, section The run from an empty build folder), which read the present RTL and bench. The top's are from the CI step ``top-function`` at commit eb169e5 (``signoff run signoff/spmv_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-function``, *Release 1.7*, section Function checks). Its RTL is release 1.7's, and its bench lacks only the bound of eight ``reg_clk`` edges on the write after a release of ``rst_n``. All twelve runs pass in both. The limits are 85% of all mutants and 70% of the control mutants.
+The mutant and coverage figures of release 1.7 come from two runs of ``signoff``. The lane's are from its recorded sign-off run (*Release 1.7*, section The run from an empty build folder), which read the present RTL and bench. The top's are from the CI step ``top-function`` at commit eb169e5 (``signoff run signoff/spmv_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-function``, *Release 1.7*, section Function checks). Its RTL is release 1.7's, and its bench lacks only the bound of eight ``reg_clk`` edges on the write after a release of ``rst_n``. All twelve runs pass in both. With the checks of section Service after a core reset, ``signoff run signoff/spmv_top.toml --only lock,design,bench,mutants,coverage -j 3`` and the same for ``spmv_lane`` at commit f93bd67 give the same figures and survivors (14.0 and 6.2 minutes on three cores). The limits are 85% of all mutants and 70% of the control mutants.
 
 =====  ============  ===============  ========================  ====================  ===================
 Level  All mutants   Control mutants  Lines                     Branches              Run
