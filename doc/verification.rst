@@ -176,7 +176,7 @@ both                   zero
 Service after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the RTL of commit f93bd67 every beat offered in the first cycle after a release of ``rst_n`` is taken by edge 4, and every request at the release is acknowledged by the eighth ``reg_clk`` edge, the held ones included, so the register port's bound has no margin. Run ``reset_core`` checks 8 nonzero beats, 55 vector beats and 66 requests, 11 of them held through the reset, and run ``reset_both`` checks 3 nonzero beats, 3 vector beats and the write after its last release.
+On the RTL of commit f93bd67 every beat offered in the first cycle after a release of ``rst_n`` is taken by edge 4, and every request at the release is acknowledged by the eighth ``reg_clk`` edge, the held ones included, so the register port's bound has no margin. Run ``reset_core`` checks 8 nonzero beats, 55 vector beats and 66 requests, 11 of them held through the reset, and run ``reset_both`` checks 3 nonzero beats, 3 vector beats and the write after its last release. The top's synthesized and final netlists give the same counts and latest edges.
 
 The faults below are patches in ``tests/cases/bench``, each applied with ``patch -p1`` inside a copy of ``rtl/``. The bench was run on each copy at commit f93bd67 with ``signoff run CONFIG --only design,bench -j 3``, where ``CONFIG`` is a copy of ``signoff/spmv_top.toml`` that names a copy of ``designs/spmv_top.json`` reading the patched files. Every other run passes.
 
@@ -212,7 +212,7 @@ lane, ``shift``      1 by case analysis                            5,000 ps maxi
 
 The multicycles of the top's flow constraints serve placement and repair only. Sign-off reads the ``func`` and ``shift`` files of each level alone, so in the shift mode it times every path from ``scan_in``, to ``scan_out`` and from ``scan_en`` at the 10 ns shift period without an exception. In the functional mode the top's false paths stand in for the case analysis on ``scan_en``, which does not reach through the lanes' timing views. They are safe only while no flop takes its scan input with ``scan_en`` low, and the random ``scan_in`` of every run is the test of that.
 
-The check was seen to fail on a planted fault. A copy of ``spmv_lane.sv`` in which bit 0 of ``ent_value`` is XORed with the lane's ``scan_in[5]`` while ``scan_en`` is low fails the ``directed`` run at segment 0, result beat 6 (value ``3ff8000000000001`` against ``3ff8000000000000``). A copy of the bench that holds ``scan_in`` at zero fails with ``scan_in bits ffffffffff never toggled``, and one that raises ``scan_en`` fails with ``scan_en is not low in a functional run``. In the lane's recorded sign-off run of release 1.7 (*Release 1.7*) the gate-level check (``signoff`` gatesim) passes all twelve runs on the lane's synthesized and final netlists, each from four start states. The top's gate-level runs of release 1.7 are not recorded yet.
+The check was seen to fail on a planted fault. A copy of ``spmv_lane.sv`` in which bit 0 of ``ent_value`` is XORed with the lane's ``scan_in[5]`` while ``scan_en`` is low fails the ``directed`` run at segment 0, result beat 6 (value ``3ff8000000000001`` against ``3ff8000000000000``). A copy of the bench that holds ``scan_in`` at zero fails with ``scan_in bits ffffffffff never toggled``, and one that raises ``scan_en`` fails with ``scan_en is not low in a functional run``. In the lane's recorded sign-off run of release 1.7 (*Release 1.7*) the gate-level check (``signoff`` gatesim) passes all twelve runs on the lane's synthesized and final netlists, each from four start states. With the bench of commit f93bd67, ``signoff run signoff/spmv_top.toml --only gatesim -j 3`` passes all twelve runs on the top's synthesized and final netlists of release 1.7, each from four start states, in 7.0 minutes.
 
 Project tests
 -------------
