@@ -115,9 +115,30 @@ Seed    Windows  New  Together  Stock markers
 11      36       0    101       23,049 in 14 rules
 12      36       2    103       23,293 in 16 rules
 13      36       0    103       22,460 in 15 rules
+14      36       0    103       22,798 in 16 rules
+15      36       2    105       22,836 in 14 rules
+16      36       0    105       22,553 in 14 rules
+17      36       0    105       23,067 in 15 rules
+18      36       1    106       22,736 in 14 rules
+19      36       0    106       22,723 in 16 rules
+20      36       1    107       22,168 in 14 rules
+21      36       1    108       23,506 in 13 rules
 ======  =======  ===  ========  =====================
 
-Seed 0 is the recorded sign-off run. The windows were counted with ``scripts/probes/drc_windows.py`` on the fourteen ``drc`` folders in this order. Together they checked 103 of the 150 windows of release 1.7's lane, 68.7%, and seeds 10, 11 and 13 drew no new window. The other 47 are not checked on this GDS.
+Seed 0 is the recorded sign-off run. Seeds 14 to 21 ran later in a clone of main at commit d29d47e, with ``build/`` linked to the same build folder, one after another on three cores beside the top's seeds (14 to 20 minutes a seed), and every ``report.json`` names the same lane GDS. The windows were counted with ``scripts/probes/drc_windows.py`` on the 22 ``drc`` folders in this order. Together they checked 108 of the 150 windows of release 1.7's lane, 72.0%, and no run found a judged marker. Seeds 10, 11, 13, 14, 16, 17 and 19 drew no new window. The other 42 are not checked on this GDS:
+
+::
+
+    row 9   ....#..#######.
+    row 8   #.#...########.
+    row 7   .##...########.
+    row 6   ..#.###########
+    row 5   #############.#
+    row 4   .#############.
+    row 3   ..#..#########.
+    row 2   ..#..##########
+    row 1   ..############.
+    row 0   .#...######.#..
 
 Top
 ---
@@ -201,3 +222,67 @@ The release run and seeds 1 to 6 together checked 448 of the top's 968 windows, 
     row 0   ###..#########........
 
 The draw favours the top's own signal wire, which over the lanes is mostly the M7 crossings. Of the 570 windows whose centre lies over a lane, 202 were checked, and of the 398 others, 246. The 520 windows that no run checked are not checked at the top, and their DRC is unknown; inside a lane's outline the lane's own layout is checked by the lane's runs above, but the top's wires over the lanes and the lane's edges against the top's cells are not.
+
+Release 1.7's top GDS
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7's top GDS (sha256 ``24a46bc1...``, the third ECO round's ``skew/6_final.gds``) is new. Its recorded sign-off run and its ``--release`` run drew the default seed's windows. Seeds 1 and 2 then ran in that run's clone at commit d29d47e, with ``build/`` linked to the same build folder, each on four cores beside the other and beside the lane's seeds and CI, and every ``report.json`` names the same top and lane GDS::
+
+    signoff run signoff/spmv_top.toml --only drc --seed N -j 4 --out build/signoff/top-drc-seed-N
+
+======  ========  =======  ===  ==========  =============  ======
+Seed    Minutes   Windows  New  Together    Stock markers  Judged
+======  ========  =======  ===  ==========  =============  ======
+none    51.2          194  194  194, 20.0%  294,082 (19)        0
+1       93.3          194   69  263, 27.2%  293,024 (19)        0
+2       93.3          194   58  321, 33.2%  297,284 (19)        0
+======  ========  =======  ===  ==========  =============  ======
+
+The minutes of the default seed are the drc check's own time inside the recorded sign-off run. The windows were counted with ``scripts/probes/drc_windows.py`` on the recorded run's, the ``--release`` run's (no new window) and the two seeds' ``drc`` folders, in 29 minutes. Together they checked 321 of the top's 968 windows, 33.2%, and no run found a judged marker. The other 647 are not checked on this GDS, and their DRC is unknown:
+
+::
+
+    row 43  ..#.........#......#..
+    row 42  .........#.....#......
+    row 41  ....#.##..............
+    row 40  ...#....#......#......
+    row 39  ..###.....#...#....#..
+    row 38  #.#.#.....#......##...
+    row 37  #.###..............#.#
+    row 36  ..###..........#.#....
+    row 35  #..##.#...#....#......
+    row 34  .#......#...#......##.
+    row 33  ..#.#.......##.....##.
+    row 32  #.#..#.#....#...#.###.
+    row 31  #.###.#......#.....###
+    row 30  .#.##.#...#......#.###
+    row 29  ##.###..#.#...#.#..###
+    row 28  ...###...#.........###
+    row 27  #.###.........#..####.
+    row 26  ####...##..#.#.....###
+    row 25  ....#.......#.....###.
+    row 24  .#.#.#..#.#.#....#####
+    row 23  .#...#............####
+    row 22  #.##.#.......#########
+    row 21  #####.##....#.########
+    row 20  #####........#.....###
+    row 19  .#####.#.#........####
+    row 18  .####..#........#..###
+    row 17  ..####.##.......##.##.
+    row 16  #.###.........#....##.
+    row 15  #.###..#.......##..##.
+    row 14  .####..##...##.....###
+    row 13  ..####.....#.....#.##.
+    row 12  ..###..........#..###.
+    row 11  #.###...##.#.########.
+    row 10  #.#.#........#.#####..
+    row 9   #.#.#.................
+    row 8   ...##.......#.....##..
+    row 7   #.###.#.#.............
+    row 6   ..#.##.....#.#.#......
+    row 5   #.#.#..#..............
+    row 4   .##.#..#.....#........
+    row 3   .#.........#...#......
+    row 2   ....##................
+    row 1   .........####.........
+    row 0   ##...#.#######........
