@@ -3,7 +3,7 @@ Roding-SpMV integration notes
 
 The engine is delivered as the hardened block ``spmv_top`` (216.00 x 432.00 um), which contains four copies of the hardened partition ``spmv_lane`` (140.94 x 93.96 um). The accelerator places 32 engines beside its HBM stacks. These notes give what the chip level needs to place, feed, clock, reset, test and time one engine. The ports and their protocol are specified in *Roding-SpMV interface*.
 
-Both levels are signed off: on release 1.7 (commit ae8d603) the lane's and the top's recorded sign-off runs end SIGNOFF PASS, with ``signoff run --release`` too, and the project's target scripts, flat timing across both levels and the scan flush included, pass (*Release 1.7*). Both levels are built from ``rtl/`` in one run of the flow, and the top is finished by three scripted ECO rounds on its routed database. Their DRC checks cover a drawn share of each die's 10 um windows: the lane's sign-off run and seeds 1 to 21 checked 108 of its 150 windows, and the top's sign-off run and seeds 1 and 2 checked 321 of its 968 (*DRC window coverage*). Every figure below names the run that gave it.
+Both levels are signed off: on release 1.7 (commit ae8d603) the lane's and the top's recorded sign-off runs end SIGNOFF PASS, with ``signoff run --release`` too, and the project's target scripts, flat timing across both levels and the scan flush included, pass (*Release 1.7*). Both levels are built from ``rtl/`` in one run of the flow, and the top is finished by three scripted ECO rounds on its routed database. Their DRC checks cover a drawn share of each die's 10 um windows: the lane's sign-off run and seeds 1 to 25 checked 113 of its 150 windows, and the top's sign-off run and seeds 1 to 4 checked 402 of its 968 (*DRC window coverage*). Every figure below names the run that gave it.
 
 Hand-off views
 --------------

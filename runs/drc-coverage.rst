@@ -123,22 +123,26 @@ Seed    Windows  New  Together  Stock markers
 19      36       0    106       22,723 in 16 rules
 20      36       1    107       22,168 in 14 rules
 21      36       1    108       23,506 in 13 rules
+22      36       2    110       23,411 in 15 rules
+23      36       1    111       23,535 in 15 rules
+24      36       2    113       22,915 in 15 rules
+25      36       0    113       22,567 in 15 rules
 ======  =======  ===  ========  =====================
 
-Seed 0 is the recorded sign-off run. Seeds 14 to 21 ran later in a clone of main at commit d29d47e, with ``build/`` linked to the same build folder, one after another on three cores beside the top's seeds (14 to 20 minutes a seed), and every ``report.json`` names the same lane GDS. The windows were counted with ``scripts/probes/drc_windows.py`` on the 22 ``drc`` folders in this order. Together they checked 108 of the 150 windows of release 1.7's lane, 72.0%, and no run found a judged marker. Seeds 10, 11, 13, 14, 16, 17 and 19 drew no new window. The other 42 are not checked on this GDS:
+Seed 0 is the recorded sign-off run. Seeds 14 to 25 ran later in a clone of main at commit d29d47e, with ``build/`` linked to the same build folder, one after another on three cores beside the top's seeds (14 to 20 minutes a seed), and every ``report.json`` names the same lane GDS. The windows were counted with ``scripts/probes/drc_windows.py`` on the 26 ``drc`` folders in this order. Together they checked 113 of the 150 windows of release 1.7's lane, 75.3%, and no run found a judged marker. Seeds 10, 11, 13, 14, 16, 17, 19 and 25 drew no new window. The other 37 are not checked on this GDS:
 
 ::
 
-    row 9   ....#..#######.
+    row 9   ....##.#######.
     row 8   #.#...########.
     row 7   .##...########.
     row 6   ..#.###########
     row 5   #############.#
-    row 4   .#############.
+    row 4   ##############.
     row 3   ..#..#########.
     row 2   ..#..##########
-    row 1   ..############.
-    row 0   .#...######.#..
+    row 1   .#############.
+    row 0   ##...######.#.#
 
 Top
 ---
@@ -226,7 +230,7 @@ The draw favours the top's own signal wire, which over the lanes is mostly the M
 Release 1.7's top GDS
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.7's top GDS (sha256 ``24a46bc1...``, the third ECO round's ``skew/6_final.gds``) is new. Its recorded sign-off run and its ``--release`` run drew the default seed's windows. Seeds 1 and 2 then ran in that run's clone at commit d29d47e, with ``build/`` linked to the same build folder, each on four cores beside the other and beside the lane's seeds and CI, and every ``report.json`` names the same top and lane GDS::
+Release 1.7's top GDS (sha256 ``24a46bc1...``, the third ECO round's ``skew/6_final.gds``) is new. Its recorded sign-off run and its ``--release`` run drew the default seed's windows. Seeds 1 to 4 then ran in that run's clone at commit d29d47e, with ``build/`` linked to the same build folder, in two chains of four cores each beside the lane's seeds and CI, and every ``report.json`` names the same top and lane GDS::
 
     signoff run signoff/spmv_top.toml --only drc --seed N -j 4 --out build/signoff/top-drc-seed-N
 
@@ -236,53 +240,55 @@ Seed    Minutes   Windows  New  Together    Stock markers  Judged
 none    51.2          194  194  194, 20.0%  294,082 (19)        0
 1       93.3          194   69  263, 27.2%  293,024 (19)        0
 2       93.3          194   58  321, 33.2%  297,284 (19)        0
+3       84.6          194   43  364, 37.6%  289,772 (19)        0
+4       83.5          194   38  402, 41.5%  293,354 (19)        0
 ======  ========  =======  ===  ==========  =============  ======
 
-The minutes of the default seed are the drc check's own time inside the recorded sign-off run. The windows were counted with ``scripts/probes/drc_windows.py`` on the recorded run's, the ``--release`` run's (no new window) and the two seeds' ``drc`` folders, in 29 minutes. Together they checked 321 of the top's 968 windows, 33.2%, and no run found a judged marker. The other 647 are not checked on this GDS, and their DRC is unknown:
+The minutes of the default seed are the drc check's own time inside the recorded sign-off run. The windows were counted with ``scripts/probes/drc_windows.py`` on the recorded run's, the ``--release`` run's (no new window) and the four seeds' ``drc`` folders. Together they checked 402 of the top's 968 windows, 41.5%, and no run found a judged marker. Seeds 5 and 6 were still running at the time of this record and are not counted. The other 566 are not checked on this GDS, and their DRC is unknown:
 
 ::
 
-    row 43  ..#.........#......#..
-    row 42  .........#.....#......
-    row 41  ....#.##..............
-    row 40  ...#....#......#......
-    row 39  ..###.....#...#....#..
-    row 38  #.#.#.....#......##...
-    row 37  #.###..............#.#
-    row 36  ..###..........#.#....
-    row 35  #..##.#...#....#......
-    row 34  .#......#...#......##.
-    row 33  ..#.#.......##.....##.
-    row 32  #.#..#.#....#...#.###.
-    row 31  #.###.#......#.....###
+    row 43  ..#...#....##.....##..
+    row 42  .#..#....#.....#......
+    row 41  ..#.#.###..#..#.#.....
+    row 40  .#.##...#....#.#......
+    row 39  ..###.....#...#.#..#..
+    row 38  #.#.#.....#.#....###.#
+    row 37  #.###....#.....#...#.#
+    row 36  ..###..........#.#...#
+    row 35  #..##.#...#.##.#.....#
+    row 34  .#......#.#.#......##.
+    row 33  ..#.#.......##.#..###.
+    row 32  ###..#.#....#...######
+    row 31  #.###.##.#...#.....###
     row 30  .#.##.#...#......#.###
-    row 29  ##.###..#.#...#.#..###
-    row 28  ...###...#.........###
-    row 27  #.###.........#..####.
-    row 26  ####...##..#.#.....###
-    row 25  ....#.......#.....###.
-    row 24  .#.#.#..#.#.#....#####
+    row 29  ##.###..#.##..#.#..###
+    row 28  ...###...#....#.#.####
+    row 27  #.###.#.......#.#####.
+    row 26  #####..##..#.#.....###
+    row 25  ...##.#.#...##..#.###.
+    row 24  .#.###..#.#.#....#####
     row 23  .#...#............####
-    row 22  #.##.#.......#########
-    row 21  #####.##....#.########
-    row 20  #####........#.....###
-    row 19  .#####.#.#........####
-    row 18  .####..#........#..###
-    row 17  ..####.##.......##.##.
-    row 16  #.###.........#....##.
-    row 15  #.###..#.......##..##.
+    row 22  #.##.##......#########
+    row 21  ##########..#.########
+    row 20  #####..#.....#.....###
+    row 19  ########.#........####
+    row 18  #####..##......##.####
+    row 17  ..####.###..#...##.###
+    row 16  #.###.........#....###
+    row 15  #.###..#.......##.###.
     row 14  .####..##...##.....###
     row 13  ..####.....#.....#.##.
-    row 12  ..###..........#..###.
-    row 11  #.###...##.#.########.
+    row 12  ..####.........#..###.
+    row 11  ######..##.#.########.
     row 10  #.#.#........#.#####..
     row 9   #.#.#.................
     row 8   ...##.......#.....##..
-    row 7   #.###.#.#.............
-    row 6   ..#.##.....#.#.#......
-    row 5   #.#.#..#..............
-    row 4   .##.#..#.....#........
-    row 3   .#.........#...#......
-    row 2   ....##................
-    row 1   .........####.........
-    row 0   ##...#.#######........
+    row 7   #.###.#.#.#.......#...
+    row 6   ..#.##.....#.#.#.....#
+    row 5   #.###..#..........#...
+    row 4   ###.#..#...###........
+    row 3   .#......#..##..#......
+    row 2   .#..##...........#.#.#
+    row 1   #.......#####.........
+    row 0   ###..#########........
