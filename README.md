@@ -20,7 +20,7 @@ The routed lane (140.94 x 93.96 um) of release 1.7, the flow's final image of it
 
 Release 1.6 (commit 9bba34e, runs/release-1.6.rst) was signed off before it, with `ERROR.NONFINITE` added to release 1.5 by a functional ECO on release 1.5's routed top (doc/flow_top.rst, section Functional ECO). DRC covers only the 10 um windows that the runs drew. On release 1.7 the lane's sign-off run and seeds 1 to 25 checked 113 of its 150, and the top's recorded sign-off run and seeds 1 to 4 checked 402 of the top's 968. On release 1.6 it was 36 of the lane's 150 per run, 116 with 29 more seeds on release 1.5's lane GDS and 101 with 8 seeds on release 1.6's, and 194 of the top's 968 per run and 448 with 6 more seeds on release 1.6's top, none with a judged marker (runs/drc-coverage.rst). To build release 1.6, check out 9bba34e and run `make signoff`; from an empty build folder it took 9 h 26 min of running. Release 1.5 (commit 11cf6dd, runs/release-1.5.rst) and release 1.4 (commit 2b7fdc6, runs/release-1.4.rst) were signed off before it. The records are in runs/, with their table in runs/runs.rst.
 
-The sustained workload keeps the lanes near full load, so the top draws 336.8 mW against release 1.6's 269.9 mW, and the top's grid was strengthened: the first ECO round adds M9 straps beside each bump group and at the die's edges, and M7 straps over the lanes and memories between the signal wires (`flow/top/grid_eco.tcl`), which took the top's drop from 1.907% to 1.609% on VSS and from 1.811% to 1.480% on VDD. A third round (`flow/top/skew_eco.tcl`) swaps 40 clock leaf buffers a flavour slower, since the first round's routing had moved the earliest top sinks and left a flat `clk` sink skew of 102.3 ps at SS against 100 ps; it reads 96.2 ps after the round. Two weaknesses are known and listed in the release record: `grid_eco.tcl` can extend a new M7 piece up to 0.71 um past the stretch it was cut to (one piece met a signal wire of the base's routing, which the first round's routing then went round), and the top's `clk` timing models, as `make signoff` wrote them, gave a maximum insertion delay below their minimum at every corner, since `write_timing_model` left the lanes' own trees out of the maximum; the view writer now adds them (839.0 against 725.3 ps at SS, views written again at 81a2a0e, doc/integration.rst, section Clocks).
+The sustained workload keeps the lanes near full load, so the top draws 336.8 mW against release 1.6's 269.9 mW, and the top's grid was strengthened: the first ECO round adds M9 straps beside each bump group and at the die's edges, and M7 straps over the lanes and memories between the signal wires (`flow/top/grid_eco.tcl`), which took the top's drop from 1.907% to 1.609% on VSS and from 1.811% to 1.480% on VDD. A third round (`flow/top/skew_eco.tcl`) swaps 40 clock leaf buffers a flavour slower, since the first round's routing had moved the earliest top sinks and left a flat `clk` sink skew of 102.3 ps at SS against 100 ps; it reads 96.2 ps after the round. One weakness is known and listed in the release record: `grid_eco.tcl` can extend a new M7 piece up to 0.71 um past the stretch it was cut to (one piece met a signal wire of the base's routing, which the first round's routing then went round). The top's `clk` timing models, as `make signoff` wrote them, gave a maximum insertion delay below their minimum at every corner, since `write_timing_model` left the lanes' own trees out of the maximum; the view writer now adds them (839.0 against 725.3 ps at SS, views written again at 81a2a0e, doc/integration.rst, section Clocks).
 
 Open: DRC of the windows that no run drew; the fix of `grid_eco.tcl`'s piece ends, which routes the top again. signoff/pending and tb/pending are empty and removed.
 
