@@ -55,7 +55,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only i
 
 ## Building and testing
 
-The test command is `make ci`, which CI runs through `.ci/run`. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the model's own tests, the gather-latency and four-state tests, the reset-cone check of the `reg_clk` flops and the list of flops left out of scan (`scripts/check_reset_cone.py`, `scripts/check_unscanned.py`), the lane's flow through global placement with its placement and floorplan checks, and `signoff run --early` on both levels. The lane's placement, the early checks and the top's synthesis run as one chain beside the function checks, and from a clean clone with an empty HOME CI took 19.9 minutes at d29d47e (24.4 minutes at 4eb5fc7 with every step in turn), the chain being the longer part (lane placement 694 s, top synthesis 354 s).
+The test command is `make ci`, which CI runs through `.ci/run`. It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the model's own tests, the gather-latency and four-state tests, the reset-cone check of the `reg_clk` flops and the list of flops left out of scan (`scripts/check_reset_cone.py`, `scripts/check_unscanned.py`), the lane's flow through global placement with its placement and floorplan checks, and `signoff run --early` on both levels. The lane's placement, the early checks and the top's synthesis run as one chain beside the function checks, and from a clean clone with an empty HOME CI took 19.9 minutes at d29d47e (24.4 minutes at 4eb5fc7 with every step in turn) and 21.0 minutes at 2e89609 beside two DRC runs on eight cores, 12 of 12 each time, the chain being the longer part (lane placement 694 s, top synthesis 354 s).
 
 | Target | Does |
 |---|---|
